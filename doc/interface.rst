@@ -1,0 +1,588 @@
+Kloof-KVP interface
+===================
+
+Kloof-KVP checks RDMA remote keys for up to five transport pipelines. Each lane
+takes one check per core cycle and answers exactly ten cycles later with the
+request's tag and a status. Firmware maintains the key table through the
+maintenance port, and reads seeds, the kick bound and counters through the
+register ring. This page gives everything that is visible at the ports, in the
+detail needed to verify the block from outside. ``LANES`` is 4 in the delivered
+block.
+
+Ports
+-----
+
+All core ports are sampled and driven on the rising edge of ``clk``. The ring
+ports use ``ring_clk``. Every output is driven straight from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.35 GHz (740.7 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 250 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``lane_req_valid``
+     - in
+     - LANES
+     - clk
+     - request valid, one bit a lane
+   * - ``lane_req_data``
+     - in
+     - 160 x LANES
+     - clk
+     - request of lane k in bits [160k+159:160k]
+   * - ``lane_slot_open``
+     - out
+     - LANES
+     - clk
+     - the lane accepts a request in this cycle
+   * - ``lane_rsp_valid``
+     - out
+     - LANES
+     - clk
+     - response valid, one cycle a response
+   * - ``lane_rsp_data``
+     - out
+     - 32 x LANES
+     - clk
+     - response of lane k in bits [32k+31:32k]
+   * - ``mnt_cmd_valid``
+     - in
+     - 1
+     - clk
+     - maintenance command valid
+   * - ``mnt_cmd_data``
+     - in
+     - 144
+     - clk
+     - maintenance command
+   * - ``mnt_cmd_ready``
+     - out
+     - 1
+     - clk
+     - the engine takes a command in this cycle
+   * - ``mnt_cpl_valid``
+     - out
+     - 1
+     - clk
+     - completion valid, one cycle a completion
+   * - ``mnt_cpl_data``
+     - out
+     - 16
+     - clk
+     - completion
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - ring word valid
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ring_clk
+     - ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - ring word valid, one cycle after the input
+   * - ``ring_out_data``
+     - out
+     - 32
+     - ring_clk
+     - ring word, one cycle after the input
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; held low in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - scan chain outputs; low in the RTL, which has no chains yet
+
+Lane requests and responses
+---------------------------
+
+A request is accepted in a cycle in which ``lane_req_valid[k]`` and
+``lane_slot_open[k]`` are both high. A valid request in a cycle with the slot
+closed is dropped and counted as ignored. There is no backpressure on
+responses.
+
+``lane_slot_open`` is low:
+
+* in frame cycle 15 of the 16-cycle frame (the maintenance slot);
+* while the core is in reset, and during the 256-cycle table clear that follows
+  every core reset.
+
+The frame is a free-running 4-bit count that all lanes share. It starts at 0 in
+the first cycle after the core reset ends, so the first slot is the sixteenth
+cycle after reset. The table clear ends within 260 cycles of the reset; from
+then on ``lane_slot_open`` is high in every frame cycle but 15. All lanes see
+the same value of ``lane_slot_open``.
+
+A request accepted in cycle n gets its response with ``lane_rsp_valid[k]`` high
+in cycle n + 10, for every outcome and whatever the engine is doing. Requests
+are answered in the order accepted, one response a cycle. A request that is
+accepted before or during a core reset gets no response.
+
+.. list-table:: Request, 160 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [159:132]
+     - tag, returned in the response
+   * - [131:108]
+     - key index
+   * - [107:100]
+     - key generation
+   * - [99:84]
+     - protection domain
+   * - [83:80]
+     - requested access, one bit a right
+   * - [79:32]
+     - address
+   * - [31:0]
+     - length in bytes
+
+.. list-table:: Response, 32 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:4]
+     - tag of the request
+   * - [3:0]
+     - status
+
+The check finds the candidate with the valid bit set and the request's index,
+among the index's two buckets and the stash. At most one candidate matches,
+because the engine keeps every index in one place. The status is the first of
+these that applies:
+
+.. list-table:: Lookup status
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Condition
+   * - 1
+     - no entry
+     - no valid candidate has the index
+   * - 2
+     - wrong generation
+     - the entry's generation differs from the request's
+   * - 3
+     - wrong domain
+     - the entry's protection domain differs from the request's
+   * - 4
+     - missing rights
+     - the requested access has a bit that the entry's rights lack
+   * - 5
+     - out of bounds
+     - address < start, or address + length > start + length of the entry,
+       both sums in 49 bits
+   * - 0
+     - success
+     - none of the above
+
+A zero-length request at the region's end passes (address = start + length).
+Codes 6 to 15 are never returned.
+
+Table entries
+-------------
+
+.. list-table:: Entry, 128 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [127:104]
+     - index
+   * - [103:96]
+     - generation
+   * - [95:80]
+     - protection domain
+   * - [79:76]
+     - rights
+   * - [75]
+     - valid
+   * - [74:27]
+     - start address
+   * - [26:0]
+     - length in bytes
+
+Each index has two buckets, one in each way. Bucket bit j of way w (j from 0
+to 8) is the parity of the index ANDed with seed row j of way w. Bit 8 picks
+the bank and bits 7:0 the address in it, so each way holds 512 buckets and the
+table holds 1,024. The stash holds four more entries, numbered 0 to 3.
+
+Maintenance commands
+--------------------
+
+A command is taken in a cycle in which ``mnt_cmd_valid`` and ``mnt_cmd_ready``
+are both high. The engine holds one command at a time, and ``mnt_cmd_ready``
+stays low from the cycle after it takes one until the cycle after its
+completion. It is also low during a core reset, during the table clear, and for
+four cycles after a seed commit is taken.
+
+.. list-table:: Command, 144 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [143:140]
+     - opcode: 1 insert, 2 invalidate, others refused
+   * - [139:128]
+     - command tag, returned in the completion
+   * - [127:0]
+     - entry (insert), or the index and generation to remove (invalidate)
+
+.. list-table:: Completion, 16 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:4]
+     - command tag
+   * - [3:0]
+     - status
+
+.. list-table:: Completion status
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - inserted
+     - a new index was written into one of its buckets
+   * - 1
+     - updated
+     - the index was present, and its entry was overwritten in place
+   * - 2
+     - stashed
+     - a new index was placed in the stash, because both buckets were full
+   * - 3
+     - invalidated
+     - an entry with the index and generation was removed
+   * - 8
+     - full
+     - both buckets and the whole stash are taken, and no stash resident can
+       move; nothing was written
+   * - 9
+     - not found
+     - no entry has the index and generation; nothing was changed
+   * - 10
+     - bad opcode
+     - the opcode is neither 1 nor 2; nothing was changed
+
+Insert ignores command bit 75 and always stores the entry with the valid bit
+set. An insert of an index that is present overwrites every field, the
+generation included. Invalidate matches index and generation, both; an entry
+with the index and another generation stays as it is and the command completes
+with not found.
+
+Every command gets exactly one completion, in the order taken. A completion
+that changes the table (inserted, updated, stashed, invalidated) comes in the
+cycle after the slot in which the change was made. Every lookup accepted after
+that slot, so from the completion cycle on, sees the change, and every lookup
+accepted before it does not. A command with bad opcode completes within four cycles.
+Not found and full complete after the engine's bucket read, with no write slot.
+
+Placement rules
+---------------
+
+The engine works in the slot (frame cycle 15) and does one bucket read or one
+write in each slot. A write stores one bucket in every replica and may update
+one stash entry in the same slot, so a lookup sees the table either before or
+after the whole write. The engine's moves of entries between buckets and the
+stash never change what a lookup returns.
+
+For an insert the engine reads both buckets and searches the stash:
+
+1. If the index is present in a bucket or in the stash, that entry is
+   overwritten (updated).
+2. Otherwise, if the way 0 bucket is free it takes the entry, else if the way 1
+   bucket is free it takes it (inserted).
+3. Otherwise, if a stash entry is free, the lowest-numbered free one takes the
+   entry (stashed).
+4. Otherwise, if a stash resident is not marked stuck, the engine keeps the
+   command, runs the drain below on the lowest-numbered such resident until
+   that resident is placed or marked stuck, and starts again at step 1.
+5. Otherwise the command completes with full.
+
+The drain moves stash residents into the table. It runs in slots in which the
+engine holds no command, or from step 4, on the lowest-numbered resident that
+is not stuck. One drain step reads the resident's two buckets; in the next
+write slot, if a bucket is free (way 0 first) the resident is written there and
+its stash entry is cleared. If both are full and fewer kicks than the kick
+bound have been made for this resident, the resident is written over one bucket
+and the entry evicted from it moves into the resident's stash entry, in the
+same slot, and the next step starts from the evicted entry. The first kick for
+a resident evicts from way 0, and every later kick from the way that the
+current resident was not evicted from. When the kick bound is reached the
+current resident stays in its stash entry, which is marked stuck. A successful
+invalidate clears every stuck mark. A command taken while a drain is running
+is served first, and the drain goes on afterwards from its stash entry.
+
+Seed commit
+-----------
+
+Firmware writes new seed rows and a kick bound into the ring's shadow registers
+and then starts a commit. The core takes the commit in the first slot after it
+sees the request, and only if the engine holds no command and neither the table
+nor the stash holds an entry. Otherwise it refuses the commit, and the ring's
+status says so. A taken commit copies all eighteen seed rows and the kick bound
+at once, and ``mnt_cmd_ready`` stays low for four cycles after that slot.
+Lookups accepted after the slot hash with the new seeds. A kick bound of 0 is
+taken as 1.
+
+Register ring
+-------------
+
+The ring node registers each valid word once, so ``ring_out_*`` is
+``ring_in_*`` one ``ring_clk`` cycle later, with the changes below. A frame is a
+header word and a data word in two consecutive valid cycles. Frames are
+separated by at least one idle cycle (``ring_in_valid`` low). An idle cycle
+after a header abandons the frame, and a third consecutive valid word is passed
+on and not decoded. After a ring reset the node passes words on without decoding
+them until it has seen an idle cycle.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:24]
+     - node number; this node answers 0x01
+   * - [23]
+     - 1 write, 0 read
+   * - [22]
+     - served: set by the node that answers the frame
+   * - [21:8]
+     - passed on unchanged
+   * - [7:0]
+     - register address
+
+For a frame with this node's number and the served bit clear, the node sets the
+served bit in the header it sends on. On a read it replaces the data word with
+the register's value. On a write it passes the data word on unchanged and writes
+the register at the end of the data cycle. Other frames pass unchanged.
+
+.. list-table:: Ring registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00 to 0x08
+     - seed rows, way 0
+     - read, write
+     - see below
+     - bits [23:0]: row 0 to 8 of way 0; bits [31:24] read 0
+   * - 0x09 to 0x11
+     - seed rows, way 1
+     - read, write
+     - see below
+     - bits [23:0]: row 0 to 8 of way 1
+   * - 0x12
+     - kick bound
+     - read, write
+     - 32
+     - bits [7:0]
+   * - 0x13
+     - control
+     - write
+     - 0
+     - writing bit 0 as 1 starts a commit, unless one is running; reads 0
+   * - 0x14
+     - status
+     - read, write 1 to clear bits 1 and 2
+     - 0
+     - bit 0 commit running, bit 1 commit taken, bit 2 commit refused,
+       bit 3 a counter snapshot has arrived since the ring reset
+   * - 0x15
+     - information
+     - read
+     - LANES
+     - bits [3:0] LANES, bits [15:8] number of counters
+   * - 0x20 onwards
+     - counter snapshots
+     - read
+     - 0
+     - one counter a register, in the order below
+
+Other addresses read 0, and writes to them are ignored. The seed rows reset to
+these values, which are also the core's seeds after a core reset:
+
+.. list-table:: Reset seeds
+   :header-rows: 1
+
+   * - Row
+     - Way 0
+     - Way 1
+   * - 0
+     - 0x36ed59
+     - 0xbe66b4
+   * - 1
+     - 0x45d16e
+     - 0xf9e190
+   * - 2
+     - 0xef7011
+     - 0x03ae7e
+   * - 3
+     - 0x5d98d0
+     - 0x14b327
+   * - 4
+     - 0x4a347f
+     - 0x5a03c8
+   * - 5
+     - 0x847441
+     - 0xbfbc6f
+   * - 6
+     - 0xc96773
+     - 0xef2879
+   * - 7
+     - 0xf5cde6
+     - 0xdefa15
+   * - 8
+     - 0x894970
+     - 0x5e188e
+
+Counters
+--------
+
+The core keeps 32-bit counters that wrap, and copies all of them into the ring
+domain again and again. Each snapshot is one consistent copy taken in one core
+cycle. A new snapshot arrives at least every 40 ring cycles. Counter registers
+are numbered from 0 at address 0x20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Counts
+   * - 0 to LANES-1
+     - accepted requests of lane 0 to LANES-1
+   * - LANES to 2 LANES-1
+     - responses with status success, per lane
+   * - 2 LANES to 3 LANES-1
+     - responses with any other status, per lane
+   * - 3 LANES
+     - requests ignored in closed cycles, all lanes together
+   * - 3 LANES+1
+     - insert commands completed as inserted, updated or stashed
+   * - 3 LANES+2
+     - invalidate commands completed as invalidated
+   * - 3 LANES+3
+     - kicks, one for each entry evicted by the drain
+   * - 3 LANES+4
+     - new entries placed in the stash by an insert
+   * - 3 LANES+5
+     - insert commands completed as full
+
+A lane's accepted count rises in the cycle after acceptance, and its
+success or fault count when the response leaves. Counts that change in one
+snapshot's copy cycle are in that snapshot.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each is synchronized
+into its own clock and acts on the clock edge, so both clocks must run during a
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+   * - ``rst_n``
+     - 24 ns (6 ``ring_clk`` periods, 33 core cycles)
+     - lane pipelines (responses in flight are lost), the engine and any
+       command it holds (no completion), the stash, the core seeds and kick
+       bound (back to their reset values), the core counters; the table is
+       cleared after the reset ends
+   * - ``ring_rst_n``
+     - 48 ns (12 ``ring_clk`` periods)
+     - the ring node, its shadow registers, status and counter snapshots
+
+The minimum covers the own synchronizer (two cycles), two cycles of the own
+clock, and the longest handshake that the reset must see out: for
+``ring_rst_n`` a commit that waits up to a 16-cycle frame for its slot, copies
+the seeds and crosses both synchronizers back; for ``rst_n`` the ring side
+seeing the core's handshake signals fall. Shorter resets are not supported.
+
+A reset of one domain leaves the other working. After a core reset alone the
+ring keeps its registers, and counter snapshots resume with the cleared
+counters. A commit that the ring started before a core reset is answered after
+the table clear, by the rules above. After a ring reset alone the core keeps
+its seeds, kick bound and counters, and the ring's shadow registers hold their
+reset values. A commit in progress at a ring reset is abandoned by the ring;
+the core may still have taken it.
+
+No port takes a transfer while the logic behind it is in reset: the lanes and
+``mnt_cmd_ready`` are closed from the first core edge of ``rst_n`` low until
+the table clear ends, and the ring node sends no valid word and decodes none
+while ``ring_rst_n`` is low.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A lookup of an index in the slot that inserts, updates, kicks or
+       invalidates it
+     - No lookup is accepted in the slot. A lookup accepted before the slot
+       sees the entry as it was, and one accepted after it sees the change.
+       A kick moves an entry with its contents, so both see the same entry.
+   * - Two lanes look up one key in one cycle
+     - Both read their own replica and get the same status.
+   * - The engine reads while lanes look up
+     - The engine reads only in the slot, through the last replica's ports,
+       which no lookup uses in that cycle.
+   * - A ring write to a seed row while a commit is running
+     - The commit carries the copy taken when it started; the write lands in
+       the shadow register and waits for the next commit.
+   * - A completion and later lookups
+     - Lookups accepted in or after the completion cycle see the command's
+       change; the order among lookups of one cycle is free.
+   * - Two commands
+     - Served one at a time, in order; the second is taken after the first
+       completes.
