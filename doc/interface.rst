@@ -14,6 +14,8 @@ Ports
 
 All core ports are sampled and driven on the rising edge of ``clk``. The ring
 ports use ``ring_clk``. Every output is driven straight from a register.
+``lane_rsp_data``, ``mnt_cpl_data`` and ``ring_out_data`` are zero in every
+cycle in which their valid is low.
 
 .. list-table::
    :header-rows: 1
@@ -513,9 +515,9 @@ are numbered from 0 at address 0x20:
    * - 3 LANES+5
      - insert commands completed as full
 
-A lane's accepted count rises in the cycle after acceptance, and its
-success or fault count when the response leaves. Counts that change in one
-snapshot's copy cycle are in that snapshot.
+Every count rises within three cycles of its event: acceptance, the
+response leaving, the ignored request, or the completion. A counter reads the
+same in every snapshot until its next event.
 
 Resets
 ------
