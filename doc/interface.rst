@@ -539,14 +539,19 @@ reset.
        bound (back to their reset values), the core counters; the table is
        cleared after the reset ends
    * - ``ring_rst_n``
-     - 48 ns (12 ``ring_clk`` periods)
+     - 64 ns (16 ``ring_clk`` periods)
      - the ring node, its shadow registers, status and counter snapshots
 
-The minimum covers the own synchronizer (two cycles), two cycles of the own
-clock, and the longest handshake that the reset must see out: for
-``ring_rst_n`` a commit that waits up to a 16-cycle frame for its slot, copies
-the seeds and crosses both synchronizers back; for ``rst_n`` the ring side
-seeing the core's handshake signals fall. Shorter resets are not supported.
+Each minimum is the reset's own synchronizer (two cycles of its clock), two
+more cycles of its clock, and the longest handshake that the reset must see
+out. For ``ring_rst_n`` that is a commit the core has already seen: up to
+three core cycles to synchronize the request, up to a 16-cycle frame to its
+slot, one cycle to copy the seeds, three ring cycles for the acknowledge, and
+then the same again for the request's fall and the acknowledge's fall, about
+49 ns in all, rounded up to 64 ns. For ``rst_n`` it is the ring side seeing
+the core's handshake signals fall, three ring cycles. Shorter resets are not
+supported, because a reset pulse that falls between two edges of its own clock
+resets nothing.
 
 A reset of one domain leaves the other working. After a core reset alone the
 ring keeps its registers, and counter snapshots resume with the cleared

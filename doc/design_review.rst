@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements alone,
+and once more later from the requirements and the plan. Each row is a fault
+that was shown with a concrete case, the fix that the plan or the
+specification now carries, and the test or run that covers it. Severity is
+serious where the block would return a wrong answer, hang or fail sign-off,
+and minor otherwise.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A seed commit lands between an insert's bucket read and its write. The
+       key is stored in its old-seed bucket, every later lookup and invalidate
+       misses it, and a later kick can bring a revoked key back.
+     - serious
+     - The core takes a commit only in a slot where the engine holds no
+       command and neither the table nor the stash holds an entry, and holds
+       ``mnt_cmd_ready`` low while the seeds are copied.
+     - Bench run ``test=commit``: commits at every offset from -20 to +20
+       cycles around a first insert. Commit message in the protocol model.
+   * - DR-2
+     - With a kick bound of 1, four failed inserts fill the stash. An insert
+       whose buckets are both empty is then rejected as full for ever.
+     - serious
+     - A free bucket takes a new entry directly. Only an insert with both
+       buckets full uses the stash or can be refused, and idle slots drain
+       residents back into the table.
+     - Bench run ``test=stash``: kick bound 1, full stash, insert with free
+       buckets succeeds on every lane, drain seen in the counters.
+   * - DR-3
+     - The kit's SRAM model ORs each write into the word, so the table clear
+       leaves X, an invalidate leaves the valid bit set and an update mixes
+       generations.
+     - serious
+     - The project's own model replaces the word, and sign-off names it as
+       the macro model.
+     - Bench run ``test=table``: a word overwritten with zeros and an
+       invalidated key answer no entry.
+   * - DR-4
+     - A stash search that compares in one cycle and fetches in the next can
+       match key X and return key Y that a kick moved in between. A lane with
+       an extra wire hop before its SRAM read tears the same way.
+     - serious if built so
+     - One fixed SRAM read edge and one fixed stash read edge, the same in
+       every lane. A lookup registers the stash entry it uses at that edge.
+     - Protocol model (pipeline part). Bench run ``test=kick``: the key being
+       kicked is looked up in every frame cycle on every lane.
+   * - DR-5
+     - A register behind a clock gate whose enable is idle during reset never
+       sees the synchronous reset, and a random stash entry answers success
+       for a key that was never inserted.
+     - serious
+     - Every clock gate's enable includes its domain's synchronized reset.
+     - Sign-off gate-level simulation from random and all-ones starts.
+       Bench run ``test=reset``: a lookup and a commit right after reset.
+   * - DR-6
+     - In ``shift`` every port was held to 40% of 10 ns, below the 45% and
+       50% budgets, so the shift mode could never pass the constraint check.
+     - serious
+     - Functional ports keep their own share in both modes, and only scan
+       ports use 40%.
+     - Early sign-off on the placed DEF, constraint check in both modes.
+   * - DR-7
+     - A core reset shorter than one ``ring_clk`` period is missed by the ring
+       side of a handshake, which then mixes old and new snapshot data or
+       takes a stale acknowledge.
+     - minor
+     - Minimum reset lengths cover both clocks and the longest handshake.
+       Handshake data is a copy taken when the request rises, and a new
+       request waits for the acknowledge to fall.
+     - Bench run ``test=reset``: each reset alone at its minimum length in
+       every cycle of a snapshot and of a commit.
+   * - DR-8
+     - At 10,000 um2 of cells the band between the macro rows had to hold
+       6,000 um2 of cells in 5,350 um2.
+     - serious
+     - The south row moves flush east under the keep-out, the engine, ring
+       node and counters take the freed south-west corner, and channels
+       narrow to about 4.5 um. Region densities are held under 65%.
+     - Floorplan check with each region's density after global placement.
+   * - DR-9
+     - The outline rule and two rows of 84 um macros agree only at LANES = 4.
+     - serious
+     - The floorplan is for LANES = 4; another value needs a new arrangement
+       and review.
+     - Floorplan check: no macro overlaps another, the keep-out or the die
+       edge.
+   * - DR-10
+     - Moving pairs between rows makes no room, and five pairs cover the
+       engine's corner.
+     - minor
+     - Channels narrow, never below 3.8 um, with four pairs in each row.
+     - Floorplan check reports the channel width and fails below 3.8 um.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Four inserts reach the kick bound and fill the stash. Firmware
+       invalidates everything but the four residents and their eight
+       occupants. The drain only looks at a resident's own buckets, so it
+       never moves, and an insert whose buckets hold two occupants is refused
+       as full in a table of 12 entries.
+     - serious
+     - The drain kicks as well, up to the kick bound, using the resident's
+       own stash entry for the evicted key. A resident that reaches the bound
+       is marked stuck until a successful invalidate. An insert with both
+       buckets full and no free stash entry first drains every resident that
+       is not stuck, and is refused only when all are.
+     - Protocol model. Bench run ``test=stuck``.
+   * - SR-2
+     - Ring frames had no boundary, so a ring reset between a header and its
+       data word left the node one word out, and the next header could be
+       written to the commit control.
+     - serious
+     - A frame is a header and a data word in consecutive cycles, with an
+       idle cycle between frames. An idle cycle abandons a partial frame, and
+       after a ring reset the node decodes nothing until it has seen an idle
+       cycle. Each counter is one 32-bit register, read in one frame.
+     - Bench run ``test=ring``: a ring reset between header and data, and a
+       counter read across 0x0000FFFF.
+   * - SR-3
+     - Invalidate did not say whether the generation must match, and an
+       insert with bit 75 clear completed but was never found.
+     - serious
+     - Invalidate matches index and generation and otherwise completes with
+       not found. Insert ignores bit 75 and stores the entry as valid.
+     - Bench run ``test=table``.
+   * - SR-4
+     - A ring reset of three core periods plus two synchronizer cycles is
+       shorter than one ring period and can reset nothing, and it does not
+       cover a commit the core has already seen.
+     - serious
+     - Each reset's minimum is given in nanoseconds: its own synchronizer,
+       two more own cycles and the longest handshake it must see out (24 ns
+       for ``rst_n``, 64 ns for ``ring_rst_n``).
+     - Bench run ``test=reset``, at those lengths in every cycle of a commit.
