@@ -1,0 +1,26 @@
+# Tool commands behind the Makefile's stages
+
+SYNTH_TOOL = gatesyn
+PNR_TOOL = laypnr
+SIM_TOOL = poppy
+EQUIV_TOOL = eqcheck
+PICTURE_TOOL = openroad
+GDS_TOOL = klayout
+SIGNOFF_TOOL = signoff
+
+# Folder of the sign-off port budget helper that the constraints source
+SIGNOFF_SDC_DIR = /opt/signoff
+
+# Synthesis
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_COMMAND = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Lint, with the cell and SRAM models trusted and not judged
+LINT_MODELS = tb/models/fakeram_256x128.sv tb/models/icg_model.sv
+LINT_COMMAND = $(SYNTH_TOOL) lint --rules chip --portable --no-async --rising-only --no-latches --no-three-state \
+  --top $(DESIGN_NAME) -G LANES=$(LANES) $(addprefix --ours ,$(LINT_MODELS)) $(RTL_FILES)
+
+SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version)
+
+# A constraint that synthesis could not apply fails the run
+SYNTH_LOG_CHECK = ! grep -n 'Warning: \[SDC-' $(SYNTH_DIR)/synth.log
