@@ -1,0 +1,66 @@
+# Kloof-KVP build, from RTL to the hand-off views
+
+.DEFAULT_GOAL := all
+
+include flow/config.mk
+include tools/tools.mk
+-include tb/bench.mk
+-include flow/flow.mk
+
+.PHONY: all lint synth synth-early model clean FORCE
+
+# bench.mk and flow.mk add their own results to all
+all: synth
+
+# build/ is a plain folder where the checkout has none
+build:
+	mkdir -p $@
+
+# Content stamps
+# A stamp lists the hash of every input file and the stage's settings. It is
+# rewritten only when that list changes, and the stage's results depend on
+# it, so a stage reruns when the content of its inputs changes and never on a
+# file date alone. A missing input fails here.
+%.stamp: FORCE | build
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(STAMP_SETTINGS)'; sha256sum $(STAMP_FILES); } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$@: inputs changed"; fi
+
+FORCE:
+
+# Lint
+lint:
+	$(LINT_COMMAND)
+
+# Synthesis
+SYNTH_STAMP = $(SYNTH_DIR)/synth.stamp
+
+$(SYNTH_STAMP): STAMP_FILES = $(RTL_FILES) $(SDC_FILES) $(SYNTH_LIB_FILES) $(MACRO_LIB_FILES) \
+  $(SYNTH_SCRIPT) tools/tools.mk
+$(SYNTH_STAMP): STAMP_SETTINGS = top=$(DESIGN_NAME) lanes=$(LANES) dont_use=$(DONT_USE_CELLS) \
+  tool=$(SYNTH_VERSION)
+
+SYNTH_ENV = DESIGN_NAME=$(DESIGN_NAME) LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR) NUM_THREADS=$(NUM_THREADS) \
+  RTL_FILES='$(RTL_FILES)' SYNTH_LIB_FILES='$(SYNTH_LIB_FILES)' MACRO_LIB_FILES='$(MACRO_LIB_FILES)' \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' SDC_FUNC=$(SDC_FUNC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR)
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
+	rm -rf $@ $(SYNTH_DIR)/stages
+	env $(SYNTH_ENV) $(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_LOG_CHECK) || { rm -f $@; exit 1; }
+	cat $(SYNTH_DIR)/results.txt
+
+synth: $(SYNTH_NETLIST)
+
+# Constraints and the tap rule on the synthesized netlist
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+
+synth-early: $(SYNTH_NETLIST)
+	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early
+
+# Protocol models, run outside CI
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf build/*
