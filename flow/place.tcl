@@ -1,0 +1,43 @@
+# Kloof-KVP placement stage
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] regions.tcl]
+load_stage 1_floorplan
+
+set halo $::env(MACRO_HALO_UM)
+set density $::env(PLACE_DENSITY)
+set density_limit $::env(REGION_DENSITY_LIMIT)
+
+# Scan chains
+# A first placement by wire length gives the flops their places and the
+# chains follow them. The timed placement below starts over with the chains.
+# Chains run along stripes 40 rows high.
+global_placement -density $density
+set domains [dict create clk $::env(SCAN_CHAINS_CLK) ring_clk $::env(SCAN_CHAINS_RING_CLK)]
+scan_stitch $domains 10.8 [report_path scan_chains.txt]
+
+# Global placement
+global_placement -timing_driven -density $density
+if {[report_region_densities $halo $density_limit] >= $density_limit} {
+  puts "place: a region is over the density limit after global placement"
+}
+
+# Repair and legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+save_stage 2_place
+
+# Slow-corner timing with ideal clocks
+estimate_parasitics -placement
+report_design_area
+report_region_densities $halo $density_limit
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 50 -format end > [report_path place_endpoints.txt]
+report_checks -path_delay max -path_group clk -group_path_count 10 \
+  -fields {fanout capacitance slew} > [report_path place_paths.txt]
