@@ -1,0 +1,569 @@
+# Floorplan and scan check of a placed layout DEF against the block's targets
+
+source [file join [file dirname [info script]] .. flow regions.tcl]
+
+# Targets
+# The die is sized for 58% before placement. Repair buffers come on top, so
+# the placed design may sit up to five points above it.
+set target_utilization 58.0
+set utilization_tolerance 5.0
+set target_aspect 1.2
+set keepout_width_share 0.20
+set keepout_height_share 0.25
+set min_channel 3.8
+set density_limit 65.0
+set routing_layers {M2 M3 M4 M5 M6 M7}
+set top_layer M7
+set chain_count 16
+set macro_name fakeram_256x128
+set halo 1.0
+
+set failures 0
+proc verdict {ok item detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $item: $detail"
+  } else {
+    puts "FAIL $item: $detail"
+    incr failures
+  }
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set db [ord::get_db]
+set tech [$db getTech]
+set block [ord::get_db_block]
+lassign [dbu_box [$block getDieArea]] die_left die_bottom die_right die_top
+lassign [dbu_box [$block getCoreArea]] core_left core_bottom core_right core_top
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+
+# Flow settings
+verdict [expr {$::env(CORE_UTILIZATION) == $target_utilization}] settings/utilization \
+  "CORE_UTILIZATION $::env(CORE_UTILIZATION), target $target_utilization"
+verdict [expr {$::env(CORE_ASPECT_RATIO) == $target_aspect}] settings/aspect \
+  "CORE_ASPECT_RATIO $::env(CORE_ASPECT_RATIO), target $target_aspect"
+verdict [expr {$::env(KEEP_OUT_WIDTH_SHARE) == $keepout_width_share && $::env(KEEP_OUT_HEIGHT_SHARE) == $keepout_height_share}] \
+  settings/keep-out "$::env(KEEP_OUT_WIDTH_SHARE) x $::env(KEEP_OUT_HEIGHT_SHARE), target $keepout_width_share x $keepout_height_share"
+verdict [expr {$::env(MIN_MACRO_CHANNEL) >= $min_channel}] settings/channel \
+  "MIN_MACRO_CHANNEL $::env(MIN_MACRO_CHANNEL), target at least $min_channel"
+verdict [expr {$::env(REGION_DENSITY_LIMIT) <= $density_limit}] settings/density \
+  "REGION_DENSITY_LIMIT $::env(REGION_DENSITY_LIMIT), target at most $density_limit"
+set layer_range "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+verdict [expr {$layer_range eq "[lindex $routing_layers 0]-[lindex $routing_layers end]"}] settings/routing-layers \
+  "signal layers $layer_range, target [lindex $routing_layers 0]-[lindex $routing_layers end]"
+set chain_settings [concat $::env(SCAN_CHAINS_CLK) $::env(SCAN_CHAINS_RING_CLK)]
+set all_chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend all_chains $chain
+}
+verdict [expr {[lsort -integer $chain_settings] eq $all_chains}] settings/chains \
+  "clk chains {$::env(SCAN_CHAINS_CLK)}, ring_clk chains {$::env(SCAN_CHAINS_RING_CLK)}"
+
+# Metal stack
+set metals {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend metals [$layer getName]
+  }
+}
+verdict [expr {[lindex $metals end] eq $top_layer}] stack "routing layers $metals"
+
+# Outline
+set aspect [expr {$die_width / $die_height}]
+verdict [expr {abs($aspect - $target_aspect) < 0.01}] outline \
+  [format "die %.3f x %.3f um, width over height %.4f" $die_width $die_height $aspect]
+
+# Keep-out
+set keepout [list [expr {$die_right - $keepout_width_share * $die_width}] \
+  [expr {$die_top - $keepout_height_share * $die_height}] $die_right $die_top]
+set keepout_area [box_area $keepout]
+
+proc covers {outer inner} {
+  lassign $outer left bottom right top
+  lassign $inner inner_left inner_bottom inner_right inner_top
+  return [expr {$left <= $inner_left + 1e-6 && $bottom <= $inner_bottom + 1e-6 \
+    && $right >= $inner_right - 1e-6 && $top >= $inner_top - 1e-6}]
+}
+
+set hard 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [covers [dbu_box [$blockage getBBox]] $keepout]} {
+    set hard 1
+  }
+}
+verdict $hard keep-out/placement [format "hard blockage over %.3f %.3f %.3f %.3f" {*}$keepout]
+
+foreach metal [lrange $metals 0 end] {
+  set blocked 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $metal && [covers [dbu_box $box] $keepout]} {
+      set blocked 1
+    }
+  }
+  verdict $blocked keep-out/$metal "routing obstruction over the keep-out"
+}
+
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [box_overlap [dbu_box [$inst getBBox]] $keepout] > 0} {
+    lappend intruders [$inst getName]
+  }
+}
+verdict [expr {[llength $intruders] == 0}] keep-out/instances \
+  "[llength $intruders] instances inside [join [lrange $intruders 0 2] {, }]"
+
+set wires 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[box_overlap [dbu_box $box] $keepout] > 0} {
+        incr wires
+      }
+    }
+  }
+}
+verdict [expr {$wires == 0}] keep-out/grid "$wires grid shapes inside"
+
+set rows 0
+foreach row [$block getRows] {
+  if {[box_overlap [dbu_box [$row getBBox]] $keepout] > 0} {
+    incr rows
+  }
+}
+verdict [expr {$rows == 0}] keep-out/rows "$rows rows inside"
+
+# Macros
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+verdict [expr {[llength $macros] == 16}] macros/count "[llength $macros] macros"
+
+set master [$db findMaster $macro_name]
+foreach metal {M1 M2 M3 M4} {
+  set covered 0
+  foreach obstruction [$master getObstructions] {
+    if {[[$obstruction getTechLayer] getName] eq $metal \
+        && [$obstruction xMin] <= 0 && [$obstruction yMin] <= 0 \
+        && [$obstruction xMax] >= [$master getWidth] && [$obstruction yMax] >= [$master getHeight]} {
+      set covered 1
+    }
+  }
+  verdict $covered macros/$metal "$metal blocked over the whole SRAM"
+}
+
+set die_middle [expr {($die_bottom + $die_top) / 2.0}]
+set placement_faults {}
+foreach inst $macros {
+  set name [$inst getName]
+  if {[$inst getMaster] ne $master} {
+    lappend placement_faults "$name is not $macro_name"
+    continue
+  }
+  if {![regexp {g_rep\\?\[(\d+)\\?\][./]u_way(\d+)[./]u_bank(\d+)[./]} $name -> lane way bank]} {
+    lappend placement_faults "$name has no lane, way and bank"
+    continue
+  }
+  set box [dbu_box [$inst getBBox]]
+  set footprint [list [expr {[lindex $box 0] - $halo}] [expr {[lindex $box 1] - $halo}] \
+    [expr {[lindex $box 2] + $halo}] [expr {[lindex $box 3] + $halo}]]
+  set row [expr {[lindex $box 1] > $die_middle ? "north" : "south"}]
+  set unit($lane,$way,$bank) [list $inst $box $footprint $row [$inst getOrient]]
+  if {![covers [list $core_left $core_bottom $core_right $core_top] $footprint]} {
+    lappend placement_faults "$name with its halo leaves the core"
+  }
+  if {[box_overlap $footprint $keepout] > 0} {
+    lappend placement_faults "$name with its halo enters the keep-out"
+  }
+  foreach other $macros {
+    if {$other ne $inst && [box_overlap $footprint [dbu_box [$other getBBox]]] > 0} {
+      lappend placement_faults "$name with its halo overlaps [$other getName]"
+    }
+  }
+}
+verdict [expr {[llength $placement_faults] == 0}] macros/overlap [expr {[llength $placement_faults] ? [join $placement_faults {; }] : "inside the core, clear of each other and of the keep-out"}]
+
+# Rows, orientation and channels
+set expected {north {{0 0} {0 1} {1 0} {1 1}} south {{3 0} {3 1} {2 0} {2 1}}}
+set orientations {north {MY R0} south {R180 MX}}
+set order_faults {}
+set channels {}
+dict for {row pairs} $expected {
+  set previous_right -1e9
+  foreach pair $pairs {
+    lassign $pair lane way
+    if {![info exists unit($lane,$way,0)] || ![info exists unit($lane,$way,1)]} {
+      lappend order_faults "lane $lane way $way lacks a bank"
+      continue
+    }
+    lassign $unit($lane,$way,0) west_inst west_box west_footprint west_row west_orient
+    lassign $unit($lane,$way,1) east_inst east_box east_footprint east_row east_orient
+    if {$west_row ne $row || $east_row ne $row} {
+      lappend order_faults "lane $lane way $way is not in the $row row"
+    }
+    if {[list $west_orient $east_orient] ne [dict get $orientations $row]} {
+      lappend order_faults "lane $lane way $way is $west_orient $east_orient, the $row row wants [dict get $orientations $row]"
+    }
+    if {[lindex $west_box 0] < $previous_right || [lindex $east_box 0] < [lindex $west_box 2]} {
+      lappend order_faults "lane $lane way $way is out of order in the $row row"
+    }
+    set previous_right [lindex $east_box 2]
+    set channel [expr {[lindex $east_footprint 0] - [lindex $west_footprint 2]}]
+    lappend channels [format "%s:%.3f" $lane/$way $channel]
+    verdict [expr {$channel >= $min_channel}] channel/$row/lane$lane/way$way \
+      [format "%.3f um between halos, least %.1f" $channel $min_channel]
+  }
+}
+verdict [expr {[llength $order_faults] == 0}] macros/rows \
+  [expr {[llength $order_faults] ? [join $order_faults {; }] : "north row 0 0 1 1 in MY R0, south row 3 3 2 2 in R180 MX, west to east"}]
+
+if {[info exists unit(1,1,1)] && [info exists unit(2,1,1)]} {
+  set north_east [lindex $unit(1,1,1) 2 2]
+  set south_east [lindex $unit(2,1,1) 2 2]
+  verdict [expr {$north_east <= [lindex $keepout 0] + 1e-6}] macros/north-end \
+    [format "north row ends at %.3f um, keep-out begins at %.3f um" $north_east [lindex $keepout 0]]
+  verdict [expr {abs($south_east - $core_right) < 0.06}] macros/south-end \
+    [format "south row ends at %.3f um, core at %.3f um" $south_east $core_right]
+}
+
+# Utilization
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set inst_master [$inst getMaster]
+  if {[$inst_master isBlock] || [$inst_master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$inst_master getWidth]] * [um [$inst_master getHeight]]}]
+}
+set core_box [list $core_left $core_bottom $core_right $core_top]
+set free [box_area $core_box]
+foreach name [array names unit] {
+  set free [expr {$free - [box_overlap $core_box [lindex $unit($name) 2]]}]
+}
+set free [expr {$free - [box_overlap $core_box $keepout]}]
+set utilization [expr {100.0 * $cell_area / $free}]
+verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
+  [format "%.1f um2 of cells in %.1f um2 free, %.1f%%, target %.0f%% within %.0f points" \
+    $cell_area $free $utilization $target_utilization $utilization_tolerance]
+
+# Region densities
+foreach {name figures} [region_densities $halo] {
+  lassign $figures cells area density
+  verdict [expr {$density < $density_limit}] density/$name [format "%.1f%% of %.1f um2" $density $area]
+}
+
+# Pins
+proc pin_box {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      return [concat [[$box getTechLayer] getName] [dbu_box $box]]
+    }
+  }
+  return {}
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[pin_box [$bterm getName]] eq {}} {
+    lappend unplaced [$bterm getName]
+  }
+}
+verdict [expr {[llength $unplaced] == 0}] pins/placed "[llength $unplaced] pins without a shape"
+
+proc edge_of {box} {
+  global die_left die_bottom die_right die_top
+  lassign $box layer left bottom right top
+  if {abs($left - $die_left) < 1e-6} {return west}
+  if {abs($right - $die_right) < 1e-6} {return east}
+  if {abs($bottom - $die_bottom) < 1e-6} {return south}
+  if {abs($top - $die_top) < 1e-6} {return north}
+  return inside
+}
+
+set band_bottom [lindex $unit(3,0,0) 2 3]
+set port_names [lmap bterm [$block getBTerms] {$bterm getName}]
+set lanes [llength [lsearch -all -regexp $port_names {^lane_req_valid\[}]]
+set request_width [expr {[llength [lsearch -all -regexp $port_names {^lane_req_data\[}]] / $lanes}]
+set response_width [expr {[llength [lsearch -all -regexp $port_names {^lane_rsp_data\[}]] / $lanes}]
+
+proc lane_of {name width} {
+  regexp {\[(\d+)\]$} $name -> index
+  return [expr {[string match *_data* $name] ? $index / $width : $index}]
+}
+
+set side_faults {}
+set lane_span {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [pin_box $name]
+  if {$box eq {}} {
+    continue
+  }
+  set layer [lindex $box 0]
+  set edge [edge_of $box]
+  set y [expr {([lindex $box 2] + [lindex $box 4]) / 2.0}]
+  if {[regexp {^(lane_req_valid|lane_req_data|lane_slot_open)} $name -> kind]} {
+    set want west
+    set layers {M4 M6}
+    set span [list $band_bottom $core_top]
+    set lane [lane_of $name $request_width]
+  } elseif {[regexp {^(lane_rsp_valid|lane_rsp_data)} $name -> kind]} {
+    set want east
+    set layers {M4 M6}
+    set span [list $band_bottom [lindex $keepout 1]]
+    set lane [lane_of $name $response_width]
+  } else {
+    set want south
+    set layers {M5 M7}
+    set span {}
+    set lane ""
+  }
+  if {$edge ne $want || $layer ni $layers} {
+    lappend side_faults "$name on the $edge edge on $layer"
+    continue
+  }
+  if {$span ne {} && ($y < [lindex $span 0] || $y > [lindex $span 1])} {
+    lappend side_faults [format "%s at y %.3f outside %.3f to %.3f" $name $y {*}$span]
+  }
+  if {$lane ne ""} {
+    dict lappend lane_span $want,$lane $y
+  }
+}
+verdict [expr {[llength $side_faults] == 0}] pins/sides \
+  [expr {[llength $side_faults] ? "[llength $side_faults] faults, such as [join [lrange $side_faults 0 2] {; }]" : "requests west and responses east on M4 and M6 beside the band, the rest south on M5 and M7"}]
+
+foreach edge {west east} {
+  set ordered 1
+  for {set lane 1} {$lane < $lanes} {incr lane} {
+    set above [dict get $lane_span $edge,[expr {$lane - 1}]]
+    set below [dict get $lane_span $edge,$lane]
+    if {[tcl::mathfunc::min {*}$above] <= [tcl::mathfunc::max {*}$below]} {
+      set ordered 0
+    }
+  }
+  verdict $ordered pins/$edge-order "lanes 0 to [expr {$lanes - 1}] from north to south"
+}
+
+# Scan chains
+proc is_repeater {cell} {
+  return [regexp {^(BUF|HB|INV|CKINV)} $cell]
+}
+
+proc net_loads {net} {
+  set loads {}
+  if {$net eq "NULL"} {
+    return $loads
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Scan inputs and ports reached from a net through buffers and inverters
+proc scan_reach {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set cell [[$inst getMaster] getName]
+      if {$pin eq "SI"} {
+        lappend found $inst
+      } elseif {[is_repeater $cell]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Whether a net reaches a register's data input through buffers and inverters
+proc feeds_data {net register} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {$inst eq $register && [[$iterm getMTerm] getName] eq "D"} {
+          return 1
+        }
+        if {[is_repeater [[$inst getMaster] getName]]} {
+          lappend next_nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return 0
+}
+
+proc register_clock {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [[$driver getMaster] getName]
+    if {[string match ICG* $cell]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[is_repeater $cell]} {
+      set iterm [$driver findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set chain_domain {}
+foreach chain $::env(SCAN_CHAINS_CLK) {
+  dict set chain_domain $chain clk
+}
+foreach chain $::env(SCAN_CHAINS_RING_CLK) {
+  dict set chain_domain $chain ring_clk
+}
+
+set plain {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {[string match DFF* $cell]} {
+    lappend plain [$inst getName]
+  } elseif {[string match SDF* $cell]} {
+    incr scan_flops
+  }
+}
+verdict [expr {[llength $plain] == 0 && $scan_flops > 0}] scan/flops \
+  "$scan_flops scan flops, [llength $plain] plain flops [join [lrange $plain 0 1] {, }]"
+
+set stitched 0
+set chains_found 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    verdict 0 scan/chain$chain "scan_in\[$chain\] drives nothing"
+    continue
+  }
+  set reached [scan_reach [$bterm getNet]]
+  set domains {}
+  set length 0
+  set fault ""
+  set previous ""
+  while {$fault eq ""} {
+    if {[llength $reached] != 1} {
+      set fault "[llength $reached] scan inputs or ports after [expr {$previous eq {} ? {scan_in} : [$previous getName]}]"
+      break
+    }
+    set next [lindex $reached 0]
+    if {[string match scan_out* $next]} {
+      if {$next ne "scan_out\[$chain\]"} {
+        set fault "ends on $next"
+      }
+      if {$previous ne "" && [regexp {(^|[./])meta(\\?\[\d+\\?\])?(\$|$)} [$previous getName]]} {
+        set fault "ends on synchronizer stage [$previous getName]"
+      }
+      break
+    }
+    if {$previous ne "" && [regexp {(^|[./])meta(\\?\[\d+\\?\])?(\$|$)} [$previous getName]]} {
+      if {![feeds_data [[$previous findITerm QN] getNet] $next]} {
+        set fault "synchronizer stage [$previous getName] is followed by [$next getName]"
+        break
+      }
+    }
+    dict incr domains [register_clock $next]
+    incr length
+    if {$length > 1000000} {
+      set fault "loops"
+      break
+    }
+    set previous $next
+    set reached [scan_reach [[$next findITerm QN] getNet]]
+  }
+  set domain_names [dict keys $domains]
+  set want [expr {[dict exists $chain_domain $chain] ? [dict get $chain_domain $chain] : "none"}]
+  if {$fault eq "" && $domain_names ne [list $want]} {
+    set fault "clocked by {$domain_names}, the settings give $want"
+  }
+  verdict [expr {$fault eq ""}] scan/chain$chain \
+    [expr {$fault eq "" ? "$length flops on $want" : $fault}]
+  incr stitched $length
+  incr chains_found
+}
+verdict [expr {$stitched == $scan_flops}] scan/coverage "$stitched of $scan_flops scan flops in chains"
+
+# Every scan enable follows scan_en through buffers and an even number of inverters
+set enable_faults {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  set inversions 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL" && [llength [$net getBTerms]] == 0} {incr depth} {
+    set input "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [is_repeater [set cell [[[$iterm getInst] getMaster] getName]]]} {
+        set input [[$iterm getInst] findITerm A]
+        incr inversions [regexp {^(INV|CKINV)} $cell]
+      }
+    }
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  if {$net eq "NULL" || [lmap bterm [$net getBTerms] {$bterm getName}] ne "scan_en" || $inversions % 2} {
+    lappend enable_faults [$inst getName]
+  }
+}
+verdict [expr {[llength $enable_faults] == 0}] scan/enable \
+  "[llength $enable_faults] scan enables not driven from scan_en through buffers [join [lrange $enable_faults 0 1] {, }]"
+
+puts "check_floorplan: $failures failed"
+exit [expr {$failures > 0}]
