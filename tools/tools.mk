@@ -20,7 +20,11 @@ LINT_MODELS = tb/models/fakeram_256x128.sv tb/models/icg_model.sv
 LINT_COMMAND = $(SYNTH_TOOL) lint --rules chip --portable --no-async --rising-only --no-latches --no-three-state \
   --top $(DESIGN_NAME) -G LANES=$(LANES) $(addprefix --ours ,$(LINT_MODELS)) $(RTL_FILES)
 
+# Versions, which content stamps include
 SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version)
+PNR_VERSION = $(shell $(PNR_TOOL) -version)
+SIM_VERSION = $(shell $(SIM_TOOL) --version)
+EQUIV_VERSION = $(shell $(EQUIV_TOOL) --version)
 
 # A constraint that synthesis could not apply fails the run
 SYNTH_LOG_CHECK = ! grep -n 'Warning: \[SDC-' $(SYNTH_DIR)/synth.log
