@@ -23,7 +23,7 @@ build:
 # file date alone. A missing input fails here.
 %.stamp: FORCE | build
 	@mkdir -p $(@D)
-	@{ printf '%s\n' '$(STAMP_SETTINGS)'; sha256sum $(STAMP_FILES); } > $@.next
+	@{ printf '%s\n' '$(subst ','\'',$(STAMP_SETTINGS))'; sha256sum $(STAMP_FILES); } > $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$@: inputs changed"; fi
 
 FORCE:
