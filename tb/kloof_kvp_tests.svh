@@ -1,0 +1,1363 @@
+// Test sequences of the Kloof-KVP testbench, one task a run
+
+  // Background threads share one stop flag
+  bit background_stop = 1'b0;
+  int background_running = 0;
+
+  task stop_background();
+    background_stop = 1'b1;
+    while (background_running > 0) begin
+      @(core_tick);
+    end
+    background_stop = 1'b0;
+  endtask
+
+  // A request on every lane whose status the test names, checked against the
+  // model as well so that the case is really the one intended
+  task lookup_expect(request_t request, bit [3:0] status);
+    if (table_model.lookup(request) != status) begin
+      fail($sformatf("test case gives status %0d in the model, not %0d", table_model.lookup(request), status));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      request[REQ_TAG_HI:REQ_TAG_LO] = next_tag;
+      next_tag = next_tag + 28'd1;
+      lane_queue[lane].push_back(request);
+    end
+    wait_lanes();
+  endtask
+
+  // Random maintenance on a pool of indexes until stopped
+  task maintenance_thread(index_t pool [$], int max_gap);
+    background_running++;
+    while (!background_stop) begin
+      index_t index;
+      int choice;
+      core_cycles(random_below(max_gap + 1));
+      if (background_stop) begin
+        break;
+      end
+      index = pool[random_below(pool.size())];
+      choice = random_below(100);
+      if (choice < 60) begin
+        issue(OP_INSERT, random_entry(index));
+      end else if (choice < 95) begin
+        entry_t e;
+        e = '0;
+        e[ENT_INDEX_HI:ENT_INDEX_LO] = index;
+        e[ENT_GEN_HI:ENT_GEN_LO] = random32();
+        if (table_model.keys.exists(index) && random_below(100) < 80) begin
+          e[ENT_GEN_HI:ENT_GEN_LO] = entry_generation(table_model.keys[index]);
+        end
+        issue(OP_INVALIDATE, e);
+      end else begin
+        bit [3:0] opcode;
+        opcode = random32();
+        if (opcode == OP_INSERT || opcode == OP_INVALIDATE) begin
+          opcode = 4'hf;
+        end
+        issue(opcode, random_entry(index));
+      end
+      wait_commands();
+    end
+    background_running--;
+  endtask
+
+  // Ring reads of random registers until stopped
+  task ring_thread();
+    background_running++;
+    while (!background_stop) begin
+      bit [31:0] value;
+      int choice;
+      choice = random_below(10);
+      if (choice < 6) begin
+        ring_read(8'(RA_COUNTER_FIRST + random_below(COUNTERS)), value);
+      end else if (choice < 8) begin
+        ring_read(8'(random_below(RA_SEED_LAST + 1)), value);
+      end else if (choice < 9) begin
+        ring_read(RA_STATUS, value);
+      end else begin
+        ring_read(RA_INFO, value);
+      end
+      ring_cycles(random_below(4));
+    end
+    background_running--;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained traffic on every lane in every cycle, with maintenance and ring
+  // reads going on. The long form runs until lane 0's accepted count crosses
+  // 0x0000ffff and reads it through the crossing.
+
+  task test_workload(bit long_run);
+    index_t pool [$];
+    longint start_cycle;
+    longint start_accepted;
+    longint frames;
+    longint checks_per_kcycle;
+
+    bring_up();
+    pool = safe_pool(table_model.seeds, 48, 8, pool);
+    foreach (pool[i]) begin
+      if (i < 40) begin
+        issue(OP_INSERT, random_entry(pool[i]));
+      end
+    end
+    wait_commands();
+
+    traffic_pool = pool;
+    traffic_absent_pct = 10;
+    traffic_on = 1'b1;
+    fork
+      maintenance_thread(pool, 24);
+      ring_thread();
+    join_none
+
+    frame_align(0);
+    start_cycle = cycle + 1;
+    start_accepted = accepted_total;
+
+    if (!long_run) begin
+      frames = 500;
+      core_cycles(frames * FRAME);
+    end else begin
+      bit [31:0] value;
+      bit [31:0] previous;
+      bit seen_below;
+      bit seen_above;
+      core_cycles(FRAME);
+      while (count_low[CNT_ACCEPT] < 64'h0000_ff00) begin
+        core_cycles(FRAME);
+      end
+      stop_background();
+      seen_below = 1'b0;
+      seen_above = 1'b0;
+      previous = 0;
+      while (count_low[CNT_ACCEPT] < 64'h0001_0300) begin
+        ring_read(RA_COUNTER_FIRST + CNT_ACCEPT, value);
+        if (value < previous) begin
+          fail($sformatf("lane 0 accepted count went back from %h to %h", previous, value));
+        end
+        previous = value;
+        seen_below = seen_below || (value >= 32'h0000_ff00 && value <= 32'h0000_ffff);
+        seen_above = seen_above || (value >= 32'h0001_0000 && value <= 32'h0001_0300);
+      end
+      if (!seen_below || !seen_above) begin
+        fail("ring reads did not see lane 0's count on both sides of 0x0000ffff");
+      end
+      while ((cycle + 1 - start_cycle) % FRAME != 0) begin
+        @(core_tick);
+      end
+      frames = (cycle + 1 - start_cycle) / FRAME;
+    end
+
+    checks_per_kcycle = (accepted_total - start_accepted) * 1000 / (frames * FRAME);
+    $display("FIGURE checks_per_kcycle %0d", checks_per_kcycle);
+    $display("FIGURE cycles %0d", frames * FRAME);
+    if (checks_per_kcycle < 3750) begin
+      fail($sformatf("%0d checks per 1,000 cycles, below four lanes at 15 of 16 cycles", checks_per_kcycle));
+    end
+
+    traffic_on = 1'b0;
+    stop_background();
+    wait_lanes();
+    wait_commands();
+    settle();
+    check_counters_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // One request trace, played once with maintenance idle and once, after a core
+  // reset and the same table set-up, with maintenance moving entries; every
+  // response must come in the same cycle with the same data.
+
+  entry_t timing_entries [$];
+
+  task timing_setup();
+    foreach (timing_entries[i]) begin
+      issue(OP_INSERT, timing_entries[i]);
+    end
+    wait_commands();
+    settle();
+  endtask
+
+  task test_timing();
+    index_t trace_keys [$];
+    index_t absent [$];
+    index_t movers [$];
+    index_t others [$];
+    record_t first [$];
+    int trace_length;
+
+    bring_up();
+
+    // Four bucket pairs, each with two trace keys and two maintenance keys
+    for (int g = 0; g < 4; g++) begin
+      index_t group [$];
+      group = indexes_at(table_model.seeds, random_bucket(), random_bucket(), 4, group);
+      trace_keys.push_back(group[0]);
+      trace_keys.push_back(group[1]);
+      movers.push_back(group[2]);
+      movers.push_back(group[3]);
+    end
+    trace_keys = spread_indexes(table_model.seeds, 8, trace_keys);
+    for (int i = 0; i < 8; i++) begin
+      absent.push_back(random32());
+    end
+    others = spread_indexes(table_model.seeds, 6, others);
+    foreach (trace_keys[i]) begin
+      timing_entries.push_back(random_entry(trace_keys[i]));
+    end
+    timing_setup();
+
+    // The trace
+    trace_length = 1200;
+    schedule.delete();
+    for (int c = 0; c < trace_length; c++) begin
+      schedule_t word;
+      for (int lane = 0; lane < LANES; lane++) begin
+        index_t index;
+        word.valid[lane] = random_below(100) < 92;
+        index = (random_below(100) < 80) ? trace_keys[random_below(trace_keys.size())]
+                                          : absent[random_below(absent.size())];
+        word.request[lane] = request_for(index, random_below(8));
+      end
+      schedule.push_back(word);
+    end
+
+    // First pass, maintenance idle
+    begin
+      schedule_t saved [$];
+      saved = schedule;
+      frame_align(0);
+      record_log.delete();
+      record_start = cycle + 1;
+      record_active = 1'b1;
+      schedule_active = 1'b1;
+      while (schedule.size() > 0) begin
+        @(core_tick);
+      end
+      schedule_active = 1'b0;
+      wait_lanes();
+      record_active = 1'b0;
+      first = record_log;
+      schedule = saved;
+    end
+
+    // Same set-up after a core reset
+    core_reset();
+    wait_core_open();
+    timing_setup();
+
+    // Second pass with maintenance that kicks the trace keys around
+    frame_align(0);
+    record_log.delete();
+    record_start = cycle + 1;
+    record_active = 1'b1;
+    schedule_active = 1'b1;
+    fork
+      begin
+        background_running++;
+        while (!background_stop) begin
+          bit [31:0] value;
+          int choice;
+          index_t index;
+          choice = random_below(100);
+          if (choice < 45) begin
+            index = movers[random_below(movers.size())];
+            if (table_model.keys.exists(index)) begin
+              invalidate(index, entry_generation(table_model.keys[index]));
+            end else begin
+              insert(random_entry(index));
+            end
+          end else if (choice < 65) begin
+            insert(random_entry(others[random_below(others.size())]));
+          end else if (choice < 75) begin
+            invalidate(others[random_below(others.size())], random32());
+          end else if (choice < 85) begin
+            bit [3:0] code;
+            command(4'h0, random_entry(movers[0]), code, CPL_BAD_OPCODE);
+          end else begin
+            core_cycles(random_below(3 * FRAME));
+          end
+        end
+        background_running--;
+      end
+      begin
+        bit [31:0] value;
+        background_running++;
+        ring_write(RA_STATUS, 32'h6);
+        ring_write(RA_CONTROL, 32'h1);
+        while (!background_stop) begin
+          ring_read(RA_STATUS, value);
+          ring_read(8'(RA_COUNTER_FIRST + random_below(COUNTERS)), value);
+        end
+        background_running--;
+      end
+    join_none
+    while (schedule.size() > 0) begin
+      @(core_tick);
+    end
+    schedule_active = 1'b0;
+    wait_lanes();
+    record_active = 1'b0;
+    stop_background();
+    wait_commands();
+
+    // Compare the two passes
+    if (record_log.size() != first.size()) begin
+      fail($sformatf("timing: %0d responses with maintenance, %0d without", record_log.size(), first.size()));
+    end
+    for (int i = 0; i < first.size() && i < record_log.size(); i++) begin
+      if (record_log[i] != first[i]) begin
+        fail($sformatf("timing: response %0d differs: cycle %0d lane %0d data %h with maintenance, cycle %0d lane %0d data %h without",
+                       i, record_log[i].offset, record_log[i].lane, record_log[i].response,
+                       first[i].offset, first[i].lane, first[i].response));
+        break;
+      end
+    end
+    $display("BENCH timing: %0d responses compared", first.size());
+    if (first.size() < trace_length) begin
+      fail("timing: trace too short");
+    end
+
+    settle();
+    check_counters_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core resets: mid-traffic, at minimum length and random offsets, first access
+  // after the clear, a commit across a reset, and resets in each cycle of a
+  // commit and of the snapshot crossing
+
+  task test_reset_core();
+    seed_set_t a;
+    index_t keys [$];
+    bit taken;
+    bit [31:0] value;
+    int iterations;
+
+    bring_up();
+    a = random_seed_set(8'd32);
+
+    // Mid-traffic, three times
+    for (int round = 0; round < 3; round++) begin
+      index_t pool [$];
+      pool = safe_pool(table_model.seeds, 10, 2, pool);
+      foreach (pool[i]) begin
+        issue(OP_INSERT, random_entry(pool[i]));
+      end
+      wait_commands();
+      ring_write(8'd5, 32'h00a5_5a00 + round);
+      traffic_pool = pool;
+      traffic_on = 1'b1;
+      fork
+        maintenance_thread(pool, 8);
+        ring_thread();
+      join_none
+      core_cycles(100 + random_below(400));
+      #(random_below(int'(core_period_ps)) / 1000.0);
+      core_reset();
+      traffic_on = 1'b0;
+      background_stop = 1'b1;
+
+      // Requests wait on every lane and a command on the port, so that each is
+      // taken in the first cycle that the design opens
+      lookup_all_lanes(pool[0], 0);
+      lookup_all_lanes(pool[1], 0);
+      issue(OP_INSERT, random_entry(pool[2]));
+      wait_core_open();
+      stop_background();
+      wait_lanes();
+      wait_commands();
+      check_index(pool[2]);
+      ring_read(8'd5, value);
+      if (value != 32'h00a5_5a00 + round) begin
+        fail($sformatf("seed row 5 reads %h after a core reset alone", value));
+      end
+      empty_table();
+    end
+
+    // A commit started during a core reset is answered after the clear, and
+    // lookups go in right after the reset
+    write_shadow(a);
+    ring_write(RA_STATUS, 32'h6);
+    fork
+      core_reset();
+      begin
+        core_cycles(6);
+        ring_write(RA_CONTROL, 32'h1);
+      end
+    join
+    for (int i = 0; i < 4; i++) begin
+      lookup_all_lanes(random32(), 0);
+    end
+    wait_core_open();
+    wait_lanes();
+    wait_commit(taken);
+    if (!taken) begin
+      fail("commit started during a core reset was not taken after the clear");
+    end
+    verify_seeds(reset_seed_set());
+
+    // A core reset in each cycle of a commit
+    iterations = 48;
+    for (int k = 0; k < iterations; k++) begin
+      ring_write(RA_STATUS, 32'h6);
+      fork
+        ring_write(RA_CONTROL, 32'h1);
+        begin
+          @(commit_started);
+          core_cycles(k);
+          #(random_below(int'(core_period_ps)) / 1000.0);
+          core_reset();
+        end
+      join
+      wait_core_open();
+      wait_commit(taken);
+      core_cycles(2 * FRAME);
+      verify_seeds(table_model.seeds == a ? reset_seed_set() : a);
+      if (table_model.seeds == a && !taken) begin
+        fail("core holds the committed seeds but the ring reports the commit refused");
+      end
+    end
+
+    // A core reset in each cycle of the snapshot crossing, with counts that move
+    // before it
+    for (int k = 0; k < 40; k++) begin
+      longint held_count;
+      traffic_pool = keys;
+      traffic_on = 1'b1;
+      core_cycles(30 + random_below(30));
+      traffic_on = 1'b0;
+      wait_lanes();
+      held_count = count_low[CNT_ACCEPT];
+      @(ring_tick);
+      core_cycles(k);
+      #(random_below(int'(core_period_ps)) / 1000.0);
+      core_reset();
+      wait_core_open();
+      ring_read(RA_COUNTER_FIRST + CNT_ACCEPT, value);
+      if (value != 0 && value != 32'(held_count)) begin
+        fail($sformatf("lane 0 count reads %0d after a core reset, the core held %0d and then 0", value, held_count));
+      end
+    end
+    check_counters_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ring resets: mid-traffic, first frames after the reset, a frame cut by a
+  // reset, and resets in each cycle of a commit and of the snapshot crossing
+
+  task test_reset_ring();
+    seed_set_t a;
+    seed_set_t target;
+    bit taken;
+    bit [31:0] value;
+    index_t pool [$];
+
+    bring_up();
+    a = random_seed_set(8'd20);
+    commit_seeds(a, taken);
+    if (!taken) begin
+      fail("commit into an empty table refused");
+    end
+
+    // Mid-traffic, core keeps working
+    pool = safe_pool(table_model.seeds, 12, 2, pool);
+    foreach (pool[i]) begin
+      issue(OP_INSERT, random_entry(pool[i]));
+    end
+    wait_commands();
+    traffic_pool = pool;
+    traffic_on = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      fork
+        maintenance_thread(pool, 8);
+        ring_thread();
+      join_none
+      ring_cycles(20 + random_below(40));
+      #(random_below(int'(ring_period_ps)) / 1000.0);
+      ring_reset();
+      stop_background();
+      ring_queue.delete();
+      wait_ring_open();
+      ring_read(8'd0, value);
+      if (value != {8'd0, SEED_RESET[23:0]}) begin
+        fail($sformatf("seed row 0 reads %h after a ring reset", value));
+      end
+      ring_read(RA_KICK_BOUND, value);
+      if (value != 32'(KICK_BOUND_RESET)) begin
+        fail($sformatf("kick bound reads %h after a ring reset", value));
+      end
+    end
+    traffic_on = 1'b0;
+    wait_lanes();
+    empty_table();
+    verify_seeds(reset_seed_set());
+
+    // The first frame after a reset is passed on undecoded; the first after an
+    // idle cycle is served
+    for (int round = 0; round < 2; round++) begin
+      fork
+        ring_reset();
+        begin
+          // The tick held_count the node leaves reset
+          do begin
+            @(ring_tick);
+          end while (ring_rst_n == 1'b0 || !(ring_sync1 && !ring_sync2));
+          if (round == 0) begin
+            void'(ring_frame({RING_NODE_DEFAULT, 1'b1, 1'b0, 14'd0, 8'd0}, 32'h0012_3456));
+          end else begin
+            ring_queue.push_back('{1'b0, 32'd0, 0});
+            void'(ring_frame({RING_NODE_DEFAULT, 1'b1, 1'b0, 14'd0, 8'd0}, 32'h0012_3456));
+          end
+        end
+      join
+      ring_cycles(6);
+      ring_read(8'd0, value);
+      if (round == 0 && value != {8'd0, SEED_RESET[23:0]}) begin
+        fail("a write frame in the first cycle after a ring reset was decoded");
+      end
+      if (round == 1 && value != 32'h0012_3456) begin
+        fail("a write frame after the first idle cycle following a ring reset was not served");
+      end
+    end
+
+    // Frames cut by a reset between header and data: no register changes, and
+    // no commit starts
+    for (int round = 0; round < 3; round++) begin
+      bit [7:0] address;
+      address = (round == 0) ? RA_KICK_BOUND : (round == 1) ? RA_CONTROL : 8'd3;
+      fork
+        begin
+          ring_queue.push_back('{1'b1, {RING_NODE_DEFAULT, 1'b1, 1'b0, 14'd0, address}, 0});
+          ring_cycles(1);
+          ring_reset();
+        end
+        begin
+          // The data word arrives right after the reset ends
+          ring_cycles(2);
+          while (ring_rst_n == 1'b0) begin
+            @(ring_tick);
+          end
+          ring_cycles(round);
+          ring_queue.push_back('{1'b1, 32'hffff_ffff, 0});
+          ring_queue.push_back('{1'b0, 32'd0, 0});
+        end
+      join
+      wait_ring_open();
+      ring_cycles(4);
+      ring_read(address, value);
+      if (address == RA_KICK_BOUND && value != 32'(KICK_BOUND_RESET)) begin
+        fail($sformatf("kick bound reads %h after a frame cut by a ring reset", value));
+      end
+      if (address == 8'd3 && value != {8'd0, SEED_RESET[4*24-1:3*24]}) begin
+        fail($sformatf("seed row 3 reads %h after a frame cut by a ring reset", value));
+      end
+      ring_read(RA_STATUS, value);
+      if (value[2:0] != 3'b000) begin
+        fail($sformatf("status %h after a control frame cut by a ring reset", value));
+      end
+    end
+    core_cycles(2 * FRAME);
+    if (commit_flight) begin
+      fail("a cut frame started a commit");
+    end
+
+    // A ring reset in each half cycle of a commit
+    for (int k = 0; k < 32; k++) begin
+      seed_set_t previous;
+      previous = table_model.seeds;
+      target = reset_seed_set();
+      // A row whose change no index trio can show is drawn again
+      do begin
+        target.way0[23:0] = random32();
+      end while (!seeds_apart(target, previous));
+      target.kick_bound = 8'(1 + random_below(40));
+      ring_write(8'd0, {8'd0, target.way0[23:0]});
+      ring_write(RA_KICK_BOUND, {24'd0, target.kick_bound});
+      ring_write(RA_STATUS, 32'h6);
+      fork
+        ring_write(RA_CONTROL, 32'h1);
+        begin
+          @(commit_started);
+          #((k * ring_period_ps / 2 + random_below(int'(ring_period_ps / 2))) / 1000.0);
+          ring_reset();
+        end
+      join
+      wait_ring_open();
+      core_cycles(4 * FRAME);
+      ring_read(RA_STATUS, value);
+      if (value[2:0] != 3'b000) begin
+        fail($sformatf("status %h after a ring reset", value));
+      end
+      verify_seeds(table_model.seeds == target ? previous : target);
+    end
+
+    // A ring reset in each cycle of the snapshot crossing
+    traffic_pool = pool;
+    for (int k = 0; k < 40; k++) begin
+      traffic_on = 1'b1;
+      core_cycles(20 + random_below(20));
+      traffic_on = 1'b0;
+      ring_cycles(k % 20);
+      #(random_below(int'(ring_period_ps)) / 1000.0);
+      ring_reset();
+      wait_ring_open();
+      ring_read(RA_COUNTER_FIRST + CNT_ACCEPT, value);
+      ring_read(RA_COUNTER_FIRST + CNT_FAULT, value);
+      ring_read(RA_STATUS, value);
+    end
+    wait_lanes();
+    check_counters_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Both resets, together and overlapping, at random offsets
+
+  task test_reset_both();
+    seed_set_t a;
+    bit taken;
+    bit [31:0] value;
+
+    bring_up();
+    for (int round = 0; round < 8; round++) begin
+      index_t pool [$];
+      int mode;
+      real gap;
+      a = random_seed_set(8'(1 + random_below(60)));
+      commit_seeds(a, taken);
+      if (!taken) begin
+        fail("commit into an empty table refused");
+      end
+      pool = safe_pool(table_model.seeds, 8, 2, pool);
+      foreach (pool[i]) begin
+        issue(OP_INSERT, random_entry(pool[i]));
+      end
+      wait_commands();
+      traffic_pool = pool;
+      traffic_on = 1'b1;
+      fork
+        maintenance_thread(pool, 8);
+        ring_thread();
+      join_none
+      core_cycles(50 + random_below(200));
+      #(random_below(int'(core_period_ps)) / 1000.0);
+
+      mode = round % 4;
+      gap = random_below(20000) / 1000.0;
+      case (mode)
+        0: fork
+          core_reset();
+          ring_reset();
+        join
+        1: fork
+          ring_reset();
+          begin
+            #(gap);
+            core_reset();
+          end
+        join
+        2: fork
+          core_reset(CORE_RESET_NS + 30.0);
+          begin
+            #(gap);
+            ring_reset();
+          end
+        join
+        default: fork
+          core_reset();
+          begin
+            #(CORE_RESET_NS - 4.0);
+            ring_reset();
+          end
+        join
+      endcase
+      traffic_on = 1'b0;
+      background_stop = 1'b1;
+      lookup_all_lanes(pool[0], 0);
+      wait_core_open();
+      stop_background();
+      ring_queue.delete();
+      wait_ring_open();
+      wait_lanes();
+      wait_commands();
+      ring_read(8'd9, value);
+      if (value != {8'd0, SEED_RESET[10*24-1:9*24]}) begin
+        fail($sformatf("seed row 9 reads %h after both resets", value));
+      end
+      // A command still waiting at the reset is taken after it
+      empty_table();
+      verify_seeds(a);
+    end
+    check_counters_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Table cases: lookups of every status and bound, update, invalidate of an
+  // absent index and of a wrong generation, bit 75 clear, bad opcodes, a word
+  // overwritten with zeros (DR-3), requests in closed slots, the kick bound
+  // reached, a full stash and an update in the stash
+
+  task test_table();
+    index_t spread [$];
+    entry_t e;
+    entry_t zero;
+    request_t r;
+    bit [3:0] code;
+    longint ignored_before;
+
+    bring_up();
+    spread = spread_indexes(table_model.seeds, 8, spread);
+    // Statuses and bounds
+    e = make_entry(spread[0], 8'h5c, 16'h1234, 4'b0101, 48'h0000_1000_0000, 27'h100);
+    insert(e, CPL_INSERTED);
+    lookup_expect(make_request(0, spread[0], 8'h5c, 16'h1234, 4'b0101, 48'h0000_1000_0000, 32'h100), ST_SUCCESS);
+    lookup_expect(make_request(0, spread[0], 8'h5c, 16'h1234, 4'b0000, 48'h0000_1000_0100, 32'h0), ST_SUCCESS);
+    lookup_expect(make_request(0, spread[0], 8'h5c, 16'h1234, 4'b0001, 48'h0000_1000_00ff, 32'h1), ST_SUCCESS);
+    lookup_expect(make_request(0, spread[0], 8'h5c, 16'h1234, 4'b0001, 48'h0000_1000_00ff, 32'h2), ST_OUT_OF_BOUNDS);
+    lookup_expect(make_request(0, spread[0], 8'h5c, 16'h1234, 4'b0001, 48'h0000_0fff_ffff, 32'h1), ST_OUT_OF_BOUNDS);
+    lookup_expect(make_request(0, spread[0], 8'h5c, 16'h1234, 4'b0001, 48'h0000_1000_0000, 32'hffff_ffff), ST_OUT_OF_BOUNDS);
+    lookup_expect(make_request(0, spread[0], 8'h5c, 16'h1234, 4'b0010, 48'h0000_1000_0000, 32'h1), ST_NO_RIGHTS);
+    lookup_expect(make_request(0, spread[0], 8'h5c, 16'h1235, 4'b0010, 48'h0000_0000_0000, 32'h1), ST_WRONG_PD);
+    lookup_expect(make_request(0, spread[0], 8'h5d, 16'h1235, 4'b0010, 48'h0000_0000_0000, 32'h1), ST_WRONG_GEN);
+    lookup_expect(make_request(0, spread[1], 8'h5c, 16'h1234, 4'b0101, 48'h0000_1000_0000, 32'h1), ST_NO_ENTRY);
+
+    // A region that ends past 2^48 needs the 49th bit
+    e = make_entry(spread[1], 8'h01, 16'hbeef, 4'b1111, 48'hffff_ffff_f000, 27'h7ff_ffff);
+    insert(e, CPL_INSERTED);
+    lookup_expect(make_request(0, spread[1], 8'h01, 16'hbeef, 4'b1111, 48'hffff_ffff_fff0, 32'h1000), ST_SUCCESS);
+    lookup_expect(make_request(0, spread[1], 8'h01, 16'hbeef, 4'b1000, 48'hffff_ffff_f000, 32'h07ff_ffff), ST_SUCCESS);
+    lookup_expect(make_request(0, spread[1], 8'h01, 16'hbeef, 4'b1000, 48'hffff_ffff_f000, 32'h0800_0000), ST_OUT_OF_BOUNDS);
+    lookup_expect(make_request(0, spread[1], 8'h01, 16'hbeef, 4'b1000, 48'hffff_ffff_ffff, 32'hffff_ffff), ST_OUT_OF_BOUNDS);
+    lookup_expect(make_request(0, spread[1], 8'h01, 16'hbeef, 4'b1000, 48'h0000_0000_0000, 32'h0), ST_OUT_OF_BOUNDS);
+
+    // Update of a present index: every field changes, the generation too
+    e = make_entry(spread[0], 8'h77, 16'h4321, 4'b1010, 48'h0000_2000_0000, 27'h10);
+    insert(e, CPL_UPDATED);
+    lookup_expect(make_request(0, spread[0], 8'h5c, 16'h4321, 4'b1010, 48'h0000_2000_0000, 32'h1), ST_WRONG_GEN);
+    lookup_expect(make_request(0, spread[0], 8'h77, 16'h4321, 4'b1010, 48'h0000_2000_0000, 32'h10), ST_SUCCESS);
+
+    // Invalidate of an absent index and of a wrong generation change nothing
+    invalidate(spread[2], 8'h00, CPL_NOT_FOUND);
+    invalidate(spread[0], 8'h5c, CPL_NOT_FOUND);
+    lookup_expect(make_request(0, spread[0], 8'h77, 16'h4321, 4'b1000, 48'h0000_2000_0008, 32'h8), ST_SUCCESS);
+    invalidate(spread[0], 8'h77, CPL_INVALIDATED);
+    lookup_expect(make_request(0, spread[0], 8'h77, 16'h4321, 4'b1000, 48'h0000_2000_0008, 32'h8), ST_NO_ENTRY);
+    invalidate(spread[0], 8'h77, CPL_NOT_FOUND);
+
+    // Insert with bit 75 clear stores the entry valid
+    e = make_entry(spread[2], 8'h33, 16'h0001, 4'b0001, 48'h100, 27'h100);
+    e[ENT_VALID] = 1'b0;
+    insert(e, CPL_INSERTED);
+    lookup_expect(make_request(0, spread[2], 8'h33, 16'h0001, 4'b0001, 48'h100, 32'h100), ST_SUCCESS);
+
+    // Bad opcodes
+    for (int op = 0; op < 16; op++) begin
+      if (op != OP_INSERT && op != OP_INVALIDATE) begin
+        command(4'(op), random_entry(spread[3]), code, CPL_BAD_OPCODE);
+      end
+    end
+    lookup_expect(make_request(0, spread[3], 8'h0, 16'h0, 4'h0, 48'h0, 32'h0), ST_NO_ENTRY);
+
+    // DR-3: words of ones overwritten with zeros
+    e = make_entry(spread[3], 8'hff, 16'hffff, 4'hf, 48'hffff_ffff_ffff, 27'h7ff_ffff);
+    insert(e, CPL_INSERTED);
+    zero = make_entry(spread[3], 8'h00, 16'h0000, 4'h0, 48'h0, 27'h0);
+    insert(zero, CPL_UPDATED);
+    lookup_expect(make_request(0, spread[3], 8'h00, 16'h0000, 4'h0, 48'h0, 32'h0), ST_SUCCESS);
+    lookup_expect(make_request(0, spread[3], 8'h00, 16'h0000, 4'h1, 48'h0, 32'h0), ST_NO_RIGHTS);
+    lookup_expect(make_request(0, spread[3], 8'h00, 16'h0000, 4'h0, 48'h0, 32'h1), ST_OUT_OF_BOUNDS);
+    invalidate(spread[3], 8'h00, CPL_INVALIDATED);
+    lookup_expect(make_request(0, spread[3], 8'h00, 16'h0000, 4'h0, 48'h0, 32'h0), ST_NO_ENTRY);
+    insert(e, CPL_INSERTED);
+    invalidate(spread[3], 8'hff, CPL_INVALIDATED);
+    lookup_expect(make_request(0, spread[3], 8'hff, 16'hffff, 4'h0, 48'h1, 32'h0), ST_NO_ENTRY);
+    e = make_entry(24'h000000, 8'h00, 16'h0000, 4'h0, 48'h0, 27'h0);
+    insert(e);
+    lookup_expect(make_request(0, 24'h000000, 8'h00, 16'h0000, 4'h0, 48'h0, 32'h0), ST_SUCCESS);
+    invalidate(24'h000000, 8'h00, CPL_INVALIDATED);
+    lookup_expect(make_request(0, 24'h000000, 8'h00, 16'h0000, 4'h0, 48'h0, 32'h0), ST_NO_ENTRY);
+
+    // Requests only in closed slots are ignored and counted
+    ignored_before = count_low[CNT_IGNORED];
+    frame_align(0);
+    for (int c = 0; c < 10 * FRAME; c++) begin
+      schedule_t word;
+      word.valid = (c % FRAME == 15) ? '1 : '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        word.request[lane] = request_for(spread[2], 0);
+      end
+      schedule.push_back(word);
+    end
+    schedule_active = 1'b1;
+    while (schedule.size() > 0) begin
+      @(core_tick);
+    end
+    schedule_active = 1'b0;
+    core_cycles(LATE_LIMIT + 2);
+    if (count_low[CNT_IGNORED] - ignored_before != 10 * LANES) begin
+      fail($sformatf("%0d requests counted ignored, the test sent %0d in closed slots",
+                     count_low[CNT_IGNORED] - ignored_before, 10 * LANES));
+    end
+    check_counters_quiet();
+
+    // Both buckets full: stash, the kick bound reached, then a full stash
+    empty_table();
+    begin
+      index_t groups [5][$];
+      for (int g = 0; g < 5; g++) begin
+        groups[g] = indexes_at(table_model.seeds, random_bucket(), random_bucket(), 3, groups[g]);
+      end
+      insert(random_entry(groups[0][0]), CPL_INSERTED);
+      insert(random_entry(groups[0][1]), CPL_INSERTED);
+      insert(random_entry(groups[0][2]), CPL_STASHED);
+      settle();
+      if (table_model.stuck_count() != 1 || table_model.kicks != table_model.bound()) begin
+        fail($sformatf("model: %0d stuck after %0d kicks", table_model.stuck_count(), table_model.kicks));
+      end
+      check_all_keys();
+      check_counters_quiet();
+
+      // An update of the index held in the stash
+      for (int s = 0; s < STASH_ENTRIES; s++) begin
+        if (table_model.stash_used[s]) begin
+          e = random_entry(entry_index(table_model.stash_entry[s]));
+          insert(e, CPL_UPDATED);
+          check_index(entry_index(e));
+        end
+      end
+
+      for (int g = 1; g < 4; g++) begin
+        insert(random_entry(groups[g][0]), CPL_INSERTED);
+        insert(random_entry(groups[g][1]), CPL_INSERTED);
+        insert(random_entry(groups[g][2]), CPL_STASHED);
+        settle();
+      end
+      insert(random_entry(groups[4][0]), CPL_INSERTED);
+      insert(random_entry(groups[4][1]), CPL_INSERTED);
+      insert(random_entry(groups[4][2]), CPL_FULL);
+      check_index(groups[4][2]);
+      check_all_keys();
+      check_counters_quiet();
+      empty_table();
+      check_counters_quiet();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-1: a commit at every cycle offset from -20 to +20 around the first
+  // insert into an empty table, then lookups on every lane and an invalidate
+
+  task test_commit();
+    seed_set_t sets [2];
+    seed_set_t changed;
+    index_t spread [$];
+    bit taken;
+    bit [31:0] value;
+    int which;
+
+    bring_up();
+    sets[0] = random_seed_set(8'd32);
+    sets[1] = random_seed_set(8'd32);
+
+    for (int k = -20; k <= 20; k++) begin
+      seed_set_t target;
+      seed_set_t previous;
+      index_t index;
+      entry_t e;
+      longint write_ps;
+
+      target = (table_model.seeds == sets[0]) ? sets[1] : sets[0];
+      write_shadow(target);
+      ring_write(RA_STATUS, 32'h6);
+      index = random32();
+      e = random_entry(index);
+
+      // The control write lands at the end of its data cycle, seven ring
+      // cycles after this tick; the insert is placed k core cycles from there
+      @(ring_tick);
+      write_ps = now_ps() + ring_period_ps / 2 + 7 * ring_period_ps;
+      for (int i = 0; i < 5; i++) begin
+        ring_queue.push_back('{1'b0, 32'd0, 0});
+      end
+      void'(ring_frame({RING_NODE_DEFAULT, 1'b1, 1'b0, 14'd0, RA_CONTROL}, 32'h1));
+      while (now_ps() + core_period_ps < write_ps + k * core_period_ps) begin
+        @(core_tick);
+      end
+      previous = table_model.seeds;
+      issue(OP_INSERT, e);
+      wait_commands();
+      wait_commit(taken);
+
+      check_index(index);
+      invalidate(index, entry_generation(e), CPL_INVALIDATED);
+      check_index(index);
+
+      // A commit taken in the very slot that the insert was taken in cannot be
+      // seen at mnt_cmd_ready; the probe then tells which seeds the core holds
+      if (!table_model.seeds_known) begin
+        verify_seeds(table_model.seeds == previous ? target : previous);
+      end
+    end
+    verify_seeds(table_model.seeds == sets[0] ? sets[1] : sets[0]);
+
+    // Refused with an entry in the table, and bits 1 and 2 clear by writing ones
+    spread = spread_indexes(table_model.seeds, 1, spread);
+    insert(random_entry(spread[0]), CPL_INSERTED);
+    write_shadow(sets[0]);
+    ring_write(RA_STATUS, 32'h6);
+    ring_write(RA_CONTROL, 32'h1);
+    wait_commit(taken);
+    if (taken) begin
+      fail("commit taken with an entry in the table");
+    end
+    ring_read(RA_STATUS, value);
+    if (value[2:0] != 3'b100) begin
+      fail($sformatf("status %h after a refused commit", value));
+    end
+    ring_write(RA_STATUS, 32'h4);
+    ring_read(RA_STATUS, value);
+    if (value[2:0] != 3'b000) begin
+      fail($sformatf("status %h after clearing", value));
+    end
+    ring_write(RA_CONTROL, 32'h1);
+    wait_commit(taken);
+    ring_write(RA_STATUS, 32'h2);
+    ring_read(RA_STATUS, value);
+    if (value[2:0] != 3'b100) begin
+      fail($sformatf("status %h, only bit 2 expected after clearing bit 1", value));
+    end
+    ring_write(RA_STATUS, 32'h4);
+    empty_table();
+
+    // A seed row written while a commit runs waits for the next commit
+    write_shadow(sets[1]);
+    ring_write(RA_STATUS, 32'h6);
+    changed = sets[1];
+    do begin
+      changed.way0[23:0] = random32();
+    end while (!seeds_apart(changed, sets[1]));
+    fork
+      ring_write(RA_CONTROL, 32'h1);
+      begin
+        @(commit_started);
+        ring_write(8'd0, {8'd0, changed.way0[23:0]});
+      end
+    join
+    wait_commit(taken);
+    if (!taken) begin
+      fail("commit into an empty table refused");
+    end
+    ring_read(8'd0, value);
+    if (value[23:0] != changed.way0[23:0]) begin
+      fail("seed row written during a commit did not land in the shadow register");
+    end
+    begin
+      probe_seeds(sets[1], changed, which);
+      if (which != 0) begin
+        fail("commit carried a seed row written after it started");
+      end
+    end
+    check_counters_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-2 with kick bound 1, the four-stuck-residents case, and a kick bound of 0
+
+  task test_drain();
+    seed_set_t s;
+    bit taken;
+    index_t groups [4][$];
+    index_t extra [$];
+    index_t fresh [$];
+    bit [3:0] code;
+
+    bring_up();
+
+    // Kick bound 1: four failed inserts fill the stash among a dozen entries
+    s = random_seed_set(8'd1);
+    commit_seeds(s, taken);
+    if (!taken) begin
+      fail("commit into an empty table refused");
+    end
+    for (int g = 0; g < 4; g++) begin
+      groups[g] = indexes_at(s, random_bucket(), random_bucket(), 3, groups[g]);
+      insert(random_entry(groups[g][0]), CPL_INSERTED);
+      insert(random_entry(groups[g][1]), CPL_INSERTED);
+      insert(random_entry(groups[g][2]), CPL_STASHED);
+      settle();
+    end
+    extra = spread_indexes(s, 4, extra);
+    foreach (extra[i]) begin
+      insert(random_entry(extra[i]), CPL_INSERTED);
+    end
+    if (table_model.stuck_count() != 4) begin
+      fail($sformatf("model: %0d stuck residents, the case needs 4", table_model.stuck_count()));
+    end
+    check_counters_quiet();
+
+    // An index with free buckets still goes in, and every lane finds it
+    fresh = spread_indexes(s, 1, fresh);
+    insert(random_entry(fresh[0]), CPL_INSERTED);
+    check_index(fresh[0]);
+    check_all_keys();
+
+    // Invalidating a table entry frees a bucket and clears the stuck marks:
+    // one resident drains, the others kick once more and stick again
+    for (int w = 0; w < 2; w++) begin
+      int way;
+      int position;
+      if (table_model.find(groups[0][w], way, position) == 1) begin
+        invalidate(groups[0][w], entry_generation(table_model.keys[groups[0][w]]), CPL_INVALIDATED);
+        break;
+      end
+    end
+    settle();
+    if (table_model.stash_count() != 3) begin
+      fail($sformatf("model: %0d residents after the drain, expected 3", table_model.stash_count()));
+    end
+    check_counters_quiet();
+    check_all_keys();
+    begin
+      index_t more [$];
+      more = indexes_at(s, h3(s.way0, groups[1][0]), h3(s.way1, groups[1][0]), 5, more);
+      insert(random_entry(more[4]), CPL_STASHED);
+    end
+    check_counters_quiet();
+    empty_table();
+
+    // Four residents stuck at the kick bound, each on four buckets held by five
+    // indexes; invalidating all but the residents and their eight occupants
+    // frees a path, so an insert on two occupied buckets is not rejected
+    s = random_seed_set(8'd6);
+    commit_seeds(s, taken);
+    if (!taken) begin
+      fail("commit into an empty table refused");
+    end
+    for (int g = 0; g < 4; g++) begin
+      bit [8:0] a0;
+      bit [8:0] a1;
+      bit [8:0] c1;
+      bit [8:0] d0;
+      index_t k [$];
+      a0 = random_bucket();
+      d0 = a0 ^ 9'h155;
+      a1 = random_bucket();
+      c1 = a1 ^ 9'h0aa;
+      k = indexes_at(s, a0, a1, 2, k);
+      k = indexes_at(s, a0, c1, 1, k);
+      k = indexes_at(s, d0, a1, 1, k);
+      k = indexes_at(s, d0, c1, 1, k);
+      groups[g] = {k[0], k[2], k[3], k[4], k[1]};
+    end
+    for (int g = 0; g < 4; g++) begin
+      foreach (groups[g][i]) begin
+        insert(random_entry(groups[g][i]));
+        settle();
+      end
+    end
+    if (table_model.stuck_count() != 4) begin
+      fail($sformatf("model: %0d stuck residents, the case needs 4", table_model.stuck_count()));
+    end
+    check_all_keys();
+    check_counters_quiet();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      index_t keep [$];
+      index_t drop [$];
+      index_t target;
+      int way;
+      int position;
+      entry_t resident;
+
+      // Residents and their occupants stay
+      for (int st = 0; st < STASH_ENTRIES; st++) begin
+        resident = table_model.stash_entry[st];
+        keep.push_back(entry_index(resident));
+        for (int w = 0; w < 2; w++) begin
+          bit [8:0] b;
+          b = table_model.bucket(w, entry_index(resident));
+          keep.push_back(entry_index(table_model.way_entry[w][b]));
+        end
+      end
+      foreach (table_model.keys[index]) begin
+        bit kept;
+        kept = 1'b0;
+        foreach (keep[i]) begin
+          kept = kept || (keep[i] == index);
+        end
+        if (!kept) begin
+          drop.push_back(index);
+        end
+      end
+      resident = table_model.stash_entry[0];
+      fresh = indexes_at(s, table_model.bucket(0, entry_index(resident)),
+                         table_model.bucket(1, entry_index(resident)), 8, fresh);
+      target = fresh[$];
+
+      // Back to back: the insert meets the cleared marks held_count any drain runs;
+      // on the second pass the drain settles first
+      foreach (drop[i]) begin
+        entry_t e;
+        e = '0;
+        e[ENT_INDEX_HI:ENT_INDEX_LO] = drop[i];
+        e[ENT_GEN_HI:ENT_GEN_LO] = entry_generation(table_model.keys[drop[i]]);
+        issue(OP_INVALIDATE, e);
+      end
+      if (pass == 1) begin
+        wait_commands();
+        settle();
+      end
+      command(OP_INSERT, random_entry(target), code);
+      if (code == CPL_FULL) begin
+        fail("insert on two occupied buckets rejected after the stuck residents were freed");
+      end
+      settle();
+      check_all_keys();
+      check_counters_quiet();
+      empty_table();
+      if (pass == 0) begin
+        for (int g = 0; g < 4; g++) begin
+          foreach (groups[g][i]) begin
+            insert(random_entry(groups[g][i]));
+            settle();
+          end
+        end
+      end
+    end
+
+    // A kick bound of 0 is taken as 1
+    s = random_seed_set(8'd0);
+    commit_seeds(s, taken);
+    if (!taken) begin
+      fail("commit into an empty table refused");
+    end
+    begin
+      index_t trio [$];
+      longint kicks_before;
+      trio = indexes_at(s, random_bucket(), random_bucket(), 3, trio);
+      kicks_before = count_low[CNT_KICK];
+      foreach (trio[i]) begin
+        insert(random_entry(trio[i]));
+      end
+      settle();
+      if (count_low[CNT_KICK] - kicks_before != 1) begin
+        fail("model: kick bound 0 not taken as 1");
+      end
+      check_all_keys();
+      check_counters_quiet();
+      empty_table();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-4: lookups of the keys being kicked, in every frame cycle on every lane
+
+  task test_kick_lookup();
+    seed_set_t s;
+    bit taken;
+    index_t group [$];
+    index_t ring_group [$];
+    longint kicks_before;
+
+    bring_up();
+    s = random_seed_set(8'd24);
+    commit_seeds(s, taken);
+
+    // Three indexes on one bucket pair and five on a cycle of four buckets
+    group = indexes_at(s, random_bucket(), random_bucket(), 3, group);
+    begin
+      bit [8:0] a0;
+      bit [8:0] a1;
+      a0 = random_bucket();
+      a1 = random_bucket();
+      ring_group = indexes_at(s, a0, a1, 2, ring_group);
+      ring_group = indexes_at(s, a0, a1 ^ 9'h101, 1, ring_group);
+      ring_group = indexes_at(s, a0 ^ 9'h0f0, a1, 1, ring_group);
+      ring_group = indexes_at(s, a0 ^ 9'h0f0, a1 ^ 9'h101, 1, ring_group);
+    end
+    foreach (ring_group[i]) begin
+      group.push_back(ring_group[i]);
+    end
+
+    // Every lane looks up the group in every open cycle; lane l takes key
+    // (cycle + l) so that each key meets each lane in each frame cycle
+    traffic_on = 1'b0;
+    for (int round = 0; round < 3; round++) begin
+      kicks_before = table_model.kicks;
+      fork
+        begin
+          background_running++;
+          while (!background_stop) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+              if (lane_queue[lane].size() == 0) begin
+                lane_queue[lane].push_back(request_for(group[(cycle + cycle / FRAME + lane + round) %
+                                                             group.size()], random_below(8)));
+              end
+            end
+            @(core_tick);
+          end
+          background_running--;
+        end
+      join_none
+      foreach (group[i]) begin
+        if (!table_model.keys.exists(group[i])) begin
+          insert(random_entry(group[i]));
+        end
+      end
+      settle();
+      if (table_model.kicks - kicks_before < s.kick_bound) begin
+        fail($sformatf("model: %0d kicks in round %0d, the case needs at least %0d",
+                       table_model.kicks - kicks_before, round, s.kick_bound));
+      end
+      // An invalidate clears the stuck marks and the drain runs again
+      invalidate(group[round], entry_generation(table_model.keys[group[round]]), CPL_INVALIDATED);
+      settle();
+      stop_background();
+      wait_lanes();
+    end
+    check_counters_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register ring: reset values, writes and reads, frames of other nodes or
+  // already served, abandoned and overlong frames, status bits, counters
+
+  task test_ring();
+    bit [31:0] value;
+    bit taken;
+    seed_set_t s;
+
+    bring_up();
+    s = reset_seed_set();
+
+    for (int r = 0; r < ROWS; r++) begin
+      ring_read(8'(r), value);
+      if (value != {8'd0, s.way0[INDEX_W*r +: INDEX_W]}) begin
+        fail($sformatf("way 0 seed row %0d reads %h after reset", r, value));
+      end
+      ring_read(8'(ROWS + r), value);
+      if (value != {8'd0, s.way1[INDEX_W*r +: INDEX_W]}) begin
+        fail($sformatf("way 1 seed row %0d reads %h after reset", r, value));
+      end
+    end
+    ring_read(RA_KICK_BOUND, value);
+    if (value != 32'd32) begin
+      fail($sformatf("kick bound reads %h after reset", value));
+    end
+    ring_read(RA_CONTROL, value);
+    ring_read(RA_INFO, value);
+    if (value != {16'd0, 8'(COUNTERS), 4'd0, 4'(LANES)}) begin
+      fail($sformatf("information register reads %h", value));
+    end
+    for (int a = RA_INFO + 1; a < RA_COUNTER_FIRST; a++) begin
+      ring_read(8'(a), value);
+    end
+    for (int a = RA_COUNTER_FIRST + COUNTERS; a < 256; a += 7) begin
+      ring_read(8'(a), value);
+    end
+    ring_read(8'hff, value);
+
+    // Writes: seed bits 31:24 and kick bound bits 31:8 read 0; read-only and
+    // unused addresses ignore writes
+    for (int r = 0; r < 2 * ROWS; r++) begin
+      ring_write(8'(r), random32());
+    end
+    for (int r = 0; r < 2 * ROWS; r++) begin
+      ring_read(8'(r), value);
+    end
+    ring_write(RA_KICK_BOUND, 32'hffff_ff05);
+    ring_read(RA_KICK_BOUND, value);
+    ring_write(RA_INFO, 32'hffff_ffff);
+    ring_read(RA_INFO, value);
+    ring_write(RA_STATUS, 32'hffff_fff9);
+    ring_read(RA_STATUS, value);
+    ring_write(RA_CONTROL, 32'hffff_fffe);
+    ring_read(RA_STATUS, value);
+    for (int a = RA_INFO + 1; a < 256; a += 13) begin
+      ring_write(8'(a), random32());
+      ring_read(8'(a), value);
+    end
+    ring_write(RA_COUNTER_FIRST, 32'h1234_5678);
+    ring_read(RA_COUNTER_FIRST, value);
+
+    // Frames that other nodes answer, or already served, pass unchanged
+    for (int i = 0; i < 8; i++) begin
+      bit [7:0] node;
+      node = (i < 4) ? 8'(random_below(256)) : RING_NODE_DEFAULT;
+      if (node == RING_NODE_DEFAULT && i < 4) begin
+        node = 8'h02;
+      end
+      void'(ring_frame({node, (24'(random32()) & 24'hbf_ffff) | ((i >= 4) ? 24'h40_0000 : 24'h0)}, random32()));
+    end
+    ring_write(8'd4, 32'h0000_0444);
+    void'(ring_frame({8'h02, 1'b1, 1'b0, 14'd0, 8'd4}, 32'h0000_0555));
+    void'(ring_frame({RING_NODE_DEFAULT, 1'b1, 1'b1, 14'd0, 8'd4}, 32'h0000_0666));
+    ring_read(8'd4, value);
+    if (value != 32'h0000_0444) begin
+      fail("a frame of another node or an already served frame wrote a register");
+    end
+
+    // A header followed by an idle cycle is abandoned; a third valid word is
+    // passed on and not decoded
+    ring_queue.push_back('{1'b1, {RING_NODE_DEFAULT, 1'b1, 1'b0, 14'd0, 8'd4}, 0});
+    ring_queue.push_back('{1'b0, 32'd0, 0});
+    ring_queue.push_back('{1'b1, 32'h0000_0777, 0});
+    ring_queue.push_back('{1'b0, 32'd0, 0});
+    ring_queue.push_back('{1'b1, {RING_NODE_DEFAULT, 1'b0, 1'b0, 14'd0, 8'd4}, 0});
+    ring_queue.push_back('{1'b1, 32'h0, 0});
+    ring_queue.push_back('{1'b1, {RING_NODE_DEFAULT, 1'b1, 1'b0, 14'd0, 8'd4}, 0});
+    ring_queue.push_back('{1'b1, 32'h0000_0888, 0});
+    ring_queue.push_back('{1'b0, 32'd0, 0});
+    ring_read(8'd4, value);
+    if (value != 32'h0000_0444) begin
+      fail("an abandoned frame or a third word wrote a register");
+    end
+
+    // Frames back to back with one idle cycle, reads straight after writes
+    for (int i = 0; i < 12; i++) begin
+      void'(ring_frame({RING_NODE_DEFAULT, 1'b1, 1'b0, 14'd0, 8'(i)}, 32'(i * 32'h0001_0101)));
+      void'(ring_frame({RING_NODE_DEFAULT, 1'b0, 1'b0, 14'd0, 8'(i)}, 32'h0));
+    end
+    ring_read(RA_STATUS, value);
+
+    // Commit taken, then refused with an entry in the table
+    s = random_seed_set(8'd17);
+    commit_seeds(s, taken);
+    if (!taken) begin
+      fail("commit into an empty table refused");
+    end
+    verify_seeds(reset_seed_set());
+    begin
+      index_t one [$];
+      one = spread_indexes(table_model.seeds, 1, one);
+      insert(random_entry(one[0]), CPL_INSERTED);
+      ring_write(RA_STATUS, 32'h6);
+      ring_write(RA_CONTROL, 32'h1);
+      ring_read(RA_STATUS, value);
+      wait_commit(taken);
+      if (taken) begin
+        fail("commit taken with an entry in the table");
+      end
+      empty_table();
+    end
+
+    // Counters under traffic
+    begin
+      index_t pool [$];
+      pool = safe_pool(table_model.seeds, 16, 0, pool);
+      foreach (pool[i]) begin
+        issue(OP_INSERT, random_entry(pool[i]));
+      end
+      wait_commands();
+      traffic_pool = pool;
+      traffic_on = 1'b1;
+      for (int i = 0; i < 60; i++) begin
+        ring_read(8'(RA_COUNTER_FIRST + (i % COUNTERS)), value);
+      end
+      traffic_on = 1'b0;
+      wait_lanes();
+    end
+    check_counters_quiet();
+  endtask
