@@ -466,7 +466,7 @@ package kloof_bench_pkg;
       // Responses due two cycles on meet the reset; the next two may still leave
       for (int lane = 0; lane < LANES; lane++) begin
         expect_t kept [$];
-        foreach (expect_queue[lane][i]) begin
+        for (int i = 0; i < expect_queue[lane].size(); i++) begin
           longint due;
           due = expect_queue[lane][i].cycle + LATENCY;
           if (due < cycle + 2) begin

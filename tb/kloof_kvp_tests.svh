@@ -1052,7 +1052,7 @@
       groups[g] = {k[0], k[2], k[3], k[4], k[1]};
     end
     for (int g = 0; g < 4; g++) begin
-      foreach (groups[g][i]) begin
+      for (int i = 0; i < groups[g].size(); i++) begin
         insert(random_entry(groups[g][i]));
         settle();
       end
@@ -1119,7 +1119,7 @@
       empty_table();
       if (pass == 0) begin
         for (int g = 0; g < 4; g++) begin
-          foreach (groups[g][i]) begin
+          for (int i = 0; i < groups[g].size(); i++) begin
             insert(random_entry(groups[g][i]));
             settle();
           end
