@@ -301,9 +301,6 @@ package kloof_bench_pkg;
       return stimulus.next32();
     endfunction
 
-    // Clocks, on a picosecond grid so that the bench knows every edge
-
-
     function longint now_ps();
       return longint'($realtime * 1000.0 + 0.5);
     endfunction
@@ -332,8 +329,6 @@ package kloof_bench_pkg;
       end
     endtask
 
-    // Watchdog
-
     // ---------------------------------------------------------------------------
     // Core side state
 
@@ -348,14 +343,10 @@ package kloof_bench_pkg;
     bit core_resetting = 1'b0;
     longint reset_seen_cycle = 0;
     longint reset_end_cycle = 0;
-    longint core_resets = 0;
-
 
     int frame = 0;
     bit table_open = 1'b0;
     bit ready_open = 1'b0;
-    longint table_open_cycle = 0;
-    longint last_slot = 0;
 
     // Lanes
     typedef struct {
@@ -378,7 +369,6 @@ package kloof_bench_pkg;
 
     schedule_t schedule [$];
     bit        schedule_active = 1'b0;
-    longint    schedule_start = 0;
 
     // Responses recorded for the timing comparison
     typedef struct {
@@ -421,7 +411,6 @@ package kloof_bench_pkg;
     longint history_low [HISTORY][COUNTERS];
     longint history_high [HISTORY][COUNTERS];
     bit     history_reset [HISTORY];
-    longint kicks_seen = 0;
     int     snapshot_window = 280;
 
     // Seed commits seen from the core side
@@ -496,7 +485,6 @@ package kloof_bench_pkg;
         count_low[c] = 0;
         count_high[c] = 0;
       end
-      kicks_seen = 0;
       commit_dip_seen = 1'b0;
       if (commit_flight) begin
         commit_hidden = 1'b1;
@@ -673,13 +661,10 @@ package kloof_bench_pkg;
                            cycle - reset_end_cycle, CLEAR_MIN, CLEAR_MAX));
           end
           table_open = 1'b1;
-          table_open_cycle = cycle;
         end else if (lane_slot_open !== '0) begin
           fail("lane_slot_open is unknown during the table clear");
-        end else if (cycle - reset_end_cycle > CLEAR_MAX && frame != 15) begin
-          if (cycle - reset_end_cycle == CLEAR_MAX + 1) begin
-            fail("lanes still closed after the table clear");
-          end
+        end else if (cycle - reset_end_cycle == CLEAR_MAX + 1) begin
+          fail("lanes still closed after the table clear");
         end
       end else if (open != (frame != 15)) begin
         fail($sformatf("lane_slot_open is %0d in frame cycle %0d", open, frame));
@@ -713,8 +698,10 @@ package kloof_bench_pkg;
         return;
       end
 
+      // A commit taken in the slot right after a completion that wrote nothing
+      // may hold mnt_cmd_ready low in the cycle after that completion
       if (cycle == ready_due && !mnt_cmd_ready &&
-          !((commit_flight || cycle <= commit_possible_until) && frame <= 4)) begin
+          !((commit_flight || cycle <= commit_possible_until) && frame == 0)) begin
         fail("mnt_cmd_ready not high in the cycle after a completion");
         return;
       end
@@ -868,7 +855,6 @@ package kloof_bench_pkg;
       if (regs_reset) begin
         if (!core_known || reset_end_cycle != cycle - 1) begin
           core_reset_acts();
-          core_resets++;
         end
         core_known = 1'b1;
         reset_end_cycle = cycle;
@@ -893,7 +879,6 @@ package kloof_bench_pkg;
           for (longint k = kicks_start; k < table_model.kicks; k++) begin
             count_event(CNT_KICK, 1'b1);
           end
-          last_slot = cycle;
         end
       end
 
@@ -913,7 +898,6 @@ package kloof_bench_pkg;
     longint ring_cycle = 0;
 
     bit ring_known = 1'b0;
-    longint ring_reset_end = 0;
     longint ring_snapshot_wait = 0;
 
 
@@ -934,7 +918,6 @@ package kloof_bench_pkg;
     bit        ring_expect_read = 1'b0;
     bit [7:0]  ring_expect_address = '0;
     int        ring_expect_id = 0;
-    bit        ring_was_reset = 1'b1;
 
     function void check_counter_read(int counter, bit [31:0] value);
       longint low;
@@ -970,10 +953,8 @@ package kloof_bench_pkg;
         c--;
       end
 
-      if ({32'd0, value} < (low & 64'hffff_ffff) && low < 64'h1_0000_0000 && high < 64'h1_0000_0000) begin
-        fail($sformatf("counter %0d reads %0d, the core held %0d to %0d in the last snapshot window",
-                       counter, value, low, high));
-      end else if ({32'd0, value} > high && high < 64'h1_0000_0000) begin
+      // No run comes near 2^32 events, so the counts need no wrap here
+      if (longint'(value) < low || longint'(value) > high) begin
         fail($sformatf("counter %0d reads %0d, the core held %0d to %0d in the last snapshot window",
                        counter, value, low, high));
       end
@@ -1042,8 +1023,6 @@ package kloof_bench_pkg;
           commit_flight = 1'b0;
           commit_possible_until = cycle + 80;
         end
-        ring_was_reset = 1'b1;
-        ring_reset_end = ring_cycle;
         ring_snapshot_wait = 0;
       end else if (core_known && !core_resetting && table_open) begin
         ring_snapshot_wait++;

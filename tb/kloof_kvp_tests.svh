@@ -331,6 +331,7 @@
 
   task test_reset_core();
     seed_set_t a;
+    string outcomes;
     index_t keys [$];
     bit taken;
     bit [31:0] value;
@@ -401,6 +402,7 @@
 
     // A core reset in each cycle of a commit
     iterations = 48;
+    outcomes = "";
     for (int k = 0; k < iterations; k++) begin
       ring_write(RA_STATUS, 32'h6);
       fork
@@ -416,10 +418,14 @@
       wait_commit(taken);
       core_cycles(2 * FRAME);
       verify_seeds(table_model.seeds == a ? reset_seed_set() : a);
+      outcomes = {outcomes, (table_model.seeds == a) ? "N" : taken ? "t" : "r"};
       if (table_model.seeds == a && !taken) begin
         fail("core holds the committed seeds but the ring reports the commit refused");
       end
     end
+
+    $display("BENCH core reset 0 to %0d cycles after a commit starts: %s (N new seeds, t taken and reset, r refused)",
+             iterations - 1, outcomes);
 
     // A core reset in each cycle of the snapshot crossing, with counts that move
     // before it
@@ -450,6 +456,7 @@
 
   task test_reset_ring();
     seed_set_t a;
+    string outcomes;
     seed_set_t target;
     bit taken;
     bit [31:0] value;
@@ -592,7 +599,10 @@
         fail($sformatf("status %h after a ring reset", value));
       end
       verify_seeds(table_model.seeds == target ? previous : target);
+      outcomes = {outcomes, (table_model.seeds == target) ? "N" : "o"};
     end
+
+    $display("BENCH ring reset 0 to 15.5 ring cycles after a commit starts: %s (N new seeds, o old)", outcomes);
 
     // A ring reset in each cycle of the snapshot crossing
     traffic_pool = pool;
@@ -852,6 +862,7 @@
   task test_commit();
     seed_set_t sets [2];
     seed_set_t changed;
+    string outcomes;
     index_t spread [$];
     bit taken;
     bit [31:0] value;
@@ -890,6 +901,7 @@
       wait_commands();
       wait_commit(taken);
 
+      outcomes = {outcomes, taken ? "T" : "r"};
       check_index(index);
       invalidate(index, entry_generation(e), CPL_INVALIDATED);
       check_index(index);
@@ -900,6 +912,7 @@
         verify_seeds(table_model.seeds == previous ? target : previous);
       end
     end
+    $display("BENCH commit at offsets -20 to +20 from the insert: %s (T taken, r refused)", outcomes);
     verify_seeds(table_model.seeds == sets[0] ? sets[1] : sets[0]);
 
     // Refused with an entry in the table, and bits 1 and 2 clear by writing ones
