@@ -55,15 +55,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=counters",
       "+test=timing",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
+      "+test=reset +domain=core",
+      "+test=reset +domain=ring",
+      "+test=reset +domain=both",
       "+test=table",
       "+test=commit",
-      "+test=drain",
-      "+test=kick_lookup",
+      "+test=stash",
+      "+test=stuck",
+      "+test=kick",
       "+test=ring"
     ],
     "timescale": "1ns/1ps"

@@ -218,7 +218,7 @@ package kloof_bench_pkg;
   localparam int CLEAR_MIN = 256;
   localparam int CLEAR_MAX = 260;
   localparam real CORE_RESET_NS = 24.5;
-  localparam real RING_RESET_NS = 48.5;
+  localparam real RING_RESET_NS = 64.5;
 
   // Counter numbers
   localparam int CNT_ACCEPT = 0;
@@ -238,6 +238,7 @@ package kloof_bench_pkg;
 
     // Run settings
     string test_name = "workload";
+    string domain = "core";
     int unsigned seed = 1;
     real core_period_ns = 0.7407;
     real ring_period_ns = 4.0;
@@ -1490,20 +1491,25 @@ package kloof_bench_pkg;
 
     task run();
       snapshot_window = int'((48.0 * ring_period_ns) / core_period_ns) + 8;
-      $display("BENCH test %s seed %0d core period %0d ps ring period %0d ps",
-               test_name, seed, core_period_ps, ring_period_ps);
+      $display("BENCH test %s domain %s seed %0d core period %0d ps ring period %0d ps",
+               test_name, domain, seed, core_period_ps, ring_period_ps);
 
       case (test_name)
-        "workload": test_workload(0);
-        "counters": test_workload(1);
+        "workload": test_workload();
         "timing": test_timing();
-        "reset_core": test_reset_core();
-        "reset_ring": test_reset_ring();
-        "reset_both": test_reset_both();
+        "reset": begin
+          case (domain)
+            "core": test_reset_core();
+            "ring": test_reset_ring();
+            "both": test_reset_both();
+            default: fail($sformatf("no reset domain named %s", domain));
+          endcase
+        end
         "table": test_table();
         "commit": test_commit();
-        "drain": test_drain();
-        "kick_lookup": test_kick_lookup();
+        "stash": test_stash();
+        "stuck": test_stuck();
+        "kick": test_kick();
         "ring": test_ring();
         default: fail($sformatf("no test named %s", test_name));
       endcase

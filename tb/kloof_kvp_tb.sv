@@ -60,6 +60,7 @@ module kloof_kvp_tb;
   initial begin
     bit [63:0] mix;
     void'($value$plusargs("test=%s", bench.test_name));
+    void'($value$plusargs("domain=%s", bench.domain));
     void'($value$plusargs("seed=%d", bench.seed));
     void'($value$plusargs("period_ns=%f", bench.core_period_ns));
     void'($value$plusargs("ring_period_ns=%f", bench.ring_period_ns));
@@ -69,6 +70,9 @@ module kloof_kvp_tb;
     mix = 64'h9e3779b97f4a7c15 ^ (64'(bench.seed) * 64'h2545f4914f6cdd1d);
     for (int i = 0; i < bench.test_name.len(); i++) begin
       mix = (mix ^ 64'(bench.test_name[i])) * 64'h0000_0100_0000_01b3;
+    end
+    for (int i = 0; i < bench.domain.len(); i++) begin
+      mix = (mix ^ 64'(bench.domain[i])) * 64'h0000_0100_0000_01b3;
     end
     bench.stimulus = new(mix);
 

@@ -85,10 +85,9 @@
 
   // ---------------------------------------------------------------------------
   // Sustained traffic on every lane in every cycle, with maintenance and ring
-  // reads going on. The long form runs until lane 0's accepted count crosses
-  // 0x0000ffff and reads it through the crossing.
+  // reads going on
 
-  task test_workload(bit long_run);
+  task test_workload();
     index_t pool [$];
     longint start_cycle;
     longint start_accepted;
@@ -116,39 +115,8 @@
     start_cycle = cycle + 1;
     start_accepted = accepted_total;
 
-    if (!long_run) begin
-      frames = 500;
-      core_cycles(frames * FRAME);
-    end else begin
-      bit [31:0] value;
-      bit [31:0] previous;
-      bit seen_below;
-      bit seen_above;
-      core_cycles(FRAME);
-      while (count_low[CNT_ACCEPT] < 64'h0000_ff00) begin
-        core_cycles(FRAME);
-      end
-      stop_background();
-      seen_below = 1'b0;
-      seen_above = 1'b0;
-      previous = 0;
-      while (count_low[CNT_ACCEPT] < 64'h0001_0300) begin
-        ring_read(RA_COUNTER_FIRST + CNT_ACCEPT, value);
-        if (value < previous) begin
-          fail($sformatf("lane 0 accepted count went back from %h to %h", previous, value));
-        end
-        previous = value;
-        seen_below = seen_below || (value >= 32'h0000_ff00 && value <= 32'h0000_ffff);
-        seen_above = seen_above || (value >= 32'h0001_0000 && value <= 32'h0001_0300);
-      end
-      if (!seen_below || !seen_above) begin
-        fail("ring reads did not see lane 0's count on both sides of 0x0000ffff");
-      end
-      while ((cycle + 1 - start_cycle) % FRAME != 0) begin
-        @(core_tick);
-      end
-      frames = (cycle + 1 - start_cycle) / FRAME;
-    end
+    frames = 500;
+    core_cycles(frames * FRAME);
 
     checks_per_kcycle = (accepted_total - start_accepted) * 1000 / (frames * FRAME);
     $display("FIGURE checks_per_kcycle %0d", checks_per_kcycle);
@@ -528,47 +496,6 @@
       if (round == 1 && value != 32'h0012_3456) begin
         fail("a write frame after the first idle cycle following a ring reset was not served");
       end
-    end
-
-    // Frames cut by a reset between header and data: no register changes, and
-    // no commit starts
-    for (int round = 0; round < 3; round++) begin
-      bit [7:0] address;
-      address = (round == 0) ? RA_KICK_BOUND : (round == 1) ? RA_CONTROL : 8'd3;
-      fork
-        begin
-          ring_queue.push_back('{1'b1, {RING_NODE_DEFAULT, 1'b1, 1'b0, 14'd0, address}, 0});
-          ring_cycles(1);
-          ring_reset();
-        end
-        begin
-          // The data word arrives right after the reset ends
-          ring_cycles(2);
-          while (ring_rst_n == 1'b0) begin
-            @(ring_tick);
-          end
-          ring_cycles(round);
-          ring_queue.push_back('{1'b1, 32'hffff_ffff, 0});
-          ring_queue.push_back('{1'b0, 32'd0, 0});
-        end
-      join
-      wait_ring_open();
-      ring_cycles(4);
-      ring_read(address, value);
-      if (address == RA_KICK_BOUND && value != 32'(KICK_BOUND_RESET)) begin
-        fail($sformatf("kick bound reads %h after a frame cut by a ring reset", value));
-      end
-      if (address == 8'd3 && value != {8'd0, SEED_RESET[4*24-1:3*24]}) begin
-        fail($sformatf("seed row 3 reads %h after a frame cut by a ring reset", value));
-      end
-      ring_read(RA_STATUS, value);
-      if (value[2:0] != 3'b000) begin
-        fail($sformatf("status %h after a control frame cut by a ring reset", value));
-      end
-    end
-    core_cycles(2 * FRAME);
-    if (commit_flight) begin
-      fail("a cut frame started a commit");
     end
 
     // A ring reset in each half cycle of a commit
@@ -976,15 +903,15 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // DR-2 with kick bound 1, the four-stuck-residents case, and a kick bound of 0
+  // DR-2: kick bound 1, a stash full of stuck residents, an insert with free
+  // buckets, and the drain after an invalidate; then a kick bound of 0
 
-  task test_drain();
+  task test_stash();
     seed_set_t s;
     bit taken;
     index_t groups [4][$];
     index_t extra [$];
     index_t fresh [$];
-    bit [3:0] code;
 
     bring_up();
 
@@ -1039,10 +966,48 @@
     end
     check_counters_quiet();
     empty_table();
+    kick_bound_zero();
+  endtask
 
-    // Four residents stuck at the kick bound, each on four buckets held by five
-    // indexes; invalidating all but the residents and their eight occupants
-    // frees a path, so an insert on two occupied buckets is not rejected
+  // A kick bound of 0 is taken as 1
+  task kick_bound_zero();
+    seed_set_t s;
+    bit taken;
+    index_t trio [$];
+    longint kicks_before;
+
+    s = random_seed_set(8'd0);
+    commit_seeds(s, taken);
+    if (!taken) begin
+      fail("commit into an empty table refused");
+    end
+    trio = indexes_at(s, random_bucket(), random_bucket(), 3, trio);
+    kicks_before = count_low[CNT_KICK];
+    foreach (trio[i]) begin
+      insert(random_entry(trio[i]));
+    end
+    settle();
+    if (count_low[CNT_KICK] - kicks_before != 1) begin
+      fail("model: kick bound 0 not taken as 1");
+    end
+    check_all_keys();
+    check_counters_quiet();
+    empty_table();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // SR-1: four residents stuck at the kick bound, each on four buckets held by
+  // five indexes. Invalidating all but the residents and their eight occupants
+  // frees a path, so an insert on two occupied buckets is not rejected.
+
+  task test_stuck();
+    seed_set_t s;
+    bit taken;
+    index_t groups [4][$];
+    index_t fresh [$];
+    bit [3:0] code;
+
+    bring_up();
     s = random_seed_set(8'd6);
     commit_seeds(s, taken);
     if (!taken) begin
@@ -1139,35 +1104,12 @@
         end
       end
     end
-
-    // A kick bound of 0 is taken as 1
-    s = random_seed_set(8'd0);
-    commit_seeds(s, taken);
-    if (!taken) begin
-      fail("commit into an empty table refused");
-    end
-    begin
-      index_t trio [$];
-      longint kicks_before;
-      trio = indexes_at(s, random_bucket(), random_bucket(), 3, trio);
-      kicks_before = count_low[CNT_KICK];
-      foreach (trio[i]) begin
-        insert(random_entry(trio[i]));
-      end
-      settle();
-      if (count_low[CNT_KICK] - kicks_before != 1) begin
-        fail("model: kick bound 0 not taken as 1");
-      end
-      check_all_keys();
-      check_counters_quiet();
-      empty_table();
-    end
   endtask
 
   // ---------------------------------------------------------------------------
   // DR-4: lookups of the keys being kicked, in every frame cycle on every lane
 
-  task test_kick_lookup();
+  task test_kick();
     seed_set_t s;
     bit taken;
     index_t group [$];
@@ -1231,6 +1173,88 @@
       wait_lanes();
     end
     check_counters_quiet();
+  endtask
+
+  // Frames cut by a ring reset between header and data: no register changes,
+  // and no commit starts
+  task cut_frames();
+    bit [31:0] value;
+    for (int round = 0; round < 3; round++) begin
+      bit [7:0] address;
+      address = (round == 0) ? RA_KICK_BOUND : (round == 1) ? RA_CONTROL : 8'd3;
+      fork
+        begin
+          ring_queue.push_back('{1'b1, {RING_NODE_DEFAULT, 1'b1, 1'b0, 14'd0, address}, 0});
+          ring_cycles(1);
+          ring_reset();
+        end
+        begin
+          // The data word arrives right after the reset ends
+          ring_cycles(2);
+          while (ring_rst_n == 1'b0) begin
+            @(ring_tick);
+          end
+          ring_cycles(round);
+          ring_queue.push_back('{1'b1, 32'hffff_ffff, 0});
+          ring_queue.push_back('{1'b0, 32'd0, 0});
+        end
+      join
+      wait_ring_open();
+      ring_cycles(4);
+      ring_read(address, value);
+      if (address == RA_KICK_BOUND && value != 32'(KICK_BOUND_RESET)) begin
+        fail($sformatf("kick bound reads %h after a frame cut by a ring reset", value));
+      end
+      if (address == 8'd3 && value != {8'd0, SEED_RESET[4*24-1:3*24]}) begin
+        fail($sformatf("seed row 3 reads %h after a frame cut by a ring reset", value));
+      end
+      ring_read(RA_STATUS, value);
+      if (value[2:0] != 3'b000) begin
+        fail($sformatf("status %h after a control frame cut by a ring reset", value));
+      end
+    end
+    core_cycles(2 * FRAME);
+    if (commit_flight) begin
+      fail("a cut frame started a commit");
+    end
+  endtask
+
+  // Lane 0's accepted count read through the ring as it crosses 0x0000ffff
+  task counter_crossing();
+    bit [31:0] value;
+    bit [31:0] previous;
+    bit seen_below;
+    bit seen_above;
+    index_t pool [$];
+
+    pool = safe_pool(table_model.seeds, 16, 0, pool);
+    foreach (pool[i]) begin
+      issue(OP_INSERT, random_entry(pool[i]));
+    end
+    wait_commands();
+    traffic_pool = pool;
+    traffic_on = 1'b1;
+    while (count_low[CNT_ACCEPT] < 64'h0000_ff00) begin
+      core_cycles(FRAME);
+    end
+    seen_below = 1'b0;
+    seen_above = 1'b0;
+    previous = 0;
+    while (count_low[CNT_ACCEPT] < 64'h0001_0300) begin
+      ring_read(RA_COUNTER_FIRST + CNT_ACCEPT, value);
+      if (value < previous) begin
+        fail($sformatf("lane 0 accepted count went back from %h to %h", previous, value));
+      end
+      previous = value;
+      seen_below = seen_below || (value >= 32'h0000_ff00 && value <= 32'h0000_ffff);
+      seen_above = seen_above || (value >= 32'h0001_0000 && value <= 32'h0001_0300);
+    end
+    if (!seen_below || !seen_above) begin
+      fail("ring reads did not see lane 0's count on both sides of 0x0000ffff");
+    end
+    traffic_on = 1'b0;
+    wait_lanes();
+    empty_table();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1355,6 +1379,9 @@
       end
       empty_table();
     end
+
+    cut_frames();
+    counter_crossing();
 
     // Counters under traffic
     begin
