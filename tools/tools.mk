@@ -15,10 +15,10 @@ SIGNOFF_SDC_DIR = /opt/signoff
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_COMMAND = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
-# Lint, with the cell and SRAM models trusted and not judged
-LINT_MODELS = tb/models/fakeram_256x128.sv tb/models/icg_model.sv
+# Lint, with the kit cells that the RTL places declared as black boxes
+LINT_CELLS = tools/lint_cells.sv
 LINT_COMMAND = $(SYNTH_TOOL) lint --rules chip --portable --no-async --rising-only --no-latches --no-three-state \
-  --top $(DESIGN_NAME) -G LANES=$(LANES) $(addprefix --ours ,$(LINT_MODELS)) $(RTL_FILES)
+  --empty-blackboxes --top $(DESIGN_NAME) -G LANES=$(LANES) --ours $(LINT_CELLS) $(RTL_FILES)
 
 # Versions, which content stamps include
 SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version)
