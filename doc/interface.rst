@@ -339,35 +339,42 @@ For an insert the engine reads both buckets and searches the stash:
 3. Otherwise, if a stash entry is free, the lowest-numbered free one takes the
    entry (stashed).
 4. Otherwise, if a stash resident is not marked stuck, the engine keeps the
-   command, runs the drain below on the lowest-numbered such resident until
-   that resident is placed or marked stuck, and starts again at step 1.
+   command, runs the drain below until the resident that it drains is placed
+   or marked stuck, and starts again at step 1.
 5. Otherwise the command completes with full.
 
 The drain moves stash residents into the table. It runs in slots in which the
-engine holds no command, or from step 4, on the lowest-numbered resident that
-is not stuck. One drain step reads the resident's two buckets; in the next
-write slot, if a bucket is free (way 0 first) the resident is written there and
-its stash entry is cleared. If both are full and fewer kicks than the kick
-bound have been made for this resident, the resident is written over one bucket
-and the entry evicted from it moves into the resident's stash entry, in the
-same slot, and the next step starts from the evicted entry. The first kick for
-a resident evicts from way 0, and every later kick from the way that the
-current resident was not evicted from. When the kick bound is reached the
-current resident stays in its stash entry, which is marked stuck. A successful
-invalidate clears every stuck mark. A command taken while a drain is running
-is served first, and the drain goes on afterwards from its stash entry.
+engine holds no command, or from step 4. A drain run starts on the
+lowest-numbered resident that is not stuck and stays with its stash entry until
+the resident there is placed or marked stuck. One drain step reads the
+resident's two buckets; in the next slot, if a bucket is free (way 0 first) the
+resident is written there and its stash entry is cleared. If both are full and
+fewer kicks than the kick bound have been made in this run, the resident is
+written over one bucket and the entry evicted from it moves into the resident's
+stash entry, in the same slot, and the next step starts from the evicted entry.
+The first kick of a run evicts from way 0, and every later kick from the way
+that the current resident was not evicted from. When the kick bound is reached
+the current resident stays in its stash entry, which is marked stuck. A
+successful invalidate clears every stuck mark.
+
+A command taken while a drain step is under way waits for that step's write,
+if it makes one, in the slot after its read. A write decided on a read from
+before the command's change would undo the change, for example by kicking an
+invalidated key back into the stash. The command is then served, and the drain
+run goes on afterwards from its stash entry and kick count. If the command
+wrote a stash entry, the next drain step starts a new run.
 
 Seed commit
 -----------
 
 Firmware writes new seed rows and a kick bound into the ring's shadow registers
 and then starts a commit. The core takes the commit in the first slot after it
-sees the request, and only if the engine holds no command and neither the table
-nor the stash holds an entry. Otherwise it refuses the commit, and the ring's
-status says so. A taken commit copies all eighteen seed rows and the kick bound
-at once, and ``mnt_cmd_ready`` stays low for four cycles after that slot.
-Lookups accepted after the slot hash with the new seeds. A kick bound of 0 is
-taken as 1.
+sees the request, and only if the engine holds no command, takes none in that
+slot cycle, and neither the table nor the stash holds an entry. Otherwise it
+refuses the commit, and the ring's status says so. A taken commit copies all
+eighteen seed rows and the kick bound at once, and ``mnt_cmd_ready`` stays low
+for four cycles after that slot. Lookups accepted after the slot hash with the
+new seeds. A kick bound of 0 is taken as 1.
 
 Register ring
 -------------

@@ -228,3 +228,174 @@ Units
 The simulation model of ``fakeram_256x128`` is the project's own: a write
 replaces the word (the kit's model ORs it in, DR-3), and a read returns the
 word as it was before a write at the same edge.
+
+Protocol model
+--------------
+
+The table update protocol was model-checked with Rumur (Murphi) before the
+engine's RTL was written. Two models are kept in the ``model`` folder, and
+``make -C model`` builds and runs them. The checker's C output is compiled with
+``-O2 -mcx16`` and runs on eight threads. The target fails on any violation, on
+a cover point that is never reached, and on a run longer than 300 seconds.
+Fields that hold nothing in a state, such as the index of an empty entry or the
+data of a finished command, are undefined so that they do not multiply the
+states.
+
+The message model treats each slot as one atomic table operation, a read or a
+write. Firmware commands, the engine's slots and the three messages of the
+seed commit (request, taken or refused, release) interleave freely, so any
+number of messages can fall between a command's read and its write. A message
+that its receiver does not expect in its present state is an error.
+
+The pipeline model runs cycle by cycle. It holds the frame and its slot, the
+command port with ``mnt_cmd_ready``, the engine's read that returns in s+5, the
+decision, the bucket write and stash update that land at the edge ending s+3,
+the completion in s+1, the four-cycle hold after a taken commit, and lookups
+that read SRAM and stash at the edge ending n+3. It checks every lookup at once:
+in each cycle it compares, for every index, what a lookup accepted three cycles
+earlier reads with the reference map of that earlier cycle. A second command
+may wait at the port while one is held.
+
+.. list-table:: Model sizes, from one ``make -C model`` run
+   :header-rows: 1
+
+   * - Model
+     - Indexes
+     - Buckets
+     - Stash
+     - Kick bound
+     - States
+     - Run time
+   * - message
+     - 6
+     - 2 per way
+     - 2
+     - 1 and 2
+     - 11,830,540
+     - 109 s
+   * - pipeline
+     - 4
+     - 2 per way
+     - 2
+     - 1
+     - 23,910,816
+     - 170 s
+
+In the message model seed set 0 puts five indexes on one pair of buckets, so
+that an insert can be refused, and seed set 1 spreads them so that a drain run
+can place its resident after two kicks. A commit switches between the two.
+Seed set 0 comes with a kick bound field of 0, which is taken as 1, and seed
+set 1 with a bound of 2. The pipeline model puts three indexes on one pair and
+a fourth on a pair that shares the way 0 bucket.
+
+The models check:
+
+* ownership: an index is present at most once among buckets and stash, every
+  table entry sits in one of its own buckets under the core seeds, stuck marks
+  are only on residents, and the engine's count of valid entries matches the
+  table;
+* data: every lookup returns the entry that the reference map held for its
+  index when the lookup was accepted, with at most one match. The reference map
+  changes with the completion, so a lookup accepted in the completion cycle
+  sees the change, and one accepted in the cycle before the slot does not;
+* completions: firmware expects each one, its status agrees with the
+  reference map, and in the pipeline model its tag is the oldest outstanding
+  command's. Full is allowed only
+  when every stash resident is stuck and every bucket of the residents and of
+  the new index is taken, which is the case of four stuck residents in a nearly
+  empty table once an invalidate has freed room;
+* the seed commit: it is taken only with no command held or being taken, no
+  read under way and an empty table and stash, and in the message model a
+  command's read and write use the same seeds (DR-1);
+* deadlock: from every state the engine can get back to taking commands, and
+  in the message model a command is held for a bounded number of slots.
+
+A command is held for at most S (2K + 2) + 4 slots, with S stash entries and
+kick bound K: a drain write ahead of it, its read, S drain runs of at most
+2K + 2 slots each, and a read and the stash write at the end. The message model
+asserts this bound (16 slots at its size) and reached 11. At full size, with
+four stash entries, an insert completes within 268 slots at the reset bound of
+32 and within 2,052 slots (about 32,800 cycles) at a bound of 255.
+
+Decisions
+~~~~~~~~~
+
+The models made us settle these points. The interface page states the first
+three.
+
+* A command taken while a drain step is under way waits for that step's write.
+  Serving the command first and writing the drain's decision afterwards brings
+  an invalidated key back (see the counterexamples below).
+* Step 4 of the placement rules goes on with a drain run that is under way, and
+  only starts a new one on the lowest-numbered movable resident. Any stash
+  write made by a command ends the run, so a run never kicks for a resident it
+  did not start with.
+* A command taken in the slot cycle counts as held for the commit decision, so
+  the commit is refused. The pipeline model reached this case.
+* A completion that writes nothing (full, not found) leaves the next slot free
+  for the drain.
+
+The engine answers each commit request once. The handshake drops its request
+the cycle after the answer, and the message model treats a second answer as an
+unexpected message.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each change below was made to a copy of a model to see that the checks catch
+it. The figures come from one run of each copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Model
+     - What the checker reported
+     - States
+   * - Stash update lands at s+4 instead of s+3
+     - pipeline
+     - a key stashed by an insert is missed by a lookup accepted in the
+       completion cycle
+     - 129,845
+   * - Bucket write and stash update both land at s+4
+     - pipeline
+     - an inserted key is missed by a lookup accepted in the completion cycle
+     - 3,372
+   * - A newly taken command goes ahead of the drain write decided before it
+     - pipeline
+     - a kick decided before an invalidate moves the invalidated key back into
+       the stash
+     - 2,880,574
+   * - An invalidate clears no stuck marks
+     - message
+     - full while a stash resident has a free bucket
+     - 6,510,283
+   * - Full without the drain of step 4
+     - message
+     - full while a resident can still move
+     - 64,011
+   * - Commit taken while a command is held
+     - message
+     - an insert writes under other seeds than it read with
+     - 61
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Core and ring resets, and the table clear after a core reset.
+* The real sizes: 1,024 buckets, four stash entries, kick bounds above 2 and
+  24-bit indexes. Generation 1 is used for index 0 only.
+* Replicas and lanes. One table stands for every replica, because the fan-out
+  writes all of them at one edge, and the lookup check stands for every lane,
+  because all lanes read at the same stage. That the engine's read never meets
+  a lookup at the last replica follows from the frame positions and is checked
+  once, on the constants.
+* The full frame. The pipeline model uses a six-cycle frame and decides in the
+  slot, where the engine takes up to ten cycles between its read data and the
+  next slot. The order of slot, lookups, landing edge and read return is kept.
+* Seed changes in the pipeline model, which keeps the seeds and a kick bound
+  of 1. A commit there only holds the port and is refused or taken.
+* Tags and a second command in the message model, which has one command
+  outstanding at a time.
+* Entry fields other than index, generation and valid, the lookup checks
+  behind a match, and the event counters.
