@@ -44,8 +44,17 @@ module kloof_lane
     logic [REQ_PD_HI-REQ_PD_LO:0]   domain;
     logic [REQ_ACC_HI-REQ_ACC_LO:0] access;
     logic [ADDR_W-1:0]              address;
-    logic [END_W-1:0]               request_end;
+    logic [REQ_LEN_HI-REQ_LEN_LO:0] length;
   } lookup_t;
+
+  typedef struct packed {
+    logic [TAG_W-1:0]               tag;
+    logic [INDEX_W-1:0]             index;
+    logic [REQ_GEN_HI-REQ_GEN_LO:0] generation;
+    logic [REQ_PD_HI-REQ_PD_LO:0]   domain;
+    logic [REQ_ACC_HI-REQ_ACC_LO:0] access;
+    logic [ADDR_W-1:0]              address;
+  } check_t;
 
   // Valid of the register loaded at n+k is in_flight[k]
   logic                accept;
@@ -83,7 +92,7 @@ module kloof_lane
     request <= req_data;
   end
 
-  // n+1: buckets and request end
+  // n+1: buckets
   logic [BUCKET_W-1:0] bucket0;
   logic [BUCKET_W-1:0] bucket1;
   lookup_t             stage1;
@@ -109,19 +118,28 @@ module kloof_lane
     stage1.domain <= request[REQ_PD_HI:REQ_PD_LO];
     stage1.access <= request[REQ_ACC_HI:REQ_ACC_LO];
     stage1.address <= request[REQ_ADDR_HI:REQ_ADDR_LO];
-    stage1.request_end <= {1'b0, request[REQ_ADDR_HI:REQ_ADDR_LO]} + END_W'(request[REQ_LEN_HI:REQ_LEN_LO]);
+    stage1.length <= request[REQ_LEN_HI:REQ_LEN_LO];
   end
 
   // n+2 to n+4: wait for the table and stash reads
+  // The request end is added at n+4, in the band, because at n+1 the adder
+  // pulled the request register away from its pins.
   lookup_t            stage2;
   lookup_t            stage3;
-  lookup_t            stage4;
+  check_t             stage4;
+  logic [END_W-1:0]   request_end4;
   logic [ENTRY_W-1:0] stash_candidate;
 
   always_ff @(posedge clk) begin
     stage2 <= stage1;
     stage3 <= stage2;
-    stage4 <= stage3;
+    stage4.tag <= stage3.tag;
+    stage4.index <= stage3.index;
+    stage4.generation <= stage3.generation;
+    stage4.domain <= stage3.domain;
+    stage4.access <= stage3.access;
+    stage4.address <= stage3.address;
+    request_end4 <= {1'b0, stage3.address} + END_W'(stage3.length);
     stash_candidate <= search_entry;
   end
 
@@ -162,7 +180,7 @@ module kloof_lane
   logic [TAG_W-1:0] tag6;
 
   always_ff @(posedge clk) begin
-    request_end5 <= stage4.request_end;
+    request_end5 <= request_end4;
     tag5 <= stage4.tag;
     tag6 <= tag5;
   end
