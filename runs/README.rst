@@ -23,35 +23,35 @@ typical view only, so every figure that rests on them is an estimate.
    * - synth-1
      - synthesis
      - 4
-     - 40,542
-     - -16 (estimate)
+     - 40,214
+     - -15 (estimate)
      - not given
      - not timed
      - n/a
      - n/a
-     - 28,588.2
+     - 28,524.2
      - `First synthesis and lane count`_
    * - synth-1-lanes3
      - synthesis
      - 3
-     - 33,533
-     - -12 (estimate)
+     - 33,224
+     - -11 (estimate)
      - not given
      - not timed
      - n/a
      - n/a
-     - 21,954.3
+     - 21,903.0
      - `First synthesis and lane count`_
    * - synth-1-lanes5
      - synthesis
      - 5
-     - 48,108
-     - -18 (estimate)
+     - 47,478
+     - -17 (estimate)
      - not given
      - not timed
      - n/a
      - n/a
-     - 35,252.0
+     - 35,164.4
      - `First synthesis and lane count`_
 
 .. _First synthesis and lane count: synth-1.rst

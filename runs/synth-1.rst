@@ -1,11 +1,11 @@
 First synthesis and lane count
 ==============================
 
-This is the first synthesis of the complete RTL, run with ``make synth`` at the
-default ``LANES = 4``, and again with ``make synth LANES=3
-SYNTH_DIR=build/synth/lanes3`` and ``LANES=5`` into ``build/synth/lanes5``.
-The parameter was changed for these runs only. All three read the same RTL,
-the functional constraints at 740.7 ps and the SS LVT libraries.
+This is the first synthesis of the complete RTL (commit 830a592), run with
+``make synth`` at the default ``LANES = 4``, and again with ``make synth
+LANES=N SYNTH_DIR=build/synth/lanesN`` for N = 2, 3 and 5. The parameter was
+changed for these runs only. All of them read the functional constraints at
+740.7 ps and the SS LVT libraries.
 
 Size
 ----
@@ -20,39 +20,38 @@ Size
      - Cell area (um2)
      - Total area (um2)
    * - 2
-     - 26,027
-     - 8,827
+     - 25,805
+     - 8,725
      - 8
-     - 4,277.7
-     - 15,285.2
+     - 4,237.2
+     - 15,244.7
    * - 3
-     - 33,533
-     - 11,190
+     - 33,224
+     - 11,037
      - 12
-     - 5,443.0
-     - 21,954.3
+     - 5,391.7
+     - 21,903.0
    * - 4
-     - 40,542
-     - 13,553
+     - 40,214
+     - 13,349
      - 16
-     - 6,573.1
-     - 28,588.2
+     - 6,509.2
+     - 28,524.2
    * - 5
-     - 48,108
-     - 15,916
+     - 47,478
+     - 15,661
      - 20
-     - 7,733.2
-     - 35,252.0
+     - 7,645.6
+     - 35,164.4
 
-Cells include the SRAMs. The LANES = 2 row comes from the same kind of run
-(``build/synth/lanes2``) and is shown for the slope only.
+Cells include the SRAMs. The LANES = 2 row is shown for the slope only.
 
-Each lane adds about 7,400 cells and 2,360 registers. The planned size of
+Each lane adds about 7,200 cells and 2,310 registers. The planned size of
 80,000 cells is not reached in the accepted range: LANES = 5 comes nearest,
-at 48,108 cells, and LANES = 4 gives about half the estimate. A third of the
+at 47,478 cells, and LANES = 4 gives about half the estimate. A third of the
 cells are registers, because every lane carries its request, three candidates
-and the pipeline stages of the check through ten cycles. Layout adds buffers,
-scan multiplexers and hold cells on top of these counts.
+and the check's pipeline stages through ten cycles. Layout adds buffers, scan
+multiplexers and hold cells on top of these counts.
 
 The floorplan is drawn for four lanes, and another lane count needs its own
 arrangement before placement goes on, so ``LANES`` stays at 4 until that
@@ -62,41 +61,40 @@ Timing
 ------
 
 By its estimate of the layout (wires, clock tree, port buffers), synthesis
-misses the 740.7 ps clock by 16 ps. The misses are on outputs of the engine:
+misses the 740.7 ps clock by 15 ps at LANES = 4. The misses are on outputs of
+the engine:
 
 .. code-block:: text
 
-   u_engine.cmd_ready       -> mnt_cmd_ready     slack -16.2
-   u_engine.cpl_valid       -> mnt_cpl_valid     slack -11.8
-   u_engine.cpl_data[1]     -> mnt_cpl_data[1]   slack  -9.8
+   u_engine.cmd_ready       -> mnt_cmd_ready      slack -14.9
+   u_engine.cpl_valid       -> mnt_cpl_valid      slack  -9.6
+   u_engine.cpl_data[8]     -> mnt_cpl_data[8]    slack  -9.1
 
 Each of these is a register driving its port through one inverter, which the
 QN-only flops need. Synthesis counts the port budget from the clock's source
 and takes off a clock tree of about 168 ps. After clock tree synthesis the
 budgets count from the mean clock arrival at the registers, so these misses
-are expected to vanish. That is not yet shown by a layout.
+are expected to vanish. No layout has shown that yet.
 
-The worst paths between registers have 26 to 33 ps of slack:
+The worst paths between registers have about 35 ps of slack, all in the
+lanes' region checks:
 
 .. code-block:: text
 
-   u_rst_sync.q                    -> u_engine.commit_hold[1]               +26.1
-   g_rep[0].u_lane.request[0]      -> g_rep[0].u_lane.stage1[47]            +30.7
-   g_rep[3].u_way0.way_data[29]    -> g_rep[3].u_lane.g_candidate[0].u_check.above_start   +31.5
-   g_rep[3].u_lane.request_end5[1] -> g_rep[3].u_lane.g_candidate[2].u_check.bounds_ok     +33.3
+   g_rep[3].u_lane.request_end5[1] -> g_rep[3].u_lane.g_candidate[1].u_check.bounds_ok     +35.2
+   g_rep[2].u_lane.stage4[2]       -> g_rep[2].u_lane.g_candidate[0].u_check.above_start   +35.3
+   g_rep[3].u_way0.way_data[31]    -> g_rep[3].u_lane.g_candidate[0].u_check.above_start   +35.5
 
-The first ends at the engine's 3-bit commit hold count. One gate there
-combines the synchronized core reset with ``mnt_cmd_valid``, and its output
-fans out through nets of 38 to 48 loads, which also steer the enables of the
-432 seed registers. The second is the 49-bit request end in
-the first lane stage. The third and fourth are the region checks of the
-second check stage.
+The worst path from an input port has 208.5 ps of slack
+(``mnt_cmd_valid`` to ``u_engine.bad_pending``).
 
-The timing report with ideal clocks and unbuffered nets gives -167.7 ps and a
-total of -37,460.8 ps, all from ``mnt_cmd_valid`` into the enables of the
-engine's seed and kick-bound registers. That report buffers no net, and the
-estimate, which buffers such nets, puts the worst path from any input port
-at 135.6 ps of slack. The total is therefore not carried into the table.
+The timing report with ideal clocks and unbuffered nets gives -54.9 ps and a
+total of -2,025.5 ps, all from ``mnt_cmd_valid`` into the enables of the
+engine's seed and kick-bound registers, through one net of 205 loads. That
+report buffers no net, while the estimate, which does, puts every path from an
+input port above 200 ps of slack. The total is therefore not carried into the
+table. The net is worth watching in placement, since it spans the 432 seed
+registers.
 
 Not checked
 -----------
