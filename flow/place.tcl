@@ -28,6 +28,11 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# Setup repair on placement parasitics, ahead of the clock tree
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 save_stage 2_place
