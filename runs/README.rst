@@ -53,5 +53,18 @@ typical view only, so every figure that rests on them is an estimate.
      - n/a
      - 35,164.4
      - `First synthesis and lane count`_
+   * - place-1
+     - placement
+     - 4
+     - 45,010
+     - 0.0
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - 7,921 cells, 41,138 die
+     - `Placement at 740.7 ps`_
 
 .. _First synthesis and lane count: synth-1.rst
+
+.. _Placement at 740.7 ps: place-1.rst
