@@ -5,6 +5,7 @@
     "rtl/kloof_check.sv",
     "rtl/kloof_clock_gate.sv",
     "rtl/kloof_counters.sv",
+    "rtl/kloof_engine.sv",
     "rtl/kloof_handshake.sv",
     "rtl/kloof_hash.sv",
     "rtl/kloof_kvp.sv",

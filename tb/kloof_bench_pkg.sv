@@ -103,8 +103,8 @@ package kloof_bench_pkg;
       return list;
     endfunction
 
-    // n indexes appended to list, each in a way-0 bucket that no index in the
-    // list uses and absent from the model's table
+    // n indexes appended to list, each absent from the model's table and in a
+    // way-0 bucket that neither the list nor the model's table uses
     function index_list_t spread_indexes(kloof_table_model model, seed_set_t s,
                                                    int n, index_list_t list); /*verilator no_inline_task*/
       bit used [BUCKETS];
@@ -117,7 +117,8 @@ package kloof_bench_pkg;
       while (n > 0) begin
         index_t index;
         index = next32();
-        if (!used[h3(s.way0, index)] && !model.keys.exists(index)) begin
+        if (!used[h3(s.way0, index)] && !model.keys.exists(index) &&
+          !(model.exact && model.seeds == s && model.way_used[0][h3(s.way0, index)])) begin
           used[h3(s.way0, index)] = 1'b1;
           list.push_back(index);
           n--;
@@ -277,6 +278,10 @@ package kloof_bench_pkg;
 
     function new();
       clear_history();
+      for (int b = 0; b < BUCKETS; b++) begin
+        bucket_taken[0][b] = 1'b0;
+        bucket_taken[1][b] = 1'b0;
+      end
     endfunction
 
     // Reporting
@@ -300,6 +305,19 @@ package kloof_bench_pkg;
 
     function bit [8:0] random_bucket();
       return stimulus.next32();
+    endfunction
+
+    // Buckets that a test builds its groups on, each drawn once in a run so
+    // that no two groups share one
+    bit bucket_taken [2][BUCKETS];
+
+    function bit [8:0] take_bucket(int way);
+      bit [8:0] b;
+      do begin
+        b = stimulus.next32();
+      end while (bucket_taken[way][b]);
+      bucket_taken[way][b] = 1'b1;
+      return b;
     endfunction
 
     function longint now_ps();

@@ -161,7 +161,7 @@
     // Four bucket pairs, each with two trace keys and two maintenance keys
     for (int g = 0; g < 4; g++) begin
       index_t group [$];
-      group = indexes_at(table_model.seeds, random_bucket(), random_bucket(), 4, group);
+      group = indexes_at(table_model.seeds, take_bucket(0), take_bucket(1), 4, group);
       trace_keys.push_back(group[0]);
       trace_keys.push_back(group[1]);
       movers.push_back(group[2]);
@@ -369,7 +369,7 @@
     verify_seeds(reset_seed_set());
 
     // A core reset in each cycle of a commit
-    iterations = 48;
+    iterations = 64;
     outcomes = "";
     for (int k = 0; k < iterations; k++) begin
       ring_write(RA_STATUS, 32'h6);
@@ -744,7 +744,7 @@
     begin
       index_t groups [5][$];
       for (int g = 0; g < 5; g++) begin
-        groups[g] = indexes_at(table_model.seeds, random_bucket(), random_bucket(), 3, groups[g]);
+        groups[g] = indexes_at(table_model.seeds, take_bucket(0), take_bucket(1), 3, groups[g]);
       end
       insert(random_entry(groups[0][0]), CPL_INSERTED);
       insert(random_entry(groups[0][1]), CPL_INSERTED);
@@ -922,7 +922,7 @@
       fail("commit into an empty table refused");
     end
     for (int g = 0; g < 4; g++) begin
-      groups[g] = indexes_at(s, random_bucket(), random_bucket(), 3, groups[g]);
+      groups[g] = indexes_at(s, take_bucket(0), take_bucket(1), 3, groups[g]);
       insert(random_entry(groups[g][0]), CPL_INSERTED);
       insert(random_entry(groups[g][1]), CPL_INSERTED);
       insert(random_entry(groups[g][2]), CPL_STASHED);
@@ -981,7 +981,7 @@
     if (!taken) begin
       fail("commit into an empty table refused");
     end
-    trio = indexes_at(s, random_bucket(), random_bucket(), 3, trio);
+    trio = indexes_at(s, take_bucket(0), take_bucket(1), 3, trio);
     kicks_before = count_low[CNT_KICK];
     foreach (trio[i]) begin
       insert(random_entry(trio[i]));
@@ -1019,10 +1019,10 @@
       bit [8:0] c1;
       bit [8:0] d0;
       index_t k [$];
-      a0 = random_bucket();
-      d0 = a0 ^ 9'h155;
-      a1 = random_bucket();
-      c1 = a1 ^ 9'h0aa;
+      a0 = take_bucket(0);
+      d0 = take_bucket(0);
+      a1 = take_bucket(1);
+      c1 = take_bucket(1);
       k = indexes_at(s, a0, a1, 2, k);
       k = indexes_at(s, a0, c1, 1, k);
       k = indexes_at(s, d0, a1, 1, k);
@@ -1121,16 +1121,20 @@
     commit_seeds(s, taken);
 
     // Three indexes on one bucket pair and five on a cycle of four buckets
-    group = indexes_at(s, random_bucket(), random_bucket(), 3, group);
+    group = indexes_at(s, take_bucket(0), take_bucket(1), 3, group);
     begin
       bit [8:0] a0;
       bit [8:0] a1;
-      a0 = random_bucket();
-      a1 = random_bucket();
+      bit [8:0] c1;
+      bit [8:0] d0;
+      a0 = take_bucket(0);
+      d0 = take_bucket(0);
+      a1 = take_bucket(1);
+      c1 = take_bucket(1);
       ring_group = indexes_at(s, a0, a1, 2, ring_group);
-      ring_group = indexes_at(s, a0, a1 ^ 9'h101, 1, ring_group);
-      ring_group = indexes_at(s, a0 ^ 9'h0f0, a1, 1, ring_group);
-      ring_group = indexes_at(s, a0 ^ 9'h0f0, a1 ^ 9'h101, 1, ring_group);
+      ring_group = indexes_at(s, a0, c1, 1, ring_group);
+      ring_group = indexes_at(s, d0, a1, 1, ring_group);
+      ring_group = indexes_at(s, d0, c1, 1, ring_group);
     end
     foreach (ring_group[i]) begin
       group.push_back(ring_group[i]);
