@@ -16,11 +16,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Testbench on the RTL, with the lock and the design description
+# Testbench on the RTL with its coverage and mutants, the lock and the design description
 ci-function:
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
 
-CI_FUNCTION_CHECKS = lock,design,bench
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 # Full-size flow as far as it goes
 ci-place: place
