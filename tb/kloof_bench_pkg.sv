@@ -231,6 +231,7 @@ package kloof_bench_pkg;
   localparam int CNT_KICK = 3 * LANES + 3;
   localparam int CNT_STASH = 3 * LANES + 4;
   localparam int CNT_FULL = 3 * LANES + 5;
+  localparam longint UNBOUNDED = 64'h0000_7fff_ffff_ffff;
 
   // The testbench: monitors of every port, the reference model beside the
   // design, stimulus helpers and the test sequences. The module around the
@@ -318,6 +319,40 @@ package kloof_bench_pkg;
       end while (bucket_taken[way][b]);
       bucket_taken[way][b] = 1'b1;
       return b;
+    endfunction
+
+    // n indexes on one bucket pair of their own. Seeds of rank below 18 leave
+    // some pairs with no index, so pairs are drawn until one has enough.
+    function index_list_t bucket_group(seed_set_t s, int n);
+      index_list_t list;
+      do begin
+        list.delete();
+        list = indexes_at(s, take_bucket(0), take_bucket(1), n, list);
+      end while (list.size() < n);
+      return list;
+    endfunction
+
+    // Five indexes on four buckets of their own, a0 and d0 in way 0, a1 and c1
+    // in way 1: one each on (a0, a1), (a0, c1), (d0, a1) and (d0, c1), and a
+    // fifth on (a0, a1), so that one of them can never be placed
+    function index_list_t bucket_square(seed_set_t s);
+      index_list_t k;
+      do begin
+        bit [8:0] a0;
+        bit [8:0] a1;
+        bit [8:0] c1;
+        bit [8:0] d0;
+        a0 = take_bucket(0);
+        d0 = take_bucket(0);
+        a1 = take_bucket(1);
+        c1 = take_bucket(1);
+        k.delete();
+        k = indexes_at(s, a0, a1, 2, k);
+        k = indexes_at(s, a0, c1, 1, k);
+        k = indexes_at(s, d0, a1, 1, k);
+        k = indexes_at(s, d0, c1, 1, k);
+      end while (k.size() < 5);
+      return {k[0], k[2], k[3], k[4], k[1]};
     endfunction
 
     function longint now_ps();
@@ -431,6 +466,7 @@ package kloof_bench_pkg;
     longint history_high [HISTORY][COUNTERS];
     bit     history_reset [HISTORY];
     int     snapshot_window = 280;
+    bit     kick_flight = 1'b0;
 
     // Seed commits seen from the core side
     bit        commit_flight = 1'b0;
@@ -497,6 +533,7 @@ package kloof_bench_pkg;
       end
       held = 1'b0;
       held_optional = 1'b0;
+      kick_flight = 1'b0;
       ready_due = -1;
       dip_length = 0;
       table_model.reset();
@@ -588,6 +625,7 @@ package kloof_bench_pkg;
       completions_total++;
       held = 1'b0;
       held_optional = 1'b0;
+      kick_flight = 1'b0;
       ready_due = cycle + 1;
     endfunction
 
@@ -838,8 +876,15 @@ package kloof_bench_pkg;
       held = 1'b1;
       held_optional = 1'b0;
       held_cycle = cycle;
-      late = (frame >= 12 && frame <= 14);
+      // The engine plans a slot some cycles ahead, and the interface leaves open
+      // how many: a command taken in the last six cycles before a slot may find
+      // that slot already given to the drain
+      late = (frame >= 10 && frame <= 14);
       table_model.command_taken(late);
+
+      // An insert that meets a full stash with residents free to move drains
+      // them while it is held, so the kicks count before its completion
+      kick_flight = table_model.stash_count() == STASH_ENTRIES && table_model.lowest_unstuck() >= 0;
       if (frame == 15 && (commit_flight || cycle <= commit_possible_until)) begin
         commit_hidden = 1'b1;
       end
@@ -903,6 +948,14 @@ package kloof_bench_pkg;
 
       drive_command();
       drive_lanes();
+
+      // Kicks the model cannot follow leave the count unbounded above, in the
+      // history as well, until a reset or a quiet read settles it
+      if (!table_model.kicks_known || kick_flight) begin
+        count_high[CNT_KICK] = UNBOUNDED;
+      end else if (count_high[CNT_KICK] >= UNBOUNDED) begin
+        count_high[CNT_KICK] = count_low[CNT_KICK];
+      end
       save_history(regs_reset || rst_now);
       core_rst_prev = rst_now;
     endfunction
@@ -944,9 +997,6 @@ package kloof_bench_pkg;
       int counted;
       longint c;
 
-      if (counter == CNT_KICK && !table_model.kicks_known) begin
-        return;
-      end
       if (value == 0 && ring_model.snapshot_state != 2) begin
         return;
       end
@@ -1491,8 +1541,7 @@ package kloof_bench_pkg;
       core_cycles(snapshot_window + 16);
       for (int c = 0; c < COUNTERS; c++) begin
         ring_read(8'(RA_COUNTER_FIRST + c), value);
-        if (!(c == CNT_KICK && !table_model.kicks_known) &&
-            (value < 32'(count_low[c]) || value > 32'(count_high[c]))) begin
+        if (longint'(value) < count_low[c] || longint'(value) > count_high[c]) begin
           fail($sformatf("counter %0d reads %0d, the model counted %0d to %0d", c, value,
                          count_low[c], count_high[c]));
         end

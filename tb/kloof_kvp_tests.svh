@@ -161,7 +161,7 @@
     // Four bucket pairs, each with two trace keys and two maintenance keys
     for (int g = 0; g < 4; g++) begin
       index_t group [$];
-      group = indexes_at(table_model.seeds, take_bucket(0), take_bucket(1), 4, group);
+      group = bucket_group(table_model.seeds, 4);
       trace_keys.push_back(group[0]);
       trace_keys.push_back(group[1]);
       movers.push_back(group[2]);
@@ -744,7 +744,7 @@
     begin
       index_t groups [5][$];
       for (int g = 0; g < 5; g++) begin
-        groups[g] = indexes_at(table_model.seeds, take_bucket(0), take_bucket(1), 3, groups[g]);
+        groups[g] = bucket_group(table_model.seeds, 3);
       end
       insert(random_entry(groups[0][0]), CPL_INSERTED);
       insert(random_entry(groups[0][1]), CPL_INSERTED);
@@ -922,7 +922,7 @@
       fail("commit into an empty table refused");
     end
     for (int g = 0; g < 4; g++) begin
-      groups[g] = indexes_at(s, take_bucket(0), take_bucket(1), 3, groups[g]);
+      groups[g] = bucket_group(s, 3);
       insert(random_entry(groups[g][0]), CPL_INSERTED);
       insert(random_entry(groups[g][1]), CPL_INSERTED);
       insert(random_entry(groups[g][2]), CPL_STASHED);
@@ -981,7 +981,7 @@
     if (!taken) begin
       fail("commit into an empty table refused");
     end
-    trio = indexes_at(s, take_bucket(0), take_bucket(1), 3, trio);
+    trio = bucket_group(s, 3);
     kicks_before = count_low[CNT_KICK];
     foreach (trio[i]) begin
       insert(random_entry(trio[i]));
@@ -1014,20 +1014,7 @@
       fail("commit into an empty table refused");
     end
     for (int g = 0; g < 4; g++) begin
-      bit [8:0] a0;
-      bit [8:0] a1;
-      bit [8:0] c1;
-      bit [8:0] d0;
-      index_t k [$];
-      a0 = take_bucket(0);
-      d0 = take_bucket(0);
-      a1 = take_bucket(1);
-      c1 = take_bucket(1);
-      k = indexes_at(s, a0, a1, 2, k);
-      k = indexes_at(s, a0, c1, 1, k);
-      k = indexes_at(s, d0, a1, 1, k);
-      k = indexes_at(s, d0, c1, 1, k);
-      groups[g] = {k[0], k[2], k[3], k[4], k[1]};
+      groups[g] = bucket_square(s);
     end
     for (int g = 0; g < 4; g++) begin
       for (int i = 0; i < groups[g].size(); i++) begin
@@ -1121,21 +1108,8 @@
     commit_seeds(s, taken);
 
     // Three indexes on one bucket pair and five on a cycle of four buckets
-    group = indexes_at(s, take_bucket(0), take_bucket(1), 3, group);
-    begin
-      bit [8:0] a0;
-      bit [8:0] a1;
-      bit [8:0] c1;
-      bit [8:0] d0;
-      a0 = take_bucket(0);
-      d0 = take_bucket(0);
-      a1 = take_bucket(1);
-      c1 = take_bucket(1);
-      ring_group = indexes_at(s, a0, a1, 2, ring_group);
-      ring_group = indexes_at(s, a0, c1, 1, ring_group);
-      ring_group = indexes_at(s, d0, a1, 1, ring_group);
-      ring_group = indexes_at(s, d0, c1, 1, ring_group);
-    end
+    group = bucket_group(s, 3);
+    ring_group = bucket_square(s);
     foreach (ring_group[i]) begin
       group.push_back(ring_group[i]);
     end

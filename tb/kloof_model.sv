@@ -444,7 +444,8 @@ package kloof_model_pkg;
       return CPL_INVALIDATED;
     endfunction
 
-    // A command has been taken; late means within three cycles of the next slot
+    // A command has been taken; late means close enough to the next slot that
+    // the engine may already have given that slot to the drain
     function void command_taken(bit late); /*verilator no_inline_task*/
       bit work;
       work = drain_active || lowest_unstuck() >= 0;
