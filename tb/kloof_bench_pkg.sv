@@ -411,7 +411,6 @@ package kloof_bench_pkg;
 
     request_t lane_queue [LANES][$];
     expect_t  expect_queue [LANES][$];
-    bit [27:0] next_tag = 28'd1;
     longint accepted_total = 0;
     longint responses_total = 0;
 
@@ -1137,11 +1136,10 @@ package kloof_bench_pkg;
     // ---------------------------------------------------------------------------
     // Stimulus helpers
 
+    // Tags are drawn at random so that every tag bit moves; responses are
+    // matched in order, not by tag
     function bit [27:0] take_tag();
-      bit [27:0] tag;
-      tag = next_tag;
-      next_tag = next_tag + 28'd1;
-      return tag;
+      return random32();
     endfunction
 
     function request_t request_for(index_t index, int aim);

@@ -19,8 +19,7 @@
       fail($sformatf("test case gives status %0d in the model, not %0d", table_model.lookup(request), status));
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      request[REQ_TAG_HI:REQ_TAG_LO] = next_tag;
-      next_tag = next_tag + 28'd1;
+      request[REQ_TAG_HI:REQ_TAG_LO] = take_tag();
       lane_queue[lane].push_back(request);
     end
     wait_lanes();
@@ -1151,6 +1150,47 @@
       wait_lanes();
     end
     check_counters_quiet();
+    empty_table();
+    interrupted_run(s);
+  endtask
+
+  // A drain run that a command elsewhere interrupts goes on afterwards from
+  // its stash entry, so it still stops at exactly the kick bound
+  task interrupted_run(seed_set_t s);
+    index_t trio [$];
+    index_t other [$];
+    longint kicks_start;
+    bit [31:0] value;
+
+    other = spread_indexes(s, 2, other);
+    insert(random_entry(other[0]), CPL_INSERTED);
+    insert(random_entry(other[1]), CPL_INSERTED);
+    do begin
+      trio = bucket_group(s, 3);
+    end while (table_model.way_used[0][h3(s.way0, trio[0])] || table_model.way_used[1][h3(s.way1, trio[0])]);
+    check_counters_quiet();
+    kicks_start = count_low[CNT_KICK];
+
+    foreach (trio[i]) begin
+      insert(random_entry(trio[i]));
+    end
+    core_cycles(10 * FRAME);
+    frame_align(1);
+    invalidate(other[0], entry_generation(table_model.keys[other[0]]), CPL_INVALIDATED);
+    core_cycles(3 * FRAME);
+    frame_align(1);
+    insert(random_entry(other[0]), CPL_INSERTED);
+    core_cycles((4 * s.kick_bound + 8) * FRAME);
+
+    core_cycles(snapshot_window + 16);
+    ring_read(RA_COUNTER_FIRST + CNT_KICK, value);
+    if (longint'(value) - kicks_start != longint'(s.kick_bound)) begin
+      fail($sformatf("drain run interrupted by commands elsewhere made %0d kicks, the kick bound is %0d",
+                     longint'(value) - kicks_start, s.kick_bound));
+    end
+    check_all_keys();
+    check_counters_quiet();
+    empty_table();
   endtask
 
   // Frames cut by a ring reset between header and data: no register changes,
