@@ -1113,8 +1113,9 @@
       group.push_back(ring_group[i]);
     end
 
-    // Every lane looks up the group in every open cycle; lane l takes key
-    // (cycle + l) so that each key meets each lane in each frame cycle
+    // Every lane looks up the group in every open cycle. The key a lane takes
+    // moves on by one each cycle and by one more each frame, so that each key
+    // meets each lane in each frame cycle.
     traffic_on = 1'b0;
     for (int round = 0; round < 3; round++) begin
       kicks_before = table_model.kicks;
