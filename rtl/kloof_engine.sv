@@ -704,20 +704,21 @@ module kloof_engine
     end
   end
 
-  // Checks
-  a_one_completion : assert property (@(posedge clk) disable iff (rst)
+  // Checks, held off until the reset is a known low, since four-state
+  // simulation starts with it unknown
+  a_one_completion : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(bad_pending && ((deciding && do_finish) || (issue && plan_cpl_valid))));
 
-  a_ready_not_held : assert property (@(posedge clk) disable iff (rst)
+  a_ready_not_held : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     cmd_ready |-> !command_held);
 
-  a_commit_when_empty : assert property (@(posedge clk) disable iff (rst)
+  a_commit_when_empty : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     commit_taken |-> valid_count == '0 && stash_valid == '0 && !command_held);
 
-  a_stuck_on_residents : assert property (@(posedge clk) disable iff (rst)
+  a_stuck_on_residents : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (stuck & ~stash_valid) == '0);
 
-  a_plan_before_slot : assert property (@(posedge clk) disable iff (rst)
+  a_plan_before_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     slot_work |-> state inside {S_IDLE, S_PLANNED, S_READ});
 
 endmodule

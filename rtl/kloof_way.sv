@@ -19,8 +19,9 @@ module kloof_way
   output logic [ENTRY_W-1:0]  way_data
 );
 
-  // The slot keeps lookups and engine operations apart
-  a_one_source : assert property (@(posedge clk) disable iff (rst) !(lk_valid && fo_valid));
+  // The slot keeps lookups and engine operations apart. Checks wait for a
+  // known low reset, since four-state simulation starts with it unknown.
+  a_one_source : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lk_valid && fo_valid));
 
   // Access decode
   logic                access;
