@@ -61,7 +61,7 @@ and minor otherwise.
      - serious
      - Every clock gate's enable includes its domain's synchronized reset.
      - Sign-off gate-level simulation from random and all-ones starts.
-       Bench run ``test=reset``: a lookup and a commit right after reset.
+       Bench run ``test=reset +domain=core``: a lookup and a commit right after reset.
    * - DR-6
      - In ``shift`` every port was held to 40% of 10 ns, below the 45% and
        50% budgets, so the shift mode could never pass the constraint check.
@@ -77,8 +77,9 @@ and minor otherwise.
      - Minimum reset lengths cover both clocks and the longest handshake.
        Handshake data is a copy taken when the request rises, and a new
        request waits for the acknowledge to fall.
-     - Bench run ``test=reset``: each reset alone at its minimum length in
-       every cycle of a snapshot and of a commit.
+     - Bench runs ``test=reset`` with ``+domain=core``, ``ring`` and
+       ``both``: each reset alone and both together at the minimum length,
+       in every cycle of a snapshot and of a commit.
    * - DR-8
      - At 10,000 um2 of cells the band between the macro rows had to hold
        6,000 um2 of cells in 5,350 um2.
@@ -149,4 +150,5 @@ and minor otherwise.
      - Each reset's minimum is given in nanoseconds: its own synchronizer,
        two more own cycles and the longest handshake it must see out (24 ns
        for ``rst_n``, 64 ns for ``ring_rst_n``).
-     - Bench run ``test=reset``, at those lengths in every cycle of a commit.
+     - Bench runs ``test=reset +domain=core`` and ``+domain=ring``, at those
+       lengths in every cycle of a commit.

@@ -568,10 +568,14 @@ its seeds, kick bound and counters, and the ring's shadow registers hold their
 reset values. A commit in progress at a ring reset is abandoned by the ring;
 the core may still have taken it.
 
-No port takes a transfer while the logic behind it is in reset: the lanes and
-``mnt_cmd_ready`` are closed from the first core edge of ``rst_n`` low until
-the table clear ends, and the ring node sends no valid word and decodes none
-while ``ring_rst_n`` is low.
+No port takes a transfer while the logic behind it is in reset. The reset
+reaches the logic through its two-flop synchronizer, and the port signals are
+registers, so the lanes and ``mnt_cmd_ready`` close from the third core edge
+after ``rst_n`` falls and stay closed until the table clear ends. A request or
+command taken in the two cycles before that gets no response or completion.
+Likewise the ring node sends no valid word and decodes none from the third
+``ring_clk`` edge after ``ring_rst_n`` falls until the third edge after it
+rises.
 
 Requests that meet
 ------------------
