@@ -1,0 +1,131 @@
+# The project's own checks, beside sign-off: scan shift and power-up from X
+
+.PHONY: checks test-checks check-scan test-check-scan check-reset check-reset-synth check-reset-layout test-check-reset
+
+CHECKS_DIR = build/checks
+-include tools/verify.mk
+
+checks: check-scan check-reset check-reset-synth check-reset-layout
+
+# Each bad input must fail its check on the item that it breaks
+test-checks: test-check-scan test-check-reset
+
+# Layout under check
+# The latest numbered layout stage, unless CHECK_DEF names another. Its
+# netlist is written from it, unless CHECK_NETLIST names one.
+CHECK_LAYOUT_DIR ?= build/pnr
+CHECK_DEF ?= $(lastword $(sort $(wildcard $(CHECK_LAYOUT_DIR)/[0-9]_*.def)))
+CHECK_NETLIST_FROM_DEF = $(CHECKS_DIR)/netlist/$(basename $(notdir $(CHECK_DEF))).v
+CHECK_NETLIST ?= $(CHECK_NETLIST_FROM_DEF)
+CHECK_NAME = $(basename $(notdir $(CHECK_NETLIST)))
+
+SCAN_CHAIN_REPORT ?= $(CHECK_LAYOUT_DIR)/reports/scan_chains.txt
+CHECK_GDS ?= $(firstword $(wildcard build/views/$(DESIGN_NAME).gds $(CHECK_LAYOUT_DIR)/*.gds))
+CHECK_SPEF_SLOW ?= $(wildcard $(basename $(CHECK_DEF)).spef)
+CHECK_SPEF_FAST ?= $(CHECK_SPEF_SLOW)
+
+CHECK_LAYOUT_ENV = TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)'
+NO_LAYOUT = { echo "no layout DEF to check: build one (make place) or give CHECK_DEF"; exit 1; }
+NEEDS_KIT = test -f $(TECH_LEF) -a -f $(SET_RC_TCL) || { echo "no run-time kit: make kit"; exit 1; }
+
+# Only a netlist of the checks' own is made here; one that is named is taken
+# as it stands
+own_netlist = $(filter $(CHECK_NETLIST_FROM_DEF),$(1))
+NO_NETLIST = { echo "no netlist $(1)"; exit 1; }
+
+# The checks build no stage of synthesis or layout, so that they never
+# rerun one under work. They take the DEF as it stands, and the netlist is
+# written again whenever the DEF is newer.
+$(CHECK_NETLIST_FROM_DEF): FORCE
+	@test -f '$(CHECK_DEF)' || $(NO_LAYOUT)
+	@$(NEEDS_KIT)
+	@mkdir -p $(@D)
+	@test $@ -nt '$(CHECK_DEF)' -a $@ -nt scripts/write_netlist.tcl \
+	  || env $(CHECK_LAYOUT_ENV) NETLIST_DEF=$(CHECK_DEF) NETLIST_OUT=$@ \
+	    $(PNR_TOOL) -exit scripts/write_netlist.tcl > $@.log 2>&1 || { tail -n 20 $@.log; rm -f $@; exit 1; }
+
+# Scan shift
+# Every chain shifts a pattern with scan_en high and both clocks at 10 ns,
+# and must show it at scan_out after exactly the length that the stitching
+# report gives, with the inversion of its QN-only flops.
+SCAN_DIR = $(CHECKS_DIR)/scan
+CELL_MODEL_LIBS = $(LVT_TT_LIB_FILES) $(SLVT_TT_LIB_FILES)
+SCAN_MODELS = $(SCAN_DIR)/cells.v tests/models/clock_gates.sv tb/models/$(MACRO_NAME).sv
+
+$(SCAN_DIR)/cells.v: $(CELL_MODEL_LIBS)
+	@mkdir -p $(@D)
+	@$(call CELL_MODELS,$(CELL_MODEL_LIBS),$@) > $@.log 2>&1 || { cat $@.log; rm -f $@; exit 1; }
+
+# $(call scan_shift,netlist,folder)
+scan_shift = mkdir -p $(2) \
+  && tclsh scripts/strip_netlist.tcl $(1) $(2)/netlist.v '' > $(2)/strip.log \
+  && grep '^chain ' $(SCAN_CHAIN_REPORT) > $(2)/chains.txt \
+  && printf '%s\n' $(SCAN_MODELS) $(2)/netlist.v tests/scan/scan_shift_tb.sv > $(2)/files.f \
+  && { $(call CHECK_SIM,scan_shift_tb,$(2)/files.f,+chains=$(2)/chains.txt \
+         +scan_flops=$$(grep -c '^ *SDF[A-Za-z0-9]*_ASAP7_75t_' $(2)/netlist.v)) > $(2)/scan.log 2>&1; \
+       status=$$?; grep -E '$(CHECK_SIM_ERRORS)' $(2)/scan.log | head -n 8; grep '^SCAN' $(2)/scan.log; \
+       test $$status -eq 0 && grep -q '^SCAN PASS' $(2)/scan.log; }
+
+check-scan: $(call own_netlist,$(CHECK_NETLIST)) $(SCAN_DIR)/cells.v
+	@test -f '$(CHECK_NETLIST)' || $(call NO_NETLIST,$(CHECK_NETLIST))
+	@$(call scan_shift,$(CHECK_NETLIST),$(SCAN_DIR)/$(CHECK_NAME))
+
+test-check-scan: $(call own_netlist,$(CHECK_NETLIST)) $(SCAN_DIR)/cells.v
+	@test -f '$(CHECK_NETLIST)' || $(call NO_NETLIST,$(CHECK_NETLIST))
+	@mkdir -p $(SCAN_DIR)/cut_link
+	@tclsh tests/cases/scan_cut_link.tcl $(CHECK_NETLIST) $(SCAN_CHAIN_REPORT) $(SCAN_DIR)/cut_link/input.v 5
+	@if $(call scan_shift,$(SCAN_DIR)/cut_link/input.v,$(SCAN_DIR)/cut_link) > /dev/null; then \
+	  echo "scan_cut_link: passed, must fail"; exit 1; \
+	elif grep -q 'chain 5: .*never known' $(SCAN_DIR)/cut_link/scan.log; then \
+	  echo "scan_cut_link: fails as it must: $$(grep -m1 -o 'chain 5: .*' $(SCAN_DIR)/cut_link/scan.log)"; \
+	else \
+	  echo "scan_cut_link: fails, but not on chain 5"; exit 1; \
+	fi
+
+# Power-up from X
+# The RTL starts with every register unknown, takes both resets at their
+# minimum lengths, then a lookup and a seed commit right after the table
+# clear. No output may be unknown once its domain's reset has acted.
+RESET_DIR = $(CHECKS_DIR)/reset
+RESET_MODELS = tests/models/clock_gates.sv tb/models/$(MACRO_NAME).sv
+
+# $(call reset_x,design files,folder)
+reset_x = mkdir -p $(2) \
+  && printf '%s\n' $(RESET_MODELS) $(1) tests/reset/reset_x_tb.sv > $(2)/files.f \
+  && { $(call CHECK_SIM,reset_x_tb,$(2)/files.f,) > $(2)/reset.log 2>&1; \
+       status=$$?; grep -E '$(CHECK_SIM_ERRORS)' $(2)/reset.log | head -n 8; grep -E '^(RESET|lanes|commit)' $(2)/reset.log; \
+       test $$status -eq 0 && grep -q '^RESET PASS' $(2)/reset.log; }
+
+check-reset:
+	@$(call reset_x,$(RTL_FILES),$(RESET_DIR)/rtl)
+
+# The synthesized netlist and the layout's netlist run the same bench on the
+# kit's cell models. In the layout's netlist scan_out shows the last flop of
+# each chain, so a chain that ends in a register without reset leaves its
+# scan_out unknown until that register first loads.
+RESET_NETLIST_FILES = $(SCAN_DIR)/cells.v rtl/kloof_pkg.sv
+
+check-reset-synth: $(SCAN_DIR)/cells.v
+	@test -f $(SYNTH_NETLIST) || { echo "no synthesized netlist: make synth"; exit 1; }
+	@$(call reset_x,$(RESET_NETLIST_FILES) $(SYNTH_NETLIST),$(RESET_DIR)/synth)
+
+check-reset-layout: $(call own_netlist,$(CHECK_NETLIST)) $(SCAN_DIR)/cells.v
+	@test -f '$(CHECK_NETLIST)' || $(call NO_NETLIST,$(CHECK_NETLIST))
+	@mkdir -p $(RESET_DIR)/$(CHECK_NAME)
+	@tclsh scripts/strip_netlist.tcl $(CHECK_NETLIST) $(RESET_DIR)/$(CHECK_NAME)/netlist.v '' > /dev/null
+	@$(call reset_x,$(RESET_NETLIST_FILES) $(RESET_DIR)/$(CHECK_NAME)/netlist.v,$(RESET_DIR)/$(CHECK_NAME))
+
+RESET_CASE_FILE = rtl/kloof_engine.sv
+RESET_CASE_REGISTER = command_held
+RESET_CASE_COPY = $(RESET_DIR)/removed/$(notdir $(RESET_CASE_FILE))
+
+test-check-reset:
+	@mkdir -p $(dir $(RESET_CASE_COPY))
+	@tclsh tests/cases/reset_removed.tcl $(RESET_CASE_FILE) $(RESET_CASE_REGISTER) $(RESET_CASE_COPY)
+	@if $(call reset_x,$(patsubst $(RESET_CASE_FILE),$(RESET_CASE_COPY),$(RTL_FILES)),$(RESET_DIR)/removed) > /dev/null; then \
+	  echo "reset_removed: passed, must fail"; exit 1; \
+	elif grep -q 'mnt_cmd_ready is unknown' $(RESET_DIR)/removed/reset.log; then \
+	  echo "reset_removed: fails as it must: $$(grep -m1 -o 'mnt_cmd_ready is unknown.*' $(RESET_DIR)/removed/reset.log)"; \
+	else \
+	  echo "reset_removed: fails, but not on mnt_cmd_ready"; exit 1; \
+	fi

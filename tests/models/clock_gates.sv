@@ -1,0 +1,40 @@
+// Models of the kit's integrated clock gates, which get none from Liberty
+
+`define KLOOF_CLOCK_GATE(name) \
+module name ( \
+  input  logic CLK, \
+  input  logic ENA, \
+  input  logic SE, \
+  output logic GCLK \
+); \
+  logic enable_latched; \
+  always_latch begin \
+    if (!CLK) begin \
+      enable_latched = ENA | SE; \
+    end \
+  end \
+  assign GCLK = CLK & enable_latched; \
+endmodule
+
+`KLOOF_CLOCK_GATE(ICGx1_ASAP7_75t_L)
+`KLOOF_CLOCK_GATE(ICGx2_ASAP7_75t_L)
+`KLOOF_CLOCK_GATE(ICGx2p67DC_ASAP7_75t_L)
+`KLOOF_CLOCK_GATE(ICGx3_ASAP7_75t_L)
+`KLOOF_CLOCK_GATE(ICGx4DC_ASAP7_75t_L)
+`KLOOF_CLOCK_GATE(ICGx4_ASAP7_75t_L)
+`KLOOF_CLOCK_GATE(ICGx5_ASAP7_75t_L)
+`KLOOF_CLOCK_GATE(ICGx5p33DC_ASAP7_75t_L)
+`KLOOF_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_L)
+`KLOOF_CLOCK_GATE(ICGx8DC_ASAP7_75t_L)
+`KLOOF_CLOCK_GATE(ICGx1_ASAP7_75t_SL)
+`KLOOF_CLOCK_GATE(ICGx2_ASAP7_75t_SL)
+`KLOOF_CLOCK_GATE(ICGx2p67DC_ASAP7_75t_SL)
+`KLOOF_CLOCK_GATE(ICGx3_ASAP7_75t_SL)
+`KLOOF_CLOCK_GATE(ICGx4DC_ASAP7_75t_SL)
+`KLOOF_CLOCK_GATE(ICGx4_ASAP7_75t_SL)
+`KLOOF_CLOCK_GATE(ICGx5_ASAP7_75t_SL)
+`KLOOF_CLOCK_GATE(ICGx5p33DC_ASAP7_75t_SL)
+`KLOOF_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_SL)
+`KLOOF_CLOCK_GATE(ICGx8DC_ASAP7_75t_SL)
+
+`undef KLOOF_CLOCK_GATE
