@@ -1,14 +1,16 @@
-# The project's own checks, beside sign-off: scan shift and power-up from X
+# The project's own checks, beside sign-off: scan shift, power-up from X,
+# GDS layers and SLVT share
 
-.PHONY: checks test-checks check-scan test-check-scan check-reset check-reset-synth check-reset-layout test-check-reset
+.PHONY: checks test-checks check-scan test-check-scan check-reset check-reset-synth check-reset-layout test-check-reset \
+  check-gds test-check-gds check-slvt test-check-slvt
 
 CHECKS_DIR = build/checks
 -include tools/verify.mk
 
-checks: check-scan check-reset check-reset-synth check-reset-layout
+checks: check-scan check-reset check-reset-synth check-reset-layout check-gds check-slvt
 
 # Each bad input must fail its check on the item that it breaks
-test-checks: test-check-scan test-check-reset
+test-checks: test-check-scan test-check-reset test-check-gds test-check-slvt
 
 # Layout under check
 # The latest numbered layout stage, unless CHECK_DEF names another. Its
@@ -128,4 +130,60 @@ test-check-reset:
 	  echo "reset_removed: fails as it must: $$(grep -m1 -o 'mnt_cmd_ready is unknown.*' $(RESET_DIR)/removed/reset.log)"; \
 	else \
 	  echo "reset_removed: fails, but not on mnt_cmd_ready"; exit 1; \
+	fi
+
+# GDS layers
+# No shape may lie on a layer above M7, nor on one that the kit's layer map
+# lacks. The bad case is a tiny GDS with one square on each of M1 to M7, made
+# at run time, to which an M8 square is added.
+GDS_DIR = $(CHECKS_DIR)/gds
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyp
+check_gds = $(GDS_PYTHON) scripts/check_gds_layers.py --gds $(1) --layer-map $(LAYER_MAP) > $(2) 2>&1
+
+check-gds:
+	@test -n '$(CHECK_GDS)' || { echo "no GDS to check: build one (make gds) or give CHECK_GDS"; exit 1; }
+	@mkdir -p $(GDS_DIR)
+	@$(call check_gds,$(CHECK_GDS),$(GDS_DIR)/check.txt); status=$$?; \
+	  grep -E '^(GDS|FAIL|layers)' $(GDS_DIR)/check.txt; exit $$status
+
+test-check-gds:
+	@mkdir -p $(GDS_DIR)/cases
+	@$(GDS_PYTHON) tests/cases/make_gds_case.py $(GDS_DIR)/cases/m1_to_m7.gds
+	@$(GDS_PYTHON) tests/cases/make_gds_case.py $(GDS_DIR)/cases/m8_added.gds --add 80/0
+	@$(call check_gds,$(GDS_DIR)/cases/m1_to_m7.gds,$(GDS_DIR)/cases/m1_to_m7.txt) \
+	  || { echo "m1_to_m7: fails, must pass"; cat $(GDS_DIR)/cases/m1_to_m7.txt; exit 1; }
+	@echo "m1_to_m7: passes as it must"
+	@if $(call check_gds,$(GDS_DIR)/cases/m8_added.gds,$(GDS_DIR)/cases/m8_added.txt); then \
+	  echo "m8_added: passed, must fail"; exit 1; \
+	elif grep -q '^FAIL 80/0 M8:' $(GDS_DIR)/cases/m8_added.txt; then \
+	  echo "m8_added: fails as it must: $$(grep -m1 '^FAIL 80/0' $(GDS_DIR)/cases/m8_added.txt)"; \
+	else \
+	  echo "m8_added: fails, but not on M8"; exit 1; \
+	fi
+
+# SLVT share
+# SLVT cells over all standard cells, taps, fill and decaps left out, at
+# most 28%
+SLVT_DIR = $(CHECKS_DIR)/slvt
+SLVT_LIMIT_PCT = 28
+check_slvt = tclsh scripts/check_slvt_share.tcl $(1) $(SLVT_LIMIT_PCT) '$(MACRO_NAME)' > $(2) 2>&1
+
+check-slvt:
+	@test -f '$(CHECK_DEF)' || $(NO_LAYOUT)
+	@mkdir -p $(SLVT_DIR)
+	@$(call check_slvt,$(CHECK_DEF),$(SLVT_DIR)/$(basename $(notdir $(CHECK_DEF))).txt); status=$$?; \
+	  cat $(SLVT_DIR)/$(basename $(notdir $(CHECK_DEF))).txt; exit $$status
+
+test-check-slvt:
+	@mkdir -p $(SLVT_DIR)/cases
+	@$(call check_slvt,tests/cases/slvt_at_limit.def,$(SLVT_DIR)/cases/slvt_at_limit.txt) \
+	  || { echo "slvt_at_limit: fails, must pass"; cat $(SLVT_DIR)/cases/slvt_at_limit.txt; exit 1; }
+	@echo "slvt_at_limit: passes as it must: $$(grep '^PASS' $(SLVT_DIR)/cases/slvt_at_limit.txt)"
+	@if $(call check_slvt,tests/cases/slvt_over_limit.def,$(SLVT_DIR)/cases/slvt_over_limit.txt); then \
+	  echo "slvt_over_limit: passed, must fail"; exit 1; \
+	elif grep -q '^FAIL SLVT share' $(SLVT_DIR)/cases/slvt_over_limit.txt; then \
+	  echo "slvt_over_limit: fails as it must: $$(grep '^FAIL' $(SLVT_DIR)/cases/slvt_over_limit.txt)"; \
+	else \
+	  echo "slvt_over_limit: fails, but not on the share"; exit 1; \
 	fi
