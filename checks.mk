@@ -1,16 +1,16 @@
 # The project's own checks, beside sign-off: scan shift, power-up from X,
-# GDS layers and SLVT share
+# GDS layers, SLVT share, clock tree and equivalence
 
 .PHONY: checks test-checks check-scan test-check-scan check-reset check-reset-synth check-reset-layout test-check-reset \
-  check-gds test-check-gds check-slvt test-check-slvt
+  check-gds test-check-gds check-slvt test-check-slvt check-clocks test-check-clocks equiv test-equiv
 
 CHECKS_DIR = build/checks
 -include tools/verify.mk
 
-checks: check-scan check-reset check-reset-synth check-reset-layout check-gds check-slvt
+checks: check-scan check-reset check-reset-synth check-reset-layout check-gds check-slvt check-clocks equiv
 
 # Each bad input must fail its check on the item that it breaks
-test-checks: test-check-scan test-check-reset test-check-gds test-check-slvt
+test-checks: test-check-scan test-check-reset test-check-gds test-check-slvt test-check-clocks test-equiv
 
 # Layout under check
 # The latest numbered layout stage, unless CHECK_DEF names another. Its
@@ -186,4 +186,73 @@ test-check-slvt:
 	  echo "slvt_over_limit: fails as it must: $$(grep '^FAIL' $(SLVT_DIR)/cases/slvt_over_limit.txt)"; \
 	else \
 	  echo "slvt_over_limit: fails, but not on the share"; exit 1; \
+	fi
+
+# Clock tree
+# Latency and skew of every register at the slow and fast corners, on the
+# stage's extracted parasitics where it has them. The bounds stand in the
+# script.
+CLOCK_DIR = $(CHECKS_DIR)/clocks
+CLOCK_ENV = $(CHECK_LAYOUT_ENV) SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
+  SDC_FUNC=$(SDC_FUNC) SDC_FILES='$(SDC_FILES)' SET_RC_TCL=$(SET_RC_TCL)
+
+# $(call check_clocks,def,slow spef,fast spef,report)
+check_clocks = env $(CLOCK_ENV) CHECK_DEF=$(1) CHECK_SPEF_SLOW='$(2)' CHECK_SPEF_FAST='$(3)' CLOCK_REPORT=$(4) \
+  $(PNR_TOOL) -exit scripts/check_clocks.tcl > $(4:.txt=.log) 2>&1
+
+check-clocks:
+	@test -f '$(CHECK_DEF)' || $(NO_LAYOUT)
+	@$(NEEDS_KIT)
+	@mkdir -p $(CLOCK_DIR)
+	@$(call check_clocks,$(CHECK_DEF),$(CHECK_SPEF_SLOW),$(CHECK_SPEF_FAST),$(CLOCK_DIR)/$(basename $(notdir $(CHECK_DEF))).txt); \
+	  status=$$?; cat $(CLOCK_DIR)/$(basename $(notdir $(CHECK_DEF))).txt 2>/dev/null \
+	  || tail -n 20 $(CLOCK_DIR)/$(basename $(notdir $(CHECK_DEF))).log; exit $$status
+
+# The bad case puts 48 buffers in front of one register's clock pin of a
+# layout that has a clock tree. The stage's extraction lacks the new nets,
+# so the copy's parasitics are estimated.
+test-check-clocks:
+	@test -f '$(CHECK_DEF)' || $(NO_LAYOUT)
+	@$(NEEDS_KIT)
+	@mkdir -p $(CLOCK_DIR)/cases
+	@env $(CHECK_LAYOUT_ENV) CHECK_DEF=$(CHECK_DEF) CASE_DEF=$(CLOCK_DIR)/cases/late_register.def \
+	  $(PNR_TOOL) -exit tests/cases/clock_late_register.tcl > $(CLOCK_DIR)/cases/late_register.make.log 2>&1 \
+	  || { echo "clock_late_register: the bad copy could not be made"; tail -n 5 $(CLOCK_DIR)/cases/late_register.make.log; exit 1; }
+	@if $(call check_clocks,$(CLOCK_DIR)/cases/late_register.def,,,$(CLOCK_DIR)/cases/late_register.txt); then \
+	  echo "clock_late_register: passed, must fail"; exit 1; \
+	elif grep -q '^FAIL clk/slow/latency: .*frame_cycle\[0\]' $(CLOCK_DIR)/cases/late_register.txt; then \
+	  echo "clock_late_register: fails as it must: $$(grep -m1 '^FAIL clk/slow/latency' $(CLOCK_DIR)/cases/late_register.txt)"; \
+	else \
+	  echo "clock_late_register: fails, but not on frame_cycle[0]"; grep '^FAIL' $(CLOCK_DIR)/cases/late_register.txt; exit 1; \
+	fi
+
+# Equivalence
+# The layout's netlist against the RTL, with scan_en held low and the scan
+# outputs taken off both, guided by the synthesis stages. Only a proof passes.
+EQUIV_DIR = $(CHECKS_DIR)/equiv
+EQUIV_NETLIST ?= $(CHECK_NETLIST)
+EQUIV_NAME = $(basename $(notdir $(EQUIV_NETLIST)))
+EQUIV_CLOCKS = clk ring_clk
+EQUIV_HELD_LOW = scan_en
+EQUIV_REMOVED_PORTS = scan_out
+EQUIV_HINTS = $(SYNTH_DIR)/stages
+NEEDS_HINTS = test -d $(EQUIV_HINTS) || { echo "no synthesis stages in $(EQUIV_HINTS): make synth"; exit 1; }
+
+equiv: $(call own_netlist,$(EQUIV_NETLIST))
+	@test -f '$(EQUIV_NETLIST)' || $(call NO_NETLIST,$(EQUIV_NETLIST))
+	@$(NEEDS_HINTS)
+	@$(call EQUIV_RUN,$(EQUIV_NETLIST),$(EQUIV_DIR)/$(EQUIV_NAME))
+
+# One AND gate of the netlist becomes an OR gate
+test-equiv: $(call own_netlist,$(EQUIV_NETLIST))
+	@test -f '$(EQUIV_NETLIST)' || $(call NO_NETLIST,$(EQUIV_NETLIST))
+	@$(NEEDS_HINTS)
+	@mkdir -p $(EQUIV_DIR)/gate_changed
+	@tclsh tests/cases/equiv_gate_changed.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/gate_changed.v AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L
+	@if $(call EQUIV_RUN,$(EQUIV_DIR)/gate_changed.v,$(EQUIV_DIR)/gate_changed); then \
+	  echo "equiv_gate_changed: passed, must fail"; exit 1; \
+	elif test "$$(cat $(EQUIV_DIR)/gate_changed/exit)" = 1; then \
+	  echo "equiv_gate_changed: fails as it must, not equivalent (exit 1)"; \
+	else \
+	  echo "equiv_gate_changed: no verdict of inequality (exit $$(cat $(EQUIV_DIR)/gate_changed/exit))"; exit 1; \
 	fi
