@@ -6,6 +6,7 @@ include flow/config.mk
 include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include checks.mk
 -include ci.mk
 
 .PHONY: all lint synth synth-early model clean FORCE
