@@ -1,6 +1,7 @@
 # Kloof-KVP floorplan stage
 
 source [file join [file dirname [info script]] setup.tcl]
+read_libraries
 source [file join [file dirname [info script]] scan.tcl]
 
 # The constraints are read from the placement on, after the scan flops have

@@ -1,6 +1,6 @@
 # Layout stages of Kloof-KVP, from the cut metal stack through placement
 
-.PHONY: kit floorplan place check-floorplan test-check-floorplan picture
+.PHONY: kit floorplan place cts route eco views gds test-stream-gds check-floorplan test-check-floorplan picture
 
 PNR_DIR = build/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
@@ -8,12 +8,15 @@ PNR_REPORTS = $(PNR_DIR)/reports
 KIT_DIR = build/kit
 
 # Run-time kit
-# The technology LEF and the kit's RC and track scripts, cut to M7
-KIT_FILES = $(KIT_DIR)/tech7.lef $(KIT_DIR)/setRC.tcl $(KIT_DIR)/make_tracks.tcl
+# The technology LEF, the kit's RC and track scripts and its extraction
+# rules, cut to M7
+KIT_FILES = $(KIT_DIR)/tech7.lef $(KIT_DIR)/setRC.tcl $(KIT_DIR)/make_tracks.tcl $(KIT_DIR)/rcx_patterns.rules
 SET_RC_TCL = $(KIT_DIR)/setRC.tcl
 MAKE_TRACKS = $(KIT_DIR)/make_tracks.tcl
+RCX_RULES = $(KIT_DIR)/rcx_patterns.rules
 
-$(KIT_FILES) &: scripts/cut_metal_stack.tcl $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef | build
+$(KIT_FILES) &: scripts/cut_metal_stack.tcl $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(PLATFORM_DIR)/rcx_patterns.rules | build
 	tclsh scripts/cut_metal_stack.tcl $(MAX_ROUTING_LAYER) $(PLATFORM_DIR) $(KIT_DIR)
 
 kit: $(KIT_FILES)
@@ -33,10 +36,22 @@ MIN_CLK_ROUTING_LAYER = M4
 PLACE_DENSITY = 0.60
 REGION_DENSITY_LIMIT = 65
 
+# Clock tree settings
+# The skew bound keeps the tree from spending skew on timing. Hold into the
+# SRAMs asks for about 50 ps at FF, so repair keeps a margin at every corner.
+CTS_BUFFERS = BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+CTS_MACRO_BUFFER = BUFx4_ASAP7_75t_L
+CTS_MAX_SKEW = 20
+SETUP_MARGIN = 10
+HOLD_MARGIN = 10
+HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 PNR_ENV = NUM_THREADS=$(NUM_THREADS) DESIGN_NAME=$(DESIGN_NAME) \
   RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
   SYNTH_NETLIST=$(PNR_NETLIST) SDC_FUNC=$(SDC_FUNC) \
   TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LIB_FILES='$(LIB_FILES)' \
+  SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
   SET_RC_TCL=$(SET_RC_TCL) MAKE_TRACKS=$(MAKE_TRACKS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
@@ -46,13 +61,16 @@ PNR_ENV = NUM_THREADS=$(NUM_THREADS) DESIGN_NAME=$(DESIGN_NAME) \
   MIN_WEST_STRIP=$(MIN_WEST_STRIP) MIN_BAND_HEIGHT=$(MIN_BAND_HEIGHT) \
   TAP_CELL_NAME=$(TAP_CELL_NAME) TAP_DISTANCE=$(TAP_DISTANCE) \
   SCAN_CHAINS_CLK='$(SCAN_CHAINS_CLK)' SCAN_CHAINS_RING_CLK='$(SCAN_CHAINS_RING_CLK)' \
-  PLACE_DENSITY=$(PLACE_DENSITY) REGION_DENSITY_LIMIT=$(REGION_DENSITY_LIMIT)
+  PLACE_DENSITY=$(PLACE_DENSITY) REGION_DENSITY_LIMIT=$(REGION_DENSITY_LIMIT) \
+  CTS_BUFFERS=$(CTS_BUFFERS) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) \
+  CTS_MAX_SKEW=$(CTS_MAX_SKEW) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+  HOLD_BUFFER_CELLS='$(HOLD_BUFFER_CELLS)'
 
 # Runs a stage script and keeps its log; the log's tail shows on failure
 define run_stage
 	@mkdir -p $(PNR_DIR) $(PNR_REPORTS)
 	@echo "$(2): $(1), log in $(PNR_DIR)/$(2).log"
-	@env $(PNR_ENV) $(PNR_TOOL) -exit $(1) > $(PNR_DIR)/$(2).log 2>&1 || { tail -n 40 $(PNR_DIR)/$(2).log; exit 1; }
+	@env $(PNR_ENV) $(3) $(PNR_TOOL) -exit $(1) > $(PNR_DIR)/$(2).log 2>&1 || { tail -n 40 $(PNR_DIR)/$(2).log; exit 1; }
 endef
 
 PNR_SCRIPTS = flow/setup.tcl flow/scan.tcl flow/regions.tcl
@@ -75,20 +93,139 @@ $(PLACE_STAMP): STAMP_FILES = $(PNR_DIR)/1_floorplan.odb $(PNR_SCRIPTS) flow/pla
 $(PLACE_STAMP): STAMP_SETTINGS = $(PNR_ENV) tool=$(PNR_VERSION)
 $(PLACE_STAMP): $(PNR_DIR)/1_floorplan.odb
 
-$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def &: $(PLACE_STAMP)
+$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_1_global.def &: $(PLACE_STAMP)
 	$(call run_stage,flow/place.tcl,2_place)
 
 place: $(PNR_DIR)/2_place.odb
+
+# Clock tree
+CTS_STAMP = $(PNR_DIR)/cts.stamp
+$(CTS_STAMP): STAMP_FILES = $(PNR_DIR)/2_place.odb $(PNR_SCRIPTS) flow/clock.tcl flow/clocks.tcl
+$(CTS_STAMP): STAMP_SETTINGS = $(PNR_ENV) tool=$(PNR_VERSION)
+$(CTS_STAMP): $(PNR_DIR)/2_place.odb
+
+$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def &: $(CTS_STAMP)
+	$(call run_stage,flow/clock.tcl,3_cts)
+
+cts: $(PNR_DIR)/3_cts.odb
+
+# Routing settings
+# The stock global-route adjustment of the kit. Fill is plain filler cells,
+# so no decap cell can break spacing to the routed wires.
+ROUTING_LAYER_ADJUSTMENT = 0.25
+ROUTE_SLACK_FLOOR = -15
+FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+ROUTE_ENV = ROUTING_LAYER_ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT) ROUTE_SLACK_FLOOR=$(ROUTE_SLACK_FLOOR) \
+  FILL_CELLS='$(FILL_CELLS)' RCX_RULES=$(RCX_RULES)
+
+# Routing and fill
+ROUTE_STAMP = $(PNR_DIR)/route.stamp
+$(ROUTE_STAMP): STAMP_FILES = $(PNR_DIR)/3_cts.odb $(PNR_SCRIPTS) flow/route.tcl $(RCX_RULES)
+$(ROUTE_STAMP): STAMP_SETTINGS = $(PNR_ENV) $(ROUTE_ENV) tool=$(PNR_VERSION)
+$(ROUTE_STAMP): $(PNR_DIR)/3_cts.odb
+
+$(PNR_DIR)/4_route.odb $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def &: $(ROUTE_STAMP)
+	$(call run_stage,flow/route.tcl,4_route,$(ROUTE_ENV))
+
+route: $(PNR_DIR)/5_final.odb
+
+# ECO settings
+# Margins on extracted parasitics, which sign-off reads again with its own
+# extraction
+ECO_SETUP_MARGIN = 5
+ECO_HOLD_MARGIN = 5
+
+ECO_ENV = $(ROUTE_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+# Timing ECO on the routed layout
+ECO_STAMP = $(PNR_DIR)/eco.stamp
+$(ECO_STAMP): STAMP_FILES = $(PNR_DIR)/5_final.odb $(PNR_SCRIPTS) flow/eco.tcl $(RCX_RULES)
+$(ECO_STAMP): STAMP_SETTINGS = $(PNR_ENV) $(ECO_ENV) tool=$(PNR_VERSION)
+$(ECO_STAMP): $(PNR_DIR)/5_final.odb
+
+$(PNR_DIR)/6_eco.odb $(PNR_DIR)/6_eco.def &: $(ECO_STAMP)
+	$(call run_stage,flow/eco.tcl,6_eco,$(ECO_ENV))
+
+eco: $(PNR_DIR)/6_eco.odb
+
+# Hand-off views, one session for each corner
+FINAL_STAGE = 6_eco
+FINAL_DEF = $(PNR_DIR)/$(FINAL_STAGE).def
+VIEWS_DIR = build/views
+PHYSICAL_ONLY_CELLS = $(FILL_CELLS) $(TAP_CELL_NAME)
+VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
+  $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib \
+  $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
+
+VIEWS_ENV = $(ROUTE_ENV) FINAL_STAGE=$(FINAL_STAGE) VIEWS_DIR=$(VIEWS_DIR) \
+  PHYSICAL_ONLY_CELLS='$(PHYSICAL_ONLY_CELLS)'
+
+$(VIEW_FILES) &: $(PNR_DIR)/$(FINAL_STAGE).odb flow/views.tcl flow/setup.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_stage,flow/views.tcl,views_slow,$(VIEWS_ENV) VIEW_CORNER=slow)
+	$(call run_stage,flow/views.tcl,views_fast,$(VIEWS_ENV) VIEW_CORNER=fast)
+	cp $(SDC_FILES) $(VIEWS_DIR)/
+
+views: $(VIEW_FILES)
+
+# GDS
+# The kit's cell layouts and the SRAM abstract are merged into the DEF's
+# wiring by KLayout, with run-time copies of the kit's technology files.
+GDS_DIR = build/gds
+GDS_FILE = $(GDS_DIR)/$(DESIGN_NAME).gds
+KLAYOUT_KIT = $(KIT_DIR)/asap7.lyt $(KIT_DIR)/asap7.lyp $(KIT_DIR)/$(MACRO_NAME).gds
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_GDS = $(CELL_GDS) $(KIT_DIR)/$(MACRO_NAME).gds
+
+$(KLAYOUT_KIT) &: scripts/klayout_kit.py $(KIT_DIR)/tech7.lef $(MACRO_LEF_FILES)
+	$(GDS_TOOL) -zz -r scripts/klayout_kit.py -rd kit_dir=$(PLATFORM_DIR) -rd out_dir=$(KIT_DIR) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd macro_lef=$(MACRO_LEF_FILES)
+
+$(GDS_FILE): $(FINAL_DEF) $(KLAYOUT_KIT) scripts/stream_gds.py
+	@mkdir -p $(GDS_DIR)
+	$(GDS_TOOL) -zz -r scripts/stream_gds.py -rd tech=$(KIT_DIR)/asap7.lyt -rd def=$(FINAL_DEF) \
+	  -rd gds="$(KIT_GDS)" -rd top_layer=$(MAX_ROUTING_LAYER) -rd out=$@ > $(GDS_DIR)/stream.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(GDS_DIR)/stream.log; exit 1; }
+	@grep '^stream_gds' $(GDS_DIR)/stream.log
+
+gds: $(GDS_FILE)
+
+# The merge must refuse a cell layout with a shape above the top metal, and
+# a placed cell with no layout at all
+GDS_CASES = above_m7 no_sram
+
+test-stream-gds: $(FINAL_DEF) $(KLAYOUT_KIT) scripts/stream_gds.py tests/cases/gds_macro_above_m7.py
+	@mkdir -p $(GDS_DIR)/cases
+	@$(GDS_TOOL) -zz -r tests/cases/gds_macro_above_m7.py -rd source=$(KIT_DIR)/$(MACRO_NAME).gds \
+	  -rd out=$(GDS_DIR)/cases/$(MACRO_NAME)_m8.gds
+	@status=0; \
+	for case in $(GDS_CASES); do \
+	  case $$case in \
+	    above_m7) cells="$(CELL_GDS) $(GDS_DIR)/cases/$(MACRO_NAME)_m8.gds"; expected="shapes above $(MAX_ROUTING_LAYER)";; \
+	    no_sram) cells="$(CELL_GDS)"; expected="cells without a layout";; \
+	  esac; \
+	  if $(GDS_TOOL) -zz -r scripts/stream_gds.py -rd tech=$(KIT_DIR)/asap7.lyt -rd def=$(FINAL_DEF) \
+	      -rd gds="$$cells" -rd top_layer=$(MAX_ROUTING_LAYER) -rd out=$(GDS_DIR)/cases/$$case.gds \
+	      > $(GDS_DIR)/cases/$$case.log 2>&1; then \
+	    echo "gds_$$case: merged, must fail"; status=1; \
+	  elif grep -q "$$expected" $(GDS_DIR)/cases/$$case.log; then \
+	    echo "gds_$$case: fails as it must: $$(grep -m1 "$$expected" $(GDS_DIR)/cases/$$case.log)"; \
+	  else \
+	    echo "gds_$$case: fails, but not on '$$expected'"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # Floorplan and scan check on the placed design
 CHECK_FLOORPLAN = env $(PNR_ENV) $(PNR_TOOL) -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(PNR_DIR)/2_place.def
 	@mkdir -p $(PNR_REPORTS)
-	@env CHECK_DEF=$< $(CHECK_FLOORPLAN) > $(PNR_REPORTS)/check_floorplan.txt 2>&1; \
+	@env CHECK_DEF=$< GLOBAL_DEF=$(PNR_DIR)/2_1_global.def $(CHECK_FLOORPLAN) > $(PNR_REPORTS)/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)|rror' $(PNR_REPORTS)/check_floorplan.txt; exit $$status
 
-# Each bad case must fail the check on the item that it names
+# Each bad case must fail the check on the item that it names. A case that
+# sets global_case stands in for the global placement too.
 test-check-floorplan: $(PNR_DIR)/2_place.def
 	@mkdir -p $(PNR_DIR)/cases
 	@status=0; \
@@ -99,7 +236,9 @@ test-check-floorplan: $(PNR_DIR)/2_place.def
 	      $(PNR_TOOL) -exit scripts/make_floorplan_case.tcl > $(PNR_DIR)/cases/$$case.make.log 2>&1; then \
 	    echo "$$case: the bad copy could not be made"; status=1; continue; \
 	  fi; \
-	  if env CHECK_DEF=$(PNR_DIR)/cases/$$case.def $(CHECK_FLOORPLAN) > $(PNR_DIR)/cases/$$case.log 2>&1; then \
+	  global=$(PNR_DIR)/2_1_global.def; \
+	  if grep -q '^set global_case 1' $$script; then global=$(PNR_DIR)/cases/$$case.def; fi; \
+	  if env CHECK_DEF=$(PNR_DIR)/cases/$$case.def GLOBAL_DEF=$$global $(CHECK_FLOORPLAN) > $(PNR_DIR)/cases/$$case.log 2>&1; then \
 	    echo "$$case: passed, must fail"; status=1; \
 	  elif grep -q "^FAIL $$expected:" $(PNR_DIR)/cases/$$case.log; then \
 	    echo "$$case: fails as it must: $$(grep -m1 "^FAIL $$expected:" $(PNR_DIR)/cases/$$case.log)"; \

@@ -1,6 +1,7 @@
 # Kloof-KVP placement stage
 
 source [file join [file dirname [info script]] setup.tcl]
+read_libraries
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 load_stage 1_floorplan
@@ -18,13 +19,17 @@ set domains [dict create clk $::env(SCAN_CHAINS_CLK) ring_clk $::env(SCAN_CHAINS
 scan_stitch $domains 10.8 [report_path scan_chains.txt]
 
 # Global placement
+# The floorplan holds region densities after global placement, so that
+# layout is kept for the floorplan check.
 global_placement -timing_driven -density $density
 if {[report_region_densities $halo $density_limit] >= $density_limit} {
   puts "place: a region is over the density limit after global placement"
 }
+write_def [result_path 2_1_global.def]
 
-# Repair and legal placement
+# Port buffers, repair and legal placement
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 improve_placement

@@ -76,9 +76,25 @@ proc floorplan_regions {halo} {
   return $regions
 }
 
-# Cell area over the free area of each region; macros, halos and blockages are not free
-proc region_densities {halo} {
-  set block [ord::get_db_block]
+# Placed cell boxes in um, without macros and fillers
+proc placed_cell_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced]} {
+      continue
+    }
+    lappend boxes [dbu_box [$inst getBBox]]
+  }
+  return $boxes
+}
+
+# Cell area over the free area of each region; macros, halos and blockages
+# are not free. Boxes default to the placed cells of the design.
+proc region_densities {halo {boxes ""}} {
+  if {$boxes eq ""} {
+    set boxes [placed_cell_boxes]
+  }
   set regions [floorplan_regions $halo]
   set footprints [concat {*}[macro_rows $halo] [placement_blockages]]
   dict for {name region} $regions {
@@ -89,11 +105,7 @@ proc region_densities {halo} {
     dict set free $name [expr {[box_area $region] - $taken}]
     dict set cells $name 0.0
   }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-      continue
-    }
-    set box [dbu_box [$inst getBBox]]
+  foreach box $boxes {
     dict for {name region} $regions {
       set overlap [box_overlap $region $box]
       if {$overlap > 0.0} {

@@ -2,8 +2,23 @@
 
 set_thread_count $::env(NUM_THREADS)
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# Libraries
+# Floorplan and placement time the slow corner alone. From the clock tree on,
+# the slow and fast corners are loaded together, so that repair sees setup at
+# SS and hold at FF in one session.
+proc read_libraries {args} {
+  if {[llength $args] == 0} {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$args
+  foreach corner $args {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
 }
 
 proc result_path {name} {
@@ -14,8 +29,13 @@ proc report_path {name} {
   return [file join $::env(REPORTS_DIR) $name]
 }
 
+# Port budgets count from the clock tree's mean arrival once the tree is
+# built, so stages behind it set ::clock_tree_built before loading
 proc read_timing_setup {} {
   read_sdc $::env(SDC_FUNC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::env(SET_RC_TCL)
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -43,4 +63,40 @@ proc load_stage {name} {
 proc save_stage {name} {
   write_db [result_path $name.odb]
   write_def [result_path $name.def]
+}
+
+# Share of SLVT among the placed logic cells, without taps and fill
+proc flavour_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $cells $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
+}
+
+# Slack at each loaded corner, area and SLVT share, one summary line each
+proc report_stage {name} {
+  report_design_area
+  lassign [flavour_share] cells slvt share
+  puts [format "%s: %d cells, %d SLVT (%.1f%%)" $name $cells $slvt $share]
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    puts [format "%s: %s setup slack %.1f TNS %.1f, hold slack %.1f TNS %.1f ps" $name $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    report_checks -corner $corner -path_delay max -group_path_count 20 -format end > [report_path ${name}_${corner}_setup_ends.txt]
+    report_checks -corner $corner -path_delay min -group_path_count 20 -format end > [report_path ${name}_${corner}_hold_ends.txt]
+    report_checks -corner $corner -path_delay max -group_path_count 5 \
+      -fields {fanout capacitance slew} > [report_path ${name}_${corner}_setup_paths.txt]
+    report_checks -corner $corner -path_delay min -group_path_count 5 \
+      -fields {fanout capacitance slew} > [report_path ${name}_${corner}_hold_paths.txt]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path ${name}_limits.txt]
 }

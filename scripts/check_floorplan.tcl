@@ -259,9 +259,47 @@ verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance
     $cell_area $free $utilization $target_utilization $utilization_tolerance]
 
 # Region densities
-foreach {name figures} [region_densities $halo] {
-  lassign $figures cells area density
-  verdict [expr {$density < $density_limit}] density/$name [format "%.1f%% of %.1f um2" $density $area]
+# The floorplan holds them after global placement, ahead of the cells that
+# repair and the clock tree add. They are judged on the global placement's
+# DEF, and the placed layout's figures are printed beside them.
+proc global_cell_boxes {path} {
+  set db [ord::get_db]
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units]} {
+    error "check_floorplan: $path has no UNITS line"
+  }
+  set section [string range $text [string first "\nCOMPONENTS " $text] [string first "\nEND COMPONENTS" $text]]
+  set boxes {}
+  foreach {line name master x y} [regexp -all -inline -line {^\s*- (\S+) (\S+) .*\+ PLACED \( (-?\d+) (-?\d+) \)} $section] {
+    set cell [$db findMaster $master]
+    if {$cell eq "NULL"} {
+      error "check_floorplan: $path places $master, which no LEF defines"
+    }
+    if {[$cell isBlock] || [$cell getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set left [expr {$x / double($units)}]
+    set bottom [expr {$y / double($units)}]
+    lappend boxes [list $left $bottom [expr {$left + [um [$cell getWidth]]}] [expr {$bottom + [um [$cell getHeight]]}]]
+  }
+  return $boxes
+}
+
+if {![info exists ::env(GLOBAL_DEF)] || ![file exists $::env(GLOBAL_DEF)]} {
+  verdict 0 density/global "no global placement DEF to judge the region densities on"
+} else {
+  set global_boxes [global_cell_boxes $::env(GLOBAL_DEF)]
+  verdict [expr {[llength $global_boxes] > 0}] density/global \
+    "[llength $global_boxes] placed cells in [file tail $::env(GLOBAL_DEF)]"
+  set placed [region_densities $halo]
+  foreach {name figures} [region_densities $halo $global_boxes] {
+    lassign $figures cells area density
+    set placed_density [lindex [dict get $placed $name] 2]
+    verdict [expr {$density < $density_limit}] density/$name \
+      [format "%.1f%% of %.1f um2 after global placement, %.1f%% placed" $density $area $placed_density]
+  }
 }
 
 # Pins

@@ -5,7 +5,8 @@
 #
 # The copy only loses layers, with every via and via rule that names one of
 # them, so the kit's DRC and LVS decks still apply. The kit's RC and track
-# scripts are copied without their lines for those layers.
+# scripts are copied without their lines for those layers, and the
+# extraction rules without the tables of those layers.
 
 if {[llength $argv] != 3} {
   puts stderr "usage: cut_metal_stack.tcl TOP_LAYER KIT_DIR OUT_DIR"
@@ -112,6 +113,54 @@ file mkdir $out_dir
 write_lines [file join $out_dir tech7.lef] $kept
 puts "tech7.lef: removed layers $removed"
 puts "tech7.lef: removed blocks [lsort $dropped]"
+
+# Extraction rules
+# Tables are numbered by metal. Sections of the metals above the top one go,
+# and so do the tables of lower metals that count a wire above the top.
+if {![regexp {(\d+)$} $top_layer -> top_metal]} {
+  fail "cannot number $top_layer"
+}
+set rules {}
+set header {}
+set skipping 0
+set cut_tables 0
+foreach line [read_lines [file join $kit_dir rcx_patterns.rules]] {
+  if {[regexp {^LayerCount\s+\d+} $line]} {
+    lappend rules "LayerCount $top_metal"
+    continue
+  }
+  if {[regexp {^Metal\s+(\d+)\s+(.*)$} $line -> metal rest]} {
+    set numbers [regexp -all -inline {\d+} $rest]
+    if {[llength $numbers] == 0} {
+      # A section's heading is written only with a table that stays
+      set header [list $line]
+      set skipping 0
+      continue
+    }
+    set skipping [expr {$metal > $top_metal}]
+    foreach number $numbers {
+      if {$number > $top_metal} {
+        set skipping 1
+      }
+    }
+    if {$skipping} {
+      incr cut_tables
+      continue
+    }
+    lappend rules {*}$header
+    set header {}
+  } elseif {[regexp {^END DensityModel} $line]} {
+    set skipping 0
+  } elseif {$skipping} {
+    continue
+  } elseif {[llength $header] > 0} {
+    lappend header $line
+    continue
+  }
+  lappend rules $line
+}
+write_lines [file join $out_dir rcx_patterns.rules] $rules
+puts "rcx_patterns.rules: removed $cut_tables tables above M$top_metal"
 
 # Run-time copies of the kit's Tcl that drop lines naming a removed layer
 foreach {source target} [list \

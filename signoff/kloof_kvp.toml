@@ -2,6 +2,39 @@
 include = "signoff/kloof_kvp.limits.toml"
 design = "design.json"
 
+# Layout from make: synthesis, the ECO stage's DEF and the merged GDS
+[files]
+synth = "build/synth/kloof_kvp.v"
+def = "build/pnr/6_eco.def"
+gds = "build/gds/kloof_kvp.gds"
+
+# The seven-layer stack is a variant platform: the technology LEF cut to M7
+# at build time, the kit's LVT and SLVT cells, and the SRAM
+[platform]
+lef = [
+  "build/kit/tech7.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef",
+]
+gds = [
+  "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
+  "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds",
+  "build/kit/fakeram_256x128.gds",
+]
+netlist = [
+  "$PDK_ROOT/asap7/netlist/asap7sc7p5t_28_L.sp",
+  "$PDK_ROOT/asap7/netlist/asap7sc7p5t_28_SL.sp",
+]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kloof_kvp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kloof_kvp.shift.sdc"]
+
 # The project's own model: a write replaces the word
 [[macro]]
 name = "fakeram_256x128"
@@ -16,6 +49,70 @@ reason = "scan chains are swapped in and stitched after placement"
 # Activity for power comes from the sustained workload
 [power]
 workload = "test=workload"
+# The chip's M7 feed points that the grid stage prints, 40 um apart, VSS
+# 10 um east of VDD, without the points in the north-east keep-out
+sources.VDD = [
+  ["M7", 6.051, 12.610],
+  ["M7", 6.051, 52.610],
+  ["M7", 6.051, 92.610],
+  ["M7", 6.051, 132.610],
+  ["M7", 6.051, 172.610],
+  ["M7", 46.051, 12.610],
+  ["M7", 46.051, 52.610],
+  ["M7", 46.051, 92.610],
+  ["M7", 46.051, 132.610],
+  ["M7", 46.051, 172.610],
+  ["M7", 86.051, 12.610],
+  ["M7", 86.051, 52.610],
+  ["M7", 86.051, 92.610],
+  ["M7", 86.051, 132.610],
+  ["M7", 86.051, 172.610],
+  ["M7", 126.051, 12.610],
+  ["M7", 126.051, 52.610],
+  ["M7", 126.051, 92.610],
+  ["M7", 126.051, 132.610],
+  ["M7", 126.051, 172.610],
+  ["M7", 166.051, 12.610],
+  ["M7", 166.051, 52.610],
+  ["M7", 166.051, 92.610],
+  ["M7", 166.051, 132.610],
+  ["M7", 166.051, 172.610],
+  ["M7", 206.051, 12.610],
+  ["M7", 206.051, 52.610],
+  ["M7", 206.051, 92.610],
+  ["M7", 206.051, 132.610],
+]
+sources.VSS = [
+  ["M7", 16.051, 12.610],
+  ["M7", 16.051, 52.610],
+  ["M7", 16.051, 92.610],
+  ["M7", 16.051, 132.610],
+  ["M7", 16.051, 172.610],
+  ["M7", 56.051, 12.610],
+  ["M7", 56.051, 52.610],
+  ["M7", 56.051, 92.610],
+  ["M7", 56.051, 132.610],
+  ["M7", 56.051, 172.610],
+  ["M7", 96.051, 12.610],
+  ["M7", 96.051, 52.610],
+  ["M7", 96.051, 92.610],
+  ["M7", 96.051, 132.610],
+  ["M7", 96.051, 172.610],
+  ["M7", 136.051, 12.610],
+  ["M7", 136.051, 52.610],
+  ["M7", 136.051, 92.610],
+  ["M7", 136.051, 132.610],
+  ["M7", 136.051, 172.610],
+  ["M7", 176.051, 12.610],
+  ["M7", 176.051, 52.610],
+  ["M7", 176.051, 92.610],
+  ["M7", 176.051, 132.610],
+  ["M7", 176.051, 172.610],
+  ["M7", 216.051, 12.610],
+  ["M7", 216.051, 52.610],
+  ["M7", 216.051, 92.610],
+  ["M7", 216.051, 132.610],
+]
 
 # Status codes stop at 5, so bit 3 of every lane's status is tied low
 [[allow]]
