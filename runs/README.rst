@@ -64,7 +64,20 @@ typical view only, so every figure that rests on them is an estimate.
      - not routed
      - 7,921 cells, 41,138 die
      - `Placement at 740.7 ps`_
+   * - signoff-1
+     - ECO, whole sign-off
+     - 4
+     - 40,198 synthesized
+     - 21 (sign-off)
+     - 0.0
+     - 8 ps
+     - 0 (routed)
+     - 624 M4.S.2
+     - 8,726 cells, 41,138 die
+     - `First whole sign-off`_
 
 .. _First synthesis and lane count: synth-1.rst
 
 .. _Placement at 740.7 ps: place-1.rst
+
+.. _First whole sign-off: signoff-1.rst
