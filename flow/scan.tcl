@@ -319,6 +319,7 @@ proc scan_stitch {domains stripe report} {
         }
         set order $reversed
       }
+      set order [end_on_reset_flop $order $pairs]
       stitch_chain $block $chain $order
       puts $channel "chain $chain clock $clock length [llength $order]"
       foreach flop $order {
@@ -352,6 +353,21 @@ proc chain_units {order pairs} {
     }
   }
   return $units
+}
+
+# Moves the reset register nearest the chain's end to the end, so that
+# scan_out is known once the reset has been applied. Synthesis names each
+# register after its kind, and $_SDFF marks a synchronous reset.
+proc end_on_reset_flop {order pairs} {
+  set units [chain_units $order $pairs]
+  for {set index [expr {[llength $units] - 1}]} {$index >= 0} {incr index -1} {
+    set unit [lindex $units $index]
+    if {[llength $unit] == 1 && [string match {*$_SDFF*} [[lindex $unit 0] getName]]} {
+      set units [concat [lreplace $units $index $index] [list $unit]]
+      return [concat {*}$units]
+    }
+  }
+  error "scan_stitch: a chain of [llength $order] flops holds no register with a reset"
 }
 
 proc stitch_chain {block chain order} {
