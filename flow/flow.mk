@@ -170,44 +170,46 @@ $(VIEW_FILES) &: $(PNR_DIR)/$(FINAL_STAGE).odb flow/views.tcl flow/setup.tcl $(S
 views: $(VIEW_FILES)
 
 # GDS
-# The kit's cell layouts and the SRAM abstract are merged into the DEF's
-# wiring by KLayout, with run-time copies of the kit's technology files.
+# The kit's cell layouts are merged into the DEF's wiring by KLayout, with a
+# run-time copy of the kit's technology file. The kit has no SRAM layout, so
+# the SRAM cell is left empty.
 GDS_DIR = build/gds
 GDS_FILE = $(GDS_DIR)/$(DESIGN_NAME).gds
-KLAYOUT_KIT = $(KIT_DIR)/asap7.lyt $(KIT_DIR)/asap7.lyp $(KIT_DIR)/$(MACRO_NAME).gds
+KLAYOUT_KIT = $(KIT_DIR)/asap7.lyt $(KIT_DIR)/asap7.lyp
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-KIT_GDS = $(CELL_GDS) $(KIT_DIR)/$(MACRO_NAME).gds
+GDS_EMPTY_CELLS = $(MACRO_NAME)
 
-$(KLAYOUT_KIT) &: scripts/klayout_kit.py $(KIT_DIR)/tech7.lef $(MACRO_LEF_FILES)
+STREAM_GDS = $(GDS_TOOL) -zz -r scripts/stream_gds.py -rd tech=$(KIT_DIR)/asap7.lyt -rd def=$(FINAL_DEF) \
+  -rd allow_empty='$(GDS_EMPTY_CELLS)' -rd top_layer=$(MAX_ROUTING_LAYER)
+
+$(KLAYOUT_KIT) &: scripts/klayout_kit.py $(KIT_DIR)/tech7.lef
 	$(GDS_TOOL) -zz -r scripts/klayout_kit.py -rd kit_dir=$(PLATFORM_DIR) -rd out_dir=$(KIT_DIR) \
-	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd macro_lef=$(MACRO_LEF_FILES)
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)"
 
 $(GDS_FILE): $(FINAL_DEF) $(KLAYOUT_KIT) scripts/stream_gds.py
 	@mkdir -p $(GDS_DIR)
-	$(GDS_TOOL) -zz -r scripts/stream_gds.py -rd tech=$(KIT_DIR)/asap7.lyt -rd def=$(FINAL_DEF) \
-	  -rd gds="$(KIT_GDS)" -rd top_layer=$(MAX_ROUTING_LAYER) -rd out=$@ > $(GDS_DIR)/stream.log 2>&1 \
+	$(STREAM_GDS) -rd gds="$(CELL_GDS)" -rd out=$@ > $(GDS_DIR)/stream.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(GDS_DIR)/stream.log; exit 1; }
 	@grep '^stream_gds' $(GDS_DIR)/stream.log
 
 gds: $(GDS_FILE)
 
 # The merge must refuse a cell layout with a shape above the top metal, and
-# a placed cell with no layout at all
-GDS_CASES = above_m7 no_sram
+# a placed cell with no layout that is not allowed to be empty
+GDS_CASES = above_m7 no_slvt
+GDS_CASE_CELL = $(TAP_CELL_NAME)
 
-test-stream-gds: $(FINAL_DEF) $(KLAYOUT_KIT) scripts/stream_gds.py tests/cases/gds_macro_above_m7.py
+test-stream-gds: $(FINAL_DEF) $(KLAYOUT_KIT) scripts/stream_gds.py tests/cases/gds_cell_above_m7.py
 	@mkdir -p $(GDS_DIR)/cases
-	@$(GDS_TOOL) -zz -r tests/cases/gds_macro_above_m7.py -rd source=$(KIT_DIR)/$(MACRO_NAME).gds \
-	  -rd out=$(GDS_DIR)/cases/$(MACRO_NAME)_m8.gds
+	@$(GDS_TOOL) -zz -r tests/cases/gds_cell_above_m7.py -rd source=$(firstword $(CELL_GDS)) \
+	  -rd cell=$(GDS_CASE_CELL) -rd out=$(GDS_DIR)/cases/cells_m8.gds
 	@status=0; \
 	for case in $(GDS_CASES); do \
 	  case $$case in \
-	    above_m7) cells="$(CELL_GDS) $(GDS_DIR)/cases/$(MACRO_NAME)_m8.gds"; expected="shapes above $(MAX_ROUTING_LAYER)";; \
-	    no_sram) cells="$(CELL_GDS)"; expected="cells without a layout";; \
+	    above_m7) cells="$(GDS_DIR)/cases/cells_m8.gds $(lastword $(CELL_GDS))"; expected="shapes above $(MAX_ROUTING_LAYER)";; \
+	    no_slvt) cells="$(firstword $(CELL_GDS))"; expected="cells without a layout";; \
 	  esac; \
-	  if $(GDS_TOOL) -zz -r scripts/stream_gds.py -rd tech=$(KIT_DIR)/asap7.lyt -rd def=$(FINAL_DEF) \
-	      -rd gds="$$cells" -rd top_layer=$(MAX_ROUTING_LAYER) -rd out=$(GDS_DIR)/cases/$$case.gds \
-	      > $(GDS_DIR)/cases/$$case.log 2>&1; then \
+	  if $(STREAM_GDS) -rd gds="$$cells" -rd out=$(GDS_DIR)/cases/$$case.gds > $(GDS_DIR)/cases/$$case.log 2>&1; then \
 	    echo "gds_$$case: merged, must fail"; status=1; \
 	  elif grep -q "$$expected" $(GDS_DIR)/cases/$$case.log; then \
 	    echo "gds_$$case: fails as it must: $$(grep -m1 "$$expected" $(GDS_DIR)/cases/$$case.log)"; \

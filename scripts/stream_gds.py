@@ -1,10 +1,15 @@
 # GDS of the routed block: the DEF's wires and vias with the layouts of its cells
 #
 #   klayout -zz -r scripts/stream_gds.py -rd tech=KIT/asap7.lyt -rd def=FINAL.def \
-#     -rd gds="CELLS.gds ... SRAM.gds" -rd top_layer=M7 -rd out=BLOCK.gds
+#     -rd gds="CELLS.gds ..." -rd allow_empty=REGEX -rd top_layer=M7 -rd out=BLOCK.gds
 #
-# Cells are kept as instances. The run fails on a cell with no layout, and on
-# any shape above the top metal, since the block has nothing above M7.
+# Cells are kept as instances. The run fails on a cell with no layout, unless
+# its name matches allow_empty, and on any shape above the top metal, since
+# the block has nothing above M7.
+#
+# The kit ships no layout for the SRAM, so its cell stays empty, as in the
+# kit's own flow. An abstract drawn from its LEF was tried and left the LEF's
+# pins 24 nm from its supply bars, under the deck's 40 nm M4 spacing.
 
 import re
 
@@ -13,6 +18,7 @@ import klayout.db as db
 tech_file = globals()["tech"]
 def_file = globals()["def"]
 gds_files = globals()["gds"].split()
+allow_empty = re.compile(globals().get("allow_empty", "") or "^$")
 top_layer = globals()["top_layer"]
 out_file = globals()["out"]
 
@@ -39,7 +45,8 @@ used = set()
 for cell_index in top.each_child_cell():
     used.add(cell_index)
 empty = [layout.cell(index).name for index in used
-         if layout.cell(index).is_empty() and not layout.cell(index).name.startswith("VIA")]
+         if layout.cell(index).is_empty() and not layout.cell(index).name.startswith("VIA")
+         and not allow_empty.fullmatch(layout.cell(index).name)]
 if empty:
     raise RuntimeError("stream_gds: %d cells without a layout, such as %s" % (len(empty), ", ".join(sorted(empty)[:5])))
 

@@ -9,7 +9,8 @@ def = "build/pnr/6_eco.def"
 gds = "build/gds/kloof_kvp.gds"
 
 # The seven-layer stack is a variant platform: the technology LEF cut to M7
-# at build time, the kit's LVT and SLVT cells, and the SRAM
+# at build time, the kit's LVT and SLVT cells, and the SRAM, which has no
+# layout in the kit
 [platform]
 lef = [
   "build/kit/tech7.lef",
@@ -20,7 +21,6 @@ lef = [
 gds = [
   "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
   "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds",
-  "build/kit/fakeram_256x128.gds",
 ]
 netlist = [
   "$PDK_ROOT/asap7/netlist/asap7sc7p5t_28_L.sp",
