@@ -60,56 +60,103 @@ proc detach_macro_clocks {} {
   return $pins
 }
 
-# Hangs each macro clock pin on the net that clocks the nearest clock gate,
-# through a buffer of its own beside the pin. The gates' input nets lie one
-# or two levels above the registers, so the SRAM is clocked a little ahead of
-# the registers that launch its address and data, which eases hold into it.
+# Output pin that drives a net, or ""
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Input pin of a buffer or inverter
+proc repeater_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Clock net at the input of the clock gate that clocks the register which
+# launches a net, through buffers and inverters on both sides; "" where no
+# gate clocks it
+proc launching_gate_net {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      set clock [[$inst findITerm CLK] getNet]
+      for {set level 0} {$level < 64 && $clock ne "NULL"} {incr level} {
+        set source [net_driver $clock]
+        if {$source eq ""} {
+          return ""
+        }
+        set gate [$source getInst]
+        if {[string match ICG* [[$gate getMaster] getName]]} {
+          return [[$gate findITerm CLK] getNet]
+        }
+        if {![is_repeater_master [$gate getMaster]]} {
+          return ""
+        }
+        set clock [[repeater_input $gate] getNet]
+      }
+      return ""
+    }
+    if {![is_repeater_master [$inst getMaster]]} {
+      return ""
+    }
+    set net [[repeater_input $inst] getNet]
+  }
+  return ""
+}
+
+# Hangs each macro clock pin, through a buffer of its own beside the pin, on
+# the clock net at the input of the gate that clocks most of the registers
+# launching the macro's inputs (an SRAM's write data register). The SRAM is
+# then clocked about a gate and a leaf buffer ahead of those registers, which
+# eases hold into it.
 proc attach_macro_clocks {pins buffer_name} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $buffer_name]
-  set gates {}
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    if {$net ne "NULL" && [ungated_clock_net $net]} {
-      lappend gates [list $clock_pin $net]
-    }
-  }
   set index 0
   foreach pair $pins {
     lassign $pair iterm old_net
-    lassign [iterm_centre $iterm] x y
-    set best ""
-    set best_distance 0
-    foreach gate $gates {
-      lassign $gate clock_pin net
-      lassign [iterm_centre $clock_pin] gate_x gate_y
-      set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+    set macro [$iterm getInst]
+    set votes {}
+    foreach input [$macro getITerms] {
+      if {$input eq $iterm || ![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set gate_net [launching_gate_net [$input getNet]]
+      if {$gate_net ne "" && [ungated_clock_net $gate_net]} {
+        dict incr votes [$gate_net getName]
       }
     }
-    if {$best eq ""} {
-      error "clock: no clock gate near [[$iterm getInst] getName]"
+    if {[dict size $votes] == 0} {
+      error "clock: no clock gate launches the inputs of [$macro getName]"
     }
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    lassign [iterm_centre $iterm] x y
     set name clkbuf_macro_$index
     set buffer [odb::dbInst_create $block $buffer_master $name]
     # The net needs its own name: a netlist wire named like a cell stops the
     # sign-off tools from reading it
     set output [odb::dbNet_create $block clk_macro_$index]
     $output setSigType CLOCK
-    [$buffer findITerm A] connect $best
+    [$buffer findITerm A] connect [$block findNet $best]
     [$buffer findITerm Y] connect $output
     $iterm connect $output
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr index
-    puts [format "clock: %s on %s through %s, %.1f um from the gate" [[$iterm getInst] getName] \
-      [$best getName] $name [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    puts [format "clock: %s on %s through %s, %d of its inputs launched behind that net" \
+      [$macro getName] $best $name [dict get $votes $best]]
   }
 }
 
