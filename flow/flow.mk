@@ -1,4 +1,4 @@
-# Layout stages of Kloof-KVP, from the cut metal stack through placement
+# Layout stages of Kloof-KVP, from the cut metal stack to the GDS and the hand-off views
 
 .PHONY: kit floorplan place cts route eco views gds test-stream-gds check-floorplan test-check-floorplan picture
 
@@ -131,10 +131,10 @@ $(PNR_DIR)/4_route.odb $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def &: $(ROUTE_
 route: $(PNR_DIR)/5_final.odb
 
 # ECO settings
-# Margins on extracted parasitics, which sign-off reads again with its own
-# extraction
+# Margins on extracted parasitics. Sign-off extracts again, and read hold
+# about 5 ps lower than this flow on the same layout.
 ECO_SETUP_MARGIN = 5
-ECO_HOLD_MARGIN = 5
+ECO_HOLD_MARGIN = 10
 
 ECO_ENV = $(ROUTE_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
@@ -252,9 +252,11 @@ test-check-floorplan: $(PNR_DIR)/2_place.def
 # Layout picture
 PICTURE_WIDTH = 1000
 
-picture: $(PNR_DIR)/2_place.def
+PICTURE_DEF ?= $(PNR_DIR)/2_place.def
+
+picture: $(PICTURE_DEF)
 	@env QT_QPA_PLATFORM=offscreen $(PNR_ENV) LAYOUT_DEF=$< LAYOUT_PNG=$(PNR_DIR)/layout.png LAYOUT_WIDTH=$(PICTURE_WIDTH) \
 	  $(PICTURE_TOOL) -no_init -exit scripts/layout_picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
-all: check-floorplan
+all: check-floorplan gds views

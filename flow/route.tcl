@@ -8,7 +8,7 @@ load_stage 3_cts
 
 # Global routing
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-global_route -congestion_iterations 100 -congestion_report_file [report_path 4_route_congestion.rpt]
+global_route -congestion_iterations 100 -congestion_report_file [report_path 4_route_congestion.rpt] -verbose
 
 # Antennas
 # The kit's LEF carries no antenna rules and no diode cell, so the check
