@@ -72,5 +72,8 @@ for index in layout.layer_indexes():
 if shapes_above:
     raise RuntimeError("stream_gds: %d shapes above %s" % (shapes_above, top_layer))
 
-layout.write(out_file)
+# No time stamps, so that the same layout streams to the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print("stream_gds: %s, %d cells, nothing above %s" % (out_file, len(list(layout.each_cell())), top_layer))
