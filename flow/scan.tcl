@@ -301,6 +301,7 @@ proc scan_stitch {domains stripe report} {
     set index 0
     set taken 0
     set next 0
+    set orders {}
     foreach chain $chains {
       set goal [expr {($total * ($index + 1)) / $chain_count}]
       set order {}
@@ -319,15 +320,20 @@ proc scan_stitch {domains stripe report} {
         }
         set order $reversed
       }
-      set order [end_on_reset_flop $order $pairs]
+      dict set orders $chain $order
+      incr index
+    }
+
+    set orders [end_on_settled_flops $orders $pairs]
+    dict for {chain order} $orders {
       stitch_chain $block $chain $order
       puts $channel "chain $chain clock $clock length [llength $order]"
       foreach flop $order {
         puts $channel "  [$flop getName]"
         lappend sinks [$flop findITerm SE]
       }
-      puts [format "scan_stitch: chain %2d on %s, %d flops" $chain $clock [llength $order]]
-      incr index
+      puts [format "scan_stitch: chain %2d on %s, %d flops, ends on %s" $chain $clock [llength $order] \
+        [[lindex $order end] getName]]
     }
   }
   close $channel
@@ -355,19 +361,143 @@ proc chain_units {order pairs} {
   return $units
 }
 
-# Moves the reset register nearest the chain's end to the end, so that
-# scan_out is known once the reset has been applied. Synthesis names each
-# register after its kind, and $_SDFF marks a synchronous reset.
-proc end_on_reset_flop {order pairs} {
-  set units [chain_units $order $pairs]
-  for {set index [expr {[llength $units] - 1}]} {$index >= 0} {incr index -1} {
-    set unit [lindex $units $index]
-    if {[llength $unit] == 1 && [string match {*$_SDFF*} [[lindex $unit 0] getName]]} {
-      set units [concat [lreplace $units $index $index] [list $unit]]
-      return [concat {*}$units]
+# Registers in the logic before a register's data input, or "" where that
+# logic is too large to follow
+proc data_cone_flops {flop} {
+  set nets [list [[$flop findITerm D] getNet]]
+  set seen {}
+  set flops {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[dict size $seen] > 500} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    if {[is_flop [$driver getMaster]]} {
+      dict set flops $driver 1
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend nets [$iterm getNet]
+      }
     }
   }
-  error "scan_stitch: a chain of [llength $order] flops holds no register with a reset"
+  return [list [dict keys $flops]]
+}
+
+# Synthesis names each register after its kind, and $_SDFF_ marks a
+# synchronous reset. Registers with an enable as well ($_SDFFE_) are left
+# out, since the power-up simulation of the layout saw some of them unknown
+# after the reset.
+proc has_reset {flop} {
+  return [string match {*$_SDFF_*} [$flop getName]]
+}
+
+# Whether a register is known once the reset has been applied: it has a
+# reset, or within a few stages it is fed only from ports, constants and
+# registers with a reset, as a reset synchronizer is
+proc grounded {flop depth} {
+  if {[has_reset $flop]} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  set cone [data_cone_flops $flop]
+  if {$cone eq ""} {
+    return 0
+  }
+  foreach source [lindex $cone 0] {
+    if {$source ne $flop && ![grounded $source [expr {$depth - 1}]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Whether a register holds a known value from its reset on: it has a reset,
+# and every register before its data input is grounded
+proc settles_after_reset {flop} {
+  if {![has_reset $flop]} {
+    return 0
+  }
+  set cone [data_cone_flops $flop]
+  if {$cone eq ""} {
+    return 0
+  }
+  foreach source [lindex $cone 0] {
+    if {![grounded $source 2]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Ends every chain of a domain on a register that settles after reset, so
+# that scan_out is known once the reset has been applied. A chain that ends
+# otherwise takes the nearest such register that no chain ends on, from
+# whichever chain holds it. orders is a dict from chain to its flops.
+proc end_on_settled_flops {orders pairs} {
+  set seconds {}
+  foreach second [dict values $pairs] {
+    dict set seconds $second 1
+  }
+  set candidates {}
+  set reserved {}
+  dict for {chain order} $orders {
+    foreach flop $order {
+      if {![dict exists $pairs $flop] && ![dict exists $seconds $flop] && [settles_after_reset $flop]} {
+        dict set candidates $flop $chain
+      }
+    }
+    if {[dict exists $candidates [lindex $order end]]} {
+      dict set reserved [lindex $order end] 1
+    }
+  }
+  foreach chain [dict keys $orders] {
+    set last [lindex [dict get $orders $chain] end]
+    if {[dict exists $reserved $last]} {
+      continue
+    }
+    lassign [inst_centre $last] x y
+    set best ""
+    dict for {flop holder} $candidates {
+      if {[dict exists $reserved $flop]} {
+        continue
+      }
+      lassign [inst_centre $flop] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $flop
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "scan_stitch: no register that settles after reset is left for chain $chain"
+    }
+    set holder [dict get $candidates $best]
+    set holder_order [dict get $orders $holder]
+    set position [lsearch -exact $holder_order $best]
+    dict set orders $holder [lreplace $holder_order $position $position]
+    dict lappend orders $chain $best
+    dict set candidates $best $chain
+    dict set reserved $best 1
+  }
+  return $orders
 }
 
 proc stitch_chain {block chain order} {
