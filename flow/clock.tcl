@@ -16,8 +16,22 @@ set_wire_rc -clock -layer M5
 set sram_clocks [detach_macro_clocks]
 
 # Trees for clk and ring_clk
+# Clock gates stay where placement put them, beside the logic of their
+# enables, while the trees are built. The tree builder would move each to its
+# registers, which took a lane's request gate 130 um from the input port
+# behind its enable.
+set gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend gates $inst
+  }
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+foreach inst $gates {
+  $inst setPlacementStatus PLACED
+}
 
 # SRAM clock pins on the register tree
 attach_macro_clocks $sram_clocks $::env(CTS_MACRO_BUFFER)

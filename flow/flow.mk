@@ -133,7 +133,7 @@ route: $(PNR_DIR)/5_final.odb
 # ECO settings
 # Margins on extracted parasitics. Sign-off extracts again, and read hold
 # about 5 ps lower than this flow on the same layout.
-ECO_SETUP_MARGIN = 5
+ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN = 10
 
 ECO_ENV = $(ROUTE_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
