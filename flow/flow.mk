@@ -173,8 +173,8 @@ views: $(VIEW_FILES)
 # The kit's cell layouts are merged into the DEF's wiring by KLayout, with a
 # run-time copy of the kit's technology file. The kit has no SRAM layout, so
 # the SRAM cell is left empty.
-GDS_DIR = build/gds
-GDS_FILE = $(GDS_DIR)/$(DESIGN_NAME).gds
+GDS_FILE = $(VIEWS_DIR)/$(DESIGN_NAME).gds
+STREAM_CASES_DIR = $(PNR_DIR)/stream_cases
 KLAYOUT_KIT = $(KIT_DIR)/asap7.lyt $(KIT_DIR)/asap7.lyp
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_EMPTY_CELLS = $(MACRO_NAME)
@@ -187,10 +187,10 @@ $(KLAYOUT_KIT) &: scripts/klayout_kit.py $(KIT_DIR)/tech7.lef
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)"
 
 $(GDS_FILE): $(FINAL_DEF) $(KLAYOUT_KIT) scripts/stream_gds.py
-	@mkdir -p $(GDS_DIR)
-	$(STREAM_GDS) -rd gds="$(CELL_GDS)" -rd out=$@ > $(GDS_DIR)/stream.log 2>&1 \
-	  || { rm -f $@; tail -n 20 $(GDS_DIR)/stream.log; exit 1; }
-	@grep '^stream_gds' $(GDS_DIR)/stream.log
+	@mkdir -p $(VIEWS_DIR)
+	$(STREAM_GDS) -rd gds="$(CELL_GDS)" -rd out=$@ > $(PNR_DIR)/stream_gds.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(PNR_DIR)/stream_gds.log; exit 1; }
+	@grep '^stream_gds' $(PNR_DIR)/stream_gds.log
 
 gds: $(GDS_FILE)
 
@@ -200,19 +200,19 @@ GDS_CASES = above_m7 no_slvt
 GDS_CASE_CELL = $(TAP_CELL_NAME)
 
 test-stream-gds: $(FINAL_DEF) $(KLAYOUT_KIT) scripts/stream_gds.py tests/cases/gds_cell_above_m7.py
-	@mkdir -p $(GDS_DIR)/cases
+	@mkdir -p $(STREAM_CASES_DIR)
 	@$(GDS_TOOL) -zz -r tests/cases/gds_cell_above_m7.py -rd source=$(firstword $(CELL_GDS)) \
-	  -rd cell=$(GDS_CASE_CELL) -rd out=$(GDS_DIR)/cases/cells_m8.gds
+	  -rd cell=$(GDS_CASE_CELL) -rd out=$(STREAM_CASES_DIR)/cells_m8.gds
 	@status=0; \
 	for case in $(GDS_CASES); do \
 	  case $$case in \
-	    above_m7) cells="$(GDS_DIR)/cases/cells_m8.gds $(lastword $(CELL_GDS))"; expected="shapes above $(MAX_ROUTING_LAYER)";; \
+	    above_m7) cells="$(STREAM_CASES_DIR)/cells_m8.gds $(lastword $(CELL_GDS))"; expected="shapes above $(MAX_ROUTING_LAYER)";; \
 	    no_slvt) cells="$(firstword $(CELL_GDS))"; expected="cells without a layout";; \
 	  esac; \
-	  if $(STREAM_GDS) -rd gds="$$cells" -rd out=$(GDS_DIR)/cases/$$case.gds > $(GDS_DIR)/cases/$$case.log 2>&1; then \
+	  if $(STREAM_GDS) -rd gds="$$cells" -rd out=$(STREAM_CASES_DIR)/$$case.gds > $(STREAM_CASES_DIR)/$$case.log 2>&1; then \
 	    echo "gds_$$case: merged, must fail"; status=1; \
-	  elif grep -q "$$expected" $(GDS_DIR)/cases/$$case.log; then \
-	    echo "gds_$$case: fails as it must: $$(grep -m1 "$$expected" $(GDS_DIR)/cases/$$case.log)"; \
+	  elif grep -q "$$expected" $(STREAM_CASES_DIR)/$$case.log; then \
+	    echo "gds_$$case: fails as it must: $$(grep -m1 "$$expected" $(STREAM_CASES_DIR)/$$case.log)"; \
 	  else \
 	    echo "gds_$$case: fails, but not on '$$expected'"; status=1; \
 	  fi; \

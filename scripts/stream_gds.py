@@ -26,6 +26,11 @@ technology = db.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
 
+# Placement blockages and regions have no layer in the kit's map, and would
+# otherwise land on a layer of KLayout's choosing
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
+
 # Wires, vias, pins and cell outlines from the DEF
 layout = db.Layout()
 layout.read(def_file, options)

@@ -6,7 +6,7 @@ design = "design.json"
 [files]
 synth = "build/synth/kloof_kvp.v"
 def = "build/pnr/6_eco.def"
-gds = "build/gds/kloof_kvp.gds"
+gds = "build/views/kloof_kvp.gds"
 
 # The seven-layer stack is a variant platform: the technology LEF cut to M7
 # at build time, the kit's LVT and SLVT cells, and the SRAM, which has no
