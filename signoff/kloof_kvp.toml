@@ -120,6 +120,12 @@ what = "constant_output"
 names = ["lane_rsp_data[3]", "lane_rsp_data[35]", "lane_rsp_data[67]", "lane_rsp_data[99]"]
 reason = "no lookup status above 5 exists, so status bit 3 is always 0"
 
+# The valid bit of a command's entry has no meaning at the port
+[[allow]]
+what = "unread_input"
+names = ["mnt_cmd_data[75]"]
+reason = "an insert always stores its entry with the valid bit set and an invalidate compares only index and generation, so command bit 75 is read by no command (Kloof-KVP interface, maintenance commands)"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
