@@ -16,7 +16,10 @@ Views
      - Notes
    * - GDS
      - ``make gds``
-     - kit cells and SRAM macros merged, nothing above M7
+     - build/views/kloof_kvp.gds: the kit's standard cells merged, nothing
+       above M7. The kit ships no layout for ``fakeram_256x128``, so each of
+       the 16 SRAM instances refers to an empty cell of that name, which the
+       chip's GDS must supply (a black box in DRC and LVS of the block)
    * - LEF abstract
      - ``make views``
      - signal pins on M4 to M7, supply pins on M7
