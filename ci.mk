@@ -1,7 +1,7 @@
 # Checks of every landing, run by .ci/run as `make ci`
 
 CI_DIR = build/ci
-CI_STEPS = ci-function ci-place ci-floorplan ci-early
+CI_STEPS = ci-function ci-layout ci-floorplan ci-early ci-routed ci-checks
 
 .PHONY: ci $(CI_STEPS)
 
@@ -22,8 +22,9 @@ ci-function:
 
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-# Full-size flow as far as it goes
-ci-place: place
+# Full-size flow through detailed routing, the ECO stage, the GDS and the
+# hand-off views
+ci-layout: eco gds views
 
 # Floorplan and scan targets, and the check's own bad cases
 ci-floorplan: check-floorplan test-check-floorplan
@@ -31,3 +32,18 @@ ci-floorplan: check-floorplan test-check-floorplan
 # Constraints and taps of the placed design, in both modes
 ci-early: place
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(CI_DIR)/early
+
+# The routed layout: an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro, an unconnected supply, an unrouted net, a router
+# DRC violation or negative slack fails here unless signoff/pending lists it
+ci-routed: eco
+	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(CI_ROUTED_CHECKS) --out $(CI_DIR)/routed
+
+CI_ROUTED_CHECKS = placement,macros,grid,routing,slack,clocks,sdc,constrained,exceptions
+
+# The project's own checks on the routed layout (scan shift, power-up from X,
+# GDS layers, SLVT share, clock trees, equivalence of the layout's netlist to
+# the RTL), each with its bad inputs
+ci-checks: eco gds
+	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory test-checks
