@@ -253,9 +253,10 @@ test-check-floorplan: $(PNR_DIR)/2_place.def
 PICTURE_WIDTH = 1000
 
 PICTURE_DEF ?= $(PNR_DIR)/2_place.def
+PICTURE_NETS ?= all
 
 picture: $(PICTURE_DEF)
-	@env QT_QPA_PLATFORM=offscreen $(PNR_ENV) LAYOUT_DEF=$< LAYOUT_PNG=$(PNR_DIR)/layout.png LAYOUT_WIDTH=$(PICTURE_WIDTH) \
+	@env QT_QPA_PLATFORM=offscreen $(PNR_ENV) LAYOUT_DEF=$< LAYOUT_NETS=$(PICTURE_NETS) LAYOUT_PNG=$(PNR_DIR)/layout.png LAYOUT_WIDTH=$(PICTURE_WIDTH) \
 	  $(PICTURE_TOOL) -no_init -exit scripts/layout_picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 

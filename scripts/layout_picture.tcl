@@ -16,5 +16,10 @@ foreach option {
 } {
   lappend options -display_option $option
 }
+# A routed layout shows its clock nets alone, since the signal wires would
+# cover every cell
+if {[info exists ::env(LAYOUT_NETS)] && $::env(LAYOUT_NETS) eq "clock"} {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock true}
+}
 save_image -width $::env(LAYOUT_WIDTH) {*}$options $::env(LAYOUT_PNG)
 puts "picture: $::env(LAYOUT_PNG)"
