@@ -75,9 +75,22 @@ typical view only, so every figure that rests on them is an estimate.
      - 624 M4.S.2
      - 8,726 cells, 41,138 die
      - `First whole sign-off`_
+   * - signoff-2
+     - ECO, whole sign-off
+     - 4
+     - 40,198 synthesized, 57,663 placed
+     - 11.3 (sign-off)
+     - 0.0
+     - 7.1 ps
+     - 0 (routed)
+     - 0
+     - 8,873 cells, 41,138 die
+     - `Second whole sign-off`_
 
 .. _First synthesis and lane count: synth-1.rst
 
 .. _Placement at 740.7 ps: place-1.rst
 
 .. _First whole sign-off: signoff-1.rst
+
+.. _Second whole sign-off: signoff-2.rst
