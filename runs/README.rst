@@ -87,6 +87,17 @@ typical view only, so every figure that rests on them is an estimate.
      - 8,873 cells, 41,138 die
      - `Second whole sign-off`_
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 6ffe5ac, on the figures of run signoff-2: the
+bench passes on the RTL and on both netlists, coverage is 99.7% of lines and
+99.0% of branches, the mutants check catches every drawn mutant but one in
+the engine's control logic, and the layout meets timing in both modes. The
+utilization rule gives that netlist a die of 222.102 x 185.22 um
+(41,137.7 um2). Later RTL changes need a reason from a report, a review or a
+failing test.
+
 .. _First synthesis and lane count: synth-1.rst
 
 .. _Placement at 740.7 ps: place-1.rst
