@@ -65,7 +65,8 @@
       "+test=stash",
       "+test=stuck",
       "+test=kick",
-      "+test=ring"
+      "+test=ring",
+      "+test=model"
     ],
     "timescale": "1ns/1ps"
   },

@@ -27,6 +27,8 @@ and minor otherwise.
        ``mnt_cmd_ready`` low while the seeds are copied.
      - Bench run ``test=commit``: commits at every offset from -20 to +20
        cycles around a first insert. Commit message in the protocol model.
+       Bench run ``test=model``, case ``commit_while_held``: a commit request
+       before an insert's read and one between its read and its write.
    * - DR-2
      - With a kick bound of 1, four failed inserts fill the stash. An insert
        whose buckets are both empty is then rejected as full for ever.
@@ -53,7 +55,10 @@ and minor otherwise.
      - One fixed SRAM read edge and one fixed stash read edge, the same in
        every lane. A lookup registers the stash entry it uses at that edge.
      - Protocol model (pipeline part). Bench run ``test=kick``: the key being
-       kicked is looked up in every frame cycle on every lane.
+       kicked is looked up in every frame cycle on every lane. Bench run
+       ``test=model``, cases ``stash_at_completion`` and
+       ``bucket_at_completion``: lookups on every lane in the cycle before the
+       slot and in the completion cycle.
    * - DR-5
      - A register behind a clock gate whose enable is idle during reset never
        sees the synchronous reset, and a random stash entry answers success
@@ -123,7 +128,8 @@ and minor otherwise.
        is marked stuck until a successful invalidate. An insert with both
        buckets full and no free stash entry first drains every resident that
        is not stuck, and is refused only when all are.
-     - Protocol model. Bench run ``test=stuck``.
+     - Protocol model. Bench run ``test=stuck``. Bench run ``test=model``,
+       cases ``invalidate_clears_stuck`` and ``drain_before_full``.
    * - SR-2
      - Ring frames had no boundary, so a ring reset between a header and its
        data word left the node one word out, and the next header could be

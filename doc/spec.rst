@@ -352,32 +352,39 @@ it. The figures come from one run of each copy.
      - Model
      - What the checker reported
      - States
+     - Bench case (``test=model``)
    * - Stash update lands at s+4 instead of s+3
      - pipeline
      - a key stashed by an insert is missed by a lookup accepted in the
        completion cycle
      - 129,845
+     - ``model/stash_at_completion``
    * - Bucket write and stash update both land at s+4
      - pipeline
      - an inserted key is missed by a lookup accepted in the completion cycle
      - 3,372
+     - ``model/bucket_at_completion``
    * - A newly taken command goes ahead of the drain write decided before it
      - pipeline
      - a kick decided before an invalidate moves the invalidated key back into
        the stash
      - 2,880,574
+     - ``model/drain_write_first``
    * - An invalidate clears no stuck marks
      - message
      - full while a stash resident has a free bucket
      - 6,510,283
+     - ``model/invalidate_clears_stuck``
    * - Full without the drain of step 4
      - message
      - full while a resident can still move
      - 64,011
+     - ``model/drain_before_full``
    * - Commit taken while a command is held
      - message
      - an insert writes under other seeds than it read with
      - 61
+     - ``model/commit_while_held``
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

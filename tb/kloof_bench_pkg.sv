@@ -1576,6 +1576,7 @@ package kloof_bench_pkg;
         "stuck": test_stuck();
         "kick": test_kick();
         "ring": test_ring();
+        "model": test_model();
         default: fail($sformatf("no test named %s", test_name));
       endcase
 

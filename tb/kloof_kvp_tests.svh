@@ -1420,3 +1420,470 @@
     end
     check_counters_quiet();
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Protocol model counterexamples, one case each: the situation that the
+  // checker reported on a faulty copy of the model, replayed at the ports
+
+  string model_case = "";
+  int    model_case_errors = 0;
+
+  function void case_begin(string name);
+    model_case = name;
+    model_case_errors = errors;
+  endfunction
+
+  function void case_end();
+    $display("CASE model/%s %s", model_case, (errors == model_case_errors) ? "PASS" : "FAIL");
+  endfunction
+
+  // A request that succeeds on exactly this entry
+  function request_t hit_request(entry_t e);
+    return make_request(take_tag(), entry_index(e), entry_generation(e), e[ENT_PD_HI:ENT_PD_LO],
+                        e[ENT_RIGHTS_HI:ENT_RIGHTS_LO], e[ENT_START_HI:ENT_START_LO],
+                        32'(e[ENT_LEN_HI:ENT_LEN_LO]));
+  endfunction
+
+  function command_t queue_command(bit [3:0] opcode, entry_t e);
+    command_t c;
+    c = new_command(opcode, e);
+    command_queue.push_back(c);
+    return c;
+  endfunction
+
+  function entry_t removal(entry_t e);
+    entry_t r;
+    r = '0;
+    r[ENT_INDEX_HI:ENT_INDEX_LO] = entry_index(e);
+    r[ENT_GEN_HI:ENT_GEN_LO] = entry_generation(e);
+    return r;
+  endfunction
+
+  // Wait for every queued command; code and completion cycle of one of them
+  task await_command(command_t c, output bit [3:0] code, output longint done, input int expect_code = 15);
+    wait_commands();
+    code = 4'hf;
+    done = -1;
+    foreach (completion_log[i]) begin
+      if (completion_log[i].command == c) begin
+        code = completion_log[i].code;
+        done = completion_log[i].cycle;
+      end
+    end
+    if (done < 0) begin
+      fail($sformatf("command tag %h never completed", c[139:128]));
+    end else if (expect_code != 15 && code != 4'(expect_code)) begin
+      fail($sformatf("command opcode %0d index %h completed with %0d, the case expects %0d",
+                     c[143:140], c[ENT_INDEX_HI:ENT_INDEX_LO], code, expect_code));
+    end
+  endtask
+
+  task await_taken(command_t c);
+    longint start;
+    start = cycle;
+    while (!(held && held_command == c)) begin
+      @(core_tick);
+      if (cycle - start > 20 * FRAME) begin
+        fail("command not taken");
+        return;
+      end
+    end
+  endtask
+
+  // Lookups of one entry on every lane in every open cycle until stopped, with
+  // their responses recorded by acceptance cycle
+  task watch_start(entry_t e);
+    record_log.delete();
+    record_start = LATENCY;
+    record_active = 1'b1;
+    fork
+      begin
+        background_running++;
+        while (!background_stop) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_queue[lane].size() == 0) begin
+              lane_queue[lane].push_back(hit_request(e));
+            end
+          end
+          @(core_tick);
+        end
+        background_running--;
+      end
+    join_none
+  endtask
+
+  // Every watched lookup accepted before the completion cycle must give the
+  // old status and every later one the new. The completion cycle and the cycle
+  // before the slot must each hold one lookup on every lane.
+  task watch_finish(longint done, bit [3:0] old_status, bit [3:0] new_status);
+    int in_completion;
+    int ahead_of_slot;
+    int wrong;
+    core_cycles(3 * FRAME);
+    stop_background();
+    wait_lanes();
+    record_active = 1'b0;
+    in_completion = 0;
+    ahead_of_slot = 0;
+    wrong = 0;
+    foreach (record_log[i]) begin
+      longint accepted;
+      bit [3:0] wanted;
+      accepted = record_log[i].offset;
+      wanted = (accepted < done) ? old_status : new_status;
+      in_completion += int'(accepted == done);
+      ahead_of_slot += int'(accepted == done - 2);
+      if (record_log[i].response[3:0] != wanted) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("%s: lookup accepted in cycle %0d (%0d from the completion) on lane %0d gives status %0d, expected %0d",
+                         model_case, accepted, accepted - done, record_log[i].lane,
+                         record_log[i].response[3:0], wanted));
+        end
+      end
+    end
+    if (in_completion != LANES || ahead_of_slot != LANES) begin
+      fail($sformatf("%s: %0d lookups accepted in the completion cycle and %0d in the cycle before the slot, expected %0d each",
+                     model_case, in_completion, ahead_of_slot, LANES));
+    end
+  endtask
+
+  longint commit_land_cycle = -1;
+
+  function int frame_of(longint c);
+    return int'(((c - cycle) % FRAME + FRAME + frame) % FRAME);
+  endfunction
+
+  // Queue a commit's control write behind six idle words, at a ring tick from
+  // which it lands in a core cycle of frame count first to last. The landing
+  // cycle is estimated here and measured as the ring takes the write.
+  task launch_commit(int first, int last, output longint land, output int id);
+    forever begin
+      longint land_ps;
+      int land_frame;
+      @(ring_tick);
+      land_ps = now_ps() + 8 * ring_period_ps + ring_period_ps / 2;
+      land = cycle + (land_ps - now_ps() + core_period_ps / 2) / core_period_ps;
+      land_frame = frame_of(land);
+      if (land_frame >= first && land_frame <= last) begin
+        break;
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      ring_queue.push_back('{1'b0, 32'd0, 0});
+    end
+    id = ring_frame({RING_NODE_DEFAULT, 1'b1, 1'b0, 14'd0, RA_CONTROL}, 32'h1);
+    commit_land_cycle = -1;
+    fork
+      begin
+        do begin
+          @(ring_tick);
+        end while (!commit_flight);
+        commit_land_cycle = cycle + (ring_period_ps / 2 + core_period_ps / 2) / core_period_ps;
+      end
+    join_none
+  endtask
+
+  task test_model();
+    seed_set_t s;
+    bit taken;
+
+    bring_up();
+    s = random_seed_set(8'd2);
+    commit_seeds(s, taken);
+    if (!taken) begin
+      fail("commit into an empty table refused");
+    end
+
+    model_stash_at_completion(s);
+    model_bucket_at_completion(s);
+    model_drain_write_first(s);
+    model_invalidate_clears_stuck(s);
+    model_drain_before_full(s);
+    model_commit_while_held(s);
+    check_counters_quiet();
+  endtask
+
+  // Stash update at s+4: an insert that goes to the stash, looked up on every
+  // lane in every open cycle around its slot
+  task model_stash_at_completion(seed_set_t s);
+    index_t trio [$];
+    entry_t e;
+    command_t c;
+    bit [3:0] code;
+    longint done;
+
+    case_begin("stash_at_completion");
+    trio = bucket_group(s, 3);
+    insert(random_entry(trio[0]), CPL_INSERTED);
+    insert(random_entry(trio[1]), CPL_INSERTED);
+    e = random_entry(trio[2]);
+    watch_start(e);
+    c = queue_command(OP_INSERT, e);
+    await_command(c, code, done, CPL_STASHED);
+    watch_finish(done, ST_NO_ENTRY, ST_SUCCESS);
+    settle();
+    check_all_keys();
+    empty_table();
+    settle();
+    case_end();
+  endtask
+
+  // Bucket write and stash update at s+4: an insert into a free bucket, then
+  // its invalidate, each watched around its slot
+  task model_bucket_at_completion(seed_set_t s);
+    index_t one [$];
+    entry_t e;
+    command_t c;
+    bit [3:0] code;
+    longint done;
+
+    case_begin("bucket_at_completion");
+    one = spread_indexes(s, 1, one);
+    e = random_entry(one[0]);
+    watch_start(e);
+    c = queue_command(OP_INSERT, e);
+    await_command(c, code, done, CPL_INSERTED);
+    watch_finish(done, ST_NO_ENTRY, ST_SUCCESS);
+    watch_start(e);
+    c = queue_command(OP_INVALIDATE, removal(e));
+    await_command(c, code, done, CPL_INVALIDATED);
+    watch_finish(done, ST_SUCCESS, ST_NO_ENTRY);
+    settle();
+    case_end();
+  endtask
+
+  // A command ahead of the drain write decided before it: the key that a
+  // decided kick evicts is invalidated between the kick's read and its write.
+  // Served in the wrong order, the kick puts the key back into the stash.
+  task model_drain_write_first(seed_set_t s);
+    index_t trio [$];
+    entry_t victim;
+    command_t c;
+    bit [3:0] code;
+    longint done;
+    longint read_slot;
+
+    case_begin("drain_write_first");
+    trio = bucket_group(s, 3);
+    insert(random_entry(trio[0]), CPL_INSERTED);
+    insert(random_entry(trio[1]), CPL_INSERTED);
+    insert(random_entry(trio[2]), CPL_STASHED);
+
+    // The slot of the first kick's read
+    read_slot = cycle;
+    while (!(table_model.exact && table_model.drain_active && table_model.drain_write_next &&
+             table_model.drain_kick)) begin
+      @(core_tick);
+      if (cycle - read_slot > 4 * FRAME) begin
+        fail("model: no kick under way after the stash insert");
+        break;
+      end
+    end
+    read_slot = cycle;
+    begin
+      entry_t resident;
+      int way;
+      resident = table_model.stash_entry[table_model.drain_stash];
+      way = table_model.drain_way;
+      victim = table_model.way_entry[way][table_model.bucket(way, entry_index(resident))];
+    end
+
+    watch_start(victim);
+    c = queue_command(OP_INVALIDATE, removal(victim));
+    await_taken(c);
+    if (held_cycle <= read_slot || held_cycle >= read_slot + FRAME) begin
+      fail($sformatf("invalidate taken %0d cycles after the kick's read, not before its write",
+                     held_cycle - read_slot));
+    end
+    await_command(c, code, done, CPL_INVALIDATED);
+    watch_finish(done, ST_SUCCESS, ST_NO_ENTRY);
+    settle();
+    check_index(entry_index(victim));
+    check_all_keys();
+    empty_table();
+    settle();
+    case_end();
+  endtask
+
+  // An invalidate that clears no stuck marks: four stuck residents, the
+  // occupant of one resident's way 1 bucket invalidated, and right behind it
+  // an insert on two full buckets. Full would be wrong, since the resident now
+  // has a free bucket.
+  task model_invalidate_clears_stuck(seed_set_t s);
+    index_t groups [4][$];
+    index_t more [$];
+    entry_t resident;
+    entry_t occupant;
+    entry_t fresh;
+    command_t c;
+    bit [3:0] code;
+    longint done;
+
+    case_begin("invalidate_clears_stuck");
+    for (int g = 0; g < 4; g++) begin
+      groups[g] = bucket_group(s, 3);
+      insert(random_entry(groups[g][0]), CPL_INSERTED);
+      insert(random_entry(groups[g][1]), CPL_INSERTED);
+      insert(random_entry(groups[g][2]), CPL_STASHED);
+      settle();
+    end
+    if (table_model.stuck_count() != STASH_ENTRIES) begin
+      fail($sformatf("model: %0d stuck residents, the case needs %0d", table_model.stuck_count(), STASH_ENTRIES));
+    end
+    check_all_keys();
+
+    resident = table_model.stash_entry[0];
+    occupant = table_model.way_entry[1][table_model.bucket(1, entry_index(resident))];
+    more = indexes_at(s, table_model.bucket(0, groups[1][0]), table_model.bucket(1, groups[1][0]), 4, more);
+    if (more.size() < 4) begin
+      fail("no fourth index on the bucket pair");
+      return;
+    end
+    fresh = random_entry(more[3]);
+
+    void'(queue_command(OP_INVALIDATE, removal(occupant)));
+    c = queue_command(OP_INSERT, fresh);
+    await_taken(c);
+    if (table_model.stash_count() != STASH_ENTRIES || table_model.stuck_count() != 0 ||
+        table_model.way_used[1][table_model.bucket(1, entry_index(resident))]) begin
+      fail("model: the insert does not meet a full stash of unmarked residents, one with a free bucket");
+    end
+    await_command(c, code, done, CPL_STASHED);
+    check_index(entry_index(fresh));
+    check_index(entry_index(resident));
+    settle();
+    check_all_keys();
+    empty_table();
+    settle();
+    case_end();
+  endtask
+
+  // Full without the drain of step 4: four residents that are not stuck fill
+  // the stash, each able to move by one kick, and an insert on two full
+  // buckets follows at once. The drain must make room for it.
+  task model_drain_before_full(seed_set_t s);
+    index_t pairs [4][$];
+    index_t sides [4][$];
+    entry_t fresh;
+    command_t c;
+    bit [3:0] code;
+    longint done;
+
+    case_begin("drain_before_full");
+
+    // Per group: the side index on (a0, c1) takes a0, the first on (a0, a1)
+    // takes a1, and the second goes to the stash; its kick into a0 moves the
+    // side index on to c1
+    for (int g = 0; g < 4; g++) begin
+      do begin
+        bit [8:0] a0;
+        bit [8:0] a1;
+        bit [8:0] c1;
+        a0 = take_bucket(0);
+        a1 = take_bucket(1);
+        c1 = take_bucket(1);
+        pairs[g].delete();
+        sides[g].delete();
+        pairs[g] = indexes_at(s, a0, a1, 3, pairs[g]);
+        sides[g] = indexes_at(s, a0, c1, 1, sides[g]);
+      end while (pairs[g].size() < 3 || sides[g].size() < 1);
+      insert(random_entry(sides[g][0]), CPL_INSERTED);
+      insert(random_entry(pairs[g][0]), CPL_INSERTED);
+    end
+    check_all_keys();
+
+    for (int g = 0; g < 4; g++) begin
+      issue(OP_INSERT, random_entry(pairs[g][1]));
+    end
+    fresh = random_entry(pairs[0][2]);
+    c = queue_command(OP_INSERT, fresh);
+    await_taken(c);
+    if (table_model.stash_count() != STASH_ENTRIES || table_model.stuck_count() != 0) begin
+      fail($sformatf("model: the insert meets %0d residents, %0d stuck; the case needs a full stash with none stuck",
+                     table_model.stash_count(), table_model.stuck_count()));
+    end
+    await_command(c, code, done, CPL_STASHED);
+    for (int i = completion_log.size() - 5; i < completion_log.size() - 1; i++) begin
+      if (i >= 0 && completion_log[i].code != CPL_STASHED) begin
+        fail($sformatf("resident insert completed with %0d, the case needs stashed", completion_log[i].code));
+      end
+    end
+    check_index(entry_index(fresh));
+    settle();
+    check_all_keys();
+    empty_table();
+    settle();
+    case_end();
+  endtask
+
+  // Commit while a command is held: an insert into the empty table, with the
+  // commit request reaching the core first in the slot after the insert was
+  // taken but before its read, and then between its read and its write
+  task model_commit_while_held(seed_set_t s);
+    seed_set_t target;
+    bit [31:0] value;
+
+    case_begin("commit_while_held");
+    for (int step = 0; step < 2; step++) begin
+      index_t one [$];
+      entry_t e;
+      command_t c;
+      bit [3:0] code;
+      longint done;
+      longint land;
+      longint take;
+      int id;
+      bit taken;
+
+      // Other seeds at each step, so that a wrong take at the first does not
+      // hide one at the second
+      target = random_seed_set(8'(3 + step));
+      write_shadow(target);
+      ring_write(RA_STATUS, 32'h6);
+      one = spread_indexes(s, 1, one);
+      e = random_entry(one[0]);
+
+      // Before the read: taken in frame cycle 12, after the engine has chosen
+      // its next read, and the request lands 2 to 10 cycles ahead of it
+      if (step == 0) begin
+        launch_commit(2, 10, land, id);
+        take = land + 12 - frame_of(land);
+      end else begin
+        // Between read and write: taken in frame cycle 1, read in the slot
+        // ahead of the landing, written in the slot after it
+        launch_commit(1, 10, land, id);
+        take = land - frame_of(land) - 1 - 14;
+      end
+      while (cycle + 1 < take) begin
+        @(core_tick);
+      end
+      c = queue_command(OP_INSERT, e);
+      await_taken(c);
+      if (held_cycle != take) begin
+        fail($sformatf("insert taken in cycle %0d, the case needs cycle %0d", held_cycle, take));
+      end
+      await_command(c, code, done, CPL_INSERTED);
+      ring_wait(id);
+      ring_result.delete(id);
+      ring_result.delete(id + 1);
+      ring_result_valid.delete(id);
+      ring_result_valid.delete(id + 1);
+      wait_commit(taken);
+      if (commit_land_cycle < land - 1 || commit_land_cycle > land + 1) begin
+        fail($sformatf("commit write landed in cycle %0d, the case planned %0d", commit_land_cycle, land));
+      end
+      if (taken) begin
+        fail($sformatf("commit taken while an insert was held (taken in cycle %0d, completed in %0d, request landed in %0d)",
+                       held_cycle, done, commit_land_cycle));
+      end
+      ring_read(RA_STATUS, value);
+      if (value[2:0] != 3'b100) begin
+        fail($sformatf("status %h after a commit refused for a held command", value));
+      end
+      check_index(entry_index(e));
+      empty_table();
+      verify_seeds(target);
+    end
+    case_end();
+  endtask
