@@ -61,6 +61,15 @@
     background_running--;
   endtask
 
+  // Start of a commit, seen at the ring edge whose step started it
+  // Under Verilator a wait on the commit_started event returned tens of cycles
+  // before the commit began, so the flag that the same step sets is polled.
+  task wait_commit_started();
+    do begin
+      @(ring_tick);
+    end while (!commit_flight);
+  endtask
+
   // Ring reads of random registers until stopped
   task ring_thread();
     background_running++;
@@ -375,7 +384,7 @@
       fork
         ring_write(RA_CONTROL, 32'h1);
         begin
-          @(commit_started);
+          wait_commit_started();
           core_cycles(k);
           #(random_below(int'(core_period_ps)) / 1000.0);
           core_reset();
@@ -513,7 +522,7 @@
       fork
         ring_write(RA_CONTROL, 32'h1);
         begin
-          @(commit_started);
+          wait_commit_started();
           #((k * ring_period_ps / 2 + random_below(int'(ring_period_ps / 2))) / 1000.0);
           ring_reset();
         end
@@ -880,7 +889,7 @@
     fork
       ring_write(RA_CONTROL, 32'h1);
       begin
-        @(commit_started);
+        wait_commit_started();
         ring_write(8'd0, {8'd0, changed.way0[23:0]});
       end
     join
