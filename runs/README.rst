@@ -86,6 +86,17 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 8,873 cells, 41,138 die
      - `Second whole sign-off`_
+   * - signoff-3
+     - ECO, whole sign-off, recorded
+     - 4
+     - 40,198 synthesized, 57,663 placed
+     - 11.3 (sign-off)
+     - 0.0
+     - 7.1 ps
+     - 0 (routed)
+     - 0
+     - 8,873 cells, 41,138 die
+     - `Signed-off run`_
 
 RTL freeze
 ----------
@@ -105,3 +116,5 @@ failing test.
 .. _First whole sign-off: signoff-1.rst
 
 .. _Second whole sign-off: signoff-2.rst
+
+.. _Signed-off run: signoff-3.rst
