@@ -12,7 +12,8 @@ on ASAP7 with the metal stack cut to M1 to M7.
 
 The port-level behaviour is in the interface page (Kloof-KVP interface). This
 page describes how the block is built: pipeline, units, clocking and resets,
-floorplan and budgets.
+floorplan, power grid, clock trees and timing budgets, and the model check of
+the table update protocol.
 
 Clocks and modes
 ----------------
@@ -228,6 +229,234 @@ Units
 The simulation model of ``fakeram_256x128`` is the project's own: a write
 replaces the word (the kit's model ORs it in, DR-3), and a read returns the
 word as it was before a write at the same edge.
+
+Floorplan
+---------
+
+Layout figures in this and the next three sections come from the flow logs of
+the layout that run signoff-2 checked and run signoff-3 signed off (the
+signoff-2 layout below). Sign-off figures are from run signoff-3.
+
+The die is a rectangle 1.2 times as wide as it is tall. The cells fill 58% of
+the core that the SRAMs, their halos and the keep-out leave, and the keep-out
+takes 5% of the area, so the core area is (A_cells / 0.58 + A_macros) / 0.95.
+A_cells is the standard-cell area of the synthesized netlist with every flop
+counted at the size of its scan twin. A_macros counts each SRAM with a 1 um
+halo on every side.
+
+For the signed-off netlist the floorplan log gives A_cells = 7,482.3 um2. An
+SRAM is 16.72 x 84.0 um, or 18.72 x 86.0 = 1,609.9 um2 with its halo, so
+A_macros = 16 x 1,609.9 = 25,758.7 um2, and the core needs
+(7,482.3 / 0.58 + 25,758.7) / 0.95 = 38,659.2 / 0.95 = 40,693.9 um2. The
+floorplan script solves the same balance with the keep-out measured from the
+die edge, rounds the core up to whole sites (0.054 um) and rows (0.27 um), and
+adds a 0.54 um margin on every side.
+
+========  ==================  ==========
+Outline   Size (um)           Area (um2)
+========  ==================  ==========
+Core      221.022 x 184.140   40,699.0
+Die       222.102 x 185.220   41,137.7
+Keep-out  44.442 x 46.440     2,063.9
+========  ==================  ==========
+
+The keep-out covers 43.902 x 45.9 = 2,015.1 um2 of the core, so the cells fill
+7,482.3 / (40,699.0 - 25,758.7 - 2,015.1) = 57.9% of the free core.
+
+The keep-out, for the chip's process-monitor cluster, starts at 0.8 W and
+0.75 H rounded down to the site and row grid (x = 177.660 um, y = 138.780 um).
+It is a hard placement blockage and a routing obstruction on M1 to M7. Rows
+and grid stop at its edges, and the row just below it goes too, because its
+upper rail would lie half inside.
+
+The sixteen SRAMs stand in two rows of four pairs. A pair is one way of one
+replica, bank 0 west and bank 1 east, with their pin edges facing a channel
+that holds that way's address, write and way registers and its bank mux. The
+SRAMs block M1 to M4, so wires cross them on M5 to M7. The orientations put
+``rd_out``, the lower 37 um of the pin edge in R0, next to the band between
+the rows.
+
+=====  =========================  =========  =========  ================
+Row    Replica/way, west to east  West bank  East bank  Extent (um)
+=====  =========================  =========  =========  ================
+North  0/0, 0/1, 1/0, 1/1         MY         R0         x 9.90 to 177.66
+South  3/0, 3/1, 2/0, 2/1         R180       MX         x 53.80 to 221.56
+=====  =========================  =========  =========  ================
+
+Extents include the halos. The north row ends at the keep-out, and the south
+row at the core's east edge under it. Each row is moved inward until the SRAM
+pins sit on M4 tracks, which leaves the band 12.09 um high between halos. The
+channels are 4.5 um wide between halos (6.5 um between SRAMs). The script
+narrows them in 0.1 um steps, to no less than 3.8 um, only while the west
+strip would be narrower than 5.4 um. Here the west strip is 9.36 um, so no
+channel was narrowed.
+
+The placer gets no region constraints. The placement stage reports each
+area's density after global placement, which must stay under 65%.
+
+=================  ==============  ==========  =================================  ===========
+Area               Size (um)       Free (um2)  Planned contents                   Density
+=================  ==============  ==========  =================================  ===========
+West strip         9.36 x 86.03    805.3       request registers, hashes          61.7%
+Band               221.02 x 12.09  2,671.7     lanes, stash, response registers   59.8%
+South-west corner  53.26 x 86.02   4,581.6     engine, ring node, counters        62.4%
+East strip         43.90 x 40.13   1,761.9     free area below the keep-out       61.7%
+Each channel       4.50 x 86.00    387.0       one way's registers and bank mux   58.0-60.6%
+=================  ==============  ==========  =================================  ===========
+
+Repair, port buffers and hold buffers come later and fill the areas further.
+After routing the west strip is at 85.7% and the other areas at 64.7% to
+73.4% (route stage, signoff-2 layout), so the 65% limit holds at global
+placement only.
+
+=====  ==========================================  ====  ======  =================
+Edge   Ports, in order                             Pins  Layers  Span (um)
+=====  ==========================================  ====  ======  =================
+West   ``lane_slot_open``, ``lane_req_valid``,     648   M4, M6  y 86.56 to 184.68
+       ``lane_req_data``, lane 0 northmost
+East   ``lane_rsp_*``, lane 0 northmost            132   M4, M6  y 86.56 to 138.78
+South  ring, scan, ``rst_n``, ``clk``, then        266   M5, M7  x 0.54 to 53.80
+       maintenance beside replica 3
+=====  ==========================================  ====  ======  =================
+
+Pins alternate between their two layers and are spread evenly over their
+span. Signals route on M2 to M7 and clocks on M4 to M7.
+
+Each row piece is cut into equal parts of at most 25 um with a tap in the
+middle of each, so no site is more than 12.5 um from a tap in its own row, in
+the short channel rows too. The floorplan placed 4,520 taps in 3,382 row
+pieces, and the sign-off found no cell more than 12.26 um from one
+(signoff-3).
+
+Power grid
+----------
+
+The grid carries one supply pair, VDD and VSS, and shares M6 and M7 with
+signals.
+
+=======  ==========  ==========  =============  ===========================
+Layer    Direction   Width (um)  Pitch per net  Pairing
+=======  ==========  ==========  =============  ===========================
+M1, M2   horizontal  0.018       0.54 um        a rail on every row boundary
+M5       vertical    0.216       3.896 um       VDD and VSS 0.288 um apart
+M6       horizontal  0.416       5.4 um         VDD and VSS 2.7 um apart
+M7       vertical    0.544       20 um          VDD and VSS 10 um apart
+=======  ==========  ==========  =============  ===========================
+
+The M5 pitch is the channel width less one pair and 0.1 um,
+4.5 - (2 x 0.216 + 0.072) - 0.1 = 3.896 um, so a whole pair falls in every
+channel wherever the comb starts. The comb is centred on the south row's
+channels. Over the SRAMs the M5 straps connect to the SRAMs' M4 supply bars.
+V6 cuts are drawn at a 0.08 um pitch, because the default pitch breaks the
+kit's 45 nm V6 spacing rule.
+
+The chip feeds each rail on M7 in the pattern of the integration notes
+(Power), and the M7 straps are offset so that every feed point lies on the
+centre line of a strap of its own net. For this outline the floorplan log puts
+VDD at (6.051 + 40i, 12.610 + 40j) um, with VSS 10 um east of each. One point
+of each rail falls in the keep-out and is dropped, which leaves 29 per rail,
+and the sign-off configuration lists these as the supply sources. The abstract
+has its supply pins on M7.
+
+Static IR drop must stay within 3% of the 0.7 V supply (21 mV) on each rail.
+The sign-off analysis takes the power of the workload run (157.1 mW at TT) and
+adds the 3.5 mW per SRAM to each SRAM's own Liberty power, so each SRAM draws
+about 7.27 mW in it. The worst drop is 2.70% (18.9 mV) on VDD and 2.93%
+(20.5 mV) on VSS (signoff-3), at SRAM clock buffers by the north and south die
+edges. The chip's drop above M7 adds to this. The drop rests on the SRAM's
+typical-only view and is an estimate.
+
+Clock trees
+-----------
+
+Each clock has one tree of ``BUFx12_ASAP7_75t_L`` under a
+``BUFx16f_ASAP7_75t_L`` root, built for 20 ps of skew. Clock gates are held in
+place while the trees are built, because the tree builder, left free, moved a
+lane's request gate 130 um from its input port.
+
+The SRAM clock pins are taken off the net before the trees are built, since
+the builder would give the SRAMs a tree of their own, balanced apart from the
+registers around them. Afterwards each pin gets its own ``BUFx4_ASAP7_75t_L``
+beside it, driven from the input net of the clock gate that clocks most of the
+registers launching the SRAM's inputs, which for every SRAM is the gate of its
+128 write data registers. The SRAM is then clocked about a gate and a leaf
+buffer ahead of those registers, which eases hold into it.
+
+Port budgets count from the mean clock arrival, and after an ECO any register
+can be on a port path. Our clock check (``make check-clocks``) therefore holds
+every register within 5% of its clock's period of the mean arrival (37.0 ps
+for ``clk``, 200 ps for ``ring_clk``), which caps the skew at 10% of the
+period, and holds the insertion delay under one core period (740.7 ps). The
+sign-off holds the port registers within the same 5%.
+
+===============================  ==================  ==================  ================
+Figure                           ``clk``             ``ring_clk``        Run
+===============================  ==================  ==================  ================
+Registers, tree buffers, levels  11,836, 584, 8-11   1,513, 180, 4-6     signoff-2 layout
+Skew at build, placement wires   21.3 ps             9.4 ps              signoff-2 layout
+Arrival at SS, min/mean/max      320.0/336.0/357.0   178.8/186.2/191.3   signoff-2 layout
+Arrival at FF, min/mean/max      193.1/203.6/219.2   100.5/107.7/114.7   signoff-2 layout
+Port register skew at SS         14.8 ps (limit 37)  6.0 ps (limit 200)  signoff-3
+===============================  ==================  ==================  ================
+
+Arrivals are in ps without derates, from our clock check on the extracted
+layout. On the same
+layout the sign-off reads 42.1 ps of skew, a mean arrival of 339.8 ps at SS
+and a worst clock slew of 28.4 ps at TT (signoff-3).
+
+Timing budgets
+--------------
+
+``clk`` has a period of 740.7 ps and ``ring_clk`` of 4,000 ps in ``func``, and
+both run at 10,000 ps in ``shift``. Every clock has 22 ps of setup and 8 ps of
+hold uncertainty in both modes. On-chip variation is a derate of 5% on every
+cell and net (late 1.05, early 0.95). The SRAM has only a typical view, which
+every corner reads, so its delays take twice that (1.10 and 0.90) and every
+SRAM path is an estimate.
+
+A port budget is the share of its clock's period that the logic outside the
+block takes, counted from the mean clock arrival at the block's registers. The
+integration notes (Port budgets) state what that asks of the chip's clock
+tree. Every input is driven by ``BUFx2_ASAP7_75t_L``, every output loads
+10 fF, and every minimum delay is 0. ``scan_en`` is timed against both clocks.
+
+=====================================  ========  =======  ========  =========
+Ports                                  Clock     Share    ``func``  ``shift``
+=====================================  ========  =======  ========  =========
+``lane_req_valid``, ``lane_req_data``  clk       in 45%   333.3 ps  4,500 ps
+``lane_slot_open``, ``lane_rsp_*``     clk       out 40%  296.3 ps  4,000 ps
+``mnt_cmd_valid``, ``mnt_cmd_data``    clk       in 50%   370.4 ps  5,000 ps
+``mnt_cmd_ready``, ``mnt_cpl_*``       clk       out 50%  370.4 ps  5,000 ps
+``ring_in_*``                          ring_clk  in 50%   2,000 ps  5,000 ps
+``ring_out_*``                         ring_clk  out 50%  2,000 ps  5,000 ps
+``scan_*``, chains 0 to 13             clk       40%      296.3 ps  4,000 ps
+``scan_*``, chains 14 and 15           ring_clk  40%      1,600 ps  4,000 ps
+=====================================  ========  =======  ========  =========
+
+For example, a lane request bit may arrive 0.45 x 740.7 = 333.3 ps after the
+mean clock arrival, which leaves the block 740.7 - 333.3 - 22 = 385.4 ps, with
+its delays 5% late, to reach the request register. The reset inputs and the
+handshake crossings are held within one period of the destination clock by
+maximum delays, without a hold check.
+
+The flow repairs to 10 ps of setup and 10 ps of hold slack after the clock
+tree, after global routing and in the ECO on the extracted layout. The margin
+is there because the sign-off extracts the layout again and reads less slack,
+here 1.3 ps less on setup and 4.6 ps less on hold.
+
+==============================  =========  ========  ================
+Stage                           Setup, SS  Hold, FF  Run
+==============================  =========  ========  ================
+Routed, before the ECO          1.4 ps     9.0 ps    signoff-2 layout
+After the ECO, flow extraction  12.6 ps    11.7 ps   signoff-2 layout
+Sign-off extraction             11.3 ps    7.1 ps    signoff-3
+==============================  =========  ========  ================
+
+The signed-off setup slack of 11.3 ps at SS is on ``lane_req_valid[0]`` into
+its lane's request clock-gate enable, and the hold slack of 7.1 ps at FF on a
+write data register into an SRAM's ``wd_in``. At TT the slacks are 107.4 ps of
+setup and 18.1 ps of hold. In ``shift`` the setup slack is 4,429.5 ps at SS and
+hold is as in ``func`` (signoff-3).
 
 Protocol model
 --------------
