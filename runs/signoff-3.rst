@@ -23,7 +23,9 @@ and 6 not applicable.
    SIGNOFF PASS kloof_kvp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The record check has nothing to compare on the run that writes the file. Later
-runs compare their main figures with runs/signoff.csv within 2%.
+runs compare their main figures with runs/signoff.csv within 2%. A whole run
+with the release bars (``--release``) on the tree of commit 1d460a7, the same
+layout, ended SIGNOFF PASS with 29 checks passed, record among them.
 
 .. list-table:: Figures against run signoff-2
    :header-rows: 1
