@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_libraries slow fast
 source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 load_stage 2_place
 
@@ -35,6 +36,10 @@ foreach inst $gates {
 
 # SRAM clock pins on the register tree
 attach_macro_clocks $sram_clocks $::env(CTS_MACRO_BUFFER)
+
+# Scan chains by clock leaf, ahead of hold repair
+set domains [dict create clk $::env(SCAN_CHAINS_CLK) ring_clk $::env(SCAN_CHAINS_RING_CLK)]
+scan_reorder_by_leaf $domains [report_path scan_chains.txt]
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

@@ -517,3 +517,225 @@ proc stitch_chain {block chain order} {
   }
   $port connect $previous
 }
+
+# Reordering by clock leaf
+# Chains are stitched before the clock tree exists, and a link between flops
+# on different leaves of the tree needs hold buffers, since the two leaves'
+# arrivals can differ by more than the clock-to-output delay. On the signed-off
+# layout 4,085 of 5,906 links across leaves had them and none of 6,807 links
+# within one leaf. After the tree each chain is therefore reordered so that
+# the flops of one leaf follow each other. A chain keeps its flops, its last
+# flop and its synchronizer pairs.
+
+# The next scan input reached from a net, through buffers and inverter pairs
+# that repair may have put on the link
+proc next_scan_input {net} {
+  set frontier [list [list $net 0]]
+  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach item $frontier {
+      lassign $item current parity
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
+          if {$parity} {
+            error "scan_reorder: [$inst getName]/SI is reached through an odd number of inverters"
+          }
+          return $iterm
+        }
+        if {[regexp {^(BUF|HB)} $master_name]} {
+          lappend next [list [driven_net [$inst findITerm Y]] $parity]
+        } elseif {[regexp {^INV} $master_name]} {
+          lappend next [list [driven_net [$inst findITerm Y]] [expr {!$parity}]]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
+proc reaches_port {net port} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getName] eq $port} {
+          return 1
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          lappend next [driven_net [$inst findITerm Y]]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
+proc trace_chain {block chain} {
+  set net [port_net $block "scan_in\[$chain\]"]
+  set order {}
+  while {[set scan_input [next_scan_input $net]] ne ""} {
+    set flop [$scan_input getInst]
+    if {[llength $order] > 0 && $flop eq [lindex $order 0]} {
+      error "scan_reorder: chain $chain loops back to [$flop getName]"
+    }
+    lappend order $flop
+    set net [driven_net [$flop findITerm QN]]
+  }
+  if {[llength $order] == 0 || ![reaches_port $net "scan_out\[$chain\]"]} {
+    error "scan_reorder: chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
+  }
+  return $order
+}
+
+proc manhattan {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# Index of the item whose place lies nearest a point
+proc nearest_place {places point} {
+  set best 0
+  set best_distance ""
+  set index 0
+  foreach place $places {
+    set gap [manhattan $place $point]
+    if {$best_distance eq "" || $gap < $best_distance} {
+      set best $index
+      set best_distance $gap
+    }
+    incr index
+  }
+  return $best
+}
+
+proc leaf_order {order pairs} {
+  set units [chain_units $order $pairs]
+  set last [lindex $units end]
+  set units [lrange $units 0 end-1]
+  set last_leaf [[[lindex $last 0] findITerm CLK] getNet]
+
+  # Units by the leaf net that clocks their first flop
+  set groups {}
+  foreach unit $units {
+    set leaf [[[lindex $unit 0] findITerm CLK] getNet]
+    dict lappend groups $leaf $unit
+  }
+
+  # Leaves nearest first from the chain's start, the last flop's leaf last
+  set position [inst_centre [lindex $order 0]]
+  set leaves [lsearch -all -inline -not -exact [dict keys $groups] $last_leaf]
+  set tour {}
+  while {[llength $leaves] > 0} {
+    set places {}
+    foreach leaf $leaves {
+      set x 0
+      set y 0
+      set members [dict get $groups $leaf]
+      foreach unit $members {
+        lassign [inst_centre [lindex $unit 0]] unit_x unit_y
+        incr x $unit_x
+        incr y $unit_y
+      }
+      lappend places [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    }
+    set index [nearest_place $places $position]
+    lappend tour [lindex $leaves $index]
+    set position [lindex $places $index]
+    set leaves [lreplace $leaves $index $index]
+  }
+  if {[dict exists $groups $last_leaf]} {
+    lappend tour $last_leaf
+  }
+
+  # Within a leaf, nearest neighbour from where the chain stands
+  set result {}
+  set position [inst_centre [lindex $order 0]]
+  foreach leaf $tour {
+    set members [dict get $groups $leaf]
+    while {[llength $members] > 0} {
+      set places [lmap unit $members {inst_centre [lindex $unit end]}]
+      set index [nearest_place $places $position]
+      set unit [lindex $members $index]
+      lappend result {*}$unit
+      set position [inst_centre [lindex $unit end]]
+      set members [lreplace $members $index $index]
+    }
+  }
+  lappend result {*}$last
+  return $result
+}
+
+proc scan_reorder_by_leaf {domains report} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  set pairs [synchronizer_pairs $flops]
+
+  set channel [open $report w]
+  set across_before 0
+  set across_after 0
+  dict for {clock chains} $domains {
+    foreach chain $chains {
+      set order [trace_chain $block $chain]
+      set reordered [leaf_order $order $pairs]
+      if {[lsort $reordered] ne [lsort $order] || [lindex $reordered end] ne [lindex $order end]} {
+        error "scan_reorder: chain $chain lost or moved a flop"
+      }
+      foreach {name list} [list before $order after $reordered] {
+        set count 0
+        for {set index 1} {$index < [llength $list]} {incr index} {
+          if {[[[lindex $list $index] findITerm CLK] getNet] ne [[[lindex $list [expr {$index - 1}]] findITerm CLK] getNet]} {
+            incr count
+          }
+        }
+        incr across_$name $count
+      }
+
+      # Restitch from the net that fed the chain's first scan input
+      set head [[[lindex $order 0] findITerm SI] getNet]
+      set old_nets {}
+      foreach flop $order {
+        set scan_input [$flop findITerm SI]
+        lappend old_nets [[$scan_input getNet] getName]
+        $scan_input disconnect
+      }
+      set previous $head
+      foreach flop $reordered {
+        [$flop findITerm SI] connect $previous
+        set previous [driven_net [$flop findITerm QN]]
+      }
+      # Buffers that only fed a scan input go; a name is looked up again
+      # because sweeping one net can remove another
+      foreach name [lsort -unique $old_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && $name ne [$head getName]} {
+          sweep_dead $net
+        }
+      }
+      if {[trace_chain $block $chain] ne $reordered} {
+        error "scan_reorder: chain $chain does not trace back as reordered"
+      }
+
+      puts $channel "chain $chain clock $clock length [llength $reordered]"
+      foreach flop $reordered {
+        puts $channel "  [$flop getName]"
+      }
+    }
+  }
+  close $channel
+  puts "scan_reorder: links across clock leaves $across_before before, $across_after after"
+}
