@@ -97,6 +97,17 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 8,873 cells, 41,138 die
      - `Signed-off run`_
+   * - signoff-4
+     - ECO, whole sign-off, recorded
+     - 4
+     - 40,198 synthesized, 52,853 placed
+     - 11.4 (sign-off)
+     - 0.0
+     - 7.8 ps
+     - 0 (routed)
+     - 0
+     - 8,585 cells, 41,138 die
+     - `Scan chains by clock leaf`_
 
 RTL freeze
 ----------
@@ -118,3 +129,5 @@ failing test.
 .. _Second whole sign-off: signoff-2.rst
 
 .. _Signed-off run: signoff-3.rst
+
+.. _Scan chains by clock leaf: signoff-4.rst
