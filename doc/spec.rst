@@ -234,8 +234,8 @@ Floorplan
 ---------
 
 Layout figures in this and the next three sections come from the flow logs of
-the layout that run signoff-2 checked and run signoff-3 signed off (the
-signoff-2 layout below). Sign-off figures are from run signoff-3.
+the layout that run signoff-4 signed off (the signoff-4 layout below), and
+sign-off figures from that run.
 
 The die is a rectangle 1.2 times as wide as it is tall. The cells fill 58% of
 the core that the SRAMs, their halos and the keep-out leave, and the keep-out
@@ -305,8 +305,8 @@ Each channel       4.50 x 86.00    387.0       one way's registers and bank mux 
 =================  ==============  ==========  =================================  ===========
 
 Repair, port buffers and hold buffers come later and fill the areas further.
-After routing the west strip is at 85.7% and the other areas at 64.7% to
-73.4% (route stage, signoff-2 layout), so the 65% limit holds at global
+After routing the west strip is at 84.0% and the other areas at 63.0% to
+71.9% (route stage, signoff-4 layout), so the 65% limit holds at global
 placement only.
 
 =====  ==========================================  ====  ======  =================
@@ -326,7 +326,7 @@ Each row piece is cut into equal parts of at most 25 um with a tap in the
 middle of each, so no site is more than 12.5 um from a tap in its own row, in
 the short channel rows too. The floorplan placed 4,520 taps in 3,382 row
 pieces, and the sign-off found no cell more than 12.26 um from one
-(signoff-3).
+(signoff-4).
 
 Power grid
 ----------
@@ -359,10 +359,10 @@ and the sign-off configuration lists these as the supply sources. The abstract
 has its supply pins on M7.
 
 Static IR drop must stay within 3% of the 0.7 V supply (21 mV) on each rail.
-The sign-off analysis takes the power of the workload run (157.1 mW at TT) and
+The sign-off analysis takes the power of the workload run (156.7 mW at TT) and
 adds the 3.5 mW per SRAM to each SRAM's own Liberty power, so each SRAM draws
-about 7.27 mW in it. The worst drop is 2.70% (18.9 mV) on VDD and 2.93%
-(20.5 mV) on VSS (signoff-3), at SRAM clock buffers by the north and south die
+about 7.27 mW in it. The worst drop is 2.68% (18.7 mV) on VDD and 2.93%
+(20.5 mV) on VSS (signoff-4), at SRAM clock buffers by the north and south die
 edges. The chip's drop above M7 adds to this. The drop rests on the SRAM's
 typical-only view and is an estimate.
 
@@ -382,6 +382,12 @@ registers launching the SRAM's inputs, which for every SRAM is the gate of its
 128 write data registers. The SRAM is then clocked about a gate and a leaf
 buffer ahead of those registers, which eases hold into it.
 
+The 16 scan chains are stitched by place after global placement and
+reordered leaf by leaf once the tree exists, since a chain link between two
+leaves needs hold buffers and one within a leaf does not. That cut the links
+across leaves from 6,388 to 1,061 and the hold buffers from 11,507 to 6,764
+(run signoff-4).
+
 Port budgets count from the mean clock arrival, and after an ECO any register
 can be on a port path. Our clock check (``make check-clocks``) therefore holds
 every register within 5% of its clock's period of the mean arrival (37.0 ps
@@ -392,17 +398,17 @@ sign-off holds the port registers within the same 5%.
 ===============================  ==================  ==================  ================
 Figure                           ``clk``             ``ring_clk``        Run
 ===============================  ==================  ==================  ================
-Registers, tree buffers, levels  11,836, 584, 8-11   1,513, 180, 4-6     signoff-2 layout
-Skew at build, placement wires   21.3 ps             9.4 ps              signoff-2 layout
-Arrival at SS, min/mean/max      320.0/336.0/357.0   178.8/186.2/191.3   signoff-2 layout
-Arrival at FF, min/mean/max      193.1/203.6/219.2   100.5/107.7/114.7   signoff-2 layout
-Port register skew at SS         14.8 ps (limit 37)  6.0 ps (limit 200)  signoff-3
+Registers, tree buffers, levels  11,836, 584, 8-11   1,513, 180, 4-6     signoff-4 layout
+Skew at build, placement wires   21.3 ps             9.4 ps              signoff-4 layout
+Arrival at SS, min/mean/max      316.8/332.9/354.6   178.0/185.5/190.5   signoff-4 layout
+Arrival at FF, min/mean/max      190.7/201.8/217.6   100.0/107.3/114.3   signoff-4 layout
+Port register skew at SS         15.2 ps (limit 37)  6.7 ps (limit 200)  signoff-4
 ===============================  ==================  ==================  ================
 
 Arrivals are in ps without derates, from our clock check on the extracted
 layout. On the same
-layout the sign-off reads 42.1 ps of skew, a mean arrival of 339.8 ps at SS
-and a worst clock slew of 28.4 ps at TT (signoff-3).
+layout the sign-off reads 41.6 ps of skew, a mean arrival of 336.6 ps at SS
+and a worst clock slew of 28.4 ps at TT (signoff-4).
 
 Timing budgets
 --------------
@@ -442,21 +448,22 @@ maximum delays, without a hold check.
 The flow repairs to 10 ps of setup and 10 ps of hold slack after the clock
 tree, after global routing and in the ECO on the extracted layout. The margin
 is there because the sign-off extracts the layout again and reads less slack,
-here 1.3 ps less on setup and 4.6 ps less on hold.
+here 3.6 ps less on hold. On setup it read 1.7 ps more, and 1.3 ps less on
+the earlier layout of run signoff-3.
 
 ==============================  =========  ========  ================
 Stage                           Setup, SS  Hold, FF  Run
 ==============================  =========  ========  ================
-Routed, before the ECO          1.4 ps     9.0 ps    signoff-2 layout
-After the ECO, flow extraction  12.6 ps    11.7 ps   signoff-2 layout
-Sign-off extraction             11.3 ps    7.1 ps    signoff-3
+Routed, before the ECO          -6.4 ps    9.6 ps    signoff-4 layout
+After the ECO, flow extraction  9.7 ps     11.4 ps   signoff-4 layout
+Sign-off extraction             11.4 ps    7.8 ps    signoff-4
 ==============================  =========  ========  ================
 
-The signed-off setup slack of 11.3 ps at SS is on ``lane_req_valid[0]`` into
-its lane's request clock-gate enable, and the hold slack of 7.1 ps at FF on a
-write data register into an SRAM's ``wd_in``. At TT the slacks are 107.4 ps of
-setup and 18.1 ps of hold. In ``shift`` the setup slack is 4,429.5 ps at SS and
-hold is as in ``func`` (signoff-3).
+The signed-off setup slack of 11.4 ps at SS is on ``mnt_cmd_valid`` into the
+engine's command register, and the hold slack of 7.8 ps at FF on a write data
+register into an SRAM's ``wd_in``. At TT the slacks are 101.0 ps of setup and
+17.8 ps of hold. In ``shift`` the setup slack is 4,355.6 ps at SS and hold is
+as in ``func`` (signoff-4).
 
 Protocol model
 --------------
