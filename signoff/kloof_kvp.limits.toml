@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 80,000 cells
-cells = 160000
+# Ceiling at twice the corrected plan of about 47,500 synthesized cells at five lanes
+cells = 95000
 
 [limits]
 ir_drop_pct = 3.0
@@ -91,3 +91,11 @@ min = 3750
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# Outline: a 1.2:1 rectangle whose cells fill 58% of the area that the SRAMs,
+# their 1 um halos and the keep-out leave. For the five-lane netlist that is
+# about 245.7 x 204.7 um (50,300 um2); the ceiling leaves room for the frozen
+# netlist's final count.
+[[goal]]
+figure = "die_area_um2"
+max = 51000
