@@ -1,6 +1,6 @@
 // Core event counters, 32 bits each, wrapping
 module kloof_counters #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -18,13 +18,14 @@ module kloof_counters #(
 
   localparam int COUNTERS = 3 * LANES + 6;
   localparam int IGNORED = 3 * LANES;
+  localparam int SUM_W = $clog2(LANES + 1);
 
   logic [LANES-1:0] accept_q;
   logic [LANES-1:0] success_q;
   logic [LANES-1:0] fault_q;
   logic [LANES-1:0] ignored_q;
   logic [4:0]       engine_q;
-  logic [2:0]       ignored_sum;
+  logic [SUM_W-1:0] ignored_sum;
   logic [31:0]      step  [COUNTERS];
   logic [31:0]      count [COUNTERS];
 
@@ -49,7 +50,7 @@ module kloof_counters #(
   always_comb begin
     ignored_sum = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      ignored_sum = ignored_sum + {2'b00, ignored_q[lane]};
+      ignored_sum = ignored_sum + SUM_W'(ignored_q[lane]);
     end
   end
 
@@ -60,7 +61,7 @@ module kloof_counters #(
       step[LANES+lane] = {31'd0, success_q[lane]};
       step[2*LANES+lane] = {31'd0, fault_q[lane]};
     end
-    step[IGNORED] = {29'd0, ignored_sum};
+    step[IGNORED] = 32'(ignored_sum);
     for (int event_index = 0; event_index < 5; event_index++) begin
       step[IGNORED+1+event_index] = {31'd0, engine_q[event_index]};
     end

@@ -4,19 +4,22 @@
 // of one index or a write of one bucket together with a stash update. Read data
 // returns in s+5, and a few registered steps plan the next operation well
 // before the following slot. Slots that no command needs go to the drain,
-// which moves stash residents back into the table.
+// which moves stash residents back into the table. Commands arrive through the
+// top's landing registers, one cycle after the transfer at the port.
 module kloof_engine
   import kloof_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic                             clk,
   input  logic                             rst,
   input  logic                             slot,
+  input  logic                             slot_next,
 
-  input  logic                             cmd_valid,
-  input  logic [CMD_W-1:0]                 cmd_data,
+  input  logic                             landed_valid,
+  input  logic [CMD_W-1:0]                 landed_data,
   output logic                             cmd_ready,
+  output logic                             cmd_ready_copy,
   output logic                             cpl_valid,
   output logic [CPL_W-1:0]                 cpl_data,
 
@@ -96,6 +99,7 @@ module kloof_engine
   logic [COUNT_W-1:0]       valid_count;
 
   // Command
+  logic                     ready_delayed;
   logic                     command_held;
   logic                     command_insert;
   logic                     command_invalidate;
@@ -163,7 +167,11 @@ module kloof_engine
   logic [ENTRY_W-1:0] insert_entry;
   logic               command_work;
 
-  assign cmd_opcode = cmd_data[CMD_W-1 -: 4];
+  // The landing register loads only while cmd_ready is high, so it holds a
+  // taken command until its completion and serves as the command register
+  assign cmd_opcode = landed_data[CMD_W-1 -: 4];
+  assign command_tag = landed_data[CMD_W-5 -: 12];
+  assign command_entry = landed_data[ENTRY_W-1:0];
   assign command_index = command_entry[ENT_INDEX_HI:ENT_INDEX_LO];
   assign command_gen = command_entry[ENT_GEN_HI:ENT_GEN_LO];
   assign command_work = command_held && (command_insert || command_invalidate);
@@ -211,11 +219,12 @@ module kloof_engine
   logic commit_ok;
   logic commit_now;
 
-  assign take = cmd_valid && cmd_ready;
+  assign take = landed_valid && ready_delayed;
   assign slot_work = slot && table_ready;
 
-  // A command taken in the slot cycle counts as held, so that its read never
-  // straddles a seed change
+  // A command that lands in the slot cycle counts as held, so that its read
+  // never straddles a seed change. The decision reads registers only, since
+  // the port's own valid arrives late across the SRAM tier.
   assign commit_ok = !command_held && !take && state == S_IDLE && valid_count == '0
                      && stash_valid == '0;
   assign commit_now = slot_work && commit_valid && commit_ok;
@@ -296,21 +305,25 @@ module kloof_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      command_tag <= cmd_data[CMD_W-5 -: 12];
-      command_entry <= cmd_data[ENTRY_W-1:0];
-    end
-  end
+  // The engine sees a transfer only when it lands, so ready is never high in
+  // two cycles in a row. It is low in the slot, so that no transfer meets the
+  // commit decision, from the landing until the cycle after the completion,
+  // and for the four cycles after a taken commit. A copy of the register
+  // serves the logic inside, so the port's flop drives the port alone.
+  logic ready_next;
 
-  // Low the cycle after a take until the cycle after the completion, and for
-  // the four cycles after a taken commit
+  assign ready_next = table_ready && !slot_next && !cmd_ready_copy && !take
+                      && !(command_held && !cpl_valid) && !commit_now && commit_hold <= 3'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_ready <= 1'b0;
+      cmd_ready_copy <= 1'b0;
+      ready_delayed <= 1'b0;
     end else begin
-      cmd_ready <= table_ready && !take && !(command_held && !cpl_valid) && !commit_now
-                   && commit_hold <= 3'd1;
+      cmd_ready <= ready_next;
+      cmd_ready_copy <= ready_next;
+      ready_delayed <= cmd_ready_copy;
     end
   end
 
@@ -711,6 +724,18 @@ module kloof_engine
 
   a_ready_not_held : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     cmd_ready |-> !command_held);
+
+  a_ready_copy : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    cmd_ready == cmd_ready_copy);
+
+  a_ready_alternates : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    cmd_ready |=> !cmd_ready);
+
+  a_no_ready_in_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    slot |-> !cmd_ready);
+
+  a_command_stable : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    command_held |-> $stable(landed_data));
 
   a_commit_when_empty : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     commit_taken |-> valid_count == '0 && stash_valid == '0 && !command_held);

@@ -6,7 +6,7 @@
 module kloof_kvp
   import kloof_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -39,6 +39,9 @@ module kloof_kvp
   localparam int COMMIT_W = 2 * SEED_W + 8;
   localparam int WAYS = 2 * LANES;
 
+  // The engine reads replica 2, which the floorplan places beside it
+  localparam int ENGINE_REPLICA = (LANES > 2) ? 2 : LANES - 1;
+
   // Reset synchronizers
   logic rst_n_sync;
   logic ring_rst_n_sync;
@@ -63,6 +66,7 @@ module kloof_kvp
   // Frame count and slot
   logic [3:0] frame_cycle;
   logic       slot;
+  logic       slot_next;
   logic       table_ready;
 
   always_ff @(posedge clk) begin
@@ -74,13 +78,14 @@ module kloof_kvp
   end
 
   assign slot = (frame_cycle == SLOT_CYCLE);
+  assign slot_next = (frame_cycle == SLOT_CYCLE - 4'd1);
 
   // One slot-open register per lane, beside its pins
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_slot_open <= '0;
     end else begin
-      lane_slot_open <= {LANES{table_ready && (frame_cycle != SLOT_CYCLE - 4'd1)}};
+      lane_slot_open <= {LANES{table_ready && !slot_next}};
     end
   end
 
@@ -188,7 +193,8 @@ module kloof_kvp
 
   // Write fan-out
   kloof_write_fanout #(
-    .LANES (LANES)
+    .LANES          (LANES),
+    .ENGINE_REPLICA (ENGINE_REPLICA)
   ) u_fanout (
     .clk         (clk),
     .rst         (rst),
@@ -254,6 +260,32 @@ module kloof_kvp
     .dst_result  (commit_taken)
   );
 
+  // Maintenance landing registers
+  // The maintenance pins sit under 86 um of SRAM, so each pin drives exactly
+  // one flop D and nothing else. No reset is needed: the engine ignores the
+  // landed valid unless mnt_cmd_ready was high in the cycle before, and the
+  // data register loads only while ready is high, so it holds a taken command
+  // until its completion.
+  logic               cmd_landed_valid;
+  logic [CMD_W-1:0]   cmd_landed_data;
+  logic               cmd_landed_clk;
+  logic               cmd_ready_copy;
+
+  always_ff @(posedge clk) begin
+    cmd_landed_valid <= mnt_cmd_valid;
+  end
+
+  kloof_clock_gate u_cmd_landed_gate (
+    .clk         (clk),
+    .enable      (cmd_ready_copy),
+    .test_enable (scan_en),
+    .gated_clk   (cmd_landed_clk)
+  );
+
+  always_ff @(posedge cmd_landed_clk) begin
+    cmd_landed_data <= mnt_cmd_data;
+  end
+
   // Engine
   kloof_engine #(
     .LANES (LANES)
@@ -261,9 +293,11 @@ module kloof_kvp
     .clk            (clk),
     .rst            (rst),
     .slot           (slot),
-    .cmd_valid      (mnt_cmd_valid),
-    .cmd_data       (mnt_cmd_data),
+    .slot_next      (slot_next),
+    .landed_valid   (cmd_landed_valid),
+    .landed_data    (cmd_landed_data),
     .cmd_ready      (mnt_cmd_ready),
+    .cmd_ready_copy (cmd_ready_copy),
     .cpl_valid      (mnt_cpl_valid),
     .cpl_data       (mnt_cpl_data),
     .op_valid       (op_valid),
@@ -278,8 +312,8 @@ module kloof_kvp
     .st_set         (st_set),
     .st_entry       (st_entry),
     .stash_entries  (stash_entries),
-    .rd_way0        (way_data[WAYS-2]),
-    .rd_way1        (way_data[WAYS-1]),
+    .rd_way0        (way_data[2*ENGINE_REPLICA]),
+    .rd_way1        (way_data[2*ENGINE_REPLICA+1]),
     .seed0          (seed0),
     .seed1          (seed1),
     .table_ready    (table_ready),
@@ -337,6 +371,16 @@ module kloof_kvp
     .dst_result  (1'b1)
   );
 
+  // Ring landing registers, without reset for the same reason: the node is
+  // held in reset while they may hold anything
+  logic               ring_landed_valid;
+  logic [RING_W-1:0]  ring_landed_data;
+
+  always_ff @(posedge ring_clk) begin
+    ring_landed_valid <= ring_in_valid;
+    ring_landed_data <= ring_in_data;
+  end
+
   // Register ring
   kloof_ring_node #(
     .LANES (LANES)
@@ -344,8 +388,8 @@ module kloof_kvp
     .clk            (ring_clk),
     .rst            (ring_rst),
     .scan_en        (scan_en),
-    .in_valid       (ring_in_valid),
-    .in_data        (ring_in_data),
+    .in_valid       (ring_landed_valid),
+    .in_data        (ring_landed_data),
     .out_valid      (ring_out_valid),
     .out_data       (ring_out_data),
     .commit_start   (commit_start),

@@ -6,7 +6,7 @@
 module kloof_ring_node
   import kloof_pkg::*;
 #(
-  parameter int         LANES = 4,
+  parameter int         LANES = 5,
   parameter logic [7:0] NODE = RING_NODE_DEFAULT
 ) (
   input  logic                        clk,

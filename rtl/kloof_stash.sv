@@ -7,7 +7,7 @@
 module kloof_stash
   import kloof_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic                               clk,
   input  logic                               rst,

@@ -2,7 +2,8 @@
 module kloof_write_fanout
   import kloof_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 5,
+  parameter int ENGINE_REPLICA = 2
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -23,7 +24,7 @@ module kloof_write_fanout
   output logic [ENTRY_W-1:0]    fo_data
 );
 
-  // A read goes to the last replica, a write to one way of every replica,
+  // A read goes to the engine's replica, a write to one way of every replica,
   // and op_all to every way
   logic [2*LANES-1:0] way_select;
 
@@ -33,7 +34,7 @@ module kloof_write_fanout
         if (op_write) begin
           way_select[2*replica+way] = op_all || (op_way == way[0]);
         end else begin
-          way_select[2*replica+way] = op_all || (replica == LANES - 1);
+          way_select[2*replica+way] = op_all || (replica == ENGINE_REPLICA);
         end
       end
     end
