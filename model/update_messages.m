@@ -66,7 +66,8 @@ var
   bound: bound_t;
   valid_count: count_t;
 
-  -- Engine
+  -- Landing register and engine
+  landed: command_t;
   command: command_t;
   hold_slots: slots_t;
   phase: phase_t;
@@ -499,6 +500,7 @@ begin
   bound := 1;
   valid_count := 0;
 
+  landed.valid := false;
   command.valid := false;
   phase := PH_IDLE;
   step4 := false;
@@ -534,20 +536,33 @@ ruleset op: opcode_t; i: index_t; g: gen_t do
   end;
 end;
 
-rule "engine takes a command"
-  command_port.valid & !command.valid & !commit_hold
+-- mnt_cmd_ready is low while a command is landing or held and during the
+-- seed distribution
+rule "command lands"
+  command_port.valid & !landed.valid & !command.valid & !commit_hold
 ==>
 begin
-  if command_port.op = OP_BAD then
-    complete(ST_BAD_OPCODE, OP_BAD, 0, 0);
-  else
-    command := command_port;
-    hold_slots := 0;
-  endif;
+  landed := command_port;
   command_port.valid := false;
   undefine command_port.op;
   undefine command_port.index;
   undefine command_port.gen;
+end;
+
+rule "engine takes the landed command"
+  landed.valid
+==>
+begin
+  if landed.op = OP_BAD then
+    complete(ST_BAD_OPCODE, OP_BAD, 0, 0);
+  else
+    command := landed;
+    hold_slots := 0;
+  endif;
+  landed.valid := false;
+  undefine landed.op;
+  undefine landed.index;
+  undefine landed.gen;
 end;
 
 -- Slot. The shadow registers are copied when the ring raises its request, and
@@ -568,7 +583,7 @@ ruleset commit_seed: seed_t do
     endif;
 
     if core_commit = CORE_PENDING then
-      if !command.valid & phase = PH_IDLE & valid_count = 0 & stash_empty() then
+      if !command.valid & !landed.valid & phase = PH_IDLE & valid_count = 0 & stash_empty() then
         bound_field := commit_seed * MAX_BOUND;
         seed := commit_seed;
         if bound_field = 0 then bound := 1; else bound := bound_field; endif;
@@ -577,6 +592,7 @@ ruleset commit_seed: seed_t do
         send_to_ring(CM_TAKEN);
       else
         cover "commit refused while a command is held" command.valid;
+        cover "commit refused while a command lands" landed.valid;
         send_to_ring(CM_REFUSED);
       endif;
       core_commit := CORE_ANSWERED;
@@ -669,4 +685,4 @@ invariant "lookup returns the reference entry"
 -- Deadlock
 
 liveness "the engine returns to accept commands"
-  !command.valid & !commit_hold;
+  !landed.valid & !command.valid & !commit_hold;

@@ -17,7 +17,7 @@ const
   -- A lookup accepted in cycle n reads SRAM and stash at the edge ending n+3
   LOOKUP_READ: 3;
   COMMIT_HOLD_CYCLES: 4;
-  BAD_OPCODE_CYCLES: 2;
+  BAD_OPCODE_CYCLES: 1;
 
 type
   index_t: 0..INDEXES-1;
@@ -82,7 +82,9 @@ var
   stuck: array [stash_t] of boolean;
   valid_count: count_t;
 
-  -- Engine
+  -- Landing register and engine. landed holds a command transferred at the
+  -- last edge: the RTL's landed valid ANDed with the delayed ready.
+  landed: command_t;
   command: command_t;
   command_ready: boolean;
   bad_wait: bad_t;
@@ -498,8 +500,9 @@ begin
   endfor;
   valid_count := 0;
 
+  landed.valid := false;
   command.valid := false;
-  command_ready := true;
+  command_ready := false;
   bad_wait := 0;
   phase := PH_IDLE;
   step4 := false;
@@ -616,15 +619,16 @@ begin
   -- Slot: commit decision, the decision on the last read, the next operation
   if frame = SLOT then
     reference_before := reference;
-    -- A command taken at this edge counts as held
+    assert !command_ready "transfer in the slot cycle";
+    -- A command that lands in the slot cycle counts as held
     if commit_valid & !commit_answered then
-      if !command.valid & !(command_port.valid & command_ready) & phase = PH_IDLE
+      if !command.valid & !landed.valid & phase = PH_IDLE
          & valid_count = 0 & stash_empty() then
         assert !write_op.valid & !stash_op.valid & table_count() = 0 "commit taken with a write under way";
         commit_hold := COMMIT_HOLD_CYCLES;
         cover "commit taken" true;
       else
-        cover "commit refused for a command taken at its slot" !command.valid & command_port.valid & command_ready;
+        cover "commit refused for a command landing in its slot" !command.valid & landed.valid;
       endif;
       commit_answered := true;
     endif;
@@ -654,18 +658,28 @@ begin
     commit_answered := false;
   endif;
 
-  -- Command port
-  taken := command_port.valid & command_ready;
-  if taken then
-    assert !command.valid "command taken while one is held";
-    command := command_port;
-    undefine command_port;
-    command_port.valid := false;
+  -- The engine takes the command that landed at the last edge
+  if landed.valid then
+    assert !command.valid "command lands while one is held";
+    command := landed;
+    undefine landed;
+    landed.valid := false;
     if command.op = OP_BAD then
       bad_wait := BAD_OPCODE_CYCLES;
     endif;
   endif;
-  command_ready := !command.valid & !completion.valid & commit_hold = 0;
+
+  -- Transfer at the port into the landing register
+  taken := command_port.valid & command_ready;
+  if taken then
+    landed := command_port;
+    undefine command_port;
+    command_port.valid := false;
+  endif;
+
+  -- Ready is never high in two cycles in a row, nor in the slot
+  command_ready := !command.valid & !completion.valid & commit_hold = 0 & !command_ready
+                   & (frame + 1) % FRAME != SLOT;
 
   frame := (frame + 1) % FRAME;
 end;
