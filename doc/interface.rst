@@ -6,14 +6,16 @@ takes one check per core cycle and answers exactly ten cycles later with the
 request's tag and a status. Firmware maintains the key table through the
 maintenance port, and reads seeds, the kick bound and counters through the
 register ring. This page gives everything that is visible at the ports, in the
-detail needed to verify the block from outside. ``LANES`` is 4 in the delivered
-block.
+detail needed to verify the block from outside. ``LANES`` is 5 in the delivered
+block, and every lane has its own replica of the table in four SRAM macros, 20
+in all. Widths and numbers below are given for five lanes.
 
 Ports
 -----
 
 All core ports are sampled and driven on the rising edge of ``clk``. The ring
-ports use ``ring_clk``. Every output is driven straight from a register.
+ports use ``ring_clk``. Every output is driven straight from a register. Each
+maintenance and ring input drives one register and nothing else.
 ``lane_rsp_data``, ``mnt_cpl_data`` and ``ring_out_data`` are zero in every
 cycle in which their valid is low.
 
@@ -47,27 +49,27 @@ cycle in which their valid is low.
      - ring reset, active low
    * - ``lane_req_valid``
      - in
-     - LANES
+     - 5
      - clk
      - request valid, one bit a lane
    * - ``lane_req_data``
      - in
-     - 160 x LANES
+     - 800
      - clk
      - request of lane k in bits [160k+159:160k]
    * - ``lane_slot_open``
      - out
-     - LANES
+     - 5
      - clk
      - the lane accepts a request in this cycle
    * - ``lane_rsp_valid``
      - out
-     - LANES
+     - 5
      - clk
      - response valid, one cycle a response
    * - ``lane_rsp_data``
      - out
-     - 32 x LANES
+     - 160
      - clk
      - response of lane k in bits [32k+31:32k]
    * - ``mnt_cmd_valid``
@@ -84,7 +86,7 @@ cycle in which their valid is low.
      - out
      - 1
      - clk
-     - the engine takes a command in this cycle
+     - a command is transferred in this cycle if ``mnt_cmd_valid`` is high
    * - ``mnt_cpl_valid``
      - out
      - 1
@@ -109,12 +111,12 @@ cycle in which their valid is low.
      - out
      - 1
      - ring_clk
-     - ring word valid, one cycle after the input
+     - ring word valid, two cycles after the input
    * - ``ring_out_data``
      - out
      - 32
      - ring_clk
-     - ring word, one cycle after the input
+     - ring word, two cycles after the input
    * - ``scan_en``
      - in
      - 1
@@ -251,11 +253,24 @@ table holds 1,024. The stash holds four more entries, numbered 0 to 3.
 Maintenance commands
 --------------------
 
-A command is taken in a cycle in which ``mnt_cmd_valid`` and ``mnt_cmd_ready``
-are both high. The engine holds one command at a time, and ``mnt_cmd_ready``
-stays low from the cycle after it takes one until the cycle after its
-completion. It is also low during a core reset, during the table clear, and for
-four cycles after a seed commit is taken.
+A command is transferred in a cycle in which ``mnt_cmd_valid`` and
+``mnt_cmd_ready`` are both high. The block registers the command port before it
+looks at it, so the engine acts on a transfer one cycle later, and
+``mnt_cmd_ready`` is never high in two cycles in a row. A command is outstanding from its transfer cycle through its completion cycle,
+and the engine holds one at a time. ``mnt_cmd_ready`` is a register and is high
+in cycle t+1 exactly when all of these hold:
+
+* ``lane_slot_open`` is high in cycle t+1, so ready is low during a core reset,
+  during the table clear, and in every slot (frame cycle 15);
+* ``mnt_cmd_ready`` was low in cycle t;
+* no command is outstanding in cycle t, except one that completes in cycle t;
+* cycle t+1 is not one of the four cycles after a slot in which a seed commit
+  was taken.
+
+For example, an idle port shows ``mnt_cmd_ready`` high in every other cycle and
+low in each slot. After a transfer in cycle t, ready is low from t+1 through
+the completion cycle, and it is high in the cycle after the completion unless
+that cycle is a slot or one of the four cycles after a taken commit.
 
 .. list-table:: Command, 144 bits
    :header-rows: 1
@@ -318,8 +333,9 @@ Every command gets exactly one completion, in the order taken. A completion
 that changes the table (inserted, updated, stashed, invalidated) comes in the
 cycle after the slot in which the change was made. Every lookup accepted after
 that slot, so from the completion cycle on, sees the change, and every lookup
-accepted before it does not. A command with bad opcode completes within four cycles.
-Not found and full complete after the engine's bucket read, with no write slot.
+accepted before it does not. A command with bad opcode transferred in cycle t
+completes in cycle t+3. Not found and full complete after the engine's bucket
+read, with no write slot.
 
 Placement rules
 ---------------
@@ -369,9 +385,11 @@ Seed commit
 
 Firmware writes new seed rows and a kick bound into the ring's shadow registers
 and then starts a commit. The core takes the commit in the first slot after it
-sees the request, and only if the engine holds no command, takes none in that
-slot cycle, and neither the table nor the stash holds an entry. Otherwise it
-refuses the commit, and the ring's status says so. A taken commit copies all
+sees the request, and only if no command is outstanding in that slot cycle and
+neither the table nor the stash holds an entry. A command transferred in the
+cycle just before the slot therefore makes the commit refused, and none can be
+transferred in the slot itself. Otherwise the core refuses the commit, and the
+ring's status says so. A taken commit copies all
 eighteen seed rows and the kick bound at once, and ``mnt_cmd_ready`` stays low
 for four cycles after that slot. Lookups accepted after the slot hash with the
 new seeds. A kick bound of 0 is taken as 1.
@@ -379,8 +397,10 @@ new seeds. A kick bound of 0 is taken as 1.
 Register ring
 -------------
 
-The ring node registers each valid word once, so ``ring_out_*`` is
-``ring_in_*`` one ``ring_clk`` cycle later, with the changes below. A frame is a
+The ring inputs are registered at the pins and the node registers each word
+once more, so ``ring_out_*`` is ``ring_in_*`` two ``ring_clk`` cycles later,
+with the changes below. Every rule on frames applies to the words as they
+arrive at ``ring_in_*``. A frame is a
 header word and a data word in two consecutive valid cycles. Frames are
 separated by at least one idle cycle (``ring_in_valid`` low). An idle cycle
 after a header abandons the frame, and a third consecutive valid word is passed
@@ -406,7 +426,8 @@ them until it has seen an idle cycle.
 For a frame with this node's number and the served bit clear, the node sets the
 served bit in the header it sends on. On a read it replaces the data word with
 the register's value. On a write it passes the data word on unchanged and writes
-the register at the end of the data cycle. Other frames pass unchanged.
+the register one cycle after the data word arrives. Other frames pass
+unchanged.
 
 .. list-table:: Ring registers
    :header-rows: 1
@@ -445,9 +466,9 @@ the register at the end of the data cycle. Other frames pass unchanged.
    * - 0x15
      - information
      - read
-     - LANES
-     - bits [3:0] LANES, bits [15:8] number of counters
-   * - 0x20 onwards
+     - 0x1505
+     - bits [3:0] number of lanes (5), bits [15:8] number of counters (21)
+   * - 0x20 to 0x34
      - counter snapshots
      - read
      - 0
@@ -495,31 +516,41 @@ Counters
 
 The core keeps 32-bit counters that wrap, and copies all of them into the ring
 domain again and again. Each snapshot is one consistent copy taken in one core
-cycle. A new snapshot arrives at least every 40 ring cycles. Counter registers
-are numbered from 0 at address 0x20:
+cycle. A new snapshot arrives at least every 40 ring cycles. There are
+3 x LANES + 6 = 21 counters, numbered from 0 at address 0x20:
 
 .. list-table::
    :header-rows: 1
 
    * - Number
+     - Address
      - Counts
-   * - 0 to LANES-1
-     - accepted requests of lane 0 to LANES-1
-   * - LANES to 2 LANES-1
-     - responses with status success, per lane
-   * - 2 LANES to 3 LANES-1
-     - responses with any other status, per lane
-   * - 3 LANES
+   * - 0 to 4
+     - 0x20 to 0x24
+     - accepted requests of lane 0 to 4
+   * - 5 to 9
+     - 0x25 to 0x29
+     - responses with status success, lane 0 to 4
+   * - 10 to 14
+     - 0x2A to 0x2E
+     - responses with any other status, lane 0 to 4
+   * - 15
+     - 0x2F
      - requests ignored in closed cycles, all lanes together
-   * - 3 LANES+1
+   * - 16
+     - 0x30
      - insert commands completed as inserted, updated or stashed
-   * - 3 LANES+2
+   * - 17
+     - 0x31
      - invalidate commands completed as invalidated
-   * - 3 LANES+3
+   * - 18
+     - 0x32
      - kicks, one for each entry evicted by the drain
-   * - 3 LANES+4
+   * - 19
+     - 0x33
      - new entries placed in the stash by an insert
-   * - 3 LANES+5
+   * - 20
+     - 0x34
      - insert commands completed as full
 
 Every count rises within three cycles of its event: acceptance, the
@@ -572,10 +603,14 @@ No port takes a transfer while the logic behind it is in reset. The reset
 reaches the logic through its two-flop synchronizer, and the port signals are
 registers, so the lanes and ``mnt_cmd_ready`` close from the third core edge
 after ``rst_n`` falls and stay closed until the table clear ends. A request or
-command taken in the two cycles before that gets no response or completion.
-Likewise the ring node sends no valid word and decodes none from the third
-``ring_clk`` edge after ``ring_rst_n`` falls until the third edge after it
-rises.
+command taken in the two cycles before that gets no response or completion,
+and neither does a command that is outstanding when the engine's reset acts.
+Likewise ``ring_out_valid`` is low from the third ``ring_clk`` edge after
+``ring_rst_n`` falls until the third edge after it rises. Words sampled at
+``ring_in_*`` from the second edge after the fall through the first edge after
+the rise are neither passed on nor decoded, since their landing register feeds
+a node in reset. The word sampled at the second edge after the rise is the
+first to leave again, at the third.
 
 Requests that meet
 ------------------
@@ -593,8 +628,8 @@ Requests that meet
    * - Two lanes look up one key in one cycle
      - Both read their own replica and get the same status.
    * - The engine reads while lanes look up
-     - The engine reads only in the slot, through the last replica's ports,
-       which no lookup uses in that cycle.
+     - The engine reads only in the slot, through the ports of replica 2 (lane
+       2's), which no lookup uses in that cycle.
    * - A ring write to a seed row while a commit is running
      - The commit carries the copy taken when it started; the write lands in
        the shadow register and waits for the next commit.

@@ -1,10 +1,11 @@
 Kloof-KVP specification
 =======================
 
-Kloof-KVP validates RDMA remote keys for the NIC's four transport pipelines. Each
-lane hashes a key index two ways, reads one bucket per way from its own replica
-of a two-way cuckoo table, searches a four-entry stash, and answers exactly ten
-core cycles later. A maintenance engine owns one cycle in every sixteen, in
+Kloof-KVP validates RDMA remote keys for the NIC's four transport pipelines. It
+is built with ``LANES = 5``. Each lane hashes a key index two ways, reads one
+bucket per way from its own replica of a two-way cuckoo table (four SRAM
+macros, so 20 in the block), searches a four-entry stash, and answers exactly
+ten core cycles later. A maintenance engine owns one cycle in every sixteen, in
 which it reads or writes the table, so a lookup's timing never depends on table
 changes made for another tenant. A register ring in its own clock domain holds
 the hash seeds, the kick bound and counter snapshots. The block is closed flat
@@ -42,13 +43,58 @@ is high.
 
 Every register resets synchronously or not at all, because ASAP7's scan flops
 have no asynchronous reset. ``rst_n`` and ``ring_rst_n`` each pass through a
-two-flop synchronizer of their own clock; the synchronized reset is active high
-inside the block. Every clock gate's enable includes its domain's synchronized
-reset, so gated registers see the reset edge (DR-5).
+two-flop synchronizer of their own clock. The synchronized reset is active high
+inside the block. Every clock gate whose registers reset has the domain's
+synchronized reset in its enable, so those registers see the reset edge (DR-5).
 
 Clock gates (``kloof_clock_gate`` around ``ICGx1_ASAP7_75t_L``) hold the lane
-request registers, the way address and way registers, the stash entries and the
-ring node's registers. ``scan_en`` drives their test enable.
+request registers, the way address and way registers, the stash entries, the
+ring node's registers and the landed command data. ``scan_en`` drives their
+test enable.
+
+Landing registers
+-----------------
+
+The maintenance and ring pins sit on the south edge below a tier of SRAMs, so
+their nets cross about 86 um where no cell can stand. Each of these inputs
+therefore goes straight into a register in the top module, with no gate
+between the pin and the register's D pin and no other load on the pin (DR-12).
+The floorplan finds these registers by the pattern ``*landed*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Input
+     - Clock
+     - Loads
+   * - ``cmd_landed_valid``
+     - ``mnt_cmd_valid``
+     - ``clk``
+     - every cycle
+   * - ``cmd_landed_data``
+     - ``mnt_cmd_data``
+     - ``clk``, gated
+     - in every cycle in which ``mnt_cmd_ready`` is high
+   * - ``ring_landed_valid``, ``ring_landed_data``
+     - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - every cycle
+
+None of them has a reset, because a reset is logic in front of the D pin. The
+logic behind them ignores what they hold until its own reset has ended: the
+engine acts on the landed valid only together with a registered copy of
+``mnt_cmd_ready``, which is low during and after a reset, and the ring node
+decodes nothing while it is in reset. The gate of ``cmd_landed_data`` is
+enabled by a copy of the ready register (``u_engine.cmd_ready_copy``), so the
+data register loads in every cycle in which a transfer can happen and holds a
+taken command until its completion. The engine reads its command straight from
+it.
+
+Every output is driven by a register: ``mnt_cmd_ready``, ``mnt_cpl_valid`` and
+``mnt_cpl_data`` by the engine, ``ring_out_*`` by the ring node, and the lane
+ports by each lane and the top. The ready register drives only its port. The
+logic inside uses its copy.
 
 Frame and slot
 --------------
@@ -56,7 +102,13 @@ Frame and slot
 A free-running 4-bit frame count starts at 0 in the first cycle after the core
 reset. Frame cycle 15 is the slot. ``lane_slot_open`` is a register loaded with
 "table ready and the next frame cycle is not 15", so it is low in every slot.
-The engine changes the table only through operations issued in the slot.
+``mnt_cmd_ready`` uses the same condition, so no command is transferred in the
+slot either. The engine changes the table only through operations issued in the
+slot.
+
+With five lanes each open for 15 cycles of 16, the block checks
+5 x 15/16 = 4.6875 keys per cycle, or 4,687.5 per 1,000 cycles, against the
+4 x 15/16 that the NIC needs.
 
 Lane pipeline
 -------------
@@ -117,9 +169,12 @@ lands at s+3, the edge at which such a lookup would have registered its stash
 match. A lookup accepted at s-1 therefore sees the old table and stash, and one
 accepted at s+1 the new ones, never a mix.
 
-An engine read fetches both buckets of one index from the last replica in the
-slot. Its data is in that replica's way registers in cycle s+5 only, and the
-engine registers it at the end of s+5. The engine reads the stash entries
+An engine read fetches both buckets of one index from replica 2 in the slot.
+The floorplan places the engine beside that replica. The read passes the same
+fan-out registers as a write, so its data is in replica 2's way registers in
+cycle s+5 only, and the engine registers it at the end of s+5. A lookup
+accepted in the slot would have used those way registers in that cycle, and
+none is accepted there. The engine reads the stash entries
 directly from the stash registers: only the engine writes them, and its own
 writes have landed long before its next decision.
 
@@ -134,23 +189,54 @@ Engine
 
 The engine is a state machine that issues at most one table operation a slot
 and has fifteen cycles between the read data and its next slot, so its
-decisions can take several cycles. It keeps: the command register, the number
+decisions can take several cycles. It keeps: the command flags, the number
 of valid entries in the table, one stuck mark per stash entry, the drain state
 (stash entry, kick count, way of the last eviction), the core seed rows and the
 kick bound. The placement and drain rules are the interface page's
 (Placement rules). The slot's work has this priority: a pending seed commit
 decision, then the held command, then a drain step.
 
+The engine works from the landed copy of the command port. A transfer at the
+port is a cycle t with ``mnt_cmd_valid`` and ``mnt_cmd_ready`` both high. The
+engine sees it in cycle t+1 as the landed take, ``cmd_landed_valid`` AND
+``ready_delayed``, where ``ready_delayed`` is the ready copy one cycle later. It
+sets its command flags at the end of t+1 and keeps reading the opcode, tag and
+entry from ``cmd_landed_data`` until the completion.
+
+Because the engine learns of a transfer one cycle late, ``mnt_cmd_ready`` is
+never high in two cycles in a row. The register loads this at the end of
+cycle t:
+
+.. code-block:: text
+
+   ready(t+1) = table ready and frame cycle(t) != 14
+                and not ready(t) and not landed take(t)
+                and not (command held(t) and not completion(t))
+                and not commit taken(t) and commit hold(t) <= 1
+
+So an idle port shows ready high in every other cycle and low in the slot. The
+interface page (Maintenance commands) gives the same rule at the ports.
 Completions are registered at the end of the command's last write slot and are
-valid in the next cycle. ``mnt_cmd_ready`` is a register: high when the table is
-ready, no command is held, and no seed distribution is running.
+valid in the next cycle. A bad opcode completes in t+3, from a register loaded
+in t+2 by the landed take.
+
+The seed-commit decision in the slot reads registers only: the commit request
+from the handshake, the landed take and the engine's own state. The commit is
+taken only if no command is held, none lands in the slot cycle (which means one
+was transferred in the cycle before), no read is under way, and the table and
+stash are empty (DR-1). A transfer in the slot cycle itself cannot happen, since
+ready is low there. Otherwise the commit is refused. No path runs from
+``mnt_cmd_valid`` to the decision or to the enables of the seed and kick-bound
+registers within a cycle.
 
 Register ring and crossings
 ---------------------------
 
-The ring node passes each word through one register. It keeps the shadow seed
-rows, the shadow kick bound, the status bits and the counter snapshots, all in
-the ring domain.
+Each ring word passes two registers, the landing register in the top and the
+ring node's output register, so it leaves on ``ring_out_*`` two ``ring_clk``
+cycles after it arrived. The node decodes the landed word. It keeps the shadow
+seed rows, the shadow kick bound, the status bits and the counter snapshots,
+all in the ring domain.
 
 ``kloof_handshake`` is a four-phase handshake used twice. The source copies its
 data into hold registers without reset and raises the request; it raises a new
@@ -185,7 +271,8 @@ Units
      - Job
    * - ``kloof_kvp``
      - 1
-     - top: reset synchronizers, frame count, slot open, unit wiring
+     - top: reset synchronizers, frame count, slot open, landing registers,
+       unit wiring
    * - ``kloof_lane``
      - LANES
      - request register, hashes, pipeline, merge, response register
@@ -225,6 +312,13 @@ Units
    * - ``kloof_sync``
      -
      - two-flop synchronizer
+
+At ``LANES = 5`` that makes 12 hash units, 10 ways, 15 checks and 20 SRAMs. Each
+check stays its own instance (``g_rep[k].u_lane.g_candidate[c].u_check``, with c
+= 0 and 1 for the ways and 2 for the stash), so the floorplan can place it at
+the band end of its way's channel. The write fan-out takes the engine's replica
+as a parameter, 2 here. The ring's information register and counter count
+follow ``LANES``.
 
 The simulation model of ``fakeram_256x128`` is the project's own: a write
 replaces the word (the kit's model ORs it in, DR-3), and a read returns the
@@ -480,19 +574,24 @@ states.
 The message model treats each slot as one atomic table operation, a read or a
 write. Firmware commands, the engine's slots and the three messages of the
 seed commit (request, taken or refused, release) interleave freely, so any
-number of messages can fall between a command's read and its write. A message
+number of messages can fall between a command's read and its write. A command
+passes the landing register on its way in: the transfer into it and the
+engine's take are separate steps, and a slot can fall between them. A message
 that its receiver does not expect in its present state is an error.
 
 The pipeline model runs cycle by cycle. It holds the frame and its slot, the
-command port with ``mnt_cmd_ready``, the engine's read that returns in s+5, the
-decision, the bucket write and stash update that land at the edge ending s+3,
-the completion in s+1, the four-cycle hold after a taken commit, and lookups
-that read SRAM and stash at the edge ending n+3. It checks every lookup at once:
+command port with the ready rule, the landing register from which the engine
+takes a command one cycle after its transfer, the bad-opcode completion in
+t+3, the engine's read that returns in s+5, the decision, the bucket write and
+stash update that land at the edge ending s+3, the completion in s+1, the
+four-cycle hold after a taken commit, and lookups that read SRAM and stash at
+the edge ending n+3. The landed valid and the delayed ready are one bit there,
+since the engine only ever uses their AND. It checks every lookup at once:
 in each cycle it compares, for every index, what a lookup accepted three cycles
 earlier reads with the reference map of that earlier cycle. A second command
 may wait at the port while one is held.
 
-.. list-table:: Model sizes, from one ``make -C model`` run
+.. list-table:: Model sizes, from one ``make model`` run
    :header-rows: 1
 
    * - Model
@@ -507,15 +606,15 @@ may wait at the port while one is held.
      - 2 per way
      - 2
      - 1 and 2
-     - 11,830,540
-     - 109 s
+     - 15,938,320
+     - 192 s
    * - pipeline
      - 4
      - 2 per way
      - 2
      - 1
-     - 23,910,816
-     - 170 s
+     - 28,769,688
+     - 258 s
 
 In the message model seed set 0 puts five indexes on one pair of buckets, so
 that an insert can be refused, and seed set 1 spreads them so that a drain run
@@ -566,8 +665,11 @@ three.
   only starts a new one on the lowest-numbered movable resident. Any stash
   write made by a command ends the run, so a run never kicks for a resident it
   did not start with.
-* A command taken in the slot cycle counts as held for the commit decision, so
-  the commit is refused. The pipeline model reached this case.
+* A command that lands in the slot cycle (transferred in the cycle before)
+  counts as held for the commit decision, so the commit is refused, and
+  ``mnt_cmd_ready`` is low in the slot so that no transfer meets the decision.
+  Both models reached the refusal, and the pipeline model checks that no
+  transfer happens in a slot.
 * A completion that writes nothing (full, not found) leaves the next slot free
   for the drain.
 
@@ -631,8 +733,8 @@ What the models leave out
 * Replicas and lanes. One table stands for every replica, because the fan-out
   writes all of them at one edge, and the lookup check stands for every lane,
   because all lanes read at the same stage. That the engine's read never meets
-  a lookup at the last replica follows from the frame positions and is checked
-  once, on the constants.
+  a lookup at replica 2 follows from the frame positions and is checked once,
+  on the constants.
 * The full frame. The pipeline model uses a six-cycle frame and decides in the
   slot, where the engine takes up to ten cycles between its read data and the
   next slot. The order of slot, lookups, landing edge and read return is kept.
