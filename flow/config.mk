@@ -2,7 +2,7 @@
 
 # Design
 DESIGN_NAME ?= kloof_kvp
-LANES ?= 4
+LANES ?= 5
 RTL_FILES ?= rtl/kloof_pkg.sv $(filter-out rtl/kloof_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # Clocks in ps, as in the constraints

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_libraries
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 
 # The constraints are read from the placement on, after the scan flops have
 # replaced the plain ones, so no exception is bound to a flop that goes.
@@ -104,11 +105,14 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
 }
 puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f" {*}$keepout]
 
-# Macro pairs
+# Macro tiers
 # A pair is one way of one replica, bank 0 west and bank 1 east, pin edges
 # facing the channel between them. rd_out is the lower part of the pin edge,
-# so the north row keeps it down (MY, R0) and the south row flips it up
-# (R180, MX), both toward the band.
+# so the north tier keeps it down (MY, R0) and the south tier flips it up
+# (R180, MX), both toward the band. Five lanes make ten ways, and the north
+# tier has room for four pairs west of the keep-out, so replica 4's way 1 is
+# split: its banks stand alone in one column at the west end of both tiers,
+# pin edges facing the west strip.
 foreach inst $macros {
   if {[$inst getMaster] ne $macro_master} {
     error "floorplan: block [$inst getName] is not [$macro_master getName]"
@@ -119,8 +123,25 @@ foreach inst $macros {
   }
   set macro($lane,$way,$bank) $inst
 }
-if {[array size macro] != 16} {
-  error "floorplan: [array size macro] macros found, the rows hold 16"
+
+# Tier contents, west to east: a single bank {replica way bank orientation},
+# then pairs {replica way}
+set tiers {
+  north {single {4 1 0 R0} pairs {{0 0} {0 1} {1 0} {1 1}} orient {MY R0}}
+  south {single {4 1 1 MX} pairs {{4 0} {3 0} {3 1} {2 0} {2 1}} orient {R180 MX}}
+}
+set planned {}
+dict for {tier plan} $tiers {
+  lappend planned [lrange [dict get $plan single] 0 2]
+  foreach pair [dict get $plan pairs] {
+    lappend planned [concat $pair 0] [concat $pair 1]
+  }
+}
+if {[info exists ::env(LANES)] && [array size macro] != 4 * $::env(LANES)} {
+  error "floorplan: [array size macro] macros found, LANES = $::env(LANES) needs [expr {4 * $::env(LANES)}]"
+}
+if {[lsort [lmap entry $planned {join $entry ,}]] ne [lsort [array names macro]]} {
+  error "floorplan: the tiers are drawn for replicas/ways/banks {[lsort [lmap entry $planned {join $entry /}]]}, the netlist has {[lsort [lmap key [array names macro] {string map {, /} $key}]]}"
 }
 
 set channel $::env(MACRO_CHANNEL)
@@ -128,29 +149,41 @@ set footprint_width [expr {$macro_width + 2 * $halo}]
 set footprint_height [expr {$macro_height + 2 * $halo}]
 set band_height [expr {$core_height - 2 * $footprint_height}]
 if {$band_height < $::env(MIN_BAND_HEIGHT)} {
-  error [format "floorplan: the band between the rows is %.2f um, under %s um" $band_height $::env(MIN_BAND_HEIGHT)]
+  error [format "floorplan: the band between the tiers is %.2f um, under %s um" $band_height $::env(MIN_BAND_HEIGHT)]
 }
 
-# Row extents
-# The south row ends at the core's east edge and the north row at the
-# keep-out. Channels narrow only when the west strip would be too narrow.
-proc row_layout {channel} {
-  global footprint_width core_right keepout_left
+# Tier extents
+# The north tier ends at the keep-out and fixes the west strip. The south
+# tier starts flush with the strip and has one pair more. Channels narrow
+# only when the west strip would be too narrow.
+set north_pairs [llength [dict get $tiers north pairs]]
+set south_pairs [llength [dict get $tiers south pairs]]
+
+proc tier_layout {channel} {
+  global footprint_width core_left keepout_left north_pairs south_pairs
   set pair_width [expr {2 * $footprint_width + $channel}]
-  return [list $pair_width [expr {$core_right - 4 * $pair_width}] [expr {$keepout_left - 4 * $pair_width}]]
+  set west [expr {$keepout_left - $north_pairs * $pair_width - $footprint_width}]
+  set south_east [expr {$west + $footprint_width + $south_pairs * $pair_width}]
+  return [list $pair_width $west $south_east]
 }
 
-lassign [row_layout $channel] pair_width south_west north_west
-while {$north_west - $core_left < $::env(MIN_WEST_STRIP) && $channel > $::env(MIN_MACRO_CHANNEL)} {
+lassign [tier_layout $channel] pair_width tier_west south_east
+while {$tier_west - $core_left < $::env(MIN_WEST_STRIP) && $channel > $::env(MIN_MACRO_CHANNEL)} {
   set channel [expr {max($channel - 0.1, $::env(MIN_MACRO_CHANNEL))}]
-  lassign [row_layout $channel] pair_width south_west north_west
+  lassign [tier_layout $channel] pair_width tier_west south_east
 }
-if {$north_west - $core_left < $::env(MIN_WEST_STRIP)} {
-  error [format "floorplan: the west strip is %.2f um with %.2f um channels" [expr {$north_west - $core_left}] $channel]
+set west_strip [expr {$tier_west - $core_left}]
+if {$west_strip < $::env(MIN_WEST_STRIP)} {
+  error [format "floorplan: the west strip is %.2f um with %.2f um channels" $west_strip $channel]
 }
+if {$south_east > $core_right + 1e-6} {
+  error [format "floorplan: the south tier ends at %.2f um, past the core's east edge at %.2f um" $south_east $core_right]
+}
+set north_west $tier_west
+set south_west $tier_west
 
-# Macro rows on M4 tracks
-# The SRAM pins are on M4, so each row's y is moved inward until its pins sit
+# Tiers on M4 tracks
+# The SRAM pins are on M4, so each tier's y is moved inward until its pins sit
 # on M4 tracks.
 set m4_grid [$block findTrackGrid [[$db getTech] findLayer M4]]
 lassign [$m4_grid getGridY] m4_first m4_second
@@ -169,14 +202,18 @@ proc on_track {y pin_y direction} {
 
 set north_y [on_track [expr {$core_top - $halo - $macro_height}] $pin_offset down]
 set south_y [on_track [expr {$core_bottom + $halo}] [expr {$macro_height - $pin_offset}] up]
-set north_order {{0 0} {0 1} {1 0} {1 1}}
-set south_order {{3 0} {3 1} {2 0} {2 1}}
-foreach {row y origin order west_orient east_orient} [list \
-    north $north_y $north_west $north_order MY R0 \
-    south $south_y $south_west $south_order R180 MX] {
-  set pair_left $origin
-  foreach lane_way $order {
-    lassign $lane_way lane way
+set band_bottom [expr {$south_y + $macro_height + $halo}]
+set band_top [expr {$north_y - $halo}]
+set band_height [expr {$band_top - $band_bottom}]
+
+foreach {tier y} [list north $north_y south $south_y] {
+  lassign [dict get $tiers $tier single] lane way bank orient
+  set x [format %.3f [expr {$tier_west + $halo}]]
+  place_macro -macro_name [$macro($lane,$way,$bank) getName] -location [list $x $y] -orientation $orient -exact
+  lassign [dict get $tiers $tier orient] west_orient east_orient
+  set pair_left [expr {$tier_west + $footprint_width}]
+  foreach pair [dict get $tiers $tier pairs] {
+    lassign $pair lane way
     set west_x [format %.3f [expr {$pair_left + $halo}]]
     set east_x [format %.3f [expr {$pair_left + $footprint_width + $channel + $halo}]]
     place_macro -macro_name [$macro($lane,$way,0) getName] -location [list $west_x $y] -orientation $west_orient -exact
@@ -191,15 +228,18 @@ foreach inst $macros {
 # M5 strap sets
 # A VDD and VSS pair repeats at the channel width less one pair and 0.1 um,
 # so every channel row holds a whole pair wherever the comb falls. The comb
-# is centred on the south row's channels.
+# is centred on the channels, which line up in both tiers.
 set m5_width 0.216
 set m5_spacing 0.072
 set m5_set_width [expr {2 * $m5_width + $m5_spacing}]
 set strap_pitch [expr {$channel - $m5_set_width - 0.1}]
-set channel_centre [expr {$south_west + $footprint_width + $channel / 2.0}]
+set channel_centre [expr {$tier_west + 2 * $footprint_width + $channel / 2.0}]
 
-puts [format "floorplan: channels %.2f um, west strip %.2f um, band %.2f um, strap pitch %.4f um" \
-  $channel [expr {$north_west - $core_left}] $band_height $strap_pitch]
+puts [format "floorplan: channels %.2f um, west strip %.2f um, band %.2f um (y %.3f to %.3f), strap pitch %.4f um" \
+  $channel $west_strip $band_height $band_bottom $band_top $strap_pitch]
+puts [format "floorplan: north tier x %.3f to %.3f, south tier x %.3f to %.3f, east strip %.2f um" \
+  $tier_west [expr {$tier_west + $footprint_width + $north_pairs * $pair_width}] $tier_west $south_east \
+  [expr {$core_right - $south_east}]]
 
 # Rows and taps
 cut_rows -halo_width_x $halo -halo_width_y $halo

@@ -47,7 +47,7 @@ SETUP_MARGIN = 10
 HOLD_MARGIN = 10
 HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
-PNR_ENV = NUM_THREADS=$(NUM_THREADS) DESIGN_NAME=$(DESIGN_NAME) \
+PNR_ENV = NUM_THREADS=$(NUM_THREADS) DESIGN_NAME=$(DESIGN_NAME) LANES=$(LANES) \
   RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
   SYNTH_NETLIST=$(PNR_NETLIST) SDC_FUNC=$(SDC_FUNC) \
   TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LIB_FILES='$(LIB_FILES)' \
@@ -150,24 +150,49 @@ $(PNR_DIR)/6_eco.odb $(PNR_DIR)/6_eco.def &: $(ECO_STAMP)
 eco: $(PNR_DIR)/6_eco.odb
 
 # Hand-off views, one session for each corner
+# The Liberty views are timed from a copy of the constraints without the
+# input driving cell, kept beside the layout rather than with the views.
 FINAL_STAGE = 6_eco
 FINAL_DEF = $(PNR_DIR)/$(FINAL_STAGE).def
 VIEWS_DIR = build/views
+VIEWS_WORK_DIR = $(PNR_DIR)/views
 PHYSICAL_ONLY_CELLS = $(FILL_CELLS) $(TAP_CELL_NAME)
 VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
   $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib \
   $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
 
-VIEWS_ENV = $(ROUTE_ENV) FINAL_STAGE=$(FINAL_STAGE) VIEWS_DIR=$(VIEWS_DIR) \
+VIEWS_ENV = $(ROUTE_ENV) FINAL_STAGE=$(FINAL_STAGE) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK_DIR=$(VIEWS_WORK_DIR) \
   PHYSICAL_ONLY_CELLS='$(PHYSICAL_ONLY_CELLS)'
 
 $(VIEW_FILES) &: $(PNR_DIR)/$(FINAL_STAGE).odb flow/views.tcl flow/setup.tcl $(SDC_FILES)
-	@mkdir -p $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK_DIR)
 	$(call run_stage,flow/views.tcl,views_slow,$(VIEWS_ENV) VIEW_CORNER=slow)
 	$(call run_stage,flow/views.tcl,views_fast,$(VIEWS_ENV) VIEW_CORNER=fast)
-	cp $(SDC_FILES) $(VIEWS_DIR)/
 
-views: $(VIEW_FILES)
+# Standalone constraints, one file for each mode
+# The committed constraints source the sign-off helper, which picks the
+# reference register of the port budgets in the session. The generator runs
+# them on the views' netlist and SPEF and writes every budget as a number,
+# counted from the register that the helper picked. Sessions of OpenROAD's
+# timer take one thread each, so make -j stays within the thread budget.
+VIEWS_TIMING_TOOL = sta
+LAYOUT_TIMING_TOOL = openroad
+TIMING_SESSION_THREADS = 1
+MODES = func shift
+STANDALONE_SDC_FILES = $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN_NAME).$(mode).sdc)
+
+VIEWS_TIMING_ENV = DESIGN_NAME=$(DESIGN_NAME) SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
+  VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v VIEWS_SPEF_SLOW=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef \
+  VIEWS_SPEF_FAST=$(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
+VIEWS_TIMING = $(VIEWS_TIMING_TOOL) -no_splash -threads $(TIMING_SESSION_THREADS) -exit
+
+$(VIEWS_DIR)/$(DESIGN_NAME).%.sdc: constraints/$(DESIGN_NAME).%.sdc $(SDC_FILES) $(VIEW_FILES) scripts/write_standalone_sdc.tcl
+	@echo "standalone constraints of $*, log in $(VIEWS_WORK_DIR)/sdc_$*.log"
+	@env $(VIEWS_TIMING_ENV) SDC_MODE=$< SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) STANDALONE_SDC=$@ \
+	  $(VIEWS_TIMING) scripts/write_standalone_sdc.tcl > $(VIEWS_WORK_DIR)/sdc_$*.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(VIEWS_WORK_DIR)/sdc_$*.log; exit 1; }
+
+views: $(VIEW_FILES) $(STANDALONE_SDC_FILES)
 
 # GDS
 # The kit's cell layouts are merged into the DEF's wiring by KLayout, with a

@@ -54,29 +54,56 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # West edge
-# Requests run down from the north-west corner to the band's south side, lane 0
-# first, beside the west strip and the west end of the band.
-set band_bottom [expr {$south_y + $macro_height + $halo}]
-place_edge_pins [lreverse $lane_request_pins] west {M4 M6} $band_bottom $core_top
+# Requests cover the whole west strip, lane 0 northmost, so lanes 0 and 1
+# enter beside the north tier and lanes 3 and 4 beside the south tier, next
+# to their replicas.
+place_edge_pins [lreverse $lane_request_pins] west {M4 M6} $core_bottom $core_top
 
 # East edge
 # Responses lie between the band and the keep-out, lane 0 northmost.
 place_edge_pins [lreverse $lane_response_pins] east {M4 M6} $band_bottom $keepout_bottom
 
 # South edge
-# Ring and scan pins face the ring node in the west of the south-west corner,
-# the clocks and resets come next, and the maintenance pins lie beside the
-# engine at the corner's east end, next to replica 3.
-set south_pins [concat \
-  ring_rst_n ring_clk ring_in_valid [port_bits ring_in_data] ring_out_valid [port_bits ring_out_data] \
-  scan_en [lreverse [port_bits scan_in]] [lreverse [port_bits scan_out]] \
-  rst_n clk \
-  mnt_cmd_valid [port_bits mnt_cmd_data] mnt_cmd_ready mnt_cpl_valid [port_bits mnt_cpl_data]]
-place_edge_pins $south_pins south {M5 M7} $core_left $south_west
+# Maintenance and ring pins lie under replica 2's pairs at the east end of
+# the south tier, below the engine and ring node, and their nets cross the
+# SRAMs on M5 and M7. Clock, reset and scan enable pins stand alone at the
+# south end of a channel or of the east strip, where their first cell can
+# stand beside the pin; clk takes the middle channel of the tier. Scan data
+# pins, timed only at the shift clock, take the west end.
+proc south_channel_centre {index} {
+  global tier_west footprint_width pair_width channel
+  return [expr {$tier_west + $footprint_width + $index * $pair_width + $footprint_width + $channel / 2.0}]
+}
 
-set placed [expr {[llength $lane_request_pins] + [llength $lane_response_pins] + [llength $south_pins]}]
+set replica_2_west [expr {[south_channel_centre [expr {$south_pairs - 2}]] - $channel / 2.0 - $footprint_width}]
+set east_strip_centre [expr {($south_east + $core_right) / 2.0}]
+set lone_pins [list \
+  scan_en [south_channel_centre 0] \
+  rst_n [south_channel_centre 1] \
+  clk [south_channel_centre [expr {$south_pairs / 2}]] \
+  ring_rst_n [expr {$east_strip_centre - 1.0}] \
+  ring_clk [expr {$east_strip_centre + 1.0}]]
+foreach {name x} $lone_pins {
+  place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+}
+
+set scan_pins [concat [lreverse [port_bits scan_in]] [lreverse [port_bits scan_out]]]
+place_edge_pins $scan_pins south {M5 M7} $core_left [expr {[south_channel_centre 0] - $channel}]
+
+set interface_pins [concat \
+  mnt_cmd_valid [port_bits mnt_cmd_data] mnt_cmd_ready mnt_cpl_valid [port_bits mnt_cpl_data] \
+  ring_in_valid [port_bits ring_in_data] ring_out_valid [port_bits ring_out_data]]
+place_edge_pins $interface_pins south {M5 M7} $replica_2_west $south_east
+
+set south_count [expr {[llength $lone_pins] / 2 + [llength $scan_pins] + [llength $interface_pins]}]
+set placed [expr {[llength $lane_request_pins] + [llength $lane_response_pins] + $south_count}]
 set ports [llength [$block getBTerms]]
 if {$placed != $ports} {
   error "pins: $placed of $ports ports placed"
 }
-puts "pins: $placed pins, [llength $lane_request_pins] west, [llength $lane_response_pins] east, [llength $south_pins] south"
+puts "pins: $placed pins, [llength $lane_request_pins] west, [llength $lane_response_pins] east, $south_count south"
+puts [format "pins: west y %.3f to %.3f, east y %.3f to %.3f, maintenance and ring x %.3f to %.3f" \
+  $core_bottom $core_top $band_bottom $keepout_bottom $replica_2_west $south_east]
+foreach {name x} $lone_pins {
+  puts [format "pins: %s at x %.3f" $name $x]
+}

@@ -10,6 +10,9 @@ set halo $::env(MACRO_HALO_UM)
 set density $::env(PLACE_DENSITY)
 set density_limit $::env(REGION_DENSITY_LIMIT)
 
+# Region budget from the unit areas, scan flops counted
+report_region_budget $halo $density_limit
+
 # Scan chains
 # A first placement by wire length gives the flops their places and the
 # chains follow them. The timed placement below starts over with the chains.

@@ -1,4 +1,4 @@
-# Floorplan regions and their cell density, from the placed macros and the keep-out
+# Floorplan regions, their cell budget and their density, from the placed macros and the keep-out
 
 proc box_area {box} {
   lassign $box left bottom right top
@@ -18,7 +18,16 @@ proc dbu_box {box} {
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-# Macro footprints with their halos, as {north|south x-ordered boxes}
+# Replica and way of an SRAM from its name, as "R/W"
+proc macro_way {name} {
+  if {[regexp {g_rep\\?\[(\d+)\\?\][./]u_way(\d+)[./]} $name -> lane way]} {
+    return $lane/$way
+  }
+  return ""
+}
+
+# Macro footprints with their halos, west to east in each tier, as
+# {north south}, each a list of {box way}
 proc macro_rows {halo} {
   set block [ord::get_db_block]
   set core [dbu_box [$block getCoreArea]]
@@ -31,49 +40,97 @@ proc macro_rows {halo} {
     }
     lassign [dbu_box [$inst getBBox]] left bottom right top
     set footprint [list [expr {$left - $halo}] [expr {$bottom - $halo}] [expr {$right + $halo}] [expr {$top + $halo}]]
+    set item [list $footprint [macro_way [$inst getName]]]
     if {$bottom > $middle} {
-      lappend north $footprint
+      lappend north $item
     } else {
-      lappend south $footprint
+      lappend south $item
     }
   }
-  return [list [lsort -real -index 0 $north] [lsort -real -index 0 $south]]
+  set by_x {{first second} {expr {[lindex $first 0 0] < [lindex $second 0 0] ? -1 : 1}}}
+  return [list [lsort -command [list apply $by_x] $north] [lsort -command [list apply $by_x] $south]]
 }
 
-proc placement_blockages {} {
+# The keep-out is the hard placement blockage in the die's north-east corner
+proc keepout_box {} {
+  set block [ord::get_db_block]
+  lassign [dbu_box [$block getDieArea]] die_left die_bottom die_right die_top
+  foreach blockage [$block getBlockages] {
+    set box [dbu_box [$blockage getBBox]]
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0 \
+        && abs([lindex $box 2] - $die_right) < 1e-3 && abs([lindex $box 3] - $die_top) < 1e-3} {
+      return $box
+    }
+  }
+  error "regions: no keep-out blockage in the north-east corner"
+}
+
+proc hard_blockages {} {
   set boxes {}
   foreach blockage [[ord::get_db_block] getBlockages] {
-    lappend boxes [dbu_box [$blockage getBBox]]
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+      lappend boxes [dbu_box [$blockage getBBox]]
+    }
   }
   return $boxes
 }
 
-# Regions: west strip, band, south-west corner, the strip east of the north
-# row under the keep-out, and each pair's channel between halos
+# Regions, each a list of boxes: the west strip over the full height, the
+# split way's piece of the band between its two single banks, the band, the
+# east area (the band's east end and the free area under the keep-out, with
+# the strip east of the south tier), and each pair's channel between halos,
+# named by replica and way
 proc floorplan_regions {halo} {
   set block [ord::get_db_block]
   lassign [dbu_box [$block getCoreArea]] core_left core_bottom core_right core_top
   lassign [macro_rows $halo] north south
-  set north_bottom [lindex $north 0 1]
-  set south_top [lindex $south 0 3]
-  set keepout_bottom $core_top
-  foreach box [placement_blockages] {
-    set keepout_bottom [expr {min($keepout_bottom, [lindex $box 1])}]
-  }
+  lassign [keepout_box] keepout_left keepout_bottom
+  set north_bottom [lindex $north 0 0 1]
+  set south_top [lindex $south 0 0 3]
+  set tier_west [lindex $north 0 0 0]
+  set single_east [lindex $north 0 0 2]
+  set north_east [lindex $north end 0 2]
+  set south_east [lindex $south end 0 2]
   set regions [dict create \
-    west_strip [list $core_left $north_bottom [lindex $north 0 0] $core_top] \
-    band [list $core_left $south_top $core_right $north_bottom] \
-    south_west [list $core_left $core_bottom [lindex $south 0 0] $south_top] \
-    east_strip [list [lindex $north end 2] $north_bottom $core_right $keepout_bottom]]
-  foreach row {north south} {
-    set boxes [set $row]
-    for {set pair 0} {$pair < [llength $boxes] / 2} {incr pair} {
-      set west [lindex $boxes [expr {2 * $pair}]]
-      set east [lindex $boxes [expr {2 * $pair + 1}]]
-      dict set regions ${row}_channel_$pair [list [lindex $west 2] [lindex $west 1] [lindex $east 0] [lindex $west 3]]
+    west_strip [list [list $core_left $core_bottom $tier_west $core_top]] \
+    split_way [list [list $tier_west $south_top $single_east $north_bottom]] \
+    band [list [list $single_east $south_top $north_east $north_bottom]] \
+    east_area [list [list $north_east $south_top $core_right $keepout_bottom] \
+      [list $south_east $core_bottom $core_right $south_top]]]
+  foreach tier {north south} {
+    set items [set $tier]
+    for {set index 1} {$index < [llength $items]} {incr index} {
+      set west [lindex $items [expr {$index - 1}] 0]
+      set east [lindex $items $index 0]
+      if {[lindex $east 0] - [lindex $west 2] > 0.01} {
+        dict set regions channel_[lindex $items [expr {$index - 1}] 1] \
+          [list [list [lindex $west 2] [lindex $west 1] [lindex $east 0] [lindex $west 3]]]
+      }
     }
   }
   return $regions
+}
+
+# Free area of each region: macros, halos and hard blockages are not free
+proc region_free_areas {halo} {
+  set footprints [hard_blockages]
+  foreach tier [macro_rows $halo] {
+    foreach item $tier {
+      lappend footprints [lindex $item 0]
+    }
+  }
+  set free {}
+  dict for {name boxes} [floorplan_regions $halo] {
+    set area 0.0
+    foreach box $boxes {
+      set area [expr {$area + [box_area $box]}]
+      foreach footprint $footprints {
+        set area [expr {$area - [box_overlap $box $footprint]}]
+      }
+    }
+    dict set free $name $area
+  }
+  return $free
 }
 
 # Placed cell boxes in um, without macros and fillers
@@ -89,27 +146,24 @@ proc placed_cell_boxes {} {
   return $boxes
 }
 
-# Cell area over the free area of each region; macros, halos and blockages
-# are not free. Boxes default to the placed cells of the design.
+# Cell area over the free area of each region. Boxes default to the placed
+# cells of the design.
 proc region_densities {halo {boxes ""}} {
   if {$boxes eq ""} {
     set boxes [placed_cell_boxes]
   }
   set regions [floorplan_regions $halo]
-  set footprints [concat {*}[macro_rows $halo] [placement_blockages]]
+  set free [region_free_areas $halo]
   dict for {name region} $regions {
-    set taken 0.0
-    foreach footprint $footprints {
-      set taken [expr {$taken + [box_overlap $region $footprint]}]
-    }
-    dict set free $name [expr {[box_area $region] - $taken}]
     dict set cells $name 0.0
   }
   foreach box $boxes {
     dict for {name region} $regions {
-      set overlap [box_overlap $region $box]
-      if {$overlap > 0.0} {
-        dict set cells $name [expr {[dict get $cells $name] + $overlap}]
+      foreach part $region {
+        set overlap [box_overlap $part $box]
+        if {$overlap > 0.0} {
+          dict set cells $name [expr {[dict get $cells $name] + $overlap}]
+        }
       }
     }
   }
@@ -130,5 +184,262 @@ proc report_region_densities {halo limit} {
     set worst [expr {max($worst, $density)}]
   }
   puts [format "region density worst %.1f%%, limit %s%%" $worst $limit]
+  return $worst
+}
+
+# Units
+# Synthesis keeps the hierarchy in register and clock gate names only. A
+# unit is a module instance, and a lane is cut into its ingress (cycles 1 and
+# 2), its band logic, its two way checks and its response registers, since
+# the plan puts those in different regions. Inputs of the maintenance and
+# ring ports are landing registers, whatever module holds them.
+proc unit_of {name} {
+  set name [string map {\\ {}} $name]
+  if {[string match *landed* $name]} {
+    return landing
+  }
+  set parts [split [regsub {\$.*$} $name {}] .]
+  set base [regsub -all {\[\d+\]} [lindex $parts end] {}]
+  set path [lrange $parts 0 end-1]
+  if {[regexp {^g_rep\[(\d+)\]$} [lindex $path 0] -> lane]} {
+    set module [lindex $path 1]
+    if {$module eq "u_lane"} {
+      if {[regexp {^g_candidate\[(\d+)\]$} [lindex $path 2] -> candidate] && $candidate < 2} {
+        return lane$lane/check$candidate
+      }
+      if {$base in {request lk_bucket0 lk_bucket1 stage1} || [lindex $path 2] in {u_request_gate u_hash0 u_hash1}} {
+        return lane$lane/ingress
+      }
+      if {$base in {response_tag response_code}} {
+        return lane$lane/response
+      }
+      return lane$lane/band
+    }
+    return $lane/[string range $module 2 end]
+  }
+  if {[llength $path] == 0} {
+    return top
+  }
+  return [lindex $path 0]
+}
+
+proc is_register {master} {
+  return [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]
+}
+
+proc cell_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# Standard-cell area of each unit: its registers and clock gates, and the
+# logic in their input cones, a cell shared by several units split evenly.
+# Logic in no register's cone (output inverters, ties) goes to the unit of
+# the first register behind it. Clock, scan and scan enable inputs are not
+# followed, since they would join every unit. area_of maps a master name to
+# the area that it is counted at.
+proc unit_areas {{area_of ""}} {
+  set block [ord::get_db_block]
+  set seeds {}
+  set logic {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    if {[is_register $master]} {
+      dict lappend seeds [unit_of [$inst getName]] $inst
+    } else {
+      lappend logic $inst
+    }
+  }
+
+  set skip {CLK SE SI}
+  dict for {unit insts} $seeds {
+    set nets {}
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni $skip && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    set seen {}
+    while {[llength $nets] > 0} {
+      set net [lindex $nets end]
+      set nets [lreplace $nets end end]
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        if {[is_register [$driver getMaster]] || [info exists owners($driver,$unit)]} {
+          continue
+        }
+        set owners($driver,$unit) 1
+        lappend members($driver) $unit
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend nets [$input getNet]
+          }
+        }
+      }
+    }
+  }
+
+  set areas {}
+  dict for {unit insts} $seeds {
+    dict set areas $unit 0.0
+    foreach inst $insts {
+      dict set areas $unit [expr {[dict get $areas $unit] + [counted_area $inst $area_of]}]
+    }
+  }
+  foreach inst $logic {
+    set area [counted_area $inst $area_of]
+    if {![info exists members($inst)]} {
+      set members($inst) [list [driving_unit $inst]]
+    }
+    set share [expr {$area / [llength $members($inst)]}]
+    foreach unit $members($inst) {
+      dict set areas $unit [expr {([dict exists $areas $unit] ? [dict get $areas $unit] : 0.0) + $share}]
+    }
+  }
+  return $areas
+}
+
+proc counted_area {inst area_of} {
+  set master [$inst getMaster]
+  if {$area_of ne "" && [dict exists $area_of [$master getName]]} {
+    return [dict get $area_of [$master getName]]
+  }
+  return [cell_area $master]
+}
+
+# Unit of the nearest register behind a cell, or "top" where only ports and
+# ties lie behind it
+proc driving_unit {inst} {
+  set insts [list $inst]
+  set seen {}
+  for {set depth 0} {$depth < 8 && [llength $insts] > 0} {incr depth} {
+    set next {}
+    foreach current $insts {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set source [$driver getInst]
+          if {[is_register [$source getMaster]]} {
+            return [unit_of [$source getName]]
+          }
+          if {![dict exists $seen $source]} {
+            dict set seen $source 1
+            lappend next $source
+          }
+        }
+      }
+    }
+    set insts $next
+  }
+  return top
+}
+
+# Region budget
+# Each unit is planned into one region by the patterns below, the first that
+# matches. Each way's registers and bank mux stay in its own channel, with
+# the way's candidate check at the band end of it; the way whose banks stand
+# alone at the west end of the tiers keeps both in its piece of the band. The engine reads replica 2 and sits beside it in
+# the east area with the ring node, the counters, the crossings, the landing
+# registers and the responses. Ingress stays in the west strip. The east
+# area cannot hold the snapshot crossing as well (73% planned at global
+# placement with it), so that crossing is shed to the band's east end.
+set region_plan {
+  lane*/check* channel
+  */way* channel
+  lane*/ingress west_strip
+  lane*/response east_area
+  {u_engine u_ring u_counters u_commit_xing u_ring_rst_sync landing} east_area
+  * band
+}
+
+# Growth from global placement to the routed layout in the last layout of
+# each kind of region (signoff-4 layout, route stage over global placement):
+# port buffers and hold cells on the request inputs, repair and hold cells
+# at the SRAM pins, and repair in the logic regions
+set region_growth {
+  west_strip 1.36
+  split_way 1.14
+  channel_* 1.14
+  band 1.08
+  east_area 1.06
+}
+
+proc planned_region {unit split_way} {
+  global region_plan
+  foreach {patterns region} $region_plan {
+    foreach pattern $patterns {
+      if {[string match $pattern $unit]} {
+        if {$region eq "channel"} {
+          regexp {(\d+)/(?:check|way)(\d+)} [string map {lane {}} $unit] -> lane way
+          return [expr {"$lane/$way" eq $split_way ? "split_way" : "channel_$lane/$way"}]
+        }
+        return $region
+      }
+    }
+  }
+}
+
+proc growth_of {region} {
+  global region_growth
+  foreach {pattern factor} $region_growth {
+    if {[string match $pattern $region]} {
+      return $factor
+    }
+  }
+  return 1.0
+}
+
+# Prints each region's free area, the units planned into it and their area,
+# and the density they give at global placement and with the growth of the
+# last layout. Returns the worst density at global placement.
+proc report_region_budget {halo limit {area_of ""}} {
+  set areas [unit_areas $area_of]
+  set free [region_free_areas $halo]
+  set split_way [lindex [macro_rows $halo] 0 0 1]
+  set planned {}
+  set units {}
+  dict for {name area} $free {
+    dict set planned $name 0.0
+    dict set units $name {}
+  }
+  set total 0.0
+  foreach unit [lsort -dictionary [dict keys $areas]] {
+    set area [dict get $areas $unit]
+    set region [planned_region $unit $split_way]
+    if {![dict exists $planned $region]} {
+      error "regions: unit $unit is planned into $region, which the floorplan does not have"
+    }
+    dict set planned $region [expr {[dict get $planned $region] + $area}]
+    dict lappend units $region [format "%s %.1f" $unit $area]
+    set total [expr {$total + $area}]
+    puts [format "budget unit %-20s %8.1f um2 -> %s" $unit $area $region]
+  }
+  set worst 0.0
+  dict for {region area} $planned {
+    set room [dict get $free $region]
+    set density [expr {100.0 * $area / $room}]
+    set grown [expr {$density * [growth_of $region]}]
+    set worst [expr {max($worst, $density)}]
+    puts [format "budget region %-16s %8.1f um2 free, %8.1f um2 planned, %5.1f%% at global placement, %5.1f%% with repair and hold (x%.2f)%s" \
+      $region $room $area $density $grown [growth_of $region] [expr {$density >= $limit ? ", over budget" : ""}]]
+  }
+  puts [format "budget total %.1f um2 of cells, worst region %.1f%% at global placement, limit %s%%" $total $worst $limit]
   return $worst
 }

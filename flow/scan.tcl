@@ -549,7 +549,7 @@ proc next_scan_input {net} {
         }
         if {[regexp {^(BUF|HB)} $master_name]} {
           lappend next [list [driven_net [$inst findITerm Y]] $parity]
-        } elseif {[regexp {^INV} $master_name]} {
+        } elseif {[regexp {^(INV|CKINV)} $master_name]} {
           lappend next [list [driven_net [$inst findITerm Y]] [expr {!$parity}]]
         }
       }
@@ -571,7 +571,7 @@ proc reaches_port {net port} {
       }
       foreach iterm [$current getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {![$iterm isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
           lappend next [driven_net [$inst findITerm Y]]
         }
       }

@@ -11,12 +11,21 @@ set target_aspect 1.2
 set keepout_width_share 0.20
 set keepout_height_share 0.25
 set min_channel 3.8
+set min_west_strip 5.4
+set min_request_span 120.0
 set density_limit 65.0
 set routing_layers {M2 M3 M4 M5 M6 M7}
 set top_layer M7
 set chain_count 16
 set macro_name fakeram_256x128
 set halo 1.0
+
+# Tiers, west to east: a single bank {replica way bank orientation}, then
+# pairs {replica way} with the west and east bank's orientation
+set tiers {
+  north {single {4 1 0 R0} pairs {{0 0} {0 1} {1 0} {1 1}} orient {MY R0}}
+  south {single {4 1 1 MX} pairs {{4 0} {3 0} {3 1} {2 0} {2 1}} orient {R180 MX}}
+}
 
 set failures 0
 proc verdict {ok item detail} {
@@ -149,7 +158,10 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-verdict [expr {[llength $macros] == 16}] macros/count "[llength $macros] macros"
+set port_names [lmap bterm [$block getBTerms] {$bterm getName}]
+set lanes [llength [lsearch -all -regexp $port_names {^lane_req_valid\[}]]
+verdict [expr {[llength $macros] == 4 * $::env(LANES) && $lanes == $::env(LANES)}] macros/count \
+  "[llength $macros] macros and $lanes lanes of ports, LANES = $::env(LANES) wants [expr {4 * $::env(LANES)}] and $::env(LANES)"
 
 set master [$db findMaster $macro_name]
 foreach metal {M1 M2 M3 M4} {
@@ -164,7 +176,15 @@ foreach metal {M1 M2 M3 M4} {
   verdict $covered macros/$metal "$metal blocked over the whole SRAM"
 }
 
+# Side of the die's macro that its pins face, from the placed pin shapes
+proc pin_edge {inst} {
+  lassign [dbu_box [$inst getBBox]] left bottom right top
+  set pins [dbu_box [[$inst findITerm {rd_out[0]}] getBBox]]
+  return [expr {([lindex $pins 0] + [lindex $pins 2]) / 2.0 < ($left + $right) / 2.0 ? "west" : "east"}]
+}
+
 set die_middle [expr {($die_bottom + $die_top) / 2.0}]
+set core_box [list $core_left $core_bottom $core_right $core_top]
 set placement_faults {}
 foreach inst $macros {
   set name [$inst getName]
@@ -179,9 +199,9 @@ foreach inst $macros {
   set box [dbu_box [$inst getBBox]]
   set footprint [list [expr {[lindex $box 0] - $halo}] [expr {[lindex $box 1] - $halo}] \
     [expr {[lindex $box 2] + $halo}] [expr {[lindex $box 3] + $halo}]]
-  set row [expr {[lindex $box 1] > $die_middle ? "north" : "south"}]
-  set unit($lane,$way,$bank) [list $inst $box $footprint $row [$inst getOrient]]
-  if {![covers [list $core_left $core_bottom $core_right $core_top] $footprint]} {
+  set tier [expr {[lindex $box 1] > $die_middle ? "north" : "south"}]
+  set unit($lane,$way,$bank) [list $inst $box $footprint $tier [$inst getOrient]]
+  if {![covers $core_box $footprint]} {
     lappend placement_faults "$name with its halo leaves the core"
   }
   if {[box_overlap $footprint $keepout] > 0} {
@@ -195,47 +215,94 @@ foreach inst $macros {
 }
 verdict [expr {[llength $placement_faults] == 0}] macros/overlap [expr {[llength $placement_faults] ? [join $placement_faults {; }] : "inside the core, clear of each other and of the keep-out"}]
 
-# Rows, orientation and channels
-set expected {north {{0 0} {0 1} {1 0} {1 1}} south {{3 0} {3 1} {2 0} {2 1}}}
-set orientations {north {MY R0} south {R180 MX}}
+# Tiers, orientation and channels
+# Each tier is walked west to east: the single bank, then the pairs. Every
+# macro must stand where the table puts it, in its orientation, with its pin
+# edge toward the channel (pairs) or the west strip (single banks).
 set order_faults {}
-set channels {}
-dict for {row pairs} $expected {
+set listed {}
+dict for {tier plan} $tiers {
   set previous_right -1e9
-  foreach pair $pairs {
+  lassign [dict get $plan single] lane way bank orient
+  set sequence [list [list $lane $way $bank $orient west]]
+  lassign [dict get $plan orient] west_orient east_orient
+  foreach pair [dict get $plan pairs] {
     lassign $pair lane way
-    if {![info exists unit($lane,$way,0)] || ![info exists unit($lane,$way,1)]} {
-      lappend order_faults "lane $lane way $way lacks a bank"
+    lappend sequence [list $lane $way 0 $west_orient east] [list $lane $way 1 $east_orient west]
+  }
+  foreach entry $sequence {
+    lassign $entry lane way bank orient facing
+    lappend listed $lane,$way,$bank
+    if {![info exists unit($lane,$way,$bank)]} {
+      lappend order_faults "$lane/$way/$bank is missing"
       continue
     }
-    lassign $unit($lane,$way,0) west_inst west_box west_footprint west_row west_orient
-    lassign $unit($lane,$way,1) east_inst east_box east_footprint east_row east_orient
-    if {$west_row ne $row || $east_row ne $row} {
-      lappend order_faults "lane $lane way $way is not in the $row row"
+    lassign $unit($lane,$way,$bank) inst box footprint placed_tier placed_orient
+    if {$placed_tier ne $tier} {
+      lappend order_faults "$lane/$way/$bank is in the $placed_tier tier, not the $tier tier"
     }
-    if {[list $west_orient $east_orient] ne [dict get $orientations $row]} {
-      lappend order_faults "lane $lane way $way is $west_orient $east_orient, the $row row wants [dict get $orientations $row]"
+    if {$placed_orient ne $orient} {
+      lappend order_faults "$lane/$way/$bank is $placed_orient, the $tier tier wants $orient"
     }
-    if {[lindex $west_box 0] < $previous_right || [lindex $east_box 0] < [lindex $west_box 2]} {
-      lappend order_faults "lane $lane way $way is out of order in the $row row"
+    if {[pin_edge $inst] ne $facing} {
+      lappend order_faults "$lane/$way/$bank faces [pin_edge $inst], not $facing"
     }
-    set previous_right [lindex $east_box 2]
-    set channel [expr {[lindex $east_footprint 0] - [lindex $west_footprint 2]}]
-    lappend channels [format "%s:%.3f" $lane/$way $channel]
-    verdict [expr {$channel >= $min_channel}] channel/$row/lane$lane/way$way \
-      [format "%.3f um between halos, least %.1f" $channel $min_channel]
+    if {[lindex $box 0] < $previous_right} {
+      lappend order_faults "$lane/$way/$bank is out of order in the $tier tier"
+    }
+    set previous_right [lindex $box 2]
+  }
+  foreach pair [dict get $plan pairs] {
+    lassign $pair lane way
+    if {[info exists unit($lane,$way,0)] && [info exists unit($lane,$way,1)]} {
+      set channel [expr {[lindex $unit($lane,$way,1) 2 0] - [lindex $unit($lane,$way,0) 2 2]}]
+      verdict [expr {$channel >= $min_channel}] channel/$lane/$way \
+        [format "%.3f um between halos in the %s tier, least %.1f" $channel $tier $min_channel]
+    }
   }
 }
-verdict [expr {[llength $order_faults] == 0}] macros/rows \
-  [expr {[llength $order_faults] ? [join $order_faults {; }] : "north row 0 0 1 1 in MY R0, south row 3 3 2 2 in R180 MX, west to east"}]
+foreach name [array names unit] {
+  if {$name ni $listed} {
+    lappend order_faults "[string map {, /} $name] has no place in the tiers"
+  }
+}
+verdict [expr {[llength $order_faults] == 0}] macros/tiers \
+  [expr {[llength $order_faults] ? [join $order_faults {; }] : "north 4/1/0, 0/0, 0/1, 1/0, 1/1 and south 4/1/1, 4/0, 3/0, 3/1, 2/0, 2/1, west to east, in their orientations"}]
 
-if {[info exists unit(1,1,1)] && [info exists unit(2,1,1)]} {
-  set north_east [lindex $unit(1,1,1) 2 2]
-  set south_east [lindex $unit(2,1,1) 2 2]
-  verdict [expr {$north_east <= [lindex $keepout 0] + 1e-6}] macros/north-end \
-    [format "north row ends at %.3f um, keep-out begins at %.3f um" $north_east [lindex $keepout 0]]
-  verdict [expr {abs($south_east - $core_right) < 0.06}] macros/south-end \
-    [format "south row ends at %.3f um, core at %.3f um" $south_east $core_right]
+# Split way, strips and band
+# The single banks stand in one column at the west end of both tiers, so
+# the west strip is as wide in both.
+set split [lrange [dict get $tiers north single] 0 1]
+set single_north [join [lrange [dict get $tiers north single] 0 2] ,]
+set single_south [join [lrange [dict get $tiers south single] 0 2] ,]
+if {[info exists unit($single_north)] && [info exists unit($single_south)]} {
+  set north_left [lindex $unit($single_north) 1 0]
+  set south_left [lindex $unit($single_south) 1 0]
+  verdict [expr {abs($north_left - $south_left) < 1e-3}] macros/split-column \
+    [format "way %s banks at x %.3f and %.3f um" [join $split /] $north_left $south_left]
+  set strip_north [expr {[lindex $unit($single_north) 2 0] - $core_left}]
+  set strip_south [expr {[lindex $unit($single_south) 2 0] - $core_left}]
+  verdict [expr {min($strip_north, $strip_south) >= $min_west_strip && abs($strip_north - $strip_south) < 1e-3}] west-strip \
+    [format "%.3f um beside the north tier, %.3f um beside the south tier, least %.1f" $strip_north $strip_south $min_west_strip]
+}
+
+set tier_edges {}
+foreach name [array names unit] {
+  lassign $unit($name) inst box footprint tier
+  dict lappend tier_edges $tier [lindex $footprint 2]
+  dict lappend tier_tops $tier [lindex $footprint 3]
+  dict lappend tier_bottoms $tier [lindex $footprint 1]
+}
+if {[dict exists $tier_edges north] && [dict exists $tier_edges south]} {
+  set north_east [tcl::mathfunc::max {*}[dict get $tier_edges north]]
+  set south_east [tcl::mathfunc::max {*}[dict get $tier_edges south]]
+  set band_bottom [tcl::mathfunc::max {*}[dict get $tier_tops south]]
+  set band_top [tcl::mathfunc::min {*}[dict get $tier_bottoms north]]
+  verdict [expr {$north_east <= [lindex $keepout 0] + 1e-6 && [lindex $keepout 0] - $north_east < 0.1}] macros/north-end \
+    [format "north tier ends at %.3f um, keep-out begins at %.3f um" $north_east [lindex $keepout 0]]
+  verdict [expr {$south_east <= $core_right + 1e-6}] macros/south-end \
+    [format "south tier ends at %.3f um, core at %.3f um, east strip %.3f um" $south_east $core_right [expr {$core_right - $south_east}]]
+  puts [format "INFO band: y %.3f to %.3f um, %.3f um high" $band_bottom $band_top [expr {$band_top - $band_bottom}]]
 }
 
 # Utilization
@@ -247,7 +314,6 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [um [$inst_master getWidth]] * [um [$inst_master getHeight]]}]
 }
-set core_box [list $core_left $core_bottom $core_right $core_top]
 set free [box_area $core_box]
 foreach name [array names unit] {
   set free [expr {$free - [box_overlap $core_box [lindex $unit($name) 2]]}]
@@ -337,9 +403,6 @@ proc edge_of {box} {
   return inside
 }
 
-set band_bottom [lindex $unit(3,0,0) 2 3]
-set port_names [lmap bterm [$block getBTerms] {$bterm getName}]
-set lanes [llength [lsearch -all -regexp $port_names {^lane_req_valid\[}]]
 set request_width [expr {[llength [lsearch -all -regexp $port_names {^lane_req_data\[}]] / $lanes}]
 set response_width [expr {[llength [lsearch -all -regexp $port_names {^lane_rsp_data\[}]] / $lanes}]
 
@@ -348,8 +411,29 @@ proc lane_of {name width} {
   return [expr {[string match *_data* $name] ? $index / $width : $index}]
 }
 
+# South spans: the channels of the south tier and the strip east of it take
+# the clock, reset and scan enable pins; the maintenance and ring pins lie
+# under the east end of the south tier, the replica of its last pair
+set south_channels {}
+foreach pair [dict get $tiers south pairs] {
+  lassign $pair lane way
+  if {[info exists unit($lane,$way,0)] && [info exists unit($lane,$way,1)]} {
+    lappend south_channels [list [lindex $unit($lane,$way,0) 2 2] [lindex $unit($lane,$way,1) 2 0]]
+  }
+}
+lappend south_channels [list $south_east $core_right]
+set east_replica [lindex [dict get $tiers south pairs] end 0]
+set east_end_left $core_right
+foreach name [array names unit] {
+  lassign $unit($name) inst box footprint tier
+  if {$tier eq "south" && [lindex [split $name ,] 0] == $east_replica} {
+    set east_end_left [expr {min($east_end_left, [lindex $footprint 0])}]
+  }
+}
+
 set side_faults {}
 set lane_span {}
+set request_ys {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -361,40 +445,71 @@ foreach bterm [$block getBTerms] {
   }
   set layer [lindex $box 0]
   set edge [edge_of $box]
+  set x [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]
   set y [expr {([lindex $box 2] + [lindex $box 4]) / 2.0}]
-  if {[regexp {^(lane_req_valid|lane_req_data|lane_slot_open)} $name -> kind]} {
+  set lane ""
+  set y_span {}
+  set x_spans {}
+  if {[regexp {^(lane_req_valid|lane_req_data|lane_slot_open)} $name]} {
     set want west
     set layers {M4 M6}
-    set span [list $band_bottom $core_top]
     set lane [lane_of $name $request_width]
-  } elseif {[regexp {^(lane_rsp_valid|lane_rsp_data)} $name -> kind]} {
+    lappend request_ys $y
+  } elseif {[regexp {^(lane_rsp_valid|lane_rsp_data)} $name]} {
     set want east
     set layers {M4 M6}
-    set span [list $band_bottom [lindex $keepout 1]]
+    set y_span [list $band_bottom [lindex $keepout 1]]
     set lane [lane_of $name $response_width]
+  } elseif {[regexp {^(mnt_|ring_in_|ring_out_)} $name]} {
+    set want south
+    set layers {M5 M7}
+    set x_spans [list [list $east_end_left $core_right]]
+  } elseif {$name in {clk rst_n ring_clk ring_rst_n scan_en}} {
+    set want south
+    set layers {M5 M7}
+    set x_spans $south_channels
   } else {
     set want south
     set layers {M5 M7}
-    set span {}
-    set lane ""
   }
   if {$edge ne $want || $layer ni $layers} {
     lappend side_faults "$name on the $edge edge on $layer"
     continue
   }
-  if {$span ne {} && ($y < [lindex $span 0] || $y > [lindex $span 1])} {
-    lappend side_faults [format "%s at y %.3f outside %.3f to %.3f" $name $y {*}$span]
+  if {$y_span ne {} && ($y < [lindex $y_span 0] || $y > [lindex $y_span 1])} {
+    lappend side_faults [format "%s at y %.3f outside %.3f to %.3f" $name $y {*}$y_span]
+  }
+  if {$x_spans ne {}} {
+    set inside 0
+    foreach span $x_spans {
+      if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      lappend side_faults [format "%s at x %.3f outside {%s}" $name $x [join [lmap span $x_spans {format "%.3f to %.3f" {*}$span}] {, }]]
+    }
   }
   if {$lane ne ""} {
     dict lappend lane_span $want,$lane $y
   }
 }
 verdict [expr {[llength $side_faults] == 0}] pins/sides \
-  [expr {[llength $side_faults] ? "[llength $side_faults] faults, such as [join [lrange $side_faults 0 2] {; }]" : "requests west and responses east on M4 and M6 beside the band, the rest south on M5 and M7"}]
+  [expr {[llength $side_faults] ? "[llength $side_faults] faults, such as [join [lrange $side_faults 0 2] {; }]" : "requests west and responses east on M4 and M6, maintenance and ring under the south tier's east end, clock, reset and scan enable pins at a channel's or the east strip's south end, on M5 and M7"}]
+
+if {[llength $request_ys] > 0} {
+  set request_span [expr {[tcl::mathfunc::max {*}$request_ys] - [tcl::mathfunc::min {*}$request_ys]}]
+  verdict [expr {$request_span >= $min_request_span}] pins/west-span \
+    [format "requests over %.3f um of the west edge, least %.0f" $request_span $min_request_span]
+}
 
 foreach edge {west east} {
   set ordered 1
   for {set lane 1} {$lane < $lanes} {incr lane} {
+    if {![dict exists $lane_span $edge,[expr {$lane - 1}]] || ![dict exists $lane_span $edge,$lane]} {
+      set ordered 0
+      continue
+    }
     set above [dict get $lane_span $edge,[expr {$lane - 1}]]
     set below [dict get $lane_span $edge,$lane]
     if {[tcl::mathfunc::min {*}$above] <= [tcl::mathfunc::max {*}$below]} {

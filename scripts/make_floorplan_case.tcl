@@ -17,5 +17,33 @@ proc find_macro {lane way bank} {
   error "case: no macro for lane $lane way $way bank $bank"
 }
 
+# Moves a pin's shape so that its centre lies at x, y in um, same layer and size
+proc move_pin {name x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin [lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set half_width [expr {([$box xMax] - [$box xMin]) / 2}]
+  set half_height [expr {([$box yMax] - [$box yMin]) / 2}]
+  set centre_x [expr {round($x * $dbu)}]
+  set centre_y [expr {round($y * $dbu)}]
+  odb::dbBox_destroy $box
+  odb::dbBox_create $pin $layer [expr {$centre_x - $half_width}] [expr {$centre_y - $half_height}] \
+    [expr {$centre_x + $half_width}] [expr {$centre_y + $half_height}]
+}
+
+proc pin_centre {name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc move_macro {inst dx dy} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setPlacementStatus PLACED
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + round($dx * $dbu)}] [expr {$y + round($dy * $dbu)}]
+}
+
 source $::env(CASE_SCRIPT)
 write_def $::env(CASE_DEF)

@@ -1,5 +1,5 @@
-# Cells from elsewhere crowded into north channel 0, judged as the global placement
-set expected_failure density/north_channel_0
+# Cells from elsewhere crowded into the channel of way 0/0, judged as the global placement
+set expected_failure density/channel_0/0
 set global_case 1
 set west [[find_macro 0 0 0] getBBox]
 set east [[find_macro 0 0 1] getBBox]

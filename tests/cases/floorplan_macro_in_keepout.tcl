@@ -1,4 +1,4 @@
-# The north-east SRAM moved 10 um east, into the keep-out
+# The north tier's east SRAM moved 10 um east, into the keep-out
 set expected_failure keep-out/instances
 set macro [find_macro 1 1 1]
 $macro setPlacementStatus PLACED
