@@ -52,72 +52,80 @@ workload = "test=workload"
 # The chip's M7 feed points that the grid stage prints, 40 um apart, VSS
 # 10 um east of VDD, without the points in the north-east keep-out
 sources.VDD = [
-  ["M7", 6.051, 12.610],
-  ["M7", 6.051, 52.610],
-  ["M7", 6.051, 92.610],
-  ["M7", 6.051, 132.610],
-  ["M7", 6.051, 172.610],
-  ["M7", 46.051, 12.610],
-  ["M7", 46.051, 52.610],
-  ["M7", 46.051, 92.610],
-  ["M7", 46.051, 132.610],
-  ["M7", 46.051, 172.610],
-  ["M7", 86.051, 12.610],
-  ["M7", 86.051, 52.610],
-  ["M7", 86.051, 92.610],
-  ["M7", 86.051, 132.610],
-  ["M7", 86.051, 172.610],
-  ["M7", 126.051, 12.610],
-  ["M7", 126.051, 52.610],
-  ["M7", 126.051, 92.610],
-  ["M7", 126.051, 132.610],
-  ["M7", 126.051, 172.610],
-  ["M7", 166.051, 12.610],
-  ["M7", 166.051, 52.610],
-  ["M7", 166.051, 92.610],
-  ["M7", 166.051, 132.610],
-  ["M7", 166.051, 172.610],
-  ["M7", 206.051, 12.610],
-  ["M7", 206.051, 52.610],
-  ["M7", 206.051, 92.610],
-  ["M7", 206.051, 132.610],
+  ["M7", 37.850, 2.465],
+  ["M7", 37.850, 42.465],
+  ["M7", 37.850, 82.465],
+  ["M7", 37.850, 122.465],
+  ["M7", 37.850, 162.465],
+  ["M7", 37.850, 202.465],
+  ["M7", 77.850, 2.465],
+  ["M7", 77.850, 42.465],
+  ["M7", 77.850, 82.465],
+  ["M7", 77.850, 122.465],
+  ["M7", 77.850, 162.465],
+  ["M7", 77.850, 202.465],
+  ["M7", 117.850, 2.465],
+  ["M7", 117.850, 42.465],
+  ["M7", 117.850, 82.465],
+  ["M7", 117.850, 122.465],
+  ["M7", 117.850, 162.465],
+  ["M7", 117.850, 202.465],
+  ["M7", 157.850, 2.465],
+  ["M7", 157.850, 42.465],
+  ["M7", 157.850, 82.465],
+  ["M7", 157.850, 122.465],
+  ["M7", 157.850, 162.465],
+  ["M7", 157.850, 202.465],
+  ["M7", 197.850, 2.465],
+  ["M7", 197.850, 42.465],
+  ["M7", 197.850, 82.465],
+  ["M7", 197.850, 122.465],
+  ["M7", 237.850, 2.465],
+  ["M7", 237.850, 42.465],
+  ["M7", 237.850, 82.465],
+  ["M7", 237.850, 122.465],
 ]
 sources.VSS = [
-  ["M7", 16.051, 12.610],
-  ["M7", 16.051, 52.610],
-  ["M7", 16.051, 92.610],
-  ["M7", 16.051, 132.610],
-  ["M7", 16.051, 172.610],
-  ["M7", 56.051, 12.610],
-  ["M7", 56.051, 52.610],
-  ["M7", 56.051, 92.610],
-  ["M7", 56.051, 132.610],
-  ["M7", 56.051, 172.610],
-  ["M7", 96.051, 12.610],
-  ["M7", 96.051, 52.610],
-  ["M7", 96.051, 92.610],
-  ["M7", 96.051, 132.610],
-  ["M7", 96.051, 172.610],
-  ["M7", 136.051, 12.610],
-  ["M7", 136.051, 52.610],
-  ["M7", 136.051, 92.610],
-  ["M7", 136.051, 132.610],
-  ["M7", 136.051, 172.610],
-  ["M7", 176.051, 12.610],
-  ["M7", 176.051, 52.610],
-  ["M7", 176.051, 92.610],
-  ["M7", 176.051, 132.610],
-  ["M7", 176.051, 172.610],
-  ["M7", 216.051, 12.610],
-  ["M7", 216.051, 52.610],
-  ["M7", 216.051, 92.610],
-  ["M7", 216.051, 132.610],
+  ["M7", 7.850, 2.465],
+  ["M7", 7.850, 42.465],
+  ["M7", 7.850, 82.465],
+  ["M7", 7.850, 122.465],
+  ["M7", 7.850, 162.465],
+  ["M7", 7.850, 202.465],
+  ["M7", 47.850, 2.465],
+  ["M7", 47.850, 42.465],
+  ["M7", 47.850, 82.465],
+  ["M7", 47.850, 122.465],
+  ["M7", 47.850, 162.465],
+  ["M7", 47.850, 202.465],
+  ["M7", 87.850, 2.465],
+  ["M7", 87.850, 42.465],
+  ["M7", 87.850, 82.465],
+  ["M7", 87.850, 122.465],
+  ["M7", 87.850, 162.465],
+  ["M7", 87.850, 202.465],
+  ["M7", 127.850, 2.465],
+  ["M7", 127.850, 42.465],
+  ["M7", 127.850, 82.465],
+  ["M7", 127.850, 122.465],
+  ["M7", 127.850, 162.465],
+  ["M7", 127.850, 202.465],
+  ["M7", 167.850, 2.465],
+  ["M7", 167.850, 42.465],
+  ["M7", 167.850, 82.465],
+  ["M7", 167.850, 122.465],
+  ["M7", 167.850, 162.465],
+  ["M7", 167.850, 202.465],
+  ["M7", 207.850, 2.465],
+  ["M7", 207.850, 42.465],
+  ["M7", 207.850, 82.465],
+  ["M7", 207.850, 122.465],
 ]
 
 # Status codes stop at 5, so bit 3 of every lane's status is tied low
 [[allow]]
 what = "constant_output"
-names = ["lane_rsp_data[3]", "lane_rsp_data[35]", "lane_rsp_data[67]", "lane_rsp_data[99]"]
+names = ["lane_rsp_data[3]", "lane_rsp_data[35]", "lane_rsp_data[67]", "lane_rsp_data[99]", "lane_rsp_data[131]"]
 reason = "no lookup status above 5 exists, so status bit 3 is always 0"
 
 # The valid bit of a command's entry has no meaning at the port
