@@ -7,10 +7,10 @@
 CHECKS_DIR = build/checks
 -include tools/verify.mk
 
-checks: check-scan check-reset check-reset-synth check-reset-layout check-gds check-slvt check-clocks equiv
+checks: check-scan check-reset check-reset-synth check-reset-layout check-gds check-slvt check-clocks equiv check-abstract check-views
 
 # Each bad input must fail its check on the item that it breaks
-test-checks: test-check-scan test-check-reset test-check-gds test-check-slvt test-check-clocks test-equiv
+test-checks: test-check-scan test-check-reset test-check-gds test-check-slvt test-check-clocks test-equiv test-check-abstract test-check-views
 
 # Layout under check
 # The latest numbered layout stage, unless CHECK_DEF names another. Its
@@ -256,3 +256,126 @@ test-equiv: $(call own_netlist,$(EQUIV_NETLIST))
 	else \
 	  echo "equiv_gate_changed: no verdict of inequality (exit $$(cat $(EQUIV_DIR)/gate_changed/exit))"; exit 1; \
 	fi
+
+# Hand-off views
+# The abstract is held to the floorplan's pin, supply and keep-out rules
+# against the layout that it was written from.
+ABSTRACT_DIR = $(CHECKS_DIR)/abstract
+VIEWS_LEF = $(VIEWS_DIR)/$(DESIGN_NAME).lef
+NO_VIEWS = { echo "no hand-off views: make views"; exit 1; }
+check_abstract = $(GDS_PYTHON) scripts/check_abstract.py --lef $(1) --def $(FINAL_DEF) > $(2) 2>&1
+
+.PHONY: check-abstract test-check-abstract check-views test-check-views
+
+check-abstract:
+	@test -f $(VIEWS_LEF) || $(NO_VIEWS)
+	@test -f $(FINAL_DEF) || $(NO_LAYOUT)
+	@mkdir -p $(ABSTRACT_DIR)
+	@$(call check_abstract,$(VIEWS_LEF),$(ABSTRACT_DIR)/check.txt); status=$$?; \
+	  cat $(ABSTRACT_DIR)/check.txt; exit $$status
+
+# Each case edits a copy of the abstract and names the item that must fail
+test-check-abstract:
+	@test -f $(VIEWS_LEF) || $(NO_VIEWS)
+	@test -f $(FINAL_DEF) || $(NO_LAYOUT)
+	@mkdir -p $(ABSTRACT_DIR)/cases
+	@status=0; \
+	for script in tests/cases/abstract_*.py; do \
+	  case=$$(basename $$script .py); \
+	  expected=$$(sed -n 's/^EXPECTED_FAILURE = "\(.*\)"$$/\1/p' $$script); \
+	  if ! $(GDS_PYTHON) $$script $(VIEWS_LEF) $(ABSTRACT_DIR)/cases/$$case.lef; then \
+	    echo "$$case: the bad copy could not be made"; status=1; continue; \
+	  fi; \
+	  if $(call check_abstract,$(ABSTRACT_DIR)/cases/$$case.lef,$(ABSTRACT_DIR)/cases/$$case.txt); then \
+	    echo "$$case: passed, must fail"; status=1; \
+	  elif grep -q "^FAIL $$expected:" $(ABSTRACT_DIR)/cases/$$case.txt; then \
+	    echo "$$case: fails as it must: $$(grep -m1 "^FAIL $$expected:" $(ABSTRACT_DIR)/cases/$$case.txt | cut -c1-150)"; \
+	  else \
+	    echo "$$case: fails, but not on $$expected"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# Views against the layout
+# Port slacks of every port group, at both corners of each mode, from two
+# sessions of OpenROAD's timer. The layout session reads the routed DEF, the
+# flow's own extraction of it and the committed constraints. The views
+# session reads only the views: netlist, SPEF and standalone constraints.
+# Both read the same Liberty, cells and parasitic values, so they differ only
+# in the register that each budget counts from, which the layout session
+# picks afresh. Each pick lies within a fraction of a picosecond of the mean
+# arrival, and on a rebuild of the signoff-4 layout the two sessions differed
+# by at most 0.05 ps in func and 0.28 ps in shift, so the tolerance is 1 ps.
+# That still catches a budget that is 1 ps off.
+VIEWS_CHECK_DIR = $(CHECKS_DIR)/views
+VIEWS_SLACK_TOLERANCE_PS = 1.0
+LAYOUT_SPEF = $(PNR_DIR)/$(FINAL_STAGE).spef
+VIEWS_SDC = $(VIEWS_DIR)/$(DESIGN_NAME).$(1).sdc
+VIEWS_TABLES = $(foreach mode,$(MODES),$(VIEWS_CHECK_DIR)/layout_$(mode).txt $(VIEWS_CHECK_DIR)/views_$(mode).txt)
+
+LAYOUT_TIMING_ENV = $(CHECK_LAYOUT_ENV) DESIGN_NAME=$(DESIGN_NAME) \
+  SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
+  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF)
+LAYOUT_TIMING = $(LAYOUT_TIMING_TOOL) -no_splash -threads $(TIMING_SESSION_THREADS) -exit
+
+# $(call views_slacks,mode,standalone sdc,table,log)
+views_slacks = env $(VIEWS_TIMING_ENV) PORT_SLACK_SOURCE=views PORT_SLACK_MODE=$(1) SDC_MODE=$(2) PORT_SLACKS=$(3) \
+  $(VIEWS_TIMING) scripts/port_slacks.tcl > $(4) 2>&1 || { tail -n 20 $(4); rm -f $(3); exit 1; }
+
+$(VIEWS_CHECK_DIR)/layout_%.txt: FORCE
+	@test -f $(FINAL_DEF) -a -f $(LAYOUT_SPEF) || $(NO_LAYOUT)
+	@$(NEEDS_KIT)
+	@mkdir -p $(@D)
+	@env $(LAYOUT_TIMING_ENV) PORT_SLACK_SOURCE=layout PORT_SLACK_MODE=$* \
+	  SDC_MODE=constraints/$(DESIGN_NAME).$*.sdc PORT_SLACKS=$@ \
+	  $(LAYOUT_TIMING) scripts/port_slacks.tcl > $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); rm -f $@; exit 1; }
+
+$(VIEWS_CHECK_DIR)/views_%.txt: FORCE
+	@test -f $(call VIEWS_SDC,$*) || $(NO_VIEWS)
+	@mkdir -p $(@D)
+	@$(call views_slacks,$*,$(call VIEWS_SDC,$*),$@,$(@:.txt=.log))
+
+# $(call check_views,netlist,fast liberty,func sdc,slack table options,report)
+check_views = $(GDS_PYTHON) scripts/check_views.py --design $(DESIGN_NAME) --def $(FINAL_DEF) \
+  --netlist $(1) --physical-only '$(PHYSICAL_ONLY_CELLS)' \
+  --liberty $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(2) --sdc $(3) $(call VIEWS_SDC,shift) \
+  $(4) --tolerance $(VIEWS_SLACK_TOLERANCE_PS) > $(5) 2>&1
+
+slack_pair = --slacks $(VIEWS_CHECK_DIR)/layout_$(1).txt $(VIEWS_CHECK_DIR)/views_$(1).txt
+
+check-views: $(VIEWS_TABLES)
+	@$(call check_views,$(VIEWS_DIR)/$(DESIGN_NAME).v,$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib,$(call VIEWS_SDC,func),$(foreach mode,$(MODES),$(call slack_pair,$(mode))),$(VIEWS_CHECK_DIR)/check.txt); \
+	  status=$$?; cat $(VIEWS_CHECK_DIR)/check.txt; exit $$status
+
+# Each case spoils one view, named by VIEW in its script, and names the item
+# that must fail. A spoilt func constraint file is timed again.
+test-check-views: $(VIEWS_CHECK_DIR)/layout_func.txt $(VIEWS_CHECK_DIR)/views_func.txt
+	@mkdir -p $(VIEWS_CHECK_DIR)/cases
+	@status=0; \
+	for script in tests/cases/views_*.py; do \
+	  case=$$(basename $$script .py); \
+	  expected=$$(sed -n 's/^EXPECTED_FAILURE = "\(.*\)"$$/\1/p' $$script); \
+	  view=$$(sed -n 's/^VIEW = "\(.*\)"$$/\1/p' $$script); \
+	  netlist=$(VIEWS_DIR)/$(DESIGN_NAME).v; fast=$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib; sdc=$(call VIEWS_SDC,func); \
+	  slacks="$(call slack_pair,func)"; \
+	  case $$view in \
+	    netlist) source=$$netlist; netlist=$(VIEWS_CHECK_DIR)/cases/$$case.v; bad=$$netlist;; \
+	    liberty_fast) source=$$fast; fast=$(VIEWS_CHECK_DIR)/cases/$$case.lib; bad=$$fast;; \
+	    sdc_func) source=$$sdc; sdc=$(VIEWS_CHECK_DIR)/cases/$$case.sdc; bad=$$sdc;; \
+	    *) echo "$$case: no view $$view"; status=1; continue;; \
+	  esac; \
+	  if ! $(GDS_PYTHON) $$script $$source $$bad; then \
+	    echo "$$case: the bad copy could not be made"; status=1; continue; \
+	  fi; \
+	  if test $$view = sdc_func; then \
+	    table=$(VIEWS_CHECK_DIR)/cases/$$case.slacks.txt; log=$(VIEWS_CHECK_DIR)/cases/$$case.slacks.log; \
+	    ( $(call views_slacks,func,$$sdc,$$table,$$log) ) || { echo "$$case: the bad copy could not be timed"; status=1; continue; }; \
+	    slacks="--slacks $(VIEWS_CHECK_DIR)/layout_func.txt $$table"; \
+	  fi; \
+	  if $(call check_views,$$netlist,$$fast,$$sdc,$$slacks,$(VIEWS_CHECK_DIR)/cases/$$case.txt); then \
+	    echo "$$case: passed, must fail"; status=1; \
+	  elif grep -q "^FAIL $$expected:" $(VIEWS_CHECK_DIR)/cases/$$case.txt; then \
+	    echo "$$case: fails as it must: $$(grep -m1 "^FAIL $$expected:" $(VIEWS_CHECK_DIR)/cases/$$case.txt | cut -c1-150)"; \
+	  else \
+	    echo "$$case: fails, but not on $$expected"; status=1; \
+	  fi; \
+	done; exit $$status

@@ -1,57 +1,218 @@
 Integration notes
 =================
 
-Kloof-KVP is delivered as one flat hard block for a single instance in the
-NIC. This page lists what the chip must provide around it and what it gets.
-Port behaviour is in the interface page (Kloof-KVP interface).
+Kloof-KVP is delivered as one flat hard block, placed once in the NIC, where
+it serves the four transport pipelines. It has five identical lanes, each with
+its own replica of the key table in four ``fakeram_256x128`` macros, 20 in all.
+Every lane accepts one check per core cycle except in the maintenance slot, one
+cycle in sixteen, so the block checks 5 x 15/16 = 4.6875 keys per cycle, or
+about 6.3 billion a second at 1.35 GHz. The NIC needs 4 x 15/16. Port
+behaviour is in the interface page (Kloof-KVP interface), and the block's
+construction in the specification.
 
-Views
------
+Layout figures on this page name the run that made them. Those of the
+delivered five-lane block come from run signoff-5 and its layout, the
+signoff-5 layout.
+
+Hand-off views
+--------------
+
+Every view is built by make from the committed scripts, in ``build/views``.
+The timing views and the abstract come from the same routed layout, the
+database after the timing ECO.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Made by
-     - Notes
-   * - GDS
+   * - Layout
+     - ``kloof_kvp.gds``
      - ``make gds``
-     - build/views/kloof_kvp.gds: the kit's standard cells merged, nothing
-       above M7. The kit ships no layout for ``fakeram_256x128``, so each of
-       the 16 SRAM instances refers to an empty cell of that name, which the
-       chip's GDS must supply (a black box in DRC and LVS of the block)
-   * - LEF abstract
+   * - Abstract
+     - ``kloof_kvp.lef``
      - ``make views``
-     - signal pins on M4 to M7, supply pins on M7
+   * - Netlist
+     - ``kloof_kvp.v``
+     - ``make views``
    * - Liberty, slow and fast
+     - ``kloof_kvp_slow.lib``, ``kloof_kvp_fast.lib``
      - ``make views``
-     - one corner per file, written from constraints without the driving cell
-   * - netlist
+   * - Parasitics, slow and fast
+     - ``kloof_kvp_slow.spef``, ``kloof_kvp_fast.spef``
      - ``make views``
-     - final routed netlist with scan
-   * - SPEF, slow and fast
+   * - Constraints, ``func`` and ``shift``
+     - ``kloof_kvp.func.sdc``, ``kloof_kvp.shift.sdc``
      - ``make views``
-     - extracted from the final layout
-   * - SDC
-     - committed
-     - constraints of the ``func`` and ``shift`` modes
+
+The netlist is flat and holds the scan chains, the clock trees and every
+repair and hold buffer. Fill and tap cells are left out, since they have no
+logic. The slow Liberty is characterized at SS, 0.63 V and 100 C, the fast one
+at FF, 0.77 V and 0 C, each in a session of its own, because with both
+corners loaded the fast view takes the slow clock-to-output delays and hides
+hold misses at the chip. Both are written from constraints without the input
+driving cell, so that no arc counts the driver of the block's clock port. The
+kit ships one set of extraction rules, so the slow and fast SPEF files hold the
+same values.
+
+The constraint files are generated from the committed ones and stand alone:
+they source no file and use no variable, and every port budget is a number. A
+budget counts from the clock arrival at one register clock pin of the block,
+named with ``-reference_pin``, which resolves in the block's netlist. The
+generator picks the register nearest its clock's mean arrival at both corners,
+and the file's header gives that mean at each corner. A chip-level run on the
+Liberty views, where the block's registers are not visible, can use
+``-clock`` alone and add the header's mean arrival to each budget.
+
+Three of our checks cover the views:
+
+* ``make check-abstract`` holds the abstract to the rules of the next
+  sections: size equal to the die, VDD and VSS on M7 only, every feed point on
+  a strap of its own rail, every port a pin on its planned edge and layer,
+  lanes in order, nothing above M7, and no obstruction or pin in the keep-out.
+* ``make check-views`` times the ports of both modes at both corners twice in
+  OpenROAD's timer, the engine of the sign-off: once from the routed layout
+  with the committed constraints, once from the netlist, SPEF and standalone
+  constraints alone. The worst slack of each port group (lane requests,
+  responses, maintenance, ring, scan, resets) must agree within 1 ps. It also
+  checks that the netlist has every cell of the layout but fill and taps, that
+  the fast Liberty is faster than the slow one on every clocked output, and
+  that the constraint files stand alone.
+* ``make check-gds`` fails on any shape above M7.
+
+``make test-check-abstract`` and ``make test-check-views`` run each check on
+spoilt copies of the views (tests/cases/abstract_* and views_*), each of which
+must fail on the item that it names.
+
+Outline and keep-out
+--------------------
+
+The die is a rectangle 1.2 times as wide as it is tall, and the abstract's
+size equals it. The size of the signoff-5 layout is the one in its floorplan
+log and its run record.
+
+The north-east corner, 20% of the width by 25% of the height, rounded down to
+the site and row grid, is kept free on every layer from M1 to M7 for the
+chip's process-monitor cluster. The block has no cells, wires, grid or pins
+there, and the abstract has no obstruction there, so the chip can place and
+route inside it on any layer. Everywhere else the abstract blocks M1 to M7
+over the whole die.
+
+Pins
+----
+
+Signal pins lie on the west, east and south edges, on the layers of their
+edge, alternating between the two and spread evenly over their span. The
+north edge has none. The abstract gives each pin's exact shape and place, and
+the signoff-5 layout's spans stand in its floorplan log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins
+     - Order
+   * - West
+     - M4, M6
+     - 810
+     - lane 0 northmost; each lane from north to south ``lane_slot_open[k]``,
+       ``lane_req_valid[k]``, then ``lane_req_data`` from bit 160k+159 down
+       to 160k; over the whole height of the core
+   * - East
+     - M4, M6
+     - 165
+     - lane 0 northmost; each lane ``lane_rsp_valid[k]``, then
+       ``lane_rsp_data`` from bit 32k+31 down to 32k; between the band and the
+       keep-out
+   * - South
+     - M5, M7
+     - 266
+     - see below
+
+The south edge is lined with SRAMs, so its pins are grouped by what they feed.
+From west to east:
+
+* ``scan_in[0]`` to ``scan_in[15]``, then ``scan_out[0]`` to
+  ``scan_out[15]``, at the west end;
+* ``scan_en`` and ``rst_n``, alone on M5 at the south ends of the channels of
+  the first two SRAM pairs of the south tier, and ``clk`` at the channel of
+  its middle pair;
+* ``mnt_cmd_valid``, ``mnt_cmd_data`` (bit 143 first), ``mnt_cmd_ready``,
+  ``mnt_cpl_valid``, ``mnt_cpl_data`` (bit 15 first), ``ring_in_valid``,
+  ``ring_in_data``, ``ring_out_valid`` and ``ring_out_data`` (bit 31 first),
+  under replica 2 at the east end of the south tier;
+* ``ring_rst_n`` and ``ring_clk``, alone on M5, 1 um either side of the
+  centre of the strip east of the south tier.
+
+The clock, reset and ``scan_en`` pins stand alone so that the root buffer or
+the first synchronizer stage sits beside the pin. Every maintenance and ring
+input drives one register where it lands, and every output comes straight from
+a register.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. The grid has M1
+and M2 rails on every row, M5 straps over the rows and the SRAMs (which reach
+the SRAMs' M4 supply pins), and M6 and M7 straps, which share those layers with
+signals. In the abstract VDD and VSS are pins on M7 only, formed by the M7
+straps.
+
+The chip feeds each rail on M7 at a 40 um pitch in both directions, with every
+VSS point 10 um east of a VDD point. The pattern is centred on the die. In x
+the midpoint of each VDD and VSS pair falls on the die's centre line or 20 um
+off it, and in y the rows fall on the centre line or 20 um off it, whichever
+leaves the outermost points nearer the edges. Every point lands on the centre
+line of an M7 strap of its own rail. Points in the keep-out are dropped, since
+it has no straps. The origin and the number of points of each rail in the
+signoff-5 layout are printed by the grid stage of its floorplan log, and the
+sign-off configuration lists the same points as its supply sources.
+
+Static IR drop is held within 3% of the supply on each rail inside the block,
+with each SRAM at 3.5 mW, and the drop of the signoff-5 layout is in the
+specification (Power grid). The chip's own drop up to the feed points comes on
+top. The SRAM power rests on the typical-only view and is an estimate.
 
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.35 GHz (740.7 ps) and ``ring_clk`` at 250 MHz. They are
-asynchronous to each other. In scan shift both run at 100 MHz. Both resets are
-asynchronous and active low, and are synchronized inside the block, so both
-clocks must run while a reset is low. ``rst_n`` must stay low for at least
-24 ns and ``ring_rst_n`` for at least 64 ns.
+``clk`` runs at 1.35 GHz (740.7 ps) and ``ring_clk`` at 250 MHz (4 ns). They
+are asynchronous to each other. In scan shift both run at 100 MHz. Each has
+its own tree inside the block, from the clock pin on the south edge. The
+block's insertion delay is in the Liberty arcs and in the header of each
+standalone constraint file.
+
+Both resets are asynchronous and active low. Each is synchronized into its own
+clock inside the block, so both clocks must run while a reset is low. The
+minimum low times are those of the interface page (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum low time
+   * - ``rst_n``
+     - ``clk``
+     - 24 ns
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 64 ns
+
+A reset of one domain leaves the other working. After ``rst_n`` the lanes and
+``mnt_cmd_ready`` stay closed during the 256-cycle table clear, which ends
+within 260 core cycles of the reset.
 
 Port budgets
 ------------
 
 Every input is timed as driven by ``BUFx2_ASAP7_75t_L`` and every output as
-loading 10 fF. Delays count from the mean clock arrival at the block's
-registers, so the chip's clock tree must balance the block's clock pin to its
-own registers at that arrival.
+loading 10 fF. A budget is the share of its clock's period that the logic
+outside the block takes, counted from the mean clock arrival at the block's
+registers, and every minimum delay is 0. In ``shift`` each functional port
+keeps its share of the 10 ns period.
 
 .. list-table::
    :header-rows: 1
@@ -59,60 +220,100 @@ own registers at that arrival.
    * - Ports
      - Clock
      - Budget outside the block
-     - Edge
+     - ``func``
+     - ``shift``
    * - ``lane_req_valid``, ``lane_req_data``
      - clk
-     - input 45% of the period
-     - west, lane 0 northmost
-   * - ``lane_slot_open``
+     - input 45%
+     - 333.3 ps
+     - 4,500 ps
+   * - ``lane_slot_open``, ``lane_rsp_valid``, ``lane_rsp_data``
      - clk
      - output 40%
-     - west
-   * - ``lane_rsp_valid``, ``lane_rsp_data``
-     - clk
-     - output 40%
-     - east, lane 0 northmost
+     - 296.3 ps
+     - 4,000 ps
    * - ``mnt_cmd_valid``, ``mnt_cmd_data``
      - clk
      - input 50%
-     - south
+     - 370.4 ps
+     - 5,000 ps
    * - ``mnt_cmd_ready``, ``mnt_cpl_valid``, ``mnt_cpl_data``
      - clk
      - output 50%
-     - south
+     - 370.4 ps
+     - 5,000 ps
    * - ``ring_in_valid``, ``ring_in_data``
      - ring_clk
      - input 50%
-     - south
+     - 2,000 ps
+     - 5,000 ps
    * - ``ring_out_valid``, ``ring_out_data``
      - ring_clk
      - output 50%
-     - south
+     - 2,000 ps
+     - 5,000 ps
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - the chain's clock
      - 40%
-     - south
+     - 296.3 ps or 1,600 ps
+     - 4,000 ps
 
-Scan chains 0 to 13 hold ``clk`` registers and chains 14 and 15 hold
-``ring_clk`` registers. ``scan_en`` must be low in functional operation.
+The resets have no budget. Each is held within one period of its own clock up
+to its synchronizer, without a hold check. Bit 3 of every lane's status
+(``lane_rsp_data[32k+3]``) is always 0, because no status code above 5 is
+returned (interface page, Lookup status). Synthesis ties it low, so the
+Liberty views have no timing arc for it. The worst port slacks of the
+signoff-5 layout, by port group, stand in the report of ``make check-views``
+on it.
 
-Power
------
+Scan
+----
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal. The grid uses M1
-and M2 rails, M5 straps over the rows and the SRAMs, and M6 and M7 straps that
-share those layers with signals. The chip feeds each rail on M7 at a 40 um
-pitch in both directions, with VSS points 10 um east of VDD points. The
-pattern is centred on the die: the floorplan log prints its origin for the
-built outline. Every feed point lands on the centre line of an M7 strap of its
-own net. The north-east keep-out has no straps and takes no feed points.
+The block has 16 scan chains, each inside one clock domain. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` serves all of them and is
+timed against both clocks. ASAP7's scan flops have only an inverted output,
+so a chain may invert its data, and the chain lengths of the signoff-5 layout
+stand in its stitching report.
 
-Static IR drop is held to 3% per rail inside the block, with each SRAM at
-3.5 mW. The chip's own drop above M7 comes on top of that.
+.. list-table::
+   :header-rows: 1
 
-Keep-out
---------
+   * - Chains
+     - Clock
+     - Ports
+   * - 0 to 13
+     - ``clk``
+     - ``scan_in[13:0]``, ``scan_out[13:0]``
+   * - 14 and 15
+     - ``ring_clk``
+     - ``scan_in[15:14]``, ``scan_out[15:14]``
 
-The north-east corner, 20% of the width by 25% of the height, is kept free on
-every layer for the chip's process-monitor cluster. The block has no cells,
-wires or grid there.
+``scan_en`` must be low in functional operation. The ``func`` constraints hold
+it low and the ``shift`` constraints high.
+
+What the layout leaves out
+--------------------------
+
+The kit has no layout for ``fakeram_256x128``, so each of the 20 SRAM
+instances refers to an empty cell of that name in the GDS. The chip's GDS
+must supply the SRAM layout, and DRC and LVS of the block alone treat the
+SRAMs as black boxes. The GDS holds no shape above M7.
+
+What was not checked
+--------------------
+
+* SRAM timing and power rest on the kit's typical-only view of
+  ``fakeram_256x128``, with twice the cells' derate on its delays. Every path
+  through an SRAM, and the IR drop, are estimates.
+* ``make check-views`` compares the netlist, SPEF and standalone constraints
+  with the layout. It does not time the Liberty views against flat timing, so
+  the block's Liberty arcs are not checked against the netlist.
+* The Liberty views are written without the exceptions that name end or
+  through points, such as the bounds on the clock-domain crossings, so their
+  arcs there may be tighter than the block's constraints.
+* The read-back uses the flow's own extraction. The sign-off extracts the
+  layout again and reads slightly different slack (specification, Timing
+  budgets).
+* The abstract has no antenna data, so antenna rules on the chip's nets that
+  reach the block's pins rest on the chip's own check of the merged GDS.
+* Crosstalk is not analysed.

@@ -14,7 +14,7 @@ read_libraries $corner
 # every arc, so the views are timed from a run-time copy of the constraints
 # that lacks the set_driving_cell line.
 set views $::env(VIEWS_DIR)
-set sdc_copy [file join $views sdc]
+set sdc_copy [file join $::env(VIEWS_WORK_DIR) sdc]
 file mkdir $sdc_copy
 set removed 0
 foreach sdc [glob [file join [file dirname $::env(SDC_FUNC)] *.sdc]] {
