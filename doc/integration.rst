@@ -281,12 +281,12 @@ stand in its stitching report.
    * - Chains
      - Clock
      - Ports
-   * - 0 to 13
+   * - 0 to 14
      - ``clk``
-     - ``scan_in[13:0]``, ``scan_out[13:0]``
-   * - 14 and 15
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+   * - 15
      - ``ring_clk``
-     - ``scan_in[15:14]``, ``scan_out[15:14]``
+     - ``scan_in[15]``, ``scan_out[15]``
 
 ``scan_en`` must be low in functional operation. The ``func`` constraints hold
 it low and the ``shift`` constraints high.

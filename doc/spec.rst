@@ -529,8 +529,8 @@ Ports                                  Clock     Share    ``func``  ``shift``
 ``mnt_cmd_ready``, ``mnt_cpl_*``       clk       out 50%  370.4 ps  5,000 ps
 ``ring_in_*``                          ring_clk  in 50%   2,000 ps  5,000 ps
 ``ring_out_*``                         ring_clk  out 50%  2,000 ps  5,000 ps
-``scan_*``, chains 0 to 13             clk       40%      296.3 ps  4,000 ps
-``scan_*``, chains 14 and 15           ring_clk  40%      1,600 ps  4,000 ps
+``scan_*``, chains 0 to 14             clk       40%      296.3 ps  4,000 ps
+``scan_*``, chain 15                    ring_clk  40%      1,600 ps  4,000 ps
 =====================================  ========  =======  ========  =========
 
 For example, a lane request bit may arrive 0.45 x 740.7 = 333.3 ps after the

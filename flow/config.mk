@@ -59,10 +59,13 @@ ADDITIONAL_LEFS = $(MACRO_LEF_FILES)
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7* SDF*_ASAP7*
 
 # Scan chains by clock domain. The constraints time each chain's scan_in and
-# scan_out bits against the clock of its registers.
+# scan_out bits against the clock of its registers. The ring domain has one
+# chain, because each chain must end on a register that settles after reset,
+# and in the five-lane netlist synthesis marks only one ring_clk register as
+# reset.
 SCAN_CHAINS = 16
-SCAN_CHAINS_CLK = 0 1 2 3 4 5 6 7 8 9 10 11 12 13
-SCAN_CHAINS_RING_CLK = 14 15
+SCAN_CHAINS_CLK = 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14
+SCAN_CHAINS_RING_CLK = 15
 
 # Outline
 CORE_UTILIZATION = 58

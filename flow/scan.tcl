@@ -528,10 +528,11 @@ proc stitch_chain {block chain order} {
 # flop and its synchronizer pairs.
 
 # The next scan input reached from a net, through buffers and inverter pairs
-# that repair may have put on the link
+# that repair may have put on the link. Repair can bury a link deep in the
+# inverter tree of a flop's functional fanout (more than 12 stages seen).
 proc next_scan_input {net} {
   set frontier [list [list $net 0]]
-  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $frontier] > 0} {incr depth} {
     set next {}
     foreach item $frontier {
       lassign $item current parity
@@ -561,7 +562,7 @@ proc next_scan_input {net} {
 
 proc reaches_port {net port} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $frontier] > 0} {incr depth} {
     set next {}
     foreach current $frontier {
       foreach bterm [$current getBTerms] {
