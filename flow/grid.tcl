@@ -80,16 +80,20 @@ foreach {net feed_x} [list VDD $vdd_feed_x VSS $vss_feed_x] {
 # from the edge to one feed pitch inside that column. These straps are drawn
 # as supply wires before the grid is built and joined to it as an existing
 # grid. They stop at the keep-out.
+# An edge strap ends in the gap after the M7 strap on the feed column's
+# centre line. Ending on that strap leaves a cut array that reaches only part
+# of it, whose cuts fall 4 nm from those of the full array beside them and
+# break V6 spacing.
 proc edge_strap_boxes {first_x last_x} {
-  global feed_pitch core_left core_right core_bottom core_top keepout_left keepout_bottom
+  global feed_pitch core_left core_right core_bottom core_top keepout_left keepout_bottom m7_step
   set boxes {}
   if {$first_x > $feed_pitch / 2.0} {
-    set right [expr {$first_x + $feed_pitch}]
+    set right [expr {$first_x + $feed_pitch + $m7_step / 2.0}]
     lappend boxes [list $core_left $core_bottom [expr {min($right, $core_right)}] $keepout_bottom] \
       [list $core_left $keepout_bottom [expr {min($right, $keepout_left)}] $core_top]
   }
   if {$core_right - $last_x > $feed_pitch / 2.0} {
-    set left [expr {$last_x - $feed_pitch}]
+    set left [expr {$last_x - $feed_pitch - $m7_step / 2.0}]
     lappend boxes [list $left $core_bottom $core_right $keepout_bottom]
     if {$left < $keepout_left} {
       lappend boxes [list $left $keepout_bottom $keepout_left $core_top]
