@@ -212,7 +212,12 @@ package kloof_bench_pkg;
 
   endclass
 
-  localparam int LANES = 4;
+  localparam int LANES = 5;
+
+  // Under Verilator, push_back, pop_front and delete through a variable index
+  // into an array of queues whose size is not a power of two act on a copy,
+  // so the lane queues are sized up to one
+  localparam int LANE_QUEUES = 1 << $clog2(LANES);
   localparam int COUNTERS = 3 * LANES + 6;
   localparam int HISTORY = 1024;
   localparam int LATE_LIMIT = 12;
@@ -355,8 +360,12 @@ package kloof_bench_pkg;
       return {k[0], k[2], k[3], k[4], k[1]};
     endfunction
 
+    // The time goes through a variable because Verilator cuts $realtime to
+    // whole nanoseconds inside a longer expression
     function longint now_ps();
-      return longint'($realtime * 1000.0 + 0.5);
+      real now_ns;
+      now_ns = $realtime;
+      return longint'(now_ns * 1000.0);
     endfunction
 
     // True when a time lies within 30 ps of a rising edge of either clock
@@ -409,8 +418,8 @@ package kloof_bench_pkg;
       bit        optional;
     } expect_t;
 
-    request_t lane_queue [LANES][$];
-    expect_t  expect_queue [LANES][$];
+    request_t lane_queue [LANE_QUEUES][$];
+    expect_t  expect_queue [LANE_QUEUES][$];
     longint accepted_total = 0;
     longint responses_total = 0;
 
@@ -445,8 +454,8 @@ package kloof_bench_pkg;
     bit       held_optional = 1'b0;
     command_t held_command = '0;
     longint   held_cycle = 0;
-    longint   ready_due = -1;
-    int       dip_length = 0;
+    bit       ready_prev = 1'b0;
+    longint   dip_end = -1;
     bit [11:0] next_command_tag = 12'd1;
 
     typedef struct {
@@ -533,8 +542,8 @@ package kloof_bench_pkg;
       held = 1'b0;
       held_optional = 1'b0;
       kick_flight = 1'b0;
-      ready_due = -1;
-      dip_length = 0;
+      ready_prev = 1'b0;
+      dip_end = -1;
       table_model.reset();
       for (int c = 0; c < COUNTERS; c++) begin
         count_low[c] = 0;
@@ -595,8 +604,8 @@ package kloof_bench_pkg;
           end
         end
         CPL_BAD_OPCODE: begin
-          if (cycle - held_cycle > 4) begin
-            fail($sformatf("bad opcode completed %0d cycles after it was taken", cycle - held_cycle));
+          if (cycle - held_cycle != 3) begin
+            fail($sformatf("bad opcode completed %0d cycles after it was taken, not 3", cycle - held_cycle));
           end
         end
         CPL_NOT_FOUND: begin
@@ -625,7 +634,6 @@ package kloof_bench_pkg;
       held = 1'b0;
       held_optional = 1'b0;
       kick_flight = 1'b0;
-      ready_due = cycle + 1;
     endfunction
 
     function void check_responses();
@@ -638,6 +646,10 @@ package kloof_bench_pkg;
           if (!expect_queue[lane][0].optional) begin
             fail($sformatf("lane %0d: no response to the request accepted in cycle %0d (tag %h)",
                            lane, expect_queue[lane][0].cycle, expect_queue[lane][0].response[31:4]));
+            // A lost response counts as later than the limit in the latency figure
+            if (max_latency < LATE_LIMIT + 1) begin
+              max_latency = LATE_LIMIT + 1;
+            end
           end
           void'(expect_queue[lane].pop_front());
         end
@@ -691,6 +703,8 @@ package kloof_bench_pkg;
 
     function void check_open_and_ready(bit regs_reset);
       bit open;
+      bit due;
+      bit in_dip;
 
       if (lane_slot_open !== '0 && lane_slot_open !== '1) begin
         fail($sformatf("lanes disagree on lane_slot_open: %b", lane_slot_open));
@@ -704,6 +718,7 @@ package kloof_bench_pkg;
         if (mnt_cmd_ready !== 1'b0) begin
           fail("mnt_cmd_ready is high while the core is in reset");
         end
+        ready_prev = 1'b0;
         return;
       end
 
@@ -726,73 +741,43 @@ package kloof_bench_pkg;
         fail($sformatf("lane_slot_open is %0d in frame cycle %0d", open, frame));
       end
 
-      // mnt_cmd_ready
+      // mnt_cmd_ready is predicted in every cycle: high exactly when the lanes
+      // are open, it was low in the cycle before, no command is outstanding
+      // and no taken commit holds it low
       if (mnt_cmd_ready !== 1'b0 && mnt_cmd_ready !== 1'b1) begin
         fail("mnt_cmd_ready is unknown");
+        ready_prev = 1'b0;
         return;
       end
-      if (!ready_open) begin
-        if (mnt_cmd_ready) begin
-          if (cycle - reset_end_cycle < CLEAR_MIN) begin
-            fail($sformatf("mnt_cmd_ready rises %0d cycles after the reset, during the table clear",
-                           cycle - reset_end_cycle));
-          end
-          ready_open = 1'b1;
-          if (commit_flight || cycle <= commit_possible_until) begin
-            commit_hidden = 1'b1;
-          end
-        end else if (cycle - reset_end_cycle == CLEAR_MAX + 2 * FRAME + 6) begin
-          fail("mnt_cmd_ready still low after the table clear");
+      due = open && !ready_prev && !held;
+      in_dip = cycle <= dip_end;
+
+      // A low in the cycle after a slot in which ready was due is a taken commit
+      if (due && !in_dip && !mnt_cmd_ready && frame == 0) begin
+        if (!commit_flight && cycle > commit_possible_until) begin
+          fail("mnt_cmd_ready dropped after a slot with no commit under way");
         end
-        return;
+        if (table_model.keys.num() != 0) begin
+          fail($sformatf("seed commit taken while the table holds %0d entries", table_model.keys.num()));
+        end
+        if (commit_dip_seen) begin
+          fail("a second seed commit taken for one request");
+        end
+        commit_dip_seen = 1'b1;
+        commit_dips++;
+        table_model.commit(commit_copy);
+        dip_end = cycle + 3;
+        in_dip = 1'b1;
       end
 
-      if (held) begin
-        if (mnt_cmd_ready && cycle > held_cycle) begin
-          fail("mnt_cmd_ready is high while a command is held");
-        end
-        return;
+      if (mnt_cmd_ready != (due && !in_dip)) begin
+        fail($sformatf("mnt_cmd_ready is %0d in frame cycle %0d, expected %0d (lanes open %0d, ready before %0d, command outstanding %0d, after a taken commit %0d)",
+                       mnt_cmd_ready, frame, due && !in_dip, open, ready_prev, held, in_dip));
       end
-
-      // A commit taken in the slot right after a completion that wrote nothing
-      // may hold mnt_cmd_ready low in the cycle after that completion
-      if (cycle == ready_due && !mnt_cmd_ready &&
-          !((commit_flight || cycle <= commit_possible_until) && frame == 0)) begin
-        fail("mnt_cmd_ready not high in the cycle after a completion");
-        return;
+      if (mnt_cmd_ready) begin
+        ready_open = 1'b1;
       end
-
-      if (!mnt_cmd_ready) begin
-        // A drop with no command held is the four cycles after a taken commit
-        if (dip_length == 0) begin
-          if (frame != 0) begin
-            fail($sformatf("mnt_cmd_ready low in frame cycle %0d with no command held", frame));
-          end else begin
-            if (!commit_flight && cycle > commit_possible_until) begin
-              fail("mnt_cmd_ready dropped after a slot with no commit under way");
-            end
-            if (table_model.keys.num() != 0) begin
-              fail($sformatf("seed commit taken while the table holds %0d entries", table_model.keys.num()));
-            end
-            if (commit_dip_seen) begin
-              fail("a second seed commit taken for one request");
-            end
-            commit_dip_seen = 1'b1;
-            commit_dips++;
-            table_model.commit(commit_copy);
-          end
-        end
-        dip_length++;
-        if (dip_length > 4) begin
-          fail("mnt_cmd_ready low for more than four cycles after a commit");
-        end
-      end else begin
-        if (dip_length != 0 && dip_length != 4) begin
-          fail($sformatf("mnt_cmd_ready low for %0d cycles after a commit, the specification says four",
-                         dip_length));
-        end
-        dip_length = 0;
-      end
+      ready_prev = mnt_cmd_ready;
     endfunction
 
     function request_t traffic_request(int lane);
@@ -875,18 +860,15 @@ package kloof_bench_pkg;
       held = 1'b1;
       held_optional = 1'b0;
       held_cycle = cycle;
-      // The engine plans a slot some cycles ahead, and the interface leaves open
-      // how many: a command taken in the last six cycles before a slot may find
-      // that slot already given to the drain
+      // The interface leaves open how far ahead the engine plans a slot. The
+      // bench allows four cycles, so a command taken in frame cycle 10 or
+      // later may find that slot already given to the drain.
       late = (frame >= 10 && frame <= 14);
       table_model.command_taken(late);
 
       // An insert that meets a full stash with residents free to move drains
       // them while it is held, so the kicks count before its completion
       kick_flight = table_model.stash_count() == STASH_ENTRIES && table_model.lowest_unstuck() >= 0;
-      if (frame == 15 && (commit_flight || cycle <= commit_possible_until)) begin
-        commit_hidden = 1'b1;
-      end
     endfunction
 
     function void save_history(bit in_reset);
@@ -979,6 +961,7 @@ package kloof_bench_pkg;
     } ring_word_t;
 
     ring_word_t ring_queue [$];
+    ring_word_t ring_landed = '{1'b0, 32'd0, 0};
     int         next_ring_id = 1;
     bit [31:0]  ring_result [int];
     bit         ring_result_valid [int];
@@ -1031,6 +1014,7 @@ package kloof_bench_pkg;
     function void ring_step();
       bit rst_now;
       ring_word_t word;
+      ring_word_t landed;
       bit out_valid;
       bit [31:0] out_data;
       bit is_read;
@@ -1085,6 +1069,11 @@ package kloof_bench_pkg;
       ring_in_valid = word.valid;
       ring_in_data = word.valid ? word.data : '0;
 
+      // The node decodes a word one edge after its landing register takes it,
+      // under the reset state that follows that edge
+      landed = ring_landed;
+      ring_landed = word;
+
       if (rst_now) begin
         ring_known = 1'b1;
         if (commit_flight) begin
@@ -1099,12 +1088,12 @@ package kloof_bench_pkg;
         end
       end
 
-      ring_model.step(rst_now, word.valid, word.data, out_valid, out_data, is_read, read_address, started);
+      ring_model.step(rst_now, landed.valid, landed.data, out_valid, out_data, is_read, read_address, started);
       ring_expect_valid = out_valid;
       ring_expect_data = out_data;
       ring_expect_read = is_read;
       ring_expect_address = read_address;
-      ring_expect_id = word.id;
+      ring_expect_id = landed.id;
       if (started) begin
         commit_flight = 1'b1;
         commit_dip_seen = 1'b0;
@@ -1420,6 +1409,28 @@ package kloof_bench_pkg;
       -> reset_request;
       #(length_ns);
       step_clear_of_edges();
+      ring_rst_n = 1'b1;
+      -> reset_request;
+    endtask
+
+    // Release ring_rst_n in the high or the low half of a ring_clk cycle. A
+    // word queued straight after a release in the high half is sampled at the
+    // first rising edge after it, and one queued after a release in the low
+    // half at the second.
+    task ring_release(bit high_half);
+      forever begin
+        longint phase;
+        step_clear_of_edges();
+        phase = (now_ps() - ring_offset_ps) % ring_period_ps;
+        if (phase < 0) begin
+          phase += ring_period_ps;
+        end
+        if (high_half ? (phase > 100 && phase < ring_period_ps / 2 - 100)
+                      : (phase > ring_period_ps / 2 + 100 && phase < ring_period_ps - 100)) begin
+          break;
+        end
+        #0.1;
+      end
       ring_rst_n = 1'b1;
       -> reset_request;
     endtask

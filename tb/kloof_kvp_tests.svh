@@ -100,7 +100,8 @@
     longint start_cycle;
     longint start_accepted;
     longint frames;
-    longint checks_per_kcycle;
+    longint accepted;
+    real checks_per_kcycle;
 
     bring_up();
     pool = safe_pool(table_model.seeds, 48, 8, pool);
@@ -126,11 +127,19 @@
     frames = 500;
     core_cycles(frames * FRAME);
 
-    checks_per_kcycle = (accepted_total - start_accepted) * 1000 / (frames * FRAME);
-    $display("FIGURE checks_per_kcycle %0d", checks_per_kcycle);
+    // Every lane offers a request in every cycle, so each must take one in
+    // every frame cycle but the slot
+    accepted = accepted_total - start_accepted;
+    checks_per_kcycle = real'(accepted) * 1000.0 / real'(frames * FRAME);
+    $display("BENCH workload: %0d checks accepted on %0d lanes in %0d whole frames", accepted, LANES, frames);
+    $display("FIGURE checks_per_kcycle %0.1f", checks_per_kcycle);
     $display("FIGURE cycles %0d", frames * FRAME);
-    if (checks_per_kcycle < 3750) begin
-      fail($sformatf("%0d checks per 1,000 cycles, below four lanes at 15 of 16 cycles", checks_per_kcycle));
+    if (accepted != frames * (FRAME - 1) * LANES) begin
+      fail($sformatf("%0d checks accepted in %0d frames, full load on %0d lanes is %0d", accepted, frames,
+                     LANES, frames * (FRAME - 1) * LANES));
+    end
+    if (checks_per_kcycle < 3750.0) begin
+      fail($sformatf("%0.1f checks per 1,000 cycles, below the required 3,750", checks_per_kcycle));
     end
 
     traffic_on = 1'b0;
@@ -142,13 +151,22 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // One request trace, played once with maintenance idle and once, after a core
-  // reset and the same table set-up, with maintenance moving entries; every
-  // response must come in the same cycle with the same data.
+  // One request trace, driven alike on every lane, played once with
+  // maintenance idle and once, after a core reset and the same table set-up,
+  // with maintenance that inserts, invalidates, kicks and drains. Every
+  // response must come in the same cycle with the same data on every lane, in
+  // both passes.
 
   entry_t timing_entries [$];
 
+  seed_set_t timing_seeds;
+
   task timing_setup();
+    bit taken;
+    commit_seeds(timing_seeds, taken);
+    if (!taken) begin
+      fail("commit into an empty table refused");
+    end
     foreach (timing_entries[i]) begin
       issue(OP_INSERT, timing_entries[i]);
     end
@@ -156,102 +174,181 @@
     settle();
   endtask
 
+  // Play the trace from frame cycle 0 and keep every response by its cycle
+  // from the trace's start
+  task timing_play(schedule_t trace [$]);
+    frame_align(0);
+    record_log.delete();
+    record_start = cycle + 1;
+    record_active = 1'b1;
+    schedule = trace;
+    schedule_active = 1'b1;
+  endtask
+
+  task timing_finish(output record_t log [$]);
+    while (schedule.size() > 0) begin
+      @(core_tick);
+    end
+    schedule_active = 1'b0;
+    wait_lanes();
+    record_active = 1'b0;
+    log = record_log;
+  endtask
+
+  // Cycles in which the lanes' responses differ; a pass records the lanes of
+  // one cycle next to each other
+  function int timing_lane_mismatches(string pass, record_t log [$]);
+    int mismatches;
+    int i;
+    mismatches = 0;
+    i = 0;
+    while (i < log.size()) begin
+      bit [LANES-1:0] seen;
+      bit same;
+      int j;
+      seen = '0;
+      same = 1'b1;
+      j = i;
+      while (j < log.size() && log[j].offset == log[i].offset) begin
+        seen[log[j].lane] = 1'b1;
+        same = same && (log[j].response == log[i].response);
+        j++;
+      end
+      if (seen != '1 || !same) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          string data;
+          data = same ? "the same data" : "different data";
+          $display("BENCH timing: %s, cycle %0d of the trace: responses on lanes %b with %s", pass, log[i].offset,
+                   seen, data);
+        end
+      end
+      i = j;
+    end
+    return mismatches;
+  endfunction
+
   task test_timing();
     index_t trace_keys [$];
     index_t absent [$];
     index_t movers [$];
     index_t others [$];
-    record_t first [$];
+    schedule_t trace [$];
+    record_t quiet [$];
+    record_t busy [$];
     int trace_length;
+    int requests;
+    int differences;
+    int lane_mismatches;
+    int bad_opcodes;
+    longint inserts;
+    longint invalidates;
+    longint stashed;
+    longint kicks;
+    longint drains;
+    longint refusals;
+    bit [31:0] value;
 
+    // With a kick bound of 2 an insert on a full bucket pair leaves a trace
+    // key stuck in the stash, and the mover's invalidate drains it back
     bring_up();
+    timing_seeds = random_seed_set(8'd2);
 
     // Four bucket pairs, each with two trace keys and two maintenance keys
     for (int g = 0; g < 4; g++) begin
       index_t group [$];
-      group = bucket_group(table_model.seeds, 4);
+      group = bucket_group(timing_seeds, 4);
       trace_keys.push_back(group[0]);
       trace_keys.push_back(group[1]);
       movers.push_back(group[2]);
       movers.push_back(group[3]);
     end
-    trace_keys = spread_indexes(table_model.seeds, 8, trace_keys);
+    trace_keys = spread_indexes(timing_seeds, 8, trace_keys);
     for (int i = 0; i < 8; i++) begin
       absent.push_back(random32());
     end
-    others = spread_indexes(table_model.seeds, 6, others);
+    others = spread_indexes(timing_seeds, 6, others);
     foreach (trace_keys[i]) begin
       timing_entries.push_back(random_entry(trace_keys[i]));
     end
     timing_setup();
 
-    // The trace
-    trace_length = 1200;
-    schedule.delete();
+    // The trace: one request a cycle, the same on every lane
+    trace_length = 4800;
+    requests = 0;
     for (int c = 0; c < trace_length; c++) begin
       schedule_t word;
+      bit valid;
+      request_t request;
+      index_t index;
+      valid = random_below(100) < 92;
+      index = (random_below(100) < 80) ? trace_keys[random_below(trace_keys.size())]
+                                        : absent[random_below(absent.size())];
+      request = request_for(index, random_below(8));
       for (int lane = 0; lane < LANES; lane++) begin
-        index_t index;
-        word.valid[lane] = random_below(100) < 92;
-        index = (random_below(100) < 80) ? trace_keys[random_below(trace_keys.size())]
-                                          : absent[random_below(absent.size())];
-        word.request[lane] = request_for(index, random_below(8));
+        word.valid[lane] = valid;
+        word.request[lane] = request;
       end
-      schedule.push_back(word);
+      requests += int'(valid && c % FRAME != FRAME - 1);
+      trace.push_back(word);
     end
 
     // First pass, maintenance idle
-    begin
-      schedule_t saved [$];
-      saved = schedule;
-      frame_align(0);
-      record_log.delete();
-      record_start = cycle + 1;
-      record_active = 1'b1;
-      schedule_active = 1'b1;
-      while (schedule.size() > 0) begin
-        @(core_tick);
-      end
-      schedule_active = 1'b0;
-      wait_lanes();
-      record_active = 1'b0;
-      first = record_log;
-      schedule = saved;
-    end
+    timing_play(trace);
+    timing_finish(quiet);
 
     // Same set-up after a core reset
     core_reset();
     wait_core_open();
     timing_setup();
 
-    // Second pass with maintenance that kicks the trace keys around
-    frame_align(0);
-    record_log.delete();
-    record_start = cycle + 1;
-    record_active = 1'b1;
-    schedule_active = 1'b1;
+    // Second pass with maintenance that moves the trace keys around, and a
+    // seed commit that the core must refuse
+    inserts = count_low[CNT_INSERT];
+    invalidates = count_low[CNT_INVALIDATE];
+    stashed = count_low[CNT_STASH];
+    kicks = table_model.kicks;
+    drains = table_model.drains;
+    bad_opcodes = 0;
+    refusals = 0;
+    timing_play(trace);
     fork
       begin
         background_running++;
         while (!background_stop) begin
-          bit [31:0] value;
           int choice;
           index_t index;
+
+          // Each command waits for the drain to go quiet, so that the model
+          // follows every kick and drain and can count them
+          while (!table_model.settled() && !background_stop) begin
+            @(core_tick);
+          end
+          if (background_stop) begin
+            break;
+          end
           choice = random_below(100);
-          if (choice < 45) begin
+          if (choice < 55) begin
             index = movers[random_below(movers.size())];
             if (table_model.keys.exists(index)) begin
               invalidate(index, entry_generation(table_model.keys[index]));
             end else begin
               insert(random_entry(index));
             end
-          end else if (choice < 65) begin
+          end else if (choice < 70) begin
             insert(random_entry(others[random_below(others.size())]));
-          end else if (choice < 75) begin
-            invalidate(others[random_below(others.size())], random32());
-          end else if (choice < 85) begin
+          end else if (choice < 80) begin
+            bit [7:0] generation;
+            index = others[random_below(others.size())];
+            generation = random32();
+            if (table_model.keys.exists(index) && random_below(2) == 0) begin
+              generation = entry_generation(table_model.keys[index]);
+            end
+            invalidate(index, generation);
+          end else if (choice < 90) begin
             bit [3:0] code;
             command(4'h0, random_entry(movers[0]), code, CPL_BAD_OPCODE);
+            bad_opcodes++;
           end else begin
             core_cycles(random_below(3 * FRAME));
           end
@@ -259,41 +356,76 @@
         background_running--;
       end
       begin
-        bit [31:0] value;
         background_running++;
         ring_write(RA_STATUS, 32'h6);
         ring_write(RA_CONTROL, 32'h1);
         while (!background_stop) begin
           ring_read(RA_STATUS, value);
+          if (value[0] == 1'b0 && value[2]) begin
+            refusals++;
+            ring_write(RA_STATUS, 32'h6);
+            ring_write(RA_CONTROL, 32'h1);
+          end
           ring_read(8'(RA_COUNTER_FIRST + random_below(COUNTERS)), value);
         end
         background_running--;
       end
     join_none
-    while (schedule.size() > 0) begin
-      @(core_tick);
-    end
-    schedule_active = 1'b0;
-    wait_lanes();
-    record_active = 1'b0;
+    timing_finish(busy);
     stop_background();
     wait_commands();
+    inserts = count_low[CNT_INSERT] - inserts;
+    invalidates = count_low[CNT_INVALIDATE] - invalidates;
+    stashed = count_low[CNT_STASH] - stashed;
+    kicks = table_model.kicks - kicks;
+    drains = table_model.drains - drains;
 
-    // Compare the two passes
-    if (record_log.size() != first.size()) begin
-      fail($sformatf("timing: %0d responses with maintenance, %0d without", record_log.size(), first.size()));
-    end
-    for (int i = 0; i < first.size() && i < record_log.size(); i++) begin
-      if (record_log[i] != first[i]) begin
-        fail($sformatf("timing: response %0d differs: cycle %0d lane %0d data %h with maintenance, cycle %0d lane %0d data %h without",
-                       i, record_log[i].offset, record_log[i].lane, record_log[i].response,
-                       first[i].offset, first[i].lane, first[i].response));
-        break;
+    // Every lane alike within each pass, and the passes alike
+    lane_mismatches = timing_lane_mismatches("without maintenance", quiet) +
+                      timing_lane_mismatches("with maintenance", busy);
+    differences = 0;
+    for (int i = 0; i < quiet.size() || i < busy.size(); i++) begin
+      if (i >= quiet.size() || i >= busy.size() || busy[i] != quiet[i]) begin
+        differences++;
+        if (differences <= 4) begin
+          string with_maintenance;
+          string without;
+          with_maintenance = "none";
+          without = "none";
+          if (i < busy.size()) begin
+            with_maintenance = $sformatf("cycle %0d lane %0d data %h", busy[i].offset, busy[i].lane, busy[i].response);
+          end
+          if (i < quiet.size()) begin
+            without = $sformatf("cycle %0d lane %0d data %h", quiet[i].offset, quiet[i].lane, quiet[i].response);
+          end
+          $display("BENCH timing: response %0d: %s with maintenance, %s without", i, with_maintenance, without);
+        end
       end
     end
-    $display("BENCH timing: %0d responses compared", first.size());
-    if (first.size() < trace_length) begin
-      fail("timing: trace too short");
+
+    $display("BENCH timing: trace of %0d cycles, %0d requests on each of %0d lanes, the same on every lane",
+             trace_length, requests, LANES);
+    $display("BENCH timing: maintenance in the second pass: %0d inserts, %0d invalidates, %0d bad opcodes, %0d stash placements, %0d kicks, %0d drains, %0d seed commits refused",
+             inserts, invalidates, bad_opcodes, stashed, kicks, drains, refusals);
+    $display("BENCH timing: %0d responses without and %0d with maintenance, %0d differ, %0d cycles with the lanes apart",
+             quiet.size(), busy.size(), differences, lane_mismatches);
+    if (differences == 0 && lane_mismatches == 0) begin
+      $display("BENCH timing: every response came in the same cycle with the same data on all %0d lanes, with and without maintenance",
+               LANES);
+    end else begin
+      fail($sformatf("timing: response timing or data differ: %0d responses between the passes, %0d cycles between the lanes",
+                     differences, lane_mismatches));
+    end
+    if (quiet.size() != requests * LANES) begin
+      fail($sformatf("timing: %0d responses to %0d requests on %0d lanes", quiet.size(), requests, LANES));
+    end
+
+    // The maintenance pass must really have moved entries
+    if (inserts == 0 || invalidates == 0 || stashed == 0 || kicks == 0 || drains == 0) begin
+      fail("timing: the maintenance pass lacks inserts, invalidates, stash placements, kicks or drains");
+    end
+    if (!table_model.kicks_known) begin
+      fail("timing: the model lost track of the kicks, so the maintenance pass is not measured");
     end
 
     settle();
@@ -478,32 +610,47 @@
     empty_table();
     verify_seeds(reset_seed_set());
 
-    // The first frame after a reset is passed on undecoded; the first after an
-    // idle cycle is served
-    for (int round = 0; round < 2; round++) begin
-      fork
-        ring_reset();
-        begin
-          // The tick held_count the node leaves reset
-          do begin
-            @(ring_tick);
-          end while (ring_rst_n == 1'b0 || !(ring_sync1 && !ring_sync2));
-          if (round == 0) begin
-            void'(ring_frame({RING_NODE_DEFAULT, 1'b1, 1'b0, 14'd0, 8'd0}, 32'h0012_3456));
-          end else begin
-            ring_queue.push_back('{1'b0, 32'd0, 0});
-            void'(ring_frame({RING_NODE_DEFAULT, 1'b1, 1'b0, 14'd0, 8'd0}, 32'h0012_3456));
-          end
-        end
-      join
+    // Words sampled up to the first edge after ring_rst_n rises are dropped,
+    // and the node decodes nothing until it has seen an idle word. Round 0
+    // lands a frame's header at the first edge that keeps it, round 1 an idle
+    // word there and the frame after it, and round 2 the header at the last
+    // edge that drops it.
+    for (int round = 0; round < 3; round++) begin
+      step_clear_of_edges();
+      ring_rst_n = 1'b0;
+      -> reset_request;
+      #(RING_RESET_NS);
+      ring_release(round == 2);
+      if (round == 1) begin
+        ring_queue.push_back('{1'b0, 32'd0, 0});
+      end
+      void'(ring_frame({RING_NODE_DEFAULT, 1'b1, 1'b0, 14'd0, 8'd0}, 32'h0012_3456));
+      wait_ring_open();
       ring_cycles(6);
       ring_read(8'd0, value);
-      if (round == 0 && value != {8'd0, SEED_RESET[23:0]}) begin
-        fail("a write frame in the first cycle after a ring reset was decoded");
+      if (round != 1 && value != {8'd0, SEED_RESET[23:0]}) begin
+        fail($sformatf("a write frame whose header was sampled at edge %0d after a ring reset was decoded",
+                       (round == 2) ? 1 : 2));
       end
       if (round == 1 && value != 32'h0012_3456) begin
         fail("a write frame after the first idle cycle following a ring reset was not served");
       end
+    end
+
+    // A stream of valid words for other nodes through a ring reset: every
+    // word that comes out, and every cycle without one, is checked against
+    // the words that the node must drop
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 48; i++) begin
+        ring_queue.push_back('{1'b1, {8'h02, 24'(random32())}, 0});
+      end
+      ring_queue.push_back('{1'b0, 32'd0, 0});
+      ring_cycles(6 + round);
+      ring_reset();
+      while (ring_queue.size() > 0) begin
+        @(ring_tick);
+      end
+      wait_ring_open();
     end
 
     // A ring reset in each half cycle of a commit
@@ -779,6 +926,23 @@
         insert(random_entry(groups[g][2]), CPL_STASHED);
         settle();
       end
+
+      // An update of a resident must land in its own stash entry, in each of
+      // the four: once it is invalidated no copy may answer. Each then goes
+      // back to the stash entry it left.
+      for (int s = 0; s < STASH_ENTRIES; s++) begin
+        e = random_entry(entry_index(table_model.stash_entry[s]));
+        insert(e, CPL_UPDATED);
+        check_index(entry_index(e));
+        invalidate(entry_index(e), entry_generation(e), CPL_INVALIDATED);
+        check_index(entry_index(e));
+        settle();
+        insert(e, CPL_STASHED);
+        settle();
+        if (!table_model.stash_used[s]) begin
+          fail($sformatf("model: stash entry %0d not refilled", s));
+        end
+      end
       insert(random_entry(groups[4][0]), CPL_INSERTED);
       insert(random_entry(groups[4][1]), CPL_INSERTED);
       insert(random_entry(groups[4][2]), CPL_FULL);
@@ -820,10 +984,10 @@
       index = random32();
       e = random_entry(index);
 
-      // The control write lands at the end of its data cycle, seven ring
+      // The control write lands one edge after its data word, eight ring
       // cycles after this tick; the insert is placed k core cycles from there
       @(ring_tick);
-      write_ps = now_ps() + ring_period_ps / 2 + 7 * ring_period_ps;
+      write_ps = now_ps() + ring_period_ps / 2 + 8 * ring_period_ps;
       for (int i = 0; i < 5; i++) begin
         ring_queue.push_back('{1'b0, 32'd0, 0});
       end
@@ -975,6 +1139,33 @@
     check_counters_quiet();
     empty_table();
     kick_bound_zero();
+    kick_bound_high();
+  endtask
+
+  // A kick bound with bit 7 set: one run of 130 kicks
+  task kick_bound_high();
+    seed_set_t s;
+    bit taken;
+    index_t trio [$];
+    longint kicks_before;
+
+    s = random_seed_set(8'd130);
+    commit_seeds(s, taken);
+    if (!taken) begin
+      fail("commit into an empty table refused");
+    end
+    trio = bucket_group(s, 3);
+    kicks_before = count_low[CNT_KICK];
+    foreach (trio[i]) begin
+      insert(random_entry(trio[i]));
+    end
+    settle();
+    if (count_low[CNT_KICK] - kicks_before != 130) begin
+      fail($sformatf("model: %0d kicks at a kick bound of 130", count_low[CNT_KICK] - kicks_before));
+    end
+    check_all_keys();
+    check_counters_quiet();
+    empty_table();
   endtask
 
   // A kick bound of 0 is taken as 1
@@ -1069,7 +1260,7 @@
                          table_model.bucket(1, entry_index(resident)), 8, fresh);
       target = fresh[$];
 
-      // Back to back: the insert meets the cleared marks held_count any drain runs;
+      // Back to back: the insert meets the cleared marks before any drain runs;
       // on the second pass the drain settles first
       foreach (drop[i]) begin
         entry_t e;
@@ -1162,6 +1353,56 @@
     check_counters_quiet();
     empty_table();
     interrupted_run(s);
+    run_keeps_entry(s);
+  endtask
+
+  // A run keeps its stash entry when an invalidate frees the residents below
+  // it: the resident of entry 2 still makes the whole kick bound, then the
+  // drain places the resident of entry 0 and runs entry 1 to the bound again
+  task run_keeps_entry(seed_set_t s);
+    index_t groups [3][$];
+    index_t victim;
+    longint kicks_start;
+    bit [31:0] value;
+
+    for (int g = 0; g < 3; g++) begin
+      groups[g] = bucket_group(s, 3);
+      insert(random_entry(groups[g][0]), CPL_INSERTED);
+      insert(random_entry(groups[g][1]), CPL_INSERTED);
+      if (g < 2) begin
+        insert(random_entry(groups[g][2]), CPL_STASHED);
+        settle();
+      end
+    end
+    if (table_model.stuck_count() != 2 || !table_model.stash_used[0] || !table_model.stash_used[1]) begin
+      fail("model: the case needs stuck residents in stash entries 0 and 1");
+    end
+    victim = groups[0][0];
+    for (int i = 0; i < 3; i++) begin
+      int way;
+      int position;
+      if (table_model.find(groups[0][i], way, position) == 1) begin
+        victim = groups[0][i];
+      end
+    end
+    check_counters_quiet();
+    kicks_start = count_low[CNT_KICK];
+
+    // The invalidate lands a few kicks into the run of entry 2
+    insert(random_entry(groups[2][2]), CPL_STASHED);
+    core_cycles(6 * FRAME);
+    invalidate(victim, entry_generation(table_model.keys[victim]), CPL_INVALIDATED);
+    core_cycles((4 * s.kick_bound + 8) * FRAME);
+
+    core_cycles(snapshot_window + 16);
+    ring_read(RA_COUNTER_FIRST + CNT_KICK, value);
+    if (longint'(value) - kicks_start != 2 * longint'(s.kick_bound)) begin
+      fail($sformatf("%0d kicks after a run whose lower residents were freed, expected twice the kick bound of %0d",
+                     longint'(value) - kicks_start, s.kick_bound));
+    end
+    check_all_keys();
+    check_counters_quiet();
+    empty_table();
   endtask
 
   // A drain run that a command elsewhere interrupts goes on afterwards from
@@ -1571,7 +1812,7 @@
       longint land_ps;
       int land_frame;
       @(ring_tick);
-      land_ps = now_ps() + 8 * ring_period_ps + ring_period_ps / 2;
+      land_ps = now_ps() + 9 * ring_period_ps + ring_period_ps / 2;
       land = cycle + (land_ps - now_ps() + core_period_ps / 2) / core_period_ps;
       land_frame = frame_of(land);
       if (land_frame >= first && land_frame <= last) begin
@@ -1828,13 +2069,14 @@
 
   // Commit while a command is held: an insert into the empty table, with the
   // commit request reaching the core first in the slot after the insert was
-  // taken but before its read, and then between its read and its write
+  // taken but before its read, then between its read and its write, and last
+  // with the insert taken in the cycle just before the slot that decides
   task model_commit_while_held(seed_set_t s);
     seed_set_t target;
     bit [31:0] value;
 
     case_begin("commit_while_held");
-    for (int step = 0; step < 2; step++) begin
+    for (int step = 0; step < 3; step++) begin
       index_t one [$];
       entry_t e;
       command_t c;
@@ -1853,18 +2095,34 @@
       one = spread_indexes(s, 1, one);
       e = random_entry(one[0]);
 
-      // Before the read: taken in frame cycle 12, after the engine has chosen
-      // its next read, and the request lands 2 to 10 cycles ahead of it
+      // Before the read: taken in frame cycle 12 or 13, after the engine has
+      // chosen its next read, and the request lands 2 to 11 cycles ahead of it
       if (step == 0) begin
         launch_commit(2, 10, land, id);
         take = land + 12 - frame_of(land);
-      end else begin
-        // Between read and write: taken in frame cycle 1, read in the slot
-        // ahead of the landing, written in the slot after it
+      end else if (step == 1) begin
+        // Between read and write: taken in frame cycle 1 or 2, read in the
+        // slot ahead of the landing, written in the slot after it
         launch_commit(1, 10, land, id);
         take = land - frame_of(land) - 1 - 14;
+      end else begin
+        // In frame cycle 14, so that the insert lands in the deciding slot
+        launch_commit(2, 10, land, id);
+        take = land + 14 - frame_of(land);
       end
       while (cycle + 1 < take) begin
+        @(core_tick);
+      end
+
+      // An idle port is ready in every other cycle, so a take that falls on a
+      // low cycle moves one on. After a slot with no completion since, an
+      // idle port is ready in every even frame cycle, so frame cycle 14 is
+      // always reached.
+      if (mnt_cmd_ready === 1'b1) begin
+        if (step == 2) begin
+          fail("the case needs mnt_cmd_ready low in frame cycle 13");
+        end
+        take++;
         @(core_tick);
       end
       c = queue_command(OP_INSERT, e);

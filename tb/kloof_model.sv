@@ -194,6 +194,7 @@ package kloof_model_pkg;
     bit exact;
     longint kicks;
     bit kicks_known;
+    longint drains;
 
     // Drain in progress
     bit drain_active;
@@ -242,6 +243,7 @@ package kloof_model_pkg;
       exact = 1'b1;
       kicks = 0;
       kicks_known = 1'b1;
+      drains = 0;
     endfunction
 
     function void commit(seed_set_t s);
@@ -345,6 +347,7 @@ package kloof_model_pkg;
           way_used[0][b0] = 1'b1;
           stash_used[s] = 1'b0;
           stash_entry[s] = '0;
+          drains++;
           return;
         end
         if (!way_used[1][b1]) begin
@@ -352,6 +355,7 @@ package kloof_model_pkg;
           way_used[1][b1] = 1'b1;
           stash_used[s] = 1'b0;
           stash_entry[s] = '0;
+          drains++;
           return;
         end
         if (kick_count >= bound()) begin
@@ -525,6 +529,7 @@ package kloof_model_pkg;
           stash_entry[drain_stash] = '0;
           stash_used[drain_stash] = 1'b0;
           drain_active = 1'b0;
+          drains++;
         end
         drain_write_next = 1'b0;
       end
