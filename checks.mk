@@ -379,3 +379,13 @@ test-check-views: $(VIEWS_CHECK_DIR)/layout_func.txt $(VIEWS_CHECK_DIR)/views_fu
 	    echo "$$case: fails, but not on $$expected"; status=1; \
 	  fi; \
 	done; exit $$status
+
+# Hold cells by the endpoint they delay and by the clock leaves of launch and
+# capture, on the layout under check. A report, not a check.
+.PHONY: report-hold-cells
+report-hold-cells:
+	@test -f '$(CHECK_DEF)' || $(NO_LAYOUT)
+	@mkdir -p $(CHECKS_DIR)
+	@env $(CHECK_LAYOUT_ENV) HOLD_DEF=$(CHECK_DEF) $(PNR_TOOL) -exit scripts/hold_cells.tcl > $(CHECKS_DIR)/hold_cells.log 2>&1 \
+	  || { tail -n 20 $(CHECKS_DIR)/hold_cells.log; exit 1; }
+	@sed -n '/^endpoint/,$$p' $(CHECKS_DIR)/hold_cells.log | tee $(CHECKS_DIR)/hold_cells.txt

@@ -25,6 +25,8 @@ scan_stitch $domains 10.8 [report_path scan_chains.txt]
 # The floorplan holds region densities after global placement, so that
 # layout is kept for the floorplan check.
 global_placement -timing_driven -density $density
+lift_south_port_cells $halo
+gates_to_registers
 if {[report_region_densities $halo $density_limit] >= $density_limit} {
   puts "place: a region is over the density limit after global placement"
 }
@@ -33,6 +35,7 @@ write_def [result_path 2_1_global.def]
 # Port buffers, repair and legal placement
 estimate_parasitics -placement
 buffer_ports
+lift_south_port_cells $halo
 repair_design
 detailed_placement
 improve_placement
