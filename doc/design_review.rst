@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before any design work, against the requirements alone,
-and once more later from the requirements and the plan. Each row is a fault
+once more later from the requirements and the plan, and a third time when the
+floorplan was redrawn for five lanes. Each row is a fault
 that was shown with a concrete case, the fix that the plan or the
 specification now carries, and the test or run that covers it. Severity is
 serious where the block would return a wrong answer, hang or fail sign-off,
@@ -96,8 +97,9 @@ and minor otherwise.
    * - DR-9
      - The outline rule and two rows of 84 um macros agree only at LANES = 4.
      - serious
-     - The floorplan is for LANES = 4; another value needs a new arrangement
-       and review.
+     - The floorplan was for LANES = 4, and another value needed a new
+       arrangement and review. The block is now built at LANES = 5 on the
+       two-tier arrangement of the third table.
      - Floorplan check: no macro overlaps another, the keep-out or the die
        edge.
    * - DR-10
@@ -158,3 +160,44 @@ and minor otherwise.
        for ``rst_n``, 64 ns for ``ring_rst_n``).
      - Bench runs ``test=reset +domain=core`` and ``+domain=ring``, at those
        lengths in every cycle of a commit.
+
+.. list-table:: Review of the five-lane floorplan
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-11
+     - With the engine, ring node and counters in the band's west third, about
+       1,680 um2 of cells at 65% held them beside the split way's registers,
+       lane 4's checks and the ingress of about 210 request pins. The four-lane
+       layout spent about 2,800 um2 on them, so that third sat far above 65%.
+     - serious
+     - The engine, ring node and shared counters stand in the east area
+       between the band and the keep-out, beside replica 2, which the engine
+       reads. Each way's candidate check stands in its own channel. Every
+       region gets a cell budget before placement, and a region over budget
+       sheds whole units to a neighbour.
+     - Region budget table in the specification (Floorplan). Floorplan check
+       (``make check-floorplan``, in CI) with each region's density after
+       global placement under 65%, and the route stage's report of each
+       region after routing. Detailed routing with no marker (run signoff-5).
+   * - DR-12
+     - The maintenance pins sit under 86 um of SRAM. The longer net slows
+       ``mnt_cmd_valid`` by about 55 ps at SS, and that port fed the engine's
+       commit decision and about 200 register enables. A clock pin there
+       would give the root buffer a 137 ps edge.
+     - serious
+     - Every maintenance and ring input lands in a register with no logic
+       ahead, the commit decision reads registers alone, and ready, the
+       completion and the ring outputs come from registers. Clock, reset and
+       ``scan_en`` pins sit at the south end of a channel or of the east
+       strip.
+     - Sign-off slack and clocks checks in both modes at SS on the routed
+       layout (run signoff-5). Bench runs ``test=commit`` and ``test=model``
+       with the landing register, and both protocol models (``make model``).
+       Synthesis of the five-lane RTL: -200.7 ps before the change, +21.4 ps
+       after it (run synth-2).

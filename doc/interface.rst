@@ -337,6 +337,11 @@ accepted before it does not. A command with bad opcode transferred in cycle t
 completes in cycle t+3. Not found and full complete after the engine's bucket
 read, with no write slot.
 
+The engine chooses its next read in frame cycle 11, four cycles before the
+slot. A command transferred in frame cycle 9 or earlier can therefore have its
+bucket read in the slot of the same frame, if no drain step is under way. One
+transferred in frame cycles 10 to 14 waits for the next frame's slot.
+
 Placement rules
 ---------------
 
