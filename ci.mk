@@ -43,7 +43,8 @@ CI_ROUTED_CHECKS = placement,macros,grid,routing,slack,clocks,sdc,constrained,ex
 
 # The project's own checks on the routed layout (scan shift, power-up from X,
 # GDS layers, SLVT share, clock trees, equivalence of the layout's netlist to
-# the RTL), each with its bad inputs
-ci-checks: eco gds
+# the RTL, the abstract and the views against the layout), each with its bad
+# inputs
+ci-checks: eco gds views
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory test-checks
