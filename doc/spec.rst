@@ -47,10 +47,16 @@ two-flop synchronizer of their own clock. The synchronized reset is active high
 inside the block. Every clock gate whose registers reset has the domain's
 synchronized reset in its enable, so those registers see the reset edge (DR-5).
 
-Clock gates (``kloof_clock_gate`` around ``ICGx1_ASAP7_75t_L``) hold the lane
-request registers, the way address and way registers, the stash entries, the
-ring node's registers and the landed command data. ``scan_en`` drives their
-test enable.
+Clock gates (``kloof_clock_gate`` around ``ICGx1_ASAP7_75t_L``) hold the way
+address and way registers, the stash entries, the ring node's registers and
+the landed command data. ``scan_en`` drives their test enable.
+
+The lane request registers have no gate and load in every cycle. A gate on
+the request valid port failed its enable check, because a gate's clock comes
+early in the tree while the input budget counts from the mean arrival. A gate
+on ``lane_slot_open`` alone would save one cycle in sixteen, and its own tree
+clocked the request register apart from the stage after it, which cost 1,489
+hold cells on that one link (signoff-5 layout).
 
 Landing registers
 -----------------
@@ -124,7 +130,7 @@ cycle n+k.
      - Register
      - Work in the cycle before
    * - n
-     - request register (gated), valid
+     - request register, valid
      - port to register
    * - n+1
      - bank and address of both ways, request end, request fields

@@ -78,21 +78,13 @@ module kloof_lane
   assign rsp_valid = in_flight[LATENCY-1];
 
   // Request register
-  // The gate opens in every open cycle, not only on a request. The gate's
-  // clock comes early in the tree, and an enable from the request valid port
-  // missed the gate's setup check by 16 ps after the clock tree. A cycle with
-  // no request loads data that in_flight marks as not valid.
-  logic             request_clk;
+  // The register loads in every cycle. A cycle with no request loads data
+  // that in_flight marks as not valid. A clock gate here saved at most one
+  // cycle in sixteen once its enable could no longer come from the request
+  // valid port, and its own tree clocked the register apart from stage1.
   logic [REQ_W-1:0] request;
 
-  kloof_clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (slot_open || rst),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
+  always_ff @(posedge clk) begin
     request <= req_data;
   end
 
