@@ -43,9 +43,7 @@ scan_reorder_by_leaf $domains [report_path scan_chains.txt]
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_constraints_on {estimate_parasitics -placement}
 report_clock_trees [report_path 3_cts_tree.txt]
 
 # Setup and hold repair at both corners

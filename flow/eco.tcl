@@ -8,9 +8,7 @@ load_stage 5_final
 proc extract_corners {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef [result_path $name.spef]
-  foreach corner {slow fast} {
-    read_spef -corner $corner [result_path $name.spef]
-  }
+  read_constraints_on [list foreach corner {slow fast} "read_spef -corner \$corner [result_path $name.spef]"]
 }
 
 # Each net as its pins, their cells and places, so that a net whose wiring
@@ -38,8 +36,10 @@ report_stage 6_eco_before
 # Misses and thin margins left on the extracted layout
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
+unset_case_analysis [get_ports scan_en]
 set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
+read_constraints_on [list foreach corner {slow fast} "read_spef -corner \$corner [result_path 6_eco_before.spef]"]
 puts [format "eco: setup slack %.1f ps, hold slack %.1f ps, %d slew, load or fanout faults" \
   $setup_slack $hold_slack $limit_faults]
 
@@ -51,7 +51,7 @@ if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_M
   global_route -start_incremental
 
   # Repairs on extracted parasitics
-  repair_design
+  repair_design_with_scan_enable
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   unset_dont_use $::env(HOLD_BUFFER_CELLS)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

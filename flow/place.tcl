@@ -36,7 +36,7 @@ write_def [result_path 2_1_global.def]
 estimate_parasitics -placement
 buffer_ports
 lift_south_port_cells $halo
-repair_design
+repair_design_with_scan_enable
 detailed_placement
 improve_placement
 

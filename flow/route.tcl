@@ -19,10 +19,10 @@ if {$antennas > 0} {
 }
 
 # Setup and hold repair on global-route parasitics
-estimate_parasitics -global_routing
+read_constraints_on {estimate_parasitics -global_routing}
 report_stage 4_global
 global_route -start_incremental
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -56,8 +56,10 @@ save_stage 5_final
 # The kit has one set of extraction rules, which serves both corners.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [result_path 5_final.spef]
-foreach corner {slow fast} {
-  read_spef -corner $corner [result_path 5_final.spef]
+read_constraints_on {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [result_path 5_final.spef]
+  }
 }
 report_stage 5_final
 report_region_densities $::env(MACRO_HALO_UM) $::env(REGION_DENSITY_LIMIT)

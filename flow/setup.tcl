@@ -40,6 +40,34 @@ proc read_timing_setup {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Port budgets count from the register nearest the mean clock arrival, which
+# the constraints pick when they are read. Read with no parasitics, they picked
+# a register 17 ps late at FF on the routed layout and hid hold misses on the
+# request inputs. Each stage therefore reads them again once its parasitics
+# are in place, and then the parasitics again, since a load set after them is
+# timed wrongly until they are read.
+proc read_constraints_on {parasitics} {
+  eval $parasitics
+  read_sdc $::env(SDC_FUNC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  eval $parasitics
+}
+
+# Case analysis holds scan_en constant, and the timer then neither reports
+# nor repairs the slew on its buffer tree, which sign-off still judges (23
+# pins over 320 ps at SS on one layout). The tree is repaired with scan_en
+# free, and the constraints are read again after.
+proc repair_design_with_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  read_sdc $::env(SDC_FUNC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
 proc set_layers {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
