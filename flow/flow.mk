@@ -175,13 +175,14 @@ $(VIEW_FILES) &: $(PNR_DIR)/$(FINAL_STAGE).odb flow/views.tcl flow/setup.tcl $(S
 # them on the views' netlist and SPEF and writes every budget as a number,
 # counted from the register that the helper picked. Sessions of OpenROAD's
 # timer take one thread each, so make -j stays within the thread budget.
-VIEWS_TIMING_TOOL = sta
+VIEWS_TIMING_TOOL = openroad
 LAYOUT_TIMING_TOOL = openroad
 TIMING_SESSION_THREADS = 1
 MODES = func shift
 STANDALONE_SDC_FILES = $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN_NAME).$(mode).sdc)
 
 VIEWS_TIMING_ENV = DESIGN_NAME=$(DESIGN_NAME) SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
+  TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' \
   VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v VIEWS_SPEF_SLOW=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef \
   VIEWS_SPEF_FAST=$(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
 VIEWS_TIMING = $(VIEWS_TIMING_TOOL) -no_splash -threads $(TIMING_SESSION_THREADS) -exit

@@ -32,6 +32,10 @@ switch $source {
     read_parasitics $::env(LAYOUT_SPEF) $::env(LAYOUT_SPEF)
   }
   views {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+      read_lef $lef
+    }
     read_verilog $::env(VIEWS_NETLIST)
     link_design $::env(DESIGN_NAME)
     read_sdc $::env(SDC_MODE)

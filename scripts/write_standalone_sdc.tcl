@@ -7,6 +7,14 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $lib
   }
 }
+# The LEFs tell the SRAMs from registers. Without them the helper counts the
+# SRAM clock pins among the registers, and its mean arrival and reference
+# register then differ from sign-off's, which leaves the SRAMs out (a 4.3 ps
+# gap in a hold budget on one layout).
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
 read_verilog $::env(VIEWS_NETLIST)
 link_design $::env(DESIGN_NAME)
 
