@@ -108,6 +108,83 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 8,585 cells, 41,138 die
      - `Scan chains by clock leaf`_
+   * - synth-2
+     - synthesis
+     - 5
+     - 47,252
+     - +21.4 (ideal clocks)
+     - 0.0
+     - not timed
+     - n/a
+     - n/a
+     - 35,157.8
+     - `Five-lane synthesis`_
+   * - place-2
+     - placement
+     - 5
+     - 47,478 synthesized
+     - 0.0
+     - 0.0
+     - not timed
+     - 276 edges (global route alone)
+     - not routed
+     - 50,351 die
+     - `Five-lane floorplan and placement`_
+   * - route-1
+     - routing
+     - 5
+     - 47,252 synthesized
+     - +33.8 (routed)
+     - 0.0
+     - +1.2 ps at FF
+     - 199 edges
+     - 2,072 V6 (supply)
+     - 50,362 die
+     - `First five-lane routes`_
+   * - route-2
+     - global route
+     - 5
+     - 47,252 synthesized
+     - -31.0
+     - -31.0
+     - +10.1 ps at FF
+     - not reported
+     - not routed
+     - 50,362 die
+     - `First five-lane routes`_
+   * - route-3
+     - global route
+     - 5
+     - 47,252 synthesized
+     - -15.9
+     - -15.9
+     - +10.1 ps at FF
+     - not reported
+     - not routed
+     - 50,362 die
+     - `First five-lane routes`_
+   * - route-4
+     - ECO
+     - 5
+     - 47,310 synthesized, 61,623 placed
+     - +50.0
+     - 0.0
+     - +12.6 ps at FF
+     - 161 edges
+     - 0
+     - 10,058 cells, 50,362 die
+     - `First five-lane routes`_
+   * - signoff-5
+     - ECO, whole sign-off, recorded
+     - 5
+     - 47,310 synthesized, 61,623 placed
+     - 54.6 (sign-off)
+     - 0.0
+     - 11.9 ps
+     - 0 (routed)
+     - 0
+     - 10,058 cells, 50,362 die
+     - `First five-lane sign-off`_
 
 RTL freeze
 ----------
@@ -131,3 +208,11 @@ failing test.
 .. _Signed-off run: signoff-3.rst
 
 .. _Scan chains by clock leaf: signoff-4.rst
+
+.. _Five-lane synthesis: synth-2.rst
+
+.. _Five-lane floorplan and placement: place-2.rst
+
+.. _First five-lane routes: route-1.rst
+
+.. _First five-lane sign-off: signoff-5.rst
