@@ -333,9 +333,9 @@ word as it was before a write at the same edge.
 Floorplan
 ---------
 
-Layout figures in this and the next three sections come from the flow logs of
-the layout that run signoff-4 signed off (the signoff-4 layout below), and
-sign-off figures from that run.
+Layout figures in this and the next three sections come from the flow logs
+and the sign-off of run signoff-6, the layout that commit ed4af61 with the flow of commit 8bb6909 builds,
+unless another run is named.
 
 The die is a rectangle 1.2 times as wide as it is tall. The cells fill 58% of
 the core that the SRAMs, their halos and the keep-out leave, and the keep-out
@@ -344,89 +344,165 @@ A_cells is the standard-cell area of the synthesized netlist with every flop
 counted at the size of its scan twin. A_macros counts each SRAM with a 1 um
 halo on every side.
 
-For the signed-off netlist the floorplan log gives A_cells = 7,482.3 um2. An
-SRAM is 16.72 x 84.0 um, or 18.72 x 86.0 = 1,609.9 um2 with its halo, so
-A_macros = 16 x 1,609.9 = 25,758.7 um2, and the core needs
-(7,482.3 / 0.58 + 25,758.7) / 0.95 = 38,659.2 / 0.95 = 40,693.9 um2. The
-floorplan script solves the same balance with the keep-out measured from the
-die edge, rounds the core up to whole sites (0.054 um) and rows (0.27 um), and
-adds a 0.54 um margin on every side.
+For the frozen netlist the floorplan log gives A_cells = 8,775.5 um2. An SRAM
+is 16.72 x 84.0 um, or 18.72 x 86.0 = 1,609.9 um2 with its halo, so
+A_macros = 20 x 1,609.9 = 32,198.4 um2, and the core needs
+(8,775.5 / 0.58 + 32,198.4) / 0.95 = 49,819.5 um2. The floorplan script solves
+the same balance with the keep-out measured from the die edge, rounds the
+core up to whole sites (0.054 um) and rows (0.27 um), and adds a 0.54 um
+margin on every side. The outline is never enlarged to make the SRAMs fit.
 
 ========  ==================  ==========
 Outline   Size (um)           Area (um2)
 ========  ==================  ==========
-Core      221.022 x 184.140   40,699.0
-Die       222.102 x 185.220   41,137.7
-Keep-out  44.442 x 46.440     2,063.9
+Core      244.566 x 203.850   49,854.8
+Die       245.646 x 204.930   50,340.2
+Keep-out  49.140 x 51.300     2,520.9
 ========  ==================  ==========
 
-The keep-out covers 43.902 x 45.9 = 2,015.1 um2 of the core, so the cells fill
-7,482.3 / (40,699.0 - 25,758.7 - 2,015.1) = 57.9% of the free core.
+The keep-out covers 48.60 x 50.76 = 2,466.9 um2 of the core, so the cells fill
+8,775.5 / (49,854.8 - 32,198.4 - 2,466.9) = 57.8% of the free core. The
+keep-out, for the chip's process-monitor cluster, starts at 0.8 W and 0.75 H
+rounded down to the site and row grid (x = 196.506 um, y = 153.630 um). It is
+a hard placement blockage and a routing obstruction on M1 to M7. Rows and
+grid stop at its edges.
 
-The keep-out, for the chip's process-monitor cluster, starts at 0.8 W and
-0.75 H rounded down to the site and row grid (x = 177.660 um, y = 138.780 um).
-It is a hard placement blockage and a routing obstruction on M1 to M7. Rows
-and grid stop at its edges, and the row just below it goes too, because its
-upper rail would lie half inside.
+The twenty SRAMs stand in two tiers of 86 um with a band between them. A pair
+is one way of one replica, bank 0 west and bank 1 east, with their pin edges
+facing a channel that holds that way's address, write and way registers, its
+bank mux and its candidate check. The SRAMs block M1 to M4, so wires cross
+them on M5 to M7. The orientations put ``rd_out``, the lower 37 um of the pin
+edge in R0, next to the band.
 
-The sixteen SRAMs stand in two rows of four pairs. A pair is one way of one
-replica, bank 0 west and bank 1 east, with their pin edges facing a channel
-that holds that way's address, write and way registers and its bank mux. The
-SRAMs block M1 to M4, so wires cross them on M5 to M7. The orientations put
-``rd_out``, the lower 37 um of the pin edge in R0, next to the band between
-the rows.
+West of the keep-out the north tier has room for four pairs and one single
+SRAM, and the south tier for five pairs and one, so one way is split.
+Replica 4's way 1 stands as two single banks in one column at the west end of
+both tiers, pin edges facing the west strip, and its registers sit in the band
+between the two ``rd_out`` groups.
 
-=====  =========================  =========  =========  ================
-Row    Replica/way, west to east  West bank  East bank  Extent (um)
-=====  =========================  =========  =========  ================
-North  0/0, 0/1, 1/0, 1/1         MY         R0         x 9.90 to 177.66
-South  3/0, 3/1, 2/0, 2/1         R180       MX         x 53.80 to 221.56
-=====  =========================  =========  =========  ================
+=====  ================================  ===========================  ==================
+Tier   Replica/way(/bank), west to east  Orientation                  Extent (um)
+=====  ================================  ===========================  ==================
+North  4/1/0, then 0/0, 0/1, 1/0, 1/1    single R0, pairs MY and R0   x 10.026 to 196.506
+South  4/1/1, then 4/0, 3/0, 3/1, 2/0,   single MX, pairs R180 and    x 10.026 to 238.446
+       2/1                               MX
+=====  ================================  ===========================  ==================
 
-Extents include the halos. The north row ends at the keep-out, and the south
-row at the core's east edge under it. Each row is moved inward until the SRAM
-pins sit on M4 tracks, which leaves the band 12.09 um high between halos. The
-channels are 4.5 um wide between halos (6.5 um between SRAMs). The script
-narrows them in 0.1 um steps, to no less than 3.8 um, only while the west
-strip would be narrower than 5.4 um. Here the west strip is 9.36 um, so no
-channel was narrowed.
+Extents include the halos. A pair is 2 x 18.72 + 4.5 = 41.94 um wide, so the
+north tier, which ends at the keep-out, is 18.72 + 4 x 41.94 = 186.48 um and
+starts 9.49 um from the core's west edge. The south tier starts at the same x
+and has one pair more (228.42 um), which leaves a 6.66 um strip between it and
+the core's east edge, under the keep-out. Each tier is moved inward until the
+SRAM pins sit on M4 tracks, which leaves the band 31.82 um high between halos
+(y 86.56 to 118.38 um).
 
-The placer gets no region constraints. The placement stage reports each
-area's density after global placement, which must stay under 65%.
+======================  ========  =====================================
+Margin                  Width     Rule
+======================  ========  =====================================
+West strip, both tiers  9.49 um   at least 5.4 um
+Channels                4.50 um   narrowed in 0.1 um steps, to no less
+                                  than 3.8 um, only while the west strip
+                                  would be under 5.4 um
+Band                    31.82 um  what the two tiers leave
+East strip              6.66 um   what the south tier leaves
+======================  ========  =====================================
 
-=================  ==============  ==========  =================================  ===========
-Area               Size (um)       Free (um2)  Planned contents                   Density
-=================  ==============  ==========  =================================  ===========
-West strip         9.36 x 86.03    805.3       request registers, hashes          61.7%
-Band               221.02 x 12.09  2,671.7     lanes, stash, response registers   59.8%
-South-west corner  53.26 x 86.02   4,581.6     engine, ring node, counters        62.4%
-East strip         43.90 x 40.13   1,761.9     free area below the keep-out       61.7%
-Each channel       4.50 x 86.00    387.0       one way's registers and bank mux   58.0-60.6%
-=================  ==============  ==========  =================================  ===========
+Regions and cell budget
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Repair, port buffers and hold buffers come later and fill the areas further.
-After routing the west strip is at 84.0% and the other areas at 63.0% to
-71.9% (route stage, signoff-4 layout), so the 65% limit holds at global
-placement only.
+The floorplan has thirteen regions: the west strip over the full height, the
+split way's piece of the band between its two single banks, the band, the
+east area (the band's east end and the free area below the keep-out, with the
+strip east of the south tier), and the nine channels.
 
-=====  ==========================================  ====  ======  =================
+Before placement each region gets a cell budget. Synthesis keeps module names
+on registers and clock gates only, so a unit's area is its registers and
+clock gates and the logic in their input cones, a shared cell split evenly,
+all with scan flops counted. A lane is cut into its ingress (request
+register, hashes and bank address, cycles 1 and 2), its band logic, its two
+way checks and its response registers. Each unit is planned into one region,
+and the region's density at global placement must stay under 65%. The last
+column adds the growth from global placement to the routed layout that the
+same kind of region had in the signoff-4 layout (port buffers and hold cells
+on the request inputs, hold cells at the SRAM pins, repair in the logic).
+
+==============  =========  ====================================  ========  ==========  ===========
+Region          Free       Planned units                         Planned   At global   With repair
+                (um2)                                            (um2)     placement   and hold
+==============  =========  ====================================  ========  ==========  ===========
+West strip      1,933.7    ingress of lanes 0 to 4               1,108.0   57.3%       77.9%
+Split way       595.6      way 4/1 and its check                 192.2     32.3%       36.8%
+Band            5,337.5    band logic of lanes 0 to 4, stash,    3,306.5   61.9%       66.9%
+                           write fan-out, snapshot crossing,
+                           frame count, core reset synchronizer
+East area       3,832.5    engine, ring node, counters, commit   2,437.0   63.6%       67.4%
+                           crossing, landing registers, ring
+                           reset synchronizer, responses
+Each channel    387.0      its way and its candidate check       191.6 to  49.5% to    56.4% to
+                                                                 192.9     49.8%       56.8%
+==============  =========  ====================================  ========  ==========  ===========
+
+With the snapshot crossing as well, the east area would have held 73.2% at
+global placement (run place-2), so the crossing (356.7 um2) is planned into
+the band's east end beside it, where the snapshot data leaves the counters.
+The engine reads replica 2, whose pairs end the south tier below the east
+area. The per-lane counters stay in ``kloof_counters`` with the shared ones,
+because the snapshot crossing copies all of them at once, so they are planned
+into the east area too.
+
+The placer gets no region constraints. Two cell moves follow global
+placement. The port buffers and landing registers of the maintenance and
+ring pins, which lie under replica 2's SRAMs, go to the tier's north edge
+right above their pins, so each net crosses the tier straight north on M5 or
+M7 and replica 2's channels keep their tracks. Each clock gate goes to the
+median place of its registers.
+
+===============  ==================  ==================  ======================  ==============
+Region           Global placement    Placed              After the clock tree    Routed
+===============  ==================  ==================  ======================  ==============
+West strip       58.5%               62.4%               70.5%                   73.1%
+Split way        57.9%               57.0%               59.3%                   60.2%
+Band             62.3%               62.9%               64.7%                   65.8%
+East area        62.7%               63.4%               65.9%                   66.6%
+Channels         52.9% to 60.0%      54.1% to 63.2%      58.3% to 67.5%          59.1% to 68.5%
+===============  ==================  ==================  ======================  ==============
+
+The floorplan check holds each region under 65% on the global placement's
+layout. Repair, the clock tree and hold cells take the west strip to 73.1%
+after routing, against 84.0% in the four-lane layout (signoff-4). Global
+routing ends with 127 gcell edges over the capacity left by the 0.25
+adjustment, all with free tracks, in the band where the lanes cross, and the
+detailed router ends with no marker.
+
+Pins
+~~~~
+
+=====  ==========================================  ====  ======  =====================
 Edge   Ports, in order                             Pins  Layers  Span (um)
-=====  ==========================================  ====  ======  =================
-West   ``lane_slot_open``, ``lane_req_valid``,     648   M4, M6  y 86.56 to 184.68
+=====  ==========================================  ====  ======  =====================
+West   ``lane_slot_open``, ``lane_req_valid``,     810   M4, M6  y 0.54 to 204.39
        ``lane_req_data``, lane 0 northmost
-East   ``lane_rsp_*``, lane 0 northmost            132   M4, M6  y 86.56 to 138.78
-South  ring, scan, ``rst_n``, ``clk``, then        266   M5, M7  x 0.54 to 53.80
-       maintenance beside replica 3
-=====  ==========================================  ====  ======  =================
+East   ``lane_rsp_*``, lane 0 northmost            165   M4, M6  y 86.56 to 153.63
+South  ``scan_in``, ``scan_out``                   32    M5, M7  west of x 45.3
+South  ``mnt_*``, ``ring_in_*``, ``ring_out_*``    229   M5, M7  x 154.62 to 238.45
+South  ``scan_en``, ``rst_n``, ``clk``             3     M5      x 49.77, 91.71, 133.65
+South  ``ring_rst_n``, ``ring_clk``                2     M5      x 240.83, 242.83
+=====  ==========================================  ====  ======  =====================
 
-Pins alternate between their two layers and are spread evenly over their
-span. Signals route on M2 to M7 and clocks on M4 to M7.
+The requests cover the whole west edge, so lanes 0 and 1 enter beside the
+north tier and lanes 3 and 4 beside the south tier, near their replicas. The
+maintenance and ring pins lie under replica 2, below the engine and the ring
+node, and their nets cross 86 um of SRAM on M5 and M7 to their landing
+registers. ``scan_en``, ``rst_n`` and ``clk`` stand at the south ends of the
+channels of ways 4/0, 3/0 and 3/1, ``clk`` in the middle of the tier, and the
+ring clock and reset at the south end of the east strip, so the root buffer
+or the first synchronizer stage stands beside each pin. Pins alternate
+between their two layers and are spread evenly over their span. Signals
+route on M2 to M7 and clocks on M4 to M7.
 
 Each row piece is cut into equal parts of at most 25 um with a tap in the
-middle of each, so no site is more than 12.5 um from a tap in its own row, in
-the short channel rows too. The floorplan placed 4,520 taps in 3,382 row
-pieces, and the sign-off found no cell more than 12.26 um from one
-(signoff-4).
+middle of each, so no site is more than 12.5 um from a tap in its own row.
+The floorplan placed 5,258 taps in 4,075 row pieces.
 
 Power grid
 ----------
@@ -434,45 +510,80 @@ Power grid
 The grid carries one supply pair, VDD and VSS, and shares M6 and M7 with
 signals.
 
-=======  ==========  ==========  =============  ===========================
-Layer    Direction   Width (um)  Pitch per net  Pairing
-=======  ==========  ==========  =============  ===========================
-M1, M2   horizontal  0.018       0.54 um        a rail on every row boundary
-M5       vertical    0.216       3.896 um       VDD and VSS 0.288 um apart
-M6       horizontal  0.416       5.4 um         VDD and VSS 2.7 um apart
-M7       vertical    0.544       20 um          VDD and VSS 10 um apart
-=======  ==========  ==========  =============  ===========================
+=======  ==========  ==========  =========================  ==============================
+Layer    Direction   Width (um)  Pitch per net              Pairing
+=======  ==========  ==========  =========================  ==============================
+M1, M2   horizontal  0.018       0.54 um                    a rail on every row boundary
+M5       vertical    0.216       3.896 um                   VDD and VSS 0.288 um apart
+M6       horizontal  0.544       5.4 um                     VDD and VSS 2.7 um apart
+M6 edge  horizontal  0.544       5.4 um, in two zones       one strap between each two
+                                                            grid straps, of one net
+M7       vertical    7 x 0.544   20 um                      seven straps 1.2 um apart,
+                                                            VDD and VSS groups 10 um apart
+=======  ==========  ==========  =========================  ==============================
 
 The M5 pitch is the channel width less one pair and 0.1 um,
 4.5 - (2 x 0.216 + 0.072) - 0.1 = 3.896 um, so a whole pair falls in every
-channel wherever the comb starts. The comb is centred on the south row's
-channels. Over the SRAMs the M5 straps connect to the SRAMs' M4 supply bars.
-V6 cuts are drawn at a 0.08 um pitch, because the default pitch breaks the
-kit's 45 nm V6 spacing rule.
+channel wherever the comb starts. Over the SRAMs the M5 straps connect to the
+SRAMs' M4 supply bars. V6 cuts are drawn at a 0.08 um pitch, because the
+default pitch breaks the kit's 45 nm V6 spacing rule.
 
 The chip feeds each rail on M7 in the pattern of the integration notes
-(Power), and the M7 straps are offset so that every feed point lies on the
-centre line of a strap of its own net. For this outline the floorplan log puts
-VDD at (6.051 + 40i, 12.610 + 40j) um, with VSS 10 um east of each. One point
-of each rail falls in the keep-out and is dropped, which leaves 29 per rail,
-and the sign-off configuration lists these as the supply sources. The abstract
-has its supply pins on M7.
+(Power), and every feed point lies on the centre line of the middle strap of
+a group of its own net. For this outline the floorplan log puts VDD at
+(37.823 + 40i, 2.465 + 40j) um and VSS at (7.823 + 40i, 2.465 + 40j) um.
+Points in the keep-out are dropped, which leaves 32 VDD and 34 VSS points,
+and the sign-off configuration lists these as the supply sources. The
+abstract has its supply pins on M7.
 
-Static IR drop must stay within 3% of the 0.7 V supply (21 mV) on each rail.
-The sign-off analysis takes the power of the workload run (156.7 mW at TT) and
-adds the 3.5 mW per SRAM to each SRAM's own Liberty power, so each SRAM draws
-about 7.27 mW in it. The worst drop is 2.68% (18.7 mV) on VDD and 2.93%
-(20.5 mV) on VSS (signoff-4), at SRAM clock buffers by the north and south die
-edges. The chip's drop above M7 adds to this. The drop rests on the SRAM's
-typical-only view and is an estimate.
+Static IR drop must stay within 3% of the 0.7 V supply (21 mV) on each rail,
+and the grid is designed for about 2.7% so that the margin survives the ECO.
+It was sized with the power grid analysis on the placed layout of run
+place-2, fed at these points, with an assumed power of 261 mW: the four-lane
+workload (156.7 mW at TT, signoff-4) scaled to five lanes, spread over the
+cells by area, and 7.3 mW in each SRAM (its own Liberty power and the 3.5 mW
+of the limits on top). Those estimates were scaled by the ratio that the same
+analysis and the sign-off gave on the signoff-4 layout (0.67 on VDD, 0.69 on
+VSS).
+
+The four-lane grid fails on this die. At 245.6 um the centred feed pattern
+leaves the west 37.8 um without a VDD column and the east 37.8 um without a
+VSS column, and the east end is where the engine, the ring node and the
+counters sit. The kit allows M6 and M7 straps no wider than 0.544 um, so
+metal was added first by width and then by more straps:
+
+==============================================  ==============  ==============
+Grid (place-2 layout, estimate)                 VDD             VSS
+==============================================  ==============  ==============
+Four-lane grid (M6 0.416 um, one M7 strap)      32.6 mV (4.7%)  48.6 mV (6.9%)
+M6 0.544 um at 2.7 um, M7 groups of five        16.0 mV (2.3%)  22.1 mV (3.2%)
+M6 0.544 um at 5.4 um, groups of seven, edge    16.1 mV (2.3%)  18.6 mV (2.7%)
+straps (this grid)
+==============================================  ==============  ==============
+
+The edge straps go where a rail's outermost feed column lies more than half
+a feed pitch from the die edge, from that edge to one feed pitch and half a
+group step inside the column: VDD over x 0.54 to 78.42 um and VSS over
+x 167.22 to 245.11 um, 148 straps, clear of the keep-out. They end in the
+gap after the column's centre strap, since an array of cuts that reached only
+part of that strap broke V6 spacing beside the full one (run route-1). The M7
+groups take 38% of M7, and each 0.66 um gap inside a group leaves ten tracks
+for signals crossing the tiers.
+
+The sign-off analysis on the routed layout takes the power of the workload
+run (193.2 mW at TT, 145.4 mW of it in the SRAMs) and adds 3.5 mW to
+each SRAM's own power. It reads a worst drop of 2.46% (17.3 mV) on
+VDD and 2.49% (17.4 mV) on VSS (signoff-6). The chip's drop above
+M7 adds to this. The drop rests on the SRAM's typical-only view and is an
+estimate.
 
 Clock trees
 -----------
 
 Each clock has one tree of ``BUFx12_ASAP7_75t_L`` under a
 ``BUFx16f_ASAP7_75t_L`` root, built for 20 ps of skew. Clock gates are held in
-place while the trees are built, because the tree builder, left free, moved a
-lane's request gate 130 um from its input port.
+place while the trees are built, because the tree builder, left free, moves
+each gate beside its registers and away from the logic of its enable.
 
 The SRAM clock pins are taken off the net before the trees are built, since
 the builder would give the SRAMs a tree of their own, balanced apart from the
@@ -484,9 +595,8 @@ buffer ahead of those registers, which eases hold into it.
 
 The 16 scan chains are stitched by place after global placement and
 reordered leaf by leaf once the tree exists, since a chain link between two
-leaves needs hold buffers and one within a leaf does not. That cut the links
-across leaves from 6,388 to 1,061 and the hold buffers from 11,507 to 6,764
-(run signoff-4).
+leaves needs hold buffers and one within a leaf does not. On this layout that
+cut the links across leaves from 7,642 to 1,183.
 
 Port budgets count from the mean clock arrival, and after an ECO any register
 can be on a port path. Our clock check (``make check-clocks``) therefore holds
@@ -495,20 +605,32 @@ for ``clk``, 200 ps for ``ring_clk``), which caps the skew at 10% of the
 period, and holds the insertion delay under one core period (740.7 ps). The
 sign-off holds the port registers within the same 5%.
 
+Three skew figures are reported, and they measure different things:
+
+* The tree builder's skew is the spread of its own latency estimate over
+  the registers, on placement wires and before repair: 18.6 ps for ``clk``
+  (latency 330.3 to 348.9 ps). It leaves out the registers behind clock
+  gates whose early clock the builder counts apart.
+* Our clock check's skew is the spread of the arrivals at every register's
+  clock pin, midway between early and late, with the flow's extraction and
+  no derate, at each corner.
+* Sign-off's ``clock_skew_ns`` comes from its own extraction and timer with
+  the 5% derates, and is not split by register in its report, so it is given
+  as read.
+
 ===============================  ==================  ==================  ================
 Figure                           ``clk``             ``ring_clk``        Run
 ===============================  ==================  ==================  ================
-Registers, tree buffers, levels  11,836, 584, 8-11   1,513, 180, 4-6     signoff-4 layout
-Skew at build, placement wires   21.3 ps             9.4 ps              signoff-4 layout
-Arrival at SS, min/mean/max      316.8/332.9/354.6   178.0/185.5/190.5   signoff-4 layout
-Arrival at FF, min/mean/max      190.7/201.8/217.6   100.0/107.3/114.3   signoff-4 layout
-Port register skew at SS         15.2 ps (limit 37)  6.7 ps (limit 200)  signoff-4
+Skew at build, placement wires   18.6 ps             11.4 ps             signoff-6 layout
+Arrival at SS, min/mean/max      329.7/347.0/371.8   243.5/247.6/254.5   signoff-6 layout
+Arrival at FF, min/mean/max      196.5/207.6/223.7   144.7/150.3/159.4   signoff-6 layout
+Own check skew, SS / FF          42.1 / 27.1 ps      11.1 / 14.7 ps      signoff-6 layout
+Sign-off skew, latency at SS     42.2 ps, 349.4 ps   not given           signoff-6
+Port register skew at SS         19.0 ps (limit 37)  8.1 ps (limit 200)  signoff-6
 ===============================  ==================  ==================  ================
 
-Arrivals are in ps without derates, from our clock check on the extracted
-layout. On the same
-layout the sign-off reads 41.6 ps of skew, a mean arrival of 336.6 ps at SS
-and a worst clock slew of 28.4 ps at TT (signoff-4).
+Arrivals are in ps, from our clock check on the extracted layout. The worst
+clock slew at TT is 23.8 ps against sign-off's limit of 60 ps (signoff-6).
 
 Timing budgets
 --------------
@@ -536,7 +658,7 @@ Ports                                  Clock     Share    ``func``  ``shift``
 ``ring_in_*``                          ring_clk  in 50%   2,000 ps  5,000 ps
 ``ring_out_*``                         ring_clk  out 50%  2,000 ps  5,000 ps
 ``scan_*``, chains 0 to 14             clk       40%      296.3 ps  4,000 ps
-``scan_*``, chain 15                    ring_clk  40%      1,600 ps  4,000 ps
+``scan_*``, chain 15                   ring_clk  40%      1,600 ps  4,000 ps
 =====================================  ========  =======  ========  =========
 
 For example, a lane request bit may arrive 0.45 x 740.7 = 333.3 ps after the
@@ -545,25 +667,33 @@ its delays 5% late, to reach the request register. The reset inputs and the
 handshake crossings are held within one period of the destination clock by
 maximum delays, without a hold check.
 
+The budgets count from the register that the constraints find nearest the
+mean arrival when they are read, so every stage of the flow reads them again
+once its parasitics are in place. Read before them, they counted from a
+register 17 ps late at FF and hid hold misses of up to 4.5 ps on the request
+inputs. Likewise the case analysis on ``scan_en`` hides its buffer tree's
+slew from the timer, so the flow repairs that tree with ``scan_en`` free.
+
 The flow repairs to 10 ps of setup and 10 ps of hold slack after the clock
 tree, after global routing and in the ECO on the extracted layout. The margin
-is there because the sign-off extracts the layout again and reads less slack,
-here 3.6 ps less on hold. On setup it read 1.7 ps more, and 1.3 ps less on
-the earlier layout of run signoff-3.
+is there because the sign-off extracts the layout again and reads a little
+less slack.
 
 ==============================  =========  ========  ================
 Stage                           Setup, SS  Hold, FF  Run
 ==============================  =========  ========  ================
-Routed, before the ECO          -6.4 ps    9.6 ps    signoff-4 layout
-After the ECO, flow extraction  9.7 ps     11.4 ps   signoff-4 layout
-Sign-off extraction             11.4 ps    7.8 ps    signoff-4
+Routed, before the ECO          39.6 ps    1.8 ps    signoff-6 layout
+After the ECO, flow extraction  39.6 ps    10.8 ps   signoff-6 layout
+Sign-off extraction             54.1 ps    9.2 ps    signoff-6
 ==============================  =========  ========  ================
 
-The signed-off setup slack of 11.4 ps at SS is on ``mnt_cmd_valid`` into the
-engine's command register, and the hold slack of 7.8 ps at FF on a write data
-register into an SRAM's ``wd_in``. At TT the slacks are 101.0 ps of setup and
-17.8 ps of hold. In ``shift`` the setup slack is 4,355.6 ps at SS and hold is
-as in ``func`` (signoff-4).
+The signed-off setup slack of 54.1 ps at SS is on the stash candidate's
+bounds check of lane 2, whose 49-bit compare fills its cycle. The hold slack
+of 9.2 ps at FF is on ``mnt_cmd_data`` into its landing register: the input's
+minimum delay of 0 counts from the mean arrival, and the landing registers
+sit a little after it. At TT the slacks are 172.3 ps of setup and 14.4 ps of
+hold. In ``shift`` the setup slack is 4,724.8 ps at SS and hold is as in
+``func`` (signoff-6).
 
 Protocol model
 --------------
