@@ -11,8 +11,8 @@ behaviour is in the interface page (Kloof-KVP interface), and the block's
 construction in the specification.
 
 Layout figures on this page name the run that made them. Those of the
-delivered five-lane block come from run signoff-5 and its layout, the
-signoff-5 layout.
+delivered five-lane block come from run signoff-6 and its layout, which the
+release run release-1 rebuilt from a clean checkout to the same DEF.
 
 Hand-off views
 --------------
@@ -89,11 +89,11 @@ Outline and keep-out
 --------------------
 
 The die is a rectangle 1.2 times as wide as it is tall, and the abstract's
-size equals it. The size of the signoff-5 layout is the one in its floorplan
-log and its run record.
+size equals it: 245.646 x 204.930 um (50,340.2 um2, signoff-6).
 
 The north-east corner, 20% of the width by 25% of the height, rounded down to
-the site and row grid, is kept free on every layer from M1 to M7 for the
+the site and row grid (x 196.506 to 245.646 um, y 153.630 to 204.930 um), is
+kept free on every layer from M1 to M7 for the
 chip's process-monitor cluster. The block has no cells, wires, grid or pins
 there, and the abstract has no obstruction there, so the chip can place and
 route inside it on any layer. Everywhere else the abstract blocks M1 to M7
@@ -105,7 +105,7 @@ Pins
 Signal pins lie on the west, east and south edges, on the layers of their
 edge, alternating between the two and spread evenly over their span. The
 north edge has none. The abstract gives each pin's exact shape and place, and
-the signoff-5 layout's spans stand in its floorplan log.
+the spans below are those of the signoff-6 layout.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +146,11 @@ From west to east:
 * ``ring_rst_n`` and ``ring_clk``, alone on M5, 1 um either side of the
   centre of the strip east of the south tier.
 
+In the signoff-6 layout the west pins span y 0.54 to 204.39 um, the east pins
+y 86.56 to 153.63 um, the maintenance and ring pins x 154.57 to 238.45 um,
+and ``scan_en``, ``rst_n``, ``clk``, ``ring_rst_n`` and ``ring_clk`` stand at
+x 49.72, 91.66, 133.60, 240.78 and 242.78 um.
+
 The clock, reset and ``scan_en`` pins stand alone so that the root buffer or
 the first synchronizer stage sits beside the pin. Every maintenance and ring
 input drives one register where it lands, and every output comes straight from
@@ -166,13 +171,14 @@ the midpoint of each VDD and VSS pair falls on the die's centre line or 20 um
 off it, and in y the rows fall on the centre line or 20 um off it, whichever
 leaves the outermost points nearer the edges. Every point lands on the centre
 line of an M7 strap of its own rail. Points in the keep-out are dropped, since
-it has no straps. The origin and the number of points of each rail in the
-signoff-5 layout are printed by the grid stage of its floorplan log, and the
-sign-off configuration lists the same points as its supply sources.
+it has no straps. In the signoff-6 layout VDD is fed at (37.823 + 40i, 2.465 + 40j) um and VSS
+at (7.823 + 40i, 2.465 + 40j) um, 32 VDD and 34 VSS points inside the die and
+outside the keep-out. The grid stage prints every point, and the sign-off
+configuration lists the same points as its supply sources.
 
 Static IR drop is held within 3% of the supply on each rail inside the block,
-with each SRAM at 3.5 mW, and the drop of the signoff-5 layout is in the
-specification (Power grid). The chip's own drop up to the feed points comes on
+with each SRAM at 3.5 mW. The signoff-6 layout drops 2.46% on VDD and 2.49% on
+VSS at the workload's power (specification, Power grid). The chip's own drop up to the feed points comes on
 top. The SRAM power rests on the typical-only view and is an estimate.
 
 Clocks and resets
@@ -262,9 +268,56 @@ The resets have no budget. Each is held within one period of its own clock up
 to its synchronizer, without a hold check. Bit 3 of every lane's status
 (``lane_rsp_data[32k+3]``) is always 0, because no status code above 5 is
 returned (interface page, Lookup status). Synthesis ties it low, so the
-Liberty views have no timing arc for it. The worst port slacks of the
-signoff-5 layout, by port group, stand in the report of ``make check-views``
-on it.
+Liberty views have no timing arc for it.
+
+The worst port slack of each group in ``func``, from ``make check-views`` on
+the signoff-6 layout, is below in ps. The views gave the same figures (a
+largest difference of 0.000 ps), within the check's tolerance of 1 ps, which covers the reference
+register that each session picks afresh. Both sessions use the flow's
+extraction. Sign-off extracts the layout again, and where its worst paths are
+port paths it read hold of 9.2 ps at FF and 16.6 ps at SS, and setup of
+212.8 ps at FF, on ``mnt_cmd_data`` into the landing registers (10.8, 24.0
+and 207.5 ps below), so the two extractions put port slacks up to 7.4 ps
+apart (signoff-6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - lane requests, in
+     - 78.1
+     - 40.3
+     - 225.3
+     - 18.1
+   * - lane slot open and responses, out
+     - 111.9
+     - 91.3
+     - 240.5
+     - 45.5
+   * - maintenance, in
+     - 93.4
+     - 24.0
+     - 207.5
+     - 10.8
+   * - maintenance, out
+     - 94.1
+     - 155.1
+     - 208.8
+     - 89.7
+   * - ring, in
+     - 1,771.2
+     - 44.0
+     - 1,870.0
+     - 15.6
+   * - ring, out
+     - 1,745.0
+     - 99.5
+     - 1,840.4
+     - 58.1
 
 Scan
 ----
@@ -272,8 +325,8 @@ Scan
 The block has 16 scan chains, each inside one clock domain. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` serves all of them and is
 timed against both clocks. ASAP7's scan flops have only an inverted output,
-so a chain may invert its data, and the chain lengths of the signoff-5 layout
-stand in its stitching report.
+so a chain may invert its data. In the signoff-6 layout chains 0 to 14 hold
+935 to 939 flops each and chain 15 holds 1,642.
 
 .. list-table::
    :header-rows: 1
