@@ -185,17 +185,32 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 10,058 cells, 50,362 die
      - `First five-lane sign-off`_
+   * - signoff-6
+     - ECO, whole sign-off, recorded
+     - 5
+     - 47,207 synthesized, 60,202 placed
+     - 54.1 (sign-off)
+     - 0.0
+     - 9.2 ps
+     - 0 (routed)
+     - 0
+     - 9,989 cells, 50,340 die
+     - `Sign-off of the frozen five-lane RTL`_
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6ffe5ac, on the figures of run signoff-2: the
-bench passes on the RTL and on both netlists, coverage is 99.7% of lines and
-99.0% of branches, the mutants check catches every drawn mutant but one in
-the engine's control logic, and the layout meets timing in both modes. The
-utilization rule gives that netlist a die of 222.102 x 185.22 um
-(41,137.7 um2). Later RTL changes need a reason from a report, a review or a
-failing test.
+The four-lane RTL was frozen at commit 6ffe5ac, on the figures of run
+signoff-2, with a die of 222.102 x 185.22 um (41,137.7 um2) from the
+utilization rule.
+
+The five-lane RTL is frozen at commit ed4af61, on the figures of runs
+signoff-6 and release-1: the bench passes on the RTL and on both netlists,
+coverage is 99.7% of lines and 99.0% of branches, the mutants check catches
+30 of 30 drawn mutants and 19 of 20 in control logic, and the layout meets
+timing in both modes. The utilization rule gives that netlist a die of
+245.646 x 204.930 um (50,340.2 um2). Later RTL changes need a reason from a
+report, a review or a failing test.
 
 .. _First synthesis and lane count: synth-1.rst
 
@@ -216,3 +231,5 @@ failing test.
 .. _First five-lane routes: route-1.rst
 
 .. _First five-lane sign-off: signoff-5.rst
+
+.. _Sign-off of the frozen five-lane RTL: signoff-6.rst
