@@ -116,6 +116,16 @@ With five lanes each open for 15 cycles of 16, the block checks
 5 x 15/16 = 4.6875 keys per cycle, or 4,687.5 per 1,000 cycles, against the
 4 x 15/16 that the NIC needs.
 
+Because the engine works only in the slot, a lookup's timing and answer do
+not depend on maintenance traffic for other keys. The bench run
+``test=timing`` shows it: one request trace of 4,800 cycles, the same on all
+five lanes, runs once without and once with maintenance traffic (20 inserts,
+10 invalidates, 5 bad opcodes, 13 stash placements, 58 kicks, 8 drains and 47
+refused seed commits), and all 20,565 responses of each pass come in the same
+cycle with the same data (sign-off's bench check, run signoff-6). Sign-off's
+gate-level check runs the same bench on the synthesized and the routed
+netlist.
+
 Lane pipeline
 -------------
 
