@@ -18,6 +18,8 @@ Hand-off views
 --------------
 
 Every view is built by make from the committed scripts, in ``build/views``.
+The views of release 1.0 are those that run release-1 built from a clean
+checkout of its commit.
 The timing views and the abstract come from the same routed layout, the
 database after the timing ECO.
 
