@@ -6,6 +6,8 @@ import math
 import re
 import sys
 
+from check_report import Report
+
 TOP_METAL = 7
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5", "M7"}}
 SUPPLY_LAYER = "M7"
@@ -180,19 +182,6 @@ def pin_edge(rects, die):
         if abs(rect[3] - die[3]) < EPSILON:
             edges.add("north")
     return edges
-
-
-class Report:
-    def __init__(self):
-        self.failures = 0
-
-    def item(self, name, problems, summary):
-        if problems:
-            self.failures += 1
-            shown = "; ".join(problems[:4]) + (f"; and {len(problems) - 4} more" if len(problems) > 4 else "")
-            print(f"FAIL {name}: {shown}")
-        else:
-            print(f"ok   {name}: {summary}")
 
 
 def main():

@@ -6,25 +6,14 @@ import gzip
 import re
 import sys
 
+from check_report import Report
+
 SDC_COMMANDS = {
     "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_timing_derate", "set_case_analysis",
     "set_driving_cell", "set_load", "set_input_delay", "set_output_delay", "set_max_delay", "set_min_delay",
     "set_false_path", "set_multicycle_path", "set_clock_groups", "set_disable_timing", "set_propagated_clock",
     "set_max_transition", "set_max_fanout", "set_max_capacitance", "set_clock_latency", "set_input_transition",
 }
-
-
-class Report:
-    def __init__(self):
-        self.failures = 0
-
-    def item(self, name, problems, summary):
-        if problems:
-            self.failures += 1
-            shown = "; ".join(problems[:4]) + (f"; and {len(problems) - 4} more" if len(problems) > 4 else "")
-            print(f"FAIL {name}: {shown}")
-        else:
-            print(f"ok   {name}: {summary}")
 
 
 def open_text(path):
