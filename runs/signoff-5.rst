@@ -7,6 +7,13 @@ the request gate's enable on ``lane_slot_open``. It took 23 minutes, most of
 it in the constraint audit of the two modes at SS, and ended SIGNOFF PASS
 with 28 checks passed and 6 not applicable. It renewed runs/signoff.csv.
 
+.. image:: signoff-5.png
+   :alt: Routed five-lane layout of run signoff-5 with the clock nets drawn
+   :width: 480
+
+The picture was drawn afterwards from a rebuild of commit 2f24bb3, whose DEF
+matched the judged one byte for byte.
+
 .. code-block:: text
 
    PASS  slack        setup/func/SS  0.054599 ns, mnt_cmd_data[133] to cmd_landed_data[133]$_DFF_P_/D
