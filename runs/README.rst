@@ -196,6 +196,17 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 9,989 cells, 50,340 die
      - `Sign-off of the frozen five-lane RTL`_
+   * - hold-1
+     - ECO, hold cells by class
+     - 5
+     - 61,296 placed (SRAM clock trial)
+     - +23.6 (flow, trial)
+     - 0.0
+     - +13.2 ps at FF (flow, trial)
+     - not reported
+     - 0
+     - 7,043 hold cells (trial)
+     - `Hold cells by class`_
 
 RTL freeze
 ----------
@@ -233,3 +244,5 @@ report, a review or a failing test.
 .. _First five-lane sign-off: signoff-5.rst
 
 .. _Sign-off of the frozen five-lane RTL: signoff-6.rst
+
+.. _Hold cells by class: hold-1.rst
