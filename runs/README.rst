@@ -207,6 +207,17 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 7,043 hold cells (trial)
      - `Hold cells by class`_
+   * - release-1
+     - make signoff from a clean clone, release bars
+     - 5
+     - 47,207 synthesized, 60,202 placed
+     - 54.1 (sign-off)
+     - 0.0
+     - 9.2 ps
+     - 0 (routed)
+     - 0
+     - 9,989 cells, 50,340 die
+     - `Release 1.0`_
 
 RTL freeze
 ----------
@@ -246,3 +257,5 @@ report, a review or a failing test.
 .. _Sign-off of the frozen five-lane RTL: signoff-6.rst
 
 .. _Hold cells by class: hold-1.rst
+
+.. _Release 1.0: release-1.rst
