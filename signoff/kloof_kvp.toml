@@ -52,74 +52,74 @@ workload = "test=workload"
 # The chip's M7 feed points that the grid stage prints, 40 um apart, VSS
 # 10 um east of VDD, without the points in the north-east keep-out
 sources.VDD = [
-  ["M7", 37.850, 2.465],
-  ["M7", 37.850, 42.465],
-  ["M7", 37.850, 82.465],
-  ["M7", 37.850, 122.465],
-  ["M7", 37.850, 162.465],
-  ["M7", 37.850, 202.465],
-  ["M7", 77.850, 2.465],
-  ["M7", 77.850, 42.465],
-  ["M7", 77.850, 82.465],
-  ["M7", 77.850, 122.465],
-  ["M7", 77.850, 162.465],
-  ["M7", 77.850, 202.465],
-  ["M7", 117.850, 2.465],
-  ["M7", 117.850, 42.465],
-  ["M7", 117.850, 82.465],
-  ["M7", 117.850, 122.465],
-  ["M7", 117.850, 162.465],
-  ["M7", 117.850, 202.465],
-  ["M7", 157.850, 2.465],
-  ["M7", 157.850, 42.465],
-  ["M7", 157.850, 82.465],
-  ["M7", 157.850, 122.465],
-  ["M7", 157.850, 162.465],
-  ["M7", 157.850, 202.465],
-  ["M7", 197.850, 2.465],
-  ["M7", 197.850, 42.465],
-  ["M7", 197.850, 82.465],
-  ["M7", 197.850, 122.465],
-  ["M7", 237.850, 2.465],
-  ["M7", 237.850, 42.465],
-  ["M7", 237.850, 82.465],
-  ["M7", 237.850, 122.465],
+  ["M7", 37.823, 2.465],
+  ["M7", 37.823, 42.465],
+  ["M7", 37.823, 82.465],
+  ["M7", 37.823, 122.465],
+  ["M7", 37.823, 162.465],
+  ["M7", 37.823, 202.465],
+  ["M7", 77.823, 2.465],
+  ["M7", 77.823, 42.465],
+  ["M7", 77.823, 82.465],
+  ["M7", 77.823, 122.465],
+  ["M7", 77.823, 162.465],
+  ["M7", 77.823, 202.465],
+  ["M7", 117.823, 2.465],
+  ["M7", 117.823, 42.465],
+  ["M7", 117.823, 82.465],
+  ["M7", 117.823, 122.465],
+  ["M7", 117.823, 162.465],
+  ["M7", 117.823, 202.465],
+  ["M7", 157.823, 2.465],
+  ["M7", 157.823, 42.465],
+  ["M7", 157.823, 82.465],
+  ["M7", 157.823, 122.465],
+  ["M7", 157.823, 162.465],
+  ["M7", 157.823, 202.465],
+  ["M7", 197.823, 2.465],
+  ["M7", 197.823, 42.465],
+  ["M7", 197.823, 82.465],
+  ["M7", 197.823, 122.465],
+  ["M7", 237.823, 2.465],
+  ["M7", 237.823, 42.465],
+  ["M7", 237.823, 82.465],
+  ["M7", 237.823, 122.465],
 ]
 sources.VSS = [
-  ["M7", 7.850, 2.465],
-  ["M7", 7.850, 42.465],
-  ["M7", 7.850, 82.465],
-  ["M7", 7.850, 122.465],
-  ["M7", 7.850, 162.465],
-  ["M7", 7.850, 202.465],
-  ["M7", 47.850, 2.465],
-  ["M7", 47.850, 42.465],
-  ["M7", 47.850, 82.465],
-  ["M7", 47.850, 122.465],
-  ["M7", 47.850, 162.465],
-  ["M7", 47.850, 202.465],
-  ["M7", 87.850, 2.465],
-  ["M7", 87.850, 42.465],
-  ["M7", 87.850, 82.465],
-  ["M7", 87.850, 122.465],
-  ["M7", 87.850, 162.465],
-  ["M7", 87.850, 202.465],
-  ["M7", 127.850, 2.465],
-  ["M7", 127.850, 42.465],
-  ["M7", 127.850, 82.465],
-  ["M7", 127.850, 122.465],
-  ["M7", 127.850, 162.465],
-  ["M7", 127.850, 202.465],
-  ["M7", 167.850, 2.465],
-  ["M7", 167.850, 42.465],
-  ["M7", 167.850, 82.465],
-  ["M7", 167.850, 122.465],
-  ["M7", 167.850, 162.465],
-  ["M7", 167.850, 202.465],
-  ["M7", 207.850, 2.465],
-  ["M7", 207.850, 42.465],
-  ["M7", 207.850, 82.465],
-  ["M7", 207.850, 122.465],
+  ["M7", 7.823, 2.465],
+  ["M7", 7.823, 42.465],
+  ["M7", 7.823, 82.465],
+  ["M7", 7.823, 122.465],
+  ["M7", 7.823, 162.465],
+  ["M7", 7.823, 202.465],
+  ["M7", 47.823, 2.465],
+  ["M7", 47.823, 42.465],
+  ["M7", 47.823, 82.465],
+  ["M7", 47.823, 122.465],
+  ["M7", 47.823, 162.465],
+  ["M7", 47.823, 202.465],
+  ["M7", 87.823, 2.465],
+  ["M7", 87.823, 42.465],
+  ["M7", 87.823, 82.465],
+  ["M7", 87.823, 122.465],
+  ["M7", 87.823, 162.465],
+  ["M7", 87.823, 202.465],
+  ["M7", 127.823, 2.465],
+  ["M7", 127.823, 42.465],
+  ["M7", 127.823, 82.465],
+  ["M7", 127.823, 122.465],
+  ["M7", 127.823, 162.465],
+  ["M7", 127.823, 202.465],
+  ["M7", 167.823, 2.465],
+  ["M7", 167.823, 42.465],
+  ["M7", 167.823, 82.465],
+  ["M7", 167.823, 122.465],
+  ["M7", 167.823, 162.465],
+  ["M7", 167.823, 202.465],
+  ["M7", 207.823, 2.465],
+  ["M7", 207.823, 42.465],
+  ["M7", 207.823, 82.465],
+  ["M7", 207.823, 122.465],
 ]
 
 # Status codes stop at 5, so bit 3 of every lane's status is tied low
