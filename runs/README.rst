@@ -218,6 +218,17 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 9,989 cells, 50,340 die
      - `Release 1.0`_
+   * - release-2
+     - make signoff from a clean clone, release bars
+     - 5
+     - 47,207 synthesized, 60,202 placed
+     - 54.1 (sign-off)
+     - 0.0
+     - 9.2 ps
+     - 0 (routed)
+     - 0
+     - 9,989 cells, 50,340 die
+     - `Release 1.0, final run`_
 
 RTL freeze
 ----------
@@ -227,7 +238,7 @@ signoff-2, with a die of 222.102 x 185.22 um (41,137.7 um2) from the
 utilization rule.
 
 The five-lane RTL is frozen at commit ed4af61, on the figures of runs
-signoff-6 and release-1: the bench passes on the RTL and on both netlists,
+signoff-6, release-1 and release-2: the bench passes on the RTL and on both netlists,
 coverage is 99.7% of lines and 99.0% of branches, the mutants check catches
 30 of 30 drawn mutants and 19 of 20 in control logic, and the layout meets
 timing in both modes. The utilization rule gives that netlist a die of
@@ -259,3 +270,5 @@ report, a review or a failing test.
 .. _Hold cells by class: hold-1.rst
 
 .. _Release 1.0: release-1.rst
+
+.. _Release 1.0, final run: release-2.rst
