@@ -12,13 +12,14 @@ construction in the specification.
 
 Layout figures on this page name the run that made them. Those of the
 delivered five-lane block come from run signoff-6 and its layout, which the
-release run release-1 rebuilt from a clean checkout to the same DEF.
+release runs release-1 and release-2 rebuilt from clean checkouts to the same
+DEF.
 
 Hand-off views
 --------------
 
 Every view is built by make from the committed scripts, in ``build/views``.
-The views of release 1.0 are those that run release-1 built from a clean
+The views of release 1.0 are those that run release-2 built from a clean
 checkout of its commit.
 The timing views and the abstract come from the same routed layout, the
 database after the timing ECO.
