@@ -62,17 +62,20 @@ synth-early: $(SYNTH_NETLIST)
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early
 
 # Sign-off
-# The layout is built from the committed files through the ECO, the GDS and
-# the views, then the project's own checks and the sign-off command run. Both
-# run even when the other fails, and either failure fails the target.
+# Release 1.0 is built from the committed files through the timing ECO, the
+# GDS and the views, and release 1.1 from it through the zero-length ECO. The
+# project's own checks and the sign-off command then run on both. Every step
+# runs even when another fails, and any failure fails the target.
 # SIGNOFF_ARGS adds --record, --release or -j.
 SIGNOFF_ARGS ?= -j 8
 
 .PHONY: signoff
-signoff: eco gds views
+signoff: eco gds views eco-gds eco-views
 	@status=0; \
 	$(MAKE) --no-print-directory checks test-checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-test-checks || status=1; \
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_TOOL) run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # Protocol models, run outside CI
