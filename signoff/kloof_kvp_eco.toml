@@ -150,3 +150,50 @@ reason = "four-phase handshake request and acknowledge, each through a two-flop 
 scheme = "qualified"
 from = ["u_commit_xing.hold", "u_commit_xing.answer", "u_snap_xing.hold"]
 reason = "held handshake data, copied when the request rises and read only after the synchronized request or acknowledge is seen"
+
+# Release 1.0's routed layout is the start. Its pins, outline and every
+# placed cell stay. The clock tree keeps its cells and places and gains the
+# ten registers of the patch as sinks on its existing leaves.
+[frozen]
+start = "build/pnr/6_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "g_rep[0].u_lane.zero_length4$_DFF_P_",
+  "g_rep[0].u_lane.zero_length5$_DFF_P_",
+  "g_rep[1].u_lane.zero_length4$_DFF_P_",
+  "g_rep[1].u_lane.zero_length5$_DFF_P_",
+  "g_rep[2].u_lane.zero_length4$_DFF_P_",
+  "g_rep[2].u_lane.zero_length5$_DFF_P_",
+  "g_rep[3].u_lane.zero_length4$_DFF_P_",
+  "g_rep[3].u_lane.zero_length5$_DFF_P_",
+  "g_rep[4].u_lane.zero_length4$_DFF_P_",
+  "g_rep[4].u_lane.zero_length5$_DFF_P_",
+]
+reason = "the patch adds zero_length4 and zero_length5 to each lane, and each is a new sink of an existing clock leaf"
+
+# Frozen figures, from the patch
+# The patched netlist needs 80 new cells (10 registers, 45 AND gates, 10
+# inverters and 15 OR gates). Repair may add at most one buffer for each new
+# register. No standing cell may go, move or change size. The patch touches
+# about 300 nets (80 new ones, 160 length bits that gain a load, 15 bounds
+# results, and the clock leaves, scan enables and scan links of the new
+# registers), and the router may move half as many neighbours again.
+[[goal]]
+figure = "cells_added"
+max = 90
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 450
