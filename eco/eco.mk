@@ -23,7 +23,7 @@ $(ECO_SOURCE_STAMP): STAMP_SETTINGS = patches=$(ECO_PATCHES)
 $(ECO_SRC)/design.json $(ECO_RTL_FILES) &: $(ECO_SOURCE_STAMP)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	tar -cf - $(ECO_SOURCE_FILES) design.json | tar -xf - -C $(ECO_SRC)
+	tar -cf - $(ECO_SOURCE_FILES) design.json | tar -xmf - -C $(ECO_SRC)
 	for file in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$file || exit 1; done
 	sed -i -e 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#' -e 's#"tb"#"$(ECO_SRC)/tb"#' $(ECO_SRC)/design.json
 
