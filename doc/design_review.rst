@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work, against the requirements alone,
 once more later from the requirements and the plan, and a third time when the
-floorplan was redrawn for five lanes. Each row is a fault
+floorplan was redrawn for five lanes. The last table lists the cases of the
+release 1.1 change to the bounds check. Each row of the first three is a fault
 that was shown with a concrete case, the fix that the plan or the
 specification now carries, and the test or run that covers it. Severity is
 serious where the block would return a wrong answer, hang or fail sign-off,
@@ -130,8 +131,9 @@ and minor otherwise.
        is marked stuck until a successful invalidate. An insert with both
        buckets full and no free stash entry first drains every resident that
        is not stuck, and is refused only when all are.
-     - Protocol model. Bench run ``test=stuck``. Bench run ``test=model``,
-       cases ``invalidate_clears_stuck`` and ``drain_before_full``.
+     - Protocol model. Bench run ``test=stuck`` (in release 1.1 it runs
+       inside ``test=stash``). Bench run ``test=model``, cases
+       ``invalidate_clears_stuck`` and ``drain_before_full``.
    * - SR-2
      - Ring frames had no boundary, so a ring reset between a header and its
        data word left the node one word out, and the next header could be
@@ -201,3 +203,57 @@ and minor otherwise.
        with the landing register, and both protocol models (``make model``).
        Synthesis of the five-lane RTL: -200.7 ps before the change, +21.4 ps
        after it (run synth-2).
+
+Release 1.1 cases
+-----------------
+
+Release 1.1 lets a request of zero length pass the bounds check wherever its
+address lies (specification, Zero-length requests). Each case below is a
+directed case of the bench run ``test=zero_length``, on all five lanes, and
+the random lookups of every run carry zero-length requests as well. Sign-off
+ran the bench on the patched RTL (bench check) and on the synthesized and the
+ECO layout's netlists (gatesim check) in run release-3. The same run fails on
+release 1.0's RTL at its first case.
+
+.. list-table:: Release 1.1 cases
+   :header-rows: 1
+   :widths: 6 44 20 30
+
+   * - ID
+     - Case
+     - Status
+     - Covered by
+   * - ZL-1
+     - Zero length with the address one byte below the region's start, and at
+       address 0
+     - 0 (was 5)
+     - ``test=zero_length``, run release-3
+   * - ZL-2
+     - Zero length one byte beyond the region's end, and at the top address
+     - 0 (was 5)
+     - ``test=zero_length``, run release-3
+   * - ZL-3
+     - Zero length exactly at the region's end (address = start + length)
+     - 0 (unchanged)
+     - ``test=zero_length``, run release-3
+   * - ZL-4
+     - Zero length below the start, beyond the end and at the end of an entry
+       that lives in the stash after reaching the kick bound, and of entries
+       in way 0 and way 1 on the same bucket pair
+     - 0 (was 5 outside the region)
+     - ``test=zero_length``, run release-3
+   * - ZL-5
+     - Zero length outside the region with no entry, a wrong generation, a
+       wrong domain and missing rights, in both ways and in the stash
+     - 1, 2, 3, 4 (unchanged)
+     - ``test=zero_length``, run release-3
+   * - ZL-6
+     - Length 1 at the region's end, and length 1 one byte below the start
+     - 5 (unchanged)
+     - ``test=zero_length`` and ``test=table``, run release-3
+   * - ZL-7
+     - Zero-length lookups of an entry, below its start, in every open cycle
+       of the frame in which the entry is invalidated, for a stash resident
+       and for a key in a way
+     - 0 when accepted before the completion cycle, 1 from it on
+     - ``test=zero_length``, run release-3

@@ -213,14 +213,16 @@ these that applies:
      - the requested access has a bit that the entry's rights lack
    * - 5
      - out of bounds
-     - address < start, or address + length > start + length of the entry,
-       both sums in 49 bits
+     - the length is not zero, and address < start or address + length >
+       start + length of the entry, both sums in 49 bits
    * - 0
      - success
      - none of the above
 
-A zero-length request at the region's end passes (address = start + length).
-Codes 6 to 15 are never returned.
+A request of zero length is judged on index, generation, domain and rights
+alone, so it passes the bounds check wherever its address lies (release 1.1;
+release 1.0 gave it code 5 below the start and beyond the end). Codes 6 to 15
+are never returned.
 
 Table entries
 -------------

@@ -143,8 +143,8 @@ cycle n+k.
      - request register, valid
      - port to register
    * - n+1
-     - bank and address of both ways, request end, request fields
-     - H3 hash of the index for both ways; address + length in 49 bits
+     - bank and address of both ways, request fields
+     - H3 hash of the index for both ways
    * - n+2
      - way address register in each pair channel; stash search index
      - transport to the channel
@@ -152,15 +152,19 @@ cycle n+k.
      - SRAM captures the address; stash unit registers this lane's stash match
      - SRAM and stash read: both at this one edge, in every lane (DR-4)
    * - n+4
-     - way register (bank select mux of the two banks' read data)
-     - SRAM clock to output, bank mux
+     - way register (bank select mux of the two banks' read data); request
+       end; zero-length mark
+     - SRAM clock to output, bank mux; address + length in 49 bits, in the
+       band; length = 0
    * - n+5
-     - first check stage of way 0, way 1 and stash candidates
+     - first check stage of way 0, way 1 and stash candidates; copies of the
+       request end and the zero-length mark
      - index, generation and domain compares; rights; address >= start;
        region end = start + length
    * - n+6
      - second check stage
-     - request end <= region end
+     - bounds pass: zero length, or address >= start and request end <= region
+       end
    * - n+7
      - merged status and tag
      - pick the matching candidate, status by priority
@@ -173,6 +177,45 @@ cycle n+k.
 
 So ``lane_rsp_valid`` rises in cycle n+10 (L = 10). The two transport stages
 carry the status across the band to the east edge.
+
+Zero-length requests (release 1.1)
+----------------------------------
+
+A request of zero length touches no byte of its region, so integration asked
+that its address pass the bounds check wherever it lies. Release 1.0 gave such
+a request code 5 when its address lay below the region's start or beyond its
+end. Release 1.1 judges it on index, generation, domain and rights alone, and
+judges every other request as before. Latency, slots, throughput and the
+response-timing isolation do not change, since no stage is added.
+
+Release 1.0 was signed off and handed over, so the change came as an ECO on its
+routed layout. The release 1.0 RTL and flow stay as they are and still rebuild
+its database. A patch in ``eco/`` gives each lane two registers,
+``zero_length4`` (length = 0, loaded at n+4 beside the request end) and
+``zero_length5`` (its copy at n+5), and lets each check unit's bounds register
+load 1 when ``zero_length5`` is set. Make applies the patch and the bench's
+patch to a copy of the sources, synthesizes the copy with release 1.0's script
+and settings, and runs the ECO stage on release 1.0's final routed database.
+
+The ECO stage adds the patched netlist's function cell by cell, because no tool
+here derives a patch from two netlists. Each lane gets an AND tree over the QN
+outputs of its 32 length bits (four AND4 and four AND5 gates and a final AND4,
+the shape that synthesis of the patched RTL gives), the two registers with an
+inverter each, and an OR gate in front of each of its three bounds registers.
+That is 80 cells. Each cell takes the place of filler cells in the free sites
+nearest its loads, and no standing cell moves. The new registers are scan flops
+on an existing chain, each joined into the link between two flops of the
+nearest ungated clock leaf and clocked by that leaf. Repair with every standing
+cell held then buffers the new nets that break a slew limit (seven buffers in
+run eco-1), only the touched nets are routed again, and the stage stops if a
+changed endpoint misses the flow's ECO margins.
+
+The bounds compare is the block's slowest path, and the OR gate sits at its
+end. It costs about 20 ps of setup slack at SS, although it is an SLVT cell
+(run eco-1). The layout has no spare cells, so the ECO needs new base-layer
+cells and a new set of masks. A metal-only version would have needed, in each
+lane's band, spare registers with scan and a clock leaf and about a dozen
+spare AND and OR gates near the length bits and the checks.
 
 Table update timing
 -------------------
