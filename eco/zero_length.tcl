@@ -377,18 +377,22 @@ foreach flop $new_registers {
 }
 
 # Repair of the changed nets
-# Every standing cell is held, so repair can only buffer the new and changed
-# nets that break a slew, load or fanout limit. Its buffers go into fill
-# like the cells above.
+# Every standing cell and every net that the change leaves alone is held, so
+# repair can only buffer the new and changed nets that break a slew, load or
+# fanout limit. Its buffers go into fill like the cells above.
 set standing {}
 foreach inst [$block getInsts] {
   dict set standing [$inst getName] 1
 }
+set changed_nets [lsort -unique $::touched_nets]
 set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
 unset_dont_touch [get_cells [lmap inst $::added_cells {$inst getName}]]
+unset_dont_touch [get_nets $changed_nets]
 estimate_parasitics -placement
 repair_design_with_scan_enable
 unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
 set repair_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $standing [$inst getName]]} {
@@ -404,6 +408,21 @@ foreach inst [$block getInsts] {
 }
 foreach inst $repair_cells {
   place_in_fill $inst [inst_centre $inst]
+}
+
+# A repair buffer splits one of the changed nets, so its input must lie on one
+set changed [dict create {*}[concat {*}[lmap name $changed_nets {list $name 1}]]]
+foreach inst $repair_cells {
+  set on_changed 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $changed [$net getName]]} {
+      set on_changed 1
+    }
+  }
+  if {!$on_changed} {
+    error "zero_length: repair buffer [$inst getName] sits on a net that the change leaves alone"
+  }
 }
 puts "zero_length: repair added [llength $repair_cells] buffers"
 

@@ -18,16 +18,16 @@ kloof_kvp,wire_length_um,686457
 kloof_kvp_eco,bench_checks_per_kcycle,4687.5
 kloof_kvp_eco,bench_cycles,8000
 kloof_kvp_eco,bench_latency_cycles,10
-kloof_kvp_eco,cell_area_um2,9999.66
+kloof_kvp_eco,cell_area_um2,9999.23
 kloof_kvp_eco,core_area_um2,49854.8
 kloof_kvp_eco,die_area_um2,50340.2
 kloof_kvp_eco,excepted_endpoints,4476
 kloof_kvp_eco,exceptions,20
-kloof_kvp_eco,hold_slack_ns,0.00931
+kloof_kvp_eco,hold_slack_ns,0.008808
 kloof_kvp_eco,max_delays_ns,14.7407
 kloof_kvp_eco,period_ns,0.7407
-kloof_kvp_eco,power_mw,193.193
-kloof_kvp_eco,setup_slack_ns,0.033887
+kloof_kvp_eco,power_mw,193.189
+kloof_kvp_eco,setup_slack_ns,0.034613
 kloof_kvp_eco,synth_cells,47263
 kloof_kvp_eco,timed_endpoints,68938
-kloof_kvp_eco,wire_length_um,688030
+kloof_kvp_eco,wire_length_um,688024
