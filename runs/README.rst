@@ -229,6 +229,50 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 9,989 cells, 50,340 die
      - `Release 1.0, final run`_
+   * - eco-1
+     - zero-length ECO stage on release 1.0's routed database
+     - 5
+     - 47,283 synthesized (patched RTL), 60,283 placed
+     - +19.6 (flow)
+     - 0.0
+     - +10.8 ps at FF (flow)
+     - 0 (routed)
+     - 0
+     - 81 cells added, 50,340 die
+     - `Zero-length ECO stage`_
+   * - signoff-7
+     - release 1.1, whole sign-off, recorded
+     - 5
+     - 47,263 synthesized, 60,283 placed
+     - 34.6 (sign-off)
+     - 0.0
+     - 8.8 ps
+     - 0 (routed)
+     - 0
+     - 9,999 cells, 50,340 die
+     - `Sign-off of release 1.1`_
+   * - release-3
+     - make signoff from a clean clone, release bars, releases 1.0 and 1.1
+     - 5
+     - 47,263 synthesized, 60,283 placed (release 1.1)
+     - 34.6 (sign-off)
+     - 0.0
+     - 8.8 ps
+     - 0 (routed)
+     - 0
+     - 9,999 cells, 50,340 die
+     - `Release 1.1`_
+   * - drc-1
+     - four further DRC draws on the release 1.1 layout
+     - 5
+     - 60,283 placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 249 windows of 525 judged
+     - `DRC draws of release 1.1`_
 
 RTL freeze
 ----------
@@ -243,7 +287,8 @@ coverage is 99.7% of lines and 99.0% of branches, the mutants check catches
 30 of 30 drawn mutants and 19 of 20 in control logic, and the layout meets
 timing in both modes. The utilization rule gives that netlist a die of
 245.646 x 204.930 um (50,340.2 um2). Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test. Release 1.1 leaves rtl/ as frozen and
+changes a copy by the patch in eco/ (runs eco-1, signoff-7 and release-3).
 
 .. _First synthesis and lane count: synth-1.rst
 
@@ -272,3 +317,11 @@ report, a review or a failing test.
 .. _Release 1.0: release-1.rst
 
 .. _Release 1.0, final run: release-2.rst
+
+.. _Zero-length ECO stage: eco-1.rst
+
+.. _Sign-off of release 1.1: signoff-7.rst
+
+.. _Release 1.1: release-3.rst
+
+.. _DRC draws of release 1.1: drc-1.rst
