@@ -10,19 +10,36 @@ about 6.3 billion a second at 1.35 GHz. The NIC needs 4 x 15/16. Port
 behaviour is in the interface page (Kloof-KVP interface), and the block's
 construction in the specification.
 
-Layout figures on this page name the run that made them. Those of the
-delivered five-lane block come from run signoff-6 and its layout, which the
-release runs release-1 and release-2 rebuilt from clean checkouts to the same
-DEF.
+Layout figures on this page name the run that made them. The delivered block
+is release 1.1, whose layout comes from run signoff-7 and which the release
+run release-3 rebuilt from a clean checkout to the same DEF. Release 1.0's
+figures come from run signoff-6, which release-1 and release-2 rebuilt.
+
+Release 1.1
+-----------
+
+Release 1.1 changes function only. A lookup of zero length now passes the
+bounds check wherever its address lies (interface page, Lookup status), and
+every other request is judged as before. The change is an ECO on release
+1.0's routed layout: the pins, the pin order, the outline, the keep-out, the
+power grid and feed points, the clock pins and every placed cell of release
+1.0 stay where they were, and the ports, port budgets, clocks, resets,
+latency and slot timing are unchanged. The ECO adds 81 cells in free sites and
+reroutes the nets it touches (signoff-7), so the netlist, the Liberty views,
+the SPEF and the GDS are new, and every release 1.0 view must be replaced by
+its release 1.1 copy. The abstract's size, pins and obstructions are the same.
+Ten new registers sit on existing scan chains, so eight of the 15 ``clk``
+chains are one to three flops longer.
 
 Hand-off views
 --------------
 
-Every view is built by make from the committed scripts, in ``build/views``.
-The views of release 1.0 are those that run release-2 built from a clean
-checkout of its commit.
-The timing views and the abstract come from the same routed layout, the
-database after the timing ECO.
+Every view is built by make from the committed scripts. Release 1.1's views
+are in ``build/eco/views``, from the database after the zero-length ECO, and
+are those that run release-3 built from a clean checkout. Release 1.0's views
+are still built in ``build/views``, from the database after the timing ECO
+(run release-2). ``make eco-gds`` and ``make eco-views`` build release 1.1's
+layout and views with the same rules as the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +109,7 @@ Outline and keep-out
 --------------------
 
 The die is a rectangle 1.2 times as wide as it is tall, and the abstract's
-size equals it: 245.646 x 204.930 um (50,340.2 um2, signoff-6).
+size equals it: 245.646 x 204.930 um (50,340.2 um2, signoff-6 and signoff-7).
 
 The north-east corner, 20% of the width by 25% of the height, rounded down to
 the site and row grid (x 196.506 to 245.646 um, y 153.630 to 204.930 um), is
@@ -108,7 +125,7 @@ Pins
 Signal pins lie on the west, east and south edges, on the layers of their
 edge, alternating between the two and spread evenly over their span. The
 north edge has none. The abstract gives each pin's exact shape and place, and
-the spans below are those of the signoff-6 layout.
+the spans below are those of the signoff-6 layout, which release 1.1 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +166,7 @@ From west to east:
 * ``ring_rst_n`` and ``ring_clk``, alone on M5, 1 um either side of the
   centre of the strip east of the south tier.
 
-In the signoff-6 layout the west pins span y 0.54 to 204.39 um, the east pins
+In the signoff-6 and signoff-7 layouts the west pins span y 0.54 to 204.39 um, the east pins
 y 86.56 to 153.63 um, the maintenance and ring pins x 154.57 to 238.45 um,
 and ``scan_en``, ``rst_n``, ``clk``, ``ring_rst_n`` and ``ring_clk`` stand at
 x 49.72, 91.66, 133.60, 240.78 and 242.78 um.
@@ -174,14 +191,14 @@ the midpoint of each VDD and VSS pair falls on the die's centre line or 20 um
 off it, and in y the rows fall on the centre line or 20 um off it, whichever
 leaves the outermost points nearer the edges. Every point lands on the centre
 line of an M7 strap of its own rail. Points in the keep-out are dropped, since
-it has no straps. In the signoff-6 layout VDD is fed at (37.823 + 40i, 2.465 + 40j) um and VSS
+it has no straps. In the signoff-6 layout, whose grid release 1.1 keeps, VDD is fed at (37.823 + 40i, 2.465 + 40j) um and VSS
 at (7.823 + 40i, 2.465 + 40j) um, 32 VDD and 34 VSS points inside the die and
 outside the keep-out. The grid stage prints every point, and the sign-off
 configuration lists the same points as its supply sources.
 
 Static IR drop is held within 3% of the supply on each rail inside the block,
-with each SRAM at 3.5 mW. The signoff-6 layout drops 2.46% on VDD and 2.49% on
-VSS at the workload's power (specification, Power grid). The chip's own drop up to the feed points comes on
+with each SRAM at 3.5 mW. The release 1.1 layout drops 2.46% on VDD and 2.49%
+on VSS at the workload's power (signoff-7, as release 1.0 in signoff-6) (specification, Power grid). The chip's own drop up to the feed points comes on
 top. The SRAM power rests on the typical-only view and is an estimate.
 
 Clocks and resets
@@ -274,14 +291,15 @@ returned (interface page, Lookup status). Synthesis ties it low, so the
 Liberty views have no timing arc for it.
 
 The worst port slack of each group in ``func``, from ``make check-views`` on
-the signoff-6 layout, is below in ps. The views gave the same figures (a
-largest difference of 0.000 ps), within the check's tolerance of 1 ps, which covers the reference
-register that each session picks afresh. Both sessions use the flow's
-extraction. Sign-off extracts the layout again, and where its worst paths are
-port paths it read hold of 9.2 ps at FF and 16.6 ps at SS, and setup of
-212.8 ps at FF, on ``mnt_cmd_data`` into the landing registers (10.8, 24.0
-and 207.5 ps below), so the two extractions put port slacks up to 7.4 ps
-apart (signoff-6).
+the release 1.1 layout (signoff-7), is below in ps. The views gave the same
+figures (a largest difference of 0.000 ps), within the check's tolerance of
+1 ps, which covers the reference register that each session picks afresh.
+Both sessions use the flow's extraction. Sign-off extracts the layout again,
+and where its worst paths are port paths it read hold of 8.8 ps at FF and
+17.0 ps at SS, and setup of 212.2 ps at FF, on ``mnt_cmd_data`` into the
+landing registers (10.8, 24.0 and 207.5 ps below), so the two extractions put
+port slacks up to 7.0 ps apart (signoff-7; 7.4 ps on release 1.0's layout in
+signoff-6). Every group is within 0.3 ps of release 1.0's figures.
 
 .. list-table::
    :header-rows: 1
@@ -293,11 +311,11 @@ apart (signoff-6).
      - Hold, FF
    * - lane requests, in
      - 78.1
-     - 40.3
+     - 40.2
      - 225.3
-     - 18.1
+     - 17.9
    * - lane slot open and responses, out
-     - 111.9
+     - 111.6
      - 91.3
      - 240.5
      - 45.5
@@ -328,8 +346,8 @@ Scan
 The block has 16 scan chains, each inside one clock domain. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` serves all of them and is
 timed against both clocks. ASAP7's scan flops have only an inverted output,
-so a chain may invert its data. In the signoff-6 layout chains 0 to 14 hold
-935 to 939 flops each and chain 15 holds 1,642.
+so a chain may invert its data. In the release 1.1 layout (signoff-7) chains
+0 to 14 hold 936 to 941 flops each and chain 15 holds 1,642.
 
 .. list-table::
    :header-rows: 1

@@ -205,17 +205,20 @@ inverter each, and an OR gate in front of each of its three bounds registers.
 That is 80 cells. Each cell takes the place of filler cells in the free sites
 nearest its loads, and no standing cell moves. The new registers are scan flops
 on an existing chain, each joined into the link between two flops of the
-nearest ungated clock leaf and clocked by that leaf. Repair with every standing
-cell held then buffers the new nets that break a slew limit (seven buffers in
-run eco-1), only the touched nets are routed again, and the stage stops if a
+nearest ungated clock leaf and clocked by that leaf. Repair, with every
+standing cell and every net that the change leaves alone held, then buffers
+the changed nets that break a slew limit (one buffer in run eco-1), only the
+touched nets are routed again, and the stage stops if a
 changed endpoint misses the flow's ECO margins.
 
 The bounds compare is the block's slowest path, and the OR gate sits at its
 end. It costs about 20 ps of setup slack at SS, although it is an SLVT cell
 (run eco-1). The layout has no spare cells, so the ECO needs new base-layer
-cells and a new set of masks. A metal-only version would have needed, in each
-lane's band, spare registers with scan and a clock leaf and about a dozen
-spare AND and OR gates near the length bits and the checks.
+cells and a new set of masks. A metal-only version would have needed spares
+placed before release 1.0's routing in each lane: two scan flops on a chain
+and a clock leaf, four AND4 gates, four AND5 gates and an AND4 (or an
+equivalent NAND and NOR tree) near the length bits, two inverters, and three
+OR gates beside the bounds registers.
 
 Table update timing
 -------------------
