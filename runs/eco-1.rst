@@ -17,7 +17,7 @@ Nets routed again                 283         283         296         284
 Setup at SS, whole block          +15.1 ps    +19.2 ps    +18.9 ps    +19.6 ps
 Setup at SS, changed endpoints    n/a         +19.2 ps    +18.9 ps    +19.6 ps
 Hold at FF, changed endpoints     n/a         +32.6 ps    +15.2 ps    +15.2 ps
-Slew, load or fanout faults       not counted 10          0           0
+Slew, load or fanout faults       n/a         10          0           0
 ================================  ==========  ==========  ==========  ==========
 
 Trial 1. Every lane's final AND4 and its ``zero_length4`` landed in the
