@@ -63,10 +63,10 @@
       "+test=table",
       "+test=commit",
       "+test=stash",
-      "+test=stuck",
       "+test=kick",
       "+test=ring",
-      "+test=model"
+      "+test=model",
+      "+test=zero_length"
     ],
     "timescale": "1ns/1ps"
   },

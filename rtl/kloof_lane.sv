@@ -124,6 +124,7 @@ module kloof_lane
   lookup_t            stage3;
   check_t             stage4;
   logic [END_W-1:0]   request_end4;
+  logic               zero_length4;
   logic [ENTRY_W-1:0] stash_candidate;
 
   always_ff @(posedge clk) begin
@@ -136,6 +137,7 @@ module kloof_lane
     stage4.access <= stage3.access;
     stage4.address <= stage3.address;
     request_end4 <= {1'b0, stage3.address} + END_W'(stage3.length);
+    zero_length4 <= (stage3.length == '0);
     stash_candidate <= search_entry;
   end
 
@@ -149,6 +151,7 @@ module kloof_lane
   logic [CANDIDATES-1:0] rights_ok;
   logic [CANDIDATES-1:0] bounds_ok;
   logic [END_W-1:0]      request_end5;
+  logic                  zero_length5;
 
   assign candidate[0] = way0_data;
   assign candidate[1] = way1_data;
@@ -174,15 +177,24 @@ module kloof_lane
 
   logic [TAG_W-1:0] tag5;
   logic [TAG_W-1:0] tag6;
+  logic             zero_length6;
 
   always_ff @(posedge clk) begin
     request_end5 <= request_end4;
+    zero_length5 <= zero_length4;
+    zero_length6 <= zero_length5;
     tag5 <= stage4.tag;
     tag6 <= tag5;
   end
 
   // n+7: merge, the first matching candidate decides
-  logic [CODE_W-1:0] code;
+  // A request of zero length passes the bounds check wherever its address
+  // lies. The rule joins here, after the bounds register, so that the bounds
+  // compare into that register keeps its depth.
+  logic [CANDIDATES-1:0] bounds_pass;
+  logic [CODE_W-1:0]     code;
+
+  assign bounds_pass = bounds_ok | {CANDIDATES{zero_length6}};
 
   always_comb begin
     code = CODE_W'(ST_NO_ENTRY);
@@ -194,7 +206,7 @@ module kloof_lane
           code = CODE_W'(ST_WRONG_PD);
         end else if (!rights_ok[c]) begin
           code = CODE_W'(ST_NO_RIGHTS);
-        end else if (!bounds_ok[c]) begin
+        end else if (!bounds_pass[c]) begin
           code = CODE_W'(ST_OUT_OF_BOUNDS);
         end else begin
           code = CODE_W'(ST_SUCCESS);

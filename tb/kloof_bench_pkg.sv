@@ -48,7 +48,8 @@ package kloof_bench_pkg;
     endfunction
 
     // A request for an index with a random aim: success, a fault of each kind,
-    // or a case at the region's bounds. The model gives the status, not the aim.
+    // a case at the region's bounds, or one of zero length. The model gives the
+    // status, not the aim.
     function request_t lookup_request(kloof_table_model model, bit [27:0] tag,
                                                 index_t index, int aim); /*verilator no_inline_task*/
       entry_t e;
@@ -59,9 +60,14 @@ package kloof_bench_pkg;
       bit [26:0] length;
       bit [47:0] address;
       bit [31:0] size;
+      request_t request;
 
       if (!model.keys.exists(index)) begin
-        return make_request(tag, index, next32(), next32(), next32(), next48(), next32());
+        request = make_request(tag, index, next32(), next32(), next32(), next48(), next32());
+        if (aim == 7 || aim == 8) begin
+          request[REQ_LEN_HI:REQ_LEN_LO] = '0;
+        end
+        return request;
       end
 
       e = model.keys[index];
@@ -82,6 +88,24 @@ package kloof_bench_pkg;
         6: begin
           address = start + 48'(length);
           size = below(2);
+        end
+        7: begin
+          size = 0;
+          if (below(2) == 0) begin
+            address = start - 48'd1 - 48'(below(4));
+          end else begin
+            address = start + 48'(length) + 48'd1 + 48'(below(4));
+          end
+        end
+        8: begin
+          size = 0;
+          address = next48();
+          case (below(4))
+            0: generation = generation ^ (8'd1 << below(8));
+            1: domain = domain ^ (16'd1 << below(16));
+            2: access = access | ~e[ENT_RIGHTS_HI:ENT_RIGHTS_LO];
+            default: ;
+          endcase
         end
         default: ;
       endcase
@@ -787,7 +811,7 @@ package kloof_bench_pkg;
       end else begin
         index = traffic_pool[random_below(traffic_pool.size())];
       end
-      return request_for(index, random_below(8));
+      return request_for(index, random_below(10));
     endfunction
 
     function void drive_lanes();
@@ -1298,7 +1322,7 @@ package kloof_bench_pkg;
 
     // Look an index up on every lane with every aim and wait for the answers
     task check_index(index_t index);
-      for (int aim = 0; aim < 7; aim++) begin
+      for (int aim = 0; aim < 9; aim++) begin
         lookup_all_lanes(index, aim);
       end
       wait_lanes();
@@ -1307,7 +1331,7 @@ package kloof_bench_pkg;
     // Look up every index the model holds on every lane
     task check_all_keys();
       foreach (table_model.keys[index]) begin
-        lookup_all_lanes(index, random_below(7));
+        lookup_all_lanes(index, random_below(9));
       end
       wait_lanes();
     endtask
@@ -1583,11 +1607,17 @@ package kloof_bench_pkg;
         end
         "table": test_table();
         "commit": test_commit();
-        "stash": test_stash();
+        // Sign-off takes twelve runs at most, so the stash run carries the
+        // stuck case as well
+        "stash": begin
+          test_stash();
+          test_stuck();
+        end
         "stuck": test_stuck();
         "kick": test_kick();
         "ring": test_ring();
         "model": test_model();
+        "zero_length": test_zero_length();
         default: fail($sformatf("no test named %s", test_name));
       endcase
 

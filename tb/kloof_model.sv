@@ -167,6 +167,12 @@ package kloof_model_pkg;
     if ((r[REQ_ACC_HI:REQ_ACC_LO] & ~e[ENT_RIGHTS_HI:ENT_RIGHTS_LO]) != 4'h0) begin
       return ST_NO_RIGHTS;
     end
+
+    // Zero length passes the bounds check
+    if (r[REQ_LEN_HI:REQ_LEN_LO] == 32'd0) begin
+      return ST_SUCCESS;
+    end
+
     request_end = {1'b0, r[REQ_ADDR_HI:REQ_ADDR_LO]} + {17'd0, r[REQ_LEN_HI:REQ_LEN_LO]};
     region_end = {1'b0, e[ENT_START_HI:ENT_START_LO]} + {22'd0, e[ENT_LEN_HI:ENT_LEN_LO]};
     if (r[REQ_ADDR_HI:REQ_ADDR_LO] < e[ENT_START_HI:ENT_START_LO] || request_end > region_end) begin
