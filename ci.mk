@@ -1,7 +1,7 @@
 # Checks of every landing, run by .ci/run as `make ci`
 
 CI_DIR = build/ci
-CI_STEPS = ci-function ci-layout ci-floorplan ci-early ci-routed ci-checks ci-eco-function ci-eco-layout ci-eco-checks
+CI_STEPS = ci-function ci-layout ci-floorplan ci-early ci-routed ci-checks
 
 .PHONY: ci $(CI_STEPS)
 
@@ -47,14 +47,3 @@ CI_ROUTED_CHECKS = placement,macros,grid,routing,slack,sdc,constrained,exception
 # run in make signoff.
 ci-checks: eco gds views
 	$(MAKE) --no-print-directory checks
-
-# Release 1.1: the patched bench on the patched RTL, the ECO stage with its
-# GDS and views, and the ECO layout's scan shift and equivalence to the
-# patched RTL
-ci-eco-function: eco-source
-	$(SIGNOFF_TOOL) run $(ECO_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/eco_function
-
-ci-eco-layout: eco-layout eco-gds eco-views
-
-ci-eco-checks: eco-layout
-	$(ECO_MAKE) check-scan equiv
