@@ -68,8 +68,13 @@ SCAN_CHAINS_CLK = 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14
 SCAN_CHAINS_RING_CLK = 15
 
 # Outline
+# The utilization rule sized the die for release 1.0's frozen netlist. Later
+# releases keep that outline, so that the block stays a drop-in, and the
+# floorplan reports the utilization that it gives.
 CORE_UTILIZATION = 58
 CORE_ASPECT_RATIO = 1.2
+DIE_WIDTH = 245.646
+DIE_HEIGHT = 204.930
 KEEP_OUT_WIDTH_SHARE = 0.20
 KEEP_OUT_HEIGHT_SHARE = 0.25
 MACRO_HALO_UM = 1.0

@@ -76,6 +76,18 @@ while {$high - $low > 0.001} {
 }
 set core_width [snap_up [expr {$high - 2 * $margin}] $site_width]
 set core_height [snap_up [expr {$high / $aspect - 2 * $margin}] $row_height]
+puts [format "floorplan: the utilization rule gives a core of %.3f x %.3f um" $core_width $core_height]
+
+# A given outline takes the place of the solved one
+if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
+  set core_width [snap_down [expr {$::env(DIE_WIDTH) - 2 * $margin}] $site_width]
+  set core_height [snap_down [expr {$::env(DIE_HEIGHT) - 2 * $margin}] $row_height]
+  if {abs($core_width + 2 * $margin - $::env(DIE_WIDTH)) > 1e-6 || abs($core_height + 2 * $margin - $::env(DIE_HEIGHT)) > 1e-6} {
+    error "floorplan: the die $::env(DIE_WIDTH) x $::env(DIE_HEIGHT) um is not a whole number of sites and rows inside the margin"
+  }
+  set free [free_core_area [expr {$core_width + 2 * $margin}]]
+  puts [format "floorplan: outline given, the cells fill %.1f%% of the free core area" [expr {100.0 * $cell_area / $free}]]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set core_left $margin

@@ -1,6 +1,6 @@
 # Layout stages of Kloof-KVP, from the cut metal stack to the GDS and the hand-off views
 
-.PHONY: kit floorplan place cts route eco views gds test-stream-gds check-floorplan test-check-floorplan picture
+.PHONY: kit floorplan place cts route eco views gds test-stream-gds check-floorplan test-check-floorplan report-spares picture
 
 PNR_DIR = build/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
@@ -56,6 +56,7 @@ PNR_ENV = NUM_THREADS=$(NUM_THREADS) DESIGN_NAME=$(DESIGN_NAME) LANES=$(LANES) \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
   CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT_RATIO=$(CORE_ASPECT_RATIO) CORE_MARGIN=$(CORE_MARGIN) \
+  DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) \
   KEEP_OUT_WIDTH_SHARE=$(KEEP_OUT_WIDTH_SHARE) KEEP_OUT_HEIGHT_SHARE=$(KEEP_OUT_HEIGHT_SHARE) \
   MACRO_HALO_UM=$(MACRO_HALO_UM) MACRO_CHANNEL=$(MACRO_CHANNEL) MIN_MACRO_CHANNEL=$(MIN_MACRO_CHANNEL) \
   MIN_WEST_STRIP=$(MIN_WEST_STRIP) MIN_BAND_HEIGHT=$(MIN_BAND_HEIGHT) \
@@ -89,7 +90,7 @@ floorplan: $(PNR_DIR)/1_floorplan.odb
 
 # Placement
 PLACE_STAMP = $(PNR_DIR)/place.stamp
-$(PLACE_STAMP): STAMP_FILES = $(PNR_DIR)/1_floorplan.odb $(PNR_SCRIPTS) flow/place.tcl
+$(PLACE_STAMP): STAMP_FILES = $(PNR_DIR)/1_floorplan.odb $(PNR_SCRIPTS) flow/place.tcl flow/spares.tcl
 $(PLACE_STAMP): STAMP_SETTINGS = $(PNR_ENV) tool=$(PNR_VERSION)
 $(PLACE_STAMP): $(PNR_DIR)/1_floorplan.odb
 
@@ -274,6 +275,13 @@ test-check-floorplan: $(PNR_DIR)/2_place.def
 	    echo "$$case: fails, but not on $$expected"; status=1; \
 	  fi; \
 	done; exit $$status
+
+# Spare cells of the final layout by cluster, region and kind, with the
+# floorplan check's spare items on that layout
+report-spares: $(FINAL_DEF)
+	@mkdir -p $(PNR_REPORTS)
+	@env CHECK_DEF=$< $(PNR_ENV) $(PNR_TOOL) -exit scripts/report_spares.tcl > $(PNR_REPORTS)/spares.txt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|SPARE|report_spares)|rror' $(PNR_REPORTS)/spares.txt; exit $$status
 
 # Layout picture
 PICTURE_WIDTH = 1000

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_libraries
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 load_stage 1_floorplan
 
 set halo $::env(MACRO_HALO_UM)
@@ -31,6 +32,13 @@ if {[report_region_densities $halo $density_limit] >= $density_limit} {
   puts "place: a region is over the density limit after global placement"
 }
 write_def [result_path 2_1_global.def]
+
+# Spare cells
+# They come after global placement, so that their clusters follow the
+# registers of their units, and are fixed once the legalizer has placed them.
+set spares [insert_spares $halo]
+detailed_placement
+fix_spares $spares
 
 # Port buffers, repair and legal placement
 estimate_parasitics -placement

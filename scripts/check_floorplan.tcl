@@ -1,6 +1,7 @@
 # Floorplan and scan check of a placed layout DEF against the block's targets
 
 source [file join [file dirname [info script]] .. flow regions.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 # Targets
 # The die is sized for 58% before placement. Repair buffers come on top, so
@@ -625,18 +626,22 @@ foreach chain $::env(SCAN_CHAINS_RING_CLK) {
   dict set chain_domain $chain ring_clk
 }
 
+# Spare flops stay out of the chains, and the spare check judges them
 set plain {}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
   if {[string match DFF* $cell]} {
     lappend plain [$inst getName]
+  } elseif {[string match SDF* $cell] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
   } elseif {[string match SDF* $cell]} {
     incr scan_flops
   }
 }
 verdict [expr {[llength $plain] == 0 && $scan_flops > 0}] scan/flops \
-  "$scan_flops scan flops, [llength $plain] plain flops [join [lrange $plain 0 1] {, }]"
+  "$scan_flops scan flops and $spare_flops spare flops, [llength $plain] plain flops [join [lrange $plain 0 1] {, }]"
 
 set stitched 0
 set chains_found 0
@@ -696,7 +701,7 @@ verdict [expr {$stitched == $scan_flops}] scan/coverage "$stitched of $scan_flop
 # Every scan enable follows scan_en through buffers and an even number of inverters
 set enable_faults {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm SE] getNet]
@@ -717,6 +722,9 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {[llength $enable_faults] == 0}] scan/enable \
   "[llength $enable_faults] scan enables not driven from scan_en through buffers [join [lrange $enable_faults 0 1] {, }]"
+
+# Spare cells
+check_spares $halo
 
 puts "check_floorplan: $failures failed"
 exit [expr {$failures > 0}]

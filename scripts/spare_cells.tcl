@@ -1,0 +1,210 @@
+# Spare cells of a layout against the specification's set
+# Sourced by the floorplan check and the spare report, after flow/regions.tcl
+# and with a verdict procedure defined.
+
+# The specification's set: cells of one group by kind, and clusters as
+# name, region and groups
+set spare_plan_group {flop 2 inv 4 nand2 2 nor2 2 ao21 1 oa21 1 xor2 1 mux 2}
+set spare_plan_ties 2
+set spare_plan_clusters {
+  lane0 band 8  lane1 band 8  lane2 band 8  lane3 band 8  lane4 band 8
+  stash band 6  engine east_area 10  ring east_area 6
+  west_north west_strip 3  west_south west_strip 3
+}
+set spare_plan_share {1.0 2.0}
+
+proc spare_kind {master_name} {
+  foreach {pattern kind} {
+    ^SDF flop ^INV inv ^NAND2 nand2 ^NOR2 nor2 ^AO21x ao21 ^OA21x oa21 ^XOR2 xor2 ^AO22x mux ^TIE tie
+  } {
+    if {[regexp $pattern $master_name]} {
+      return $kind
+    }
+  }
+  return other
+}
+
+proc is_tie_net {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_clock_net {net} {
+  return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+}
+
+# Spare cells by cluster, from names spare_CLUSTER_gNN_KIND
+proc spare_insts {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_(\w+?)_g(\d+)_} [$inst getName] -> cluster group]} {
+      dict lappend found $cluster $inst
+    }
+  }
+  return $found
+}
+
+# Area of the placed logic: standard cells without taps, fill and spares
+proc logic_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set area [expr {$area + [cell_area $master]}]
+  }
+  return $area
+}
+
+proc inside_region {boxes box} {
+  lassign $box left bottom right top
+  set x [expr {($left + $right) / 2.0}]
+  set y [expr {($bottom + $top) / 2.0}]
+  foreach part $boxes {
+    lassign $part part_left part_bottom part_right part_top
+    if {$x >= $part_left && $x <= $part_right && $y >= $part_bottom && $y <= $part_top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Verdicts on the spare set; returns a table of cluster, region, kind,
+# count and area for the report
+proc check_spares {halo} {
+  global spare_plan_group spare_plan_ties spare_plan_clusters spare_plan_share
+  set regions [floorplan_regions $halo]
+  set free [region_free_areas $halo]
+  set found [spare_insts]
+  set table {}
+
+  # Clusters and counts by kind
+  set spare_area 0.0
+  set region_area {}
+  foreach {cluster region groups} $spare_plan_clusters {
+    set want {}
+    foreach {kind count} $spare_plan_group {
+      dict set want $kind [expr {$count * $groups}]
+    }
+    dict set want tie [expr {$spare_plan_ties * $groups}]
+    set have {}
+    set area {}
+    set outside {}
+    set insts [expr {[dict exists $found $cluster] ? [dict get $found $cluster] : {}}]
+    foreach inst $insts {
+      set kind [spare_kind [[$inst getMaster] getName]]
+      dict incr have $kind
+      set cell [cell_area [$inst getMaster]]
+      dict set area $kind [expr {([dict exists $area $kind] ? [dict get $area $kind] : 0.0) + $cell}]
+      if {$kind ne "tie"} {
+        set spare_area [expr {$spare_area + $cell}]
+        dict set region_area $region [expr {([dict exists $region_area $region] ? [dict get $region_area $region] : 0.0) + $cell}]
+      }
+      if {![inside_region [dict get $regions $region] [dbu_box [$inst getBBox]]]} {
+        lappend outside [$inst getName]
+      }
+    }
+    set faults {}
+    foreach kind [lsort -unique [concat [dict keys $want] [dict keys $have]]] {
+      set wanted [expr {[dict exists $want $kind] ? [dict get $want $kind] : 0}]
+      set had [expr {[dict exists $have $kind] ? [dict get $have $kind] : 0}]
+      if {$wanted != $had} {
+        lappend faults "$kind $had of $wanted"
+      }
+      if {$had > 0} {
+        lappend table [list $cluster $region $kind $had [dict get $area $kind]]
+      }
+    }
+    verdict [expr {[llength $faults] == 0}] spares/$cluster \
+      [expr {[llength $faults] ? [join $faults {, }] : "$groups groups, [llength $insts] cells"}]
+    verdict [expr {[llength $outside] == 0 && [llength $insts] > 0}] spares/$cluster/region \
+      [expr {[llength $outside] ? "[llength $outside] cells outside the $region, such as [lindex $outside 0]" : "in the $region"}]
+    dict unset found $cluster
+  }
+  verdict [expr {[dict size $found] == 0}] spares/clusters \
+    [expr {[dict size $found] ? "cells of unplanned clusters [dict keys $found]" : "no spare outside the planned clusters"}]
+
+  # Share of the logic's area, and of each region's free area
+  set logic [logic_cell_area]
+  set share [expr {100.0 * $spare_area / $logic}]
+  lassign $spare_plan_share low high
+  verdict [expr {$share >= $low && $share <= $high}] spares/share \
+    [format "%.1f um2 of spare cells, %.2f%% of %.1f um2 of logic, target %s to %s%%" $spare_area $share $logic $low $high]
+  dict for {region area} $region_area {
+    puts [format "INFO spares in %-10s %6.1f um2, %.2f%% of its %.1f um2 free" $region $area \
+      [expr {100.0 * $area / [dict get $free $region]}] [dict get $free $region]]
+  }
+
+  # Ties, outputs, scan and clock
+  set untied {}
+  set loaded {}
+  set shared {}
+  set clocked {}
+  set scan {}
+  set loose {}
+  foreach inst [concat {*}[dict values [spare_insts]]] {
+    if {![$inst isFixed]} {
+      lappend loose [$inst getName]
+    }
+    if {[spare_kind [[$inst getMaster] getName]] eq "tie"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && ![string match spare_* [[$load getInst] getName]]} {
+              lappend shared "[[$load getInst] getName]/[[$load getMTerm] getName]"
+            }
+          }
+        }
+      }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal]} {
+        if {![is_tie_net $net]} {
+          lappend untied "[$inst getName]/$pin"
+        }
+        if {[is_clock_net $net] || ($pin eq "CLK" && ![is_tie_net $net])} {
+          lappend clocked "[$inst getName]/$pin"
+        }
+        if {$pin in {SI SE} && ![is_tie_net $net]} {
+          lappend scan "[$inst getName]/$pin"
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loaded "[$inst getName]/$pin"
+            if {[[$load getMTerm] getName] eq "SI"} {
+              lappend scan "[$inst getName]/$pin"
+            }
+          }
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          lappend loaded "[$inst getName]/$pin"
+        }
+      }
+    }
+  }
+  verdict [expr {[llength $untied] == 0}] spares/tied \
+    [expr {[llength $untied] ? "[llength $untied] inputs not on a tie cell, such as [lindex $untied 0]" : "every input on a tie cell"}]
+  verdict [expr {[llength $shared] == 0}] spares/ties \
+    [expr {[llength $shared] ? "[llength $shared] logic inputs on spare ties, such as [lindex $shared 0]" : "spare ties drive spares alone"}]
+  verdict [expr {[llength $loaded] == 0}] spares/outputs \
+    [expr {[llength $loaded] ? "[llength $loaded] outputs read, such as [lindex $loaded 0]" : "no output read"}]
+  verdict [expr {[llength $scan] == 0}] spares/scan \
+    [expr {[llength $scan] ? "[llength $scan] pins on a chain, such as [lindex $scan 0]" : "none on a scan chain"}]
+  verdict [expr {[llength $clocked] == 0}] spares/clock \
+    [expr {[llength $clocked] ? "[llength $clocked] pins on a clock, such as [lindex $clocked 0]" : "no clock pin on a clock net"}]
+  verdict [expr {[llength $loose] == 0}] spares/fixed \
+    [expr {[llength $loose] ? "[llength $loose] cells not fixed, such as [lindex $loose 0]" : "all fixed"}]
+  return $table
+}
