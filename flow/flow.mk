@@ -133,8 +133,10 @@ route: $(PNR_DIR)/5_final.odb
 
 # ECO settings
 # Margins on extracted parasitics. Sign-off extracts again, and read hold
-# about 5 ps lower than this flow on the same layout.
-ECO_SETUP_MARGIN = 10
+# about 5 ps lower than this flow on the same layout, and setup about 14 ps
+# higher (release 1.0: 39.6 ps here, 54.1 ps in sign-off). The setup margin
+# asks for release 1.0's sign-off slack at SS.
+ECO_SETUP_MARGIN = 45
 ECO_HOLD_MARGIN = 10
 
 ECO_ENV = $(ROUTE_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
