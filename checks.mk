@@ -295,6 +295,33 @@ test-check-abstract:
 	  fi; \
 	done; exit $$status
 
+# Drop-in for an earlier release
+# The abstract must have the earlier abstract's size, pins and pin shapes.
+# PREVIOUS_LEF names that abstract, built from the earlier release's commit.
+# The bad case moves one pin of a copy of the new abstract, which must then
+# fail against the new abstract itself.
+.PHONY: compare-abstract test-compare-abstract
+
+compare-abstract:
+	@test -n '$(PREVIOUS_LEF)' || { echo "compare-abstract: PREVIOUS_LEF names no earlier abstract"; exit 1; }
+	@test -f $(VIEWS_LEF) || $(NO_VIEWS)
+	@mkdir -p $(ABSTRACT_DIR)
+	@$(GDS_PYTHON) scripts/check_abstract.py --lef $(VIEWS_LEF) --def $(FINAL_DEF) --previous $(PREVIOUS_LEF) \
+	  > $(ABSTRACT_DIR)/previous.txt 2>&1; status=$$?; grep -E '^(ok   previous|FAIL|ABSTRACT)' $(ABSTRACT_DIR)/previous.txt; exit $$status
+
+test-compare-abstract:
+	@test -f $(VIEWS_LEF) || $(NO_VIEWS)
+	@mkdir -p $(ABSTRACT_DIR)/cases
+	@$(GDS_PYTHON) tests/cases/abstract_pin_wrong_edge.py $(VIEWS_LEF) $(ABSTRACT_DIR)/cases/previous_pin_moved.lef
+	@if $(GDS_PYTHON) scripts/check_abstract.py --lef $(ABSTRACT_DIR)/cases/previous_pin_moved.lef --def $(FINAL_DEF) \
+	    --previous $(VIEWS_LEF) > $(ABSTRACT_DIR)/cases/previous_pin_moved.txt 2>&1; then \
+	  echo "previous_pin_moved: passed, must fail"; exit 1; \
+	elif grep -q '^FAIL previous/shapes:' $(ABSTRACT_DIR)/cases/previous_pin_moved.txt; then \
+	  echo "previous_pin_moved: fails as it must: $$(grep -m1 '^FAIL previous/shapes:' $(ABSTRACT_DIR)/cases/previous_pin_moved.txt)"; \
+	else \
+	  echo "previous_pin_moved: fails, but not on previous/shapes"; exit 1; \
+	fi
+
 # Views against the layout
 # Port slacks of every port group, at both corners of each mode, from two
 # sessions of OpenROAD's timer. The layout session reads the routed DEF, the

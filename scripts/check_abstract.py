@@ -188,6 +188,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="layout", required=True, help="the routed layout that the abstract stands for")
+    parser.add_argument("--previous", help="an earlier release's abstract, for which this one must stand in")
     arguments = parser.parse_args()
 
     lef = read_lef(arguments.lef)
@@ -341,6 +342,36 @@ def main():
         if covered < needed - 1e-3:
             problems.append(f"{layer} leaves {needed - covered:.1f} um2 open outside the keep-out")
     report.item("obstruction", problems, f"M1 to M{TOP_METAL} obstructed outside the keep-out ({needed:.1f} um2)")
+
+    # Drop-in for an earlier release: the same size, pins and pin shapes
+    if arguments.previous:
+        previous = read_lef(arguments.previous)
+        problems = []
+        if previous["size"] != lef["size"]:
+            problems.append(f"size {lef['size']}, the earlier abstract has {previous['size']}")
+        report.item("previous/size", problems, f"{size[0]:g} x {size[1]:g} um in both")
+        problems = []
+        for name in sorted(set(previous["pins"]) | set(lef["pins"])):
+            if name not in lef["pins"]:
+                problems.append(f"{name} is gone")
+            elif name not in previous["pins"]:
+                problems.append(f"{name} is new")
+            else:
+                old_pin, new_pin = previous["pins"][name], lef["pins"][name]
+                if (old_pin["direction"], old_pin["use"]) != (new_pin["direction"], new_pin["use"]):
+                    problems.append(f"{name} is {new_pin['direction']} {new_pin['use']}, was "
+                                    f"{old_pin['direction']} {old_pin['use']}")
+        report.item("previous/pins", problems, f"{len(lef['pins'])} pins with the same names, directions and uses")
+        problems = []
+        shapes = 0
+        for name in sorted(set(previous["pins"]) & set(lef["pins"])):
+            old_shapes = sorted(previous["pins"][name]["rects"])
+            new_shapes = sorted(lef["pins"][name]["rects"])
+            shapes += len(new_shapes)
+            if old_shapes != new_shapes:
+                problems.append(f"{name} has {len(new_shapes)} shapes that differ from the earlier "
+                                f"{len(old_shapes)}")
+        report.item("previous/shapes", problems, f"{shapes} pin shapes on the same layers and places")
 
     verdict = "PASS" if report.failures == 0 else "FAIL"
     print(f"ABSTRACT {verdict}: {report.failures} failures in {arguments.lef}")
