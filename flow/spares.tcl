@@ -22,26 +22,29 @@ set spare_group {
 set spare_tie_master TIELOx1_ASAP7_75t_L
 set spare_ties_per_group 2
 
-# Clusters, as name, region, units whose registers anchor it, and groups
+# Clusters, as name, region, units whose registers anchor it, a pattern
+# that those registers' names must match, and groups. A lane's cluster
+# follows its three candidate checks and its merge.
 set spare_clusters {
-  lane0      band       {lane0/check* lane0/band}     8
-  lane1      band       {lane1/check* lane1/band}     8
-  lane2      band       {lane2/check* lane2/band}     8
-  lane3      band       {lane3/check* lane3/band}     8
-  lane4      band       {lane4/check* lane4/band}     8
-  stash      band       {u_stash}                     6
-  engine     east_area  {u_engine}                   10
-  ring       east_area  {u_ring}                      6
-  west_north west_strip {lane0/ingress lane1/ingress} 3
-  west_south west_strip {lane3/ingress lane4/ingress} 3
+  lane0      band       {lane0/check* lane0/band}     {g_candidate|merged_} 8
+  lane1      band       {lane1/check* lane1/band}     {g_candidate|merged_} 8
+  lane2      band       {lane2/check* lane2/band}     {g_candidate|merged_} 8
+  lane3      band       {lane3/check* lane3/band}     {g_candidate|merged_} 8
+  lane4      band       {lane4/check* lane4/band}     {g_candidate|merged_} 8
+  stash      band       {u_stash}                     {}                    6
+  engine     east_area  {u_engine}                    {}                    10
+  ring       east_area  {u_ring}                      {}                    6
+  west_north west_strip {lane0/ingress lane1/ingress} {}                    3
+  west_south west_strip {lane3/ingress lane4/ingress} {}                    3
 }
 
-# Median place of the registers of the given units, in dbu
-proc unit_anchor {patterns} {
+# Median place of the registers of the given units, in dbu, where their
+# names match the pattern
+proc unit_anchor {patterns {names {}}} {
   set xs {}
   set ys {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_register [$inst getMaster]]} {
+    if {![is_register [$inst getMaster]] || ($names ne {} && ![regexp $names [$inst getName]])} {
       continue
     }
     set unit [unit_of [$inst getName]]
@@ -55,7 +58,7 @@ proc unit_anchor {patterns} {
     }
   }
   if {[llength $xs] == 0} {
-    error "spares: no register of units {$patterns}"
+    error "spares: no register of units {$patterns} named like {$names}"
   }
   set middle [expr {[llength $xs] / 2}]
   return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
@@ -110,7 +113,7 @@ proc insert_spares {halo} {
   incr group_width [expr {$spare_ties_per_group * [$tie getWidth]}]
 
   set spares {}
-  foreach {cluster region units groups} $spare_clusters {
+  foreach {cluster region units names groups} $spare_clusters {
     if {![dict exists $regions $region]} {
       error "spares: the floorplan has no region $region for cluster $cluster"
     }
@@ -119,7 +122,7 @@ proc insert_spares {halo} {
     set rows [expr {max(1, int(ceil(sqrt($cluster_width / (4.0 * $row_height)))))}]
     set row_width [expr {int(ceil(2.0 * $cluster_width / $rows))}]
     set margin [expr {max($row_width, 2 * $rows * $row_height) / 2.0 / $dbu + 1.0}]
-    lassign [clamp_to_region [dict get $regions $region] [unit_anchor $units] $margin] cx cy
+    lassign [clamp_to_region [dict get $regions $region] [unit_anchor $units $names] $margin] cx cy
     set x0 [expr {$cx - $row_width / 2}]
     set y0 [expr {$cy - $rows * $row_height}]
     set x $x0
