@@ -59,12 +59,14 @@ $(SCAN_DIR)/cells.v: $(CELL_MODEL_LIBS)
 	@$(call CELL_MODELS,$(CELL_MODEL_LIBS),$@) > $@.log 2>&1 || { cat $@.log; rm -f $@; exit 1; }
 
 # $(call scan_shift,netlist,folder)
+# Spare flops stay off the chains (specification, Spare cells), so the count
+# of scan flops that the chains must hold leaves them out.
 scan_shift = mkdir -p $(2) \
   && tclsh scripts/strip_netlist.tcl $(1) $(2)/netlist.v '' > $(2)/strip.log \
   && grep '^chain ' $(SCAN_CHAIN_REPORT) > $(2)/chains.txt \
   && printf '%s\n' $(SCAN_MODELS) $(2)/netlist.v tests/scan/scan_shift_tb.sv > $(2)/files.f \
   && { $(call CHECK_SIM,scan_shift_tb,$(2)/files.f,+chains=$(2)/chains.txt \
-         +scan_flops=$$(grep -c '^ *SDF[A-Za-z0-9]*_ASAP7_75t_' $(2)/netlist.v)) > $(2)/scan.log 2>&1; \
+         +scan_flops=$$(grep '^ *SDF[A-Za-z0-9]*_ASAP7_75t_' $(2)/netlist.v | grep -vc ' spare_')) > $(2)/scan.log 2>&1; \
        status=$$?; grep -E '$(CHECK_SIM_ERRORS)' $(2)/scan.log | head -n 8; grep '^SCAN' $(2)/scan.log; \
        test $$status -eq 0 && grep -q '^SCAN PASS' $(2)/scan.log; }
 

@@ -21,5 +21,23 @@ foreach option {
 if {[info exists ::env(LAYOUT_NETS)] && $::env(LAYOUT_NETS) eq "clock"} {
   lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock true}
 }
+# Spare cells
+# The picture cannot highlight cells without a window. With LAYOUT_SPARES
+# set to 1, this session's copy of the layout keeps only its macros and its
+# spare cells, so that the clusters stand out.
+if {[info exists ::env(LAYOUT_SPARES)] && $::env(LAYOUT_SPARES)} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      incr kept
+    } else {
+      odb::dbInst_destroy $inst
+    }
+  }
+  puts "picture: standard cells other than the $kept spare cells left out"
+}
 save_image -width $::env(LAYOUT_WIDTH) {*}$options $::env(LAYOUT_PNG)
 puts "picture: $::env(LAYOUT_PNG)"

@@ -12,6 +12,11 @@ set spare_plan_clusters {
   west_north west_strip 3  west_south west_strip 3
 }
 set spare_plan_share {1.0 2.0}
+set spare_plan_masters {
+  flop SDFHx1_ASAP7_75t_L inv INVx2_ASAP7_75t_L nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L
+  ao21 AO21x1_ASAP7_75t_L oa21 OA21x2_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L mux AO22x1_ASAP7_75t_L
+  tie TIELOx1_ASAP7_75t_L
+}
 
 proc spare_kind {master_name} {
   foreach {pattern kind} {
@@ -80,7 +85,7 @@ proc inside_region {boxes box} {
 # Verdicts on the spare set; returns a table of cluster, region, kind,
 # count and area for the report
 proc check_spares {halo} {
-  global spare_plan_group spare_plan_ties spare_plan_clusters spare_plan_share
+  global spare_plan_group spare_plan_ties spare_plan_clusters spare_plan_share spare_plan_masters
   set regions [floorplan_regions $halo]
   set free [region_free_areas $halo]
   set found [spare_insts]
@@ -142,6 +147,18 @@ proc check_spares {halo} {
     puts [format "INFO spares in %-10s %6.1f um2, %.2f%% of its %.1f um2 free" $region $area \
       [expr {100.0 * $area / [dict get $free $region]}] [dict get $free $region]]
   }
+
+  # Masters: neither sized nor swapped since insertion
+  set resized {}
+  foreach inst [concat {*}[dict values [spare_insts]]] {
+    set master [[$inst getMaster] getName]
+    set kind [spare_kind $master]
+    if {![dict exists $spare_plan_masters $kind] || [dict get $spare_plan_masters $kind] ne $master} {
+      lappend resized "[$inst getName] ($master)"
+    }
+  }
+  verdict [expr {[llength $resized] == 0}] spares/masters \
+    [expr {[llength $resized] ? "[llength $resized] cells not of the planned master, such as [lindex $resized 0]" : "every cell of its planned master"}]
 
   # Ties, outputs, scan and clock
   set untied {}
