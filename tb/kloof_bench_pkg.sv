@@ -1591,6 +1591,14 @@ package kloof_bench_pkg;
 
     task run();
       snapshot_window = int'((48.0 * ring_period_ns) / core_period_ns) + 8;
+
+      // One process waits on each tick at all times, so that Verilator takes
+      // every fired flag in its own time step (Simulator differences, in the
+      // testbench module)
+      fork
+        forever @(core_tick);
+        forever @(ring_tick);
+      join_none
       $display("BENCH test %s domain %s seed %0d core period %0d ps ring period %0d ps",
                test_name, domain, seed, core_period_ps, ring_period_ps);
 

@@ -1,6 +1,24 @@
 `timescale 1ns/1ps
 // Top-level testbench of Kloof-KVP: the design, its clocks, and the port
 // copies to and from the bench object
+
+// Simulator differences
+//
+// The test threads step on the events core_tick and ring_tick, which this
+// module fires at each falling edge. Verilator clears a class event's fired
+// flag only when a process waits on it, not at the end of the time step, so
+// a tick that fired while no process waited woke the next @ on it at once,
+// in a time step without that edge. A thread that turned from one clock's
+// tick to the other's then counted one edge too many. In test=zero_length
+// the wait for the ring ended one ring cycle early, so the first insert was
+// taken in frame cycle 8 rather than 14 and completed one frame sooner, and
+// the run took 3,405 cycles against 3,421 in the simulator of tools/sim.mk,
+// which follows the standard. The bench's run task now keeps one process
+// waiting on each tick, so every fired flag is taken in its own time step,
+// and both simulators give the same cycle count in every run. The commit
+// start is still polled through commit_flight, not waited for on
+// commit_started, for the same reason.
+
 module kloof_kvp_tb;
 
   import kloof_pkg::*;

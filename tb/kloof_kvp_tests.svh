@@ -1139,8 +1139,92 @@
     end
     check_counters_quiet();
     empty_table();
+    drain_order();
+    stash_placements();
     kick_bound_zero();
     kick_bound_high();
+  endtask
+
+  // Drain order after an update. Under kick bound 1, r0 is stuck in stash
+  // entry 0 and x is placed in entry 1, both with way-0 bucket b. An update
+  // and an invalidate that frees b follow back to back, and the lowest
+  // resident must then drain first: r0 takes b and x kicks once. Freeing x's
+  // way-1 bucket then costs one more kick, so the case ends with two kicks,
+  // where a drain run fixed at the update would leave one.
+  task drain_order();
+    index_t group [$];
+    index_t pair [$];
+    index_t occupant;
+    index_t updated;
+    bit [8:0] b;
+    longint kicks_before;
+    int way;
+    int position;
+
+    group = bucket_group(table_model.seeds, 3);
+    foreach (group[i]) begin
+      insert(random_entry(group[i]));
+    end
+    settle();
+    b = table_model.bucket(0, group[0]);
+    if (table_model.stuck_count() != 1 || !table_model.stash_used[0] || !table_model.way_used[0][b]) begin
+      fail("drain order: the case needs one stuck resident in stash entry 0 and bucket b taken");
+      return;
+    end
+    occupant = entry_index(table_model.way_entry[0][b]);
+    updated = entry_index(table_model.way_entry[1][table_model.bucket(1, group[0])]);
+
+    do begin
+      pair.delete();
+      pair = indexes_at(table_model.seeds, b, take_bucket(1), 2, pair);
+    end while (pair.size() < 2);
+    insert(random_entry(pair[0]), CPL_INSERTED);
+
+    // Back to back, so that no slot is left to the drain in between
+    kicks_before = table_model.kicks;
+    void'(queue_command(OP_INSERT, random_entry(pair[1])));
+    void'(queue_command(OP_INSERT, random_entry(updated)));
+    void'(queue_command(OP_INVALIDATE, removal(table_model.keys[occupant])));
+    wait_commands();
+    settle();
+    if (table_model.find(pair[1], way, position) != 1) begin
+      fail("drain order: x should hold bucket b after the drain");
+    end
+
+    invalidate(pair[0], entry_generation(table_model.keys[pair[0]]), CPL_INVALIDATED);
+    settle();
+    if (table_model.kicks - kicks_before != 2 || !table_model.kicks_known) begin
+      fail($sformatf("drain order: the model counts %0d kicks, the case needs 2", table_model.kicks - kicks_before));
+    end
+    check_all_keys();
+    check_counters_quiet();
+    empty_table();
+  endtask
+
+  // Over 512 stash placements, so that bit 9 of their counter is read set
+  task stash_placements();
+    index_t group [$];
+    longint placed;
+
+    group = bucket_group(table_model.seeds, 3);
+    insert(random_entry(group[0]), CPL_INSERTED);
+    insert(random_entry(group[1]), CPL_INSERTED);
+    placed = count_low[CNT_STASH];
+    for (int i = 0; i < 520; i++) begin
+      entry_t e;
+      e = random_entry(group[2]);
+      issue(OP_INSERT, e);
+      issue(OP_INVALIDATE, removal(e));
+    end
+    wait_commands();
+    if (count_low[CNT_STASH] - placed != 520) begin
+      fail($sformatf("stash placements: %0d of 520 inserts placed in the stash", count_low[CNT_STASH] - placed));
+    end
+    if (count_low[CNT_STASH] < 512 || count_low[CNT_STASH] > 1023) begin
+      fail($sformatf("stash placements: the count %0d does not set bit 9", count_low[CNT_STASH]));
+    end
+    check_counters_quiet();
+    empty_table();
   endtask
 
   // A kick bound with bit 7 set: one run of 130 kicks
