@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work, against the requirements alone,
 once more later from the requirements and the plan, and a third time when the
 floorplan was redrawn for five lanes. The last table lists the cases of the
-release 1.1 change to the bounds check. Each row of the first three is a fault
+zero-length change to the bounds check, which release 1.1 made and release
+2.0 keeps in its RTL. Each row of the first three is a fault
 that was shown with a concrete case, the fix that the plan or the
 specification now carries, and the test or run that covers it. Severity is
 serious where the block would return a wrong answer, hang or fail sign-off,
@@ -131,7 +132,7 @@ and minor otherwise.
        is marked stuck until a successful invalidate. An insert with both
        buckets full and no free stash entry first drains every resident that
        is not stuck, and is refused only when all are.
-     - Protocol model. Bench run ``test=stuck`` (in release 1.1 it runs
+     - Protocol model. Bench run ``test=stuck`` (from release 1.1 on it runs
        inside ``test=stash``). Bench run ``test=model``, cases
        ``invalidate_clears_stuck`` and ``drain_before_full``.
    * - SR-2
@@ -204,18 +205,20 @@ and minor otherwise.
        Synthesis of the five-lane RTL: -200.7 ps before the change, +21.4 ps
        after it (run synth-2).
 
-Release 1.1 cases
+Zero-length cases
 -----------------
 
-Release 1.1 lets a request of zero length pass the bounds check wherever its
-address lies (specification, Zero-length requests). Each case below is a
-directed case of the bench run ``test=zero_length``, on all five lanes, and
-the random lookups of every run carry zero-length requests as well. Sign-off
-ran the bench on the patched RTL (bench check) and on the synthesized and the
-ECO layout's netlists (gatesim check) in run release-3. The same run fails on
-release 1.0's RTL at its first case.
+From release 1.1 on, a request of zero length passes the bounds check
+wherever its address lies (specification, Zero-length requests). Each case
+below is a directed case of the bench run ``test=zero_length``, on all five
+lanes, and the random lookups of every run carry zero-length requests as
+well. Sign-off ran the bench on release 1.1's patched RTL and on its
+synthesized and ECO layout's netlists in run release-3, and on release 2.0's
+RTL and its synthesized and final netlists in run release-4. The same run
+fails on release 1.0's RTL at its first case, and on each of the 18 mutants
+of release 2.0's zero-length lines (run bench-1).
 
-.. list-table:: Release 1.1 cases
+.. list-table:: Zero-length cases
    :header-rows: 1
    :widths: 6 44 20 30
 
@@ -227,33 +230,33 @@ release 1.0's RTL at its first case.
      - Zero length with the address one byte below the region's start, and at
        address 0
      - 0 (was 5)
-     - ``test=zero_length``, run release-3
+     - ``test=zero_length``, runs release-3 and release-4
    * - ZL-2
      - Zero length one byte beyond the region's end, and at the top address
      - 0 (was 5)
-     - ``test=zero_length``, run release-3
+     - ``test=zero_length``, runs release-3 and release-4
    * - ZL-3
      - Zero length exactly at the region's end (address = start + length)
      - 0 (unchanged)
-     - ``test=zero_length``, run release-3
+     - ``test=zero_length``, runs release-3 and release-4
    * - ZL-4
      - Zero length below the start, beyond the end and at the end of an entry
        that lives in the stash after reaching the kick bound, and of entries
        in way 0 and way 1 on the same bucket pair
      - 0 (was 5 outside the region)
-     - ``test=zero_length``, run release-3
+     - ``test=zero_length``, runs release-3 and release-4
    * - ZL-5
      - Zero length outside the region with no entry, a wrong generation, a
        wrong domain and missing rights, in both ways and in the stash
      - 1, 2, 3, 4 (unchanged)
-     - ``test=zero_length``, run release-3
+     - ``test=zero_length``, runs release-3 and release-4
    * - ZL-6
      - Length 1 at the region's end, and length 1 one byte below the start
      - 5 (unchanged)
-     - ``test=zero_length`` and ``test=table``, run release-3
+     - ``test=zero_length`` and ``test=table``, runs release-3 and release-4
    * - ZL-7
      - Zero-length lookups of an entry, below its start, in every open cycle
        of the frame in which the entry is invalidated, for a stash resident
        and for a key in a way
      - 0 when accepted before the completion cycle, 1 from it on
-     - ``test=zero_length``, run release-3
+     - ``test=zero_length``, runs release-3 and release-4

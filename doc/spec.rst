@@ -162,12 +162,12 @@ cycle n+k.
      - index, generation and domain compares; rights; address >= start;
        region end = start + length
    * - n+6
-     - second check stage
-     - bounds pass: zero length, or address >= start and request end <= region
-       end
+     - second check stage; a third copy of the zero-length mark
+     - bounds: address >= start and request end <= region end
    * - n+7
      - merged status and tag
-     - pick the matching candidate, status by priority
+     - pick the matching candidate, status by priority; a zero-length request
+       passes the bounds check
    * - n+8
      - transport
      - wire hop east
@@ -178,47 +178,28 @@ cycle n+k.
 So ``lane_rsp_valid`` rises in cycle n+10 (L = 10). The two transport stages
 carry the status across the band to the east edge.
 
-Zero-length requests (release 1.1)
-----------------------------------
+Zero-length requests
+--------------------
 
-A request of zero length touches no byte of its region, so integration asked
-that its address pass the bounds check wherever it lies. Release 1.0 gave such
-a request code 5 when its address lay below the region's start or beyond its
-end. Release 1.1 judges it on index, generation, domain and rights alone, and
-judges every other request as before. Latency, slots, throughput and the
-response-timing isolation do not change, since no stage is added.
+A request of zero length touches no byte of its region, so its address
+passes the bounds check wherever it lies, and the request is judged on index,
+generation, domain and rights alone (interface page, Lookup status). Latency,
+slots, throughput and the response-timing isolation are those of any other
+request, since no stage is added.
 
-Release 1.0 was signed off and handed over, so the change came as an ECO on its
-routed layout. The release 1.0 RTL and flow stay as they are and still rebuild
-its database. A patch in ``eco/`` gives each lane two registers,
-``zero_length4`` (length = 0, loaded at n+4 beside the request end) and
-``zero_length5`` (its copy at n+5), and lets each check unit's bounds register
-load 1 when ``zero_length5`` is set. Make applies the patch and the bench's
-patch to a copy of the sources, synthesizes the copy with release 1.0's script
-and settings, and runs the ECO stage on release 1.0's final routed database.
+The lane registers ``zero_length4`` (length = 0) at n+4 beside the request
+end, and carries it as ``zero_length5`` and ``zero_length6`` to the merge. The
+merge takes a candidate's bounds check as passed when its bounds register is
+set or ``zero_length6`` is. The check unit is that of release 1.0: the bounds
+compare, the block's slowest path in release 1.0, ends at the bounds register
+with the same depth, and the OR sits at the merge, which starts from
+registers and has slack to spare.
 
-The ECO stage adds the patched netlist's function cell by cell, because no tool
-here derives a patch from two netlists. Each lane gets an AND tree over the QN
-outputs of its 32 length bits (four AND4 and four AND5 gates and a final AND4,
-the shape that synthesis of the patched RTL gives), the two registers with an
-inverter each, and an OR gate in front of each of its three bounds registers.
-That is 80 cells. Each cell takes the place of filler cells in the free sites
-nearest its loads, and no standing cell moves. The new registers are scan flops
-on an existing chain, each joined into the link between two flops of the
-nearest ungated clock leaf and clocked by that leaf. Repair, with every
-standing cell and every net that the change leaves alone held, then buffers
-the changed nets that break a slew limit (one buffer in run eco-1), only the
-touched nets are routed again, and the stage stops if a
-changed endpoint misses the flow's ECO margins.
-
-The bounds compare is the block's slowest path, and the OR gate sits at its
-end. It costs about 20 ps of setup slack at SS, although it is an SLVT cell
-(run eco-1). The layout has no spare cells, so the ECO needs new base-layer
-cells and a new set of masks. A metal-only version would have needed spares
-placed before release 1.0's routing in each lane: two scan flops on a chain
-and a clock leaf, four AND4 gates, four AND5 gates and an AND4 (or an
-equivalent NAND and NOR tree) near the length bits, two inverters, and three
-OR gates beside the bounds registers.
+Release 1.1 (commit d152747) brought the rule as an ECO on release 1.0's
+routed layout, with the OR in front of each bounds register and two registers
+per lane, and lost about 20 ps of setup at SS on that compare (run eco-1).
+Release 2.0 takes the rule into the RTL in the form above and lays the block
+out anew, with spare cells (Spare cells).
 
 Table update timing
 -------------------
@@ -416,6 +397,12 @@ Die       245.646 x 204.930   50,340.2
 Keep-out  49.140 x 51.300     2,520.9
 ========  ==================  ==========
 
+Release 2.0 keeps this outline, so that the block stays a drop-in: the flow
+takes the die as given (``DIE_WIDTH`` and ``DIE_HEIGHT``) and reports the
+utilization that it gives. For release 2.0's netlist A_cells = 8,809.5 um2,
+which fills 58.2% of the free core, and the rule alone would have given a
+core of 244.728 x 203.850 um (run signoff-8, floorplan log).
+
 The keep-out covers 48.60 x 50.76 = 2,466.9 um2 of the core, so the cells fill
 8,775.5 / (49,854.8 - 32,198.4 - 2,466.9) = 57.8% of the free core. The
 keep-out, for the chip's process-monitor cluster, starts at 0.8 W and 0.75 H
@@ -559,6 +546,120 @@ route on M2 to M7 and clocks on M4 to M7.
 Each row piece is cut into equal parts of at most 25 um with a tap in the
 middle of each, so no site is more than 12.5 um from a tap in its own row.
 The floorplan placed 5,258 taps in 4,075 row pieces.
+
+Spare cells
+-----------
+
+Release 1.1's zero-length change needed new cells in every lane, and the
+layout had none to spare, so it cost a full mask set. From release 2.0 the
+layout carries spare cells beside the logic that later fixes are most likely
+to touch, so that such a fix can be made in metal alone.
+
+Sizing
+~~~~~~
+
+The unit is a group: the cells of one small fix in one place. Release 1.1's
+change, per lane, was two pipeline registers, a zero detect over the 32
+length bits, an inverter each and a gate at the status. Mapped onto cells
+with at most two or three inputs that is two scan flops, about eight
+NAND/NOR gates and an inverter or two; one group holds it.
+
+======  =====  ===================  ==========  ===============================
+Kind    Count  Cell                 Area (um2)  Use in a fix
+======  =====  ===================  ==========  ===============================
+Flop    2      ``SDFHx1``           0.729       pipeline or state bit; QN only,
+                                                so an inverter goes with each
+Inv     4      ``INVx2``            0.233       output polarity, mux select
+NAND    2      ``NAND2x1``          0.175       decode, zero detect
+NOR     2      ``NOR2x1``           0.175       decode, zero detect
+AND-OR  1      ``AO21x1``           0.088       set term, enable
+OR-AND  1      ``OA21x2``           0.102       clear term, qualify
+XOR     1      ``XOR2x1``           0.175       compare bit, parity
+Mux     2      ``AO22x1``           0.262       2:1 select with an inverter
+                                                (the kit has no mux cell)
+Ties    2      ``TIELOx1``          0.087       hold every input low
+======  =====  ===================  ==========  ===============================
+
+A group is 15 cells and 1.939 um2, ties aside. All are LVT, the main flavour,
+at drives that need no buffer over a cluster's span.
+
+Clusters follow the fixes that the block is most likely to need:
+
+===========  ==========  ======  =============================================
+Cluster      Region      Groups  Sized for
+===========  ==========  ======  =============================================
+lane0 to 4   band        8 each  one change in the check unit, which stands
+                                 three times in a lane (3), one at the merge or
+                                 response (1), and a second change of either
+                                 kind (4)
+stash        band        6       a change to the stash's entry or match logic
+                                 over its search ports
+engine       east area   10      two changes to a maintenance command: its
+                                 decode, a state and a bound or counter bit
+                                 (5 each)
+ring         east area   6       one new ring register of up to 8 bits with
+                                 its decode and read select
+west_north,  west strip  3 each  a request-side mark at ingress in every lane
+west_south                       (one group a lane), and one more
+===========  ==========  ======  =============================================
+
+That is 68 groups: 1,020 cells and 131.9 um2, with 136 tie cells. Against
+the logic of the placed layout this is 1.42% (floorplan check), and 1.31% of
+the final layout's logic (spare report), both from run signoff-8, inside the 1 to
+2% that a base layer can spare without a larger
+outline. A fix in a lane that needs more than its cluster holds takes the
+stash or the next lane's cluster, 20 to 45 um away.
+
+Insertion
+~~~~~~~~~
+
+The placement stage inserts the spares after the timed global placement and
+the clock gate move, once the global placement DEF for the floorplan check is
+written, so the region densities of the floorplan stay those of the logic.
+
+* Each cluster stands at the median place of the registers of its own units
+  (the lane's check and band registers, the stash, the engine, the ring node,
+  the ingress registers of lanes 0 and 1 or 3 and 4), moved inside its region
+  where the median falls outside it. Its cells are laid out in rows around
+  that point at about half density.
+* Two ``TIELOx1`` cells in each group tie every input, the flops' D, SI, SE
+  and CLK included, and drive nothing else. No output has a load.
+* Cells and tie nets are marked do-not-touch, so repair, hold fixing and
+  timing ECOs neither size nor buffer them.
+* The whole design is legalized once with the spares, and the spares are
+  then fixed. Later legalization, the clock tree, repair and the ECO place
+  around them.
+
+Scan stitching runs before global placement, so no spare flop is on a
+chain, and the tree builder takes its sinks from the clock nets, which no
+spare touches. The spare flops are not stitched afterwards either: a spare
+flop used in a fix gets its clock from the nearest clock leaf and, if it must
+be on a chain, is joined into a link as release 1.1's ECO stage did.
+
+Equivalence and simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The synthesized netlist holds no spare, and the final netlist holds them all.
+Since no spare output drives anything, no compared point (port, register input,
+macro pin) has a spare in its cone: sign-off's equiv and rtl checks and the
+project's own proof take the spare flops as extra registers that nothing
+reads. In four-state simulation a spare flop's clock is 0 from the start, so
+its QN stays X for the whole run; the gates' outputs are constants. No X
+leaves a spare, and the power-up check from X passes with them in place.
+Once a fix uses a spare, the netlist after the fix is proved against the
+resynthesized RTL like any other.
+
+Checks
+~~~~~~
+
+The floorplan check (make check-floorplan) holds the set on the placed layout:
+the count of each kind in every cluster, each cluster inside its region, the
+share of the logic's area, every input on a spare tie, spare ties driving
+spares alone, no output read, no pin on a scan chain or a clock net, and every
+spare fixed. Its bad cases remove one cell, move a spare flop's clock pin onto
+a register's clock net, and splice a spare flop into a chain. ``make
+report-spares`` runs the same items on the final layout and lists the spares
+by cluster, region and kind.
 
 Power grid
 ----------
