@@ -274,6 +274,62 @@ typical view only, so every figure that rests on them is an estimate.
      - 249 windows of 525 judged
      - `DRC draws of release 1.1`_
 
+   * - spares-1
+     - full flow with spare cells, three layouts
+     - 5
+     - 47,857 synthesized, 62,551 placed (layout C)
+     - +49.0 (flow)
+     - 0.0
+     - +13.3 ps at FF (flow)
+     - 0 (routed)
+     - 0
+     - 1,156 spare and tie cells, 50,340 die
+     - `Spare cells in the layout`_
+   * - bench-1
+     - release 2.0's bench, both mutant draws, hand-planted mutants
+     - 5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench of release 2.0`_
+   * - signoff-8
+     - release 2.0, whole sign-off, recorded
+     - 5
+     - 47,857 synthesized, 62,551 placed
+     - 59.7 (sign-off)
+     - 0.0
+     - 11.3 ps
+     - 0 (routed)
+     - 0
+     - 10,192 cells, 50,340 die
+     - `Sign-off of release 2.0`_
+   * - release-4
+     - make signoff from a clean clone, release bars, release 2.0
+     - 5
+     - 47,857 synthesized, 62,551 placed
+     - 59.7 (sign-off)
+     - 0.0
+     - 11.3 ps
+     - 0 (routed)
+     - 0
+     - 10,192 cells, 50,340 die
+     - `Release 2.0`_
+   * - drc-2
+     - four further DRC draws on the release 2.0 layout
+     - 5
+     - 62,551 placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - @DRCWIN@ windows of 525 judged
+     - `DRC draws of release 2.0`_
+
 RTL freeze
 ----------
 
@@ -281,14 +337,20 @@ The four-lane RTL was frozen at commit 6ffe5ac, on the figures of run
 signoff-2, with a die of 222.102 x 185.22 um (41,137.7 um2) from the
 utilization rule.
 
-The five-lane RTL is frozen at commit ed4af61, on the figures of runs
-signoff-6, release-1 and release-2: the bench passes on the RTL and on both netlists,
-coverage is 99.7% of lines and 99.0% of branches, the mutants check catches
-30 of 30 drawn mutants and 19 of 20 in control logic, and the layout meets
-timing in both modes. The utilization rule gives that netlist a die of
-245.646 x 204.930 um (50,340.2 um2). Later RTL changes need a reason from a
-report, a review or a failing test. Release 1.1 leaves rtl/ as frozen and
-changes a copy by the patch in eco/ (runs eco-1, signoff-7 and release-3).
+Releases 1.0 and 1.1 froze the five-lane RTL at commit ed4af61, on the
+figures of runs signoff-6, release-1 and release-2: the bench passes on the
+RTL and on both netlists, coverage is 99.7% of lines and 99.0% of branches,
+the mutants check catches 30 of 30 drawn mutants and 19 of 20 in control
+logic, and the layout meets timing in both modes. The utilization rule gives
+that netlist a die of 245.646 x 204.930 um (50,340.2 um2), which later
+releases keep. Release 1.1 left rtl/ as frozen and changed a copy by a patch
+(runs eco-1, signoff-7 and release-3).
+
+Release 2.0's RTL is frozen at commit 0569c8b, which took the zero-length
+rule into rtl/kloof_lane.sv, on the figures of runs bench-1, signoff-8 and
+release-4: the same coverage, 30 of 30 and 19 of 20 mutants in both draws,
+and the layout meets timing in both modes. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 .. _First synthesis and lane count: synth-1.rst
 
@@ -325,3 +387,13 @@ changes a copy by the patch in eco/ (runs eco-1, signoff-7 and release-3).
 .. _Release 1.1: release-3.rst
 
 .. _DRC draws of release 1.1: drc-1.rst
+
+.. _Spare cells in the layout: spares-1.rst
+
+.. _Bench of release 2.0: bench-1.rst
+
+.. _Sign-off of release 2.0: signoff-8.rst
+
+.. _Release 2.0: release-4.rst
+
+.. _DRC draws of release 2.0: drc-2.rst
