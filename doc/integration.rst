@@ -11,35 +11,37 @@ behaviour is in the interface page (Kloof-KVP interface), and the block's
 construction in the specification.
 
 Layout figures on this page name the run that made them. The delivered block
-is release 1.1, whose layout comes from run signoff-7 and which the release
-run release-3 rebuilt from a clean checkout to the same DEF. Release 1.0's
-figures come from run signoff-6, which release-1 and release-2 rebuilt.
+is release 2.0, whose layout comes from the recording run signoff-8 and which
+the release run release-4 rebuilt from a clean checkout to the same DEF.
+Release 1.1's figures come from run signoff-7 (rebuilt by release-3), and
+release 1.0's from run signoff-6.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 changes function only. A lookup of zero length now passes the
-bounds check wherever its address lies (interface page, Lookup status), and
-every other request is judged as before. The change is an ECO on release
-1.0's routed layout: the pins, the pin order, the outline, the keep-out, the
-power grid and feed points, the clock pins and every placed cell of release
-1.0 stay where they were, and the ports, port budgets, clocks, resets,
-latency and slot timing are unchanged. The ECO adds 81 cells in free sites and
-reroutes the nets it touches (signoff-7), so the netlist, the Liberty views,
-the SPEF and the GDS are new, and every release 1.0 view must be replaced by
-its release 1.1 copy. The abstract's size, pins and obstructions are the same.
-Ten new registers sit on existing scan chains, so eight of the 15 ``clk``
-chains are one to three flops longer.
+Release 2.0 is a drop-in for release 1.1. Its function, ports, port
+budgets, clocks, resets, latency and slot timing are release 1.1's, and so
+are the outline, the keep-out, the pins and their order, the SRAM places and
+orientations, the power grid and its feed points (run release-4: the
+abstracts agree in size, pins and pin shapes, and the DEFs in pins, SRAM
+places and supply nets). The layout inside is new, laid out from the RTL
+with spare cells for later metal-only fixes (specification, Spare cells), so
+the GDS, the netlist, the Liberty views and the SPEF are new, and every
+release 1.1 view must be replaced by its release 2.0 copy. The scan chains
+keep their ports; their lengths change by a few flops (Scan).
+
+Release 1.1 changed function only: a lookup of zero length passes the
+bounds check wherever its address lies (interface page, Lookup status). It
+was an ECO on release 1.0's layout.
 
 Hand-off views
 --------------
 
-Every view is built by make from the committed scripts. Release 1.1's views
-are in ``build/eco/views``, from the database after the zero-length ECO, and
-are those that run release-3 built from a clean checkout. Release 1.0's views
-are still built in ``build/views``, from the database after the timing ECO
-(run release-2). ``make eco-gds`` and ``make eco-views`` build release 1.1's
-layout and views with the same rules as the table gives.
+Every view is built by make from the committed scripts into
+``build/views``, from the database after the timing ECO. Release 2.0's views
+are those that run release-4 built from a clean checkout. An earlier
+release's views are built by ``make signoff`` at its commit (README,
+Releases).
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +111,7 @@ Outline and keep-out
 --------------------
 
 The die is a rectangle 1.2 times as wide as it is tall, and the abstract's
-size equals it: 245.646 x 204.930 um (50,340.2 um2, signoff-6 and signoff-7).
+size equals it: 245.646 x 204.930 um (50,340.2 um2, signoff-6, signoff-7 and release-4).
 
 The north-east corner, 20% of the width by 25% of the height, rounded down to
 the site and row grid (x 196.506 to 245.646 um, y 153.630 to 204.930 um), is
@@ -125,7 +127,8 @@ Pins
 Signal pins lie on the west, east and south edges, on the layers of their
 edge, alternating between the two and spread evenly over their span. The
 north edge has none. The abstract gives each pin's exact shape and place, and
-the spans below are those of the signoff-6 layout, which release 1.1 keeps.
+the spans below are those of the signoff-6 layout, which releases 1.1 and 2.0
+keep.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +169,7 @@ From west to east:
 * ``ring_rst_n`` and ``ring_clk``, alone on M5, 1 um either side of the
   centre of the strip east of the south tier.
 
-In the signoff-6 and signoff-7 layouts the west pins span y 0.54 to 204.39 um, the east pins
+In the signoff-6, signoff-7 and release-4 layouts the west pins span y 0.54 to 204.39 um, the east pins
 y 86.56 to 153.63 um, the maintenance and ring pins x 154.57 to 238.45 um,
 and ``scan_en``, ``rst_n``, ``clk``, ``ring_rst_n`` and ``ring_clk`` stand at
 x 49.72, 91.66, 133.60, 240.78 and 242.78 um.
@@ -191,14 +194,15 @@ the midpoint of each VDD and VSS pair falls on the die's centre line or 20 um
 off it, and in y the rows fall on the centre line or 20 um off it, whichever
 leaves the outermost points nearer the edges. Every point lands on the centre
 line of an M7 strap of its own rail. Points in the keep-out are dropped, since
-it has no straps. In the signoff-6 layout, whose grid release 1.1 keeps, VDD is fed at (37.823 + 40i, 2.465 + 40j) um and VSS
+it has no straps. In the signoff-6 layout, whose grid releases 1.1 and 2.0 keep, VDD is fed at (37.823 + 40i, 2.465 + 40j) um and VSS
 at (7.823 + 40i, 2.465 + 40j) um, 32 VDD and 34 VSS points inside the die and
 outside the keep-out. The grid stage prints every point, and the sign-off
 configuration lists the same points as its supply sources.
 
 Static IR drop is held within 3% of the supply on each rail inside the block,
-with each SRAM at 3.5 mW. The release 1.1 layout drops 2.46% on VDD and 2.49%
-on VSS at the workload's power (signoff-7, as release 1.0 in signoff-6) (specification, Power grid). The chip's own drop up to the feed points comes on
+with each SRAM at 3.5 mW. The release 2.0 layout drops 2.56% on VDD and 2.43%
+on VSS at the workload's power (release-4; release 1.1 2.46% and 2.49% in
+signoff-7) (specification, Power grid). The chip's own drop up to the feed points comes on
 top. The SRAM power rests on the typical-only view and is an estimate.
 
 Clocks and resets
@@ -291,15 +295,14 @@ returned (interface page, Lookup status). Synthesis ties it low, so the
 Liberty views have no timing arc for it.
 
 The worst port slack of each group in ``func``, from ``make check-views`` on
-the release 1.1 layout (signoff-7), is below in ps. The views gave the same
+the release 2.0 layout (release-4), is below in ps. The views gave the same
 figures (a largest difference of 0.000 ps), within the check's tolerance of
 1 ps, which covers the reference register that each session picks afresh.
 Both sessions use the flow's extraction. Sign-off extracts the layout again,
-and where its worst paths are port paths it read hold of 8.8 ps at FF and
-17.0 ps at SS, and setup of 212.2 ps at FF, on ``mnt_cmd_data`` into the
-landing registers (10.8, 24.0 and 207.5 ps below), so the two extractions put
-port slacks up to 7.0 ps apart (signoff-7; 7.4 ps on release 1.0's layout in
-signoff-6). Every group is within 0.3 ps of release 1.0's figures.
+and where its worst paths are port paths it read hold of 29.5 ps at SS and
+setup of 215.3 ps at FF on ``mnt_cmd_data`` into the landing registers
+(33.3 and 218.0 ps below), so the two extractions put these port slacks up
+to 3.8 ps apart (release-4; 7.0 ps on release 1.1's layout in signoff-7).
 
 .. list-table::
    :header-rows: 1
@@ -310,35 +313,35 @@ signoff-6). Every group is within 0.3 ps of release 1.0's figures.
      - Setup, FF
      - Hold, FF
    * - lane requests, in
-     - 78.1
-     - 40.2
-     - 225.3
-     - 17.9
+     - 81.5
+     - 42.9
+     - 213.8
+     - 18.6
    * - lane slot open and responses, out
-     - 111.6
-     - 91.3
-     - 240.5
-     - 45.5
+     - 97.0
+     - 87.0
+     - 246.5
+     - 40.9
    * - maintenance, in
-     - 93.4
-     - 24.0
-     - 207.5
-     - 10.8
+     - 105.9
+     - 33.3
+     - 218.0
+     - 16.3
    * - maintenance, out
-     - 94.1
-     - 155.1
-     - 208.8
-     - 89.7
+     - 116.4
+     - 143.8
+     - 214.7
+     - 75.4
    * - ring, in
-     - 1,771.2
-     - 44.0
-     - 1,870.0
-     - 15.6
+     - 1,768.4
+     - 43.8
+     - 1,861.4
+     - 16.1
    * - ring, out
-     - 1,745.0
-     - 99.5
-     - 1,840.4
-     - 58.1
+     - 1,760.8
+     - 108.8
+     - 1,849.9
+     - 59.7
 
 Scan
 ----
@@ -346,8 +349,9 @@ Scan
 The block has 16 scan chains, each inside one clock domain. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` serves all of them and is
 timed against both clocks. ASAP7's scan flops have only an inverted output,
-so a chain may invert its data. In the release 1.1 layout (signoff-7) chains
-0 to 14 hold 936 to 941 flops each and chain 15 holds 1,642.
+so a chain may invert its data. In the release 2.0 layout (release-4) chains
+0 to 14 hold 936 to 940 flops each and chain 15 holds 1,642. The spare flops
+are on no chain.
 
 .. list-table::
    :header-rows: 1

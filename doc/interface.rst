@@ -220,9 +220,9 @@ these that applies:
      - none of the above
 
 A request of zero length is judged on index, generation, domain and rights
-alone, so it passes the bounds check wherever its address lies (release 1.1;
-release 1.0 gave it code 5 below the start and beyond the end). Codes 6 to 15
-are never returned.
+alone, so it passes the bounds check wherever its address lies (from release
+1.1 on; release 1.0 gave it code 5 below the start and beyond the end). Codes
+6 to 15 are never returned.
 
 Table entries
 -------------
