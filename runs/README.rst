@@ -327,7 +327,7 @@ typical view only, so every figure that rests on them is an estimate.
      - n/a
      - n/a
      - 0
-     - @DRCWIN@ windows of 525 judged
+     - 246 windows of 525 judged
      - `DRC draws of release 2.0`_
 
 RTL freeze
