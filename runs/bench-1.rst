@@ -9,15 +9,15 @@ in copies of the RTL.
 
 Sign-off's function checks:
 
-========================  ==================  ==================
-Figure                    default draw        ``--seed 2``
-========================  ==================  ==================
-Bench runs                16 of 16 items      not run
-Lines, branches           99.7%, 99.0%        not run
-Mutants, all modules      30 of 30            30 of 30 (was 28)
-Mutants, control logic    19 of 20            19 of 20
-Survivor                  kloof_engine.sv 563 kloof_engine.sv 563
-========================  ==================  ==================
+==========================  ====================  ====================
+Figure                      default draw          ``--seed 2``
+==========================  ====================  ====================
+Bench runs                  16 of 16 items        not run
+Lines, branches             99.7%, 99.0%          not run
+Mutants, all modules        30 of 30              30 of 30 (was 28)
+Mutants, control logic      19 of 20              19 of 20
+Survivor                    kloof_engine.sv 563   kloof_engine.sv 563
+==========================  ====================  ====================
 
 The uncovered lines are kloof_engine.sv 526 (an else) and 540 to 541.
 
@@ -55,24 +55,39 @@ Each mutant below was made by hand in a copy of rtl/kloof_lane.sv and run
 through all 12 bench runs in Verilator. All 18 are caught. The failing check
 is the response check of the bench package in test=zero_length.
 
-==============================================  ======  ============================
-Mutant                                          Runs    First failure in
-                                                failing test=zero_length
-==============================================  ======  ============================
-``zero_length4`` stuck at 0, inverted, taken    12      cycle 370, status 5 where 0
-from ``stage2``
-``zero_length4`` stuck at 1                     12      cycle 370, status 0 where 5
-``zero_length4`` over length bits 30 to 0       1       cycle 376, status 0 where 5
-``zero_length5`` stuck at 0, inverted;          12      cycle 370, status 5 where 0
-``zero_length6`` stuck at 0, from
-``zero_length4``
-``zero_length5``, ``zero_length6`` stuck at 1   12      cycle 370, status 0 where 5
-``bounds_pass`` without the rule, AND for OR,   12      cycle 370, status 5 where 0
-from ``zero_length5``, inverted
-``bounds_pass`` stuck at 1                      12      cycle 370, status 0 where 5
-OR on the stash candidate only                  12      cycle 370, status 5 where 0
-OR on way 0 only                                10      cycle 2241, status 5 where 0
-==============================================  ======  ============================
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Runs failing
+     - First failure in test=zero_length
+   * - ``zero_length4`` stuck at 0, inverted, taken from ``stage2``
+     - 12
+     - cycle 370, status 5 where 0
+   * - ``zero_length4`` stuck at 1
+     - 12
+     - cycle 370, status 0 where 5
+   * - ``zero_length4`` over length bits 30 to 0
+     - 1
+     - cycle 376, status 0 where 5
+   * - ``zero_length5`` stuck at 0, inverted; ``zero_length6`` stuck at 0, from ``zero_length4``
+     - 12
+     - cycle 370, status 5 where 0
+   * - ``zero_length5``, ``zero_length6`` stuck at 1
+     - 12
+     - cycle 370, status 0 where 5
+   * - ``bounds_pass`` without the rule, AND for OR, from ``zero_length5``, inverted
+     - 12
+     - cycle 370, status 5 where 0
+   * - ``bounds_pass`` stuck at 1
+     - 12
+     - cycle 370, status 0 where 5
+   * - OR on the stash candidate only
+     - 12
+     - cycle 370, status 5 where 0
+   * - OR on way 0 only
+     - 10
+     - cycle 2241, status 5 where 0
 
 The mutant over length bits 30 to 0 is caught only by the directed case of
 length 0x8000_0000.
