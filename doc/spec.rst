@@ -605,10 +605,10 @@ west_south                       (one group a lane), and one more
 
 That is 68 groups: 1,020 cells and 131.9 um2, with 136 tie cells. Against
 the logic of the placed layout this is 1.42% (floorplan check), and 1.31% of
-the final layout's logic (spare report), both from run signoff-8, inside the 1 to
-2% that a base layer can spare without a larger
-outline. A fix in a lane that needs more than its cluster holds takes the
-stash or the next lane's cluster, 20 to 45 um away.
+the final layout's logic (spare report), both from run signoff-8, inside the
+1 to 2% aimed for, and the outline did not grow for it. A fix in a lane that
+needs more than its cluster holds takes the stash or the next lane's
+cluster, 10 to 50 um away.
 
 Insertion
 ~~~~~~~~~
@@ -618,9 +618,9 @@ the clock gate move, once the global placement DEF for the floorplan check is
 written, so the region densities of the floorplan stay those of the logic.
 
 * Each cluster stands at the median place of the registers of its own units
-  (the lane's check and band registers, the stash, the engine, the ring node,
-  the ingress registers of lanes 0 and 1 or 3 and 4), moved inside its region
-  where the median falls outside it. Its cells are laid out in rows around
+  (a lane's three candidate checks and its merge, the stash, the engine, the
+  ring node, the ingress registers of lanes 0 and 1 or 3 and 4), moved inside
+  its region where the median falls outside it (run spares-1). Its cells are laid out in rows around
   that point at about half density.
 * Two ``TIELOx1`` cells in each group tie every input, the flops' D, SI, SE
   and CLK included, and drive nothing else. No output has a load.
@@ -630,8 +630,8 @@ written, so the region densities of the floorplan stay those of the logic.
   then fixed. Later legalization, the clock tree, repair and the ECO place
   around them.
 
-Scan stitching runs before global placement, so no spare flop is on a
-chain, and the tree builder takes its sinks from the clock nets, which no
+Scan stitching runs before the timed global placement, so no spare flop is
+on a chain, and the tree builder takes its sinks from the clock nets, which no
 spare touches. The spare flops are not stitched afterwards either: a spare
 flop used in a fix gets its clock from the nearest clock leaf and, if it must
 be on a chain, is joined into a link as release 1.1's ECO stage did.
@@ -640,10 +640,11 @@ Equivalence and simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The synthesized netlist holds no spare, and the final netlist holds them all.
-Since no spare output drives anything, no compared point (port, register input,
-macro pin) has a spare in its cone: sign-off's equiv and rtl checks and the
-project's own proof take the spare flops as extra registers that nothing
-reads. In four-state simulation a spare flop's clock is 0 from the start, so
+Since no spare output drives anything, no compared point (port, register
+input, macro pin) has a spare in its cone. Sign-off's equiv and rtl checks
+proved every register, output and macro input of the synthesized netlist and
+of the RTL, and the project's own proof passed, with the spares in place
+(run signoff-8). In four-state simulation a spare flop's clock is 0 from the start, so
 its QN stays X for the whole run; the gates' outputs are constants. No X
 leaves a spare, and the power-up check from X passes with them in place.
 Once a fix uses a spare, the netlist after the fix is proved against the
@@ -653,11 +654,12 @@ Checks
 ~~~~~~
 
 The floorplan check (make check-floorplan) holds the set on the placed layout:
-the count of each kind in every cluster, each cluster inside its region, the
-share of the logic's area, every input on a spare tie, spare ties driving
-spares alone, no output read, no pin on a scan chain or a clock net, and every
-spare fixed. Its bad cases remove one cell, move a spare flop's clock pin onto
-a register's clock net, and splice a spare flop into a chain. ``make
+the count of each kind in every cluster, each cell at its planned master,
+each cluster inside its region, the share of the logic's area, every input
+on a spare tie, spare ties driving spares alone, no output read, no pin on a
+scan chain or a clock net, and every spare fixed. Its bad cases remove one
+cell, size one up, move a spare flop's clock pin onto a register's clock
+net, and splice a spare flop into a chain. ``make
 report-spares`` runs the same items on the final layout and lists the spares
 by cluster, region and kind.
 
