@@ -210,7 +210,8 @@ these that applies:
      - the entry's protection domain differs from the request's
    * - 4
      - missing rights
-     - the requested access has a bit that the entry's rights lack
+     - the requested access (request bits [83:80]) is zero, or has a bit
+       that the entry's rights lack
    * - 5
      - out of bounds
      - the length is not zero, and address < start or address + length >
@@ -221,8 +222,15 @@ these that applies:
 
 A request of zero length is judged on index, generation, domain and rights
 alone, so it passes the bounds check wherever its address lies (from release
-1.1 on; release 1.0 gave it code 5 below the start and beyond the end). Codes
-6 to 15 are never returned.
+1.1 on; release 1.0 gave it code 5 below the start and beyond the end).
+
+A request whose access field is zero asks for no right, and the transport
+never sends one. From release 2.1 on it is answered missing rights (code 4)
+once index, generation and domain match, so it is never answered out of
+bounds or success, whatever its address and length. A request with zero
+length and zero access is answered code 4 too. Release 2.0 and earlier
+judged the rights of such a request as held, and answered it success, or out
+of bounds where its region check failed. Codes 6 to 15 are never returned.
 
 Table entries
 -------------
