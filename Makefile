@@ -8,6 +8,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include checks.mk
 -include ci.mk
+-include eco/eco.mk
 
 .PHONY: all lint synth synth-early model clean FORCE
 
@@ -61,19 +62,23 @@ synth-early: $(SYNTH_NETLIST)
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early
 
 # Sign-off
-# The layout is built from the committed files through the timing ECO, the
-# GDS and the views. The floorplan check, the spare report, the project's own
-# checks with their bad inputs and the sign-off command then run on it. Every
-# step runs even when another fails, and any failure fails the target.
-# SIGNOFF_ARGS adds --record, --release or -j.
+# Release 2.0 is built from the committed files through the timing ECO, the
+# GDS and the views, and release 2.1 from it through the metal-only stage.
+# The floorplan check, the spare reports, the project's own checks with
+# their bad inputs, the mask comparison and the sign-off command then run on
+# both. Every step runs even when another fails, and any failure fails the
+# target. SIGNOFF_ARGS adds --record, --release or -j.
 SIGNOFF_ARGS ?= -j 8
 
 .PHONY: signoff
-signoff: eco gds views
+signoff: eco gds views eco-synth eco-gds eco-views
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan report-spares || status=1; \
 	$(MAKE) --no-print-directory checks test-checks || status=1; \
+	$(MAKE) --no-print-directory eco-test-start eco-report-spares eco-checks eco-test-checks eco-test-report-spares || status=1; \
+	$(MAKE) --no-print-directory eco-compare || status=1; \
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_TOOL) run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # Protocol models, run outside CI

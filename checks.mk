@@ -5,6 +5,7 @@
   check-gds test-check-gds check-slvt test-check-slvt check-clocks test-check-clocks equiv test-equiv
 
 CHECKS_DIR = build/checks
+SPARES_USED ?=
 -include tools/verify.mk
 
 checks: check-scan check-reset check-reset-synth check-reset-layout check-gds check-slvt check-clocks equiv check-abstract check-views
@@ -60,13 +61,16 @@ $(SCAN_DIR)/cells.v: $(CELL_MODEL_LIBS)
 
 # $(call scan_shift,netlist,folder)
 # Spare flops stay off the chains (specification, Spare cells), so the count
-# of scan flops that the chains must hold leaves them out.
+# of scan flops that the chains must hold leaves them out. SPARES_USED names
+# the spares that a metal fix uses; a clocked spare flop that it does not
+# name fails the count.
 scan_shift = mkdir -p $(2) \
   && tclsh scripts/strip_netlist.tcl $(1) $(2)/netlist.v '' > $(2)/strip.log \
   && grep '^chain ' $(SCAN_CHAIN_REPORT) > $(2)/chains.txt \
+  && tclsh scripts/scan_flop_count.tcl $(2)/netlist.v $(SPARES_USED) > $(2)/scan_flops.txt \
   && printf '%s\n' $(SCAN_MODELS) $(2)/netlist.v tests/scan/scan_shift_tb.sv > $(2)/files.f \
   && { $(call CHECK_SIM,scan_shift_tb,$(2)/files.f,+chains=$(2)/chains.txt \
-         +scan_flops=$$(grep '^ *SDF[A-Za-z0-9]*_ASAP7_75t_' $(2)/netlist.v | grep -vc ' spare_')) > $(2)/scan.log 2>&1; \
+         +scan_flops=$$(cat $(2)/scan_flops.txt)) > $(2)/scan.log 2>&1; \
        status=$$?; grep -E '$(CHECK_SIM_ERRORS)' $(2)/scan.log | head -n 8; grep '^SCAN' $(2)/scan.log; \
        test $$status -eq 0 && grep -q '^SCAN PASS' $(2)/scan.log; }
 
@@ -323,6 +327,71 @@ test-compare-abstract:
 	else \
 	  echo "previous_pin_moved: fails, but not on previous/shapes"; exit 1; \
 	fi
+
+# Masks against an earlier release
+# A metal-only release keeps every front-end layer of the flattened layout
+# and every instance of the top cell, vias aside. PREVIOUS_GDS names the
+# earlier release's GDS, and MASKS_GDS the new one.
+.PHONY: compare-masks test-compare-masks
+
+MASKS_DIR = $(CHECKS_DIR)/masks
+MASKS_GDS ?= $(GDS_FILE)
+MASKS_THREADS = 4
+SLVT_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+NO_MASKS_GDS = { echo "no GDS $(MASKS_GDS): build one (make gds) or give MASKS_GDS"; exit 1; }
+compare_masks = $(GDS_PYTHON) scripts/compare_masks.py --previous $(1) --new $(2) --layer-map $(LAYER_MAP) \
+  --threads $(MASKS_THREADS) > $(3) 2>&1
+
+compare-masks:
+	@test -n '$(PREVIOUS_GDS)' || { echo "compare-masks: PREVIOUS_GDS names no earlier GDS"; exit 1; }
+	@test -f '$(PREVIOUS_GDS)' || { echo "compare-masks: no GDS $(PREVIOUS_GDS)"; exit 1; }
+	@test -f '$(MASKS_GDS)' || $(NO_MASKS_GDS)
+	@mkdir -p $(MASKS_DIR)
+	@$(call compare_masks,$(PREVIOUS_GDS),$(MASKS_GDS),$(MASKS_DIR)/previous.txt); status=$$?; \
+	  grep -E '^(front-end|previous|new|XOR|FAIL|changed layers|instances|MASKS)' $(MASKS_DIR)/previous.txt | cut -c1-200; \
+	  grep -q '^MASKS' $(MASKS_DIR)/previous.txt || tail -n 5 $(MASKS_DIR)/previous.txt; exit $$status
+
+# Each case edits a copy of the new GDS, which must then fail against the new
+# GDS itself on every item named. A square on SRAMVT and an instance swapped
+# for its SLVT twin are the faults that a comparison of the top cell's shapes,
+# or one that took the front-end layers by number, would let through. The
+# same instance mirrored on its origin, or moved by one site, changes only its
+# orientation or its place. The cell outline layer is no mask, but it must
+# not change either. A square on M3 with a via on it must pass with M3 listed.
+# $(call masks_bad_case,case,quoted items)
+masks_bad_case = if $(call compare_masks,$(MASKS_GDS),$(MASKS_DIR)/cases/$(1).gds,$(MASKS_DIR)/cases/$(1).txt); then \
+    echo "$(1): passed, must fail"; exit 1; \
+  fi; \
+  for item in $(2); do \
+    grep -q "^FAIL $$item:" $(MASKS_DIR)/cases/$(1).txt || { echo "$(1): fails, but not on $$item"; exit 1; }; \
+    echo "$(1): fails as it must: $$(grep -m1 "^FAIL $$item:" $(MASKS_DIR)/cases/$(1).txt | cut -c1-150)"; \
+  done
+
+test-compare-masks:
+	@test -f '$(MASKS_GDS)' || $(NO_MASKS_GDS)
+	@mkdir -p $(MASKS_DIR)/cases
+	@$(GDS_PYTHON) tests/cases/masks_frontend_shape.py $(MASKS_GDS) $(MASKS_DIR)/cases/metal_shape.gds --layer 30/0 --via \
+	  > $(MASKS_DIR)/cases/metal_shape.log || { echo "metal_shape: the copy could not be made"; exit 1; }
+	@$(call compare_masks,$(MASKS_GDS),$(MASKS_DIR)/cases/metal_shape.gds,$(MASKS_DIR)/cases/metal_shape.txt) \
+	  || { echo "metal_shape: fails, must pass"; grep '^FAIL' $(MASKS_DIR)/cases/metal_shape.txt; exit 1; }
+	@grep -q '^changed layers: .*M3 30/0' $(MASKS_DIR)/cases/metal_shape.txt \
+	  || { echo "metal_shape: passes, but M3 is not listed as changed"; exit 1; }
+	@echo "metal_shape: passes as it must: $$(grep '^changed layers' $(MASKS_DIR)/cases/metal_shape.txt)"
+	@$(GDS_PYTHON) tests/cases/masks_frontend_shape.py $(MASKS_GDS) $(MASKS_DIR)/cases/frontend_shape.gds \
+	  > $(MASKS_DIR)/cases/frontend_shape.log || { echo "frontend_shape: the bad copy could not be made"; exit 1; }
+	@$(call masks_bad_case,frontend_shape,'layer 110/0 SRAMVT')
+	@$(GDS_PYTHON) tests/cases/masks_frontend_shape.py $(MASKS_GDS) $(MASKS_DIR)/cases/outline_shape.gds --layer 100/0 \
+	  > $(MASKS_DIR)/cases/outline_shape.log || { echo "outline_shape: the bad copy could not be made"; exit 1; }
+	@$(call masks_bad_case,outline_shape,'layer 100/0 BOUNDARY')
+	@$(GDS_PYTHON) tests/cases/masks_slvt_swap.py $(MASKS_GDS) $(SLVT_CELL_GDS) $(MASKS_DIR)/cases/slvt_swap.gds \
+	  > $(MASKS_DIR)/cases/slvt_swap.log || { echo "slvt_swap: the bad copy could not be made"; exit 1; }
+	@$(call masks_bad_case,slvt_swap,'instances' 'layer 97/0 SLVT' 'layer 98/0 LVT')
+	@for edit in mirror move; do \
+	  $(GDS_PYTHON) tests/cases/masks_slvt_swap.py $(MASKS_GDS) $(SLVT_CELL_GDS) $(MASKS_DIR)/cases/instance_$$edit.gds \
+	    --edit $$edit > $(MASKS_DIR)/cases/instance_$$edit.log || { echo "instance_$$edit: the bad copy could not be made"; exit 1; }; \
+	done
+	@$(call masks_bad_case,instance_mirror,'instances')
+	@$(call masks_bad_case,instance_move,'instances')
 
 # Views against the layout
 # Port slacks of every port group, at both corners of each mode, from two

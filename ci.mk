@@ -1,7 +1,8 @@
 # Checks of every landing, run by .ci/run as `make ci`
 
 CI_DIR = build/ci
-CI_STEPS = ci-function ci-layout ci-floorplan ci-early ci-routed ci-checks
+CI_STEPS = ci-function ci-layout ci-floorplan ci-early ci-routed ci-checks \
+  ci-eco-function ci-eco-layout ci-eco-routed ci-eco-checks
 
 .PHONY: ci $(CI_STEPS)
 
@@ -47,3 +48,19 @@ CI_ROUTED_CHECKS = placement,macros,grid,routing,slack,sdc,constrained,exception
 # run in make signoff.
 ci-checks: eco gds views
 	$(MAKE) --no-print-directory checks
+
+# Release 2.1: the patched bench on the patched RTL, the metal-only stage
+# with its GDS and views, the routed checks with the frozen base and the
+# goals of the fix, and the fixed layout's scan shift, equivalence to the
+# patched RTL and spare report
+ci-eco-function: eco-source
+	$(SIGNOFF_TOOL) run $(ECO_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/eco_function
+
+ci-eco-layout: eco-layout eco-gds eco-views
+
+ci-eco-routed: eco-layout
+	$(SIGNOFF_TOOL) run $(ECO_CONFIG) --only $(CI_ROUTED_CHECKS),frozen,goals --out $(CI_DIR)/eco_routed
+
+ci-eco-checks: eco-synth eco-named-netlist
+	$(ECO_MAKE) check-scan equiv
+	$(MAKE) --no-print-directory eco-report-spares

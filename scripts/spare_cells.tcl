@@ -18,6 +18,19 @@ set spare_plan_masters {
   tie TIELOx1_ASAP7_75t_L
 }
 
+# Spares that a metal fix uses, from its stage's list (cluster, instance,
+# master and role a line). Every other spare must stay unused.
+set spare_used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set file [open $::env(SPARES_USED)]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] >= 3} {
+      dict set spare_used [lindex $line 1] [lrange $line 3 end]
+    }
+  }
+  close $file
+}
+
 proc spare_kind {master_name} {
   foreach {pattern kind} {
     ^SDF flop ^INV inv ^NAND2 nand2 ^NOR2 nor2 ^AO21x ao21 ^OA21x oa21 ^XOR2 xor2 ^AO22x mux ^TIE tie
@@ -85,7 +98,7 @@ proc inside_region {boxes box} {
 # Verdicts on the spare set; returns a table of cluster, region, kind,
 # count and area for the report
 proc check_spares {halo} {
-  global spare_plan_group spare_plan_ties spare_plan_clusters spare_plan_share spare_plan_masters
+  global spare_plan_group spare_plan_ties spare_plan_clusters spare_plan_share spare_plan_masters spare_used
   set regions [floorplan_regions $halo]
   set free [region_free_areas $halo]
   set found [spare_insts]
@@ -101,12 +114,16 @@ proc check_spares {halo} {
     }
     dict set want tie [expr {$spare_plan_ties * $groups}]
     set have {}
+    set taken {}
     set area {}
     set outside {}
     set insts [expr {[dict exists $found $cluster] ? [dict get $found $cluster] : {}}]
     foreach inst $insts {
       set kind [spare_kind [[$inst getMaster] getName]]
       dict incr have $kind
+      if {[dict exists $spare_used [$inst getName]]} {
+        dict incr taken $kind
+      }
       set cell [cell_area [$inst getMaster]]
       dict set area $kind [expr {([dict exists $area $kind] ? [dict get $area $kind] : 0.0) + $cell}]
       if {$kind ne "tie"} {
@@ -125,7 +142,8 @@ proc check_spares {halo} {
         lappend faults "$kind $had of $wanted"
       }
       if {$had > 0} {
-        lappend table [list $cluster $region $kind $had [dict get $area $kind]]
+        set used [expr {[dict exists $taken $kind] ? [dict get $taken $kind] : 0}]
+        lappend table [list $cluster $region $kind $had [dict get $area $kind] $used]
       }
     }
     verdict [expr {[llength $faults] == 0}] spares/$cluster \
@@ -161,6 +179,25 @@ proc check_spares {halo} {
     [expr {[llength $resized] ? "[llength $resized] cells not of the planned master, such as [lindex $resized 0]" : "every cell of its planned master"}]
 
   # Ties, outputs, scan and clock
+  # A spare that the fix names may leave its ties, drive a net and take a
+  # clock, but stays off the chains. One that it names must be in use.
+  set idle {}
+  foreach name [dict keys $spare_used] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      lappend idle $name
+      continue
+    }
+    set busy 0
+    foreach iterm [$inst getITerms] {
+      if {([$iterm isInputSignal] && ![is_tie_net [$iterm getNet]]) || ([$iterm isOutputSignal] && [$iterm getNet] ne "NULL")} {
+        set busy 1
+      }
+    }
+    if {!$busy} {
+      lappend idle $name
+    }
+  }
   set untied {}
   set loaded {}
   set shared {}
@@ -183,9 +220,13 @@ proc check_spares {halo} {
       }
       continue
     }
+    set named [dict exists $spare_used [$inst getName]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       set pin [[$iterm getMTerm] getName]
+      if {$named && $pin ni {SI SE}} {
+        continue
+      }
       if {[$iterm isInputSignal]} {
         if {![is_tie_net $net]} {
           lappend untied "[$inst getName]/$pin"
@@ -211,6 +252,8 @@ proc check_spares {halo} {
       }
     }
   }
+  verdict [expr {[llength $idle] == 0}] spares/used \
+    [expr {[llength $idle] ? "[llength $idle] cells named as used but idle or missing, such as [lindex $idle 0]" : "[dict size $spare_used] cells named as used, each in use"}]
   verdict [expr {[llength $untied] == 0}] spares/tied \
     [expr {[llength $untied] ? "[llength $untied] inputs not on a tie cell, such as [lindex $untied 0]" : "every input on a tie cell"}]
   verdict [expr {[llength $shared] == 0}] spares/ties \
