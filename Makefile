@@ -79,6 +79,7 @@ signoff: eco gds views eco-synth eco-gds eco-views
 	$(MAKE) --no-print-directory eco-compare || status=1; \
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF_TOOL) run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-slack-changes || status=1; \
 	exit $$status
 
 # Protocol models, run outside CI

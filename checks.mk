@@ -339,7 +339,9 @@ MASKS_GDS ?= $(GDS_FILE)
 MASKS_THREADS = 4
 SLVT_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 NO_MASKS_GDS = { echo "no GDS $(MASKS_GDS): build one (make gds) or give MASKS_GDS"; exit 1; }
+KIT_LAYER_MAP = $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 compare_masks = $(GDS_PYTHON) scripts/compare_masks.py --previous $(1) --new $(2) --layer-map $(LAYER_MAP) \
+  --kit-layer-map $(KIT_LAYER_MAP) \
   --threads $(MASKS_THREADS) > $(3) 2>&1
 
 compare-masks:
@@ -348,7 +350,7 @@ compare-masks:
 	@test -f '$(MASKS_GDS)' || $(NO_MASKS_GDS)
 	@mkdir -p $(MASKS_DIR)
 	@$(call compare_masks,$(PREVIOUS_GDS),$(MASKS_GDS),$(MASKS_DIR)/previous.txt); status=$$?; \
-	  grep -E '^(front-end|previous|new|XOR|FAIL|changed layers|instances|MASKS)' $(MASKS_DIR)/previous.txt | cut -c1-200; \
+	  grep -E '^(front-end|previous|new|XOR|FAIL|     only|changed layers|instances|MASKS)' $(MASKS_DIR)/previous.txt; \
 	  grep -q '^MASKS' $(MASKS_DIR)/previous.txt || tail -n 5 $(MASKS_DIR)/previous.txt; exit $$status
 
 # Each case edits a copy of the new GDS, which must then fail against the new
@@ -477,6 +479,64 @@ test-check-views: $(VIEWS_CHECK_DIR)/layout_func.txt $(VIEWS_CHECK_DIR)/views_fu
 	    echo "$$case: fails, but not on $$expected"; status=1; \
 	  fi; \
 	done; exit $$status
+
+# Views against the sign-off extraction
+# A measurement, not a check. The layout session runs again on sign-off's
+# own extraction of the layout, SS.spef at the slow corner and FF.spef at the
+# fast one, and its port slacks are set against the views' tables.
+# SIGNOFF_PARASITICS names the folder, by default where make signoff leaves
+# it. The views carry the flow's extraction, so the two sides differ by the
+# extraction alone, and no bound is set on that difference.
+SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN_NAME)/parasitics
+SIGNOFF_SLACK_REPORT = $(VIEWS_CHECK_DIR)/signoff.txt
+SIGNOFF_SLACK_TABLES = $(foreach mode,$(MODES),$(VIEWS_CHECK_DIR)/signoff_$(mode).txt $(VIEWS_CHECK_DIR)/views_$(mode).txt)
+NO_SIGNOFF_PARASITICS = { echo "no SS.spef and FF.spef in '$(SIGNOFF_PARASITICS)': give SIGNOFF_PARASITICS"; exit 1; }
+
+.PHONY: measure-views-signoff
+
+$(VIEWS_CHECK_DIR)/signoff_%.txt: FORCE
+	@test -f '$(SIGNOFF_PARASITICS)/SS.spef' -a -f '$(SIGNOFF_PARASITICS)/FF.spef' || $(NO_SIGNOFF_PARASITICS)
+	@test -f $(FINAL_DEF) || $(NO_LAYOUT)
+	@$(NEEDS_KIT)
+	@mkdir -p $(@D)
+	@env $(LAYOUT_TIMING_ENV) LAYOUT_SPEF_SLOW=$(SIGNOFF_PARASITICS)/SS.spef LAYOUT_SPEF_FAST=$(SIGNOFF_PARASITICS)/FF.spef \
+	  PORT_SLACK_SOURCE=layout PORT_SLACK_MODE=$* SDC_MODE=constraints/$(DESIGN_NAME).$*.sdc PORT_SLACKS=$@ \
+	  $(LAYOUT_TIMING) scripts/port_slacks.tcl > $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); rm -f $@; exit 1; }
+
+# Largest difference of each mode and port group over both corners and both
+# checks, sign-off's extraction less the views. A row that one table lacks,
+# or that only one side can time, cannot be compared and fails.
+measure-views-signoff: $(SIGNOFF_SLACK_TABLES)
+	@awk -v parasitics='$(SIGNOFF_PARASITICS)' ' \
+	  FNR == 1 { side = FILENAME ~ /\/signoff_[^\/]*$$/ ? "signoff" : "views" } \
+	  /^#/ || NF == 0 { next } \
+	  NF != 5 { printf "FAIL %s line %d is not understood: %s\n", FILENAME, FNR, $$0; failed = 1; next } \
+	  { key = $$1 SUBSEP $$2 SUBSEP $$3 SUBSEP $$4; slack[side, key] = $$5; keys[key] = 1; \
+	    group = $$1 " " $$3; if (!(group in known)) { known[group] = 1; groups[++count] = group } } \
+	  END { \
+	    for (key in keys) { \
+	      split(key, part, SUBSEP); group = part[1] " " part[3]; \
+	      if (!(("signoff", key) in slack) || !(("views", key) in slack)) { \
+	        printf "FAIL %s %s %s %s: in one table only\n", part[1], part[2], part[3], part[4]; failed = 1; continue } \
+	      found = slack["signoff", key]; given = slack["views", key]; \
+	      if (part[2] == "all") { note[group] = found " with the sign-off extraction, " given " in the views"; continue } \
+	      if (found == "none" || given == "none") { \
+	        if (found != given) { printf "FAIL %s %s %s %s: %s with the sign-off extraction, %s in the views\n", \
+	          part[1], part[2], part[3], part[4], found, given; failed = 1 } \
+	        continue } \
+	      difference = found - given; size = difference < 0 ? -difference : difference; \
+	      if (!(group in largest) || size > largest[group]) { \
+	        largest[group] = size; signed[group] = difference; place[group] = part[2] " " part[4]; \
+	        pair[group] = sprintf("%.3f / %.3f", found, given) } } \
+	    printf "port slacks with the sign-off extraction in %s against the views, in ps\n", parasitics; \
+	    printf "%-6s %-24s %10s  %-10s %s\n", "mode", "ports", "difference", "at", "sign-off / views"; \
+	    for (row = 1; row <= count; row++) { \
+	      group = groups[row]; split(group, part, " "); \
+	      if (group in note) printf "%-6s %-24s %s\n", part[1], part[2], note[group]; \
+	      else if (group in largest) printf "%-6s %-24s %+10.3f  %-10s %s\n", part[1], part[2], signed[group], place[group], pair[group]; \
+	      else printf "%-6s %-24s %10s\n", part[1], part[2], "none" } \
+	    exit failed }' $(SIGNOFF_SLACK_TABLES) > $(SIGNOFF_SLACK_REPORT); \
+	  status=$$?; cat $(SIGNOFF_SLACK_REPORT); exit $$status
 
 # Hold cells by the endpoint they delay and by the clock leaves of launch and
 # capture, on the layout under check. A report, not a check.

@@ -59,7 +59,7 @@ ci-eco-function: eco-source
 ci-eco-layout: eco-layout eco-gds eco-views
 
 ci-eco-routed: eco-layout
-	$(SIGNOFF_TOOL) run $(ECO_CONFIG) --only $(CI_ROUTED_CHECKS),frozen,goals --out $(CI_DIR)/eco_routed
+	$(SIGNOFF_TOOL) run $(ECO_CONFIG) --only $(CI_ROUTED_CHECKS),frozen --out $(CI_DIR)/eco_routed
 
 ci-eco-checks: eco-synth eco-named-netlist
 	$(ECO_MAKE) check-scan equiv

@@ -170,6 +170,32 @@ eco-test-start: $(ECO_START_DEF)
 	  echo "changed_start: failed, but not on the start check"; exit 1; \
 	fi
 
-# Drop-in against release 2.0: the abstract's size, pins and pin shapes
-eco-compare: eco-views
+# Against release 2.0: the abstract's size, pins and pin shapes, and the
+# masks, layer by layer on the flattened layouts and instance by instance,
+# each with its bad cases
+eco-compare: eco-gds eco-views
 	$(ECO_MAKE) compare-abstract test-compare-abstract PREVIOUS_LEF=$(VIEWS_LEF)
+	$(ECO_MAKE) compare-masks test-compare-masks PREVIOUS_GDS=$(GDS_FILE)
+
+# Slack against release 2.0, endpoint by endpoint, on sign-off's own
+# extraction of each layout, with the arrival at the clock leaves that took a
+# spare flop. A report for the run record, made after both sign-off runs.
+ECO_SLACKS_DIR = $(ECO_DIR)/slacks
+BASE_PARASITICS ?= build/signoff/$(DESIGN_NAME)/parasitics
+ECO_PARASITICS ?= build/signoff/$(DESIGN_NAME)_eco/parasitics
+
+# $(call endpoint_slacks,def,parasitics,table)
+endpoint_slacks = env $(PNR_ENV) SLACK_DEF=$(1) SLACK_SPEF_SLOW=$(2)/SS.spef SLACK_SPEF_FAST=$(2)/FF.spef \
+  ENDPOINT_SLACKS=$(3) CLOCK_LEAVES=$(ECO_PNR_DIR)/reports/zero_access_clock_leaves.txt \
+  $(PNR_TOOL) -exit scripts/endpoint_slacks.tcl > $(3:.txt=.log) 2>&1 || { tail -n 20 $(3:.txt=.log); exit 1; }
+
+.PHONY: eco-slack-changes
+eco-slack-changes:
+	@test -f $(BASE_PARASITICS)/SS.spef -a -f $(ECO_PARASITICS)/SS.spef \
+	  || { echo "eco-slack-changes: no sign-off parasitics in $(BASE_PARASITICS) and $(ECO_PARASITICS)"; exit 1; }
+	@mkdir -p $(ECO_SLACKS_DIR)
+	@$(call endpoint_slacks,$(ECO_START_DEF),$(BASE_PARASITICS),$(ECO_SLACKS_DIR)/release_2_0.txt)
+	@$(call endpoint_slacks,$(ECO_PNR_DIR)/$(ECO_STAGE).def,$(ECO_PARASITICS),$(ECO_SLACKS_DIR)/release_2_1.txt)
+	@python3 scripts/compare_slacks.py $(ECO_SLACKS_DIR)/release_2_0.txt $(ECO_SLACKS_DIR)/release_2_1.txt \
+	  > $(ECO_SLACKS_DIR)/changes.txt
+	@head -n 4 $(ECO_SLACKS_DIR)/changes.txt

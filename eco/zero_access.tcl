@@ -326,7 +326,14 @@ foreach lane {0 1 2 3 4} {
   lassign $best flop nor_low nor_high nand inv and_first and_second and_third
 
   # n+4: OR of the access bits, from taps of true polarity
-  set taps [lmap access $access_flops {lindex [access_tap $access $nor_low] 0}]
+  set taps {}
+  set reach {}
+  foreach access $access_flops {
+    lassign [access_tap $access $nor_low] tap d
+    lappend taps $tap
+    lappend reach [format "%s %.1f um" [$tap getName] [expr {$d / 1000.0}]]
+  }
+  puts "zero_access: lane $lane access taps [join $reach {, }]"
   set low [drive_new_net $nor_low Y "eco_zero_access_lane${lane}_none_low"]
   set high [drive_new_net $nor_high Y "eco_zero_access_lane${lane}_none_high"]
   wire_input $nor_low A [lindex $taps 0]

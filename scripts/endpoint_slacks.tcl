@@ -15,9 +15,8 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(SLACK_DEF)
 read_timing_setup
 read_constraints_on {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SLACK_SPEF)
-  }
+  read_spef -corner slow $::env(SLACK_SPEF_SLOW)
+  read_spef -corner fast $::env(SLACK_SPEF_FAST)
 }
 
 set out [open $::env(ENDPOINT_SLACKS) w]

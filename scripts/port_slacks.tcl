@@ -17,19 +17,27 @@ proc read_parasitics {slow fast} {
 # constraints, the views as netlist, SPEF and standalone constraints. The
 # committed constraints pick their reference register from the extracted
 # clock trees, and a load set after the parasitics is timed wrongly until
-# they are read again, so the layout reads them before and after.
+# they are read again, so the layout reads them before and after. The flow's
+# extraction serves both corners. LAYOUT_SPEF_SLOW and LAYOUT_SPEF_FAST give
+# each corner its own, such as sign-off's SS and FF extractions.
 set source $::env(PORT_SLACK_SOURCE)
 switch $source {
   layout {
+    foreach corner {SLOW FAST} {
+      set layout_spef($corner) $::env(LAYOUT_SPEF)
+      if {[info exists ::env(LAYOUT_SPEF_$corner)]} {
+        set layout_spef($corner) $::env(LAYOUT_SPEF_$corner)
+      }
+    }
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
       read_lef $lef
     }
     read_def $::env(LAYOUT_DEF)
-    read_parasitics $::env(LAYOUT_SPEF) $::env(LAYOUT_SPEF)
+    read_parasitics $layout_spef(SLOW) $layout_spef(FAST)
     set ::clock_tree_built 1
     read_sdc $::env(SDC_MODE)
-    read_parasitics $::env(LAYOUT_SPEF) $::env(LAYOUT_SPEF)
+    read_parasitics $layout_spef(SLOW) $layout_spef(FAST)
   }
   views {
     read_lef $::env(TECH_LEF)
