@@ -65,9 +65,11 @@ synth-early: $(SYNTH_NETLIST)
 # Release 2.0 is built from the committed files through the timing ECO, the
 # GDS and the views, and release 2.1 from it through the metal-only stage.
 # The floorplan check, the spare reports, the project's own checks with
-# their bad inputs, the mask comparison and the sign-off command then run on
-# both. Every step runs even when another fails, and any failure fails the
-# target. SIGNOFF_ARGS adds --record, --release or -j.
+# their bad inputs, the abstract and mask comparisons and the sign-off
+# command then run on both, and the slack changes and the views against
+# sign-off's extraction are measured. Every step runs even when another
+# fails, and any failure fails the target. SIGNOFF_ARGS adds --record,
+# --release or -j.
 SIGNOFF_ARGS ?= -j 8
 
 .PHONY: signoff
@@ -80,6 +82,8 @@ signoff: eco gds views eco-synth eco-gds eco-views
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF_TOOL) run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-slack-changes || status=1; \
+	$(MAKE) --no-print-directory measure-views-signoff || status=1; \
+	$(ECO_MAKE) measure-views-signoff SIGNOFF_PARASITICS=$(ECO_PARASITICS) || status=1; \
 	exit $$status
 
 # Protocol models, run outside CI

@@ -53,7 +53,7 @@ ECO_STAGE = 7_zero_access
 ECO_START_DEF = $(PNR_DIR)/$(FINAL_STAGE).def
 ECO_USED_SPARES = $(ECO_PNR_DIR)/reports/zero_access_used_spares.txt
 ECO_TOUCHED_NETS = $(ECO_ROUTE_DIR)/zero_access_touched_nets.txt
-ECO_STAGE_STAMP = $(ECO_PNR_DIR)/$(ECO_STAGE).stamp
+ECO_STAGE_STAMP = $(ECO_PNR_DIR)/eco.stamp
 ECO_STAGE_SCRIPTS = eco/zero_access.tcl eco/route_touched.tcl eco/finish.tcl eco/hold_wires.py
 ECO_STAGE_ENV = $(PNR_ENV) $(ROUTE_ENV) REPORTS_DIR=$(ECO_PNR_DIR)/reports ECO_STAGE=$(ECO_STAGE)
 
