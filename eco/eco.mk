@@ -130,8 +130,18 @@ eco-equiv: eco-synth eco-named-netlist
 eco-report-spares: eco-layout
 	$(ECO_MAKE) report-spares
 
+# The pictures keep the SRAMs, the used spares and the touched nets' wires:
+# the whole die, and the window of lanes 1 and 2's clusters (ECO_PICTURE_AREA,
+# in um) as layout_window.png
+ECO_PICTURE_AREA = 95 80 150 130
+
 eco-picture: eco-layout
-	$(ECO_MAKE) picture PICTURE_DEF=$(ECO_PNR_DIR)/$(ECO_STAGE).def
+	LAYOUT_FIX='$(ECO_USED_SPARES) $(ECO_TOUCHED_NETS)' $(ECO_MAKE) picture PICTURE_DEF=$(ECO_PNR_DIR)/$(ECO_STAGE).def
+	@mv $(ECO_PNR_DIR)/layout.png $(ECO_PNR_DIR)/layout_die.png
+	LAYOUT_FIX='$(ECO_USED_SPARES) $(ECO_TOUCHED_NETS)' LAYOUT_AREA='$(ECO_PICTURE_AREA)' \
+	  $(ECO_MAKE) picture PICTURE_DEF=$(ECO_PNR_DIR)/$(ECO_STAGE).def
+	@mv $(ECO_PNR_DIR)/layout.png $(ECO_PNR_DIR)/layout_window.png
+	@mv $(ECO_PNR_DIR)/layout_die.png $(ECO_PNR_DIR)/layout.png
 
 # A used spare that the stage does not name must fail the spare report and
 # the scan count: both run on the fixed layout with one name left out
