@@ -1,8 +1,7 @@
 # Checks of every landing, run by .ci/run as `make ci`
 
 CI_DIR = build/ci
-CI_STEPS = ci-function ci-layout ci-floorplan ci-early ci-routed ci-checks \
-  ci-eco-function ci-eco-layout ci-eco-routed ci-eco-checks
+CI_STEPS = ci-function ci-eco-function ci-layout ci-floorplan ci-early ci-routed ci-checks ci-eco-checks
 
 .PHONY: ci $(CI_STEPS)
 
@@ -24,8 +23,8 @@ ci-function:
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 # Full-size flow through detailed routing, the ECO stage, the GDS and the
-# hand-off views
-ci-layout: eco gds views
+# hand-off views, and release 2.1's metal-only stage with its GDS
+ci-layout: eco gds views eco-layout eco-gds
 
 # Floorplan and scan targets, and the check's own bad cases
 ci-floorplan: check-floorplan test-check-floorplan
@@ -37,8 +36,16 @@ ci-early: place
 # The routed layout: an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro, an unconnected supply, an unrouted net, a router
 # DRC violation or negative slack fails here unless signoff/pending lists it
-ci-routed: eco
+# Both releases side by side; release 2.1 adds its frozen base.
+ci-routed: eco eco-layout
+	$(MAKE) --no-print-directory -j 2 ci-routed-base ci-routed-eco
+
+.PHONY: ci-routed-base ci-routed-eco
+ci-routed-base:
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(CI_ROUTED_CHECKS) --out $(CI_DIR)/routed
+
+ci-routed-eco: eco-source
+	$(SIGNOFF_TOOL) run $(ECO_CONFIG) --only $(CI_ROUTED_CHECKS),frozen --out $(CI_DIR)/eco_routed
 
 CI_ROUTED_CHECKS = placement,macros,grid,routing,slack,sdc,constrained,exceptions
 
@@ -49,17 +56,11 @@ CI_ROUTED_CHECKS = placement,macros,grid,routing,slack,sdc,constrained,exception
 ci-checks: eco gds views
 	$(MAKE) --no-print-directory checks
 
-# Release 2.1: the patched bench on the patched RTL, the metal-only stage
-# with its GDS and views, the routed checks with the frozen base and the
-# goals of the fix, and the fixed layout's scan shift, equivalence to the
-# patched RTL and spare report
+# Release 2.1: the patched bench on the patched RTL, and the fixed layout's
+# scan shift, equivalence to the patched RTL and spare report. Its views,
+# mask comparison and whole sign-off run in make signoff.
 ci-eco-function: eco-source
 	$(SIGNOFF_TOOL) run $(ECO_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/eco_function
-
-ci-eco-layout: eco-layout eco-gds eco-views
-
-ci-eco-routed: eco-layout
-	$(SIGNOFF_TOOL) run $(ECO_CONFIG) --only $(CI_ROUTED_CHECKS),frozen --out $(CI_DIR)/eco_routed
 
 ci-eco-checks: eco-synth eco-named-netlist
 	$(ECO_MAKE) check-scan equiv

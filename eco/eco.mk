@@ -144,12 +144,13 @@ eco-picture: eco-layout
 	@mv $(ECO_PNR_DIR)/layout_die.png $(ECO_PNR_DIR)/layout.png
 
 # A used spare that the stage does not name must fail the spare report and
-# the scan count: both run on the fixed layout with one name left out
+# the scan count: both run on the fixed layout with lane 0's spare flop left
+# out of the list
 ECO_UNNAMED_CASE = $(ECO_DIR)/checks/cases/unnamed_spare.txt
 
 eco-test-report-spares: eco-layout
 	@mkdir -p $(dir $(ECO_UNNAMED_CASE))
-	@grep -v ' access_given5 register' $(ECO_USED_SPARES) > $(ECO_UNNAMED_CASE)
+	@grep -v '^lane0 .* access_given5 register' $(ECO_USED_SPARES) > $(ECO_UNNAMED_CASE)
 	@if $(MAKE) --no-print-directory $(ECO_LAYOUT_VARS) SPARES_USED=$(ECO_UNNAMED_CASE) report-spares \
 	    PNR_REPORTS=$(dir $(ECO_UNNAMED_CASE)) > $(ECO_UNNAMED_CASE:.txt=.log) 2>&1; then \
 	  echo "unnamed_spare: report passed, must fail"; exit 1; \
