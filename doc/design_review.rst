@@ -205,6 +205,77 @@ and minor otherwise.
        Synthesis of the five-lane RTL: -200.7 ps before the change, +21.4 ps
        after it (run synth-2).
 
+.. list-table:: Review of the release 2.1 plan
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - A directed run ``test=zero_access`` of its own makes thirteen bench
+       runs, and sign-off's design check allows twelve, which release 2.0
+       already lists.
+     - serious
+     - The zero-access cases join the zero-length run, renamed
+       ``test=zero_fields`` for both rules, and all runs stay within the
+       bench's time.
+     - Sign-off's design and bench checks on release 2.1's configuration
+       (run release-5), and the patched bench failing on release 2.0's RTL
+       (run bench-2).
+   * - DR-14
+     - A spare flop clocked from the nearest leaf lands on a clock gate's
+       output in the band, and loads only when that gate is enabled, or on
+       the branch with lane 1's ``request[144]``, which sets the port skew
+       at 34.4 of 37 ps.
+     - serious
+     - Each used spare flop is clocked from an ungated leaf that already
+       clocks its own lane's band pipeline registers and holds no port
+       register, SRAM clock or clock gate. The run record gives each leaf's
+       arrival before and after.
+     - Sign-off's equiv, rtl and clocks checks and the port skew on release
+       2.1's layout (run release-5), and the leaf arrivals in run eco-2.
+   * - DR-15
+     - The GDS keeps cells as instances, so a comparison of the top cell's
+       shapes, or one that takes "below M1" by layer number, passes a cell
+       swapped for its SLVT twin. The kit numbers its threshold-voltage
+       layers above M1.
+     - serious
+     - The mask comparison flattens both layouts and compares them layer by
+       layer, compares the instance list (cell, place, orientation), and
+       takes the front-end layers by name from the kit's layer map.
+     - ``make eco-compare`` with its two bad cases, a shape on a front-end
+       layer and an instance swapped for its SLVT twin (run release-5).
+   * - DR-16
+     - The scan count and the spare report treat every spare as unused, so a
+       correct layout with a used spare fails them.
+     - minor
+     - Both take the list of used spares from the fix's stage and still fail
+       on a used spare that it does not name.
+     - ``make signoff`` on release 2.1, with ``make eco-test-report-spares``
+       leaving one spare flop out of the list (run release-5).
+   * - DR-17
+     - With no bound on rerouted nets and no rule on untouched wires, a
+       reroute of clock leaves goes unseen by the frozen clock tree check
+       (cells, places and sinks only), while 2.6 ps of port skew is left.
+     - minor
+     - Every net that the fix does not touch keeps its wires, clock nets
+       included: the router works on the touched nets alone, with every
+       other wire held, and a goal bounds ``nets_rerouted`` by the stage's
+       own count of 90.
+     - Sign-off's frozen check and goals, and the port skew (run release-5).
+   * - DR-18
+     - The base DEF's digest is given by its first eight hex digits alone,
+       and a digest taken from the fix's own first run would prove nothing
+       about release 2.0.
+     - minor
+     - The stage holds release 2.0's full digest from its recorded run
+       release-4, and refuses any other start.
+     - ``make eco-test-start``, which changes one line of the start DEF
+       (run release-5).
+
 Zero-length cases
 -----------------
 
@@ -230,33 +301,99 @@ of release 2.0's zero-length lines (run bench-1).
      - Zero length with the address one byte below the region's start, and at
        address 0
      - 0 (was 5)
-     - ``test=zero_length``, runs release-3 and release-4
+     - ``test=zero_length``, runs release-3 and release-4; ``test=zero_fields``
+       from release 2.1 (release-5)
    * - ZL-2
      - Zero length one byte beyond the region's end, and at the top address
      - 0 (was 5)
-     - ``test=zero_length``, runs release-3 and release-4
+     - ``test=zero_length``, runs release-3 and release-4; ``test=zero_fields``
+       from release 2.1 (release-5)
    * - ZL-3
      - Zero length exactly at the region's end (address = start + length)
      - 0 (unchanged)
-     - ``test=zero_length``, runs release-3 and release-4
+     - ``test=zero_length``, runs release-3 and release-4; ``test=zero_fields``
+       from release 2.1 (release-5)
    * - ZL-4
      - Zero length below the start, beyond the end and at the end of an entry
        that lives in the stash after reaching the kick bound, and of entries
        in way 0 and way 1 on the same bucket pair
      - 0 (was 5 outside the region)
-     - ``test=zero_length``, runs release-3 and release-4
+     - ``test=zero_length``, runs release-3 and release-4; ``test=zero_fields``
+       from release 2.1 (release-5)
    * - ZL-5
      - Zero length outside the region with no entry, a wrong generation, a
        wrong domain and missing rights, in both ways and in the stash
      - 1, 2, 3, 4 (unchanged)
-     - ``test=zero_length``, runs release-3 and release-4
+     - ``test=zero_length``, runs release-3 and release-4; ``test=zero_fields``
+       from release 2.1 (release-5)
    * - ZL-6
      - Length 1 at the region's end, and length 1 one byte below the start
      - 5 (unchanged)
-     - ``test=zero_length`` and ``test=table``, runs release-3 and release-4
+     - ``test=zero_length`` and ``test=table``, runs release-3 and release-4;
+       ``test=zero_fields`` and ``test=table`` from release 2.1 (release-5)
    * - ZL-7
      - Zero-length lookups of an entry, below its start, in every open cycle
        of the frame in which the entry is invalidated, for a stash resident
        and for a key in a way
      - 0 when accepted before the completion cycle, 1 from it on
-     - ``test=zero_length``, runs release-3 and release-4
+     - ``test=zero_length``, runs release-3 and release-4; ``test=zero_fields``
+       from release 2.1 (release-5)
+
+Zero-access cases
+-----------------
+
+From release 2.1 on, a request with no access bit is answered missing rights
+once index, generation and domain match (interface page, Lookup status).
+Each case below is a directed case of the bench run ``test=zero_fields`` on
+all five lanes, played without and with maintenance traffic on the same
+bucket pair, and one present-key lookup in ten of every random and workload
+run has no access bit. Sign-off ran the patched bench on the patched RTL
+(run release-5); release 2.0's RTL fails every run, and so does each of 13
+mutants of the new lines (run bench-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 20 30
+
+   * - ID
+     - Case
+     - Status
+     - Covered by
+   * - ZA-1
+     - No access bit, key with every right, request inside its region
+     - 4 (was 0)
+     - ``test=zero_fields``, run release-5
+   * - ZA-2
+     - No access bit, key with every right, one byte below the start and
+       across the end
+     - 4 (was 5)
+     - ``test=zero_fields``, run release-5
+   * - ZA-3
+     - No access bit and zero length, inside the region and past its end
+     - 4 (was 0)
+     - ``test=zero_fields``, run release-5
+   * - ZA-4
+     - No access bit against keys with no rights (0000) and some rights
+       (1001, 0110), in way 0, in way 1 and as a stash resident
+     - 4 (was 0 or 5)
+     - ``test=zero_fields``, run release-5
+   * - ZA-5
+     - No access bit behind a wrong generation, a wrong domain and an absent
+       index, inside the region and at zero length
+     - 2, 3, 1 (unchanged)
+     - ``test=zero_fields``, run release-5
+   * - ZA-6
+     - Access values 1 to 15 against the same keys and places, as controls
+     - 0, 4 or 5 as before
+     - ``test=zero_fields`` and ``test=table``, run release-5
+   * - ZA-7
+     - No access bit in every open cycle of the frame in which a key is
+       inserted, and of the frame in which it is invalidated
+     - 1 before the completion cycle and 4 from it on (insert), 4 and then 1
+       (invalidate)
+     - ``test=zero_fields``, run release-5
+   * - ZA-8
+     - The 420 cases of a lane without and with maintenance on the same
+       bucket pair
+     - every response in the same cycle with the same data
+     - ``test=zero_fields``, run release-5

@@ -11,10 +11,39 @@ behaviour is in the interface page (Kloof-KVP interface), and the block's
 construction in the specification.
 
 Layout figures on this page name the run that made them. The delivered block
-is release 2.0, whose layout comes from the recording run signoff-8 and which
-the release run release-4 rebuilt from a clean checkout to the same DEF.
-Release 1.1's figures come from run signoff-7 (rebuilt by release-3), and
-release 1.0's from run signoff-6.
+is release 2.1, a metal-only change on release 2.0, whose release run
+release-5 rebuilt both releases from a clean checkout. Release 2.0's layout
+comes from the recording run signoff-8, rebuilt to the same DEF by release-4
+and release-5. Release 1.1's figures come from run signoff-7 (rebuilt by
+release-3), and release 1.0's from run signoff-6.
+
+Release 2.1
+-----------
+
+Release 2.1 changes one rule: a request whose access field is zero is
+answered missing rights (interface page, Lookup status). Everything else at
+the ports is release 2.0's. The change is made in metal alone on release
+2.0's layout, with spare cells that release 2.0 placed for it
+(specification, Spare cells), so every cell, its place and orientation, the
+outline, the pins and the power grid are release 2.0's, and the abstract has
+the same size, pins and pin shapes (``make eco-compare``). The GDS, the
+netlist, the Liberty views and the SPEF are new and replace release 2.0's.
+The scan chains are unchanged.
+
+The masks come from a comparison of the two GDS files, flattened and
+compared layer by layer, and of their cell instances (``make eco-compare``,
+run release-5):
+
+============================  =================================================
+Masks                         Release 2.1 against release 2.0
+============================  =================================================
+Changed (12)                  V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+Unchanged, front end          well, fin, P_SUB, Gate, Dummy, GCut, Active,
+                              Nselect, Pselect, LIG, LISD, V0, SDT, LVT, SLVT,
+                              SRAMVT
+Unchanged, back end           M1
+Cell instances                240,787, the same cells, places and orientations
+============================  =================================================
 
 Release 2.0
 -----------
@@ -299,10 +328,13 @@ the release 2.0 layout (release-4), is below in ps. The views gave the same
 figures (a largest difference of 0.000 ps), within the check's tolerance of
 1 ps, which covers the reference register that each session picks afresh.
 Both sessions use the flow's extraction. Sign-off extracts the layout again,
-and where its worst paths are port paths it read hold of 29.5 ps at SS and
-setup of 215.3 ps at FF on ``mnt_cmd_data`` into the landing registers
-(33.3 and 218.0 ps below), so the two extractions put these port slacks up
-to 3.8 ps apart (release-4; 7.0 ps on release 1.1's layout in signoff-7).
+and on its extraction the same table lies up to 15.8 ps from the views', on
+the responses' setup at SS, where some response registers stand far from
+their pins. The views read up to 10.2 ps more hold slack than that
+extraction on the maintenance outputs at SS, and 0.4 ps more on the inputs
+at FF (``make measure-views-signoff``, run views-1 on release 2.0, and run
+release-5 on both releases). Leave that much margin on the chip's side of
+these ports.
 
 .. list-table::
    :header-rows: 1

@@ -201,6 +201,47 @@ per lane, and lost about 20 ps of setup at SS on that compare (run eco-1).
 Release 2.0 takes the rule into the RTL in the form above and lays the block
 out anew, with spare cells (Spare cells).
 
+Zero-access requests
+--------------------
+
+A request whose access field is zero asks for no right. From release 2.1 on
+it fails the rights check, so it is answered missing rights once index,
+generation and domain match, and never out of bounds or success (interface
+page, Lookup status). Latency, slots and throughput do not change.
+
+Each lane registers ``access_given5`` (access field not zero) at n+5, from
+``stage4.access``, beside the ``rights_held`` registers of its three checks.
+Each check's ``rights_ok`` register at n+6 then takes ``rights_held`` and
+``access_given5``. The merge and the order of the status table are those of
+release 2.0.
+
+Release 2.1 is a metal-only change on release 2.0's layout, made with the
+lane's spare cells, and the RTL is written in the form that those cells can
+build with the least metal. The obvious form, an AND of ``access != 0`` into
+the ``rights_held`` register, needs no register, but the spares of a lane sit
+at the median of its checks, up to 84 um from a given rights register, and
+that register ends the request's slowest check path after the bounds
+compare (117.8 ps of setup slack at SS in lane 1). Taking the AND to the
+cluster and back cost 450 ps on that path (run eco-2). In the form above
+the AND sits between two registers with over 480 ps of slack, and the zero
+detect has a cycle of its own. It costs one spare flop a lane and its clock
+pin on an existing leaf, and 40 spare cells in all.
+
+The reference model applies the rule ahead of the bounds check. The bench
+run ``test=zero_fields`` (``test=zero_length`` up to release 2.0) carries the
+directed cases on all five lanes: every access value from 0 to 15 against
+keys with no, some and every right, in way 0, way 1 and the stash, inside
+the region, across each end and at zero length, and no access bit behind a
+wrong generation, a wrong domain and an absent index. Its 420 requests a lane
+are played once with the engine idle and once with inserts, invalidates and
+stash placements on the same bucket pair, and every response must come in
+the same cycle with the same data. Lookups with no access bit are also made
+in every open cycle while a key is inserted and then invalidated. One
+present-key lookup in ten of every random and workload run asks for no
+access bit, and apart from the model the bench fails any such response of 0
+or 5. The run fails on release 2.0's RTL and on each of 13 mutants of the new
+lines (run bench-2).
+
 Table update timing
 -------------------
 
@@ -632,9 +673,55 @@ written, so the region densities of the floorplan stay those of the logic.
 
 Scan stitching runs before the timed global placement, so no spare flop is
 on a chain, and the tree builder takes its sinks from the clock nets, which no
-spare touches. The spare flops are not stitched afterwards either: a spare
-flop used in a fix gets its clock from the nearest clock leaf and, if it must
-be on a chain, is joined into a link as release 1.1's ECO stage did.
+spare touches. The spare flops are not stitched afterwards either. A spare
+flop that a fix uses is clocked from the ungated leaf that already clocks its
+own lane's band pipeline registers (``stage1`` to ``stage4``, ``tag5``,
+``tag6``, ``request_end4`` and ``5``, ``zero_length4`` to ``6``), never from a
+clock gate's output, an SRAM's clock or a leaf that holds a port register,
+since the port registers set the port skew.
+
+Release 2.1
+~~~~~~~~~~~
+
+The zero-access fix (Zero-access requests) takes eight cells from one group
+of each lane's cluster, 40 of the 1,020, and leaves the other seven groups of
+each lane free:
+
+==========  ==================================  =============================
+Cell        Function                            Inputs
+==========  ==================================  =============================
+``nor20``   NOR of access bits 0 and 1          taps of the bits
+``nor21``   NOR of access bits 2 and 3          taps of the bits
+``nand20``  access field not zero, n+4          both NOR outputs
+``flop0``   ``access_given5``                   D from ``nand20``, clock
+                                                from the band leaf
+``inv0``    ``access_given5`` from QN           ``flop0`` QN
+``oa210``   AND into ``rights_ok`` of check 0   A1 and A2 ``access_given5``,
+                                                B the former D net
+``ao210``   AND into ``rights_ok`` of check 1   A1 ``access_given5``, A2 the
+                                                former D net, B tied low
+``mux0``    AND into ``rights_ok`` of check 2   A1 ``access_given5``, A2 the
+                                                former D net, B1 and B2
+                                                tied low
+==========  ==================================  =============================
+
+Each access bit reaches the checks through a tree of inverters and buffers
+from its ``stage4`` register, whose only output is QN at x1 drive. The fix
+taps each bit at the net of that tree, in the bit's own polarity, that passes
+nearest the group, 6 to 35 um from it (run eco-2), so that no register
+gains a long load.
+The group is the free one nearest the taps and the ``rights_ok`` registers
+together.
+
+The spare flop keeps its scan enable and scan input on the tie net, so it
+loads D in shift mode as well and holds no test state of its own. Stitching
+it would cut one link of a chain and change the chain's length and order,
+which the scan report and the test program follow, for five flops whose
+logic the bench and the equivalence proof already cover. Its D logic and the
+three AND gates are tested by the functional patterns only. Each flop's clock
+pin adds a branch to its leaf, and the leaf's 30 to 33 registers get the
+clock 8 to 15 ps later at SS on sign-off's extraction (run eco-2). None of
+these leaves holds a port register, so the port skew did not take the shift.
 
 Equivalence and simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -648,7 +735,11 @@ of the RTL, and the project's own proof passed, with the spares in place
 its QN stays X for the whole run; the gates' outputs are constants. No X
 leaves a spare, and the power-up check from X passes with them in place.
 Once a fix uses a spare, the netlist after the fix is proved against the
-resynthesized RTL like any other.
+resynthesized RTL like any other. Release 2.1's spare flops keep their spare
+names in the layout, so the project's own proof takes a copy of the netlist
+in which each bears the name of the RTL register that it implements, from the
+fix's stage. Without it the prover paired no register with them and gave no
+verdict. Sign-off's equiv and rtl checks pair them by behaviour.
 
 Checks
 ~~~~~~
@@ -661,7 +752,14 @@ scan chain or a clock net, and every spare fixed. Its bad cases remove one
 cell, size one up, move a spare flop's clock pin onto a register's clock
 net, and splice a spare flop into a chain. ``make
 report-spares`` runs the same items on the final layout and lists the spares
-by cluster, region and kind.
+by cluster, region and kind, used and free.
+
+A metal fix names the spares that it uses in a list from its stage (cluster,
+instance, master, role). The spare report and the scan count take that list:
+a named spare may leave its ties, drive a net and take a clock, but stays off
+the chains, and must be in use. Any other spare that is in use fails them.
+The bad case of release 2.1 leaves one spare flop out of the list, and both
+fail (``make eco-test-report-spares``).
 
 Power grid
 ----------

@@ -329,6 +329,62 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 246 windows of 525 judged
      - `DRC draws of release 2.0`_
+   * - clock-1
+     - traces of release 2.0's port skew and hold cells, with flow trials
+       from its floorplan
+     - 5
+     - 61,126 to 63,459 placed
+     - +39.0 to +60.7 (flow)
+     - 0.0
+     - 10.0 to 13.8 ps (flow)
+     - 0 (routed)
+     - not run
+     - n/a
+     - `Late half of the clock tree`_
+   * - views-1
+     - views against sign-off's extraction, release 2.0
+     - 5
+     - 62,551 placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Views against the sign-off extraction`_
+   * - bench-2
+     - release 2.1's bench on the patched RTL and on release 2.0's
+     - 5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Release 2.1 bench`_
+   * - eco-2
+     - release 2.1's metal-only stage on release 2.0's routed DEF
+     - 5
+     - 62,551 placed, 40 spares used
+     - -332.6 (trial 1), +49.0 (flow)
+     - 0.0
+     - 13.3 ps (flow)
+     - 0 (routed)
+     - 0
+     - 10,192 cells, 50,340 die
+     - `Zero-access fix in metal`_
+   * - signoff-9
+     - release 2.1, whole sign-off, recorded
+     - 5
+     - 47,223 synthesized, 62,551 placed
+     - 59.8 (sign-off)
+     - 0.0
+     - 11.3 ps
+     - 0 (routed)
+     - 0
+     - 10,192 cells, 50,340 die
+     - `Sign-off of release 2.1`_
 
 RTL freeze
 ----------
@@ -351,6 +407,10 @@ rule into rtl/kloof_lane.sv, on the figures of runs bench-1, signoff-8 and
 release-4: the same coverage, 30 of 30 and 19 of 20 mutants in both draws,
 and the layout meets timing in both modes. Later RTL changes need a reason
 from a report, a review or a failing test.
+
+Release 2.1 leaves rtl/ as frozen at commit 0569c8b and changes a copy by a
+patch (eco/zero_access_rtl.patch), on the figures of runs bench-2, eco-2,
+signoff-9 and release-5.
 
 .. _First synthesis and lane count: synth-1.rst
 
@@ -397,3 +457,13 @@ from a report, a review or a failing test.
 .. _Release 2.0: release-4.rst
 
 .. _DRC draws of release 2.0: drc-2.rst
+
+.. _Late half of the clock tree: clock-1.rst
+
+.. _Views against the sign-off extraction: views-1.rst
+
+.. _Release 2.1 bench: bench-2.rst
+
+.. _Zero-access fix in metal: eco-2.rst
+
+.. _Sign-off of release 2.1: signoff-9.rst
