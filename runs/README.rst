@@ -385,6 +385,28 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 10,192 cells, 50,340 die
      - `Sign-off of release 2.1`_
+   * - release-5
+     - make signoff from a clean clone, release bars, release 2.0 and 2.1
+     - 5
+     - 47,223 synthesized, 62,551 placed
+     - 59.8 (sign-off)
+     - 0.0
+     - 11.3 ps
+     - 0 (routed)
+     - 0
+     - 10,192 cells, 50,340 die
+     - `Release 2.1`_
+   * - drc-3
+     - four further DRC draws on the release 2.1 layout
+     - 5
+     - 62,551 placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 239 windows of 525 judged
+     - `DRC draws of release 2.1`_
 
 RTL freeze
 ----------
@@ -467,3 +489,7 @@ signoff-9 and release-5.
 .. _Zero-access fix in metal: eco-2.rst
 
 .. _Sign-off of release 2.1: signoff-9.rst
+
+.. _Release 2.1: release-5.rst
+
+.. _DRC draws of release 2.1: drc-3.rst
