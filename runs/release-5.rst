@@ -75,9 +75,28 @@ west_north    45        0     45
 west_south    45        0     45
 ============  ========  ====  ====
 
-In each lane the used cells are two NOR2, a NAND2, a flop, an inverter, the
-OA21, the AO21 and one AO22 of one group (g07 in lanes 0, 1, 2 and 4, g00 in
-lane 3).
+Every spare used, from the stage's list (build/eco/pnr/reports/), with its
+role. In each lane the cells are of one group, g07 in lanes 0, 1, 2 and 4
+and g00 in lane 3, so lane 3's are ``spare_lane3_g00_nor20`` and so on:
+
+=======================  ============  ================================
+Instance (lane L)        Cell          Role
+=======================  ============  ================================
+spare_laneL_gNN_nor20    ``NOR2x1``    NOR of access bits 0 and 1
+spare_laneL_gNN_nor21    ``NOR2x1``    NOR of access bits 2 and 3
+spare_laneL_gNN_nand20   ``NAND2x1``   OR of the access bits
+spare_laneL_gNN_flop0    ``SDFHx1``    ``access_given5`` register
+spare_laneL_gNN_inv0     ``INVx2``     ``access_given5`` inverter
+spare_laneL_gNN_oa210    ``OA21x2``    ``rights_ok`` AND, candidate 0
+spare_laneL_gNN_ao210    ``AO21x1``    ``rights_ok`` AND, candidate 1
+spare_laneL_gNN_mux0     ``AO22x1``    ``rights_ok`` AND, candidate 2
+=======================  ============  ================================
+
+The spare flops' clock leaves, each an ungated leaf of its lane's band
+registers with no port register: ``clknet_leaf_24_clk`` (lane 0),
+``clknet_leaf_351_clk`` (1), ``clknet_leaf_370_clk`` (2),
+``clknet_leaf_128_clk`` (3) and ``clknet_leaf_39_clk`` (4). Their arrivals
+before and after are at the end of release-5-slacks.txt and in run eco-2.
 
 Slack that moved
 ----------------
