@@ -98,6 +98,15 @@ registers with no port register: ``clknet_leaf_24_clk`` (lane 0),
 ``clknet_leaf_128_clk`` (3) and ``clknet_leaf_39_clk`` (4). Their arrivals
 before and after are at the end of release-5-slacks.txt and in run eco-2.
 
+The fix in a window of lanes 1 and 2 (x 95 to 150 um, y 80 to 130 um), with
+only the SRAMs, the used spares and the touched nets' wires drawn (``make
+eco-picture``); release-5.png beside this record shows the whole die:
+
+.. image:: release-5-window.png
+   :alt: Lanes 1 and 2's used spare cells between two SRAM tiers, with the
+         access taps, clock leaves and rights_ok inputs routed to them
+   :width: 480
+
 Slack that moved
 ----------------
 
