@@ -100,3 +100,11 @@ project's own proof first gave no verdict: the prover paired no register
 with the spare flops' names, and then related no registers at all. With the
 five flops named as the RTL registers that they implement, in the proof's
 copy of the netlist alone, it proved the netlist in 9 s.
+
+The stage's own guards were each seen to fail once on a bad input, by hand
+on copies of this run's files: the splice refuses a routed DEF in which one
+touched net (``eco_zero_access_lane1_given5``) came back unrouted
+(``hold_wires: eco_zero_access_lane1_given5 was left unrouted``), and the
+last session stops on a DEF with that net's wires removed (``7_cut: 1 wiring
+faults, 1 routing markers``, then its error). The start check's bad case is
+part of ``make signoff`` (``make eco-test-start``).
