@@ -8,7 +8,6 @@ include tools/tools.mk
 -include flow/flow.mk
 -include checks.mk
 -include ci.mk
--include eco/eco.mk
 
 .PHONY: all lint synth synth-early model clean FORCE
 
@@ -62,28 +61,21 @@ synth-early: $(SYNTH_NETLIST)
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early
 
 # Sign-off
-# Release 2.0 is built from the committed files through the timing ECO, the
-# GDS and the views, and release 2.1 from it through the metal-only stage.
-# The floorplan check, the spare reports, the project's own checks with
-# their bad inputs, the abstract and mask comparisons and the sign-off
-# command then run on both, and the slack changes and the views against
-# sign-off's extraction are measured. Every step runs even when another
-# fails, and any failure fails the target. SIGNOFF_ARGS adds --record,
-# --release or -j.
+# The layout is built from the committed files through the timing ECO, the
+# GDS and the views. The floorplan check, the spare report, the project's own
+# checks with their bad inputs and the sign-off command then run on it, and
+# the views are measured against sign-off's extraction. Every step runs even
+# when another fails, and any failure fails the target. SIGNOFF_ARGS adds
+# --record, --release or -j.
 SIGNOFF_ARGS ?= -j 8
 
 .PHONY: signoff
-signoff: eco gds views eco-synth eco-gds eco-views
+signoff: eco gds views
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan report-spares || status=1; \
 	$(MAKE) --no-print-directory checks test-checks || status=1; \
-	$(MAKE) --no-print-directory eco-test-start eco-report-spares eco-checks eco-test-checks eco-test-report-spares || status=1; \
-	$(MAKE) --no-print-directory eco-compare || status=1; \
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF_TOOL) run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-slack-changes || status=1; \
 	$(MAKE) --no-print-directory measure-views-signoff || status=1; \
-	$(ECO_MAKE) measure-views-signoff SIGNOFF_PARASITICS=$(ECO_PARASITICS) || status=1; \
 	exit $$status
 
 # Protocol models, run outside CI

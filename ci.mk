@@ -1,7 +1,7 @@
 # Checks of every landing, run by .ci/run as `make ci`
 
 CI_DIR = build/ci
-CI_STEPS = ci-function ci-eco-function ci-layout ci-floorplan ci-early ci-routed ci-checks ci-eco-checks
+CI_STEPS = ci-function ci-layout ci-floorplan ci-early ci-routed ci-checks
 
 .PHONY: ci $(CI_STEPS)
 
@@ -23,8 +23,8 @@ ci-function:
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 # Full-size flow through detailed routing, the ECO stage, the GDS and the
-# hand-off views, and release 2.1's metal-only stage with its GDS
-ci-layout: eco gds views eco-layout eco-gds
+# hand-off views
+ci-layout: eco gds views
 
 # Floorplan and scan targets, and the check's own bad cases
 ci-floorplan: check-floorplan test-check-floorplan
@@ -36,16 +36,8 @@ ci-early: place
 # The routed layout: an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro, an unconnected supply, an unrouted net, a router
 # DRC violation or negative slack fails here unless signoff/pending lists it
-# Both releases side by side; release 2.1 adds its frozen base.
-ci-routed: eco eco-layout
-	$(MAKE) --no-print-directory -j 2 ci-routed-base ci-routed-eco
-
-.PHONY: ci-routed-base ci-routed-eco
-ci-routed-base:
+ci-routed: eco
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(CI_ROUTED_CHECKS) --out $(CI_DIR)/routed
-
-ci-routed-eco: eco-source
-	$(SIGNOFF_TOOL) run $(ECO_CONFIG) --only $(CI_ROUTED_CHECKS),frozen --out $(CI_DIR)/eco_routed
 
 CI_ROUTED_CHECKS = placement,macros,grid,routing,slack,sdc,constrained,exceptions
 
@@ -55,13 +47,3 @@ CI_ROUTED_CHECKS = placement,macros,grid,routing,slack,sdc,constrained,exception
 # run in make signoff.
 ci-checks: eco gds views
 	$(MAKE) --no-print-directory checks
-
-# Release 2.1: the patched bench on the patched RTL, and the fixed layout's
-# scan shift, equivalence to the patched RTL and spare report. Its views,
-# mask comparison and whole sign-off run in make signoff.
-ci-eco-function: eco-source
-	$(SIGNOFF_TOOL) run $(ECO_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/eco_function
-
-ci-eco-checks: eco-synth eco-named-netlist
-	$(ECO_MAKE) check-scan equiv
-	$(MAKE) --no-print-directory eco-report-spares

@@ -66,7 +66,7 @@
       "+test=kick",
       "+test=ring",
       "+test=model",
-      "+test=zero_length"
+      "+test=zero_fields"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,6 +1,7 @@
 // Match and checks of one candidate entry against a lookup, two register stages.
-// request_end comes one cycle after the other inputs, from a register that the
-// lane shares between its three checks.
+// request_end and access_given come one cycle after the other inputs, from
+// registers that the lane shares between its three checks. A request with no
+// access bit fails the rights check.
 module kloof_check
   import kloof_pkg::*;
 (
@@ -12,6 +13,7 @@ module kloof_check
   input  logic [ENT_RIGHTS_HI-ENT_RIGHTS_LO:0] access,
   input  logic [ADDR_W-1:0]                    address,
   input  logic [END_W-1:0]                     request_end,
+  input  logic                                 access_given,
   output logic                                 hit,
   output logic                                 generation_ok,
   output logic                                 domain_ok,
@@ -49,7 +51,7 @@ module kloof_check
     hit <= index_hit;
     generation_ok <= generation_equal;
     domain_ok <= domain_equal;
-    rights_ok <= rights_held;
+    rights_ok <= rights_held && access_given;
     bounds_ok <= above_start && (request_end <= region_end);
   end
 

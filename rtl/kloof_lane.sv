@@ -152,6 +152,7 @@ module kloof_lane
   logic [CANDIDATES-1:0] bounds_ok;
   logic [END_W-1:0]      request_end5;
   logic                  zero_length5;
+  logic                  access_given5;
 
   assign candidate[0] = way0_data;
   assign candidate[1] = way1_data;
@@ -167,6 +168,7 @@ module kloof_lane
       .access        (stage4.access),
       .address       (stage4.address),
       .request_end   (request_end5),
+      .access_given  (access_given5),
       .hit           (hit[c]),
       .generation_ok (generation_ok[c]),
       .domain_ok     (domain_ok[c]),
@@ -181,6 +183,7 @@ module kloof_lane
 
   always_ff @(posedge clk) begin
     request_end5 <= request_end4;
+    access_given5 <= (stage4.access != '0);
     zero_length5 <= zero_length4;
     zero_length6 <= zero_length5;
     tag5 <= stage4.tag;

@@ -33,8 +33,19 @@ package kloof_bench_pkg;
     endfunction
 
 
+    // One draw a statement (Simulator differences, in the testbench module)
     function entry_t random_entry(index_t index); /*verilator no_inline_task*/
-      return make_entry(index, next32(), next32(), next32(), next48(), next32());
+      bit [7:0] generation;
+      bit [15:0] domain;
+      bit [3:0] rights;
+      bit [47:0] start;
+      bit [26:0] length;
+      generation = next32();
+      domain = next32();
+      rights = next32();
+      start = next48();
+      length = next32();
+      return make_entry(index, generation, domain, rights, start, length);
     endfunction
 
     function seed_set_t random_seed_set(bit [7:0] kick_bound); /*verilator no_inline_task*/
@@ -48,8 +59,8 @@ package kloof_bench_pkg;
     endfunction
 
     // A request for an index with a random aim: success, a fault of each kind,
-    // a case at the region's bounds, or one of zero length. The model gives the
-    // status, not the aim.
+    // a case at the region's bounds, one of zero length, or one with no access
+    // bit. The model gives the status, not the aim.
     function request_t lookup_request(kloof_table_model model, bit [27:0] tag,
                                                 index_t index, int aim); /*verilator no_inline_task*/
       entry_t e;
@@ -63,9 +74,17 @@ package kloof_bench_pkg;
       request_t request;
 
       if (!model.keys.exists(index)) begin
-        request = make_request(tag, index, next32(), next32(), next32(), next48(), next32());
+        generation = next32();
+        domain = next32();
+        access = next32();
+        address = next48();
+        size = next32();
+        request = make_request(tag, index, generation, domain, access, address, size);
         if (aim == 7 || aim == 8) begin
           request[REQ_LEN_HI:REQ_LEN_LO] = '0;
+        end
+        if (aim == 9) begin
+          request[REQ_ACC_HI:REQ_ACC_LO] = '0;
         end
         return request;
       end
@@ -78,6 +97,11 @@ package kloof_bench_pkg;
       length = e[ENT_LEN_HI:ENT_LEN_LO];
       size = below(32'(length) + 1);
       address = start + 48'(below(32'(length) - size + 1));
+
+      // No access bit is aim 9's case, so the other aims ask for some right
+      if (access == 4'h0) begin
+        access = e[ENT_RIGHTS_HI:ENT_RIGHTS_LO];
+      end
 
       case (aim)
         1: generation = generation ^ (8'd1 << below(8));
@@ -104,6 +128,19 @@ package kloof_bench_pkg;
             0: generation = generation ^ (8'd1 << below(8));
             1: domain = domain ^ (16'd1 << below(16));
             2: access = access | ~e[ENT_RIGHTS_HI:ENT_RIGHTS_LO];
+            default: ;
+          endcase
+        end
+        9: begin
+          access = 4'h0;
+          case (below(5))
+            0: address = start + 48'(length) - 48'(size) + 48'd1;
+            1: address = start - 48'd1 - 48'(below(4));
+            2: begin
+              size = 0;
+              address = next48();
+            end
+            3: generation = generation ^ (8'd1 << below(8));
             default: ;
           endcase
         end
@@ -355,8 +392,12 @@ package kloof_bench_pkg;
     function index_list_t bucket_group(seed_set_t s, int n);
       index_list_t list;
       do begin
+        bit [8:0] b0;
+        bit [8:0] b1;
+        b0 = take_bucket(0);
+        b1 = take_bucket(1);
         list.delete();
-        list = indexes_at(s, take_bucket(0), take_bucket(1), n, list);
+        list = indexes_at(s, b0, b1, n, list);
       end while (list.size() < n);
       return list;
     endfunction
@@ -440,12 +481,14 @@ package kloof_bench_pkg;
       longint    cycle;
       bit [31:0] response;
       bit        optional;
+      bit        zero_access;
     } expect_t;
 
     request_t lane_queue [LANE_QUEUES][$];
     expect_t  expect_queue [LANE_QUEUES][$];
     longint accepted_total = 0;
     longint responses_total = 0;
+    longint zero_access_total = 0;
 
     // Scheduled stimulus: one word a cycle, driven whatever the slot says
     typedef struct {
@@ -716,6 +759,15 @@ package kloof_bench_pkg;
           if (data[3:0] > 4'd5) begin
             fail($sformatf("lane %0d: status code %0d is never returned", lane, data[3:0]));
           end
+
+          // No access bit, checked apart from the model
+          if (e.zero_access) begin
+            zero_access_total++;
+            if (data[3:0] == ST_SUCCESS || data[3:0] == ST_OUT_OF_BOUNDS) begin
+              fail($sformatf("lane %0d: request with no access bit answered status %0d, accepted in cycle %0d",
+                             lane, data[3:0], e.cycle));
+            end
+          end
           count_event((data[3:0] == ST_SUCCESS) ? CNT_SUCCESS + lane : CNT_FAULT + lane, 1'b1);
           responses_total++;
           if (record_active) begin
@@ -848,7 +900,8 @@ package kloof_bench_pkg;
         if (lane_slot_open[lane] === 1'b1) begin
           bit [3:0] status;
           status = table_model.lookup(request);
-          expect_queue[lane].push_back('{cycle, {request[REQ_TAG_HI:REQ_TAG_LO], status}, 1'b0});
+          expect_queue[lane].push_back('{cycle, {request[REQ_TAG_HI:REQ_TAG_LO], status}, 1'b0,
+                                         request[REQ_ACC_HI:REQ_ACC_LO] == 4'h0});
           count_event(CNT_ACCEPT + lane, 1'b1);
           accepted_total++;
           if (from_queue) begin
@@ -1322,7 +1375,7 @@ package kloof_bench_pkg;
 
     // Look an index up on every lane with every aim and wait for the answers
     task check_index(index_t index);
-      for (int aim = 0; aim < 9; aim++) begin
+      for (int aim = 0; aim < 10; aim++) begin
         lookup_all_lanes(index, aim);
       end
       wait_lanes();
@@ -1331,7 +1384,7 @@ package kloof_bench_pkg;
     // Look up every index the model holds on every lane
     task check_all_keys();
       foreach (table_model.keys[index]) begin
-        lookup_all_lanes(index, random_below(9));
+        lookup_all_lanes(index, random_below(10));
       end
       wait_lanes();
     endtask
@@ -1625,7 +1678,7 @@ package kloof_bench_pkg;
         "kick": test_kick();
         "ring": test_ring();
         "model": test_model();
-        "zero_length": test_zero_length();
+        "zero_fields": test_zero_fields();
         default: fail($sformatf("no test named %s", test_name));
       endcase
 
@@ -1634,6 +1687,7 @@ package kloof_bench_pkg;
       $display("FIGURE latency_cycles %0d", max_latency);
       $display("BENCH cycles %0d accepted %0d responses %0d completions %0d commits taken %0d",
                cycle, accepted_total, responses_total, completions_total, commit_dips);
+      $display("BENCH zero access: %0d responses", zero_access_total);
       finished = 1'b1;
       if (responses_total == 0) begin
         fail("no response was seen");

@@ -9,15 +9,27 @@
 // flag only when a process waits on it, not at the end of the time step, so
 // a tick that fired while no process waited woke the next @ on it at once,
 // in a time step without that edge. A thread that turned from one clock's
-// tick to the other's then counted one edge too many. In test=zero_length
-// the wait for the ring ended one ring cycle early, so the first insert was
-// taken in frame cycle 8 rather than 14 and completed one frame sooner, and
-// the run took 3,405 cycles against 3,421 in the simulator of tools/sim.mk,
+// tick to the other's then counted one edge too many. In the zero-length
+// cases the wait for the ring ended one ring cycle early, so the first insert
+// was taken in frame cycle 8 rather than 14 and completed one frame sooner,
+// and they took 3,405 cycles against 3,421 in the simulator of tools/sim.mk,
 // which follows the standard. The bench's run task now keeps one process
 // waiting on each tick, so every fired flag is taken in its own time step,
 // and both simulators give the same cycle count in every run. The commit
 // start is still polled through commit_flight, not waited for on
 // commit_started, for the same reason.
+//
+// The arguments of a call are evaluated from right to left in Verilator and
+// from left to right in the simulator of tools/sim.mk. Verilator also
+// evaluates both arms of a ?: whose result is wider than 64 bits, and turns
+// an if and else that assign one such variable into a ?:. Random draws made
+// as arguments of one call, or in both arms of such a choice, gave an
+// entry's or a request's fields other values in each simulator, and the
+// watch of an invalidate drew two tags a lane in each cycle in one of them.
+// Release 2.0's counts agreed by chance. Once requests with no access bit
+// were answered missing rights, test=workload and test=zero_fields ended 10
+// and 16 cycles apart. Every draw now has a statement of its own, outside
+// any such choice.
 
 module kloof_kvp_tb;
 

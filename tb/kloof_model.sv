@@ -164,7 +164,9 @@ package kloof_model_pkg;
     if (e[ENT_PD_HI:ENT_PD_LO] != r[REQ_PD_HI:REQ_PD_LO]) begin
       return ST_WRONG_PD;
     end
-    if ((r[REQ_ACC_HI:REQ_ACC_LO] & ~e[ENT_RIGHTS_HI:ENT_RIGHTS_LO]) != 4'h0) begin
+
+    // No access bit counts as missing rights
+    if (r[REQ_ACC_HI:REQ_ACC_LO] == 4'h0 || (r[REQ_ACC_HI:REQ_ACC_LO] & ~e[ENT_RIGHTS_HI:ENT_RIGHTS_LO]) != 4'h0) begin
       return ST_NO_RIGHTS;
     end
 
