@@ -54,19 +54,22 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 
 synth: $(SYNTH_NETLIST)
 
-# Constraints and the tap rule on the synthesized netlist
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+# Sign-off configurations, one a grade, on the one layout
+SIGNOFF_CONFIGS = $(foreach grade,$(GRADES),signoff/$(grade).toml)
 
+# Constraints and the tap rule on the synthesized netlist, at each grade
 synth-early: $(SYNTH_NETLIST)
-	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early
+	@status=0; for grade in $(GRADES); do \
+	  $(SIGNOFF_TOOL) run signoff/$$grade.toml --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early_$$grade || status=1; \
+	done; exit $$status
 
 # Sign-off
 # The layout is built from the committed files through the timing ECO, the
 # GDS and the views. The floorplan check, the spare report, the project's own
-# checks with their bad inputs and the sign-off command then run on it, and
-# the views are measured against sign-off's extraction. Every step runs even
-# when another fails, and any failure fails the target. SIGNOFF_ARGS adds
-# --record, --release or -j.
+# checks with their bad inputs and the sign-off command at each grade, one
+# after the other, then run on it, and the views are measured against
+# sign-off's extraction. Every step runs even when another fails, and any
+# failure fails the target. SIGNOFF_ARGS adds --record, --release or -j.
 SIGNOFF_ARGS ?= -j 8
 
 .PHONY: signoff
@@ -74,7 +77,7 @@ signoff: eco gds views
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan report-spares || status=1; \
 	$(MAKE) --no-print-directory checks test-checks || status=1; \
-	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF_TOOL) run $$config $(SIGNOFF_ARGS) || status=1; done; \
 	$(MAKE) --no-print-directory measure-views-signoff || status=1; \
 	exit $$status
 

@@ -200,7 +200,7 @@ test-check-slvt:
 # script.
 CLOCK_DIR = $(CHECKS_DIR)/clocks
 CLOCK_ENV = $(CHECK_LAYOUT_ENV) SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
-  SDC_FUNC=$(SDC_FUNC) SDC_FILES='$(SDC_FILES)' SET_RC_TCL=$(SET_RC_TCL)
+  SDC_FUNC=$(SDC_FUNC) CLK_PERIOD_PS=$(CLK_PERIOD_PS) SDC_FILES='$(SDC_FILES)' SET_RC_TCL=$(SET_RC_TCL)
 
 # $(call check_clocks,def,slow spef,fast spef,report)
 check_clocks = env $(CLOCK_ENV) CHECK_DEF=$(1) CHECK_SPEF_SLOW='$(2)' CHECK_SPEF_FAST='$(3)' CLOCK_REPORT=$(4) \

@@ -16,9 +16,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Testbench on the RTL with its coverage and mutants, the lock and the design description
+# Each grade's check runs in a folder of its own
+# $(call each_grade,command with $$grade)
+each_grade = status=0; for grade in $(GRADES); do $(1) || status=1; done; exit $$status
+
+# Testbench on the RTL with its coverage and mutants, the lock and the design
+# description, at each grade's clock
 ci-function:
-	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
+	@$(call each_grade,$(SIGNOFF_TOOL) run signoff/$$grade.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_$$grade)
 
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
@@ -31,13 +36,13 @@ ci-floorplan: check-floorplan test-check-floorplan
 
 # Constraints and taps of the placed design, in both modes
 ci-early: place
-	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(CI_DIR)/early
+	@$(call each_grade,$(SIGNOFF_TOOL) run signoff/$$grade.toml --early $(PNR_DIR)/2_place.def --out $(CI_DIR)/early_$$grade)
 
 # The routed layout: an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro, an unconnected supply, an unrouted net, a router
 # DRC violation or negative slack fails here unless signoff/pending lists it
 ci-routed: eco
-	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(CI_ROUTED_CHECKS) --out $(CI_DIR)/routed
+	@$(call each_grade,$(SIGNOFF_TOOL) run signoff/$$grade.toml --only $(CI_ROUTED_CHECKS) --out $(CI_DIR)/routed_$$grade)
 
 CI_ROUTED_CHECKS = placement,macros,grid,routing,slack,sdc,constrained,exceptions
 

@@ -5,15 +5,23 @@ DESIGN_NAME ?= kloof_kvp
 LANES ?= 5
 RTL_FILES ?= rtl/kloof_pkg.sv $(filter-out rtl/kloof_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# Grades
+# One layout serves both grades. It is synthesized, placed, routed and
+# repaired at the faster one, and signed off at each.
+GRADES = kloof_kvp_1g5 kloof_kvp
+LAYOUT_GRADE = kloof_kvp_1g5
+
 # Clocks in ps, as in the constraints
-CLK_PERIOD_PS = 740.7
+CLK_PERIOD_PS = 666.7
 RING_CLK_PERIOD_PS = 4000.0
 SHIFT_PERIOD_PS = 10000.0
 
-# Constraints by mode
-SDC_FUNC = constraints/kloof_kvp.func.sdc
+# Constraints by grade and mode
+# Each grade's functional file sets its period and reads the common source.
+# The shift mode is the same at both grades.
+SDC_FUNC = constraints/$(LAYOUT_GRADE).func.sdc
 SDC_SHIFT = constraints/kloof_kvp.shift.sdc
-SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/kloof_kvp.common.sdc
+SDC_FILES = $(foreach grade,$(GRADES),constraints/$(grade).func.sdc) $(SDC_SHIFT) constraints/kloof_kvp.common.sdc
 SDC_FILE = $(SDC_FUNC)
 
 # Threads, pinned so that runs repeat exactly

@@ -8,7 +8,7 @@
 # its own tree to the block's mean arrival, so the latency is held to one
 # core period, beyond which a chip-side delay of more than a cycle is needed.
 set window_share 0.05
-set latency_limit 740.7
+set latency_limit $::env(CLK_PERIOD_PS)
 
 set failures 0
 proc verdict {ok item detail} {

@@ -6,7 +6,7 @@ BENCH_FILES = tb/kloof_model.sv tb/kloof_bench_pkg.sv tb/kloof_kvp_tb.sv
 BENCH_MODELS = tb/models/fakeram_256x128.sv tb/models/icg_model.sv
 BENCH_RTL ?= rtl/kloof_pkg.sv $(filter-out rtl/kloof_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_TESTS = workload timing reset-core reset-ring reset-both table commit stash kick ring model zero_fields
-BENCH_PERIOD_NS = 0.7407
+BENCH_PERIOD_NS ?= 0.6667
 BENCH_PLUSARGS ?=
 BENCH_JOBS ?= 8
 

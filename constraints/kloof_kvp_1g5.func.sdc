@@ -1,0 +1,6 @@
+# Kloof-KVP functional mode, 1.5 GHz grade
+set kvp_mode func
+set kvp_clk_period 666.7
+set kvp_ring_clk_period 4000.0
+
+source [file join [file dirname [info script]] kloof_kvp.common.sdc]
