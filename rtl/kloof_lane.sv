@@ -150,7 +150,6 @@ module kloof_lane
   logic [CANDIDATES-1:0] domain_ok;
   logic [CANDIDATES-1:0] rights_ok;
   logic [CANDIDATES-1:0] bounds_ok;
-  logic [END_W-1:0]      request_end5;
   logic                  zero_length5;
   logic                  access_given5;
 
@@ -167,7 +166,7 @@ module kloof_lane
       .domain        (stage4.domain),
       .access        (stage4.access),
       .address       (stage4.address),
-      .request_end   (request_end5),
+      .request_end   (request_end4),
       .access_given  (access_given5),
       .hit           (hit[c]),
       .generation_ok (generation_ok[c]),
@@ -182,7 +181,6 @@ module kloof_lane
   logic             zero_length6;
 
   always_ff @(posedge clk) begin
-    request_end5 <= request_end4;
     access_given5 <= (stage4.access != '0);
     zero_length5 <= zero_length4;
     zero_length6 <= zero_length5;
