@@ -118,26 +118,34 @@ module kloof_lane
   end
 
   // n+2 to n+4: wait for the table and stash reads
-  // The request end is added at n+4, in the band, because at n+1 the adder
-  // pulled the request register away from its pins.
+  // The request end is added in two steps, after the request register has
+  // left the pins: the low 32 bits with their carry at n+3, and the high
+  // address bits plus that carry at n+4. The length is not carried past n+3.
+  localparam int LOW_W = REQ_LEN_HI - REQ_LEN_LO + 1;
+
   lookup_t            stage2;
-  lookup_t            stage3;
+  check_t             stage3;
   check_t             stage4;
+  logic [LOW_W-1:0]   request_end_low3;
+  logic               request_end_carry3;
+  logic               zero_length3;
   logic [END_W-1:0]   request_end4;
   logic               zero_length4;
   logic [ENTRY_W-1:0] stash_candidate;
 
   always_ff @(posedge clk) begin
     stage2 <= stage1;
-    stage3 <= stage2;
-    stage4.tag <= stage3.tag;
-    stage4.index <= stage3.index;
-    stage4.generation <= stage3.generation;
-    stage4.domain <= stage3.domain;
-    stage4.access <= stage3.access;
-    stage4.address <= stage3.address;
-    request_end4 <= {1'b0, stage3.address} + END_W'(stage3.length);
-    zero_length4 <= (stage3.length == '0);
+    stage3.tag <= stage2.tag;
+    stage3.index <= stage2.index;
+    stage3.generation <= stage2.generation;
+    stage3.domain <= stage2.domain;
+    stage3.access <= stage2.access;
+    stage3.address <= stage2.address;
+    {request_end_carry3, request_end_low3} <= {1'b0, stage2.address[LOW_W-1:0]} + {1'b0, stage2.length};
+    zero_length3 <= (stage2.length == '0);
+    stage4 <= stage3;
+    request_end4 <= {{1'b0, stage3.address[ADDR_W-1:LOW_W]} + (END_W-LOW_W)'(request_end_carry3), request_end_low3};
+    zero_length4 <= zero_length3;
     stash_candidate <= search_entry;
   end
 
