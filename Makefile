@@ -66,10 +66,11 @@ synth-early: $(SYNTH_NETLIST)
 # Sign-off
 # The layout is built from the committed files through the timing ECO, the
 # GDS and the views. The floorplan check, the spare report, the project's own
-# checks with their bad inputs and the sign-off command at each grade, one
-# after the other, then run on it, and the views are measured against
-# sign-off's extraction. Every step runs even when another fails, and any
-# failure fails the target. SIGNOFF_ARGS adds --record, --release or -j.
+# checks with their bad inputs, the abstract against release 2.1's and the
+# sign-off command at each grade, one after the other, then run on it, and
+# the views are measured against sign-off's extraction. Every step runs even
+# when another fails, and any failure fails the target. SIGNOFF_ARGS adds
+# --record, --release or -j.
 SIGNOFF_ARGS ?= -j 8
 
 .PHONY: signoff
@@ -77,6 +78,7 @@ signoff: eco gds views
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan report-spares || status=1; \
 	$(MAKE) --no-print-directory checks test-checks || status=1; \
+	$(MAKE) --no-print-directory compare-abstract test-compare-abstract || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF_TOOL) run $$config $(SIGNOFF_ARGS) || status=1; done; \
 	$(MAKE) --no-print-directory measure-views-signoff || status=1; \
 	exit $$status

@@ -303,12 +303,28 @@ test-check-abstract:
 
 # Drop-in for an earlier release
 # The abstract must have the earlier abstract's size, pins and pin shapes.
-# PREVIOUS_LEF names that abstract, built from the earlier release's commit.
-# The bad case moves one pin of a copy of the new abstract, which must then
-# fail against the new abstract itself.
-.PHONY: compare-abstract test-compare-abstract
+# PREVIOUS_LEF names that abstract, by default release 2.1's, which make
+# builds from release 2.1's commit in a folder of its own with that commit's
+# own Makefile. The sub-make is kept away from this checkout's git data, so
+# that it lists its own sources. The bad case moves one pin of a copy of the
+# new abstract, which must then fail against the new abstract itself.
+.PHONY: compare-abstract test-compare-abstract previous-abstract
 
-compare-abstract:
+PREVIOUS_RELEASE = 2b960f2
+PREVIOUS_DIR = build/previous
+PREVIOUS_LEF ?= $(PREVIOUS_DIR)/build/eco/views/$(DESIGN_NAME).lef
+
+$(PREVIOUS_DIR)/build/eco/views/$(DESIGN_NAME).lef:
+	rm -rf $(PREVIOUS_DIR)
+	mkdir -p $(PREVIOUS_DIR)
+	git archive $(PREVIOUS_RELEASE) | tar -x -C $(PREVIOUS_DIR)
+	@echo "release $(PREVIOUS_RELEASE) views, log in $(PREVIOUS_DIR)/views.log"
+	@env GIT_DIR=/nonexistent $(MAKE) --no-print-directory -C $(PREVIOUS_DIR) eco-views NUM_THREADS=$(NUM_THREADS) \
+	  > $(PREVIOUS_DIR)/views.log 2>&1 || { tail -n 30 $(PREVIOUS_DIR)/views.log; exit 1; }
+
+previous-abstract: $(PREVIOUS_LEF)
+
+compare-abstract: $(PREVIOUS_LEF)
 	@test -n '$(PREVIOUS_LEF)' || { echo "compare-abstract: PREVIOUS_LEF names no earlier abstract"; exit 1; }
 	@test -f $(VIEWS_LEF) || $(NO_VIEWS)
 	@mkdir -p $(ABSTRACT_DIR)
