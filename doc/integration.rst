@@ -237,8 +237,13 @@ top. The SRAM power rests on the typical-only view and is an estimate.
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.35 GHz (740.7 ps) and ``ring_clk`` at 250 MHz (4 ns). They
-are asynchronous to each other. In scan shift both run at 100 MHz. Each has
+One layout serves two grades of the NIC. ``clk`` runs at 1.5 GHz (666.7 ps)
+in the 1.5 GHz grade and at 1.35 GHz (740.7 ps) in the 1.35 GHz grade, and
+``ring_clk`` at 250 MHz (4 ns) in both. The chip must keep the two clocks
+asynchronous to each other. At 1.5 GHz a ring period is 6.0 core periods
+within 0.3 ps. The crossings do not rely on that ratio, but the chip must not
+derive the two clocks from one source or lock their phase. In scan shift
+both run at 100 MHz. Each has
 its own tree inside the block, from the clock pin on the south edge. The
 block's insertion delay is in the Liberty arcs and in the header of each
 standalone constraint file.

@@ -31,7 +31,8 @@ cycle in which their valid is low.
      - in
      - 1
      -
-     - core clock, 1.35 GHz (740.7 ps)
+     - core clock, 1.5 GHz (666.7 ps) in the 1.5 GHz grade, 1.35 GHz
+       (740.7 ps) in the 1.35 GHz grade
    * - ``rst_n``
      - in
      - 1
