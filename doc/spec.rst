@@ -149,21 +149,25 @@ cycle n+k.
      - way address register in each pair channel; stash search index
      - transport to the channel
    * - n+3
-     - SRAM captures the address; stash unit registers this lane's stash match
-     - SRAM and stash read: both at this one edge, in every lane (DR-4)
+     - SRAM captures the address; stash unit registers this lane's stash
+       match; low 32 bits of the request end and their carry; zero-length
+       mark
+     - SRAM and stash read: both at this one edge, in every lane (DR-4);
+       address + length in 32 bits; length = 0
    * - n+4
      - way register (bank select mux of the two banks' read data); request
-       end; zero-length mark
-     - SRAM clock to output, bank mux; address + length in 49 bits, in the
-       band; length = 0
+       end
+     - SRAM clock to output, bank mux; high 17 bits of the request end plus
+       the carry, in the band
    * - n+5
-     - first check stage of way 0, way 1 and stash candidates; copies of the
-       request end and the zero-length mark
-     - index, generation and domain compares; rights; address >= start;
-       region end = start + length
+     - first check stage of way 0, way 1 and stash candidates: compare
+       results and group carries; ``access_given5``; a copy of the
+       zero-length mark
+     - index, generation and domain compares; rights; carries of
+       address - start and of start + length - request end by groups
    * - n+6
      - second check stage; a third copy of the zero-length mark
-     - bounds: address >= start and request end <= region end
+     - bounds: carry out of each group chain
    * - n+7
      - merged status and tag
      - pick the matching candidate, status by priority; a zero-length request
@@ -178,6 +182,33 @@ cycle n+k.
 So ``lane_rsp_valid`` rises in cycle n+10 (L = 10). The two transport stages
 carry the status across the band to the east edge.
 
+Bounds check
+------------
+
+From release 3.0 on, the check units never form the region end. The upper
+bound ``request_end <= start + length`` holds exactly when
+``start + length + ~request_end + 1`` reaches 2^49, all in 49 bits. The three
+operands pass one level of full adders (carry-save form), which leaves a sum
+and a carry vector, and the +1 takes the carry vector's free bit 0. The first
+stage then registers, for each of seven 7-bit groups, the group's carry out
+with no carry in and with one, and the top carry bit by itself. The lower
+bound ``address >= start`` is the carry out of ``address + ~start + 1`` in 48
+bits, registered likewise for six 8-bit groups. The second stage passes each
+carry along its chain of groups, seven or six multiplexers deep, and
+registers ``bounds_ok``.
+
+For example, with start 0x1000, length 0x100 and a request from 0x10F0 of
+length 0x10, the request end is 0x1100. Then ``start + length + ~request_end
++ 1`` is exactly 2^49, so the carry leaves the top group and the request is
+in bounds. One byte more (length 0x11) ends at 0x1101, the sum falls one short
+of 2^49, no carry leaves the top, and the request is out of bounds.
+
+Release 2.x added the region end at n+5 and compared it at n+6, and that
+49-bit add from the way register was the block's slowest path (+59.7 ps at
+740.7 ps, about -14 ps at 666.7 ps, run signoff-8). The groups need 27
+registers a check unit where the region end and the lower bound took 50, and
+no carry chain in the first stage is longer than a group (run place-3).
+
 Zero-length requests
 --------------------
 
@@ -187,13 +218,12 @@ generation, domain and rights alone (interface page, Lookup status). Latency,
 slots, throughput and the response-timing isolation are those of any other
 request, since no stage is added.
 
-The lane registers ``zero_length4`` (length = 0) at n+4 beside the request
-end, and carries it as ``zero_length5`` and ``zero_length6`` to the merge. The
+The lane registers ``zero_length3`` (length = 0) at n+3 beside the low half
+of the request end, and carries it as ``zero_length4``, ``zero_length5`` and
+``zero_length6`` to the merge. The
 merge takes a candidate's bounds check as passed when its bounds register is
-set or ``zero_length6`` is. The check unit is that of release 1.0: the bounds
-compare, the block's slowest path in release 1.0, ends at the bounds register
-with the same depth, and the OR sits at the merge, which starts from
-registers and has slack to spare.
+set or ``zero_length6`` is. The OR sits at the merge, which starts from registers
+and has slack to spare, so the bounds check keeps its depth.
 
 Release 1.1 (commit d152747) brought the rule as an ECO on release 1.0's
 routed layout, with the OR in front of each bounds register and two registers
@@ -215,9 +245,11 @@ Each check's ``rights_ok`` register at n+6 then takes ``rights_held`` and
 ``access_given5``. The merge and the order of the status table are those of
 release 2.0.
 
-Release 2.1 is a metal-only change on release 2.0's layout, made with the
-lane's spare cells, and the RTL is written in the form that those cells can
-build with the least metal. The obvious form, an AND of ``access != 0`` into
+Release 2.1 made the change in metal alone on release 2.0's layout, with
+the lane's spare cells. Release 3.0 takes it into the RTL in the same form,
+which is also the best for timing now that it is RTL: the AND sits between
+two registers, and the zero detect has a cycle of its own, so no path of
+the check unit grows. Release 2.1 chose the form for its spare cells. The obvious form, an AND of ``access != 0`` into
 the ``rights_held`` register, needs no register, but the spares of a lane sit
 at the median of its checks, up to 84 um from a given rights register, and
 that register ends the request's slowest check path after the bounds
@@ -892,12 +924,16 @@ clock slew at TT is 23.8 ps against sign-off's limit of 60 ps (signoff-6).
 Timing budgets
 --------------
 
-``clk`` has a period of 740.7 ps and ``ring_clk`` of 4,000 ps in ``func``, and
-both run at 10,000 ps in ``shift``. Every clock has 22 ps of setup and 8 ps of
-hold uncertainty in both modes. On-chip variation is a derate of 5% on every
-cell and net (late 1.05, early 0.95). The SRAM has only a typical view, which
-every corner reads, so its delays take twice that (1.10 and 0.90) and every
-SRAM path is an estimate.
+One layout serves two grades. ``clk`` has a period of 666.7 ps in the 1.5 GHz
+grade and 740.7 ps in the 1.35 GHz grade, and ``ring_clk`` of 4,000 ps in
+``func`` at both. Both clocks run at 10,000 ps in ``shift``. Every clock has
+22 ps of setup and 8 ps of hold uncertainty in both modes. On-chip variation
+is a derate of 5% on every cell and net (late 1.05, early 0.95). The SRAM has
+only a typical view, which every corner reads, so its delays take twice that
+(1.10 and 0.90) and every SRAM path is an estimate. The layout is built and
+repaired at 666.7 ps, and every budget below is derived there first. The
+1.35 GHz grade's budgets are the same shares of a longer period, so the
+layout meets them with more room, and sign-off checks it at both.
 
 A port budget is the share of its clock's period that the logic outside the
 block takes, counted from the mean clock arrival at the block's registers. The
@@ -905,24 +941,25 @@ integration notes (Port budgets) state what that asks of the chip's clock
 tree. Every input is driven by ``BUFx2_ASAP7_75t_L``, every output loads
 10 fF, and every minimum delay is 0. ``scan_en`` is timed against both clocks.
 
-=====================================  ========  =======  ========  =========
-Ports                                  Clock     Share    ``func``  ``shift``
-=====================================  ========  =======  ========  =========
-``lane_req_valid``, ``lane_req_data``  clk       in 45%   333.3 ps  4,500 ps
-``lane_slot_open``, ``lane_rsp_*``     clk       out 40%  296.3 ps  4,000 ps
-``mnt_cmd_valid``, ``mnt_cmd_data``    clk       in 50%   370.4 ps  5,000 ps
-``mnt_cmd_ready``, ``mnt_cpl_*``       clk       out 50%  370.4 ps  5,000 ps
-``ring_in_*``                          ring_clk  in 50%   2,000 ps  5,000 ps
-``ring_out_*``                         ring_clk  out 50%  2,000 ps  5,000 ps
-``scan_*``, chains 0 to 14             clk       40%      296.3 ps  4,000 ps
-``scan_*``, chain 15                   ring_clk  40%      1,600 ps  4,000 ps
-=====================================  ========  =======  ========  =========
+=====================================  ========  =======  ==========  ==========  =========
+Ports                                  Clock     Share    1.5 GHz     1.35 GHz    ``shift``
+=====================================  ========  =======  ==========  ==========  =========
+``lane_req_valid``, ``lane_req_data``  clk       in 45%   300.0 ps    333.3 ps    4,500 ps
+``lane_slot_open``, ``lane_rsp_*``     clk       out 40%  266.7 ps    296.3 ps    4,000 ps
+``mnt_cmd_valid``, ``mnt_cmd_data``    clk       in 50%   333.4 ps    370.4 ps    5,000 ps
+``mnt_cmd_ready``, ``mnt_cpl_*``       clk       out 50%  333.4 ps    370.4 ps    5,000 ps
+``ring_in_*``                          ring_clk  in 50%   2,000 ps    2,000 ps    5,000 ps
+``ring_out_*``                         ring_clk  out 50%  2,000 ps    2,000 ps    5,000 ps
+``scan_*`` of clk chains               clk       40%      266.7 ps    296.3 ps    4,000 ps
+``scan_*`` of ring_clk chains          ring_clk  40%      1,600 ps    1,600 ps    4,000 ps
+=====================================  ========  =======  ==========  ==========  =========
 
-For example, a lane request bit may arrive 0.45 x 740.7 = 333.3 ps after the
-mean clock arrival, which leaves the block 740.7 - 333.3 - 22 = 385.4 ps, with
-its delays 5% late, to reach the request register. The reset inputs and the
-handshake crossings are held within one period of the destination clock by
-maximum delays, without a hold check.
+For example, at 1.5 GHz a lane request bit may arrive 0.45 x 666.7 =
+300.0 ps after the mean clock arrival, which leaves the block 666.7 - 300.0 -
+22 = 344.7 ps, with its delays 5% late, to reach the request register
+(385.4 ps at 1.35 GHz). The reset inputs and the handshake crossings are
+held within one period of the destination clock by maximum delays, without
+a hold check.
 
 The budgets count from the register that the constraints find nearest the
 mean arrival when they are read, so every stage of the flow reads them again
