@@ -20,7 +20,8 @@ report_region_budget $halo $density_limit
 # Chains run along stripes 40 rows high.
 global_placement -density $density
 set domains [dict create clk $::env(SCAN_CHAINS_CLK) ring_clk $::env(SCAN_CHAINS_RING_CLK)]
-scan_stitch $domains 10.8 [report_path scan_chains.txt]
+set resets [dict create rst_n 0 ring_rst_n 0]
+scan_stitch $domains $resets 10.8 [report_path scan_chains.txt]
 
 # Global placement
 # The floorplan holds region densities after global placement, so that

@@ -252,8 +252,9 @@ proc buffer_tree {net sinks fanout master prefix stripe} {
 
 # Stitches every scan flop into chains by place, each chain inside one clock
 # domain, and drives scan_en through a buffer tree. domains is a dict from
-# clock port to chain numbers.
-proc scan_stitch {domains stripe report} {
+# clock port to chain numbers, resets one from reset port to its asserted
+# level.
+proc scan_stitch {domains resets stripe report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set stripe_dbu [expr {round($stripe * $dbu)}]
@@ -276,6 +277,7 @@ proc scan_stitch {domains stripe report} {
   # Units of one flop, or a synchronizer's two stages
   set pairs [synchronizer_pairs $flops]
   set seconds [dict values $pairs]
+  set known [reset_known_flops $flops $resets]
 
   set channel [open $report w]
   set sinks {}
@@ -324,7 +326,7 @@ proc scan_stitch {domains stripe report} {
       incr index
     }
 
-    set orders [end_on_settled_flops $orders $pairs]
+    set orders [end_on_settled_flops $orders $pairs $known]
     dict for {chain order} $orders {
       stitch_chain $block $chain $order
       puts $channel "chain $chain clock $clock length [llength $order]"
@@ -399,19 +401,124 @@ proc data_cone_flops {flop} {
   return [list [dict keys $flops]]
 }
 
-# Synthesis names each register after its kind, and $_SDFF_ marks a
-# synchronous reset. Registers with an enable as well ($_SDFFE_) are left
-# out, since the power-up simulation of the layout saw some of them unknown
-# after the reset.
-proc has_reset {flop} {
-  return [string match {*$_SDFF_*} [$flop getName]]
+proc timer_pin {inst name} {
+  set pin [sta::find_pin "[$inst getName]/$name"]
+  if {$pin eq "NULL"} {
+    error "scan_stitch: the timer has no pin [$inst getName]/$name"
+  }
+  return $pin
 }
 
-# Whether a register is known once the reset has been applied: it has a
-# reset, or within a few stages it is fed only from ports, constants and
-# registers with a reset, as a reset synchronizer is
-proc grounded {flop depth} {
-  if {[has_reset $flop]} {
+# Whether a register's clock runs in the present state of the logic
+# simulation: every clock gate on its way from the port is enabled
+proc clock_runs {flop} {
+  set iterm [$flop findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set enable [sta::pin_sim_logic_value [timer_pin $driver ENA]]
+      set test_enable [sta::pin_sim_logic_value [timer_pin $driver SE]]
+      if {$enable ne "1" && $test_enable ne "1"} {
+        return 0
+      }
+      set iterm [$driver findITerm CLK]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
+      set iterm [$driver findITerm A]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Registers known once the resets have acted
+# Synthesis folds most synchronous resets into the data logic and names only
+# a few registers after one, so the registers that a reset sets are found by
+# the timer's logic simulation instead. The reset ports are held at their
+# asserted levels, every other input is unknown, and each round is one clock
+# edge, at which a register whose clock runs and whose data input is constant
+# takes that value. Three edges pass the two synchronizer stages and load the
+# registers that the synchronized reset sets, as the power-up check expects.
+proc reset_known_flops {flops resets} {
+  dict for {port level} $resets {
+    set_case_analysis $level [get_ports $port]
+  }
+  set known {}
+  set outputs {}
+  for {set edge 1} {$edge <= 3} {incr edge} {
+    set loads {}
+    foreach flop $flops {
+      if {[dict exists $known $flop] || ![clock_runs $flop]} {
+        continue
+      }
+      set value [sta::pin_sim_logic_value [timer_pin $flop D]]
+      if {$value in {0 1}} {
+        lappend loads $flop $value
+      }
+    }
+    foreach {flop value} $loads {
+      set output [timer_pin $flop QN]
+      set_case_analysis [expr {1 - $value}] $output
+      lappend outputs $output
+      dict set known $flop 1
+    }
+  }
+  foreach output $outputs {
+    unset_case_analysis $output
+  }
+  dict for {port level} $resets {
+    unset_case_analysis [get_ports $port]
+  }
+  return $known
+}
+
+# Whether a register drives an output port, through buffers and inverters
+proc drives_output {flop} {
+  set nets [list [[$flop findITerm QN] getNet]]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          return 1
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+# Whether a register is known once the reset has been applied: the reset
+# sets it, or within a few stages it is fed only from ports, constants and
+# registers that the reset sets, as a reset synchronizer is
+proc grounded {flop depth known} {
+  if {[dict exists $known $flop]} {
     return 1
   }
   if {$depth == 0} {
@@ -422,17 +529,17 @@ proc grounded {flop depth} {
     return 0
   }
   foreach source [lindex $cone 0] {
-    if {$source ne $flop && ![grounded $source [expr {$depth - 1}]]} {
+    if {$source ne $flop && ![grounded $source [expr {$depth - 1}] $known]} {
       return 0
     }
   }
   return 1
 }
 
-# Whether a register holds a known value from its reset on: it has a reset,
-# and every register before its data input is grounded
-proc settles_after_reset {flop} {
-  if {![has_reset $flop]} {
+# Whether a register holds a known value from its reset on: the reset sets
+# it, and every register before its data input is grounded
+proc settles_after_reset {flop known} {
+  if {![dict exists $known $flop]} {
     return 0
   }
   set cone [data_cone_flops $flop]
@@ -440,7 +547,7 @@ proc settles_after_reset {flop} {
     return 0
   }
   foreach source [lindex $cone 0] {
-    if {![grounded $source 2]} {
+    if {![grounded $source 2 $known]} {
       return 0
     }
   }
@@ -450,8 +557,10 @@ proc settles_after_reset {flop} {
 # Ends every chain of a domain on a register that settles after reset, so
 # that scan_out is known once the reset has been applied. A chain that ends
 # otherwise takes the nearest such register that no chain ends on, from
-# whichever chain holds it. orders is a dict from chain to its flops.
-proc end_on_settled_flops {orders pairs} {
+# whichever chain holds it. orders is a dict from chain to its flops. A
+# register that drives an output port is never an end, because the wire to
+# the scan pins would load a port path.
+proc end_on_settled_flops {orders pairs known} {
   set seconds {}
   foreach second [dict values $pairs] {
     dict set seconds $second 1
@@ -460,7 +569,8 @@ proc end_on_settled_flops {orders pairs} {
   set reserved {}
   dict for {chain order} $orders {
     foreach flop $order {
-      if {![dict exists $pairs $flop] && ![dict exists $seconds $flop] && [settles_after_reset $flop]} {
+      if {![dict exists $pairs $flop] && ![dict exists $seconds $flop] && ![drives_output $flop]
+          && [settles_after_reset $flop $known]} {
         dict set candidates $flop $chain
       }
     }
