@@ -60,11 +60,11 @@ set_output_delay {*}$ring_clk_reference -max [expr {0.50 * $kvp_ring_clk_period}
 set_output_delay {*}$ring_clk_reference -min 0 $ring_outputs
 
 # Scan ports
-# Chains 0 to 14 hold clk registers and chain 15 the ring_clk registers.
-# Scan stitching must keep to this split, since each chain's ports are timed
-# against its own clock.
-set clk_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
-set ring_clk_chains {15}
+# Chains 0 to 13 hold clk registers and chains 14 and 15 the ring_clk
+# registers. Scan stitching must keep to this split, since each chain's ports
+# are timed against its own clock.
+set clk_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
+set ring_clk_chains {14 15}
 
 proc chain_ports {name chains} {
   get_ports [lmap chain $chains {format {%s[%d]} $name $chain}]

@@ -67,13 +67,11 @@ ADDITIONAL_LEFS = $(MACRO_LEF_FILES)
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7* SDF*_ASAP7*
 
 # Scan chains by clock domain. The constraints time each chain's scan_in and
-# scan_out bits against the clock of its registers. The ring domain has one
-# chain, because each chain must end on a register that settles after reset,
-# and in the five-lane netlist synthesis marks only one ring_clk register as
-# reset.
+# scan_out bits against the clock of its registers. Of the splits of 16
+# chains, 14 clk and 2 ring_clk chains give the shortest longest chain.
 SCAN_CHAINS = 16
-SCAN_CHAINS_CLK = 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14
-SCAN_CHAINS_RING_CLK = 15
+SCAN_CHAINS_CLK = 0 1 2 3 4 5 6 7 8 9 10 11 12 13
+SCAN_CHAINS_RING_CLK = 14 15
 
 # Outline
 # The utilization rule sized the die for release 1.0's frozen netlist. Later

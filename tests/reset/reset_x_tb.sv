@@ -120,7 +120,7 @@ module reset_x_tb;
       if ($isunknown(mnt_cmd_ready)) report_unknown("mnt_cmd_ready", $sformatf("%b", mnt_cmd_ready), "clk", core_edges);
       if ($isunknown(mnt_cpl_valid)) report_unknown("mnt_cpl_valid", $sformatf("%b", mnt_cpl_valid), "clk", core_edges);
       if ($isunknown(mnt_cpl_data)) report_unknown("mnt_cpl_data", $sformatf("%b", mnt_cpl_data), "clk", core_edges);
-      if ($isunknown(scan_out[14:0])) report_unknown("scan_out[14:0]", $sformatf("%b", scan_out[14:0]), "clk", core_edges);
+      if ($isunknown(scan_out[13:0])) report_unknown("scan_out[13:0]", $sformatf("%b", scan_out[13:0]), "clk", core_edges);
       if (!rst_n && (lane_slot_open != '0 || mnt_cmd_ready)) begin
         fail($sformatf("a core port is open at %0.3f ns with rst_n low", $realtime));
       end
@@ -131,7 +131,7 @@ module reset_x_tb;
     if (ring_edges >= ACT_EDGES) begin
       if ($isunknown(ring_out_valid)) report_unknown("ring_out_valid", $sformatf("%b", ring_out_valid), "ring_clk", ring_edges);
       if ($isunknown(ring_out_data)) report_unknown("ring_out_data", $sformatf("%b", ring_out_data), "ring_clk", ring_edges);
-      if ($isunknown(scan_out[15])) report_unknown("scan_out[15]", $sformatf("%b", scan_out[15]), "ring_clk", ring_edges);
+      if ($isunknown(scan_out[15:14])) report_unknown("scan_out[15:14]", $sformatf("%b", scan_out[15:14]), "ring_clk", ring_edges);
       if (!ring_rst_n && ring_out_valid) begin
         fail($sformatf("ring_out_valid is high at %0.3f ns with ring_rst_n low", $realtime));
       end
