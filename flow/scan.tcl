@@ -326,7 +326,7 @@ proc scan_stitch {domains resets stripe report} {
       incr index
     }
 
-    set orders [end_on_settled_flops $orders $pairs $known]
+    set orders [end_on_settled_flops $clock $orders $pairs $known]
     dict for {chain order} $orders {
       stitch_chain $block $chain $order
       puts $channel "chain $chain clock $clock length [llength $order]"
@@ -560,7 +560,7 @@ proc settles_after_reset {flop known} {
 # whichever chain holds it. orders is a dict from chain to its flops. A
 # register that drives an output port is never an end, because the wire to
 # the scan pins would load a port path.
-proc end_on_settled_flops {orders pairs known} {
+proc end_on_settled_flops {clock orders pairs known} {
   set seconds {}
   foreach second [dict values $pairs] {
     dict set seconds $second 1
@@ -578,6 +578,14 @@ proc end_on_settled_flops {orders pairs known} {
       dict set reserved [lindex $order end] 1
     }
   }
+  set flops [concat {*}[dict values $orders]]
+  set set_by_reset 0
+  foreach flop $flops {
+    if {[dict exists $known $flop]} {
+      incr set_by_reset
+    }
+  }
+  puts "scan_stitch: $set_by_reset of [llength $flops] $clock flops are known after the reset, [dict size $candidates] can end a chain"
   foreach chain [dict keys $orders] {
     set last [lindex [dict get $orders $chain] end]
     if {[dict exists $reserved $last]} {
