@@ -387,21 +387,24 @@ The block has 16 scan chains, each inside one clock domain. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` serves all of them and is
 timed against both clocks. ASAP7's scan flops have only an inverted output,
 so a chain may invert its data. In the release 2.0 layout (release-4) chains
-0 to 14 hold 936 to 940 flops each and chain 15 holds 1,642. The spare flops
-are on no chain.
+0 to 14 hold 936 to 940 flops each and chain 15 holds 1,642. Release 3.0
+spreads the ``ring_clk`` registers over chains 14 and 15, which shortens the
+longest chain to about 964 flops (specification, Scan chains), so the test
+program must shift chain 14 on ``ring_clk`` from then on. The spare flops are
+on no chain.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
-     - Clock
-     - Ports
-   * - 0 to 14
-     - ``clk``
-     - ``scan_in[14:0]``, ``scan_out[14:0]``
-   * - 15
-     - ``ring_clk``
-     - ``scan_in[15]``, ``scan_out[15]``
+   * - Clock
+     - Releases 2.0 and 2.1
+     - Release 3.0
+   * - ``clk``
+     - chains 0 to 14
+     - chains 0 to 13
+   * - ``ring_clk``
+     - chain 15
+     - chains 14 and 15
 
 ``scan_en`` must be low in functional operation. The ``func`` constraints hold
 it low and the ``shift`` constraints high.

@@ -121,18 +121,19 @@ cycle in which their valid is low.
    * - ``scan_en``
      - in
      - 1
-     -
+     - clk, ring_clk
      - scan shift enable; held low in functional mode
    * - ``scan_in``
      - in
      - 16
-     -
-     - scan chain inputs
+     - clk [13:0], ring_clk [15:14]
+     - input of chain k at bit k
    * - ``scan_out``
      - out
      - 16
-     -
-     - scan chain outputs; low in the RTL, which has no chains yet
+     - clk [13:0], ring_clk [15:14]
+     - output of chain k at bit k; low in the RTL, which has no
+       chains
 
 Lane requests and responses
 ---------------------------
@@ -627,6 +628,11 @@ Likewise ``ring_out_valid`` is low from the third ``ring_clk`` edge after
 the rise are neither passed on nor decoded, since their landing register feeds
 a node in reset. The word sampled at the second edge after the rise is the
 first to leave again, at the third.
+
+In the layout ``scan_out[k]`` is driven from the last register of chain k,
+which its domain's reset sets, so ``scan_out[13:0]`` is known from the third
+``clk`` edge after ``rst_n`` falls and ``scan_out[15:14]`` from the third
+``ring_clk`` edge after ``ring_rst_n`` falls.
 
 Requests that meet
 ------------------

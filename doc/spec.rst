@@ -921,6 +921,54 @@ Port register skew at SS         19.0 ps (limit 37)  8.1 ps (limit 200)  signoff
 Arrivals are in ps, from our clock check on the extracted layout. The worst
 clock slew at TT is 23.8 ps against sign-off's limit of 60 ps (signoff-6).
 
+Scan chains
+-----------
+
+Every register except the spare flops is a scan flop on one of 16 chains.
+Each chain holds the registers of one clock, so that its ports are timed
+against that clock (Timing budgets). Chains 0 to 13 hold the 13,469 ``clk``
+registers and chains 14 and 15 the 1,642 ``ring_clk`` registers. The longest
+chain sets the shift cycles of every pattern, and of the ways to split 16
+chains between the two clocks this one gives the shortest longest chain:
+
+=====================  ==============  ===================  ============
+Chains, clk + ring     ``clk`` chain   ``ring_clk`` chain   Shift cycles
+=====================  ==============  ===================  ============
+15 + 1                 897 or 898      1,642                1,642
+14 + 2                 962 or 963      821                  963
+13 + 3                 1,036 or 1,037  547 or 548           1,037
+=====================  ==============  ===================  ============
+
+These are even cuts. On the layout the ``clk`` chains hold 961 to 964 flops
+and the ``ring_clk`` chains 821 each, so a pattern takes 964 shift cycles, or
+9.64 us at 100 MHz. With one ``ring_clk`` chain the same netlist gave chains
+of 896 to 899 and 1,642 flops, and 1,642 cycles (release 3.0 trial layouts at
+666.7 ps through the ECO stage, stitching reports).
+
+Each chain ends on a register that holds a known value from its reset on,
+because ``scan_out`` shows the chain's last register in functional operation
+and must be known once the reset has acted (the power-up check of the
+layout's netlist). Stitching finds these registers with the timer's logic
+simulation. Both reset ports are held low and every other input is unknown,
+and three clock edges pass the two synchronizer stages and load every
+register that the synchronized reset sets. Such a register can end a chain
+when the registers before its data input are set too, or are fed from ports
+and constants within two stages. A synchronizer stage never ends a chain, and
+neither does a register that drives an output port, since the wire to the
+scan pins would load the port path. Each chain takes the nearest free one as
+its last register, from whichever chain holds it.
+
+Synthesis folds most synchronous resets into the data logic and names only a
+few registers after a reset (``$_SDFF_``). Stitching used to take the reset
+from those names. In the first five-lane netlist they marked one
+``ring_clk`` register, so the ring domain had one chain (chain 15) up to
+release 2.1, and in the present netlist they mark two, of which only one
+settles. The simulation finds 1,155 of the 1,642 ``ring_clk`` registers set by
+the reset, 446 of which can end a chain, and 2,041 of the 13,469 ``clk``
+registers, 837 of which can (placement log of the same trial layout). The two
+``ring_clk`` chains end on ``frame_open`` and a shadow seed bit of the ring
+node.
+
 Timing budgets
 --------------
 
@@ -941,19 +989,7 @@ integration notes (Port budgets) state what that asks of the chip's clock
 tree. Every input is driven by ``BUFx2_ASAP7_75t_L``, every output loads
 10 fF, and every minimum delay is 0. ``scan_en`` is timed against both clocks.
 
-=====================================  ========  =======  ==========  ==========  =========
-Ports                                  Clock     Share    1.5 GHz     1.35 GHz    ``shift``
-=====================================  ========  =======  ==========  ==========  =========
-``lane_req_valid``, ``lane_req_data``  clk       in 45%   300.0 ps    333.3 ps    4,500 ps
-``lane_slot_open``, ``lane_rsp_*``     clk       out 40%  266.7 ps    296.3 ps    4,000 ps
-``mnt_cmd_valid``, ``mnt_cmd_data``    clk       in 50%   333.4 ps    370.4 ps    5,000 ps
-``mnt_cmd_ready``, ``mnt_cpl_*``       clk       out 50%  333.4 ps    370.4 ps    5,000 ps
-``ring_in_*``                          ring_clk  in 50%   2,000 ps    2,000 ps    5,000 ps
-``ring_out_*``                         ring_clk  out 50%  2,000 ps    2,000 ps    5,000 ps
-``scan_*`` of clk chains               clk       40%      266.7 ps    296.3 ps    4,000 ps
-``scan_*`` of ring_clk chains          ring_clk  40%      1,600 ps    1,600 ps    4,000 ps
-=====================================  ========  =======  ==========  ==========  =========
-
+=====================================  ========  =======  ==========  ==========  ==
 For example, at 1.5 GHz a lane request bit may arrive 0.45 x 666.7 =
 300.0 ps after the mean clock arrival, which leaves the block 666.7 - 300.0 -
 22 = 344.7 ps, with its delays 5% late, to reach the request register
