@@ -279,11 +279,12 @@ test-check-floorplan: $(PNR_DIR)/2_place.def
 	done; exit $$status
 
 # Spare cells of the final layout by cluster, region and kind, with the
-# floorplan check's spare items on that layout
+# floorplan check's spare items on that layout, and each share's distance
+# to its check unit's results and the clock leaf that its flops would take
 report-spares: $(FINAL_DEF)
 	@mkdir -p $(PNR_REPORTS)
 	@env CHECK_DEF=$< $(PNR_ENV) $(PNR_TOOL) -exit scripts/report_spares.tcl > $(PNR_REPORTS)/spares.txt 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|SPARE|report_spares)|rror' $(PNR_REPORTS)/spares.txt; exit $$status
+	  status=$$?; grep -E '^(PASS|FAIL|SPARE|SHARE|report_spares)|rror' $(PNR_REPORTS)/spares.txt; exit $$status
 
 # Layout picture
 PICTURE_WIDTH = 1000

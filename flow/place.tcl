@@ -29,6 +29,11 @@ scan_stitch $domains $resets 10.8 [report_path scan_chains.txt]
 global_placement -timing_driven -density $density
 lift_south_port_cells $halo
 gates_to_registers
+
+# Spare plan, with each check unit's results at its share
+set spare_plan [plan_spares $halo]
+set result_registers [check_results_to_shares $spare_plan]
+
 if {[report_region_densities $halo $density_limit] >= $density_limit} {
   puts "place: a region is over the density limit after global placement"
 }
@@ -36,10 +41,12 @@ write_def [result_path 2_1_global.def]
 
 # Spare cells
 # They come after global placement, so that their clusters follow the
-# registers of their units, and are fixed once the legalizer has placed them.
-set spares [insert_spares $halo]
+# registers of their units, and are fixed once the legalizer has placed them,
+# with the check units' results beside their shares.
+set spares [insert_spares $spare_plan]
 detailed_placement
-fix_spares $spares
+fix_in_place $spares "spare cells"
+fix_in_place $result_registers "check result registers"
 
 # Port buffers, repair and legal placement
 estimate_parasitics -placement

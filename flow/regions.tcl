@@ -111,6 +111,19 @@ proc floorplan_regions {halo} {
   return $regions
 }
 
+# Name of the region that holds a point in um, among the given names
+proc region_at {regions names x y} {
+  foreach name $names {
+    foreach box [dict get $regions $name] {
+      lassign $box left bottom right top
+      if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+        return $name
+      }
+    }
+  }
+  return ""
+}
+
 # Free area of each region: macros, halos and hard blockages are not free
 proc region_free_areas {halo} {
   set footprints [hard_blockages]
@@ -225,6 +238,37 @@ proc unit_of {name} {
 
 proc is_register {master} {
   return [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]
+}
+
+# Check units
+# Candidate 0 is the way-0 check of a lane, 1 the way-1 check and 2 the
+# stash check. Each unit's rights_ok and bounds_ok registers, as a dict
+# from "lane/candidate" to a dict from the register's name to its instance.
+set check_candidates {0 1 2}
+set check_result_names {rights_ok bounds_ok}
+
+proc check_result_registers {} {
+  global check_result_names
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^g_rep\[(\d+)\]\.u_lane\.g_candidate\[(\d+)\]\.u_check\.(\w+?)(\$|$)} $name -> lane candidate result]
+        && $result in $check_result_names} {
+      if {[dict exists $found $lane/$candidate $result]} {
+        error "regions: check unit $lane/$candidate has two $result registers"
+      }
+      dict set found $lane/$candidate $result $inst
+    }
+  }
+  return $found
+}
+
+proc check_unit_of {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^g_rep\[(\d+)\]\.u_lane\.g_candidate\[(\d+)\]\.u_check\.} $name -> lane candidate]} {
+    return $lane/$candidate
+  }
+  return ""
 }
 
 proc cell_area {master} {

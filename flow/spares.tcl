@@ -1,12 +1,13 @@
 # Spare cells for metal-only fixes
 #
-# The set is derived in the specification, section "Spare cells". Each
-# cluster stands at the median place of its own registers, inside the
-# floorplan region that holds them, and is made of groups. A group holds the
-# cells of one small fix, such as release 1.1's zero-length change in one
-# lane: two scan flops and gates for a compare, a select and the logic around
-# them. The kit has no mux cell; an AO22 with a spare inverter on its select
-# serves as one. Every input is tied low, and nothing reads an output.
+# The set is derived in the specification, section "Spare cells". A cluster
+# stands at the median place of its own registers, inside the floorplan
+# region that holds them, and a share beside the result registers of one
+# check unit. Both are made of groups. A group holds the cells of one small
+# fix, such as release 1.1's zero-length change in one lane: two scan flops
+# and gates for a compare, a select and the logic around them. The kit has no
+# mux cell; an AO22 with a spare inverter on its select serves as one. Every
+# input is tied low, and nothing reads an output.
 
 # Cells of one group, as master, kind and count
 set spare_group {
@@ -22,29 +23,26 @@ set spare_group {
 set spare_tie_master TIELOx1_ASAP7_75t_L
 set spare_ties_per_group 2
 
-# Clusters, as name, region, units whose registers anchor it, a pattern
-# that those registers' names must match, and groups. A lane's cluster
-# follows its three candidate checks and its merge.
+# Clusters, as name, region, units whose registers anchor it, and groups
 set spare_clusters {
-  lane0      band       {lane0/check* lane0/band}     {g_candidate|merged_} 8
-  lane1      band       {lane1/check* lane1/band}     {g_candidate|merged_} 8
-  lane2      band       {lane2/check* lane2/band}     {g_candidate|merged_} 8
-  lane3      band       {lane3/check* lane3/band}     {g_candidate|merged_} 8
-  lane4      band       {lane4/check* lane4/band}     {g_candidate|merged_} 8
-  stash      band       {u_stash}                     {}                    6
-  engine     east_area  {u_engine}                    {}                    10
-  ring       east_area  {u_ring}                      {}                    6
-  west_north west_strip {lane0/ingress lane1/ingress} {}                    3
-  west_south west_strip {lane3/ingress lane4/ingress} {}                    3
+  stash      band       {u_stash}                     6
+  engine     east_area  {u_engine}                    10
+  ring       east_area  {u_ring}                      6
+  west_north west_strip {lane0/ingress lane1/ingress} 3
+  west_south west_strip {lane3/ingress lane4/ingress} 3
 }
 
-# Median place of the registers of the given units, in dbu, where their
-# names match the pattern
-proc unit_anchor {patterns {names {}}} {
+# Shares, one beside each check unit, in the band or the split way's piece
+# of it, so that none takes room in the channels
+set spare_share_groups 2
+set spare_share_regions {split_way band}
+
+# Median place of the registers of the given units, in dbu
+proc unit_anchor {patterns} {
   set xs {}
   set ys {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_register [$inst getMaster]] || ($names ne {} && ![regexp $names [$inst getName]])} {
+    if {![is_register [$inst getMaster]]} {
       continue
     }
     set unit [unit_of [$inst getName]]
@@ -58,7 +56,7 @@ proc unit_anchor {patterns {names {}}} {
     }
   }
   if {[llength $xs] == 0} {
-    error "spares: no register of units {$patterns} named like {$names}"
+    error "spares: no register of units {$patterns}"
   }
   set middle [expr {[llength $xs] / 2}]
   return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
@@ -87,44 +85,173 @@ proc clamp_to_region {boxes anchor margin} {
   return [list [expr {round([lindex $best 0] * $dbu)}] [expr {round([lindex $best 1] * $dbu)}]]
 }
 
-# Inserts every cluster after global placement. Cells are laid out in rows
-# around the anchor, at about half density, for the legalizer to settle.
-proc insert_spares {halo} {
-  global spare_group spare_tie_master spare_ties_per_group spare_clusters
+# Masters of a group by kind, and the group's width in dbu with its ties
+proc group_masters {} {
+  global spare_group spare_tie_master spare_ties_per_group
   set db [ord::get_db]
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set regions [floorplan_regions $halo]
   set tie [$db findMaster $spare_tie_master]
   if {$tie eq "NULL"} {
     error "spares: no master $spare_tie_master"
   }
-
-  set group_width 0
+  set masters [dict create tie $tie]
+  set width [expr {$spare_ties_per_group * [$tie getWidth]}]
   foreach {master_name kind count} $spare_group {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
       error "spares: no master $master_name"
     }
-    set masters($kind) $master
-    incr group_width [expr {$count * [$master getWidth]}]
+    dict set masters $kind $master
+    incr width [expr {$count * [$master getWidth]}]
   }
-  incr group_width [expr {$spare_ties_per_group * [$tie getWidth]}]
+  return [list $masters $width]
+}
 
-  set spares {}
-  foreach {cluster region units names groups} $spare_clusters {
+# Rows of a cluster, about twice its width over its height at half density,
+# as row count, row width in dbu and the margin in um that keeps the
+# cluster inside its region
+proc cluster_shape {groups} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set cluster_width [expr {$groups * [lindex [group_masters] 1]}]
+  set rows [expr {max(1, int(ceil(sqrt($cluster_width / (4.0 * $row_height)))))}]
+  set row_width [expr {int(ceil(2.0 * $cluster_width / $rows))}]
+  set margin [expr {max($row_width, 2 * $rows * $row_height) / 2.0 / $dbu + 1.0}]
+  return [list $rows $row_width $margin]
+}
+
+proc region_boxes {regions names} {
+  return [concat {*}[lmap name $names {dict get $regions $name}]]
+}
+
+proc boxes_overlap {first second} {
+  lassign $first left bottom right top
+  lassign $second other_left other_bottom other_right other_top
+  return [expr {$left < $other_right && $other_left < $right && $bottom < $other_top && $other_bottom < $top}]
+}
+
+# Plan of the clusters after global placement, each as name, region,
+# groups, centre and box in dbu: the fixed clusters at the median of their
+# units' registers, then each share at the midpoint of its check unit's
+# rights_ok and bounds_ok registers, inside the band or the split way's
+# piece of it. A cluster whose rows would cover another's moves by whole
+# widths or heights of its own, the least distance first, up to three each
+# way, since the shares of one lane's checks often meet at one point.
+proc plan_spares {halo} {
+  global spare_clusters spare_share_groups spare_share_regions check_candidates
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set regions [floorplan_regions $halo]
+  set wanted {}
+  foreach {cluster region units groups} $spare_clusters {
     if {![dict exists $regions $region]} {
       error "spares: the floorplan has no region $region for cluster $cluster"
     }
-    # Rows of about twice the cluster's width over its height
-    set cluster_width [expr {$groups * $group_width}]
-    set rows [expr {max(1, int(ceil(sqrt($cluster_width / (4.0 * $row_height)))))}]
-    set row_width [expr {int(ceil(2.0 * $cluster_width / $rows))}]
-    set margin [expr {max($row_width, 2 * $rows * $row_height) / 2.0 / $dbu + 1.0}]
-    lassign [clamp_to_region [dict get $regions $region] [unit_anchor $units $names] $margin] cx cy
-    set x0 [expr {$cx - $row_width / 2}]
-    set y0 [expr {$cy - $rows * $row_height}]
+    lappend wanted [list $cluster $region $groups [unit_anchor $units]]
+  }
+  set results [check_result_registers]
+  for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
+    foreach candidate $check_candidates {
+      if {![dict exists $results $lane/$candidate rights_ok] || ![dict exists $results $lane/$candidate bounds_ok]} {
+        error "spares: check unit $lane/$candidate lacks its rights_ok or bounds_ok register"
+      }
+      lassign [[dict get $results $lane/$candidate rights_ok] getLocation] rights_x rights_y
+      lassign [[dict get $results $lane/$candidate bounds_ok] getLocation] bounds_x bounds_y
+      set middle [list [expr {($rights_x + $bounds_x) / 2}] [expr {($rights_y + $bounds_y) / 2}]]
+      lappend wanted [list lane${lane}_check$candidate $spare_share_regions $spare_share_groups $middle]
+    }
+  }
+
+  set plan {}
+  set taken {}
+  foreach item $wanted {
+    lassign $item cluster names groups anchor
+    set boxes [region_boxes $regions $names]
+    lassign [cluster_shape $groups] rows row_width margin
+    set step_x [expr {$row_width + 2 * $row_height}]
+    set step_y [expr {2 * ($rows + 1) * $row_height}]
+    set shifts {}
+    for {set dx -3} {$dx <= 3} {incr dx} {
+      for {set dy -3} {$dy <= 3} {incr dy} {
+        lappend shifts [list [expr {abs($dx) * $step_x + abs($dy) * $step_y}] $dx $dy]
+      }
+    }
+    lassign [clamp_to_region $boxes $anchor $margin] base_x base_y
+    foreach shift [lsort -integer -index 0 $shifts] {
+      lassign $shift -> dx dy
+      set shifted [list [expr {$base_x + $dx * $step_x}] [expr {$base_y + $dy * $step_y}]]
+      set centre [clamp_to_region $boxes $shifted $margin]
+      lassign $centre cx cy
+      set box [list [expr {$cx - $row_width / 2}] [expr {$cy - $rows * $row_height}] \
+        [expr {$cx - $row_width / 2 + $row_width}] [expr {$cy + $rows * $row_height}]]
+      set clear 1
+      foreach other $taken {
+        if {[boxes_overlap $box $other]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        break
+      }
+    }
+    if {!$clear} {
+      puts "spares: $cluster overlaps another cluster"
+    }
+    lappend taken $box
+    set region [region_at $regions $names [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+    lappend plan [list $cluster $region $groups $centre $box]
+  }
+  return $plan
+}
+
+# Check results at their share
+# Timed global placement pulls a check unit's rights_ok and bounds_ok
+# registers apart, rights_ok toward the access register that the lane's
+# three checks share, up to 84 um apart and 38 um deep into a channel, where
+# no share can stand within reach of both. Both go to the centre of the
+# unit's share in the band, and are fixed there with the spares, since later
+# placement passes pull them back. Their paths keep over 100 ps of setup
+# slack at SS with the longer wires.
+proc check_results_to_shares {plan} {
+  global check_result_names
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set results [check_result_registers]
+  set moved_registers {}
+  foreach item $plan {
+    lassign $item cluster region groups centre
+    if {![regexp {^lane(\d+)_check(\d+)$} $cluster -> lane candidate]} {
+      continue
+    }
+    set moved {}
+    foreach result $check_result_names {
+      set register [dict get $results $lane/$candidate $result]
+      lassign [$register getLocation] x y
+      lappend moved [expr {(abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])) / double($dbu)}]
+      $register setLocation {*}$centre
+      lappend moved_registers $register
+    }
+    puts [format "place: check %s rights_ok and bounds_ok moved %.1f and %.1f um to their share" \
+      $lane/$candidate {*}$moved]
+  }
+  return $moved_registers
+}
+
+# Inserts every cluster of the plan. Cells are laid out in rows around the
+# centre, at about half density, for the legalizer to settle.
+proc insert_spares {plan} {
+  global spare_group spare_ties_per_group
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set masters [lindex [group_masters] 0]
+  set spares {}
+
+  foreach item $plan {
+    lassign $item cluster region groups centre box
+    lassign [cluster_shape $groups] rows row_width
+    lassign $box x0 y0
     set x $x0
     set y $y0
     set placed {}
@@ -133,7 +260,7 @@ proc insert_spares {halo} {
       set prefix [format "spare_%s_g%02d" $cluster $group]
       set nets {}
       for {set index 0} {$index < $spare_ties_per_group} {incr index} {
-        set inst [odb::dbInst_create $block $tie ${prefix}_tie$index]
+        set inst [odb::dbInst_create $block [dict get $masters tie] ${prefix}_tie$index]
         set net [odb::dbNet_create $block ${prefix}_lo$index]
         [$inst findITerm L] connect $net
         lappend nets $net
@@ -142,7 +269,7 @@ proc insert_spares {halo} {
       set pin 0
       foreach {master_name kind count} $spare_group {
         for {set index 0} {$index < $count} {incr index} {
-          set inst [odb::dbInst_create $block $masters($kind) ${prefix}_$kind$index]
+          set inst [odb::dbInst_create $block [dict get $masters $kind] ${prefix}_$kind$index]
           foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} {
               $iterm connect [lindex $nets [expr {$pin % $spare_ties_per_group}]]
@@ -170,17 +297,17 @@ proc insert_spares {halo} {
       incr x [expr {2 * $width}]
       lappend spares $inst
     }
-    puts [format "spares: %-10s %2d groups in %s at %.1f %.1f um" $cluster $groups $region \
-      [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+    puts [format "spares: %-12s %2d groups in %s at %.1f %.1f um" $cluster $groups $region \
+      [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}]]
   }
   global_connect
   return $spares
 }
 
 # Fixed once legal, so that later placement, repair and the tree leave them
-proc fix_spares {spares} {
-  foreach inst $spares {
+proc fix_in_place {insts what} {
+  foreach inst $insts {
     $inst setPlacementStatus FIRM
   }
-  puts "spares: [llength $spares] cells fixed in place"
+  puts "spares: [llength $insts] $what fixed in place"
 }

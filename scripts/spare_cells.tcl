@@ -3,15 +3,22 @@
 # and with a verdict procedure defined.
 
 # The specification's set: cells of one group by kind, and clusters as
-# name, region and groups
+# name, regions that may hold it and groups, with a share of two groups
+# beside each check unit
 set spare_plan_group {flop 2 inv 4 nand2 2 nor2 2 ao21 1 oa21 1 xor2 1 mux 2}
 set spare_plan_ties 2
 set spare_plan_clusters {
-  lane0 band 8  lane1 band 8  lane2 band 8  lane3 band 8  lane4 band 8
   stash band 6  engine east_area 10  ring east_area 6
   west_north west_strip 3  west_south west_strip 3
 }
-set spare_plan_share {1.0 2.0}
+set spare_plan_share_groups 2
+set spare_plan_share_distance 20.0
+for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
+  foreach candidate $check_candidates {
+    lappend spare_plan_clusters lane${lane}_check$candidate {split_way band} $spare_plan_share_groups
+  }
+}
+set spare_plan_area_share {1.0 2.0}
 set spare_plan_masters {
   flop SDFHx1_ASAP7_75t_L inv INVx2_ASAP7_75t_L nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L
   ao21 AO21x1_ASAP7_75t_L oa21 OA21x2_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L mux AO22x1_ASAP7_75t_L
@@ -82,23 +89,30 @@ proc logic_cell_area {} {
   return $area
 }
 
-proc inside_region {boxes box} {
-  lassign $box left bottom right top
-  set x [expr {($left + $right) / 2.0}]
-  set y [expr {($bottom + $top) / 2.0}]
-  foreach part $boxes {
-    lassign $part part_left part_bottom part_right part_top
-    if {$x >= $part_left && $x <= $part_right && $y >= $part_bottom && $y <= $part_top} {
-      return 1
+# Farthest distance in um, along x plus y between cell centres, from any
+# cell of a share to each of its check unit's result registers, as a dict
+# from the register's name to the distance
+proc share_distances {insts registers} {
+  set distances {}
+  dict for {result register} $registers {
+    lassign [dbu_box [$register getBBox]] left bottom right top
+    set x [expr {($left + $right) / 2.0}]
+    set y [expr {($bottom + $top) / 2.0}]
+    set farthest 0.0
+    foreach inst $insts {
+      lassign [dbu_box [$inst getBBox]] left bottom right top
+      set farthest [expr {max($farthest, abs(($left + $right) / 2.0 - $x) + abs(($bottom + $top) / 2.0 - $y))}]
     }
+    dict set distances $result $farthest
   }
-  return 0
+  return $distances
 }
 
 # Verdicts on the spare set; returns a table of cluster, region, kind,
 # count and area for the report
 proc check_spares {halo} {
-  global spare_plan_group spare_plan_ties spare_plan_clusters spare_plan_share spare_plan_masters spare_used
+  global spare_plan_group spare_plan_ties spare_plan_clusters spare_plan_area_share spare_plan_masters spare_used
+  global spare_plan_share_distance check_candidates check_result_names
   set regions [floorplan_regions $halo]
   set free [region_free_areas $halo]
   set found [spare_insts]
@@ -107,7 +121,7 @@ proc check_spares {halo} {
   # Clusters and counts by kind
   set spare_area 0.0
   set region_area {}
-  foreach {cluster region groups} $spare_plan_clusters {
+  foreach {cluster allowed groups} $spare_plan_clusters {
     set want {}
     foreach {kind count} $spare_plan_group {
       dict set want $kind [expr {$count * $groups}]
@@ -117,6 +131,7 @@ proc check_spares {halo} {
     set taken {}
     set area {}
     set outside {}
+    set held {}
     set insts [expr {[dict exists $found $cluster] ? [dict get $found $cluster] : {}}]
     foreach inst $insts {
       set kind [spare_kind [[$inst getMaster] getName]]
@@ -124,14 +139,20 @@ proc check_spares {halo} {
       if {[dict exists $spare_used [$inst getName]]} {
         dict incr taken $kind
       }
+      lassign [dbu_box [$inst getBBox]] left bottom right top
+      set region [region_at $regions [dict keys $regions] [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]]
+      if {$region ni $allowed} {
+        lappend outside [$inst getName]
+      } elseif {$region ni $held} {
+        lappend held $region
+      }
       set cell [cell_area [$inst getMaster]]
       dict set area $kind [expr {([dict exists $area $kind] ? [dict get $area $kind] : 0.0) + $cell}]
       if {$kind ne "tie"} {
         set spare_area [expr {$spare_area + $cell}]
-        dict set region_area $region [expr {([dict exists $region_area $region] ? [dict get $region_area $region] : 0.0) + $cell}]
       }
-      if {![inside_region [dict get $regions $region] [dbu_box [$inst getBBox]]]} {
-        lappend outside [$inst getName]
+      if {$kind ne "tie" && $region ne ""} {
+        dict set region_area $region [expr {([dict exists $region_area $region] ? [dict get $region_area $region] : 0.0) + $cell}]
       }
     }
     set faults {}
@@ -143,23 +164,43 @@ proc check_spares {halo} {
       }
       if {$had > 0} {
         set used [expr {[dict exists $taken $kind] ? [dict get $taken $kind] : 0}]
-        lappend table [list $cluster $region $kind $had [dict get $area $kind] $used]
+        lappend table [list $cluster [join $held +] $kind $had [dict get $area $kind] $used]
       }
     }
     verdict [expr {[llength $faults] == 0}] spares/$cluster \
       [expr {[llength $faults] ? [join $faults {, }] : "$groups groups, [llength $insts] cells"}]
     verdict [expr {[llength $outside] == 0 && [llength $insts] > 0}] spares/$cluster/region \
-      [expr {[llength $outside] ? "[llength $outside] cells outside the $region, such as [lindex $outside 0]" : "in the $region"}]
+      [expr {[llength $outside] ? "[llength $outside] cells outside the [join $allowed { or }], such as [lindex $outside 0]" : "in the [join $held { and }]"}]
     dict unset found $cluster
   }
   verdict [expr {[dict size $found] == 0}] spares/clusters \
     [expr {[dict size $found] ? "cells of unplanned clusters [dict keys $found]" : "no spare outside the planned clusters"}]
 
+  # Each share beside its check unit's result registers
+  set results [check_result_registers]
+  set clusters [spare_insts]
+  for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
+    foreach candidate $check_candidates {
+      set cluster lane${lane}_check$candidate
+      set insts [expr {[dict exists $clusters $cluster] ? [dict get $clusters $cluster] : {}}]
+      set registers [expr {[dict exists $results $lane/$candidate] ? [dict get $results $lane/$candidate] : {}}]
+      if {[llength $insts] == 0 || [dict size $registers] != [llength $check_result_names]} {
+        verdict 0 spares/$cluster/distance "no share or no [join $check_result_names { and }] registers of check unit $lane/$candidate"
+        continue
+      }
+      set distances [share_distances $insts $registers]
+      set far [tcl::mathfunc::max {*}[dict values $distances]]
+      verdict [expr {$far <= $spare_plan_share_distance}] spares/$cluster/distance \
+        [format "farthest cell %.1f um from rights_ok and %.1f um from bounds_ok, limit %.0f" \
+          [dict get $distances rights_ok] [dict get $distances bounds_ok] $spare_plan_share_distance]
+    }
+  }
+
   # Share of the logic's area, and of each region's free area
   set logic [logic_cell_area]
   set share [expr {100.0 * $spare_area / $logic}]
-  lassign $spare_plan_share low high
-  verdict [expr {$share >= $low && $share <= $high}] spares/share \
+  lassign $spare_plan_area_share low high
+  verdict [expr {$share >= $low && $share <= $high}] spares/area \
     [format "%.1f um2 of spare cells, %.2f%% of %.1f um2 of logic, target %s to %s%%" $spare_area $share $logic $low $high]
   dict for {region area} $region_area {
     puts [format "INFO spares in %-10s %6.1f um2, %.2f%% of its %.1f um2 free" $region $area \
