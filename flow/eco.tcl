@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 read_libraries slow fast
+source [file join [file dirname [info script]] regions.tcl]
 set ::clock_tree_built 1
 load_stage 5_final
 
@@ -110,3 +111,4 @@ save_stage 6_eco
 # Routed timing after the ECO
 extract_corners 6_eco
 report_stage 6_eco
+report_region_densities $::env(MACRO_HALO_UM) $::env(ROUTED_DENSITY_LIMIT)

@@ -35,6 +35,7 @@ TAP_DISTANCE = 25
 MIN_CLK_ROUTING_LAYER = M4
 PLACE_DENSITY = 0.60
 REGION_DENSITY_LIMIT = 65
+ROUTED_DENSITY_LIMIT = 75
 
 # Clock tree settings
 # The skew bound keeps the tree from spending skew on timing. Hold into the
@@ -63,6 +64,7 @@ PNR_ENV = NUM_THREADS=$(NUM_THREADS) DESIGN_NAME=$(DESIGN_NAME) LANES=$(LANES) \
   TAP_CELL_NAME=$(TAP_CELL_NAME) TAP_DISTANCE=$(TAP_DISTANCE) \
   SCAN_CHAINS_CLK='$(SCAN_CHAINS_CLK)' SCAN_CHAINS_RING_CLK='$(SCAN_CHAINS_RING_CLK)' \
   PLACE_DENSITY=$(PLACE_DENSITY) REGION_DENSITY_LIMIT=$(REGION_DENSITY_LIMIT) \
+  ROUTED_DENSITY_LIMIT=$(ROUTED_DENSITY_LIMIT) \
   CTS_BUFFERS=$(CTS_BUFFERS) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) \
   CTS_MAX_SKEW=$(CTS_MAX_SKEW) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
   HOLD_BUFFER_CELLS='$(HOLD_BUFFER_CELLS)'
@@ -247,29 +249,38 @@ test-stream-gds: $(FINAL_DEF) $(KLAYOUT_KIT) scripts/stream_gds.py tests/cases/g
 	  fi; \
 	done; exit $$status
 
-# Floorplan and scan check on the placed design
+# Floorplan and scan check on the placed design, with the region densities
+# of the global placement and of the final layout
 CHECK_FLOORPLAN = env $(PNR_ENV) $(PNR_TOOL) -exit scripts/check_floorplan.tcl
+ROUTED_DEF ?= $(FINAL_DEF)
 
-check-floorplan: $(PNR_DIR)/2_place.def
+check-floorplan: $(PNR_DIR)/2_place.def $(ROUTED_DEF)
 	@mkdir -p $(PNR_REPORTS)
-	@env CHECK_DEF=$< GLOBAL_DEF=$(PNR_DIR)/2_1_global.def $(CHECK_FLOORPLAN) > $(PNR_REPORTS)/check_floorplan.txt 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)|rror' $(PNR_REPORTS)/check_floorplan.txt; exit $$status
+	@env CHECK_DEF=$< GLOBAL_DEF=$(PNR_DIR)/2_1_global.def ROUTED_DEF=$(ROUTED_DEF) $(CHECK_FLOORPLAN) \
+	  > $(PNR_REPORTS)/check_floorplan.txt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO density|check_floorplan)|rror' $(PNR_REPORTS)/check_floorplan.txt; exit $$status
 
 # Each bad case must fail the check on the item that it names. A case that
-# sets global_case stands in for the global placement too.
-test-check-floorplan: $(PNR_DIR)/2_place.def
+# sets global_case stands in for the global placement too, and one that sets
+# routed_case is a copy of the final layout that stands in for it alone.
+test-check-floorplan: $(PNR_DIR)/2_place.def $(ROUTED_DEF)
 	@mkdir -p $(PNR_DIR)/cases
 	@status=0; \
 	for script in tests/cases/floorplan_*.tcl; do \
 	  case=$$(basename $$script .tcl); \
 	  expected=$$(sed -n 's/^set expected_failure //p' $$script); \
-	  if ! env $(PNR_ENV) CHECK_DEF=$< CASE_SCRIPT=$$script CASE_DEF=$(PNR_DIR)/cases/$$case.def \
+	  source=$<; \
+	  if grep -q '^set routed_case 1' $$script; then source=$(ROUTED_DEF); fi; \
+	  if ! env $(PNR_ENV) CHECK_DEF=$$source CASE_SCRIPT=$$script CASE_DEF=$(PNR_DIR)/cases/$$case.def \
 	      $(PNR_TOOL) -exit scripts/make_floorplan_case.tcl > $(PNR_DIR)/cases/$$case.make.log 2>&1; then \
 	    echo "$$case: the bad copy could not be made"; status=1; continue; \
 	  fi; \
+	  placed=$(PNR_DIR)/cases/$$case.def; \
 	  global=$(PNR_DIR)/2_1_global.def; \
+	  routed=$(ROUTED_DEF); \
 	  if grep -q '^set global_case 1' $$script; then global=$(PNR_DIR)/cases/$$case.def; fi; \
-	  if env CHECK_DEF=$(PNR_DIR)/cases/$$case.def GLOBAL_DEF=$$global $(CHECK_FLOORPLAN) > $(PNR_DIR)/cases/$$case.log 2>&1; then \
+	  if grep -q '^set routed_case 1' $$script; then placed=$<; routed=$(PNR_DIR)/cases/$$case.def; fi; \
+	  if env CHECK_DEF=$$placed GLOBAL_DEF=$$global ROUTED_DEF=$$routed $(CHECK_FLOORPLAN) > $(PNR_DIR)/cases/$$case.log 2>&1; then \
 	    echo "$$case: passed, must fail"; status=1; \
 	  elif grep -q "^FAIL $$expected:" $(PNR_DIR)/cases/$$case.log; then \
 	    echo "$$case: fails as it must: $$(grep -m1 "^FAIL $$expected:" $(PNR_DIR)/cases/$$case.log)"; \

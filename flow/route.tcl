@@ -62,4 +62,4 @@ read_constraints_on {
   }
 }
 report_stage 5_final
-report_region_densities $::env(MACRO_HALO_UM) $::env(REGION_DENSITY_LIMIT)
+report_region_densities $::env(MACRO_HALO_UM) $::env(ROUTED_DENSITY_LIMIT)

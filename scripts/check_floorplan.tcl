@@ -15,6 +15,7 @@ set min_channel 3.8
 set min_west_strip 5.4
 set min_request_span 120.0
 set density_limit 65.0
+set routed_density_limit 75.0
 set routing_layers {M2 M3 M4 M5 M6 M7}
 set top_layer M7
 set chain_count 16
@@ -67,6 +68,8 @@ verdict [expr {$::env(MIN_MACRO_CHANNEL) >= $min_channel}] settings/channel \
   "MIN_MACRO_CHANNEL $::env(MIN_MACRO_CHANNEL), target at least $min_channel"
 verdict [expr {$::env(REGION_DENSITY_LIMIT) <= $density_limit}] settings/density \
   "REGION_DENSITY_LIMIT $::env(REGION_DENSITY_LIMIT), target at most $density_limit"
+verdict [expr {$::env(ROUTED_DENSITY_LIMIT) <= $routed_density_limit}] settings/routed-density \
+  "ROUTED_DENSITY_LIMIT $::env(ROUTED_DENSITY_LIMIT), target at most $routed_density_limit"
 set layer_range "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
 verdict [expr {$layer_range eq "[lindex $routing_layers 0]-[lindex $routing_layers end]"}] settings/routing-layers \
   "signal layers $layer_range, target [lindex $routing_layers 0]-[lindex $routing_layers end]"
@@ -326,10 +329,13 @@ verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance
     $cell_area $free $utilization $target_utilization $utilization_tolerance]
 
 # Region densities
-# The floorplan holds them after global placement, ahead of the cells that
-# repair and the clock tree add. They are judged on the global placement's
-# DEF, and the placed layout's figures are printed beside them.
-proc global_cell_boxes {path} {
+# The floorplan holds them under 65% after global placement, ahead of the
+# cells that repair, the clock tree and hold fixing add, and the west strip
+# and every channel under 75% on the final layout. They are judged on the
+# global placement's DEF and on the final DEF, and the placed layout's
+# figures are printed beside them. Fixed cells (taps and spares) count, fill
+# does not.
+proc def_cell_boxes {path} {
   set db [ord::get_db]
   set channel [open $path r]
   set text [read $channel]
@@ -339,7 +345,7 @@ proc global_cell_boxes {path} {
   }
   set section [string range $text [string first "\nCOMPONENTS " $text] [string first "\nEND COMPONENTS" $text]]
   set boxes {}
-  foreach {line name master x y} [regexp -all -inline -line {^\s*- (\S+) (\S+) .*\+ PLACED \( (-?\d+) (-?\d+) \)} $section] {
+  foreach {line name master x y} [regexp -all -inline -line {^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $section] {
     set cell [$db findMaster $master]
     if {$cell eq "NULL"} {
       error "check_floorplan: $path places $master, which no LEF defines"
@@ -357,7 +363,7 @@ proc global_cell_boxes {path} {
 if {![info exists ::env(GLOBAL_DEF)] || ![file exists $::env(GLOBAL_DEF)]} {
   verdict 0 density/global "no global placement DEF to judge the region densities on"
 } else {
-  set global_boxes [global_cell_boxes $::env(GLOBAL_DEF)]
+  set global_boxes [def_cell_boxes $::env(GLOBAL_DEF)]
   verdict [expr {[llength $global_boxes] > 0}] density/global \
     "[llength $global_boxes] placed cells in [file tail $::env(GLOBAL_DEF)]"
   set placed [region_densities $halo]
@@ -366,6 +372,23 @@ if {![info exists ::env(GLOBAL_DEF)] || ![file exists $::env(GLOBAL_DEF)]} {
     set placed_density [lindex [dict get $placed $name] 2]
     verdict [expr {$density < $density_limit}] density/$name \
       [format "%.1f%% of %.1f um2 after global placement, %.1f%% placed" $density $area $placed_density]
+  }
+}
+
+if {![info exists ::env(ROUTED_DEF)] || ![file exists $::env(ROUTED_DEF)]} {
+  verdict 0 density/routed "no final DEF to judge the routed region densities on"
+} else {
+  set routed_boxes [def_cell_boxes $::env(ROUTED_DEF)]
+  verdict [expr {[llength $routed_boxes] > 0}] density/routed \
+    "[llength $routed_boxes] placed cells in [file tail $::env(ROUTED_DEF)]"
+  foreach {name figures} [region_densities $halo $routed_boxes] {
+    lassign $figures cells area density
+    set detail [format "%.1f%% of %.1f um2 after routing" $density $area]
+    if {$name eq "west_strip" || [string match channel_* $name]} {
+      verdict [expr {$density < $routed_density_limit}] density/routed/$name "$detail, limit $routed_density_limit%"
+    } else {
+      puts "INFO density/routed/$name: $detail"
+    }
   }
 }
 
