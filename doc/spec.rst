@@ -531,32 +531,62 @@ split way's piece of the band between its two single banks, the band, the
 east area (the band's east end and the free area below the keep-out, with the
 strip east of the south tier), and the nine channels.
 
-Before placement each region gets a cell budget. Synthesis keeps module names
-on registers and clock gates only, so a unit's area is its registers and
-clock gates and the logic in their input cones, a shared cell split evenly,
-all with scan flops counted. A lane is cut into its ingress (request
-register, hashes and bank address, cycles 1 and 2), its band logic, its two
-way checks and its response registers. Each unit is planned into one region,
-and the region's density at global placement must stay under 65%. The last
-column adds the growth from global placement to the routed layout that the
-same kind of region had in the signoff-4 layout (port buffers and hold cells
-on the request inputs, hold cells at the SRAM pins, repair in the logic).
+Each region's cell budget comes from its free area, the area that the SRAMs,
+their halos and the keep-out leave in it. Cells may fill 65% of it after
+global placement, and at most 75% of the west strip and of every channel on
+the final layout, once port buffers, repair, the clock tree, hold cells and
+spares are in. The routed limits bind first (DR-20): the west strip takes the
+port buffers and hold cells of about 800 request inputs, and a channel is
+4.5 um wide and holds its way's registers, which cannot leave it. The band,
+the split way and the east area have room to spare after routing, so their
+routed densities are reported and not held.
 
-==============  =========  ====================================  ========  ==========  ===========
-Region          Free       Planned units                         Planned   At global   With repair
-                (um2)                                            (um2)     placement   and hold
-==============  =========  ====================================  ========  ==========  ===========
-West strip      1,933.7    ingress of lanes 0 to 4               1,108.0   57.3%       77.9%
-Split way       595.6      way 4/1 and its check                 192.2     32.3%       36.8%
-Band            5,337.5    band logic of lanes 0 to 4, stash,    3,306.5   61.9%       66.9%
-                           write fan-out, snapshot crossing,
-                           frame count, core reset synchronizer
-East area       3,832.5    engine, ring node, counters, commit   2,437.0   63.6%       67.4%
-                           crossing, landing registers, ring
-                           reset synchronizer, responses
-Each channel    387.0      its way and its candidate check       191.6 to  49.5% to    56.4% to
-                                                                 192.9     49.8%       56.8%
-==============  =========  ====================================  ========  ==========  ===========
+Before placement the flow plans every unit into one region. Synthesis keeps
+module names on registers and clock gates only, so a unit's area is its
+registers and clock gates and the logic in their input cones, a shared cell
+split evenly, all with scan flops counted. A lane is cut into its ingress
+(request register, hashes and bank address, cycles 1 and 2), its band logic,
+its two way checks and its response registers. Ingress goes to the west
+strip, each way and its check to the way's channel (the split way's to its
+piece of the band), the engine, ring node, counters, commit crossing, ring
+reset synchronizer, landing registers and responses to the east area, and
+everything else to the band.
+
+The table gives run spares-2, the layout that commit ef0c743 builds with
+``make eco NUM_THREADS=4``. The planned area is the flow's plan before
+placement (place log). The densities are the floorplan check's, on the global
+placement's DEF and on the final DEF (``6_eco.def``). They count every placed
+cell but fill, taps included, and the spares only on the final layout, since
+they are inserted after global placement.
+
+===========  =========  ========  ========  =========  =========  ==========
+Region       Free       Budget    Planned   Global     Routed     Routed
+             (um2)      at 65%    (um2)     placement             limit
+                        (um2)
+===========  =========  ========  ========  =========  =========  ==========
+West strip   1,933.7    1,256.9   1,104.7   56.5%      72.6%      75%
+Split way    595.6      387.1     178.6     56.4%      59.3%      not held
+Band         5,337.5    3,469.4   3,147.8   60.5%      65.1%      not held
+East area    3,832.5    2,491.1   2,444.1   60.8%      65.2%      not held
+Channel 0/0  387.0      251.6     178.0     58.8%      66.0%      75%
+Channel 0/1  387.0      251.6     178.2     57.5%      64.9%      75%
+Channel 1/0  387.0      251.6     178.6     57.7%      64.3%      75%
+Channel 1/1  387.0      251.6     178.6     57.6%      64.5%      75%
+Channel 4/0  387.0      251.6     178.4     57.5%      64.2%      75%
+Channel 3/0  387.0      251.6     178.4     57.8%      64.9%      75%
+Channel 3/1  387.0      251.6     178.2     54.7%      60.9%      75%
+Channel 2/0  387.0      251.6     178.3     49.0%      55.3%      75%
+Channel 2/1  387.0      251.6     178.5     54.3%      60.2%      75%
+===========  =========  ========  ========  =========  =========  ==========
+
+The plan leaves out the taps (about 2.4 points of a channel) and does not
+follow the placer, which spreads a unit's logic beyond its region and other
+units' logic into it. Global placement therefore puts 3 to 13 points more
+into a channel than its plan, and 26 points more into the split way. The
+fullest region after routing is the west strip, at 72.6%, 2.4 points under
+its limit. The fullest channel is way 0/0's, at 66.0%. Global routing ends
+with 164 gcell edges over the capacity left by the 0.25 adjustment, and the
+router and the timing ECO end with no violation.
 
 With the snapshot crossing as well, the east area would have held 73.2% at
 global placement (run place-2), so the crossing (356.7 um2) is planned into
@@ -566,29 +596,19 @@ area. The per-lane counters stay in ``kloof_counters`` with the shared ones,
 because the snapshot crossing copies all of them at once, so they are planned
 into the east area too.
 
-The placer gets no region constraints. Two cell moves follow global
+The placer gets no region constraints. Three cell moves follow global
 placement. The port buffers and landing registers of the maintenance and
 ring pins, which lie under replica 2's SRAMs, go to the tier's north edge
 right above their pins, so each net crosses the tier straight north on M5 or
 M7 and replica 2's channels keep their tracks. Each clock gate goes to the
-median place of its registers.
+median place of its registers. Each check unit's ``rights_ok`` and
+``bounds_ok`` registers go to the spare share beside them (Spare cells).
 
-===============  ==================  ==================  ======================  ==============
-Region           Global placement    Placed              After the clock tree    Routed
-===============  ==================  ==================  ======================  ==============
-West strip       58.5%               62.4%               70.5%                   73.1%
-Split way        57.9%               57.0%               59.3%                   60.2%
-Band             62.3%               62.9%               64.7%                   65.8%
-East area        62.7%               63.4%               65.9%                   66.6%
-Channels         52.9% to 60.0%      54.1% to 63.2%      58.3% to 67.5%          59.1% to 68.5%
-===============  ==================  ==================  ======================  ==============
-
-The floorplan check holds each region under 65% on the global placement's
-layout. Repair, the clock tree and hold cells take the west strip to 73.1%
-after routing, against 84.0% in the four-lane layout (signoff-4). Global
-routing ends with 127 gcell edges over the capacity left by the 0.25
-adjustment, all with free tracks, in the band where the lanes cross, and the
-detailed router ends with no marker.
+The floorplan check (``make check-floorplan``) fails a region at 65% or more
+on the global placement's DEF, the west strip or a channel at 75% or more on
+the final DEF, and a missing DEF of either. Its bad cases crowd channel 0/0
+and the east area of a global placement, and add 160 um2 of buffers to the
+west strip of a copy of the final DEF (80.9%).
 
 Pins
 ~~~~
@@ -626,7 +646,11 @@ Spare cells
 Release 1.1's zero-length change needed new cells in every lane, and the
 layout had none to spare, so it cost a full mask set. From release 2.0 the
 layout carries spare cells beside the logic that later fixes are most likely
-to touch, so that such a fix can be made in metal alone.
+to touch, so that such a fix can be made in metal alone. Release 2.1's fix
+showed that the check units are that logic, and that a cluster for a whole
+lane can stand 84 um from a check's registers, a detour that cost 332.6 ps
+of setup slack in its first trial (run eco-2). Release 3.0 therefore puts one
+share of spares beside each of the 15 check units (DR-21).
 
 Sizing
 ~~~~~~
@@ -656,68 +680,143 @@ Ties    2      ``TIELOx1``          0.087       hold every input low
 A group is 15 cells and 1.939 um2, ties aside. All are LVT, the main flavour,
 at drives that need no buffer over a cluster's span.
 
-Clusters follow the fixes that the block is most likely to need:
+Shares and clusters follow the fixes that the block is most likely to need.
+A check unit is named by its lane L and candidate c (0 the way-0 check, 1
+the way-1 check, 2 the stash check), and its share is ``laneL_checkc``.
 
-===========  ==========  ======  =============================================
-Cluster      Region      Groups  Sized for
-===========  ==========  ======  =============================================
-lane0 to 4   band        8 each  one change in the check unit, which stands
-                                 three times in a lane (3), one at the merge or
-                                 response (1), and a second change of either
-                                 kind (4)
-stash        band        6       a change to the stash's entry or match logic
-                                 over its search ports
-engine       east area   10      two changes to a maintenance command: its
-                                 decode, a state and a bound or counter bit
-                                 (5 each)
-ring         east area   6       one new ring register of up to 8 bits with
-                                 its decode and read select
-west_north,  west strip  3 each  a request-side mark at ingress in every lane
-west_south                       (one group a lane), and one more
-===========  ==========  ======  =============================================
+============================  ==========  ======  =================================
+Cluster                       Region      Groups  Sized for
+============================  ==========  ======  =================================
+lane0_check0 to lane4_check2  band        2 each  one change in the check unit,
+(15 shares)                                       and a second change or one of up
+                                                  to four flops
+stash                         band        6       a change to the stash's entry or
+                                                  match logic over its search ports
+engine                        east area   10      two changes to a maintenance
+                                                  command: its decode, a state and
+                                                  a bound or counter bit (5 each)
+ring                          east area   6       one new ring register of up to 8
+                                                  bits with its decode and read
+                                                  select
+west_north, west_south        west strip  3 each  a request-side mark at ingress in
+                                                  every lane (one group a lane), and
+                                                  one more
+============================  ==========  ======  =================================
 
-That is 68 groups: 1,020 cells and 131.9 um2, with 136 tie cells. Against
-the logic of the placed layout this is 1.42% (floorplan check), and 1.31% of
-the final layout's logic (spare report), both from run signoff-8, inside the
-1 to 2% aimed for, and the outline did not grow for it. A fix in a lane that
-needs more than its cluster holds takes the stash or the next lane's
-cluster, 10 to 50 um away.
+That is 58 groups: 870 cells and 112.5 um2, with 116 tie cells, against
+release 2.0's 68 groups, 1,020 cells and 131.9 um2 (136 tie cells). The 15
+shares take the place of release 2.0's five lane clusters of eight groups,
+and the other clusters are release 2.0's. In run spares-2 the spares are
+1.23% of the placed layout's logic (floorplan check) and 1.17% of the final
+layout's (spare report), inside the 1 to 2% aimed for.
+
+Release 2.1's rule, made at one check unit, takes one group: two NOR gates
+and a NAND for "some access bit set", the flop and its inverter, and the AND
+in front of ``rights_ok``. Two groups hold such a change and a second one, or
+one change with up to four flops. One group a share would leave no room for
+a second change and bring the set to 0.9% of the logic. A lane's three
+shares stand within 21 um of one another in run spares-2, so a change that
+needs more than its share can take the lane's other two, six groups in all.
+
+No share stands in a channel. A channel is the region with the least room
+after routing, and two groups with their ties (4.2 um2) would add 1.1 points
+to it. The shares stand in the band instead, at the band end of the channels,
+so the share size does not move the channels: run spares-2 leaves the
+fullest channel at 66.0% after routing, and a trial with three groups a share
+(73 groups, 1,241 cells with ties) left it at 66.1% and the band at 65.8%.
 
 Insertion
 ~~~~~~~~~
 
 The placement stage inserts the spares after the timed global placement and
-the clock gate move, once the global placement DEF for the floorplan check is
-written, so the region densities of the floorplan stay those of the logic.
+the clock gate move. The region densities of the floorplan check's global
+placement DEF are those of the logic, without the spares.
 
 * Each cluster stands at the median place of the registers of its own units
-  (a lane's three candidate checks and its merge, the stash, the engine, the
-  ring node, the ingress registers of lanes 0 and 1 or 3 and 4), moved inside
-  its region where the median falls outside it (run spares-1). Its cells are laid out in rows around
-  that point at about half density.
+  (the stash, the engine, the ring node, the ingress registers of lanes 0
+  and 1 or 3 and 4), moved inside its region where the median falls outside
+  it (run spares-1).
+* Each share stands at the midpoint of its check unit's ``rights_ok`` and
+  ``bounds_ok`` registers, moved to the nearest point of the band or of the
+  split way's piece of it. Where its rows would cover another cluster's, it
+  moves by its own width or height, the shortest move first, because the
+  shares of one lane often meet at one point.
+* The unit's ``rights_ok`` and ``bounds_ok`` registers then move to the
+  centre of their share, before the global placement DEF is written.
+* The cells of a cluster are laid out in rows around its centre at about
+  half density.
 * Two ``TIELOx1`` cells in each group tie every input, the flops' D, SI, SE
   and CLK included, and drive nothing else. No output has a load.
 * Cells and tie nets are marked do-not-touch, so repair, hold fixing and
   timing ECOs neither size nor buffer them.
-* The whole design is legalized once with the spares, and the spares are
-  then fixed. Later legalization, the clock tree, repair and the ECO place
-  around them.
+* The whole design is legalized once with the spares, and the spares and
+  the moved registers are then fixed. Later legalization, the clock tree,
+  repair and the ECO place around them.
+
+The register move is needed because timed global placement pulls a check
+unit's two result registers apart. The three ``rights_ok`` registers of a
+lane gather at the access register that they share, wherever each unit's
+``bounds_ok`` stands. In the layout that commit 8d50003 builds, the last
+without shares, the two stood up to 84 um apart, and the ``rights_ok``
+registers of lanes 0, 1 and 3 about 38 um deep in a channel, so no share
+could stand within 20 um of both. In run spares-2 the move takes
+``rights_ok`` 3 to 66 um and ``bounds_ok`` 3 to 23 um. Their paths keep at
+least 116 ps of setup slack at SS into the registers and 214 ps out of them,
+on the flow's extraction, against 116 and 210 ps in that earlier layout.
 
 Scan stitching runs before the timed global placement, so no spare flop is
 on a chain, and the tree builder takes its sinks from the clock nets, which no
-spare touches. The spare flops are not stitched afterwards either. A spare
-flop that a fix uses is clocked from the ungated leaf that already clocks its
-own lane's band pipeline registers (``stage1`` to ``stage4``, ``tag5``,
-``tag6``, ``request_end4`` and ``5``, ``zero_length4`` to ``6``), never from a
-clock gate's output, an SRAM's clock or a leaf that holds a port register,
-since the port registers set the port skew.
+spare touches. The spare flops are not stitched afterwards either.
+
+A spare flop that a fix uses is clocked from a leaf of its own check unit:
+a net driven by a clock buffer that already clocks a register of that unit,
+hangs from ``clk`` through buffers and inverters alone, and has no SRAM
+clock pin, clock gate or port register on it. A port register is one whose
+data input an input port reaches, or whose output reaches an output port,
+through logic alone, since the port registers set the port skew. Of those
+leaves the spare report names the one whose nearest register is nearest a
+flop of the share, with its driver.
+
+=============  =========  =========  =====================  ==========
+Share          rights_ok  bounds_ok  Clock leaf             Branch
+               (um)       (um)                              (um)
+=============  =========  =========  =====================  ==========
+lane0_check0   5.5        5.5        ``clknet_leaf_126``    20.7
+lane0_check1   6.7        7.0        ``clknet_leaf_126``    38.3
+lane0_check2   5.5        5.7        ``clknet_leaf_126``    41.4
+lane1_check0   5.5        5.8        ``clknet_leaf_129``    0.3
+lane1_check1   6.0        5.8        ``clknet_leaf_129``    2.3
+lane1_check2   4.9        6.0        ``clknet_leaf_129``    2.6
+lane2_check0   5.7        5.2        ``clknet_leaf_168``    0.4
+lane2_check1   5.3        5.7        ``clknet_leaf_174``    0.4
+lane2_check2   5.5        5.6        ``clknet_leaf_167``    0.7
+lane3_check0   6.2        4.8        ``clknet_leaf_178``    0.4
+lane3_check1   6.2        5.8        ``clknet_leaf_179``    0.4
+lane3_check2   5.7        5.8        ``clknet_leaf_177``    0.3
+lane4_check0   5.8        5.6        ``clknet_leaf_34``     0.4
+lane4_check1   5.5        5.3        ``clknet_leaf_34``     0.3
+lane4_check2   5.1        5.4        ``clknet_leaf_34``     0.6
+=============  =========  =========  =====================  ==========
+
+The table gives run spares-2's final layout (spare report). The distances
+are from the share's farthest cell to each register, along x plus y between
+cell centres. Each leaf net ends in ``_clk`` and is driven by the
+``BUFx12`` of the same number (``clkbuf_leaf_126_clk`` for
+``clknet_leaf_126_clk``). The branch is from the nearest flop of the share
+to the nearest register on the leaf. Lane 0's checks are the exception: the
+leaves beside their shares also clock request and response tag registers of
+other lanes, which wire length leaves in the band, so lane 0's spare flops
+would take a branch of 21 to 41 um to the leaf above them in channel 0/1.
+Leaf names and places change with every layout, so a fix takes them from
+the spare report of its own base.
 
 Release 2.1
 ~~~~~~~~~~~
 
-The zero-access fix (Zero-access requests) takes eight cells from one group
-of each lane's cluster, 40 of the 1,020, and leaves the other seven groups of
-each lane free:
+Release 2.1's zero-access fix (Zero-access requests) was made on release
+2.0's layout, which had a cluster of eight groups for each lane in the band.
+It took eight cells from one group of each lane's cluster, 40 of the 1,020,
+and left the other seven groups of each lane free:
 
 ==========  ==================================  =============================
 Cell        Function                            Inputs
@@ -776,22 +875,27 @@ verdict. Sign-off's equiv and rtl checks pair them by behaviour.
 Checks
 ~~~~~~
 
-The floorplan check (make check-floorplan) holds the set on the placed layout:
-the count of each kind in every cluster, each cell at its planned master,
-each cluster inside its region, the share of the logic's area, every input
-on a spare tie, spare ties driving spares alone, no output read, no pin on a
-scan chain or a clock net, and every spare fixed. Its bad cases remove one
-cell, size one up, move a spare flop's clock pin onto a register's clock
-net, and splice a spare flop into a chain. ``make
-report-spares`` runs the same items on the final layout and lists the spares
-by cluster, region and kind, used and free.
+The floorplan check (``make check-floorplan``) holds the set on the placed
+layout: the count of each kind in every cluster and share, each cell at its
+planned master, each cluster inside its region and each share inside the
+band or the split way's piece of it, each share's farthest cell within
+20 um of its check unit's ``rights_ok`` and ``bounds_ok`` registers (along x
+plus y between cell centres), the spares' share of the logic's area (1 to
+2%), every input on a spare tie, spare ties driving spares alone, no output
+read, no pin on a scan chain or a clock net, and every spare fixed. Its bad
+cases remove one cell, size one up, move a spare flop's clock pin onto a
+register's clock net, splice a spare flop into a chain, and move the share
+of lane 2's way-1 check 25 um along the band. ``make report-spares`` runs
+the same items on the final layout, lists the spares by cluster, region and
+kind, used and free, and gives each share's distances and clock leaf as in
+the table above. It fails a check unit that has no leaf by the rule.
 
 A metal fix names the spares that it uses in a list from its stage (cluster,
 instance, master, role). The spare report and the scan count take that list:
 a named spare may leave its ties, drive a net and take a clock, but stays off
 the chains, and must be in use. Any other spare that is in use fails them.
-The bad case of release 2.1 leaves one spare flop out of the list, and both
-fail (``make eco-test-report-spares``).
+Release 2.1's stage had a bad case that left one spare flop out of the list,
+and both failed on it.
 
 Power grid
 ----------
