@@ -552,8 +552,8 @@ piece of the band), the engine, ring node, counters, commit crossing, ring
 reset synchronizer, landing registers and responses to the east area, and
 everything else to the band.
 
-The table gives run spares-2, the layout that commit ef0c743 builds with
-``make eco NUM_THREADS=4``. The planned area is the flow's plan before
+The table gives run spares-2, a layout built with ``make eco`` at four
+threads. The planned area is the flow's plan before
 placement (place log). The densities are the floorplan check's, on the global
 placement's DEF and on the final DEF (``6_eco.def``). They count every placed
 cell but fill, taps included, and the spares only on the final layout, since
@@ -1046,8 +1046,7 @@ Chains, clk + ring     ``clk`` chain   ``ring_clk`` chain   Shift cycles
 These are even cuts. On the layout the ``clk`` chains hold 961 to 964 flops
 and the ``ring_clk`` chains 821 each, so a pattern takes 964 shift cycles, or
 9.64 us at 100 MHz. With one ``ring_clk`` chain the same netlist gave chains
-of 896 to 899 and 1,642 flops, and 1,642 cycles (release 3.0 trial layouts at
-666.7 ps through the ECO stage, stitching reports).
+of 896 to 899 and 1,642 flops, and 1,642 cycles (run scan-1, stitching reports).
 
 Each chain ends on a register that holds a known value from its reset on,
 because ``scan_out`` shows the chain's last register in functional operation
@@ -1069,7 +1068,7 @@ from those names. In the first five-lane netlist they marked one
 release 2.1, and in the present netlist they mark two, of which only one
 settles. The simulation finds 1,155 of the 1,642 ``ring_clk`` registers set by
 the reset, 446 of which can end a chain, and 2,041 of the 13,469 ``clk``
-registers, 837 of which can (placement log of the same trial layout). The two
+registers, 837 of which can (run scan-1, placement log). The two
 ``ring_clk`` chains end on ``frame_open`` and a shadow seed bit of the ring
 node.
 
