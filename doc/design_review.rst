@@ -2,14 +2,13 @@ Design review
 =============
 
 The plan was reviewed before any design work, against the requirements alone,
-once more later from the requirements and the plan, and a third time when the
-floorplan was redrawn for five lanes. The last table lists the cases of the
-zero-length change to the bounds check, which release 1.1 made and release
-2.0 keeps in its RTL. Each row of the first three is a fault
-that was shown with a concrete case, the fix that the plan or the
-specification now carries, and the test or run that covers it. Severity is
-serious where the block would return a wrong answer, hang or fail sign-off,
-and minor otherwise.
+once more later from the requirements and the plan, a third time when the
+floorplan was redrawn for five lanes, and again for the plans of releases
+2.1 and 3.0. Each row of the review tables is a fault that was shown with a
+concrete case, the fix that the plan or the specification now carries, and
+the test or run that covers it. Severity is serious where the block would
+return a wrong answer, hang or fail sign-off, and minor otherwise. The last
+two tables list the cases of the zero-length and zero-access rules.
 
 .. list-table:: First review
    :header-rows: 1
@@ -275,6 +274,95 @@ and minor otherwise.
        release-4, and refuses any other start.
      - ``make eco-test-start``, which changes one line of the start DEF
        (run release-5).
+
+.. list-table:: Review of the release 3.0 plan
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - With L raised to 11, a request accepted in cycle n answers in n+11.
+       The chip takes n+10's empty slot and then an unexpected response,
+       while the bench reads the latency from the design's package and the
+       limits only cap it at 12, so every check passes.
+     - serious
+     - L stays exactly 10 at both grades. Added work uses the transport
+       cycles, never the read cycle, and each configuration holds the
+       bench's latency at exactly 10 by a goal.
+     - Sign-off's goals on both configurations, and the bench's
+       ``test=timing`` on the RTL and both netlists (runs signoff-11 and
+       release-6).
+   * - DR-20
+     - Release 2.x's 77.1% is the whole core with SRAMs and taps, not the
+       logic (67.1% of the free core). A 128-bit stage in the fullest
+       channel (68.5% of 387 um2) takes it to about 80%.
+     - serious
+     - Budgets per region from the floorplan's free area; the west strip and
+       every channel stay under 75% after routing; added registers are
+       narrow (group carries, a carry bit), never an entry.
+     - Floorplan check with each region's density after global placement
+       and after routing, and its bad case of a crowded routed west strip
+       (runs spares-2 and release-6).
+   * - DR-21
+     - A lane's spares within 20 um of all three checks' ``rights_ok`` and
+       ``bounds_ok`` cannot hold, since the checks stand up to 84 um apart,
+       and a spare flop on the band leaf delayed 30 registers by 8 to 15 ps.
+     - serious
+     - One share beside each of the 15 check units, with the unit's two
+       registers fixed beside it; a spare flop takes that unit's own
+       ungated leaf.
+     - Spare report with each share's distances and leaf, and the floorplan
+       check's bad case of a share moved away (runs spares-2 and
+       release-6).
+   * - DR-22
+     - Strap metal added on M7 where the IR map shows drop changes the
+       abstract's supply pins, so the drop-in comparison fails.
+     - minor
+     - Grid changes on M5 and M6 only. Release 3.0 needed none: the grid is
+       release 2.x's.
+     - ``make compare-abstract`` against release 2.1's abstract built from
+       its commit, and sign-off's ir check at 1.5 GHz (runs signoff-11 and
+       release-6).
+   * - DR-23
+     - Release 2.1's bench also renames a run in the design description and
+       the bench makefile, so tb/ alone fails with "no test named
+       zero_length".
+     - minor
+     - Both design descriptions and tb/bench.mk take the rename with tb/.
+     - Sign-off's design and bench checks on both configurations (run
+       signoff-11, and CI).
+   * - DR-24
+     - The standalone constraints hold port budgets as numbers, and the
+       bench runs at the design description's first clock, so one set of
+       files cannot serve two grades.
+     - minor
+     - One design description, one set of standalone constraints and one
+       clock line in the interface and integration notes per grade; one set
+       of Liberty views from the layout.
+     - Both configurations, and the views check at each grade (runs
+       views-2 and release-6).
+   * - DR-25
+     - The n+2 transport from the west strip to lane 2's way-1 channel runs
+       about 212 um and may not close at 666.7 ps, while no stage may be
+       added before the read.
+     - minor
+     - If it runs short, the address register moves along the wire; the
+       read cycle stays.
+     - Placed and routed slack at SS on that path (runs place-3 and
+       signoff-11). It closed with the address register where it was.
+   * - DR-26
+     - At 1.5 GHz the ring clock is 6.0 core periods within 0.3 ps, so in
+       simulation the phase between the domains drifts about 2 ps a ring
+       cycle and the crossings see few phases.
+     - note
+     - The integration notes require the two clocks to stay asynchronous;
+       the crossings do not rely on the ratio.
+     - Sign-off's crossings check, and the bench's reset runs at both
+       grades (run signoff-11).
 
 Zero-length cases
 -----------------
