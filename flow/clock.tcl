@@ -35,7 +35,7 @@ foreach inst $gates {
 }
 
 # SRAM clock pins on the register tree
-attach_macro_clocks $sram_clocks $::env(CTS_MACRO_BUFFER)
+attach_macro_clocks $sram_clocks $::env(CTS_MACRO_BUFFER) $::env(CTS_MACRO_DRIVER_DISTANCE)
 
 # Scan chains by clock leaf, ahead of hold repair
 set domains [dict create clk $::env(SCAN_CHAINS_CLK) ring_clk $::env(SCAN_CHAINS_RING_CLK)]

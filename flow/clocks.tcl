@@ -80,10 +80,9 @@ proc repeater_input {inst} {
   return ""
 }
 
-# Clock net at the input of the clock gate that clocks the register which
-# launches a net, through buffers and inverters on both sides; "" where no
-# gate clocks it
-proc launching_gate_net {net} {
+# Clock gate that clocks the register which launches a net, through buffers
+# and inverters on both sides; "" where no gate clocks it
+proc launching_gate {net} {
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
     set driver [net_driver $net]
     if {$driver eq ""} {
@@ -99,7 +98,7 @@ proc launching_gate_net {net} {
         }
         set gate [$source getInst]
         if {[string match ICG* [[$gate getMaster] getName]]} {
-          return [[$gate findITerm CLK] getNet]
+          return $gate
         }
         if {![is_repeater_master [$gate getMaster]]} {
           return ""
@@ -116,13 +115,34 @@ proc launching_gate_net {net} {
   return ""
 }
 
+# Buffer of a clock pin: a new cell at x y, driven from a net, driving a new
+# clock net. The net needs its own name, since a netlist wire named like a
+# cell stops the sign-off tools from reading it.
+proc place_clock_buffer {master name net_name input_net x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 # Hangs each macro clock pin, through a buffer of its own beside the pin, on
 # the clock net at the input of the gate that clocks most of the registers
 # launching the macro's inputs (an SRAM's write data register). The SRAM is
 # then clocked about a gate and a leaf buffer ahead of those registers, which
 # eases hold into it.
-proc attach_macro_clocks {pins buffer_name} {
+#
+# A pin more than driver_distance um from its gate is driven through a second
+# buffer beside the gate, so that its long wire loads that buffer alone. On
+# the tree's net, which clocks many registers besides the gate, such a wire
+# made all of them late.
+proc attach_macro_clocks {pins buffer_name driver_distance} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set buffer_master [[ord::get_db] findMaster $buffer_name]
   set index 0
   foreach pair $pins {
@@ -133,30 +153,30 @@ proc attach_macro_clocks {pins buffer_name} {
       if {$input eq $iterm || ![$input isInputSignal] || [$input getNet] eq "NULL"} {
         continue
       }
-      set gate_net [launching_gate_net [$input getNet]]
-      if {$gate_net ne "" && [ungated_clock_net $gate_net]} {
-        dict incr votes [$gate_net getName]
+      set gate [launching_gate [$input getNet]]
+      if {$gate ne "" && [ungated_clock_net [[$gate findITerm CLK] getNet]]} {
+        dict incr votes [$gate getName]
       }
     }
     if {[dict size $votes] == 0} {
       error "clock: no clock gate launches the inputs of [$macro getName]"
     }
-    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    lassign [lsort -stride 2 -index 1 -integer -decreasing $votes] gate_name launched
+    set gate [$block findInst $gate_name]
+    set gate_net [[$gate findITerm CLK] getNet]
     lassign [iterm_centre $iterm] x y
-    set name clkbuf_macro_$index
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    # The net needs its own name: a netlist wire named like a cell stops the
-    # sign-off tools from reading it
-    set output [odb::dbNet_create $block clk_macro_$index]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $best]
-    [$buffer findITerm Y] connect $output
-    $iterm connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    lassign [iterm_centre [$gate findITerm CLK]] gate_x gate_y
+    set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
+
+    set source_net $gate_net
+    if {$distance > $driver_distance} {
+      set source_net [place_clock_buffer $buffer_master clkbuf_macro_driver_$index clk_macro_driver_$index \
+        $gate_net $gate_x $gate_y]
+    }
+    $iterm connect [place_clock_buffer $buffer_master clkbuf_macro_$index clk_macro_$index $source_net $x $y]
+    puts [format "clock: %s behind %s (%d of its inputs), %.1f um away, through clkbuf_macro_%d on %s" \
+      [$macro getName] $gate_name $launched $distance $index [$source_net getName]]
     incr index
-    puts [format "clock: %s on %s through %s, %d of its inputs launched behind that net" \
-      [$macro getName] $best $name [dict get $votes $best]]
   }
 }
 
