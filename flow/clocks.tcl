@@ -130,6 +130,56 @@ proc place_clock_buffer {master name net_name input_net x y} {
   return $output
 }
 
+# Registers that capture from an input or launch to an output, as database
+# instances, with the constraints' case analysis in force
+proc port_registers {} {
+  set inputs [lmap port [all_inputs] {
+    if {[sta::is_clock_src [sta::get_port_pin $port]]} {
+      continue
+    }
+    set port
+  }]
+  set registers {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_sequential]} {
+      dict set registers [sta::sta_to_db_inst $cell] 1
+    }
+  }
+  return $registers
+}
+
+# How many registers of a set a clock net reaches, through buffers, inverters
+# and clock gates
+proc registers_below {net registers} {
+  set found 0
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[dict exists $registers $inst]} {
+        incr found
+      } elseif {[is_repeater_master $master] || [string match ICG* [$master getName]]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend nets [$pin getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Hangs each macro clock pin, through a buffer of its own beside the pin, on
 # the clock net at the input of the gate that clocks most of the registers
 # launching the macro's inputs (an SRAM's write data register). The SRAM is
@@ -139,11 +189,13 @@ proc place_clock_buffer {master name net_name input_net x y} {
 # A pin more than driver_distance um from its gate is driven through a second
 # buffer beside the gate, so that its long wire loads that buffer alone. On
 # the tree's net, which clocks many registers besides the gate, such a wire
-# made all of them late.
+# made all of them late. A pin whose gate's net also leads to port registers
+# gets the same buffer, since port registers are held near the mean arrival.
 proc attach_macro_clocks {pins buffer_name driver_distance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffer_master [[ord::get_db] findMaster $buffer_name]
+  set ports [port_registers]
   set index 0
   foreach pair $pins {
     lassign $pair iterm old_net
@@ -167,15 +219,16 @@ proc attach_macro_clocks {pins buffer_name driver_distance} {
     lassign [iterm_centre $iterm] x y
     lassign [iterm_centre [$gate findITerm CLK]] gate_x gate_y
     set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
+    set port_count [registers_below $gate_net $ports]
 
     set source_net $gate_net
-    if {$distance > $driver_distance} {
+    if {$distance > $driver_distance || $port_count > 0} {
       set source_net [place_clock_buffer $buffer_master clkbuf_macro_driver_$index clk_macro_driver_$index \
         $gate_net $gate_x $gate_y]
     }
     $iterm connect [place_clock_buffer $buffer_master clkbuf_macro_$index clk_macro_$index $source_net $x $y]
-    puts [format "clock: %s behind %s (%d of its inputs), %.1f um away, through clkbuf_macro_%d on %s" \
-      [$macro getName] $gate_name $launched $distance $index [$source_net getName]]
+    puts [format "clock: %s behind %s (%d of its inputs), %.1f um away, %d port registers on its net, through clkbuf_macro_%d on %s" \
+      [$macro getName] $gate_name $launched $distance $port_count $index [$source_net getName]]
     incr index
   }
 }
