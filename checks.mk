@@ -214,9 +214,10 @@ check-clocks:
 	  status=$$?; cat $(CLOCK_DIR)/$(basename $(notdir $(CHECK_DEF))).txt 2>/dev/null \
 	  || tail -n 20 $(CLOCK_DIR)/$(basename $(notdir $(CHECK_DEF))).log; exit $$status
 
-# The bad case puts 48 buffers in front of one register's clock pin of a
-# layout that has a clock tree. The stage's extraction lacks the new nets,
-# so the copy's parasitics are estimated.
+# The first bad case puts 48 buffers in front of one register's clock pin of
+# a layout that has a clock tree, and the second hangs an SRAM's clock buffer
+# on a net that leads to port registers. The stage's extraction lacks the new
+# nets, so the copies' parasitics are estimated.
 test-check-clocks:
 	@test -f '$(CHECK_DEF)' || $(NO_LAYOUT)
 	@$(NEEDS_KIT)
@@ -230,6 +231,16 @@ test-check-clocks:
 	  echo "clock_late_register: fails as it must: $$(grep -m1 '^FAIL clk/slow/latency' $(CLOCK_DIR)/cases/late_register.txt)"; \
 	else \
 	  echo "clock_late_register: fails, but not on frame_cycle[0]"; grep '^FAIL' $(CLOCK_DIR)/cases/late_register.txt; exit 1; \
+	fi
+	@env $(CHECK_LAYOUT_ENV) CHECK_DEF=$(CHECK_DEF) CASE_DEF=$(CLOCK_DIR)/cases/sram_on_port_branch.def \
+	  $(PNR_TOOL) -exit tests/cases/clock_sram_on_port_branch.tcl > $(CLOCK_DIR)/cases/sram_on_port_branch.make.log 2>&1 \
+	  || { echo "clock_sram_on_port_branch: the bad copy could not be made"; tail -n 5 $(CLOCK_DIR)/cases/sram_on_port_branch.make.log; exit 1; }
+	@if $(call check_clocks,$(CLOCK_DIR)/cases/sram_on_port_branch.def,,,$(CLOCK_DIR)/cases/sram_on_port_branch.txt); then \
+	  echo "clock_sram_on_port_branch: passed, must fail"; exit 1; \
+	elif grep -q '^FAIL sram-clocks: .*g_rep\[4\]\.u_way1\.u_bank0\.u_macro' $(CLOCK_DIR)/cases/sram_on_port_branch.txt; then \
+	  echo "clock_sram_on_port_branch: fails as it must: $$(grep -m1 '^FAIL sram-clocks' $(CLOCK_DIR)/cases/sram_on_port_branch.txt)"; \
+	else \
+	  echo "clock_sram_on_port_branch: fails, but not on the split way's bank 0"; grep '^FAIL' $(CLOCK_DIR)/cases/sram_on_port_branch.txt; exit 1; \
 	fi
 
 # Equivalence

@@ -156,6 +156,90 @@ foreach clock [all_clocks] {
   }
 }
 
+# SRAM clocks
+# Every SRAM clock pin must be clocked, and the buffer that drives it must
+# hang on a net that leads to no port register, so that no SRAM clock wire
+# loads a branch of the registers that the port budgets count from. Port
+# registers capture from an input or launch to an output.
+set port_registers {}
+set inputs [lmap port [all_inputs] {
+  if {[sta::is_clock_src [sta::get_port_pin $port]]} {
+    continue
+  }
+  set port
+}]
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {![$pin is_top_level_port] && [get_property [get_cells -of_objects $pin] is_sequential]} {
+    dict set port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+  }
+}
+
+proc port_registers_below {net} {
+  global port_registers
+  set found 0
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[dict exists $port_registers $inst]} {
+        incr found
+      } elseif {[regexp {^(BUF|INV|ICG)} $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set sram_pins 0
+set sram_faults {}
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr sram_pins
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[llength [get_property $pin clocks]] == 0 || [$iterm getNet] eq "NULL"} {
+    lappend sram_faults "$name is not clocked"
+    continue
+  }
+  set buffer ""
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      set buffer [$driver getInst]
+    }
+  }
+  if {$buffer eq "" || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    lappend sram_faults "$name has no buffer of its own"
+    continue
+  }
+  set source ""
+  foreach input [$buffer getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      set source [$input getNet]
+    }
+  }
+  set count [port_registers_below $source]
+  if {$count > 0} {
+    lappend sram_faults "[$buffer getName] of $name hangs on [$source getName], which leads to $count port registers"
+  }
+}
+verdict [expr {$sram_pins > 0 && [llength $sram_faults] == 0}] sram-clocks \
+  [expr {[llength $sram_faults] ? "[llength $sram_faults] of $sram_pins SRAM clock pins at fault: [join [lrange $sram_faults 0 1] {; }]" \
+    : "$sram_pins SRAM clock pins clocked, each through a buffer on a net that leads to none of [dict size $port_registers] port registers"}]
+
 note "CLOCKS [expr {$failures == 0 ? {PASS} : {FAIL}}]: $failures failures"
 close $report
 exit [expr {$failures == 0 ? 0 : 1}]
