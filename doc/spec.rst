@@ -986,6 +986,22 @@ registers launching the SRAM's inputs, which for every SRAM is the gate of its
 128 write data registers. The SRAM is then clocked about a gate and a leaf
 buffer ahead of those registers, which eases hold into it.
 
+An SRAM clock wire on the tree's net delays every register below that net.
+In release 2.0 the split way of replica 4 had its clock pins 91 and 121 um
+from their write gate, whose net also clocked 7,066 registers, among them
+every lane's request registers, and made them 26 ps late at SS (run
+clock-1). An SRAM clock pin more than 40 um from its write gate
+(``CTS_MACRO_DRIVER_DISTANCE``) is therefore driven through a second
+``BUFx4_ASAP7_75t_L`` beside the gate. So is every SRAM clock pin whose
+gate's net also leads to a port register, that is, a register that captures
+from an input or launches to an output. The nets that clock port registers
+then carry no SRAM clock wire, only the input of a buffer beside the gate,
+and the request registers stay near the mean arrival that the port budgets
+count from. An SRAM behind a second buffer is clocked one buffer later,
+which makes hold into it harder. Our clock check fails where an SRAM clock
+pin is not clocked or where its buffer hangs on a net that leads to a port
+register.
+
 The 16 scan chains are stitched by place after global placement and
 reordered leaf by leaf once the tree exists, since a chain link between two
 leaves needs hold buffers and one within a leaf does not. On this layout that
