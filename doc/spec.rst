@@ -1108,7 +1108,19 @@ integration notes (Port budgets) state what that asks of the chip's clock
 tree. Every input is driven by ``BUFx2_ASAP7_75t_L``, every output loads
 10 fF, and every minimum delay is 0. ``scan_en`` is timed against both clocks.
 
-=====================================  ========  =======  ==========  ==========  ==
+=====================================  ========  =======  ==========  ==========  =========
+Ports                                  Clock     Share    1.5 GHz     1.35 GHz    ``shift``
+=====================================  ========  =======  ==========  ==========  =========
+``lane_req_valid``, ``lane_req_data``  clk       in 45%   300.0 ps    333.3 ps    4,500 ps
+``lane_slot_open``, ``lane_rsp_*``     clk       out 40%  266.7 ps    296.3 ps    4,000 ps
+``mnt_cmd_valid``, ``mnt_cmd_data``    clk       in 50%   333.4 ps    370.4 ps    5,000 ps
+``mnt_cmd_ready``, ``mnt_cpl_*``       clk       out 50%  333.4 ps    370.4 ps    5,000 ps
+``ring_in_*``                          ring_clk  in 50%   2,000 ps    2,000 ps    5,000 ps
+``ring_out_*``                         ring_clk  out 50%  2,000 ps    2,000 ps    5,000 ps
+``scan_*``, chains 0 to 13             clk       40%      266.7 ps    296.3 ps    4,000 ps
+``scan_*``, chains 14 and 15           ring_clk  40%      1,600 ps    1,600 ps    4,000 ps
+=====================================  ========  =======  ==========  ==========  =========
+
 For example, at 1.5 GHz a lane request bit may arrive 0.45 x 666.7 =
 300.0 ps after the mean clock arrival, which leaves the block 666.7 - 300.0 -
 22 = 344.7 ps, with its delays 5% late, to reach the request register

@@ -25,7 +25,7 @@ threads (sha256 48887291...).
 ===================================  =====================================  =====================================
 Figure (sign-off)                    1.5 GHz (kloof_kvp_1g5)                1.35 GHz (kloof_kvp)
 ===================================  =====================================  =====================================
-Setup at SS                          +66.4 ps, lane 2's fault counter         +107.8 ps, ``mnt_cmd_data[63]`` into
+Setup at SS                          +66.4 ps, lane 2's fault counter       +107.8 ps, ``mnt_cmd_data[63]`` into
                                                                             its landing register
 Hold at FF                           +8.4 ps, lane 2 way 0's SRAM address   +8.4 ps, the same
 Port skew, ``clk``, SS / TT / FF     8.5 / 9.8 / 10.4 ps of 33.3            the same, of 37.0

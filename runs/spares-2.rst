@@ -22,17 +22,17 @@ before the global placement is written. Left free, later placement pulled
 Results
 -------
 
-==================================  ===============  ===============  ===============
-Figure                              Release 2.0 set  2 groups a share 3 groups a share
-==================================  ===============  ===============  ===============
-Spare cells, without ties           1,020            870              1,241
-Setup at SS, after the ECO          +44.9 ps         +33.2 ps         +52.1 ps
-Hold at FF, after the ECO           +10.5 ps         +11.0 ps         not kept
-Placed cells                        59,951           59,556           not kept
-Fullest channel, routed             not measured     66.0% (0/0)      66.1%
-West strip, routed                  not measured     72.6%            not kept
-Farthest share cell to its unit     n/a              4.8 to 7.0 um    not kept
-==================================  ===============  ===============  ===============
+==================================  ===============  =================  =================
+Figure                              Release 2.0 set  2 groups a share   3 groups a share
+==================================  ===============  =================  =================
+Spare cells, without ties           1,020            870                1,241
+Setup at SS, after the ECO          +44.9 ps         +33.2 ps           +52.1 ps
+Hold at FF, after the ECO           +10.5 ps         +11.0 ps           not kept
+Placed cells                        59,951           59,556             not kept
+Fullest channel, routed             not measured     66.0% (0/0)        66.1%
+West strip, routed                  not measured     72.6%              not kept
+Farthest share cell to its unit     n/a              4.8 to 7.0 um      not kept
+==================================  ===============  =================  =================
 
 The worst path of the kept layout is ``mnt_cmd_data[78]`` into its landing
 register through an input buffer and two hold buffers, not a check unit. The
