@@ -423,21 +423,24 @@ test-compare-masks:
 	@$(call masks_bad_case,instance_move,'instances')
 
 # Views against the layout
-# Port slacks of every port group, at both corners of each mode, from two
-# sessions of OpenROAD's timer. The layout session reads the routed DEF, the
-# flow's own extraction of it and the committed constraints. The views
-# session reads only the views: netlist, SPEF and standalone constraints.
-# Both read the same Liberty, cells and parasitic values, so they differ only
-# in the register that each budget counts from, which the layout session
-# picks afresh. Each pick lies within a fraction of a picosecond of the mean
-# arrival, and on a rebuild of the signoff-4 layout the two sessions differed
-# by at most 0.05 ps in func and 0.28 ps in shift, so the tolerance is 1 ps.
-# That still catches a budget that is 1 ps off.
+# Port slacks of every port group, at both corners of each mode and grade,
+# from two sessions of OpenROAD's timer. The layout session reads the routed
+# DEF, the flow's own extraction of it and the grade's committed constraints.
+# The views session reads only the views: netlist, SPEF and the grade's
+# standalone constraints. Both read the same Liberty, cells and parasitic
+# values, so they differ only in the register that each budget counts from,
+# which the layout session picks afresh. Each pick lies within a fraction of
+# a picosecond of the mean arrival, and on a rebuild of the signoff-4 layout
+# the two sessions differed by at most 0.05 ps in func and 0.28 ps in shift,
+# so the tolerance is 1 ps. That still catches a budget that is 1 ps off.
 VIEWS_CHECK_DIR = $(CHECKS_DIR)/views
 VIEWS_SLACK_TOLERANCE_PS = 1.0
 LAYOUT_SPEF = $(PNR_DIR)/$(FINAL_STAGE).spef
-VIEWS_SDC = $(VIEWS_DIR)/$(DESIGN_NAME).$(1).sdc
-VIEWS_TABLES = $(foreach mode,$(MODES),$(VIEWS_CHECK_DIR)/layout_$(mode).txt $(VIEWS_CHECK_DIR)/views_$(mode).txt)
+
+# $(call views_table,grade,source,mode)
+views_table = $(VIEWS_CHECK_DIR)/$(1)/$(2)_$(3).txt
+VIEWS_TABLES = $(foreach grade,$(GRADES),$(foreach mode,$(MODES),\
+  $(call views_table,$(grade),layout,$(mode)) $(call views_table,$(grade),views,$(mode))))
 
 LAYOUT_TIMING_ENV = $(CHECK_LAYOUT_ENV) DESIGN_NAME=$(DESIGN_NAME) \
   SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
@@ -448,122 +451,148 @@ LAYOUT_TIMING = $(LAYOUT_TIMING_TOOL) -no_splash -threads $(TIMING_SESSION_THREA
 views_slacks = env $(VIEWS_TIMING_ENV) PORT_SLACK_SOURCE=views PORT_SLACK_MODE=$(1) SDC_MODE=$(2) PORT_SLACKS=$(3) \
   $(VIEWS_TIMING) scripts/port_slacks.tcl > $(4) 2>&1 || { tail -n 20 $(4); rm -f $(3); exit 1; }
 
-$(VIEWS_CHECK_DIR)/layout_%.txt: FORCE
-	@test -f $(FINAL_DEF) -a -f $(LAYOUT_SPEF) || $(NO_LAYOUT)
-	@$(NEEDS_KIT)
-	@mkdir -p $(@D)
-	@env $(LAYOUT_TIMING_ENV) PORT_SLACK_SOURCE=layout PORT_SLACK_MODE=$* \
-	  SDC_MODE=constraints/$(DESIGN_NAME).$*.sdc PORT_SLACKS=$@ \
-	  $(LAYOUT_TIMING) scripts/port_slacks.tcl > $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); rm -f $@; exit 1; }
-
-$(VIEWS_CHECK_DIR)/views_%.txt: FORCE
-	@test -f $(call VIEWS_SDC,$*) || $(NO_VIEWS)
-	@mkdir -p $(@D)
-	@$(call views_slacks,$*,$(call VIEWS_SDC,$*),$@,$(@:.txt=.log))
-
-# $(call check_views,netlist,fast liberty,func sdc,slack table options,report)
-check_views = $(GDS_PYTHON) scripts/check_views.py --design $(DESIGN_NAME) --def $(FINAL_DEF) \
-  --netlist $(1) --physical-only '$(PHYSICAL_ONLY_CELLS)' \
-  --liberty $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(2) --sdc $(3) $(call VIEWS_SDC,shift) \
-  $(4) --tolerance $(VIEWS_SLACK_TOLERANCE_PS) > $(5) 2>&1
-
-slack_pair = --slacks $(VIEWS_CHECK_DIR)/layout_$(1).txt $(VIEWS_CHECK_DIR)/views_$(1).txt
-
-check-views: $(VIEWS_TABLES)
-	@$(call check_views,$(VIEWS_DIR)/$(DESIGN_NAME).v,$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib,$(call VIEWS_SDC,func),$(foreach mode,$(MODES),$(call slack_pair,$(mode))),$(VIEWS_CHECK_DIR)/check.txt); \
-	  status=$$?; cat $(VIEWS_CHECK_DIR)/check.txt; exit $$status
-
-# Each case spoils one view, named by VIEW in its script, and names the item
-# that must fail. A spoilt func constraint file is timed again.
-test-check-views: $(VIEWS_CHECK_DIR)/layout_func.txt $(VIEWS_CHECK_DIR)/views_func.txt
-	@mkdir -p $(VIEWS_CHECK_DIR)/cases
-	@status=0; \
-	for script in tests/cases/views_*.py; do \
-	  case=$$(basename $$script .py); \
-	  expected=$$(sed -n 's/^EXPECTED_FAILURE = "\(.*\)"$$/\1/p' $$script); \
-	  view=$$(sed -n 's/^VIEW = "\(.*\)"$$/\1/p' $$script); \
-	  netlist=$(VIEWS_DIR)/$(DESIGN_NAME).v; fast=$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib; sdc=$(call VIEWS_SDC,func); \
-	  slacks="$(call slack_pair,func)"; \
-	  case $$view in \
-	    netlist) source=$$netlist; netlist=$(VIEWS_CHECK_DIR)/cases/$$case.v; bad=$$netlist;; \
-	    liberty_fast) source=$$fast; fast=$(VIEWS_CHECK_DIR)/cases/$$case.lib; bad=$$fast;; \
-	    sdc_func) source=$$sdc; sdc=$(VIEWS_CHECK_DIR)/cases/$$case.sdc; bad=$$sdc;; \
-	    *) echo "$$case: no view $$view"; status=1; continue;; \
-	  esac; \
-	  if ! $(GDS_PYTHON) $$script $$source $$bad; then \
-	    echo "$$case: the bad copy could not be made"; status=1; continue; \
-	  fi; \
-	  if test $$view = sdc_func; then \
-	    table=$(VIEWS_CHECK_DIR)/cases/$$case.slacks.txt; log=$(VIEWS_CHECK_DIR)/cases/$$case.slacks.log; \
-	    ( $(call views_slacks,func,$$sdc,$$table,$$log) ) || { echo "$$case: the bad copy could not be timed"; status=1; continue; }; \
-	    slacks="--slacks $(VIEWS_CHECK_DIR)/layout_func.txt $$table"; \
-	  fi; \
-	  if $(call check_views,$$netlist,$$fast,$$sdc,$$slacks,$(VIEWS_CHECK_DIR)/cases/$$case.txt); then \
-	    echo "$$case: passed, must fail"; status=1; \
-	  elif grep -q "^FAIL $$expected:" $(VIEWS_CHECK_DIR)/cases/$$case.txt; then \
-	    echo "$$case: fails as it must: $$(grep -m1 "^FAIL $$expected:" $(VIEWS_CHECK_DIR)/cases/$$case.txt | cut -c1-150)"; \
-	  else \
-	    echo "$$case: fails, but not on $$expected"; status=1; \
-	  fi; \
-	done; exit $$status
+# $(call layout_slacks,mode,committed sdc,table,log,parasitics settings)
+layout_slacks = env $(LAYOUT_TIMING_ENV) $(5) PORT_SLACK_SOURCE=layout PORT_SLACK_MODE=$(1) SDC_MODE=$(2) PORT_SLACKS=$(3) \
+  $(LAYOUT_TIMING) scripts/port_slacks.tcl > $(4) 2>&1 || { tail -n 20 $(4); rm -f $(3); exit 1; }
 
 # Views against the sign-off extraction
 # A measurement, not a check. The layout session runs again on sign-off's
 # own extraction of the layout, SS.spef at the slow corner and FF.spef at the
 # fast one, and its port slacks are set against the views' tables.
-# SIGNOFF_PARASITICS names the folder, by default where make signoff leaves
-# it. The views carry the flow's extraction, so the two sides differ by the
-# extraction alone, and no bound is set on that difference.
-SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN_NAME)/parasitics
-SIGNOFF_SLACK_REPORT = $(VIEWS_CHECK_DIR)/signoff.txt
-SIGNOFF_SLACK_TABLES = $(foreach mode,$(MODES),$(VIEWS_CHECK_DIR)/signoff_$(mode).txt $(VIEWS_CHECK_DIR)/views_$(mode).txt)
-NO_SIGNOFF_PARASITICS = { echo "no SS.spef and FF.spef in '$(SIGNOFF_PARASITICS)': give SIGNOFF_PARASITICS"; exit 1; }
+# SIGNOFF_PARASITICS_GRADE names the folder of each grade, by default where
+# make signoff leaves that grade's configuration. No bound is set on the
+# difference, since the views carry an extraction of their own.
+$(foreach grade,$(GRADES),$(eval SIGNOFF_PARASITICS_$(grade) ?= build/signoff/$(grade)/parasitics))
+no_signoff_parasitics = { echo "no SS.spef and FF.spef in '$(1)': give SIGNOFF_PARASITICS_$(2)"; exit 1; }
+SIGNOFF_SLACK_TABLES = $(foreach grade,$(GRADES),$(foreach mode,$(MODES),\
+  $(call views_table,$(grade),signoff,$(mode)) $(call views_table,$(grade),views,$(mode))))
+
+# Tables of one grade and mode
+# $(call views_table_rules,grade,mode)
+define views_table_rules
+$(call views_table,$(1),layout,$(2)): FORCE
+	@test -f $(FINAL_DEF) -a -f $(LAYOUT_SPEF) || $(NO_LAYOUT)
+	@$(NEEDS_KIT)
+	@mkdir -p $$(@D)
+	@$(call layout_slacks,$(2),$(call grade_sdc,$(1),$(2)),$$@,$$(@:.txt=.log))
+
+$(call views_table,$(1),views,$(2)): FORCE
+	@test -f $(call standalone_sdc,$(1),$(2)) || $(NO_VIEWS)
+	@mkdir -p $$(@D)
+	@$(call views_slacks,$(2),$(call standalone_sdc,$(1),$(2)),$$@,$$(@:.txt=.log))
+
+$(call views_table,$(1),signoff,$(2)): FORCE
+	@test -f '$$(SIGNOFF_PARASITICS_$(1))/SS.spef' -a -f '$$(SIGNOFF_PARASITICS_$(1))/FF.spef' \
+	  || $(call no_signoff_parasitics,$$(SIGNOFF_PARASITICS_$(1)),$(1))
+	@test -f $(FINAL_DEF) || $(NO_LAYOUT)
+	@$(NEEDS_KIT)
+	@mkdir -p $$(@D)
+	@$(call layout_slacks,$(2),$(call grade_sdc,$(1),$(2)),$$@,$$(@:.txt=.log),\
+	  LAYOUT_SPEF_SLOW=$$(SIGNOFF_PARASITICS_$(1))/SS.spef LAYOUT_SPEF_FAST=$$(SIGNOFF_PARASITICS_$(1))/FF.spef)
+endef
+$(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(eval $(call views_table_rules,$(grade),$(mode)))))
+
+# $(call check_views,grade,netlist,fast liberty,func sdc,slack table options,report)
+# Each standalone file must come from the constraints that the grade's
+# sign-off configuration gives its mode.
+check_views = $(GDS_PYTHON) scripts/check_views.py --design $(DESIGN_NAME) --def $(FINAL_DEF) \
+  --netlist $(2) --physical-only '$(PHYSICAL_ONLY_CELLS)' \
+  --liberty $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(3) --configuration signoff/$(1).toml \
+  --sdc func $(4) --sdc shift $(call standalone_sdc,$(1),shift) \
+  $(5) --tolerance $(VIEWS_SLACK_TOLERANCE_PS) > $(6) 2>&1
+
+# $(call slack_pair,grade,mode)
+slack_pair = --slacks $(call views_table,$(1),layout,$(2)) $(call views_table,$(1),views,$(2))
+
+check-views: $(VIEWS_TABLES)
+	@status=0; \
+	$(foreach grade,$(GRADES),echo "grade $(grade)"; \
+	  $(call check_views,$(grade),$(VIEWS_DIR)/$(DESIGN_NAME).v,$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib,\
+	    $(call standalone_sdc,$(grade),func),$(foreach mode,$(MODES),$(call slack_pair,$(grade),$(mode))),\
+	    $(VIEWS_CHECK_DIR)/$(grade)/check.txt) || status=1; \
+	  cat $(VIEWS_CHECK_DIR)/$(grade)/check.txt;) \
+	exit $$status
+
+# Each case spoils one view, named by VIEW in its script, and names the item
+# that must fail. Every case runs at each grade. A spoilt func constraint
+# file is timed again.
+test-check-views: $(foreach grade,$(GRADES),$(call views_table,$(grade),layout,func) $(call views_table,$(grade),views,func))
+	@status=0; \
+	for grade in $(GRADES); do \
+	  mkdir -p $(VIEWS_CHECK_DIR)/cases/$$grade; \
+	  for script in tests/cases/views_*.py; do \
+	    case=$$(basename $$script .py); bad=$(VIEWS_CHECK_DIR)/cases/$$grade/$$case; \
+	    expected=$$(sed -n 's/^EXPECTED_FAILURE = "\(.*\)"$$/\1/p' $$script); \
+	    view=$$(sed -n 's/^VIEW = "\(.*\)"$$/\1/p' $$script); \
+	    netlist=$(VIEWS_DIR)/$(DESIGN_NAME).v; fast=$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib; \
+	    sdc=$(call standalone_sdc,$$grade,func); slacks="$(call slack_pair,$$grade,func)"; \
+	    case $$view in \
+	      netlist) source=$$netlist; netlist=$$bad.v; copy=$$netlist;; \
+	      liberty_fast) source=$$fast; fast=$$bad.lib; copy=$$fast;; \
+	      sdc_func) source=$$sdc; sdc=$$bad.sdc; copy=$$sdc;; \
+	      *) echo "$$grade $$case: no view $$view"; status=1; continue;; \
+	    esac; \
+	    if ! $(GDS_PYTHON) $$script $$source $$copy; then \
+	      echo "$$grade $$case: the bad copy could not be made"; status=1; continue; \
+	    fi; \
+	    if test $$view = sdc_func; then \
+	      ( $(call views_slacks,func,$$sdc,$$bad.slacks.txt,$$bad.slacks.log) ) \
+	        || { echo "$$grade $$case: the bad copy could not be timed"; status=1; continue; }; \
+	      slacks="--slacks $(call views_table,$$grade,layout,func) $$bad.slacks.txt"; \
+	    fi; \
+	    if $(call check_views,$$grade,$$netlist,$$fast,$$sdc,$$slacks,$$bad.txt); then \
+	      echo "$$grade $$case: passed, must fail"; status=1; \
+	    elif grep -q "^FAIL $$expected:" $$bad.txt; then \
+	      echo "$$grade $$case: fails as it must: $$(grep -m1 "^FAIL $$expected:" $$bad.txt | cut -c1-150)"; \
+	    else \
+	      echo "$$grade $$case: fails, but not on $$expected"; status=1; \
+	    fi; \
+	  done; \
+	done; exit $$status
+
+# Largest difference of each mode and port group over both corners and both
+# checks, sign-off's extraction less the views, at each grade. A row that one
+# table lacks, or that only one side can time, cannot be compared and fails.
+# $(call compare_signoff_slacks,grade)
+compare_signoff_slacks = awk -v grade=$(1) -v parasitics='$(SIGNOFF_PARASITICS_$(1))' ' \
+  FNR == 1 { side = FILENAME ~ /\/signoff_[^\/]*$$/ ? "signoff" : "views" } \
+  /^\#/ || NF == 0 { next } \
+  NF != 5 { printf "FAIL %s line %d is not understood: %s\n", FILENAME, FNR, $$0; failed = 1; next } \
+  { key = $$1 SUBSEP $$2 SUBSEP $$3 SUBSEP $$4; slack[side, key] = $$5; keys[key] = 1; \
+    group = $$1 " " $$3; if (!(group in known)) { known[group] = 1; groups[++count] = group } } \
+  END { \
+    for (key in keys) { \
+      split(key, part, SUBSEP); group = part[1] " " part[3]; \
+      if (!(("signoff", key) in slack) || !(("views", key) in slack)) { \
+        printf "FAIL %s %s %s %s: in one table only\n", part[1], part[2], part[3], part[4]; failed = 1; continue } \
+      found = slack["signoff", key]; given = slack["views", key]; \
+      if (part[2] == "all") { note[group] = found " with the sign-off extraction, " given " in the views"; continue } \
+      if (found == "none" || given == "none") { \
+        if (found != given) { printf "FAIL %s %s %s %s: %s with the sign-off extraction, %s in the views\n", \
+          part[1], part[2], part[3], part[4], found, given; failed = 1 } \
+        continue } \
+      difference = found - given; size = difference < 0 ? -difference : difference; \
+      if (!(group in largest) || size > largest[group]) { \
+        largest[group] = size; signed[group] = difference; place[group] = part[2] " " part[4]; \
+        pair[group] = sprintf("%.3f / %.3f", found, given) } } \
+    printf "port slacks of grade %s with the sign-off extraction in %s against the views, in ps\n", grade, parasitics; \
+    printf "%-6s %-24s %10s  %-10s %s\n", "mode", "ports", "difference", "at", "sign-off / views"; \
+    for (row = 1; row <= count; row++) { \
+      group = groups[row]; split(group, part, " "); \
+      if (group in note) printf "%-6s %-24s %s\n", part[1], part[2], note[group]; \
+      else if (group in largest) printf "%-6s %-24s %+10.3f  %-10s %s\n", part[1], part[2], signed[group], place[group], pair[group]; \
+      else printf "%-6s %-24s %10s\n", part[1], part[2], "none" } \
+    exit failed }' \
+  $(foreach mode,$(MODES),$(call views_table,$(1),signoff,$(mode)) $(call views_table,$(1),views,$(mode))) \
+  > $(VIEWS_CHECK_DIR)/$(1)/signoff.txt
 
 .PHONY: measure-views-signoff
 
-$(VIEWS_CHECK_DIR)/signoff_%.txt: FORCE
-	@test -f '$(SIGNOFF_PARASITICS)/SS.spef' -a -f '$(SIGNOFF_PARASITICS)/FF.spef' || $(NO_SIGNOFF_PARASITICS)
-	@test -f $(FINAL_DEF) || $(NO_LAYOUT)
-	@$(NEEDS_KIT)
-	@mkdir -p $(@D)
-	@env $(LAYOUT_TIMING_ENV) LAYOUT_SPEF_SLOW=$(SIGNOFF_PARASITICS)/SS.spef LAYOUT_SPEF_FAST=$(SIGNOFF_PARASITICS)/FF.spef \
-	  PORT_SLACK_SOURCE=layout PORT_SLACK_MODE=$* SDC_MODE=constraints/$(DESIGN_NAME).$*.sdc PORT_SLACKS=$@ \
-	  $(LAYOUT_TIMING) scripts/port_slacks.tcl > $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); rm -f $@; exit 1; }
-
-# Largest difference of each mode and port group over both corners and both
-# checks, sign-off's extraction less the views. A row that one table lacks,
-# or that only one side can time, cannot be compared and fails.
 measure-views-signoff: $(SIGNOFF_SLACK_TABLES)
-	@awk -v parasitics='$(SIGNOFF_PARASITICS)' ' \
-	  FNR == 1 { side = FILENAME ~ /\/signoff_[^\/]*$$/ ? "signoff" : "views" } \
-	  /^#/ || NF == 0 { next } \
-	  NF != 5 { printf "FAIL %s line %d is not understood: %s\n", FILENAME, FNR, $$0; failed = 1; next } \
-	  { key = $$1 SUBSEP $$2 SUBSEP $$3 SUBSEP $$4; slack[side, key] = $$5; keys[key] = 1; \
-	    group = $$1 " " $$3; if (!(group in known)) { known[group] = 1; groups[++count] = group } } \
-	  END { \
-	    for (key in keys) { \
-	      split(key, part, SUBSEP); group = part[1] " " part[3]; \
-	      if (!(("signoff", key) in slack) || !(("views", key) in slack)) { \
-	        printf "FAIL %s %s %s %s: in one table only\n", part[1], part[2], part[3], part[4]; failed = 1; continue } \
-	      found = slack["signoff", key]; given = slack["views", key]; \
-	      if (part[2] == "all") { note[group] = found " with the sign-off extraction, " given " in the views"; continue } \
-	      if (found == "none" || given == "none") { \
-	        if (found != given) { printf "FAIL %s %s %s %s: %s with the sign-off extraction, %s in the views\n", \
-	          part[1], part[2], part[3], part[4], found, given; failed = 1 } \
-	        continue } \
-	      difference = found - given; size = difference < 0 ? -difference : difference; \
-	      if (!(group in largest) || size > largest[group]) { \
-	        largest[group] = size; signed[group] = difference; place[group] = part[2] " " part[4]; \
-	        pair[group] = sprintf("%.3f / %.3f", found, given) } } \
-	    printf "port slacks with the sign-off extraction in %s against the views, in ps\n", parasitics; \
-	    printf "%-6s %-24s %10s  %-10s %s\n", "mode", "ports", "difference", "at", "sign-off / views"; \
-	    for (row = 1; row <= count; row++) { \
-	      group = groups[row]; split(group, part, " "); \
-	      if (group in note) printf "%-6s %-24s %s\n", part[1], part[2], note[group]; \
-	      else if (group in largest) printf "%-6s %-24s %+10.3f  %-10s %s\n", part[1], part[2], signed[group], place[group], pair[group]; \
-	      else printf "%-6s %-24s %10s\n", part[1], part[2], "none" } \
-	    exit failed }' $(SIGNOFF_SLACK_TABLES) > $(SIGNOFF_SLACK_REPORT); \
-	  status=$$?; cat $(SIGNOFF_SLACK_REPORT); exit $$status
+	@status=0; \
+	$(foreach grade,$(GRADES),$(call compare_signoff_slacks,$(grade)) || status=1; \
+	  cat $(VIEWS_CHECK_DIR)/$(grade)/signoff.txt;) \
+	exit $$status
 
 # Hold cells by the endpoint they delay and by the clock leaves of launch and
 # capture, on the layout under check. A report, not a check.

@@ -19,9 +19,11 @@ SHIFT_PERIOD_PS = 10000.0
 # Constraints by grade and mode
 # Each grade's functional file sets its period and reads the common source.
 # The shift mode is the same at both grades.
-SDC_FUNC = constraints/$(LAYOUT_GRADE).func.sdc
+# $(call grade_sdc,grade,mode)
+grade_sdc = $(if $(filter shift,$(2)),$(SDC_SHIFT),constraints/$(1).$(2).sdc)
+SDC_FUNC = $(call grade_sdc,$(LAYOUT_GRADE),func)
 SDC_SHIFT = constraints/kloof_kvp.shift.sdc
-SDC_FILES = $(foreach grade,$(GRADES),constraints/$(grade).func.sdc) $(SDC_SHIFT) constraints/kloof_kvp.common.sdc
+SDC_FILES = $(foreach grade,$(GRADES),$(call grade_sdc,$(grade),func)) $(SDC_SHIFT) constraints/kloof_kvp.common.sdc
 SDC_FILE = $(SDC_FUNC)
 
 # Threads, pinned so that runs repeat exactly

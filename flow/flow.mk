@@ -179,17 +179,20 @@ $(VIEW_FILES) &: $(PNR_DIR)/$(FINAL_STAGE).odb flow/views.tcl flow/setup.tcl $(S
 	$(call run_stage,flow/views.tcl,views_slow,$(VIEWS_ENV) VIEW_CORNER=slow)
 	$(call run_stage,flow/views.tcl,views_fast,$(VIEWS_ENV) VIEW_CORNER=fast)
 
-# Standalone constraints, one file for each mode
+# Standalone constraints, one file for each grade and mode
 # The committed constraints source the sign-off helper, which picks the
 # reference register of the port budgets in the session. The generator runs
 # them on the views' netlist and SPEF and writes every budget as a number,
-# counted from the register that the helper picked. Sessions of OpenROAD's
+# counted from the register that the helper picked. Budgets are shares of the
+# grade's period, so each grade has its own files, written from the
+# constraints that its sign-off configuration times. Sessions of OpenROAD's
 # timer take one thread each, so make -j stays within the thread budget.
 VIEWS_TIMING_TOOL = openroad
 LAYOUT_TIMING_TOOL = openroad
 TIMING_SESSION_THREADS = 1
 MODES = func shift
-STANDALONE_SDC_FILES = $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN_NAME).$(mode).sdc)
+standalone_sdc = $(VIEWS_DIR)/$(1).$(2).sdc
+STANDALONE_SDC_FILES = $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(call standalone_sdc,$(grade),$(mode))))
 
 VIEWS_TIMING_ENV = DESIGN_NAME=$(DESIGN_NAME) SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
   TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' \
@@ -197,11 +200,15 @@ VIEWS_TIMING_ENV = DESIGN_NAME=$(DESIGN_NAME) SLOW_LIB_FILES='$(SLOW_LIB_FILES)'
   VIEWS_SPEF_FAST=$(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
 VIEWS_TIMING = $(VIEWS_TIMING_TOOL) -no_splash -threads $(TIMING_SESSION_THREADS) -exit
 
-$(VIEWS_DIR)/$(DESIGN_NAME).%.sdc: constraints/$(DESIGN_NAME).%.sdc $(SDC_FILES) $(VIEW_FILES) scripts/write_standalone_sdc.tcl
-	@echo "standalone constraints of $*, log in $(VIEWS_WORK_DIR)/sdc_$*.log"
-	@env $(VIEWS_TIMING_ENV) SDC_MODE=$< SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) STANDALONE_SDC=$@ \
-	  $(VIEWS_TIMING) scripts/write_standalone_sdc.tcl > $(VIEWS_WORK_DIR)/sdc_$*.log 2>&1 \
-	  || { rm -f $@; tail -n 20 $(VIEWS_WORK_DIR)/sdc_$*.log; exit 1; }
+# $(call standalone_sdc_rule,grade,mode)
+define standalone_sdc_rule
+$(call standalone_sdc,$(1),$(2)): $(call grade_sdc,$(1),$(2)) $(SDC_FILES) $(VIEW_FILES) scripts/write_standalone_sdc.tcl
+	@echo "standalone constraints of $(1) $(2), log in $(VIEWS_WORK_DIR)/sdc_$(1).$(2).log"
+	@env $(VIEWS_TIMING_ENV) SDC_MODE=$(call grade_sdc,$(1),$(2)) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) STANDALONE_SDC=$$@ \
+	  $(VIEWS_TIMING) scripts/write_standalone_sdc.tcl > $(VIEWS_WORK_DIR)/sdc_$(1).$(2).log 2>&1 \
+	  || { rm -f $$@; tail -n 20 $(VIEWS_WORK_DIR)/sdc_$(1).$(2).log; exit 1; }
+endef
+$(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(eval $(call standalone_sdc_rule,$(grade),$(mode)))))
 
 views: $(VIEW_FILES) $(STANDALONE_SDC_FILES)
 
