@@ -425,7 +425,7 @@ test-compare-masks:
 # Views against the layout
 # Port slacks of every port group, at both corners of each mode and grade,
 # from two sessions of OpenROAD's timer. The layout session reads the routed
-# DEF, the flow's own extraction of it and the grade's committed constraints.
+# DEF, the views' extraction of it and the grade's committed constraints.
 # The views session reads only the views: netlist, SPEF and the grade's
 # standalone constraints. Both read the same Liberty, cells and parasitic
 # values, so they differ only in the register that each budget counts from,
@@ -435,7 +435,7 @@ test-compare-masks:
 # so the tolerance is 1 ps. That still catches a budget that is 1 ps off.
 VIEWS_CHECK_DIR = $(CHECKS_DIR)/views
 VIEWS_SLACK_TOLERANCE_PS = 1.0
-LAYOUT_SPEF = $(PNR_DIR)/$(FINAL_STAGE).spef
+LAYOUT_SPEF = $(VIEWS_SPEF_SLOW)
 
 # $(call views_table,grade,source,mode)
 views_table = $(VIEWS_CHECK_DIR)/$(1)/$(2)_$(3).txt
@@ -460,8 +460,9 @@ layout_slacks = env $(LAYOUT_TIMING_ENV) $(5) PORT_SLACK_SOURCE=layout PORT_SLAC
 # own extraction of the layout, SS.spef at the slow corner and FF.spef at the
 # fast one, and its port slacks are set against the views' tables.
 # SIGNOFF_PARASITICS_GRADE names the folder of each grade, by default where
-# make signoff leaves that grade's configuration. No bound is set on the
-# difference, since the views carry an extraction of their own.
+# make signoff leaves that grade's configuration. The views are extracted as
+# sign-off extracts, so the two agree while sign-off's extraction stays as it
+# is. No bound is set, and the figures are those of run views-2.
 $(foreach grade,$(GRADES),$(eval SIGNOFF_PARASITICS_$(grade) ?= build/signoff/$(grade)/parasitics))
 no_signoff_parasitics = { echo "no SS.spef and FF.spef in '$(1)': give SIGNOFF_PARASITICS_$(2)"; exit 1; }
 SIGNOFF_SLACK_TABLES = $(foreach grade,$(GRADES),$(foreach mode,$(MODES),\
@@ -471,10 +472,11 @@ SIGNOFF_SLACK_TABLES = $(foreach grade,$(GRADES),$(foreach mode,$(MODES),\
 # $(call views_table_rules,grade,mode)
 define views_table_rules
 $(call views_table,$(1),layout,$(2)): FORCE
-	@test -f $(FINAL_DEF) -a -f $(LAYOUT_SPEF) || $(NO_LAYOUT)
+	@test -f $(FINAL_DEF) || $(NO_LAYOUT)
+	@test -f $(VIEWS_SPEF_SLOW) -a -f $(VIEWS_SPEF_FAST) || $(NO_VIEWS)
 	@$(NEEDS_KIT)
 	@mkdir -p $$(@D)
-	@$(call layout_slacks,$(2),$(call grade_sdc,$(1),$(2)),$$@,$$(@:.txt=.log))
+	@$(call layout_slacks,$(2),$(call grade_sdc,$(1),$(2)),$$@,$$(@:.txt=.log),LAYOUT_SPEF_FAST=$(VIEWS_SPEF_FAST))
 
 $(call views_table,$(1),views,$(2)): FORCE
 	@test -f $(call standalone_sdc,$(1),$(2)) || $(NO_VIEWS)
@@ -492,22 +494,27 @@ $(call views_table,$(1),signoff,$(2)): FORCE
 endef
 $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(eval $(call views_table_rules,$(grade),$(mode)))))
 
-# $(call check_views,grade,netlist,fast liberty,func sdc,slack table options,report)
+# $(call check_views,grade,netlist,fast liberty,the grade's fast liberty,func sdc,slack table options,report)
 # Each standalone file must come from the constraints that the grade's
-# sign-off configuration gives its mode.
+# sign-off configuration gives its mode, and the Liberty views must match,
+# within a rounding of the last digits, the set written from the grade's
+# own constraints.
+VIEWS_LIBERTY_TOLERANCE = 0.001
 check_views = $(GDS_PYTHON) scripts/check_views.py --design $(DESIGN_NAME) --def $(FINAL_DEF) \
   --netlist $(2) --physical-only '$(PHYSICAL_ONLY_CELLS)' \
-  --liberty $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(3) --configuration signoff/$(1).toml \
-  --sdc func $(4) --sdc shift $(call standalone_sdc,$(1),shift) \
-  $(5) --tolerance $(VIEWS_SLACK_TOLERANCE_PS) > $(6) 2>&1
+  --liberty $(call view_liberty,slow) $(3) --liberty-at-grade $(call grade_liberty,$(1),slow) $(4) \
+  --liberty-tolerance $(VIEWS_LIBERTY_TOLERANCE) --configuration signoff/$(1).toml \
+  --sdc func $(5) --sdc shift $(call standalone_sdc,$(1),shift) \
+  $(6) --tolerance $(VIEWS_SLACK_TOLERANCE_PS) > $(7) 2>&1
 
 # $(call slack_pair,grade,mode)
 slack_pair = --slacks $(call views_table,$(1),layout,$(2)) $(call views_table,$(1),views,$(2))
 
 check-views: $(VIEWS_TABLES)
+	@test -f $(call view_liberty,slow) $(foreach file,$(GRADE_LIBERTY_FILES),-a -f $(file)) || $(NO_VIEWS)
 	@status=0; \
 	$(foreach grade,$(GRADES),echo "grade $(grade)"; \
-	  $(call check_views,$(grade),$(VIEWS_DIR)/$(DESIGN_NAME).v,$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib,\
+	  $(call check_views,$(grade),$(VIEWS_DIR)/$(DESIGN_NAME).v,$(call view_liberty,fast),$(call grade_liberty,$(grade),fast),\
 	    $(call standalone_sdc,$(grade),func),$(foreach mode,$(MODES),$(call slack_pair,$(grade),$(mode))),\
 	    $(VIEWS_CHECK_DIR)/$(grade)/check.txt) || status=1; \
 	  cat $(VIEWS_CHECK_DIR)/$(grade)/check.txt;) \
@@ -524,11 +531,12 @@ test-check-views: $(foreach grade,$(GRADES),$(call views_table,$(grade),layout,f
 	    case=$$(basename $$script .py); bad=$(VIEWS_CHECK_DIR)/cases/$$grade/$$case; \
 	    expected=$$(sed -n 's/^EXPECTED_FAILURE = "\(.*\)"$$/\1/p' $$script); \
 	    view=$$(sed -n 's/^VIEW = "\(.*\)"$$/\1/p' $$script); \
-	    netlist=$(VIEWS_DIR)/$(DESIGN_NAME).v; fast=$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib; \
+	    netlist=$(VIEWS_DIR)/$(DESIGN_NAME).v; fast=$(call view_liberty,fast); grade_fast=$(call grade_liberty,$$grade,fast); \
 	    sdc=$(call standalone_sdc,$$grade,func); slacks="$(call slack_pair,$$grade,func)"; \
 	    case $$view in \
 	      netlist) source=$$netlist; netlist=$$bad.v; copy=$$netlist;; \
 	      liberty_fast) source=$$fast; fast=$$bad.lib; copy=$$fast;; \
+	      liberty_grade) source=$$grade_fast; grade_fast=$$bad.lib; copy=$$grade_fast;; \
 	      sdc_func) source=$$sdc; sdc=$$bad.sdc; copy=$$sdc;; \
 	      *) echo "$$grade $$case: no view $$view"; status=1; continue;; \
 	    esac; \
@@ -540,7 +548,7 @@ test-check-views: $(foreach grade,$(GRADES),$(call views_table,$(grade),layout,f
 	        || { echo "$$grade $$case: the bad copy could not be timed"; status=1; continue; }; \
 	      slacks="--slacks $(call views_table,$$grade,layout,func) $$bad.slacks.txt"; \
 	    fi; \
-	    if $(call check_views,$$grade,$$netlist,$$fast,$$sdc,$$slacks,$$bad.txt); then \
+	    if $(call check_views,$$grade,$$netlist,$$fast,$$grade_fast,$$sdc,$$slacks,$$bad.txt); then \
 	      echo "$$grade $$case: passed, must fail"; status=1; \
 	    elif grep -q "^FAIL $$expected:" $$bad.txt; then \
 	      echo "$$grade $$case: fails as it must: $$(grep -m1 "^FAIL $$expected:" $$bad.txt | cut -c1-150)"; \

@@ -159,25 +159,58 @@ $(PNR_DIR)/6_eco.odb $(PNR_DIR)/6_eco.def &: $(ECO_STAMP)
 
 eco: $(PNR_DIR)/6_eco.odb
 
-# Hand-off views, one session for each corner
-# The Liberty views are timed from a copy of the constraints without the
-# input driving cell, kept beside the layout rather than with the views.
+# Hand-off views
+# The views' parasitics come first, from OpenROAD's extraction of the routed
+# DEF with the kit's full rules, which is how sign-off extracts it. The
+# Liberty, the abstract and the netlist then come from one session for each
+# corner. The Liberty views are timed from a copy of the constraints without
+# the input driving cell, kept beside the layout rather than with the views.
 FINAL_STAGE = 6_eco
 FINAL_DEF = $(PNR_DIR)/$(FINAL_STAGE).def
 VIEWS_DIR = build/views
 VIEWS_WORK_DIR = $(PNR_DIR)/views
 PHYSICAL_ONLY_CELLS = $(FILL_CELLS) $(TAP_CELL_NAME)
+VIEWS_SPEF_SLOW = $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef
+VIEWS_SPEF_FAST = $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
+view_liberty = $(VIEWS_DIR)/$(DESIGN_NAME)_$(1).lib
 VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
-  $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib \
-  $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
+  $(call view_liberty,slow) $(call view_liberty,fast) $(VIEWS_SPEF_SLOW) $(VIEWS_SPEF_FAST)
 
+VIEWS_EXTRACTION_TOOL = openroad
+VIEWS_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+VIEWS_PARASITICS_ENV = SLOW_LIB_FILES='$(SLOW_LIB_FILES)' \
+  TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' FINAL_DEF=$(FINAL_DEF) \
+  SET_RC_TCL=$(SET_RC_TCL) VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
+  VIEWS_SPEF_SLOW=$(VIEWS_SPEF_SLOW) VIEWS_SPEF_FAST=$(VIEWS_SPEF_FAST)
 VIEWS_ENV = $(ROUTE_ENV) FINAL_STAGE=$(FINAL_STAGE) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK_DIR=$(VIEWS_WORK_DIR) \
   PHYSICAL_ONLY_CELLS='$(PHYSICAL_ONLY_CELLS)'
 
-$(VIEW_FILES) &: $(PNR_DIR)/$(FINAL_STAGE).odb flow/views.tcl flow/setup.tcl $(SDC_FILES)
-	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK_DIR)
-	$(call run_stage,flow/views.tcl,views_slow,$(VIEWS_ENV) VIEW_CORNER=slow)
-	$(call run_stage,flow/views.tcl,views_fast,$(VIEWS_ENV) VIEW_CORNER=fast)
+# One Liberty set for every grade
+# The timing model takes the session's constraints, which are the layout
+# grade's. Its arcs hold neither a period nor a port budget, and the sets
+# written from the two grades' functional constraints differ only in the last
+# digits of the minimum period of clk, by 0.00006 ps (run views-2). The set
+# is written again from each grade's own constraints beside the layout, and
+# the views check holds the views to it.
+grade_liberty = $(VIEWS_WORK_DIR)/$(1)/$(DESIGN_NAME)_$(2).lib
+GRADE_LIBERTY_FILES = $(foreach grade,$(GRADES),$(call grade_liberty,$(grade),slow) $(call grade_liberty,$(grade),fast))
+
+$(VIEW_FILES) $(GRADE_LIBERTY_FILES) &: $(PNR_DIR)/$(FINAL_STAGE).odb $(FINAL_DEF) flow/views.tcl flow/views_parasitics.tcl \
+    flow/setup.tcl $(SDC_FILES) $(VIEWS_RCX_RULES) $(SET_RC_TCL)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK_DIR) $(foreach grade,$(GRADES),$(VIEWS_WORK_DIR)/$(grade))
+	@echo "views_parasitics: flow/views_parasitics.tcl, log in $(PNR_DIR)/views_parasitics.log"
+	@env $(VIEWS_PARASITICS_ENV) $(VIEWS_EXTRACTION_TOOL) -no_splash -threads $(NUM_THREADS) -exit flow/views_parasitics.tcl \
+	  > $(PNR_DIR)/views_parasitics.log 2>&1 || { tail -n 20 $(PNR_DIR)/views_parasitics.log; exit 1; }
+	$(call run_stage,flow/views.tcl,views_slow,$(VIEWS_ENV) VIEW_CORNER=slow VIEW_LIBERTY=$(call view_liberty,slow) VIEW_ABSTRACT=1)
+	$(call run_stage,flow/views.tcl,views_fast,$(VIEWS_ENV) VIEW_CORNER=fast VIEW_LIBERTY=$(call view_liberty,fast))
+	@for grade in $(GRADES); do \
+	  for corner in slow fast; do \
+	    log=$(PNR_DIR)/views_$${grade}_$$corner.log; \
+	    echo "views_$${grade}_$$corner: flow/views.tcl, log in $$log"; \
+	    env $(PNR_ENV) $(VIEWS_ENV) VIEW_CORNER=$$corner VIEW_LIBERTY=$(call grade_liberty,$$grade,$$corner) \
+	      SDC_FUNC=$(call grade_sdc,$$grade,func) $(PNR_TOOL) -exit flow/views.tcl > $$log 2>&1 || { tail -n 40 $$log; exit 1; }; \
+	  done; \
+	done
 
 # Standalone constraints, one file for each grade and mode
 # The committed constraints source the sign-off helper, which picks the
@@ -196,8 +229,7 @@ STANDALONE_SDC_FILES = $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(call 
 
 VIEWS_TIMING_ENV = DESIGN_NAME=$(DESIGN_NAME) SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
   TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' \
-  VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v VIEWS_SPEF_SLOW=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef \
-  VIEWS_SPEF_FAST=$(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
+  VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v VIEWS_SPEF_SLOW=$(VIEWS_SPEF_SLOW) VIEWS_SPEF_FAST=$(VIEWS_SPEF_FAST)
 VIEWS_TIMING = $(VIEWS_TIMING_TOOL) -no_splash -threads $(TIMING_SESSION_THREADS) -exit
 
 # $(call standalone_sdc_rule,grade,mode)

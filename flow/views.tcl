@@ -2,8 +2,9 @@
 #
 # A session with both corners loaded would give the fast Liberty the slow
 # clock-to-output, which hides hold at the chip, so the Makefile runs this
-# script once per corner. The slow session also writes the abstract and the
-# netlist.
+# script once per corner. Each session writes the Liberty named by
+# VIEW_LIBERTY, and the one with VIEW_ABSTRACT set also writes the abstract
+# and the netlist.
 
 source [file join [file dirname [info script]] setup.tcl]
 set corner $::env(VIEW_CORNER)
@@ -36,15 +37,11 @@ read_db [result_path $::env(FINAL_STAGE).odb]
 read_sdc [file join $sdc_copy [file tail $::env(SDC_FUNC)]]
 set_propagated_clock [all_clocks]
 
-# Parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $views $::env(DESIGN_NAME)_$corner.spef]
-write_spef $spef
-read_spef $spef
+# Parasitics of the views, extracted by sign-off's recipe
+read_spef [file join $views $::env(DESIGN_NAME)_$corner.spef]
 
 # Liberty
-write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner \
-  [file join $views $::env(DESIGN_NAME)_$corner.lib]
+write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_LIBERTY)
 report_worst_slack -max
 report_worst_slack -min
 
@@ -101,7 +98,7 @@ proc cut_keepout_from_abstract {lef} {
 }
 
 # Abstract and netlist
-if {$corner eq "slow"} {
+if {[info exists ::env(VIEW_ABSTRACT)]} {
   set lef [file join $views $::env(DESIGN_NAME).lef]
   write_abstract_lef -bloat_occupied_layers $lef
   cut_keepout_from_abstract $lef

@@ -122,6 +122,37 @@ def check_liberty(report, slow_path, fast_path, design):
                 f"(fast/slow at least {ratio:.2f}), {slow_voltage} V and {fast_voltage} V")
 
 
+NUMBER = re.compile(r"(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?)")
+
+
+def check_liberty_at_grade(report, views, written, tolerance):
+    """The views' Liberty against the one written from the grade's own constraints."""
+    problems = []
+    largest = 0.0
+    count = 0
+    for view, copy in zip(views, written):
+        view_lines, copy_lines = open_text(view).read().splitlines(), open_text(copy).read().splitlines()
+        if len(view_lines) != len(copy_lines):
+            problems.append(f"{copy} has {len(copy_lines)} lines, {view} {len(view_lines)}")
+            continue
+        for number, (left, right) in enumerate(zip(view_lines, copy_lines), 1):
+            if left == right:
+                count += len(NUMBER.findall(left))
+                continue
+            left_parts, right_parts = NUMBER.split(left), NUMBER.split(right)
+            if len(left_parts) != len(right_parts) or left_parts[0::2] != right_parts[0::2]:
+                problems.append(f"line {number} of {copy} differs from the view: {right.strip()[:60]}")
+                continue
+            for a, b in zip(left_parts[1::2], right_parts[1::2]):
+                count += 1
+                gap = abs(float(a) - float(b))
+                largest = max(largest, gap)
+                if gap > tolerance:
+                    problems.append(f"line {number} of {copy} gives {b} where the view gives {a}")
+    report.item("liberty/grade", problems, f"{count} values as in the views, largest difference {largest:.5f} "
+                f"(tolerance {tolerance:g})")
+
+
 def configured_constraints(path):
     """The first constraint file of each mode in a sign-off configuration."""
     with open(path, "rb") as stream:
@@ -207,6 +238,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--physical-only", default="", help="masters of fill and tap cells")
     parser.add_argument("--liberty", nargs=2, required=True, metavar=("SLOW", "FAST"))
+    parser.add_argument("--liberty-at-grade", nargs=2, required=True, metavar=("SLOW", "FAST"),
+                        help="Liberty written from the grade's own constraints")
+    parser.add_argument("--liberty-tolerance", type=float, required=True, help="ps and fF")
     parser.add_argument("--configuration", required=True, help="the grade's sign-off configuration")
     parser.add_argument("--sdc", nargs=2, action="append", required=True, metavar=("MODE", "SDC"))
     parser.add_argument("--slacks", nargs=2, action="append", default=[], metavar=("LAYOUT", "VIEWS"))
@@ -216,6 +250,7 @@ def main():
     report = Report()
     check_netlist(report, arguments.netlist, arguments.layout, set(arguments.physical_only.split()))
     check_liberty(report, *arguments.liberty, arguments.design)
+    check_liberty_at_grade(report, arguments.liberty, arguments.liberty_at_grade, arguments.liberty_tolerance)
     configured = configured_constraints(arguments.configuration)
     for mode, path in arguments.sdc:
         check_sdc(report, mode, path, configured, arguments.configuration)

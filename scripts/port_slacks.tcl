@@ -13,13 +13,13 @@ proc read_parasitics {slow fast} {
 }
 
 # Design and constraints
-# The layout comes as its DEF with the flow's own extraction and the committed
+# The layout comes as its DEF with an extraction of it and the committed
 # constraints, the views as netlist, SPEF and standalone constraints. The
 # committed constraints pick their reference register from the extracted
 # clock trees, and a load set after the parasitics is timed wrongly until
-# they are read again, so the layout reads them before and after. The flow's
-# extraction serves both corners. LAYOUT_SPEF_SLOW and LAYOUT_SPEF_FAST give
-# each corner its own, such as sign-off's SS and FF extractions.
+# they are read again, so the layout reads them before and after. LAYOUT_SPEF
+# serves both corners, unless LAYOUT_SPEF_SLOW or LAYOUT_SPEF_FAST gives a
+# corner its own, such as sign-off's SS and FF extractions.
 set source $::env(PORT_SLACK_SOURCE)
 switch $source {
   layout {
