@@ -443,7 +443,7 @@ VIEWS_TABLES = $(foreach grade,$(GRADES),$(foreach mode,$(MODES),\
   $(call views_table,$(grade),layout,$(mode)) $(call views_table,$(grade),views,$(mode))))
 
 LAYOUT_TIMING_ENV = $(CHECK_LAYOUT_ENV) DESIGN_NAME=$(DESIGN_NAME) \
-  SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
+  SLOW_LIB_FILES='$(VIEWS_SLOW_LIB_FILES)' FAST_LIB_FILES='$(VIEWS_FAST_LIB_FILES)' \
   LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF)
 LAYOUT_TIMING = $(LAYOUT_TIMING_TOOL) -no_splash -threads $(TIMING_SESSION_THREADS) -exit
 
@@ -471,19 +471,19 @@ SIGNOFF_SLACK_TABLES = $(foreach grade,$(GRADES),$(foreach mode,$(MODES),\
 # Tables of one grade and mode
 # $(call views_table_rules,grade,mode)
 define views_table_rules
-$(call views_table,$(1),layout,$(2)): FORCE
+$(call views_table,$(1),layout,$(2)): $(MENDED_LIB_FILES) FORCE
 	@test -f $(FINAL_DEF) || $(NO_LAYOUT)
 	@test -f $(VIEWS_SPEF_SLOW) -a -f $(VIEWS_SPEF_FAST) || $(NO_VIEWS)
 	@$(NEEDS_KIT)
 	@mkdir -p $$(@D)
 	@$(call layout_slacks,$(2),$(call grade_sdc,$(1),$(2)),$$@,$$(@:.txt=.log),LAYOUT_SPEF_FAST=$(VIEWS_SPEF_FAST))
 
-$(call views_table,$(1),views,$(2)): FORCE
+$(call views_table,$(1),views,$(2)): $(MENDED_LIB_FILES) FORCE
 	@test -f $(call standalone_sdc,$(1),$(2)) || $(NO_VIEWS)
 	@mkdir -p $$(@D)
 	@$(call views_slacks,$(2),$(call standalone_sdc,$(1),$(2)),$$@,$$(@:.txt=.log))
 
-$(call views_table,$(1),signoff,$(2)): FORCE
+$(call views_table,$(1),signoff,$(2)): $(MENDED_LIB_FILES) FORCE
 	@test -f '$$(SIGNOFF_PARASITICS_$(1))/SS.spef' -a -f '$$(SIGNOFF_PARASITICS_$(1))/FF.spef' \
 	  || $(call no_signoff_parasitics,$$(SIGNOFF_PARASITICS_$(1)),$(1))
 	@test -f $(FINAL_DEF) || $(NO_LAYOUT)

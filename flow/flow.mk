@@ -227,14 +227,34 @@ MODES = func shift
 standalone_sdc = $(VIEWS_DIR)/$(1).$(2).sdc
 STANDALONE_SDC_FILES = $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(call standalone_sdc,$(grade),$(mode))))
 
-VIEWS_TIMING_ENV = DESIGN_NAME=$(DESIGN_NAME) SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
+# Clock gates held open
+# In shift, scan_en holds every clock gate's test enable high. The kit's
+# Liberty gives the gate's falling arc a condition on its enables, and once
+# case analysis makes that condition true the timer drops the rising arc, so
+# the registers behind the gate go untimed. Sign-off times them with the
+# condition taken off, so the views' timing sessions read run-time copies of
+# the kit's sequential Liberty without it. With the kit's own files the
+# maintenance inputs read 69 ps more hold slack in shift than sign-off found
+# (run views-2).
+MENDED_LIB_DIR = $(KIT_DIR)/liberty
+mended_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(MENDED_LIB_DIR)/$(notdir $(lib)),$(lib)))
+VIEWS_SLOW_LIB_FILES = $(call mended_libs,$(SLOW_LIB_FILES))
+VIEWS_FAST_LIB_FILES = $(call mended_libs,$(FAST_LIB_FILES))
+MENDED_LIB_FILES = $(filter $(MENDED_LIB_DIR)/%,$(VIEWS_SLOW_LIB_FILES) $(VIEWS_FAST_LIB_FILES))
+
+$(MENDED_LIB_DIR)/%: $(KIT_LIB_DIR)/% scripts/mend_clock_gate_liberty.py
+	@mkdir -p $(@D)
+	@$(GDS_PYTHON) scripts/mend_clock_gate_liberty.py $< $@
+
+VIEWS_TIMING_ENV = DESIGN_NAME=$(DESIGN_NAME) SLOW_LIB_FILES='$(VIEWS_SLOW_LIB_FILES)' FAST_LIB_FILES='$(VIEWS_FAST_LIB_FILES)' \
   TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' \
   VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v VIEWS_SPEF_SLOW=$(VIEWS_SPEF_SLOW) VIEWS_SPEF_FAST=$(VIEWS_SPEF_FAST)
 VIEWS_TIMING = $(VIEWS_TIMING_TOOL) -no_splash -threads $(TIMING_SESSION_THREADS) -exit
 
 # $(call standalone_sdc_rule,grade,mode)
 define standalone_sdc_rule
-$(call standalone_sdc,$(1),$(2)): $(call grade_sdc,$(1),$(2)) $(SDC_FILES) $(VIEW_FILES) scripts/write_standalone_sdc.tcl
+$(call standalone_sdc,$(1),$(2)): $(call grade_sdc,$(1),$(2)) $(SDC_FILES) $(VIEW_FILES) $(MENDED_LIB_FILES) \
+    scripts/write_standalone_sdc.tcl
 	@echo "standalone constraints of $(1) $(2), log in $(VIEWS_WORK_DIR)/sdc_$(1).$(2).log"
 	@env $(VIEWS_TIMING_ENV) SDC_MODE=$(call grade_sdc,$(1),$(2)) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) STANDALONE_SDC=$$@ \
 	  $(VIEWS_TIMING) scripts/write_standalone_sdc.tcl > $(VIEWS_WORK_DIR)/sdc_$(1).$(2).log 2>&1 \
