@@ -72,28 +72,47 @@ are those that run release-4 built from a clean checkout. An earlier
 release's views are built by ``make signoff`` at its commit (README,
 Releases).
 
+Release 3.0 is one layout signed off at two grades. The layout, the
+abstract, the netlist, the Liberty views and the SPEF serve both grades. The
+constraint files come in one set for each grade, because every port budget
+is a share of the grade's period and the files hold budgets as numbers. Each
+grade's files are written from the constraints that its sign-off
+configuration times. The 1.35 GHz grade keeps the names of release 2.x's
+files.
+
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Grade
      - File
      - Made by
    * - Layout
+     - both
      - ``kloof_kvp.gds``
      - ``make gds``
    * - Abstract
+     - both
      - ``kloof_kvp.lef``
      - ``make views``
    * - Netlist
+     - both
      - ``kloof_kvp.v``
      - ``make views``
    * - Liberty, slow and fast
+     - both
      - ``kloof_kvp_slow.lib``, ``kloof_kvp_fast.lib``
      - ``make views``
    * - Parasitics, slow and fast
+     - both
      - ``kloof_kvp_slow.spef``, ``kloof_kvp_fast.spef``
      - ``make views``
    * - Constraints, ``func`` and ``shift``
+     - 1.5 GHz
+     - ``kloof_kvp_1g5.func.sdc``, ``kloof_kvp_1g5.shift.sdc``
+     - ``make views``
+   * - Constraints, ``func`` and ``shift``
+     - 1.35 GHz
      - ``kloof_kvp.func.sdc``, ``kloof_kvp.shift.sdc``
      - ``make views``
 
@@ -103,9 +122,19 @@ logic. The slow Liberty is characterized at SS, 0.63 V and 100 C, the fast one
 at FF, 0.77 V and 0 C, each in a session of its own, because with both
 corners loaded the fast view takes the slow clock-to-output delays and hides
 hold misses at the chip. Both are written from constraints without the input
-driving cell, so that no arc counts the driver of the block's clock port. The
-kit ships one set of extraction rules, so the slow and fast SPEF files hold the
-same values.
+driving cell, so that no arc counts the driver of the block's clock port.
+They are written from the 1.5 GHz grade's constraints, and serve the
+1.35 GHz grade as well: written from that grade's constraints they differ
+only in the slow view's minimum period of ``clk``, by 0.00006 ps (run
+views-2), since no arc holds a period or a port budget.
+
+From release 3.0 the SPEF is sign-off's own extraction: OpenROAD's
+extraction of the routed DEF with the kit's full rules and its via
+resistances. On the release 3.0 trial layout t2 (run place-3) it equals
+sign-off's own parasitics but for the date line (run views-2). Release 2.x's
+views carry the router's extraction, which on layout t2 reads 14% more
+capacitance. The kit ships one set of extraction rules, so the slow and fast
+SPEF files hold the same values.
 
 The constraint files are generated from the committed ones and stand alone:
 they source no file and use no variable, and every port budget is a number. A
@@ -116,25 +145,37 @@ and the file's header gives that mean at each corner. A chip-level run on the
 Liberty views, where the block's registers are not visible, can use
 ``-clock`` alone and add the header's mean arrival to each budget.
 
+In ``shift`` the constraints hold ``scan_en`` high, and with it the test
+enable of every clock gate. With the kit's Liberty of the clock gate,
+OpenROAD's timer then passes no rising edge through the gate, and the
+registers behind it go untimed. Sign-off takes the enable condition off the
+gate's falling arc, and so do the generator and our checks. A chip-level run
+on the netlist views must do the same. Without it the maintenance inputs
+read 94.1 ps of hold at SS in ``shift`` where sign-off reads 25.2 ps (run
+views-2).
+
 Three of our checks cover the views:
 
 * ``make check-abstract`` holds the abstract to the rules of the next
   sections: size equal to the die, VDD and VSS on M7 only, every feed point on
   a strap of its own rail, every port a pin on its planned edge and layer,
   lanes in order, nothing above M7, and no obstruction or pin in the keep-out.
-* ``make check-views`` times the ports of both modes at both corners twice in
-  OpenROAD's timer, the engine of the sign-off: once from the routed layout
-  with the committed constraints, once from the netlist, SPEF and standalone
-  constraints alone. The worst slack of each port group (lane requests,
-  responses, maintenance, ring, scan, resets) must agree within 1 ps. It also
-  checks that the netlist has every cell of the layout but fill and taps, that
-  the fast Liberty is faster than the slow one on every clocked output, and
-  that the constraint files stand alone.
+* ``make check-views`` times the ports of both modes at both corners twice
+  at each grade in OpenROAD's timer, the engine of the sign-off: once from the
+  routed layout with the views' SPEF and the grade's committed constraints,
+  once from the netlist, SPEF and standalone constraints alone. The worst
+  slack of each port group (lane requests, responses, maintenance, ring,
+  scan, resets) must agree within 1 ps. It also checks that the netlist has
+  every cell of the layout but fill and taps, that the fast Liberty is faster
+  than the slow one on every clocked output, that the Liberty views match
+  the set written from each grade's own constraints, and that each grade's
+  constraint files stand alone and come from the constraints that the
+  grade's sign-off configuration names.
 * ``make check-gds`` fails on any shape above M7.
 
 ``make test-check-abstract`` and ``make test-check-views`` run each check on
 spoilt copies of the views (tests/cases/abstract_* and views_*), each of which
-must fail on the item that it names.
+must fail on the item that it names, the views' cases at each grade.
 
 Outline and keep-out
 --------------------
@@ -239,8 +280,26 @@ Clocks and resets
 
 One layout serves two grades of the NIC. ``clk`` runs at 1.5 GHz (666.7 ps)
 in the 1.5 GHz grade and at 1.35 GHz (740.7 ps) in the 1.35 GHz grade, and
-``ring_clk`` at 250 MHz (4 ns) in both. The chip must keep the two clocks
-asynchronous to each other. At 1.5 GHz a ring period is 6.0 core periods
+``ring_clk`` at 250 MHz (4 ns) in both. The clock lines of each grade's
+constraint files are:
+
+.. code-block:: text
+
+   # 1.5 GHz grade, kloof_kvp_1g5.func.sdc
+   create_clock -name clk -period 666.7 [get_ports clk]
+   create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+
+   # 1.35 GHz grade, kloof_kvp.func.sdc
+   create_clock -name clk -period 740.7 [get_ports clk]
+   create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+
+   # shift, both grades, kloof_kvp_1g5.shift.sdc and kloof_kvp.shift.sdc
+   create_clock -name clk -period 10000 [get_ports clk]
+   create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+Every clock has 22 ps of setup and 8 ps of hold uncertainty in all of them.
+The chip must keep the two clocks asynchronous to each other. At 1.5 GHz a
+ring period is 6.0 core periods
 within 0.3 ps. The crossings do not rely on that ratio, but the chip must not
 derive the two clocks from one source or lock their phase. In scan shift
 both run at 100 MHz. Each has
@@ -276,7 +335,7 @@ Every input is timed as driven by ``BUFx2_ASAP7_75t_L`` and every output as
 loading 10 fF. A budget is the share of its clock's period that the logic
 outside the block takes, counted from the mean clock arrival at the block's
 registers, and every minimum delay is 0. In ``shift`` each functional port
-keeps its share of the 10 ns period.
+keeps its share of the 10 ns period at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -284,41 +343,49 @@ keeps its share of the 10 ns period.
    * - Ports
      - Clock
      - Budget outside the block
-     - ``func``
+     - ``func``, 1.5 GHz
+     - ``func``, 1.35 GHz
      - ``shift``
    * - ``lane_req_valid``, ``lane_req_data``
      - clk
      - input 45%
+     - 300.0 ps
      - 333.3 ps
      - 4,500 ps
    * - ``lane_slot_open``, ``lane_rsp_valid``, ``lane_rsp_data``
      - clk
      - output 40%
+     - 266.7 ps
      - 296.3 ps
      - 4,000 ps
    * - ``mnt_cmd_valid``, ``mnt_cmd_data``
      - clk
      - input 50%
+     - 333.4 ps
      - 370.4 ps
      - 5,000 ps
    * - ``mnt_cmd_ready``, ``mnt_cpl_valid``, ``mnt_cpl_data``
      - clk
      - output 50%
+     - 333.4 ps
      - 370.4 ps
      - 5,000 ps
    * - ``ring_in_valid``, ``ring_in_data``
      - ring_clk
      - input 50%
      - 2,000 ps
+     - 2,000 ps
      - 5,000 ps
    * - ``ring_out_valid``, ``ring_out_data``
      - ring_clk
      - output 50%
      - 2,000 ps
+     - 2,000 ps
      - 5,000 ps
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - the chain's clock
      - 40%
+     - 266.7 ps or 1,600 ps
      - 296.3 ps or 1,600 ps
      - 4,000 ps
 
@@ -338,8 +405,16 @@ the responses' setup at SS, where some response registers stand far from
 their pins. The views read up to 10.2 ps more hold slack than that
 extraction on the maintenance outputs at SS, and 0.4 ps more on the inputs
 at FF (``make measure-views-signoff``, run views-1 on release 2.0, and run
-release-5 on both releases). Leave that much margin on the chip's side of
-these ports.
+release-5 on both releases). With release 2.x, leave that much margin on the
+chip's side of these ports.
+
+Release 3.0's views carry sign-off's extraction and are timed with the clock
+gates mended as sign-off times them. On the release 3.0 trial layout t2 their
+port slacks equal those of the same timer on sign-off's extraction to
+0.000 ps at both grades, and lie within 2.7 ps of sign-off's own reports at
+1.5 GHz (run views-2). The 2.7 ps remain because sign-off counts each
+corner's budgets from a register of its own, while a standalone file names
+one register for both corners.
 
 .. list-table::
    :header-rows: 1
@@ -429,9 +504,12 @@ What was not checked
 * The Liberty views are written without the exceptions that name end or
   through points, such as the bounds on the clock-domain crossings, so their
   arcs there may be tighter than the block's constraints.
-* The read-back uses the flow's own extraction. The sign-off extracts the
-  layout again and reads slightly different slack (specification, Timing
-  budgets).
+* Release 2.x's views carry the router's extraction, and sign-off extracts
+  the layout again and reads slightly different slack (specification, Timing
+  budgets). Release 3.0's views carry sign-off's extraction, but each
+  standalone file counts its budgets from one register for both corners,
+  which on the release 3.0 trial layout t2 puts the clk budgets at SS
+  2.7 ps from sign-off's (run views-2).
 * The abstract has no antenna data, so antenna rules on the chip's nets that
   reach the block's pins rest on the chip's own check of the merged GDS.
 * Crosstalk is not analysed.
