@@ -1136,25 +1136,27 @@ inputs. Likewise the case analysis on ``scan_en`` hides its buffer tree's
 slew from the timer, so the flow repairs that tree with ``scan_en`` free.
 
 The flow repairs to 10 ps of setup and 10 ps of hold slack after the clock
-tree, after global routing and in the ECO on the extracted layout. The margin
-is there because the sign-off extracts the layout again and reads a little
-less slack.
+tree and after global routing, and in the ECO on the extracted layout to
+45 ps of setup and 10 ps of hold. The margins are there because the sign-off
+extracts the layout again with its own rules and reads hold a little lower.
+The hand-off views are extracted as the sign-off extracts (integration
+notes), so only the layout stages read the flow's extraction.
 
-==============================  =========  ========  ================
-Stage                           Setup, SS  Hold, FF  Run
-==============================  =========  ========  ================
-Routed, before the ECO          39.6 ps    1.8 ps    signoff-6 layout
-After the ECO, flow extraction  39.6 ps    10.8 ps   signoff-6 layout
-Sign-off extraction             54.1 ps    9.2 ps    signoff-6
-==============================  =========  ========  ================
+==============================  =========  ========  ==========================
+Stage, 1.5 GHz                  Setup, SS  Hold, FF  Run
+==============================  =========  ========  ==========================
+Routed, before the ECO          52.1 ps    6.6 ps    signoff-11 layout
+After the ECO, flow extraction  52.1 ps    12.4 ps   signoff-11 layout
+Sign-off extraction             66.4 ps    8.4 ps    signoff-11 (kloof_kvp_1g5)
+Sign-off at 1.35 GHz            107.8 ps   8.4 ps    signoff-11 (kloof_kvp)
+==============================  =========  ========  ==========================
 
-The signed-off setup slack of 54.1 ps at SS is on the stash candidate's
-bounds check of lane 2, whose 49-bit compare fills its cycle. The hold slack
-of 9.2 ps at FF is on ``mnt_cmd_data`` into its landing register: the input's
-minimum delay of 0 counts from the mean arrival, and the landing registers
-sit a little after it. At TT the slacks are 172.3 ps of setup and 14.4 ps of
-hold. In ``shift`` the setup slack is 4,724.8 ps at SS and hold is as in
-``func`` (signoff-6).
+At 1.5 GHz the worst setup path at SS is the increment of lane 2's fault
+counter, and at 1.35 GHz ``mnt_cmd_data[63]`` into its landing register. The
+hold slack of 8.4 ps at FF is into an SRAM address pin of lane 2's way 0 and
+rests on the SRAM's typical-only view. At TT the slacks are 141.8 ps of setup
+and 20.5 ps of hold at 1.5 GHz. In ``shift`` the setup slack is 4,737.4 ps at
+SS and hold is as in ``func`` (signoff-11).
 
 Protocol model
 --------------

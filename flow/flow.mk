@@ -139,10 +139,11 @@ $(PNR_DIR)/4_route.odb $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def &: $(ROUTE_
 route: $(PNR_DIR)/5_final.odb
 
 # ECO settings
-# Margins on extracted parasitics. Sign-off extracts again, and read hold
-# about 5 ps lower than this flow on the same layout, and setup about 14 ps
-# higher (release 1.0: 39.6 ps here, 54.1 ps in sign-off). The setup margin
-# asks for release 1.0's sign-off slack at SS.
+# Margins on extracted parasitics. Sign-off extracts again with other rules,
+# and on release 3.0's layout at 666.7 ps read setup about 14 ps higher than
+# this flow (52.1 ps here, 66.4 ps in sign-off) and hold about 4 ps lower
+# (12.4 and 8.4 ps at FF). The setup margin asks for release 1.0's sign-off
+# slack at SS.
 ECO_SETUP_MARGIN = 45
 ECO_HOLD_MARGIN = 10
 
