@@ -407,6 +407,83 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 239 windows of 525 judged
      - `DRC draws of release 2.1`_
+   * - place-3
+     - four trial placements at 666.7 ps
+     - 5
+     - 45,748 synthesized (t2)
+     - +51.7 (placed, ideal clocks)
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - 37,421 placed (t2)
+     - `Trial placements at 666.7 ps`_
+   * - signoff-10
+     - first whole sign-off at 1.5 GHz, trial layout t3
+     - 5
+     - 45,802 synthesized, 59,232 placed
+     - +53.3 (sign-off)
+     - 0.0
+     - 11.7 ps
+     - 0 (routed)
+     - 0
+     - 9,765 cells, 50,340 die
+     - `First sign-off at 1.5 GHz`_
+   * - spares-2
+     - spare shares beside the check units, three layouts
+     - 5
+     - 59,556 placed (kept layout)
+     - +33.2 (flow)
+     - 0.0
+     - +11.0 ps at FF (flow)
+     - 0 (routed)
+     - 0
+     - 870 spare cells, 50,340 die
+     - `Spare shares beside the check units`_
+   * - scan-1
+     - two ring_clk scan chains
+     - 5
+     - 59,951 placed (before)
+     - +15.6 (flow)
+     - 0.0
+     - +12.0 ps at FF (flow)
+     - 0 (routed)
+     - 0
+     - 50,340 die
+     - `Two ring scan chains`_
+   * - clock-2
+     - SRAM clocks off the port branches, three layouts
+     - 5
+     - 59,341 placed (kept layout)
+     - +51.6 (flow)
+     - 0.0
+     - +12.5 ps at FF (flow)
+     - 0 (routed)
+     - not run
+     - 6,877 hold cells, 50,340 die
+     - `SRAM clocks off the port branches`_
+   * - views-2
+     - views at two grades against sign-off's extraction
+     - 5
+     - trial layout t2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Views at two grades against the sign-off extraction`_
+   * - signoff-11
+     - release 3.0, whole sign-off at both grades, recorded
+     - 5
+     - 45,728 synthesized, 59,916 placed
+     - +66.4 (1.5 GHz), +107.8 (1.35 GHz)
+     - 0.0
+     - 8.4 ps
+     - 0 (routed)
+     - 0
+     - 9,806 cells, 50,340 die
+     - `Sign-off of release 3.0 at both grades`_
 
 RTL freeze
 ----------
@@ -433,6 +510,13 @@ from a report, a review or a failing test.
 Release 2.1 leaves rtl/ as frozen at commit 0569c8b and changes a copy by a
 patch (eco/zero_access_rtl.patch), on the figures of runs bench-2, eco-2,
 signoff-9 and release-5.
+
+Release 3.0's RTL is frozen at commit 8d50003, after the first full pass at
+1.5 GHz (run signoff-10, on a trial that differs only in how the counters
+add) and on the figures of run signoff-11: the bench passes on the RTL and on
+both netlists at both grades, coverage is 99.7% of lines and 99.0% of
+branches, the mutants check catches 30 of 30 and 19 of 20, and the layout
+meets timing in both modes at both grades.
 
 .. _First synthesis and lane count: synth-1.rst
 
@@ -493,3 +577,17 @@ signoff-9 and release-5.
 .. _Release 2.1: release-5.rst
 
 .. _DRC draws of release 2.1: drc-3.rst
+
+.. _Trial placements at 666.7 ps: place-3.rst
+
+.. _First sign-off at 1.5 GHz: signoff-10.rst
+
+.. _Spare shares beside the check units: spares-2.rst
+
+.. _Two ring scan chains: scan-1.rst
+
+.. _SRAM clocks off the port branches: clock-2.rst
+
+.. _Views at two grades against the sign-off extraction: views-2.rst
+
+.. _Sign-off of release 3.0 at both grades: signoff-11.rst
