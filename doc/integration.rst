@@ -11,11 +11,35 @@ behaviour is in the interface page (Kloof-KVP interface), and the block's
 construction in the specification.
 
 Layout figures on this page name the run that made them. The delivered block
-is release 2.1, a metal-only change on release 2.0, whose release run
-release-5 rebuilt both releases from a clean checkout. Release 2.0's layout
-comes from the recording run signoff-8, rebuilt to the same DEF by release-4
-and release-5. Release 1.1's figures come from run signoff-7 (rebuilt by
-release-3), and release 1.0's from run signoff-6.
+is release 3.0, a new layout signed off at 1.5 GHz and at 1.35 GHz, whose
+figures come from run signoff-11 and its rebuild from a clean checkout in
+run release-6. Release 2.1's figures come from run release-5, release 2.0's
+from the recording run signoff-8, release 1.1's from run signoff-7, and
+release 1.0's from run signoff-6.
+
+Release 3.0
+-----------
+
+Release 3.0 is a drop-in for release 2.1. Its function is release 2.1's, and
+the outline, the pins, their order, layers and shapes, the feed points, the
+keep-out and the response latency of 10 cycles are unchanged: the abstract
+has release 2.1's size, pins and pin shapes (``make compare-abstract``,
+against the abstract built from release 2.1's commit). The layout is new, so
+the GDS, netlist, Liberty, SPEF and constraint views all replace release
+2.1's, and every mask changes. One set of these views serves both grades of
+the NIC, with one set of standalone constraints for each (Hand-off views).
+
+============================  ==================  ==================
+Figure (sign-off)             1.5 GHz             1.35 GHz
+============================  ==================  ==================
+Setup at SS                   +66.4 ps            +107.8 ps
+Hold at FF                    +8.4 ps             +8.4 ps
+Port skew, ``clk``            10.4 ps             10.4 ps
+Static IR drop, worst rail    2.59%               2.41%
+Power at TT on the workload   204.9 mW            191.8 mW
+============================  ==================  ==================
+
+The scan chains differ from release 2.x's (Scan below).
 
 Release 2.1
 -----------
