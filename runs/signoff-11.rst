@@ -45,6 +45,12 @@ lane 2's fault counter (count 12), bit 0 to bit 28; the 1.35 GHz grade's is
 a maintenance input's port budget. The one control mutant that survives is
 release 2.x's (``rtl/kloof_engine.sv`` line 563).
 
+The n+2 transport from the west strip to lane 2's way-1 channel, the
+pre-read path that the plan held most at risk (DR-25), ends at that way's
+``address`` and ``chip_enable`` registers with at least +181.9 ps of setup
+slack at SS at 1.5 GHz (sign-off's slack by endpoint), so the address
+register stays where it was.
+
 The project's own checks and their bad inputs passed on the same layout
 (``make checks test-checks check-floorplan test-check-floorplan
 report-spares compare-abstract test-compare-abstract``): 6,946 hold cells
