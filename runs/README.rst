@@ -484,6 +484,17 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 9,806 cells, 50,340 die
      - `Sign-off of release 3.0 at both grades`_
+   * - drc-4
+     - four further DRC draws on the release 3.0 layout
+     - 5
+     - 59,916 placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 246 windows of 525 judged
+     - `DRC draws of release 3.0`_
 
 RTL freeze
 ----------
@@ -591,3 +602,5 @@ meets timing in both modes at both grades.
 .. _Views at two grades against the sign-off extraction: views-2.rst
 
 .. _Sign-off of release 3.0 at both grades: signoff-11.rst
+
+.. _DRC draws of release 3.0: drc-4.rst
