@@ -484,6 +484,17 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 9,806 cells, 50,340 die
      - `Sign-off of release 3.0 at both grades`_
+   * - release-6
+     - make signoff from a clean clone, release bars, both grades
+     - 5
+     - 45,728 synthesized, 59,916 placed
+     - +66.4 (1.5 GHz), +107.8 (1.35 GHz)
+     - 0.0
+     - 8.4 ps
+     - 0 (routed)
+     - 0
+     - 9,806 cells, 50,340 die
+     - `Release 3.0`_
    * - drc-4
      - four further DRC draws on the release 3.0 layout
      - 5
@@ -604,3 +615,5 @@ meets timing in both modes at both grades.
 .. _Sign-off of release 3.0 at both grades: signoff-11.rst
 
 .. _DRC draws of release 3.0: drc-4.rst
+
+.. _Release 3.0: release-6.rst
