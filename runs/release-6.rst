@@ -41,7 +41,7 @@ measure-views-signoff``). A clean-clone ``.ci/run`` with an empty HOME and
 CI=true passed all six steps, 0 failed, in 67 minutes at four threads,
 beside this run.
 
-The figures of both configurations lie within the record check's 2% of run
-signoff-11's, which the release run repeated exactly. Release 3.0's table
+Every one of sign-off's 94 figures of each configuration, run times aside,
+was the same as in run signoff-11. Release 3.0's table
 against release 2.1 is in the README (Release 3.0), and the DRC windows of
 four further draws on the same layout are in run drc-4.
