@@ -18,7 +18,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design and functional constraints
-read_rtl -top $top -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+set parameters {}
+foreach parameter $::env(TOP_PARAMETERS) {
+  lappend parameters -parameter $parameter
+}
+read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FUNC)
 
 # Clock gates

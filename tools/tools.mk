@@ -18,7 +18,7 @@ SYNTH_COMMAND = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # Lint, with the kit cells that the RTL places declared as black boxes
 LINT_CELLS = tools/lint_cells.sv
 LINT_COMMAND = $(SYNTH_TOOL) lint --rules chip --portable --no-async --rising-only --no-latches --no-three-state \
-  --empty-blackboxes --top $(DESIGN_NAME) -G LANES=$(LANES) --ours $(LINT_CELLS) $(RTL_FILES)
+  --empty-blackboxes --top $(DESIGN_NAME) $(addprefix -G ,$(TOP_PARAMETERS)) --ours $(LINT_CELLS) $(RTL_FILES)
 
 # Versions, which content stamps include
 SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version)
