@@ -4,7 +4,7 @@
 .PHONY: checks test-checks check-scan test-check-scan check-reset check-reset-synth check-reset-layout test-check-reset \
   check-gds test-check-gds check-slvt test-check-slvt check-clocks test-check-clocks equiv test-equiv
 
-CHECKS_DIR = build/checks
+CHECKS_DIR ?= build/checks
 SPARES_USED ?=
 -include tools/verify.mk
 
@@ -16,14 +16,14 @@ test-checks: test-check-scan test-check-reset test-check-gds test-check-slvt tes
 # Layout under check
 # The latest numbered layout stage, unless CHECK_DEF names another. Its
 # netlist is written from it, unless CHECK_NETLIST names one.
-CHECK_LAYOUT_DIR ?= build/pnr
+CHECK_LAYOUT_DIR ?= $(PNR_DIR)
 CHECK_DEF ?= $(lastword $(sort $(wildcard $(CHECK_LAYOUT_DIR)/[0-9]_*.def)))
 CHECK_NETLIST_FROM_DEF = $(CHECKS_DIR)/netlist/$(basename $(notdir $(CHECK_DEF))).v
 CHECK_NETLIST ?= $(CHECK_NETLIST_FROM_DEF)
 CHECK_NAME = $(basename $(notdir $(CHECK_NETLIST)))
 
 SCAN_CHAIN_REPORT ?= $(CHECK_LAYOUT_DIR)/reports/scan_chains.txt
-CHECK_GDS ?= $(firstword $(wildcard build/views/$(DESIGN_NAME).gds $(CHECK_LAYOUT_DIR)/*.gds))
+CHECK_GDS ?= $(firstword $(wildcard $(VIEWS_DIR)/$(DESIGN_NAME).gds $(CHECK_LAYOUT_DIR)/*.gds))
 CHECK_SPEF_SLOW ?= $(wildcard $(basename $(CHECK_DEF)).spef)
 CHECK_SPEF_FAST ?= $(CHECK_SPEF_SLOW)
 

@@ -1,5 +1,10 @@
 # Kloof-KVP constraints of both modes, in ps and fF
 
+# Instance path of the five-lane core, empty where it is the top
+if {![info exists kvp_core]} {
+  set kvp_core ""
+}
+
 # Clocks
 create_clock -name clk -period $kvp_clk_period [get_ports clk]
 create_clock -name ring_clk -period $kvp_ring_clk_period [get_ports ring_clk]
@@ -102,34 +107,34 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # the hold registers were loaded with the request's rise and are read only
 # after the second stage has seen it, so both need only arrive within one clk
 # period.
-set_max_delay -ignore_clock_latency $kvp_clk_period -to [get_pins u_commit_xing.u_request_sync.meta*/D]
+set_max_delay -ignore_clock_latency $kvp_clk_period -to [get_pins ${kvp_core}u_commit_xing.u_request_sync.meta*/D]
 # Crossing into the synchronizer, no hold check
-set_false_path -hold -to [get_pins u_commit_xing.u_request_sync.meta*/D]
+set_false_path -hold -to [get_pins ${kvp_core}u_commit_xing.u_request_sync.meta*/D]
 # Held seeds and kick bound, stable while the core reads them
-set_max_delay -ignore_clock_latency $kvp_clk_period -from [get_cells u_commit_xing.hold*] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $kvp_clk_period -from [get_cells ${kvp_core}u_commit_xing.hold*] -to [get_clocks clk]
 # Held data crossing, no hold check
-set_false_path -hold -from [get_cells u_commit_xing.hold*] -to [get_clocks clk]
+set_false_path -hold -from [get_cells ${kvp_core}u_commit_xing.hold*] -to [get_clocks clk]
 # The acknowledge returns through the ring's synchronizer within one ring_clk period.
-set_max_delay -ignore_clock_latency $kvp_ring_clk_period -to [get_pins u_commit_xing.u_acknowledge_sync.meta*/D]
+set_max_delay -ignore_clock_latency $kvp_ring_clk_period -to [get_pins ${kvp_core}u_commit_xing.u_acknowledge_sync.meta*/D]
 # Crossing into the synchronizer, no hold check
-set_false_path -hold -to [get_pins u_commit_xing.u_acknowledge_sync.meta*/D]
+set_false_path -hold -to [get_pins ${kvp_core}u_commit_xing.u_acknowledge_sync.meta*/D]
 # The core's answer is loaded before the acknowledge rises and read by the ring
 # only after it has seen the acknowledge, so one ring_clk period suffices.
-set_max_delay -ignore_clock_latency $kvp_ring_clk_period -from [get_cells u_commit_xing.answer*] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $kvp_ring_clk_period -from [get_cells ${kvp_core}u_commit_xing.answer*] -to [get_clocks ring_clk]
 # Held answer crossing, no hold check
-set_false_path -hold -from [get_cells u_commit_xing.answer*] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_cells ${kvp_core}u_commit_xing.answer*] -to [get_clocks ring_clk]
 
 # Snapshot handshake, clk to ring_clk
 # Request and held counters reach the ring within one ring_clk period, as for
 # the commit. Its answer is a constant and has no register.
-set_max_delay -ignore_clock_latency $kvp_ring_clk_period -to [get_pins u_snap_xing.u_request_sync.meta*/D]
+set_max_delay -ignore_clock_latency $kvp_ring_clk_period -to [get_pins ${kvp_core}u_snap_xing.u_request_sync.meta*/D]
 # Crossing into the synchronizer, no hold check
-set_false_path -hold -to [get_pins u_snap_xing.u_request_sync.meta*/D]
+set_false_path -hold -to [get_pins ${kvp_core}u_snap_xing.u_request_sync.meta*/D]
 # Held counters, stable while the ring copies them
-set_max_delay -ignore_clock_latency $kvp_ring_clk_period -from [get_cells u_snap_xing.hold*] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $kvp_ring_clk_period -from [get_cells ${kvp_core}u_snap_xing.hold*] -to [get_clocks ring_clk]
 # Held data crossing, no hold check
-set_false_path -hold -from [get_cells u_snap_xing.hold*] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_cells ${kvp_core}u_snap_xing.hold*] -to [get_clocks ring_clk]
 # The acknowledge returns through the core's synchronizer within one clk period.
-set_max_delay -ignore_clock_latency $kvp_clk_period -to [get_pins u_snap_xing.u_acknowledge_sync.meta*/D]
+set_max_delay -ignore_clock_latency $kvp_clk_period -to [get_pins ${kvp_core}u_snap_xing.u_acknowledge_sync.meta*/D]
 # Crossing into the synchronizer, no hold check
-set_false_path -hold -to [get_pins u_snap_xing.u_acknowledge_sync.meta*/D]
+set_false_path -hold -to [get_pins ${kvp_core}u_snap_xing.u_acknowledge_sync.meta*/D]

@@ -1,9 +1,21 @@
 # Kloof-KVP block settings, shared by synthesis, layout and sign-off runs
 
+# Blocks
+# Release 3.0's five-lane block is the default. BLOCK=kloof_kvp4 selects the
+# four-lane derivative, whose settings in flow/kloof_kvp4/config.mk take the
+# place of those below. Derivative tops are wrappers that the five-lane block
+# does not read.
+BLOCKS = kloof_kvp kloof_kvp4
+BLOCK ?= kloof_kvp
+DERIVATIVE_TOPS = $(foreach block,$(filter-out kloof_kvp,$(BLOCKS)),rtl/$(block).sv)
+
 # Design
 DESIGN_NAME ?= kloof_kvp
 LANES ?= 5
-RTL_FILES ?= rtl/kloof_pkg.sv $(filter-out rtl/kloof_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CORE_RTL_FILES = rtl/kloof_pkg.sv $(filter-out rtl/kloof_pkg.sv $(DERIVATIVE_TOPS),$(sort $(wildcard rtl/*.sv)))
+RTL_FILES ?= $(CORE_RTL_FILES)
+# Parameters that synthesis sets on the top
+TOP_PARAMETERS ?= LANES=$(LANES)
 
 # Grades
 # One layout serves both grades. It is synthesized, placed, routed and
@@ -94,3 +106,8 @@ MAX_ROUTING_LAYER = M7
 # Build folders
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+# Settings of a derivative block
+ifneq ($(BLOCK),kloof_kvp)
+include flow/$(BLOCK)/config.mk
+endif

@@ -142,9 +142,16 @@ set tiers {
   north {single {4 1 0 R0} pairs {{0 0} {0 1} {1 0} {1 1}} orient {MY R0}}
   south {single {4 1 1 MX} pairs {{4 0} {3 0} {3 1} {2 0} {2 1}} orient {R180 MX}}
 }
+
+# A derivative block draws its own tiers
+if {$::env(BLOCK_FLOW_DIR) ne ""} {
+  source [file join $::env(BLOCK_FLOW_DIR) floorplan.tcl]
+}
 set planned {}
 dict for {tier plan} $tiers {
-  lappend planned [lrange [dict get $plan single] 0 2]
+  if {[dict exists $plan single]} {
+    lappend planned [lrange [dict get $plan single] 0 2]
+  }
   foreach pair [dict get $plan pairs] {
     lappend planned [concat $pair 0] [concat $pair 1]
   }
@@ -170,12 +177,13 @@ if {$band_height < $::env(MIN_BAND_HEIGHT)} {
 # only when the west strip would be too narrow.
 set north_pairs [llength [dict get $tiers north pairs]]
 set south_pairs [llength [dict get $tiers south pairs]]
+set single_width [expr {[dict exists $tiers north single] ? $footprint_width : 0.0}]
 
 proc tier_layout {channel} {
-  global footprint_width core_left keepout_left north_pairs south_pairs
+  global footprint_width single_width core_left keepout_left north_pairs south_pairs
   set pair_width [expr {2 * $footprint_width + $channel}]
-  set west [expr {$keepout_left - $north_pairs * $pair_width - $footprint_width}]
-  set south_east [expr {$west + $footprint_width + $south_pairs * $pair_width}]
+  set west [expr {$keepout_left - $north_pairs * $pair_width - $single_width}]
+  set south_east [expr {$west + $single_width + $south_pairs * $pair_width}]
   return [list $pair_width $west $south_east]
 }
 
@@ -219,11 +227,13 @@ set band_top [expr {$north_y - $halo}]
 set band_height [expr {$band_top - $band_bottom}]
 
 foreach {tier y} [list north $north_y south $south_y] {
-  lassign [dict get $tiers $tier single] lane way bank orient
-  set x [format %.3f [expr {$tier_west + $halo}]]
-  place_macro -macro_name [$macro($lane,$way,$bank) getName] -location [list $x $y] -orientation $orient -exact
+  if {[dict exists $tiers $tier single]} {
+    lassign [dict get $tiers $tier single] lane way bank orient
+    set x [format %.3f [expr {$tier_west + $halo}]]
+    place_macro -macro_name [$macro($lane,$way,$bank) getName] -location [list $x $y] -orientation $orient -exact
+  }
   lassign [dict get $tiers $tier orient] west_orient east_orient
-  set pair_left [expr {$tier_west + $footprint_width}]
+  set pair_left [expr {$tier_west + $single_width}]
   foreach pair [dict get $tiers $tier pairs] {
     lassign $pair lane way
     set west_x [format %.3f [expr {$pair_left + $halo}]]
@@ -245,12 +255,12 @@ set m5_width 0.216
 set m5_spacing 0.072
 set m5_set_width [expr {2 * $m5_width + $m5_spacing}]
 set strap_pitch [expr {$channel - $m5_set_width - 0.1}]
-set channel_centre [expr {$tier_west + 2 * $footprint_width + $channel / 2.0}]
+set channel_centre [expr {$tier_west + $single_width + $footprint_width + $channel / 2.0}]
 
 puts [format "floorplan: channels %.2f um, west strip %.2f um, band %.2f um (y %.3f to %.3f), strap pitch %.4f um" \
   $channel $west_strip $band_height $band_bottom $band_top $strap_pitch]
 puts [format "floorplan: north tier x %.3f to %.3f, south tier x %.3f to %.3f, east strip %.2f um" \
-  $tier_west [expr {$tier_west + $footprint_width + $north_pairs * $pair_width}] $tier_west $south_east \
+  $tier_west [expr {$tier_west + $single_width + $north_pairs * $pair_width}] $tier_west $south_east \
   [expr {$core_right - $south_east}]]
 
 # Rows and taps

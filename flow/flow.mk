@@ -2,7 +2,7 @@
 
 .PHONY: kit floorplan place cts route eco views gds test-stream-gds check-floorplan test-check-floorplan report-spares picture
 
-PNR_DIR = build/pnr
+PNR_DIR ?= build/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_REPORTS = $(PNR_DIR)/reports
 KIT_DIR = build/kit
@@ -24,8 +24,8 @@ kit: $(KIT_FILES)
 # Floorplan settings
 # Channel, west strip and band limits are the floorplan's own margins.
 CORE_MARGIN = 0.54
-MACRO_CHANNEL = 4.5
-MIN_MACRO_CHANNEL = 3.8
+MACRO_CHANNEL ?= 4.5
+MIN_MACRO_CHANNEL ?= 3.8
 MIN_WEST_STRIP = 5.4
 MIN_BAND_HEIGHT = 5.4
 TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
@@ -52,7 +52,10 @@ SETUP_MARGIN = 10
 HOLD_MARGIN = 10
 HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
-PNR_ENV = NUM_THREADS=$(NUM_THREADS) DESIGN_NAME=$(DESIGN_NAME) LANES=$(LANES) \
+# A derivative block's own floorplan, region and clock settings
+BLOCK_FLOW_DIR ?=
+
+PNR_ENV = NUM_THREADS=$(NUM_THREADS) DESIGN_NAME=$(DESIGN_NAME) LANES=$(LANES) BLOCK_FLOW_DIR=$(BLOCK_FLOW_DIR) \
   RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
   SYNTH_NETLIST=$(PNR_NETLIST) SDC_FUNC=$(SDC_FUNC) \
   TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LIB_FILES='$(LIB_FILES)' \
@@ -168,7 +171,7 @@ eco: $(PNR_DIR)/6_eco.odb
 # the input driving cell, kept beside the layout rather than with the views.
 FINAL_STAGE = 6_eco
 FINAL_DEF = $(PNR_DIR)/$(FINAL_STAGE).def
-VIEWS_DIR = build/views
+VIEWS_DIR ?= build/views
 VIEWS_WORK_DIR = $(PNR_DIR)/views
 PHYSICAL_ONLY_CELLS = $(FILL_CELLS) $(TAP_CELL_NAME)
 VIEWS_SPEF_SLOW = $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef

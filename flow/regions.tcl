@@ -91,12 +91,18 @@ proc floorplan_regions {halo} {
   set single_east [lindex $north 0 0 2]
   set north_east [lindex $north end 0 2]
   set south_east [lindex $south end 0 2]
+  if {[split_way $halo] eq ""} {
+    set single_east $tier_west
+  }
   set regions [dict create \
     west_strip [list [list $core_left $core_bottom $tier_west $core_top]] \
     split_way [list [list $tier_west $south_top $single_east $north_bottom]] \
     band [list [list $single_east $south_top $north_east $north_bottom]] \
     east_area [list [list $north_east $south_top $core_right $keepout_bottom] \
       [list $south_east $core_bottom $core_right $south_top]]]
+  if {[split_way $halo] eq ""} {
+    dict unset regions split_way
+  }
   foreach tier {north south} {
     set items [set $tier]
     for {set index 1} {$index < [llength $items]} {incr index} {
@@ -109,6 +115,16 @@ proc floorplan_regions {halo} {
     }
   }
   return $regions
+}
+
+# Replica and way whose banks stand alone at the west end of the tiers, or
+# "" where every way is a pair
+proc split_way {halo} {
+  lassign [macro_rows $halo] north
+  if {[lindex $north 0 1] eq [lindex $north 1 1]} {
+    return ""
+  }
+  return [lindex $north 0 1]
 }
 
 # Name of the region that holds a point in um, among the given names
@@ -200,6 +216,12 @@ proc report_region_densities {halo limit} {
   return $worst
 }
 
+# Instance name inside the five-lane core, where a derivative's wrapper
+# holds the core as u_kvp
+proc core_name {name} {
+  return [regsub {^u_kvp\.} [string map {\\ {}} $name] {}]
+}
+
 # Units
 # Synthesis keeps the hierarchy in register and clock gate names only. A
 # unit is a module instance, and a lane is cut into its ingress (cycles 1 and
@@ -207,7 +229,7 @@ proc report_region_densities {halo limit} {
 # the plan puts those in different regions. Inputs of the maintenance and
 # ring ports are landing registers, whatever module holds them.
 proc unit_of {name} {
-  set name [string map {\\ {}} $name]
+  set name [core_name $name]
   if {[string match *landed* $name]} {
     return landing
   }
@@ -217,7 +239,7 @@ proc unit_of {name} {
   if {[regexp {^g_rep\[(\d+)\]$} [lindex $path 0] -> lane]} {
     set module [lindex $path 1]
     if {$module eq "u_lane"} {
-      if {[regexp {^g_candidate\[(\d+)\]$} [lindex $path 2] -> candidate] && $candidate < 2} {
+      if {[regexp {^g_candidate\[(\d+)\]$} [lindex $path 2] -> candidate]} {
         return lane$lane/check$candidate
       }
       if {$base in {request lk_bucket0 lk_bucket1 stage1} || [lindex $path 2] in {u_request_gate u_hash0 u_hash1}} {
@@ -251,7 +273,7 @@ proc check_result_registers {} {
   global check_result_names
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
+    set name [core_name [$inst getName]]
     if {[regexp {^g_rep\[(\d+)\]\.u_lane\.g_candidate\[(\d+)\]\.u_check\.(\w+?)(\$|$)} $name -> lane candidate result]
         && $result in $check_result_names} {
       if {[dict exists $found $lane/$candidate $result]} {
@@ -264,7 +286,7 @@ proc check_result_registers {} {
 }
 
 proc check_unit_of {name} {
-  set name [string map {\\ {}} $name]
+  set name [core_name $name]
   if {[regexp {^g_rep\[(\d+)\]\.u_lane\.g_candidate\[(\d+)\]\.u_check\.} $name -> lane candidate]} {
     return $lane/$candidate
   }
@@ -405,6 +427,7 @@ proc driving_unit {inst} {
 # area cannot hold the snapshot crossing as well (73% planned at global
 # placement with it), so that crossing is shed to the band's east end.
 set region_plan {
+  lane*/check2 band
   lane*/check* channel
   */way* channel
   lane*/ingress west_strip
@@ -456,7 +479,7 @@ proc growth_of {region} {
 proc report_region_budget {halo limit {area_of ""}} {
   set areas [unit_areas $area_of]
   set free [region_free_areas $halo]
-  set split_way [lindex [macro_rows $halo] 0 0 1]
+  set split_way [split_way $halo]
   set planned {}
   set units {}
   dict for {name area} $free {
@@ -551,4 +574,9 @@ proc gates_to_registers {} {
     incr moved
   }
   puts "place: $moved clock gates moved to the median place of their registers"
+}
+
+# A derivative block plans its own regions
+if {$::env(BLOCK_FLOW_DIR) ne ""} {
+  source [file join $::env(BLOCK_FLOW_DIR) regions.tcl]
 }

@@ -311,3 +311,8 @@ proc fix_in_place {insts what} {
   }
   puts "spares: [llength $insts] $what fixed in place"
 }
+
+# A derivative block sets its own clusters
+if {$::env(BLOCK_FLOW_DIR) ne ""} {
+  source [file join $::env(BLOCK_FLOW_DIR) spares.tcl]
+}

@@ -1,0 +1,7 @@
+# Kloof-KVP four-lane derivative, functional mode, 1.35 GHz grade
+set kvp_mode func
+set kvp_clk_period 740.7
+set kvp_ring_clk_period 4000.0
+set kvp_core u_kvp.
+
+source [file join [file dirname [info script]] kloof_kvp.common.sdc]

@@ -1,0 +1,34 @@
+# Kloof-KVP four-lane derivative, on its own outline at both grades
+
+DESIGN_NAME = kloof_kvp4
+LANES = 4
+RTL_FILES = $(CORE_RTL_FILES) rtl/kloof_kvp4.sv
+# The wrapper sets LANES on the core
+TOP_PARAMETERS =
+
+GRADES = kloof_kvp4_1g5 kloof_kvp4
+LAYOUT_GRADE = kloof_kvp4_1g5
+SDC_SHIFT = constraints/kloof_kvp4.shift.sdc
+SDC_FILES = $(foreach grade,$(GRADES),$(call grade_sdc,$(grade),func)) $(SDC_SHIFT) constraints/kloof_kvp.common.sdc
+
+# Build folders
+BLOCK_BUILD_DIR = build/$(BLOCK)
+SYNTH_DIR = $(BLOCK_BUILD_DIR)/synth
+PNR_DIR = $(BLOCK_BUILD_DIR)/pnr
+VIEWS_DIR = $(BLOCK_BUILD_DIR)/views
+CHECKS_DIR = $(BLOCK_BUILD_DIR)/checks
+
+# Outline
+# The die comes from the utilization rule on this netlist
+DIE_WIDTH =
+DIE_HEIGHT =
+
+# Floorplan
+# The derivative's own tiers, regions and clock settings
+BLOCK_FLOW_DIR = flow/$(BLOCK)
+
+# Two tiers of four pairs leave a west strip of about 8 um with 4.5 um
+# channels, too little for four lanes' ingress. Channels of 4.2 um widen it
+# to about 9.2 um and still hold the fullest channel under 75% after routing.
+MACRO_CHANNEL = 4.2
+MIN_MACRO_CHANNEL = 4.2
