@@ -84,7 +84,7 @@ define run_stage
 	@env $(PNR_ENV) $(3) $(PNR_TOOL) -exit $(1) > $(PNR_DIR)/$(2).log 2>&1 || { tail -n 40 $(PNR_DIR)/$(2).log; exit 1; }
 endef
 
-PNR_SCRIPTS = flow/setup.tcl flow/scan.tcl flow/regions.tcl
+PNR_SCRIPTS = flow/setup.tcl flow/scan.tcl flow/regions.tcl $(if $(BLOCK_FLOW_DIR),$(wildcard $(BLOCK_FLOW_DIR)/*.tcl) $(BLOCK_FLOW_DIR)/config.mk)
 
 # Floorplan
 FLOORPLAN_STAMP = $(PNR_DIR)/floorplan.stamp
@@ -331,10 +331,12 @@ check-floorplan: $(PNR_DIR)/2_place.def $(ROUTED_DEF)
 # Each bad case must fail the check on the item that it names. A case that
 # sets global_case stands in for the global placement too, and one that sets
 # routed_case is a copy of the final layout that stands in for it alone.
+FLOORPLAN_CASES ?= $(wildcard tests/cases/floorplan_*.tcl)
+
 test-check-floorplan: $(PNR_DIR)/2_place.def $(ROUTED_DEF)
 	@mkdir -p $(PNR_DIR)/cases
 	@status=0; \
-	for script in tests/cases/floorplan_*.tcl; do \
+	for script in $(FLOORPLAN_CASES); do \
 	  case=$$(basename $$script .tcl); \
 	  expected=$$(sed -n 's/^set expected_failure //p' $$script); \
 	  source=$<; \

@@ -71,8 +71,8 @@ place_edge_pins [lreverse $lane_response_pins] east {M4 M6} $band_bottom $keepou
 # stand beside the pin; clk takes the middle channel of the tier. Scan data
 # pins, timed only at the shift clock, take the west end.
 proc south_channel_centre {index} {
-  global tier_west footprint_width pair_width channel
-  return [expr {$tier_west + $footprint_width + $index * $pair_width + $footprint_width + $channel / 2.0}]
+  global tier_west single_width footprint_width pair_width channel
+  return [expr {$tier_west + $single_width + $index * $pair_width + $footprint_width + $channel / 2.0}]
 }
 
 set replica_2_west [expr {[south_channel_centre [expr {$south_pairs - 2}]] - $channel / 2.0 - $footprint_width}]

@@ -29,6 +29,12 @@ set tiers {
   south {single {4 1 1 MX} pairs {{4 0} {3 0} {3 1} {2 0} {2 1}} orient {R180 MX}}
 }
 
+# A derivative block has targets of its own
+set block_targets [file join [file dirname [info script]] floorplan_targets_$::env(DESIGN_NAME).tcl]
+if {[file exists $block_targets]} {
+  source $block_targets
+}
+
 set failures 0
 proc verdict {ok item detail} {
   global failures
@@ -227,8 +233,11 @@ set order_faults {}
 set listed {}
 dict for {tier plan} $tiers {
   set previous_right -1e9
-  lassign [dict get $plan single] lane way bank orient
-  set sequence [list [list $lane $way $bank $orient west]]
+  set sequence {}
+  if {[dict exists $plan single]} {
+    lassign [dict get $plan single] lane way bank orient
+    lappend sequence [list $lane $way $bank $orient west]
+  }
   lassign [dict get $plan orient] west_orient east_orient
   foreach pair [dict get $plan pairs] {
     lassign $pair lane way
@@ -260,7 +269,7 @@ dict for {tier plan} $tiers {
     lassign $pair lane way
     if {[info exists unit($lane,$way,0)] && [info exists unit($lane,$way,1)]} {
       set channel [expr {[lindex $unit($lane,$way,1) 2 0] - [lindex $unit($lane,$way,0) 2 2]}]
-      verdict [expr {$channel >= $min_channel}] channel/$lane/$way \
+      verdict [expr {$channel >= $min_channel - 1e-6}] channel/$lane/$way \
         [format "%.3f um between halos in the %s tier, least %.1f" $channel $tier $min_channel]
     }
   }
@@ -270,15 +279,36 @@ foreach name [array names unit] {
     lappend order_faults "[string map {, /} $name] has no place in the tiers"
   }
 }
+proc tier_text {plan} {
+  set items {}
+  if {[dict exists $plan single]} {
+    lappend items [join [lrange [dict get $plan single] 0 2] /]
+  }
+  foreach pair [dict get $plan pairs] {
+    lappend items [join $pair /]
+  }
+  return [join $items {, }]
+}
 verdict [expr {[llength $order_faults] == 0}] macros/tiers \
-  [expr {[llength $order_faults] ? [join $order_faults {; }] : "north 4/1/0, 0/0, 0/1, 1/0, 1/1 and south 4/1/1, 4/0, 3/0, 3/1, 2/0, 2/1, west to east, in their orientations"}]
+  [expr {[llength $order_faults] ? [join $order_faults {; }] : "north [tier_text [dict get $tiers north]] and south [tier_text [dict get $tiers south]], west to east, in their orientations"}]
 
 # Split way, strips and band
 # The single banks stand in one column at the west end of both tiers, so
 # the west strip is as wide in both.
-set split [lrange [dict get $tiers north single] 0 1]
-set single_north [join [lrange [dict get $tiers north single] 0 2] ,]
-set single_south [join [lrange [dict get $tiers south single] 0 2] ,]
+# Without a split way, the west banks of the first pairs line up instead.
+if {![dict exists $tiers north single]} {
+  set first_north [join [concat [lindex [dict get $tiers north pairs] 0] 0] ,]
+  set first_south [join [concat [lindex [dict get $tiers south pairs] 0] 0] ,]
+  if {[info exists unit($first_north)] && [info exists unit($first_south)]} {
+    set strip_north [expr {[lindex $unit($first_north) 2 0] - $core_left}]
+    set strip_south [expr {[lindex $unit($first_south) 2 0] - $core_left}]
+    verdict [expr {min($strip_north, $strip_south) >= $min_west_strip && abs($strip_north - $strip_south) < 1e-3}] west-strip \
+      [format "%.3f um beside the north tier, %.3f um beside the south tier, least %.1f" $strip_north $strip_south $min_west_strip]
+  }
+}
+set split [expr {[dict exists $tiers north single] ? [lrange [dict get $tiers north single] 0 1] : {}}]
+set single_north [expr {[dict exists $tiers north single] ? [join [lrange [dict get $tiers north single] 0 2] ,] : ""}]
+set single_south [expr {[dict exists $tiers south single] ? [join [lrange [dict get $tiers south single] 0 2] ,] : ""}]
 if {[info exists unit($single_north)] && [info exists unit($single_south)]} {
   set north_left [lindex $unit($single_north) 1 0]
   set south_left [lindex $unit($single_south) 1 0]

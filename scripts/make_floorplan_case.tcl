@@ -45,5 +45,26 @@ proc move_macro {inst dx dy} {
   $inst setLocation [expr {$x + round($dx * $dbu)}] [expr {$y + round($dy * $dbu)}]
 }
 
+# Westmost macro of a tier, north or south of the core's middle
+proc west_macro {tier} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set north [expr {[[$inst getBBox] yMin] > $middle}]
+    if {$north != ($tier eq "north")} {
+      continue
+    }
+    if {$best eq "" || [[$inst getBBox] xMin] < [[$best getBBox] xMin]} {
+      set best $inst
+    }
+  }
+  return $best
+}
+
 source $::env(CASE_SCRIPT)
 write_def $::env(CASE_DEF)

@@ -216,6 +216,10 @@ for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
     } else {
       lassign $best name driver count
       verdict 1 spares/$cluster/leaf "$name"
+      if {[info exists spare_plan_leaf_distance]} {
+        verdict [expr {$best_branch <= $spare_plan_leaf_distance}] spares/$cluster/leaf-distance \
+          [format "%s reaches a share flop within %.1f um, limit %.0f" $name $best_branch $spare_plan_leaf_distance]
+      }
       set leaf_text [format "%-24s %s (%s), %d sinks, %.1f um" $name [$driver getName] [[$driver getMaster] getName] $count $best_branch]
     }
     puts [format "SHARE %-12s %6.1f um %6.1f um  %s" $cluster \

@@ -19,6 +19,12 @@ for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
   }
 }
 set spare_plan_area_share {1.0 2.0}
+
+# A derivative block places some clusters and shares elsewhere
+set block_spare_plan [file join [file dirname [info script]] spare_plan_$::env(DESIGN_NAME).tcl]
+if {[file exists $block_spare_plan]} {
+  source $block_spare_plan
+}
 set spare_plan_masters {
   flop SDFHx1_ASAP7_75t_L inv INVx2_ASAP7_75t_L nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L
   ao21 AO21x1_ASAP7_75t_L oa21 OA21x2_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L mux AO22x1_ASAP7_75t_L

@@ -42,7 +42,68 @@ reason = "scan chains are swapped in and stitched after placement"
 workload = "test=workload"
 # The chip's M7 feed points that the grid stage prints, 40 um apart, VSS
 # 10 um east of VDD, without the points in the north-east keep-out
-# feed points: to come from the grid stage
+sources.VDD = [
+  ["M7", 5.430, 12.070],
+  ["M7", 5.430, 52.070],
+  ["M7", 5.430, 92.070],
+  ["M7", 5.430, 132.070],
+  ["M7", 5.430, 172.070],
+  ["M7", 45.430, 12.070],
+  ["M7", 45.430, 52.070],
+  ["M7", 45.430, 92.070],
+  ["M7", 45.430, 132.070],
+  ["M7", 45.430, 172.070],
+  ["M7", 85.430, 12.070],
+  ["M7", 85.430, 52.070],
+  ["M7", 85.430, 92.070],
+  ["M7", 85.430, 132.070],
+  ["M7", 85.430, 172.070],
+  ["M7", 125.430, 12.070],
+  ["M7", 125.430, 52.070],
+  ["M7", 125.430, 92.070],
+  ["M7", 125.430, 132.070],
+  ["M7", 125.430, 172.070],
+  ["M7", 165.430, 12.070],
+  ["M7", 165.430, 52.070],
+  ["M7", 165.430, 92.070],
+  ["M7", 165.430, 132.070],
+  ["M7", 165.430, 172.070],
+  ["M7", 205.430, 12.070],
+  ["M7", 205.430, 52.070],
+  ["M7", 205.430, 92.070],
+  ["M7", 205.430, 132.070],
+]
+sources.VSS = [
+  ["M7", 15.430, 12.070],
+  ["M7", 15.430, 52.070],
+  ["M7", 15.430, 92.070],
+  ["M7", 15.430, 132.070],
+  ["M7", 15.430, 172.070],
+  ["M7", 55.430, 12.070],
+  ["M7", 55.430, 52.070],
+  ["M7", 55.430, 92.070],
+  ["M7", 55.430, 132.070],
+  ["M7", 55.430, 172.070],
+  ["M7", 95.430, 12.070],
+  ["M7", 95.430, 52.070],
+  ["M7", 95.430, 92.070],
+  ["M7", 95.430, 132.070],
+  ["M7", 95.430, 172.070],
+  ["M7", 135.430, 12.070],
+  ["M7", 135.430, 52.070],
+  ["M7", 135.430, 92.070],
+  ["M7", 135.430, 132.070],
+  ["M7", 135.430, 172.070],
+  ["M7", 175.430, 12.070],
+  ["M7", 175.430, 52.070],
+  ["M7", 175.430, 92.070],
+  ["M7", 175.430, 132.070],
+  ["M7", 175.430, 172.070],
+  ["M7", 215.430, 12.070],
+  ["M7", 215.430, 52.070],
+  ["M7", 215.430, 92.070],
+  ["M7", 215.430, 132.070],
+]
 
 # Status codes stop at 5, so bit 3 of every lane's status is tied low
 [[allow]]

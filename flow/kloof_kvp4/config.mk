@@ -32,3 +32,10 @@ BLOCK_FLOW_DIR = flow/$(BLOCK)
 # to about 9.2 um and still hold the fullest channel under 75% after routing.
 MACRO_CHANNEL = 4.2
 MIN_MACRO_CHANNEL = 4.2
+
+# Bad cases of the floorplan check, without those of the split way, which
+# this floorplan does not have
+FLOORPLAN_CASES = $(filter-out %_split_column.tcl %_single_facing_east.tcl,$(wildcard tests/cases/floorplan_*.tcl))
+
+# Release checks of the five-lane block alone
+RELEASE_CHECKS =

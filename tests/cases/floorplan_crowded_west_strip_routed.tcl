@@ -3,7 +3,7 @@
 set expected_failure density/routed/west_strip
 set routed_case 1
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set strip_right [expr {[[[find_macro 4 1 0] getBBox] xMin] - $dbu}]
+set strip_right [expr {[[[west_macro north] getBBox] xMin] - $dbu}]
 set left [expr {[[$block getCoreArea] xMin]}]
 set bottom [expr {[[$block getCoreArea] yMin]}]
 set area [expr {[$buffer getWidth] * [$buffer getHeight] / double($dbu * $dbu)}]

@@ -1,3 +1,3 @@
-# The south tier's single bank moved 2 um south, its halo past the core edge
+# The south tier's westmost bank moved 2 um south, its halo past the core edge
 set expected_failure macros/overlap
-move_macro [find_macro 4 1 1] 0.0 -2.0
+move_macro [west_macro south] 0.0 -2.0

@@ -1,4 +1,5 @@
-# Both single banks moved 4.2 um west, leaving a 5.34 um west strip
+# The westmost bank of each tier moved west, leaving a 5.34 um west strip
 set expected_failure west-strip
-move_macro [find_macro 4 1 0] -4.2 0.0
-move_macro [find_macro 4 1 1] -4.2 0.0
+set strip [expr {([[[west_macro north] getBBox] xMin] - [[$block getCoreArea] xMin]) / double($dbu) - 1.0}]
+move_macro [west_macro north] [expr {5.34 - $strip}] 0.0
+move_macro [west_macro south] [expr {5.34 - $strip}] 0.0
