@@ -64,21 +64,33 @@ synth-early: $(SYNTH_NETLIST)
 	done; exit $$status
 
 # Sign-off
-# The layout is built from the committed files through the timing ECO, the
-# GDS and the views. The floorplan check, the spare report, the project's own
-# checks with their bad inputs, the abstract against release 2.1's and the
-# sign-off command at each grade, one after the other, then run on it, and
-# the views are measured against sign-off's extraction. Every step runs even
-# when another fails, and any failure fails the target. SIGNOFF_ARGS adds
-# --record, --release or -j.
+# make signoff builds and signs off both blocks, release 3.0's five-lane
+# block and the four-lane derivative, one after the other, and then compares
+# the bench with release 3.0's. Every step runs even when another fails, and
+# any failure fails the target. SIGNOFF_ARGS adds --record, --release or -j.
 SIGNOFF_ARGS ?= -j 8
 
-.PHONY: signoff
-signoff: eco gds views
+.PHONY: signoff signoff-block
+signoff:
+	@status=0; \
+	for block in $(BLOCKS); do \
+	  echo "== $$block"; \
+	  $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; \
+	done; \
+	echo "== bench against release 3.0"; \
+	$(MAKE) --no-print-directory bench-compare test-bench-compare || status=1; \
+	exit $$status
+
+# One block: the layout is built from the committed files through the timing
+# ECO, the GDS and the views. The floorplan check, the spare report, the
+# project's own checks with their bad inputs, the block's own release checks
+# and the sign-off command at each grade, one after the other, then run on
+# it, and the views are measured against sign-off's extraction.
+signoff-block: eco gds views
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan report-spares || status=1; \
 	$(MAKE) --no-print-directory checks test-checks || status=1; \
-	$(MAKE) --no-print-directory compare-abstract test-compare-abstract || status=1; \
+	$(if $(RELEASE_CHECKS),$(MAKE) --no-print-directory $(RELEASE_CHECKS) || status=1;) \
 	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF_TOOL) run $$config $(SIGNOFF_ARGS) || status=1; done; \
 	$(MAKE) --no-print-directory measure-views-signoff || status=1; \
 	exit $$status

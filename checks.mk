@@ -321,6 +321,10 @@ test-check-abstract:
 # new abstract, which must then fail against the new abstract itself.
 .PHONY: compare-abstract test-compare-abstract previous-abstract
 
+# Checks that only the five-lane block has: its abstract against release
+# 2.1's, and its routed DEF against release 3.0's
+RELEASE_CHECKS ?= compare-abstract test-compare-abstract check-release-def test-check-release-def
+
 PREVIOUS_RELEASE = 2b960f2
 PREVIOUS_DIR = build/previous
 PREVIOUS_LEF ?= $(PREVIOUS_DIR)/build/eco/views/$(DESIGN_NAME).lef
@@ -611,3 +615,27 @@ report-hold-cells:
 	@env $(CHECK_LAYOUT_ENV) HOLD_DEF=$(CHECK_DEF) $(PNR_TOOL) -exit scripts/hold_cells.tcl > $(CHECKS_DIR)/hold_cells.log 2>&1 \
 	  || { tail -n 20 $(CHECKS_DIR)/hold_cells.log; exit 1; }
 	@sed -n '/^endpoint/,$$p' $(CHECKS_DIR)/hold_cells.log | tee $(CHECKS_DIR)/hold_cells.txt
+
+# Release 3.0's layout
+# The five-lane block is rebuilt unchanged: its routed DEF must equal the
+# one that run signoff-11 signed off, byte for byte. The bad case is a copy
+# with one line added.
+.PHONY: check-release-def test-check-release-def
+RELEASE_DEF_SHA256 = 48887291e7d4531cceb120e35f6ea17ecb3733c9a207e763aa740b72e31ed4ed
+release_def_check = echo "$(RELEASE_DEF_SHA256)  $(1)" | sha256sum --check --status
+
+check-release-def: $(FINAL_DEF)
+	@if $(call release_def_check,$(FINAL_DEF)); then \
+	  echo "check-release-def: $(FINAL_DEF) is release 3.0's DEF (sha256 $(RELEASE_DEF_SHA256))"; \
+	else \
+	  echo "check-release-def: FAIL $(FINAL_DEF) has sha256 $$(sha256sum $(FINAL_DEF) | cut -c1-64), release 3.0's is $(RELEASE_DEF_SHA256)"; exit 1; \
+	fi
+
+test-check-release-def: $(FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)/release_def
+	@{ cat $(FINAL_DEF); echo "# one line more"; } > $(CHECKS_DIR)/release_def/line_added.def
+	@if $(call release_def_check,$(CHECKS_DIR)/release_def/line_added.def); then \
+	  echo "release_def_line_added: passed, must fail"; exit 1; \
+	else \
+	  echo "release_def_line_added: fails as it must"; \
+	fi
