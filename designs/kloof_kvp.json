@@ -68,7 +68,11 @@
       "+test=model",
       "+test=zero_fields"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": [
+      "KLOOF_DUT=kloof_kvp",
+      "KLOOF_LANES=5"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/kloof_model.sv",

@@ -1,5 +1,11 @@
 `timescale 1ns/1ps
 // Random numbers, stimulus and index construction for the Kloof-KVP testbench
+
+// Lane count of the design under test, which its design description gives
+`ifndef KLOOF_LANES
+`define KLOOF_LANES 5
+`endif
+
 package kloof_bench_pkg;
 
   import kloof_pkg::*;
@@ -273,7 +279,7 @@ package kloof_bench_pkg;
 
   endclass
 
-  localparam int LANES = 5;
+  localparam int LANES = `KLOOF_LANES;
 
   // Under Verilator, push_back, pop_front and delete through a variable index
   // into an array of queues whose size is not a power of two act on a copy,
@@ -1688,6 +1694,10 @@ package kloof_bench_pkg;
       $display("BENCH cycles %0d accepted %0d responses %0d completions %0d commits taken %0d",
                cycle, accepted_total, responses_total, completions_total, commit_dips);
       $display("BENCH zero access: %0d responses", zero_access_total);
+
+      // Cases added since release 3.0 come after the summary, so that every
+      // line and random draw before it stays as that release had it
+      added_cases();
       finished = 1'b1;
       if (responses_total == 0) begin
         fail("no response was seen");

@@ -31,6 +31,11 @@
 // and 16 cycles apart. Every draw now has a statement of its own, outside
 // any such choice.
 
+// Module name of the design under test
+`ifndef KLOOF_DUT
+`define KLOOF_DUT kloof_kvp
+`endif
+
 module kloof_kvp_tb;
 
   import kloof_pkg::*;
@@ -61,7 +66,7 @@ module kloof_kvp_tb;
   logic [15:0]              scan_in = '0;
   logic [15:0]              scan_out;
 
-  kloof_kvp dut (
+  `KLOOF_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),

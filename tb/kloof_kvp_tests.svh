@@ -2689,3 +2689,278 @@
     empty_table();
     check_counters_quiet();
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Cases added since release 3.0. Each runs after its test's own cases and
+  // the summary, and draws only from then on, so the earlier part of every
+  // run is unchanged. They print only lines that start with ADDED.
+
+  task added_cases();
+    longint start_cycle;
+    longint start_accepted;
+    longint start_completions;
+    int start_errors;
+
+    start_cycle = cycle;
+    start_accepted = accepted_total;
+    start_completions = completions_total;
+    start_errors = errors;
+    case (test_name)
+      "table": table_bounds_subset();
+      "model": model_step4_order();
+      "zero_fields": zero_fields_stash_pass();
+      default: return;
+    endcase
+    wait_lanes();
+    wait_commands();
+    $display("ADDED cycles %0d accepted %0d completions %0d errors %0d", cycle - start_cycle,
+             accepted_total - start_accepted, completions_total - start_completions, errors - start_errors);
+  endtask
+
+  // DR-3 with a right left: since a request with no access bit is answered
+  // missing rights, the case of test=table that overwrites a word of ones
+  // with zeros stops ahead of the bounds check. Here every overwrite keeps
+  // one right, and the requests ask for a subset of the rights held, so the
+  // bounds check decides each status.
+  int bounds_inside = 0;
+  int bounds_outside = 0;
+
+  task bounds_expect(request_t request, bit [3:0] status);
+    bounds_inside += int'(status == ST_SUCCESS);
+    bounds_outside += int'(status == ST_OUT_OF_BOUNDS);
+    lookup_expect(request, status);
+  endtask
+
+  task table_bounds_subset();
+    index_t spread [$];
+    entry_t ones;
+    entry_t zeros;
+    index_t index;
+
+    spread = spread_indexes(table_model.seeds, 1, spread);
+    index = spread[0];
+
+    // A word of ones: the region runs from 2^48 - 1 over 2^27 - 1 bytes
+    ones = make_entry(index, 8'hff, 16'hffff, 4'hf, 48'hffff_ffff_ffff, 27'h7ff_ffff);
+    insert(ones, CPL_INSERTED);
+    bounds_expect(make_request(0, index, 8'hff, 16'hffff, 4'h4, 48'hffff_ffff_ffff, 32'h1), ST_SUCCESS);
+    bounds_expect(make_request(0, index, 8'hff, 16'hffff, 4'h6, 48'hffff_ffff_ffff, 32'h07ff_ffff), ST_SUCCESS);
+    bounds_expect(make_request(0, index, 8'hff, 16'hffff, 4'h4, 48'hffff_ffff_ffff, 32'h0800_0000), ST_OUT_OF_BOUNDS);
+    bounds_expect(make_request(0, index, 8'hff, 16'hffff, 4'h4, 48'hffff_ffff_fffe, 32'h1), ST_OUT_OF_BOUNDS);
+    bounds_expect(make_request(0, index, 8'hff, 16'hffff, 4'h4, 48'h0, 32'h1), ST_OUT_OF_BOUNDS);
+
+    // Zeros but one right: start and length are zero, so only a request of
+    // zero length is inside
+    zeros = make_entry(index, 8'h00, 16'h0000, 4'h4, 48'h0, 27'h0);
+    insert(zeros, CPL_UPDATED);
+    bounds_expect(make_request(0, index, 8'h00, 16'h0000, 4'h4, 48'hffff_ffff_ffff, 32'h1), ST_OUT_OF_BOUNDS);
+    bounds_expect(make_request(0, index, 8'h00, 16'h0000, 4'h4, 48'h0, 32'h1), ST_OUT_OF_BOUNDS);
+    bounds_expect(make_request(0, index, 8'h00, 16'h0000, 4'h4, 48'h0, 32'h0), ST_SUCCESS);
+    lookup_expect(make_request(0, index, 8'h00, 16'h0000, 4'h1, 48'h0, 32'h0), ST_NO_RIGHTS);
+    lookup_expect(make_request(0, index, 8'hff, 16'h0000, 4'h4, 48'h0, 32'h0), ST_WRONG_GEN);
+    lookup_expect(make_request(0, index, 8'h00, 16'hffff, 4'h4, 48'h0, 32'h0), ST_WRONG_PD);
+
+    // Zeros with one right and one byte of length at address 0
+    zeros = make_entry(index, 8'h00, 16'h0000, 4'h8, 48'h0, 27'h1);
+    insert(zeros, CPL_UPDATED);
+    bounds_expect(make_request(0, index, 8'h00, 16'h0000, 4'h8, 48'h0, 32'h1), ST_SUCCESS);
+    bounds_expect(make_request(0, index, 8'h00, 16'h0000, 4'h8, 48'h0, 32'h2), ST_OUT_OF_BOUNDS);
+    bounds_expect(make_request(0, index, 8'h00, 16'h0000, 4'h8, 48'h1, 32'h1), ST_OUT_OF_BOUNDS);
+    bounds_expect(make_request(0, index, 8'h00, 16'h0000, 4'h8, 48'hffff_ffff_ffff, 32'h1), ST_OUT_OF_BOUNDS);
+    lookup_expect(make_request(0, index, 8'h00, 16'h0000, 4'h4, 48'h0, 32'h1), ST_NO_RIGHTS);
+
+    // Back to ones: every start and length bit set again
+    insert(ones, CPL_UPDATED);
+    bounds_expect(make_request(0, index, 8'hff, 16'hffff, 4'h1, 48'hffff_ffff_ffff, 32'h1), ST_SUCCESS);
+    bounds_expect(make_request(0, index, 8'hff, 16'hffff, 4'h9, 48'h0, 32'h1), ST_OUT_OF_BOUNDS);
+    bounds_expect(make_request(0, index, 8'hff, 16'hffff, 4'h1, 48'hffff_ffff_ffff, 32'h0800_0000), ST_OUT_OF_BOUNDS);
+
+    invalidate(index, 8'hff, CPL_INVALIDATED);
+    lookup_expect(make_request(0, index, 8'hff, 16'hffff, 4'h1, 48'hffff_ffff_ffff, 32'h1), ST_NO_ENTRY);
+    check_counters_quiet();
+    $display("ADDED table: a word of ones overwritten with zeros but one right, and back: %0d requests for a subset of the rights on each of %0d lanes, %0d in bounds and %0d out of bounds",
+             bounds_inside + bounds_outside, LANES, bounds_inside, bounds_outside);
+  endtask
+
+  // A maintenance pass with many stash placements: under a kick bound of 3,
+  // six bucket pairs of three keys each and four keys of their own, with
+  // random inserts, invalidates and bad opcodes, while every lane looks the
+  // keys up in every open cycle with every aim, zero length and no access bit
+  // among them. The model decides every response, completion, kick and
+  // drain, and the counters are read against it at the end.
+  localparam int STASH_PASS_COMMANDS = 240;
+
+  // Each command waits for the drain to go quiet, so that the model follows
+  // every kick and drain. A key in the table is mostly invalidated, else
+  // updated, and a key not in it inserted.
+  task stash_pass_thread(index_t pool [$]);
+    background_running++;
+    while (!background_stop) begin
+      index_t index;
+      int choice;
+      bit [3:0] code;
+      while (!table_model.settled() && !background_stop) begin
+        @(core_tick);
+      end
+      if (background_stop) begin
+        break;
+      end
+      index = pool[random_below(pool.size())];
+      choice = random_below(100);
+      if (choice < 3) begin
+        command(4'h0, random_entry(index), code, CPL_BAD_OPCODE);
+      end else if (table_model.keys.exists(index) && choice < 45) begin
+        invalidate(index, entry_generation(table_model.keys[index]), CPL_INVALIDATED);
+      end else begin
+        insert(random_entry(index));
+      end
+    end
+    background_running--;
+  endtask
+
+  task zero_fields_stash_pass();
+    seed_set_t s;
+    bit taken;
+    index_t pool [$];
+    longint inserts;
+    longint invalidates;
+    longint stashed;
+    longint fulls;
+    longint kicks;
+    longint drains;
+    longint completions;
+    longint zero_access;
+    longint start;
+
+    s = random_seed_set(8'd3);
+    commit_seeds(s, taken);
+    if (!taken) begin
+      fail("zero_fields stash pass: commit into an empty table refused");
+    end
+    for (int g = 0; g < 6; g++) begin
+      index_t group [$];
+      group = bucket_group(s, 3);
+      foreach (group[i]) begin
+        pool.push_back(group[i]);
+      end
+    end
+    pool = spread_indexes(s, 4, pool);
+
+    inserts = count_low[CNT_INSERT];
+    invalidates = count_low[CNT_INVALIDATE];
+    stashed = count_low[CNT_STASH];
+    fulls = count_low[CNT_FULL];
+    kicks = count_low[CNT_KICK];
+    drains = table_model.drains;
+    completions = completions_total;
+    zero_access = zero_access_total;
+    start = cycle;
+
+    traffic_pool = pool;
+    traffic_on = 1'b1;
+    fork
+      stash_pass_thread(pool);
+    join_none
+    while (completions_total - completions < STASH_PASS_COMMANDS) begin
+      @(core_tick);
+      if (cycle - start > 100000) begin
+        fail("zero_fields stash pass: commands not done after 100000 cycles");
+        break;
+      end
+    end
+    traffic_on = 1'b0;
+    stop_background();
+    wait_lanes();
+    wait_commands();
+    settle();
+    check_all_keys();
+    check_counters_quiet();
+
+    inserts = count_low[CNT_INSERT] - inserts;
+    invalidates = count_low[CNT_INVALIDATE] - invalidates;
+    stashed = count_low[CNT_STASH] - stashed;
+    fulls = count_low[CNT_FULL] - fulls;
+    kicks = count_low[CNT_KICK] - kicks;
+    drains = table_model.drains - drains;
+    completions = completions_total - completions;
+    zero_access = zero_access_total - zero_access;
+    $display("ADDED zero_fields: stash pass of %0d commands under kick bound 3: %0d inserts, %0d of them to the stash, %0d full, %0d invalidates, %0d kicks, %0d drains; %0d responses with no access bit",
+             completions, inserts, stashed, fulls, invalidates, kicks, drains, zero_access);
+    if (stashed < 20 || kicks == 0 || drains == 0) begin
+      fail("zero_fields stash pass: fewer than 20 stash placements, or no kick or drain");
+    end
+    empty_table();
+    check_counters_quiet();
+  endtask
+
+  // Step 4 in order: an insert that meets a full stash with no resident
+  // stuck keeps its command while the drain run of the lowest resident goes
+  // to its end, and only then reads its buckets again. Built as in
+  // drain_before_full, the run takes one kick and one placement, so the
+  // insert takes seven slots from its first read: its read, two drain steps
+  // of a read and a write each, its second read and its stash write. An
+  // engine that reads the command again between drain steps completes a
+  // frame or more later.
+  task model_step4_order();
+    index_t pairs [4][$];
+    index_t sides [4][$];
+    entry_t fresh;
+    command_t c;
+    bit [3:0] code;
+    longint done;
+    longint first_slot;
+    longint expected;
+    int take_frame;
+
+    case_begin("step4_order");
+    for (int g = 0; g < 4; g++) begin
+      do begin
+        bit [8:0] a0;
+        bit [8:0] a1;
+        bit [8:0] c1;
+        a0 = take_bucket(0);
+        a1 = take_bucket(1);
+        c1 = take_bucket(1);
+        pairs[g].delete();
+        sides[g].delete();
+        pairs[g] = indexes_at(table_model.seeds, a0, a1, 3, pairs[g]);
+        sides[g] = indexes_at(table_model.seeds, a0, c1, 1, sides[g]);
+      end while (pairs[g].size() < 3 || sides[g].size() < 1);
+      insert(random_entry(sides[g][0]), CPL_INSERTED);
+      insert(random_entry(pairs[g][0]), CPL_INSERTED);
+    end
+
+    // Back to back, so that the drain gets no slot before the insert's read
+    for (int g = 0; g < 4; g++) begin
+      issue(OP_INSERT, random_entry(pairs[g][1]));
+    end
+    fresh = random_entry(pairs[0][2]);
+    c = queue_command(OP_INSERT, fresh);
+    await_taken(c);
+    take_frame = frame_of(held_cycle);
+    if (table_model.stash_count() != STASH_ENTRIES || table_model.stuck_count() != 0 || table_model.drain_active ||
+        !table_model.exact || take_frame > 9) begin
+      fail($sformatf("step4_order: the insert meets %0d residents, %0d stuck, drain %0d, in frame cycle %0d; the case needs a full stash with none stuck, no drain and frame cycle 9 or earlier",
+                     table_model.stash_count(), table_model.stuck_count(), table_model.drain_active, take_frame));
+    end
+    first_slot = held_cycle + (FRAME - 1 - take_frame);
+    expected = first_slot + 6 * FRAME + 1;
+    await_command(c, code, done, CPL_STASHED);
+    if (done != expected) begin
+      fail($sformatf("step4_order: the insert completed %0d cycles after its first slot, the drain run ahead of its second read gives %0d",
+                     done - first_slot, expected - first_slot));
+    end
+    $display("ADDED model/step4_order: an insert under step 4 completed %0d cycles after its first slot, %0d expected",
+             done - first_slot, expected - first_slot);
+    check_index(entry_index(fresh));
+    settle();
+    check_all_keys();
+    empty_table();
+    settle();
+    model_case = "";
+    if (errors != model_case_errors) begin
+      $display("ADDED model/step4_order FAIL");
+    end else begin
+      $display("ADDED model/step4_order PASS");
+    end
+  endtask
