@@ -40,10 +40,12 @@ ci-block:
 	done; \
 	echo "$$passed steps passed, $$failed failed"
 
-# The bench against release 3.0's, with its bad case
+# The bench against release 3.0's and the engine mutant proof, with their
+# bad cases
 ci-compare:
 	@echo "== bench-compare"; \
-	if $(MAKE) --no-print-directory bench-compare test-bench-compare; then echo "1 steps passed, 0 failed"; \
+	if $(MAKE) --no-print-directory bench-compare test-bench-compare bench-proof test-bench-proof; then \
+	  echo "1 steps passed, 0 failed"; \
 	else echo "== bench-compare failed"; echo "0 steps passed, 1 failed"; fi
 
 # Each grade's check runs in a folder of its own
