@@ -14,7 +14,7 @@ EQUIV_BUDGET_S = 900
 
 # Reference: the RTL as word-level cells, without the ports that the netlist
 # copy drops: $(call EQUIV_REFERENCE,output)
-EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(DESIGN_NAME) -G LANES=$(LANES) \
+EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(DESIGN_NAME) $(addprefix -G ,$(TOP_PARAMETERS)) \
   $(addprefix --lib ,$(SLOW_LIB_FILES)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
   --findings $(1).findings -o $(1) $(RTL_FILES)
 
