@@ -51,6 +51,9 @@ $(CHECK_NETLIST_FROM_DEF): FORCE
 # Every chain shifts a pattern with scan_en high and both clocks at 10 ns,
 # and must show it at scan_out after exactly the length that the stitching
 # report gives, with the inversion of its QN-only flops.
+# The check benches take the block's top and lane count as macros
+CHECK_DEFINES = +define+KLOOF_DUT=$(DESIGN_NAME) +define+KLOOF_LANES=$(LANES)
+
 SCAN_DIR = $(CHECKS_DIR)/scan
 CELL_MODEL_LIBS = $(LVT_TT_LIB_FILES) $(SLVT_TT_LIB_FILES)
 SCAN_MODELS = $(SCAN_DIR)/cells.v tests/models/clock_gates.sv tb/models/$(MACRO_NAME).sv
@@ -68,7 +71,7 @@ scan_shift = mkdir -p $(2) \
   && tclsh scripts/strip_netlist.tcl $(1) $(2)/netlist.v '' > $(2)/strip.log \
   && grep '^chain ' $(SCAN_CHAIN_REPORT) > $(2)/chains.txt \
   && tclsh scripts/scan_flop_count.tcl $(2)/netlist.v $(SPARES_USED) > $(2)/scan_flops.txt \
-  && printf '%s\n' $(SCAN_MODELS) $(2)/netlist.v tests/scan/scan_shift_tb.sv > $(2)/files.f \
+  && printf '%s\n' $(CHECK_DEFINES) $(SCAN_MODELS) $(2)/netlist.v tests/scan/scan_shift_tb.sv > $(2)/files.f \
   && { $(call CHECK_SIM,scan_shift_tb,$(2)/files.f,+chains=$(2)/chains.txt \
          +scan_flops=$$(cat $(2)/scan_flops.txt)) > $(2)/scan.log 2>&1; \
        status=$$?; grep -E '$(CHECK_SIM_ERRORS)' $(2)/scan.log | head -n 8; grep '^SCAN' $(2)/scan.log; \
@@ -99,7 +102,7 @@ RESET_MODELS = tests/models/clock_gates.sv tb/models/$(MACRO_NAME).sv
 
 # $(call reset_x,design files,folder)
 reset_x = mkdir -p $(2) \
-  && printf '%s\n' $(RESET_MODELS) $(1) tests/reset/reset_x_tb.sv > $(2)/files.f \
+  && printf '%s\n' $(CHECK_DEFINES) $(RESET_MODELS) $(1) tests/reset/reset_x_tb.sv > $(2)/files.f \
   && { $(call CHECK_SIM,reset_x_tb,$(2)/files.f,) > $(2)/reset.log 2>&1; \
        status=$$?; grep -E '$(CHECK_SIM_ERRORS)' $(2)/reset.log | head -n 8; grep -E '^(RESET|lanes|commit)' $(2)/reset.log; \
        test $$status -eq 0 && grep -q '^RESET PASS' $(2)/reset.log; }

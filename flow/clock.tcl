@@ -34,12 +34,24 @@ foreach inst $gates {
   $inst setPlacementStatus PLACED
 }
 
+# A derivative block may order its scan chains by leaf before the SRAM
+# clock pins go on the tree
+set scan_chains_first 0
+if {$::env(BLOCK_FLOW_DIR) ne ""} {
+  source [file join $::env(BLOCK_FLOW_DIR) clock.tcl]
+}
+set domains [dict create clk $::env(SCAN_CHAINS_CLK) ring_clk $::env(SCAN_CHAINS_RING_CLK)]
+if {$scan_chains_first} {
+  scan_reorder_by_leaf $domains [report_path scan_chains.txt]
+}
+
 # SRAM clock pins on the register tree
 attach_macro_clocks $sram_clocks $::env(CTS_MACRO_BUFFER) $::env(CTS_MACRO_DRIVER_DISTANCE)
 
 # Scan chains by clock leaf, ahead of hold repair
-set domains [dict create clk $::env(SCAN_CHAINS_CLK) ring_clk $::env(SCAN_CHAINS_RING_CLK)]
-scan_reorder_by_leaf $domains [report_path scan_chains.txt]
+if {!$scan_chains_first} {
+  scan_reorder_by_leaf $domains [report_path scan_chains.txt]
+}
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

@@ -1,6 +1,6 @@
 # Layout stages of Kloof-KVP, from the cut metal stack to the GDS and the hand-off views
 
-.PHONY: kit floorplan place cts route eco views gds test-stream-gds check-floorplan test-check-floorplan report-spares picture
+.PHONY: kit floorplan place cts route eco views gds test-stream-gds check-floorplan test-check-floorplan report-spares test-report-spares picture
 
 PNR_DIR ?= build/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
@@ -84,7 +84,7 @@ define run_stage
 	@env $(PNR_ENV) $(3) $(PNR_TOOL) -exit $(1) > $(PNR_DIR)/$(2).log 2>&1 || { tail -n 40 $(PNR_DIR)/$(2).log; exit 1; }
 endef
 
-PNR_SCRIPTS = flow/setup.tcl flow/scan.tcl flow/regions.tcl $(if $(BLOCK_FLOW_DIR),$(wildcard $(BLOCK_FLOW_DIR)/*.tcl) $(BLOCK_FLOW_DIR)/config.mk)
+PNR_SCRIPTS = flow/setup.tcl flow/scan.tcl flow/regions.tcl $(if $(BLOCK_FLOW_DIR),$(wildcard $(BLOCK_FLOW_DIR)/*.tcl))
 
 # Floorplan
 FLOORPLAN_STAMP = $(PNR_DIR)/floorplan.stamp
@@ -366,6 +366,27 @@ report-spares: $(FINAL_DEF)
 	@mkdir -p $(PNR_REPORTS)
 	@env CHECK_DEF=$< $(PNR_ENV) $(PNR_TOOL) -exit scripts/report_spares.tcl > $(PNR_REPORTS)/spares.txt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|SPARE|SHARE|report_spares)|rror' $(PNR_REPORTS)/spares.txt; exit $$status
+
+# The spare report must fail on a copy of the final layout with a share
+# moved beyond the reach of its check unit's leaves, where the block holds
+# each share to a leaf within reach
+SPARES_CASE = spares_leaf_far
+SPARES_CASE_ITEM = $(shell sed -n 's/^set expected_failure //p' tests/cases/$(SPARES_CASE).tcl)
+SPARES_CASE_DEF = $(PNR_DIR)/cases/$(SPARES_CASE).final.def
+
+test-report-spares: $(FINAL_DEF)
+	@mkdir -p $(PNR_DIR)/cases
+	@env $(PNR_ENV) CHECK_DEF=$< CASE_SCRIPT=tests/cases/$(SPARES_CASE).tcl CASE_DEF=$(SPARES_CASE_DEF) \
+	  $(PNR_TOOL) -exit scripts/make_floorplan_case.tcl > $(SPARES_CASE_DEF).log 2>&1 \
+	  || { echo "$(SPARES_CASE): the bad copy could not be made"; exit 1; }
+	@env CHECK_DEF=$(SPARES_CASE_DEF) $(PNR_ENV) $(PNR_TOOL) -exit scripts/report_spares.tcl > $(SPARES_CASE_DEF).txt 2>&1; \
+	if [ $$? -eq 0 ]; then \
+	  echo "$(SPARES_CASE): passed, must fail"; exit 1; \
+	elif grep -q '^FAIL $(SPARES_CASE_ITEM):' $(SPARES_CASE_DEF).txt; then \
+	  echo "$(SPARES_CASE): fails as it must: $$(grep -m1 '^FAIL $(SPARES_CASE_ITEM):' $(SPARES_CASE_DEF).txt)"; \
+	else \
+	  echo "$(SPARES_CASE): fails, but not on $(SPARES_CASE_ITEM)"; exit 1; \
+	fi
 
 # Layout picture
 PICTURE_WIDTH = 1000

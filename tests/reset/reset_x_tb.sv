@@ -3,11 +3,18 @@
 // an all-X start, then a lookup and a seed commit right after the table clear,
 // an insert, and a lookup that hits. No control output may be unknown once
 // its domain's reset has acted.
+`ifndef KLOOF_DUT
+`define KLOOF_DUT kloof_kvp
+`endif
+`ifndef KLOOF_LANES
+`define KLOOF_LANES 5
+`endif
+
 module reset_x_tb;
 
   import kloof_pkg::*;
 
-  localparam int LANES = 5;
+  localparam int LANES = `KLOOF_LANES;
 
   // Minimum reset lengths from the interface page (Kloof-KVP interface, Resets)
   localparam real CORE_RESET_NS = 24.0;
@@ -42,7 +49,7 @@ module reset_x_tb;
   logic [15:0]              scan_in = 'x;
   logic [15:0]              scan_out;
 
-  kloof_kvp dut (
+  `KLOOF_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),

@@ -1,6 +1,10 @@
 `timescale 1ns/1ps
 // Shifts a known pattern through every scan chain of a netlist and checks it
 // at scan_out after exactly the chain's length
+`ifndef KLOOF_DUT
+`define KLOOF_DUT kloof_kvp
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
@@ -13,7 +17,7 @@ module scan_shift_tb;
   wire  [15:0] scan_out;
 
   // Functional inputs are held still; resets are released
-  kloof_kvp dut (
+  `KLOOF_DUT dut (
     .clk            (clk),
     .rst_n          (1'b1),
     .ring_clk       (ring_clk),
