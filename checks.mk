@@ -221,29 +221,36 @@ check-clocks:
 # a layout that has a clock tree, and the second hangs an SRAM's clock buffer
 # on a net that leads to port registers. The stage's extraction lacks the new
 # nets, so the copies' parasitics are estimated.
+# Bad cases: a register made late, and an SRAM whose write gate's net leads
+# to port registers, with its clock buffer hung on that net again
+CLOCK_CASE_REGISTER ?= frame_cycle[0]$$_SDFF_PP0_
+CLOCK_CASE_SRAM ?= g_rep[4].u_way1.u_bank0.u_macro
+CLOCK_CASE_ENV = CASE_REGISTER='$(CLOCK_CASE_REGISTER)' CASE_SRAM='$(CLOCK_CASE_SRAM)'
+clock_case_pattern = $(subst .,\.,$(subst [,\[,$(subst ],\],$(1))))
+
 test-check-clocks:
 	@test -f '$(CHECK_DEF)' || $(NO_LAYOUT)
 	@$(NEEDS_KIT)
 	@mkdir -p $(CLOCK_DIR)/cases
-	@env $(CHECK_LAYOUT_ENV) CHECK_DEF=$(CHECK_DEF) CASE_DEF=$(CLOCK_DIR)/cases/late_register.def \
+	@env $(CHECK_LAYOUT_ENV) $(CLOCK_CASE_ENV) CHECK_DEF=$(CHECK_DEF) CASE_DEF=$(CLOCK_DIR)/cases/late_register.def \
 	  $(PNR_TOOL) -exit tests/cases/clock_late_register.tcl > $(CLOCK_DIR)/cases/late_register.make.log 2>&1 \
 	  || { echo "clock_late_register: the bad copy could not be made"; tail -n 5 $(CLOCK_DIR)/cases/late_register.make.log; exit 1; }
 	@if $(call check_clocks,$(CLOCK_DIR)/cases/late_register.def,,,$(CLOCK_DIR)/cases/late_register.txt); then \
 	  echo "clock_late_register: passed, must fail"; exit 1; \
-	elif grep -q '^FAIL clk/slow/latency: .*frame_cycle\[0\]' $(CLOCK_DIR)/cases/late_register.txt; then \
+	elif grep -q '^FAIL clk/slow/latency: .*$(call clock_case_pattern,$(firstword $(subst $$, ,$(CLOCK_CASE_REGISTER))))' $(CLOCK_DIR)/cases/late_register.txt; then \
 	  echo "clock_late_register: fails as it must: $$(grep -m1 '^FAIL clk/slow/latency' $(CLOCK_DIR)/cases/late_register.txt)"; \
 	else \
-	  echo "clock_late_register: fails, but not on frame_cycle[0]"; grep '^FAIL' $(CLOCK_DIR)/cases/late_register.txt; exit 1; \
+	  echo "clock_late_register: fails, but not on $(CLOCK_CASE_REGISTER)"; grep '^FAIL' $(CLOCK_DIR)/cases/late_register.txt; exit 1; \
 	fi
-	@env $(CHECK_LAYOUT_ENV) CHECK_DEF=$(CHECK_DEF) CASE_DEF=$(CLOCK_DIR)/cases/sram_on_port_branch.def \
+	@env $(CHECK_LAYOUT_ENV) $(CLOCK_CASE_ENV) CHECK_DEF=$(CHECK_DEF) CASE_DEF=$(CLOCK_DIR)/cases/sram_on_port_branch.def \
 	  $(PNR_TOOL) -exit tests/cases/clock_sram_on_port_branch.tcl > $(CLOCK_DIR)/cases/sram_on_port_branch.make.log 2>&1 \
 	  || { echo "clock_sram_on_port_branch: the bad copy could not be made"; tail -n 5 $(CLOCK_DIR)/cases/sram_on_port_branch.make.log; exit 1; }
 	@if $(call check_clocks,$(CLOCK_DIR)/cases/sram_on_port_branch.def,,,$(CLOCK_DIR)/cases/sram_on_port_branch.txt); then \
 	  echo "clock_sram_on_port_branch: passed, must fail"; exit 1; \
-	elif grep -q '^FAIL sram-clocks: .*g_rep\[4\]\.u_way1\.u_bank0\.u_macro' $(CLOCK_DIR)/cases/sram_on_port_branch.txt; then \
+	elif grep -q '^FAIL sram-clocks: .*$(call clock_case_pattern,$(CLOCK_CASE_SRAM))' $(CLOCK_DIR)/cases/sram_on_port_branch.txt; then \
 	  echo "clock_sram_on_port_branch: fails as it must: $$(grep -m1 '^FAIL sram-clocks' $(CLOCK_DIR)/cases/sram_on_port_branch.txt)"; \
 	else \
-	  echo "clock_sram_on_port_branch: fails, but not on the split way's bank 0"; grep '^FAIL' $(CLOCK_DIR)/cases/sram_on_port_branch.txt; exit 1; \
+	  echo "clock_sram_on_port_branch: fails, but not on $(CLOCK_CASE_SRAM)"; grep '^FAIL' $(CLOCK_DIR)/cases/sram_on_port_branch.txt; exit 1; \
 	fi
 
 # Equivalence

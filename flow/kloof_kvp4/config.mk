@@ -45,3 +45,8 @@ RELEASE_CHECKS =
 # The spare report holds each check unit's leaf within 20 um of its share,
 # with a bad case
 SPARES_TESTS = test-report-spares
+
+# Bad cases of the clock check: the derivative's frame counter, and replica
+# 1's way-0 bank 0, whose write gate's net leads to 12 port registers
+CLOCK_CASE_REGISTER = u_kvp.frame_cycle[0]$$_SDFF_PP0_
+CLOCK_CASE_SRAM = u_kvp.g_rep[1].u_way0.u_bank0.u_macro

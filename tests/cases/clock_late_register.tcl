@@ -1,7 +1,9 @@
 # Copy of a layout with a chain of buffers in front of one register's clock
 # pin, which makes that register late by more than a core period
 
-set victim_name {frame_cycle\[0\]$_SDFF_PP0_}
+# The register's name comes from the make settings (frame_cycle[0] of the
+# core), escaped as the DEF writes it
+set victim_name [string map {[ {\[} ] {\]}} $::env(CASE_REGISTER)]
 set buffer_count 48
 
 read_lef $::env(TECH_LEF)

@@ -1,7 +1,8 @@
-# Copy of a layout in which the clock buffer of the split way's bank 0 hangs
-# on its write gate's net again, a net that also leads to port registers
+# Copy of a layout in which the clock buffer of one SRAM hangs on its write
+# gate's net again, a net that also leads to port registers. The make
+# settings name the SRAM: the five-lane block's split way's bank 0.
 
-set sram_name {g_rep\[4\].u_way1.u_bank0.u_macro}
+set sram_name [string map {[ {\[} ] {\]}} $::env(CASE_SRAM)]
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
