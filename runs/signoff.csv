@@ -15,6 +15,22 @@ kloof_kvp,setup_slack_ns,0.107791
 kloof_kvp,synth_cells,45728
 kloof_kvp,timed_endpoints,66508
 kloof_kvp,wire_length_um,685128
+kloof_kvp4,bench_checks_per_kcycle,3750
+kloof_kvp4,bench_cycles,8000
+kloof_kvp4,bench_latency_cycles,10
+kloof_kvp4,cell_area_um2,8398.43
+kloof_kvp4,core_area_um2,40232.9
+kloof_kvp4,die_area_um2,40669.2
+kloof_kvp4,excepted_endpoints,4092
+kloof_kvp4,exceptions,20
+kloof_kvp4,hold_slack_ns,0.007546
+kloof_kvp4,max_delays_ns,14.7407
+kloof_kvp4,period_ns,0.7407
+kloof_kvp4,power_mw,154.772
+kloof_kvp4,setup_slack_ns,0.095291
+kloof_kvp4,synth_cells,38700
+kloof_kvp4,timed_endpoints,56556
+kloof_kvp4,wire_length_um,610741
 kloof_kvp4_1g5,bench_checks_per_kcycle,3750
 kloof_kvp4_1g5,bench_cycles,8000
 kloof_kvp4_1g5,bench_latency_cycles,10
