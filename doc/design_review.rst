@@ -4,11 +4,12 @@ Design review
 The plan was reviewed before any design work, against the requirements alone,
 once more later from the requirements and the plan, a third time when the
 floorplan was redrawn for five lanes, and again for the plans of releases
-2.1 and 3.0. Each row of the review tables is a fault that was shown with a
-concrete case, the fix that the plan or the specification now carries, and
-the test or run that covers it. Severity is serious where the block would
-return a wrong answer, hang or fail sign-off, and minor otherwise. The last
-two tables list the cases of the zero-length and zero-access rules.
+2.1, 3.0 and 4.0. Each row of the review tables is a fault that was shown
+with a concrete case, the fix that the plan or the specification now
+carries, and the test or run that covers it. Severity is serious where the
+block would return a wrong answer, hang or fail sign-off, and minor
+otherwise. The last two tables list the cases of the zero-length and
+zero-access rules.
 
 .. list-table:: First review
    :header-rows: 1
@@ -363,6 +364,82 @@ two tables list the cases of the zero-length and zero-access rules.
        the crossings do not rely on the ratio.
      - Sign-off's crossings check, and the bench's reset runs at both
        grades (run signoff-11).
+
+The release 4.0 review read the four-lane derivative's plan against the
+requirements, the specification's floorplan, region, grid and clock sections,
+the pre-release four-lane layout of runs place-1 and signoff-2, and release
+3.0's runs. It found the outline arithmetic sound (about 220.8 x 184.2 um,
+under the 41,500 um2 ceiling) and the four faults below.
+
+.. list-table:: Review of the release 4.0 plan
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - Two tiers of four pairs leave a band of 11.1 x 167.8 um, about
+       1,860 um2 of free area or 1,210 um2 at 65%. Four lanes' band logic in
+       release 3.0's plan is about 2,500 um2. Moving only the merge and
+       response stages east still leaves about 2,270 um2, 1.9 times the
+       budget, and the placer spills it into channels that are already at
+       58.8%.
+     - serious
+     - The stash, the snapshot crossing and the write fan-out's band stage
+       are planned into the east area with each lane's stages from n+5 on
+       (tag, merge and transport), and the request end moves to the west
+       strip with the ingress, so that the band and the east area both land
+       near 60% at global placement. Replica 2 ends the south tier beside
+       the east area, because the engine reads its way registers.
+     - Floorplan check with each region's density after global placement
+       and after routing, in CI. Trial placement at 666.7 ps (run place-4):
+       band 63.0%, west strip 61.9% and east area 62.0% at global
+       placement. West strip 74.6% after routing on the layout of run
+       signoff-12.
+   * - DR-28
+     - The second arrangement, each replica as one row of four SRAMs turned
+       R90 (172.0 x 41.94 um), needs 167.8 um of height, but only 137.4 um
+       of core lies below the keep-out. The top row must then end at the
+       keep-out's west edge, which leaves a west strip of at most 4.1 um,
+       under the 5.4 um minimum, and lane 0's ingress (about 221 um2) would
+       fill its piece to about 128%.
+     - serious
+     - That arrangement is dropped. If the first one misses a region budget
+       or the clock after trial placement, another is drawn from the cause,
+       for example the south tier shifted east with the lanes' logic in the
+       south-west, as in run signoff-2.
+     - Trial placement record with the slack, region densities and
+       overflow of each arrangement tried (run place-4: +59.0 ps at SS,
+       worst region 63.0%, 341 gcell edges over the adjusted capacity, all
+       with free tracks). Only the first arrangement was placed, and it met
+       both.
+   * - DR-29
+     - Channels narrowed to 3.8 um to widen the west strip overfill them.
+       Release 3.0's fullest channel (255 um2 after routing, 58.8% at global
+       placement) would fill a 3.8 x 86 um channel to 78.2% after routing
+       and 69.6% at global placement, over both limits.
+     - serious
+     - Channels narrow to 4.2 um and no further, which widens the strip to
+       about 9.2 um and about 68% after routing. The M5 strap pitch follows
+       the channel width again.
+     - Floorplan check's routed limits on the west strip and every channel
+       (runs place-4 and signoff-12: channels 4.20 um, west strip 9.59 um
+       and 74.6%, fullest channel 68.9% after routing). Sign-off's grid and
+       IR checks (run signoff-12: 2.31% on VDD and 2.47% on VSS at
+       1.5 GHz).
+   * - DR-30
+     - CI already takes 67 minutes for one block at two grades, against the
+       requirements' aim of 30. A second block's flow, bench runs, early
+       and routed checks would bring it to about 120 minutes.
+     - minor
+     - The two blocks' CI steps run side by side, coverage and mutants run
+       once per block, ``make ci`` stays within 90 minutes at four threads,
+       and the README states the miss against the aim.
+     - Clean-clone CI time recorded with the release run (run
+       release-7).
 
 Zero-length cases
 -----------------

@@ -8,7 +8,9 @@ Every lane accepts one check per core cycle except in the maintenance slot, one
 cycle in sixteen, so the block checks 5 x 15/16 = 4.6875 keys per cycle, or
 about 6.3 billion a second at 1.35 GHz. The NIC needs 4 x 15/16. Port
 behaviour is in the interface page (Kloof-KVP interface), and the block's
-construction in the specification.
+construction in the specification. Release 4.0 adds a four-lane derivative,
+``kloof_kvp4``, for the cost-reduced NIC (Four-lane derivative, at the end of
+this page).
 
 Layout figures on this page name the run that made them. The delivered block
 is release 3.0, a new layout signed off at 1.5 GHz and at 1.35 GHz, whose
@@ -537,3 +539,228 @@ What was not checked
 * The abstract has no antenna data, so antenna rules on the chip's nets that
   reach the block's pins rest on the chip's own check of the merged GDS.
 * Crosstalk is not analysed.
+
+Four-lane derivative
+--------------------
+
+Release 4.0 adds ``kloof_kvp4``, a flat hard block with four lanes and 16
+``fakeram_256x128`` macros, for the cost-reduced NIC. It checks
+4 x 15/16 = 3.75 keys a cycle, exactly what the four transport pipelines
+need, or about 5.6 billion a second at 1.5 GHz and 5.1 billion at 1.35 GHz.
+Its function, latency, port names, clocks, resets, port budgets and scan
+ports are release 3.0's. The lane buses are four lanes wide and the ring's
+information register and counters follow the lane count (interface page,
+Four-lane derivative). It has its own outline, pins and grid, so it is not a
+drop-in for the five-lane block, which stays the part for NICs that want the
+fifth lane. One layout serves both grades of the NIC: sign-off configuration
+``kloof_kvp4_1g5`` at 1.5 GHz and ``kloof_kvp4`` at 1.35 GHz.
+
+Layout figures in this section come from the layout that run signoff-12
+signed off at both grades, its first full pass (routed DEF sha256
+79296082...).
+
+============================  ==================  ==================
+Figure (sign-off)             1.5 GHz             1.35 GHz
+============================  ==================  ==================
+Setup at SS                   +54.6 ps            +95.3 ps
+Hold at FF                    +7.5 ps             +7.5 ps
+Port skew, ``clk``, at SS     11.5 ps of 33.3     11.5 ps of 37.0
+Clock latency at SS           310.7 ps            310.7 ps
+Static IR drop, VDD and VSS   2.31%, 2.47%        2.15%, 2.30%
+Power at TT on the workload   165.2 mW            154.8 mW
+============================  ==================  ==================
+
+At both grades the worst setup path is a lane request input into its
+request register, so the 45% input budget is where the block has least room.
+The hold slack is into an SRAM write data pin and, like the power and the IR
+drop, rests on the SRAM's typical-only view. Run signoff-12 gives the full
+set against release 3.0's.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The views are built into ``build/kloof_kvp4/views`` from the database after
+the timing ECO, by the same targets as release 3.0's with ``BLOCK=kloof_kvp4``
+(for example ``make BLOCK=kloof_kvp4 views``). As for release 3.0, the layout,
+abstract, netlist, Liberty and SPEF serve both grades, and the constraints
+come in one set for each grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Grade
+     - File
+     - Made by
+   * - Layout
+     - both
+     - ``kloof_kvp4.gds``
+     - ``make BLOCK=kloof_kvp4 gds``
+   * - Abstract, supply pins on M7
+     - both
+     - ``kloof_kvp4.lef``
+     - ``make BLOCK=kloof_kvp4 views``
+   * - Netlist
+     - both
+     - ``kloof_kvp4.v``
+     - ``make BLOCK=kloof_kvp4 views``
+   * - Liberty, slow and fast
+     - both
+     - ``kloof_kvp4_slow.lib``, ``kloof_kvp4_fast.lib``
+     - ``make BLOCK=kloof_kvp4 views``
+   * - Parasitics, slow and fast
+     - both
+     - ``kloof_kvp4_slow.spef``, ``kloof_kvp4_fast.spef``
+     - ``make BLOCK=kloof_kvp4 views``
+   * - Constraints, ``func`` and ``shift``
+     - 1.5 GHz
+     - ``kloof_kvp4_1g5.func.sdc``, ``kloof_kvp4_1g5.shift.sdc``
+     - ``make BLOCK=kloof_kvp4 views``
+   * - Constraints, ``func`` and ``shift``
+     - 1.35 GHz
+     - ``kloof_kvp4.func.sdc``, ``kloof_kvp4.shift.sdc``
+     - ``make BLOCK=kloof_kvp4 views``
+
+The derivative's top is a wrapper around the core, so every register in the
+netlist and SPEF sits under the instance ``u_kvp`` (for example
+``u_kvp.u_counters``), and the reference pins of the standalone constraints
+name such registers. The two ``shift`` files are written from the one
+``shift`` constraint file of the derivative, since scan shift runs both
+clocks at 100 MHz in either grade. Corners, extraction and the rules of the
+Hand-off views section are release 3.0's. ``make BLOCK=kloof_kvp4
+check-abstract`` and ``check-views`` passed on these views at both grades
+(run signoff-12).
+
+Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+The die is 220.860 x 184.140 um (40,669.2 um2), and the abstract has the same
+size. The keep-out for the chip's process-monitor cluster is again the
+north-east 20% of the width by 25% of the height, rounded down to the site
+and row grid: x 176.688 to 220.860 um and y 137.970 to 184.140 um
+(44.172 x 46.170 um). The rules of the Outline and keep-out section apply to
+it unchanged.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pins follow the rules of the five-lane block: signals on the west, east
+and south edges, each pin on one of its edge's two layers, alternating and
+evenly spread, and none on the north edge. Spans below are pin centres in the
+DEF after the timing ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins
+     - Order
+   * - West
+     - M4, M6
+     - 648
+     - lane 0 northmost; each lane from north to south ``lane_slot_open[k]``,
+       ``lane_req_valid[k]``, then ``lane_req_data`` from bit 160k+159 down
+       to 160k; y 0.68 to 183.44 um
+   * - East
+     - M4, M6
+     - 132
+     - lane 0 northmost; each lane ``lane_rsp_valid[k]``, then
+       ``lane_rsp_data`` from bit 32k+31 down to 32k; y 86.75 to 137.74 um,
+       between the band and the keep-out
+   * - South
+     - M5, M7
+     - 266
+     - see below
+
+From west to east the south edge holds:
+
+* ``scan_in[0]`` to ``scan_in[15]``, then ``scan_out[0]`` to
+  ``scan_out[15]``, x 0.97 to 26.32 um;
+* ``scan_en`` and ``rst_n``, alone on M5, at x 30.97 and 72.59 um, the south
+  ends of the channels of ways 3/0 and 3/1;
+* ``mnt_cmd_valid``, ``mnt_cmd_data`` (bit 143 first), ``mnt_cmd_ready``,
+  ``mnt_cpl_valid``, ``mnt_cpl_data`` (bit 15 first), ``ring_in_valid``,
+  ``ring_in_data``, ``ring_out_valid`` and ``ring_out_data`` (bit 31 first),
+  x 93.61 to 176.51 um, under replica 2's two pairs at the east end of the
+  south tier; ``clk`` stands among them on M5 at x 114.25 um, the south end
+  of the channel of way 2/0, between ``mnt_cmd_data[88]`` and
+  ``mnt_cmd_data[87]``;
+* ``ring_rst_n`` and ``ring_clk``, alone on M5, 1 um either side of the
+  centre of the strip east of the south tier, at x 197.48 and 199.50 um.
+
+Power and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid has the layers and the M6 and M7 straps of the five-lane block
+(Power), and the abstract has VDD and VSS as pins on M7 only. The chip feeds
+the derivative in the same centred pattern: each rail on M7 at a 40 um pitch,
+every VSS point 10 um east of a VDD point. On this die the two innermost
+pairs have their midpoints 20 um either side of the die's vertical centre
+line, and the middle row of points lies on its horizontal centre line. VDD
+is fed at (5.430 + 40i, 12.070 + 40j) um and VSS at
+(15.430 + 40i, 12.070 + 40j) um, for i from 0 to 5 and j from 0 to 4, less
+the point of each rail that falls in the keep-out (VDD at 205.430, 172.070 and
+VSS at 215.430, 172.070), so 29 VDD and 29 VSS points. The grid stage prints
+every point (``grid: feed`` lines in the floorplan log), and the
+derivative's sign-off configurations list the same points as their supply
+sources.
+
+Static IR drop is held within 3% on each rail with each SRAM at 3.5 mW. At
+the workload's power the derivative drops 2.31% on VDD and 2.47% on VSS at
+1.5 GHz, and 2.15% and 2.30% at 1.35 GHz (run signoff-12; specification,
+Power grid of the derivative). The chip's own drop up to the feed points
+comes on top, and the SRAM power is an estimate.
+
+Clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks are release 3.0's at both grades, and so are the clock lines of
+the standalone files:
+
+.. code-block:: text
+
+   # 1.5 GHz grade, kloof_kvp4_1g5.func.sdc
+   create_clock -name clk -period 666.7 [get_ports clk]
+   create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+
+   # 1.35 GHz grade, kloof_kvp4.func.sdc
+   create_clock -name clk -period 740.7 [get_ports clk]
+   create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+
+   # shift, both grades, kloof_kvp4_1g5.shift.sdc and kloof_kvp4.shift.sdc
+   create_clock -name clk -period 10000 [get_ports clk]
+   create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+Every clock has 22 ps of setup and 8 ps of hold uncertainty. The chip must
+keep ``clk`` and ``ring_clk`` asynchronous to each other at both grades. At
+1.5 GHz a ring period is 6.0 core periods within 0.3 ps, and the crossings do
+not rely on that ratio, but the two clocks must not come from one source or
+have their phases locked. The reset minimum low times (24 ns for ``rst_n``,
+64 ns for ``ring_rst_n``) and the port budgets of each grade are those of the
+Clocks and resets and Port budgets sections.
+
+The port budgets count from the mean arrival at the block's registers, which
+sign-off reads as 310.7 ps for ``clk`` at SS (206.2 ps for ``ring_clk``). The
+port registers of ``clk`` stand within 11.5 ps of that mean at SS (run
+signoff-12).
+
+Scan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 16 chains keep their ports and clocks: chains 0 to 13 on ``clk`` and
+chains 14 and 15 on ``ring_clk``. The ``clk`` chains hold 809 to 814 flops
+and the ``ring_clk`` chains 772 and 774, so a pattern takes 814 shift cycles
+(8.14 us at 100 MHz). Our scan shift run passes all 12,917 flops through the
+chains on the signed-off layout (run signoff-12).
+
+What was not checked on the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The views were not compared with sign-off's extraction, so the derivative
+  has no port slack table yet.
+* DRC ran on one draw of 88 of the die's 437 windows at each grade
+  (run signoff-12).
+* The SRAM view, antenna and crosstalk notes of What the layout leaves out
+  and What was not checked apply to the derivative as they stand, with 16
+  empty SRAM cells in its GDS.

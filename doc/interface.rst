@@ -8,7 +8,9 @@ maintenance port, and reads seeds, the kick bound and counters through the
 register ring. This page gives everything that is visible at the ports, in the
 detail needed to verify the block from outside. ``LANES`` is 5 in the delivered
 block, and every lane has its own replica of the table in four SRAM macros, 20
-in all. Widths and numbers below are given for five lanes.
+in all. Widths and numbers below are given for five lanes. Release 4.0 adds
+a four-lane derivative, ``kloof_kvp4``, whose differences are in the last
+section.
 
 Ports
 -----
@@ -661,3 +663,123 @@ Requests that meet
    * - Two commands
      - Served one at a time, in order; the second is taken after the first
        completes.
+
+Four-lane derivative
+--------------------
+
+Release 4.0 adds ``kloof_kvp4``, the same block built with ``LANES = 4``: four
+lanes, each with its own replica in four SRAM macros, 16 in all. Its ports
+have the five-lane block's names, and every rule on this page holds for it.
+Only the lane buses, the throughput and the ring's information and counter
+registers change with the lane count. The engine still reads through the
+ports of replica 2 (lane 2's). Release 3.0's five-lane block is unchanged.
+
+.. list-table:: Ports that differ at four lanes
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Bits
+   * - ``lane_req_valid``
+     - in
+     - 4
+     - [3:0]
+   * - ``lane_req_data``
+     - in
+     - 640
+     - [639:0], lane k in [160k+159:160k]
+   * - ``lane_slot_open``
+     - out
+     - 4
+     - [3:0]
+   * - ``lane_rsp_valid``
+     - out
+     - 4
+     - [3:0]
+   * - ``lane_rsp_data``
+     - out
+     - 128
+     - [127:0], lane k in [32k+31:32k]
+
+All other ports have the widths, clocks and meanings of the Ports table.
+
+Throughput
+~~~~~~~~~~
+
+Each lane accepts a request in 15 cycles of every 16-cycle frame, so the
+four lanes together take at most 4 x 15/16 = 3.75 checks a cycle, or 3,750
+checks in 1,000 cycles. That is exactly what the four transport pipelines
+need, with nothing to spare. A throughput measurement must therefore count
+whole frames: a window of 15 cycles that misses the slot shows 4 checks a
+cycle, and one that holds two slots shows less than 3.75.
+
+Ring map at four lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The seed rows, kick bound, control and status registers, the node number and
+the reset seeds are those of the five-lane block. The information register
+and the counters follow ``LANES``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x15
+     - information
+     - read
+     - 0x1204
+     - bits [3:0] number of lanes (4), bits [15:8] number of counters (18)
+   * - 0x20 to 0x31
+     - counter snapshots
+     - read
+     - 0
+     - one counter a register, in the order below
+
+Addresses 0x32 to 0x34, which hold counters at five lanes, read 0 like every
+other unused address, and writes to them are ignored. There are
+3 x LANES + 6 = 18 counters, numbered from 0 at address 0x20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Address
+     - Counts
+   * - 0 to 3
+     - 0x20 to 0x23
+     - accepted requests of lane 0 to 3
+   * - 4 to 7
+     - 0x24 to 0x27
+     - responses with status success, lane 0 to 3
+   * - 8 to 11
+     - 0x28 to 0x2B
+     - responses with any other status, lane 0 to 3
+   * - 12
+     - 0x2C
+     - requests ignored in closed cycles, all lanes together
+   * - 13
+     - 0x2D
+     - insert commands completed as inserted, updated or stashed
+   * - 14
+     - 0x2E
+     - invalidate commands completed as invalidated
+   * - 15
+     - 0x2F
+     - kicks, one for each entry evicted by the drain
+   * - 16
+     - 0x30
+     - new entries placed in the stash by an insert
+   * - 17
+     - 0x31
+     - insert commands completed as full
+
+For example, firmware that reads 0x2C gets lane 2's responses with a status
+other than success on the five-lane block, and the ignored requests on the
+derivative. Drivers should take
+the lane count and counter count from the information register rather than
+from the part number.

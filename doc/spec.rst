@@ -14,7 +14,8 @@ on ASAP7 with the metal stack cut to M1 to M7.
 The port-level behaviour is in the interface page (Kloof-KVP interface). This
 page describes how the block is built: pipeline, units, clocking and resets,
 floorplan, power grid, clock trees and timing budgets, and the model check of
-the table update protocol.
+the table update protocol. Release 4.0's four-lane derivative, ``kloof_kvp4``,
+has its own section at the end.
 
 Clocks and modes
 ----------------
@@ -1343,3 +1344,387 @@ What the models leave out
   outstanding at a time.
 * Entry fields other than index, generation and valid, the lookup checks
   behind a match, and the event counters.
+
+Four-lane derivative
+--------------------
+
+Release 4.0 adds ``kloof_kvp4`` for the cost-reduced NIC, which needs four
+lanes and no more. Its top is a wrapper that builds the core at
+``LANES = 4`` as the instance ``u_kvp``: four lanes, eight ways and 16 SRAMs.
+The core is release 3.0's frozen RTL (commit 8d50003), and the wrapper
+``rtl/kloof_kvp4.sv`` is the only new RTL. The pipeline, units, clocking,
+resets, timing budgets, clock tree rules and scan rules of the sections above
+hold for it unchanged, with L exactly 10 at both grades. It is laid out once
+at 666.7 ps and signed off at 1.5 GHz (configuration ``kloof_kvp4_1g5``) and
+1.35 GHz (``kloof_kvp4``). ``make BLOCK=kloof_kvp4`` builds it into
+``build/kloof_kvp4``, with its own floorplan, region, spare, clock and ECO
+settings, which the five-lane build does not read.
+
+Synthesis at four lanes gives 38,716 cells with the 16 SRAMs, 12,917
+registers and 28,302.0 um2 (run synth-3), against a plan of about 38,500
+cells and a ceiling of 78,000. Sign-off counts the same netlist as 38,700
+cells, SRAMs aside (run signoff-12).
+
+Layout figures in this section come from the layout that run signoff-12
+signed off (routed DEF sha256 79296082...). Run place-4 is the placement stage
+of the same build, so its placement figures belong to this layout too.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of the Floorplan section. The floorplan log
+gives A_cells = 7,228.6 um2 with scan flops counted, and
+A_macros = 16 x 1,609.9 = 25,758.7 um2, so the core needs
+
+   (7,228.6 / 0.58 + 25,758.7) / 0.95 = (12,463.1 + 25,758.7) / 0.95
+   = 40,233.5 um2,
+
+which at 1.2:1 is 219.73 x 183.11 um. The floorplan script solves the same
+balance with the keep-out measured from the die edge, puts the core on whole
+sites and rows, and adds the 0.54 um margin:
+
+========  ==================  ==========
+Outline   Size (um)           Area (um2)
+========  ==================  ==========
+Core      219.780 x 183.060   40,232.9
+Die       220.860 x 184.140   40,669.2
+Keep-out  44.172 x 46.170     2,039.4
+========  ==================  ==========
+
+The die is 830.8 um2 under the derivative's ceiling of 41,500 um2. It was
+fixed at RTL freeze, so the flow now takes it as given (``DIE_WIDTH`` and
+``DIE_HEIGHT``), as the five-lane block takes its own. The keep-out starts
+at x 176.688 um and y 137.970 um and covers 43.632 x 45.630 = 1,990.9 um2 of
+the core, so the cells fill 7,228.6 / (40,232.9 - 25,758.7 - 1,990.9) =
+57.9% of the free core.
+
+The floorplan check holds the placed utilization within 7 points of 58% on
+the derivative, where it allows 5 on the five-lane block. The 5 points cover
+the repair buffers that placement adds. The rule also leaves out the 1,018
+port buffers and the 100.8 um2 of spares, about two points more of the
+derivative's free core. The five-lane block keeps the outline that was sized
+for release 1.0's netlist, while the derivative's outline is the rule's own
+solution for its netlist, so the derivative carries all of these on top of
+58% and its band is 7 points. The placed layout gives 7,823.2 um2 of cells in
+12,489.2 um2 free, 62.6%, or 4.6 points over 58% (run place-4), which a
+5 point band would also pass.
+
+Tiers of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight ways make eight pairs, four in each tier, so no way is split and no
+single bank stands at the west end. The replicas stand in lane order, the
+north tier first, except that replica 2 ends the south tier beside the east
+area, because the engine reads replica 2's way registers. Orientations are
+the five-lane block's, with ``rd_out`` toward the band.
+
+=====  ============================  ===================  ===================
+Tier   Replica/way, west to east     Orientation          Extent (um)
+=====  ============================  ===================  ===================
+North  0/0, 0/1, 1/0, 1/1            pairs MY and R0      x 10.128 to 176.688
+South  3/0, 3/1, 2/0, 2/1            pairs R180 and MX    x 10.128 to 176.688
+=====  ============================  ===================  ===================
+
+A pair is 2 x 18.72 + 4.2 = 41.64 um wide, so each tier is 166.56 um and the
+north tier ends exactly at the keep-out. The south tier ends there too, and
+the area east of it, below the keep-out, is the east area.
+
+======================  ===================  =====================================
+Margin                  Width                Rule
+======================  ===================  =====================================
+West strip, both tiers  9.59 um              at least 5.4 um
+Channels                4.20 um              never under 4.2 um (DR-29)
+Band                    11.03 um             y 86.560 to 97.592 um, what the two
+                                             tiers leave
+East area               43.63 x 137.43 um    x 176.688 to 220.320 um, below the
+                                             keep-out
+======================  ===================  =====================================
+
+The five-lane arrangement with a lane taken out does not work on this
+outline. At a core height of 183.06 um the two 86 um tiers leave a band of
+11.03 um instead of 31.82 um, and the north tier must end at the keep-out,
+so four pairs with 4.5 um channels (167.76 um) leave a west strip of
+8.39 um. The band's free area is then 1,837.5 um2, or 1,194.4 um2 at 65%,
+while four lanes' band logic in release 3.0's region plan is about
+2,500 um2 (DR-27). The derivative therefore keeps two tiers but narrows the
+channels to 4.2 um, which widens the west strip to 9.59 um, and plans most
+of the lanes' logic out of the band (next section).
+
+A second arrangement, each replica as one row of its four SRAMs turned R90
+(172.0 x 41.94 um), was dropped before placement. Four such rows need
+167.8 um of height, but only 137.4 um of core lies below the keep-out, so the
+top row must end at the keep-out's west edge and leaves a west strip of at
+most 4.1 um, under the 5.4 um minimum. Lane 0's ingress, 221.2 um2 in the
+placement budget, would fill its piece of that strip to about 128% (DR-28).
+
+Regions of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has eleven regions: the west strip, the band, the east area
+and the eight channels. Budgets and limits are release 3.0's: 65% of the free
+area at global placement in every region, and at most 75% after routing in
+the west strip and every channel.
+
+The band holds only 1,837.5 um2, so each lane is cut finer than in the
+five-lane plan, and each cut goes where its wires run:
+
+* Ingress (request register, hashes and bank address) and the lane's request
+  end and zero-length marks go to the west strip.
+* Each way with its candidate check goes to its channel.
+* The request fields that ride along to the checks, the stash candidate and
+  its check stay in the band.
+* The tag and status stages from n+5 on, the merge and the transport go to
+  the east area with the response registers, which the transport cycles
+  reach.
+* The engine, ring node, counters, commit crossing, ring reset synchronizer,
+  landing registers, stash, snapshot crossing and the write fan-out's band
+  stage go to the east area.
+
+The planned area is the flow's plan before placement (the ``budget`` lines of
+the placement log). The densities are the floorplan check's, on the global
+placement's DEF of run place-4 and on the DEF after the timing ECO of the
+signoff-12 layout.
+
+===========  ========  ========  ========  =========  =========  ========  ========
+Region       Free      Budget    Planned   Planned    Global     Routed    Routed
+             (um2)     at 65%    (um2)     density    placement            limit
+                       (um2)
+===========  ========  ========  ========  =========  =========  ========  ========
+West strip   1,755.2   1,140.9   1,085.2   61.8%      61.9%      74.6%     75%
+Band         1,837.5   1,194.4   1,110.8   60.5%      63.0%      72.3%     not held
+East area    5,996.3   3,897.6   3,605.5   60.1%      62.0%      66.4%     not held
+Channel 0/0  361.2     234.8     178.4     49.4%      59.4%      67.5%     75%
+Channel 0/1  361.2     234.8     178.2     49.3%      59.1%      68.0%     75%
+Channel 1/0  361.2     234.8     178.3     49.4%      58.9%      68.2%     75%
+Channel 1/1  361.2     234.8     178.4     49.4%      57.7%      65.6%     75%
+Channel 3/0  361.2     234.8     178.1     49.3%      59.0%      64.8%     75%
+Channel 3/1  361.2     234.8     178.5     49.4%      58.5%      68.9%     75%
+Channel 2/0  361.2     234.8     178.5     49.4%      54.2%      65.6%     75%
+Channel 2/1  361.2     234.8     178.7     49.5%      51.6%      59.4%     75%
+===========  ========  ========  ========  =========  =========  ========  ========
+
+Every region stays under 65% at global placement, and the band is fullest at
+63.0%. As at five lanes, the placer puts more into the channels than their
+plan, here 2 to 10 points. After routing the fullest channel is 3/1 at
+68.9%, and the west strip stands at 74.6%, only 0.4 points under its limit.
+The plan's own projection with repair and hold cells had put the west strip
+at 84.1%, so it overstates the growth there, but a change that adds more than
+7.4 um2 of cells to the west strip will fail the floorplan check.
+
+After the placement stage's repair and before the clock tree, the band
+stands at 66.9%, over 65%, and the west strip at 65.7%. The floorplan check
+holds only the global placement to 65% and reports the placed figures, so
+this does not fail it, but the band has less room for later changes than
+the table suggests.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====  ==========================================  ====  ======  ======================
+Edge   Ports, in order                             Pins  Layers  Span (um)
+=====  ==========================================  ====  ======  ======================
+West   ``lane_slot_open``, ``lane_req_valid``,     648   M4, M6  y 0.68 to 183.44
+       ``lane_req_data``, lane 0 northmost
+East   ``lane_rsp_*``, lane 0 northmost            132   M4, M6  y 86.75 to 137.74
+South  ``scan_in``, ``scan_out``                   32    M5, M7  x 0.97 to 26.32
+South  ``scan_en``, ``rst_n``                      2     M5      x 30.97, 72.59
+South  ``mnt_*``, ``ring_in_*``, ``ring_out_*``,   230   M5, M7  x 93.61 to 176.51
+       with ``clk`` among them
+South  ``ring_rst_n``, ``ring_clk``                2     M5      x 197.48, 199.50
+=====  ==========================================  ====  ======  ======================
+
+Spans are pin centres in the DEF after the timing ECO. Lanes 0 and 1 enter
+beside the north tier and lanes 2 and 3 beside the south tier. The
+maintenance and ring pins lie under replica 2's two pairs, from the west edge
+of its way-0 pair to the east end of the tier. ``scan_en``, ``rst_n`` and
+``clk`` stand at the south ends of the channels of ways 3/0, 3/1 and 2/0
+(channels at x 28.85 to 33.05, 70.49 to 74.69 and 112.13 to 116.33 um), and
+``ring_rst_n`` and ``ring_clk`` at the south end of the east area, as DR-12
+asks. ``clk`` stands on M5 at x 114.25 um between ``mnt_cmd_data[88]`` and
+``mnt_cmd_data[87]``, and the clock's root buffer stands 7.8 um north of it
+in channel 2/0. The pin placement finds the channels from the tiers, and the
+floorplan check fails a clock, reset or scan enable pin that is not at a
+channel's or the east area's south end (its bad case moves ``clk`` under an
+SRAM, to x 84.05 um).
+
+The rule places the pin, not its first buffer. In the signoff-12 layout the
+first buffer on ``rst_n`` is a repair buffer at the south end of channel
+2/0, so the net runs 42.4 um east along the south edge on M4 to reach it. ``rst_n`` is
+held within one period by its maximum delay, which sign-off met, but a layout
+change can move that buffer again and nothing checks where it stands.
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has the layers, widths and M6 and M7 pitches of the Power grid
+section. The M5 pitch follows the channel width again,
+4.2 - (2 x 0.216 + 0.072) - 0.1 = 3.596 um, so that a whole VDD and VSS pair
+falls in every channel. The feed pattern is the chip's centred 40 um pattern:
+VDD at (5.430 + 40i, 12.070 + 40j) um and VSS at (15.430 + 40i, 12.070 + 40j)
+um, 29 points of each rail outside the keep-out, each on the middle strap of
+an M7 group of its own net (floorplan log). The outermost feed columns stand
+5.43 um from the side edges, within half a feed pitch, so the grid needs no
+M6 edge straps.
+
+Sign-off's static analysis on the routed layout, with each SRAM at 3.5 mW on
+top of its own power, reads (run signoff-12):
+
+========  ===================  ===================  ===============================
+Rail      1.5 GHz              1.35 GHz             Worst point
+========  ===================  ===================  ===============================
+VDD       2.31% (16.2 mV)      2.15% (15.1 mV)      (70.7, 182.8) um, the north end
+                                                    of channel 0/1
+VSS       2.47% (17.3 mV)      2.30% (16.1 mV)      (116.1, 2.2) um, the south end
+                                                    of channel 2/0
+========  ===================  ===================  ===============================
+
+Both worst points are SRAM clock buffers at channel ends by the north and
+south die edges, outside the outermost feed rows (y 12.07 and 172.07 um).
+The limit is 3% on each rail. The drop rests on the SRAM's typical-only view
+and is an estimate, and the chip's drop above M7 adds to it.
+
+Clock trees of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees, the SRAM clock rule and our clock check are those of the Clock
+trees section. The derivative's clock stage orders the scan chains by clock
+leaf before it hangs the SRAM clocks. The chain heads capture from
+``scan_in`` and so are port registers, and the SRAM clock rule has to see
+them where they finally stand. The first layouts ordered the chains after
+the SRAM clocks were hung. The ordering then put a chain head behind
+replica 0's way-0 write gate, so the leaf net that feeds the gate, where the
+buffers of replica 0's four SRAM clocks hung, led to a port register, and
+our clock check failed them (run signoff-12).
+
+The write gate of every SRAM is within 40 um of its clock pin (10.7 to
+31.6 um), so only the port register part of the rule applies. Six SRAMs get a
+driver buffer beside their write gate:
+
+===================  =================  ===============  ==========================
+SRAMs                Gate to pin        Port registers   Clocked through
+                                        on gate's net
+===================  =================  ===============  ==========================
+Replica 0, all four  10.7 to 31.6 um    1                own buffer, on a driver
+                                                         beside the gate
+Replica 1, way 0     26.6 and 28.3 um   13               the same
+Other ten            11.3 to 29.2 um    0                own buffer, on the gate's
+                                                         leaf net
+===================  =================  ===============  ==========================
+
+Distances and counts are from the clock stage's log. In the table below the
+sign-off figures are on its own extraction with the 5% derates, and our
+check's are arrivals at every register's clock pin, midway between early and
+late, without derate.
+
+=================================  ==================  ===================  =================
+Figure                             ``clk``             ``ring_clk``         Run
+=================================  ==================  ===================  =================
+Skew at build, placement wires     16.1 ps             5.7 ps               signoff-12 layout
+Arrival at SS, min/mean/max        307.5/314.0/327.8   203.9/207.3/212.0    signoff-12 layout
+Arrival at FF, min/mean/max        180.1/190.3/204.9   116.4/119.9/127.2    signoff-12 layout
+Own check skew, SS / FF            20.3 / 24.8 ps      8.0 / 10.8 ps        signoff-12 layout
+Sign-off skew, latency at SS       23.8 ps, 310.7 ps   not given, 206.2 ps  signoff-12
+Port register skew, SS / TT / FF   11.5 / 8.8 / 7.9    4.2 / 6.3 / 7.7      signoff-12
+=================================  ==================  ===================  =================
+
+Arrivals and port register skews are in ps. Our check allows 33.3 ps from the mean for ``clk`` at
+666.7 ps, and sign-off allows the port registers 33.3 ps at 1.5 GHz and
+37.0 ps at 1.35 GHz. The latest port register at SS is a maintenance landing
+register (``cmd_landed_data[141]``), 11.5 ps after the mean. The worst clock
+slew at TT is 27.4 ps against sign-off's limit of 60 ps.
+
+Hold cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make report-hold-cells`` counts each hold cell once, by the endpoint class
+of the loads that it delays and by whether the launching and capturing
+registers share a clock leaf. A launch through logic is counted as "other".
+On the signoff-12 layout:
+
+==========================  =========  ==========  =====================================
+Class                       Cells      Area (um2)  Cause
+==========================  =========  ==========  =====================================
+Flop data, from a port      2,685      192.1       minimum input delay of 0 from the
+                                                   mean arrival, so every input bit
+                                                   needs about three cells at FF
+SRAM write data             1,034      69.1        write data registers and SRAMs on
+                                                   different leaves, six SRAMs one
+                                                   buffer later by the SRAM clock rule
+Flop data, through logic    1,004      59.0        short paths through logic
+Scan links across leaves    937        57.3        the chain links that the ordering
+                                                   by leaf leaves between leaves
+Flop data, across leaves    543        32.3        leaf to leaf skew
+Other                       197        12.1        logic inputs (157), mixed loads (23),
+                                                   SRAM control and address (12), scan
+                                                   links from a port (5)
+All                         6,400      421.7
+==========================  =========  ==========  =====================================
+
+Release 3.0 has 6,946 hold cells (477.1 um2), with 3,143 on data from the
+ports and 1,121 on SRAM write data (run signoff-11). The derivative has
+839 input bits against 1,000, and its ports take 458 fewer cells. The SRAM
+write data class was not split by SRAM, so how much of it the six later
+SRAM clocks cause is not known.
+
+Spares and scan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare rules of the Spare cells section hold, with one share of two
+groups beside each of the 12 check units: 52 groups, 884 cells with their
+ties and 100.8 um2. That is 1.31% of the placed layout's logic (floorplan
+check, run place-4) and 1.22% of the final layout's (spare report,
+signoff-12 layout), inside the 1 to 2% aimed for. Every share's farthest
+cell stands within 6.6 um of its check unit's ``rights_ok`` and
+``bounds_ok`` registers, against the limit of 20 um.
+
+Five shares (lane 1's three and lane 2's way-1 and stash checks) stand in
+the east area, where the placer put those units' result registers, and so
+does the stash's cluster, since the derivative plans the stash there. The
+derivative's floorplan targets take a share in the band or the east area.
+
+The spare report also names the clock leaf that a used spare flop of each
+share would take: a leaf of its own check unit that is ungated and carries
+no SRAM clock, clock gate or port register. One of that leaf's registers
+must stand within 20 um of a flop of the share. The farthest is 15.0 um
+(lane 1's stash check) and the next 8.4 um (lane 1's way-0 check), and the
+other ten are within 0.9 um. Its bad case
+(tests/cases/spares_leaf_far.tcl) moves lane 2's way-1 share 60 um north
+and fails with 41.4 um.
+
+The 12,917 scan flops stand on 16 chains: 11,371 ``clk`` flops on chains 0
+to 13 (809 to 814 each) and 1,546 ``ring_clk`` flops on chains 14 and 15
+(772 and 774), so a pattern takes 814 shift cycles (stitching report, run
+place-4). Ordering by leaf cut the links across leaves from 6,390 to 1,133.
+
+Timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO repairs to 45 ps of setup and 10 ps of hold slack on the flow's
+extraction, as for release 3.0. On the derivative its hold repair also keeps
+that setup margin (``ECO_SETUP_MARGIN``), so a hold cell never takes a setup
+endpoint below 45 ps.
+
+==============================  =========  ========  ==========================
+Stage, 1.5 GHz                  Setup, SS  Hold, FF  Run
+==============================  =========  ========  ==========================
+Placed, ideal clocks            59.0 ps              place-4
+Clock tree, after repair        47.7 ps    10.0 ps   signoff-12 layout
+Global route, after repair      25.1 ps    10.0 ps   signoff-12 layout
+Routed, before the ECO          43.4 ps    6.8 ps    signoff-12 layout
+After the ECO, flow extraction  48.3 ps    11.0 ps   signoff-12 layout
+Sign-off extraction             54.6 ps    7.5 ps    signoff-12 (kloof_kvp4_1g5)
+Sign-off at 1.35 GHz            95.3 ps    7.5 ps    signoff-12 (kloof_kvp4)
+==============================  =========  ========  ==========================
+
+At both grades the worst setup path at SS is a lane request input,
+``lane_req_data[449]`` into bit 129 of lane 2's request register, so it
+rests on the 45% input budget. The hold slack of 7.5 ps at FF is into a
+write data pin of an SRAM of replica 2's way 1 and rests on the SRAM's
+typical-only view. At TT the slacks at 1.5 GHz are 133.1 ps of setup and
+19.3 ps of hold. In ``shift`` the setup slack is 4,726.7 ps at SS and hold
+is as in ``func`` (signoff-12).
+
+The placed figure is the output ``mnt_cpl_data[12]`` against its 50% budget,
+and the first register endpoint is lane 3's bucket register
+(``lk_bucket0[7]``) at +61.3 ps. Global routing first read -20.7 ps of setup
+at SS and -12.6 ps of hold at FF, which its repair brought back.

@@ -506,6 +506,50 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 246 windows of 525 judged
      - `DRC draws of release 3.0`_
+   * - synth-3
+     - synthesis
+     - 4
+     - 38,716
+     - -2.0 (ideal clocks)
+     - -2.0
+     - not timed
+     - n/a
+     - n/a
+     - 28,302.0
+     - `Four-lane synthesis`_
+   * - place-4
+     - trial placement at 666.7 ps, taken on to the routed layout
+     - 4
+     - 38,716 synthesized
+     - +59.0 (placed, ideal clocks)
+     - 0.0
+     - +11.0 ps at FF (flow, after the ECO)
+     - 357 tracks on 341 edges, all with free tracks
+     - 0 (router)
+     - 7,823 placed, 40,669 die
+     - `Four-lane floorplan and trial placement`_
+   * - bench-3
+     - one bench for both blocks, against release 3.0's bench
+     - 4 and 5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench of release 4.0`_
+   * - signoff-12
+     - derivative, whole sign-off at both grades, recorded
+     - 4
+     - 38,700 synthesized, 51,423 placed
+     - +54.6 (1.5 GHz), +95.3 (1.35 GHz)
+     - 0.0
+     - 7.5 ps
+     - 0 (routed)
+     - 0
+     - 8,398 cells, 40,669 die
+     - `First sign-off of the four-lane derivative`_
 
 RTL freeze
 ----------
@@ -617,3 +661,11 @@ meets timing in both modes at both grades.
 .. _DRC draws of release 3.0: drc-4.rst
 
 .. _Release 3.0: release-6.rst
+
+.. _Four-lane synthesis: synth-3.rst
+
+.. _Four-lane floorplan and trial placement: place-4.rst
+
+.. _Bench of release 4.0: bench-3.rst
+
+.. _First sign-off of the four-lane derivative: signoff-12.rst
