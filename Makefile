@@ -11,8 +11,17 @@ include tools/tools.mk
 
 .PHONY: all lint synth synth-early model clean FORCE
 
-# bench.mk and flow.mk add their own results to all
+# bench.mk and flow.mk add their own results to all. Called for the default
+# block, make builds the derivatives' results too.
 all: synth
+
+ifeq ($(BLOCK),kloof_kvp)
+all: derivatives
+endif
+
+.PHONY: derivatives
+derivatives:
+	@for block in $(filter-out kloof_kvp,$(BLOCKS)); do $(MAKE) --no-print-directory BLOCK=$$block all || exit 1; done
 
 # build/ is a plain folder where the checkout has none
 build:
