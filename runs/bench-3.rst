@@ -197,5 +197,6 @@ and other seeds were not run. The stash pass gave no full completion at five
 lanes. The bounds case of ``test=table`` was not seen to fail on a mutant of
 its own: the one tried (bit 0 of the region start cleared in
 kloof_check.sv) already fails the earlier part of the run. The engine mutant
-proof and the comparison are make targets and are not part of sign-off or
-of CI.
+proof and the comparison are make targets, which ``make signoff`` and ``make
+ci`` run with their bad cases, but the sign-off command does not read them,
+so its mutant draw can still list lines 563 and 711 as survivors.
