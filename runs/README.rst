@@ -550,6 +550,17 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 8,398 cells, 40,669 die
      - `First sign-off of the four-lane derivative`_
+   * - drc-5
+     - four further DRC draws on the derivative's layout
+     - 4
+     - 51,423 placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 201 windows of 437 judged
+     - `DRC draws of the four-lane derivative`_
 
 RTL freeze
 ----------
@@ -669,3 +680,5 @@ meets timing in both modes at both grades.
 .. _Bench of release 4.0: bench-3.rst
 
 .. _First sign-off of the four-lane derivative: signoff-12.rst
+
+.. _DRC draws of the four-lane derivative: drc-5.rst
