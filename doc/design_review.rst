@@ -438,8 +438,8 @@ under the 41,500 um2 ceiling) and the four faults below.
      - The two blocks' CI steps run side by side, coverage and mutants run
        once per block, ``make ci`` stays within 90 minutes at four threads,
        and the README states the miss against the aim.
-     - Clean-clone CI time recorded with the release run (run
-       release-7).
+     - Clean-clone CI time recorded with the release run: 80 minutes at
+       four threads a block, both blocks side by side (run release-7).
 
 Zero-length cases
 -----------------

@@ -757,8 +757,9 @@ chains on the signed-off layout (run signoff-12).
 What was not checked on the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The views were not compared with sign-off's extraction, so the derivative
-  has no port slack table yet.
+* The views agreed with sign-off's extraction to 0.000 ps in every port
+  group, mode and corner at both grades (``make measure-views-signoff``, run
+  release-7). No port slack table of the derivative is given here.
 * DRC ran on one draw of 88 of the die's 437 windows at each grade
   (run signoff-12).
 * The SRAM view, antenna and crosstalk notes of What the layout leaves out

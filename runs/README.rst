@@ -561,6 +561,19 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 201 windows of 437 judged
      - `DRC draws of the four-lane derivative`_
+   * - release-7
+     - make signoff from a clean clone, release bars, both blocks at both
+       grades
+     - 5 and 4
+     - 45,728 and 38,700 synthesized, 59,916 and 51,423 placed
+     - five lanes +66.4 (1.5 GHz), +107.8 (1.35 GHz); four lanes +54.6,
+       +95.3
+     - 0.0
+     - 8.4 ps and 7.5 ps
+     - 0 (routed)
+     - 0
+     - 9,806 and 8,398 cells, 50,340 and 40,669 die
+     - `Release 4.0`_
 
 RTL freeze
 ----------
@@ -682,3 +695,5 @@ meets timing in both modes at both grades.
 .. _First sign-off of the four-lane derivative: signoff-12.rst
 
 .. _DRC draws of the four-lane derivative: drc-5.rst
+
+.. _Release 4.0: release-7.rst
