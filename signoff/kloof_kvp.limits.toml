@@ -99,3 +99,8 @@ max = 12
 [[goal]]
 figure = "die_area_um2"
 max = 51000
+
+# Power at TT on the workload: at most 80% of the last release's 191.8 mW
+[[goal]]
+figure = "power_mw"
+max = 153.4

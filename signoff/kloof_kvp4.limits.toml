@@ -99,3 +99,8 @@ max = 12
 [[goal]]
 figure = "die_area_um2"
 max = 41500
+
+# Power at TT on the workload: at most 80% of the last release's 154.8 mW
+[[goal]]
+figure = "power_mw"
+max = 123.8

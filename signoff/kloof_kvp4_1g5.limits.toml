@@ -99,3 +99,8 @@ max = 12
 [[goal]]
 figure = "die_area_um2"
 max = 41500
+
+# Power at TT on the workload: at most 80% of the last release's 165.2 mW
+[[goal]]
+figure = "power_mw"
+max = 132.1
