@@ -73,19 +73,25 @@ synth-early: $(SYNTH_NETLIST)
 	done; exit $$status
 
 # Sign-off
-# make signoff builds and signs off both blocks, release 3.0's five-lane
-# block and the four-lane derivative, one after the other, and then compares
-# the bench with release 3.0's and proves the engine's two surviving mutants
-# equal to the engine. Every step runs even when another fails, and
-# any failure fails the target. SIGNOFF_ARGS adds --record, --release or -j.
+# make signoff builds and signs off both blocks side by side, and then
+# compares the bench with release 3.0's and proves the engine's two surviving
+# mutants equal to the engine. Only one sign-off command runs at a time: each
+# takes SIGNOFF_LOCK first. Every step runs even when another fails, and any
+# failure fails the target. SIGNOFF_ARGS adds --record, --release or -j.
 SIGNOFF_ARGS ?= -j 8
+SIGNOFF_LOCK = build/signoff.lock
 
-.PHONY: signoff signoff-block
-signoff:
-	@status=0; \
+.PHONY: signoff signoff-block signoff-block-checks signoff-block-configs
+signoff: | build
+	@$(MAKE) --no-print-directory ci-kit || exit 1
+	@status=0; jobs=""; \
 	for block in $(BLOCKS); do \
-	  echo "== $$block"; \
-	  $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; \
+	  $(MAKE) --no-print-directory BLOCK=$$block signoff-block > build/signoff_$$block.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for block in $(BLOCKS); do \
+	  echo "== $$block"; cat build/signoff_$$block.log; \
+	  grep -q '^signoff-block: PASS$$' build/signoff_$$block.log || status=1; \
 	done; \
 	echo "== bench against release 3.0, and the engine mutant proof"; \
 	$(MAKE) --no-print-directory bench-compare test-bench-compare bench-proof test-bench-proof || status=1; \
@@ -93,14 +99,29 @@ signoff:
 
 # One block: the layout is built from the committed files through the timing
 # ECO, the GDS and the views. The floorplan check, the spare report, the
-# project's own checks with their bad inputs, the block's own release checks
-# and the sign-off command at each grade, one after the other, then run on
-# it, and the views are measured against sign-off's extraction.
+# project's own checks with their bad inputs and the block's own release
+# checks then run on it, beside the sign-off command at each grade, one
+# after the other, and the views are measured against sign-off's extraction.
 signoff-block: eco gds views
+	@$(MAKE) --no-print-directory signoff-block-checks > $(SIGNOFF_CHECKS_LOG) 2>&1 & checks=$$!; \
+	status=0; \
+	flock $(SIGNOFF_LOCK) $(MAKE) --no-print-directory signoff-block-configs || status=1; \
+	wait $$checks || status=1; \
+	echo "== $(BLOCK) own checks"; cat $(SIGNOFF_CHECKS_LOG); \
+	if [ $$status -eq 0 ]; then echo "signoff-block: PASS"; else echo "signoff-block: FAIL"; fi; \
+	exit $$status
+
+SIGNOFF_CHECKS_LOG = $(if $(BLOCK_BUILD_DIR),$(BLOCK_BUILD_DIR),build)/signoff_checks.log
+
+signoff-block-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan report-spares $(SPARES_TESTS) || status=1; \
 	$(MAKE) --no-print-directory checks test-checks || status=1; \
 	$(if $(RELEASE_CHECKS),$(MAKE) --no-print-directory $(RELEASE_CHECKS) || status=1;) \
+	exit $$status
+
+signoff-block-configs:
+	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF_TOOL) run $$config $(SIGNOFF_ARGS) || status=1; done; \
 	$(MAKE) --no-print-directory measure-views-signoff || status=1; \
 	exit $$status
