@@ -331,20 +331,24 @@ test-check-abstract:
 # new abstract, which must then fail against the new abstract itself.
 .PHONY: compare-abstract test-compare-abstract previous-abstract
 
-# Checks that only the five-lane block has: its abstract against release
-# 2.1's, and its routed DEF against release 3.0's
+# Release checks of every block: its abstract against the release it
+# replaces, and its routed DEF against release 5.0's recorded digest
 RELEASE_CHECKS ?= compare-abstract test-compare-abstract check-release-def test-check-release-def
 
-PREVIOUS_RELEASE = 2b960f2
-PREVIOUS_DIR = build/previous
-PREVIOUS_LEF ?= $(PREVIOUS_DIR)/build/eco/views/$(DESIGN_NAME).lef
+# The five-lane block replaces release 2.1, whose Makefile builds its views
+# with eco-views. A derivative names its own earlier release in its settings.
+PREVIOUS_RELEASE ?= 2b960f2
+PREVIOUS_TARGET ?= eco-views
+PREVIOUS_DIR = $(if $(BLOCK_BUILD_DIR),$(BLOCK_BUILD_DIR),build)/previous
+PREVIOUS_VIEWS_LEF ?= build/eco/views/$(DESIGN_NAME).lef
+PREVIOUS_LEF ?= $(PREVIOUS_DIR)/$(PREVIOUS_VIEWS_LEF)
 
-$(PREVIOUS_DIR)/build/eco/views/$(DESIGN_NAME).lef:
+$(PREVIOUS_DIR)/$(PREVIOUS_VIEWS_LEF):
 	rm -rf $(PREVIOUS_DIR)
 	mkdir -p $(PREVIOUS_DIR)
 	git archive $(PREVIOUS_RELEASE) | tar -x -C $(PREVIOUS_DIR)
 	@echo "release $(PREVIOUS_RELEASE) views, log in $(PREVIOUS_DIR)/views.log"
-	@env GIT_DIR=/nonexistent $(MAKE) --no-print-directory -C $(PREVIOUS_DIR) eco-views NUM_THREADS=$(NUM_THREADS) \
+	@env GIT_DIR=/nonexistent $(MAKE) --no-print-directory -C $(PREVIOUS_DIR) $(PREVIOUS_TARGET) NUM_THREADS=$(NUM_THREADS) \
 	  > $(PREVIOUS_DIR)/views.log 2>&1 || { tail -n 30 $(PREVIOUS_DIR)/views.log; exit 1; }
 
 previous-abstract: $(PREVIOUS_LEF)
@@ -626,19 +630,19 @@ report-hold-cells:
 	  || { tail -n 20 $(CHECKS_DIR)/hold_cells.log; exit 1; }
 	@sed -n '/^endpoint/,$$p' $(CHECKS_DIR)/hold_cells.log | tee $(CHECKS_DIR)/hold_cells.txt
 
-# Release 3.0's layout
-# The five-lane block is rebuilt unchanged: its routed DEF must equal the
-# one that run signoff-11 signed off, byte for byte. The bad case is a copy
-# with one line added.
+# Release 5.0's layouts
+# Each block is rebuilt from the committed files: its routed DEF must equal
+# the one that its recording run signed off, byte for byte. The bad case is a
+# copy with one line added.
 .PHONY: check-release-def test-check-release-def
-RELEASE_DEF_SHA256 = 48887291e7d4531cceb120e35f6ea17ecb3733c9a207e763aa740b72e31ed4ed
+RELEASE_DEF_SHA256 ?= unset
 release_def_check = echo "$(RELEASE_DEF_SHA256)  $(1)" | sha256sum --check --status
 
 check-release-def: $(FINAL_DEF)
 	@if $(call release_def_check,$(FINAL_DEF)); then \
-	  echo "check-release-def: $(FINAL_DEF) is release 3.0's DEF (sha256 $(RELEASE_DEF_SHA256))"; \
+	  echo "check-release-def: $(FINAL_DEF) is the recorded DEF of $(BLOCK) (sha256 $(RELEASE_DEF_SHA256))"; \
 	else \
-	  echo "check-release-def: FAIL $(FINAL_DEF) has sha256 $$(sha256sum $(FINAL_DEF) | cut -c1-64), release 3.0's is $(RELEASE_DEF_SHA256)"; exit 1; \
+	  echo "check-release-def: FAIL $(FINAL_DEF) has sha256 $$(sha256sum $(FINAL_DEF) | cut -c1-64), the recorded one is $(RELEASE_DEF_SHA256)"; exit 1; \
 	fi
 
 test-check-release-def: $(FINAL_DEF)

@@ -39,8 +39,11 @@ MIN_MACRO_CHANNEL = 4.2
 # this floorplan does not have
 FLOORPLAN_CASES = $(filter-out %_split_column.tcl %_single_facing_east.tcl,$(wildcard tests/cases/floorplan_*.tcl))
 
-# Release checks of the five-lane block alone
-RELEASE_CHECKS =
+# Drop-in for release 4.0: the abstract is held to the one that release
+# 4.0's commit builds with its own Makefile
+PREVIOUS_RELEASE = fdffddd
+PREVIOUS_TARGET = BLOCK=kloof_kvp4 views
+PREVIOUS_VIEWS_LEF = build/kloof_kvp4/views/kloof_kvp4.lef
 
 # The spare report holds each check unit's leaf within 20 um of its share,
 # with a bad case
