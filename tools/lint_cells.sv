@@ -8,6 +8,14 @@ module ICGx1_ASAP7_75t_L (
 );
 endmodule
 
+module ICGx4_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+endmodule
+
 module fakeram_256x128 (
   input  logic         clk,
   input  logic         ce_in,
