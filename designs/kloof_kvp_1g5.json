@@ -12,6 +12,7 @@
     "rtl/kloof_lane.sv",
     "rtl/kloof_ring_node.sv",
     "rtl/kloof_sram.sv",
+    "rtl/kloof_sram_clock_gate.sv",
     "rtl/kloof_stash.sv",
     "rtl/kloof_sync.sv",
     "rtl/kloof_way.sv",

@@ -76,11 +76,29 @@ module kloof_way
   end
 
   // Banks
+  // Each bank is clocked only in the cycles its chip enable is high, since the
+  // SRAM's clock pin draws its full energy on every edge even with ce_in low.
   logic [ENTRY_W-1:0] read_data0;
   logic [ENTRY_W-1:0] read_data1;
+  logic               bank0_clk;
+  logic               bank1_clk;
+
+  kloof_sram_clock_gate u_bank0_gate (
+    .clk         (clk),
+    .enable      (chip_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (bank0_clk)
+  );
+
+  kloof_sram_clock_gate u_bank1_gate (
+    .clk         (clk),
+    .enable      (chip_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (bank1_clk)
+  );
 
   kloof_sram u_bank0 (
-    .clk   (clk),
+    .clk   (bank0_clk),
     .ce    (chip_enable[0]),
     .we    (write_enable),
     .addr  (address),
@@ -89,7 +107,7 @@ module kloof_way
   );
 
   kloof_sram u_bank1 (
-    .clk   (clk),
+    .clk   (bank1_clk),
     .ce    (chip_enable[1]),
     .we    (write_enable),
     .addr  (address),

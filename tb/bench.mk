@@ -5,7 +5,7 @@ BENCH_DIR = $(if $(BLOCK_BUILD_DIR),$(BLOCK_BUILD_DIR)/tb,build/tb)
 BENCH_TOP = kloof_kvp_tb
 BENCH_FILES = tb/kloof_model.sv tb/kloof_bench_pkg.sv tb/kloof_kvp_tb.sv
 BENCH_INCLUDES = tb/kloof_kvp_tests.svh
-BENCH_MODELS = tb/models/fakeram_256x128.sv tb/models/icg_model.sv
+BENCH_MODELS = tb/models/fakeram_256x128.sv tb/models/icg_model.sv tb/models/icgx4_model.sv
 BENCH_RTL ?= $(if $(RTL_FILES),$(RTL_FILES),rtl/kloof_pkg.sv $(filter-out rtl/kloof_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 BENCH_TESTS = workload timing reset-core reset-ring reset-both table commit stash kick ring model zero_fields
 BENCH_PERIOD_NS ?= 0.6667
@@ -76,7 +76,10 @@ COMPARE_DIR = $(BENCH_DIR)/compare
 COMPARE_RELEASE = 9d1303d
 COMPARE_PERIOD_NS = 0.6667
 COMPARE_RTL = $(CORE_RTL_FILES)
-COMPARE_TB = $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_MODELS)
+# The release's bench takes its own copies of the models it had, and the
+# current tree's of the cells added since
+COMPARE_MODELS = tb/models/fakeram_256x128.sv tb/models/icg_model.sv
+COMPARE_TB = $(BENCH_FILES) $(BENCH_INCLUDES) $(COMPARE_MODELS)
 COMPARE_SCRIPT = tb/compare_transcripts.py
 
 # $(call compare_run,binary,folder): every test, one transcript each
@@ -89,7 +92,8 @@ bench-compare:
 	@mkdir -p $(COMPARE_DIR)/release/tb/models $(COMPARE_DIR)/current
 	@for file in $(COMPARE_TB); do \
 	  git show $(COMPARE_RELEASE):$$file > $(COMPARE_DIR)/release/$$file || exit 1; done
-	@printf '%s\n' +incdir+$(COMPARE_DIR)/release/tb $(addprefix $(COMPARE_DIR)/release/,$(BENCH_MODELS)) \
+	@printf '%s\n' +incdir+$(COMPARE_DIR)/release/tb $(addprefix $(COMPARE_DIR)/release/,$(COMPARE_MODELS)) \
+	  $(filter-out $(COMPARE_MODELS),$(BENCH_MODELS)) \
 	  $(COMPARE_RTL) $(addprefix $(COMPARE_DIR)/release/,$(BENCH_FILES)) > $(COMPARE_DIR)/release/bench.f
 	@printf '%s\n' +incdir+tb +define+KLOOF_DUT=kloof_kvp +define+KLOOF_LANES=5 $(BENCH_MODELS) \
 	  $(COMPARE_RTL) $(BENCH_FILES) > $(COMPARE_DIR)/current/bench.f
