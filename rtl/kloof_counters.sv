@@ -4,6 +4,7 @@ module kloof_counters #(
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
   input  logic [LANES-1:0]            lane_accept,
   input  logic [LANES-1:0]            lane_success,
   input  logic [LANES-1:0]            lane_fault,
@@ -67,18 +68,42 @@ module kloof_counters #(
     end
   end
 
+  // Counter gates
+  // Each counter is clocked in the cycles that its event register is set, and
+  // in reset. The event register is the one that drives the increment, so a
+  // count is never a cycle late, and a zero step still holds the count.
+  logic [COUNTERS-1:0] count_event;
+  logic [COUNTERS-1:0] count_clk;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      count_event[lane] = accept_q[lane];
+      count_event[LANES+lane] = success_q[lane];
+      count_event[2*LANES+lane] = fault_q[lane];
+    end
+    count_event[IGNORED] = ignored_q != '0;
+    for (int event_index = 0; event_index < 5; event_index++) begin
+      count_event[IGNORED+1+event_index] = engine_q[event_index];
+    end
+  end
+
   // Counters
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < COUNTERS; index++) begin
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counts
+    kloof_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (count_event[index] || rst),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk[index])
+    );
+
+    always_ff @(posedge count_clk[index]) begin
       if (rst) begin
         count[index] <= '0;
       end else begin
         count[index] <= count[index] + step[index];
       end
     end
-  end
 
-  for (genvar index = 0; index < COUNTERS; index++) begin : g_counts
     assign counts[32*index +: 32] = count[index];
   end
 

@@ -13,6 +13,7 @@ module kloof_engine
 ) (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             scan_en,
   input  logic                             slot,
   input  logic                             slot_next,
 
@@ -256,7 +257,16 @@ module kloof_engine
   end
 
   // Seeds and kick bound
-  always_ff @(posedge clk) begin
+  logic seed_clk;
+
+  kloof_clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (commit_now || rst),
+    .test_enable (scan_en),
+    .gated_clk   (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
     if (rst) begin
       seed0 <= SEED_RESET[SEED_W-1:0];
       seed1 <= SEED_RESET[2*SEED_W-1:SEED_W];
@@ -549,7 +559,19 @@ module kloof_engine
   end
 
   // Index of the next read, then its buckets
-  always_ff @(posedge clk) begin
+  // Each register of the read and plan steps below keeps its load condition
+  // under its gate, so a gate stuck open changes no output.
+  logic target_clk;
+  logic bucket_clk;
+
+  kloof_clock_gate u_target_gate (
+    .clk         (clk),
+    .enable      (choose),
+    .test_enable (scan_en),
+    .gated_clk   (target_clk)
+  );
+
+  always_ff @(posedge target_clk) begin
     if (choose) begin
       if (choose_kind == READ_COMMAND) begin
         target_index <= command_index;
@@ -559,7 +581,14 @@ module kloof_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  kloof_clock_gate u_bucket_gate (
+    .clk         (clk),
+    .enable      (state == S_TARGET),
+    .test_enable (scan_en),
+    .gated_clk   (bucket_clk)
+  );
+
+  always_ff @(posedge bucket_clk) begin
     if (state == S_TARGET) begin
       bucket0 <= hash0;
       bucket1 <= hash1;
@@ -567,7 +596,16 @@ module kloof_engine
   end
 
   // Read data, then compares, one registered step each
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  kloof_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (state == S_READ && position == READ_RETURN),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (state == S_READ && position == READ_RETURN) begin
       read0 <= rd_way0;
       read1 <= rd_way1;
@@ -616,7 +654,16 @@ module kloof_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic plan_clk;
+
+  kloof_clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      (deciding),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
     if (deciding) begin
       plan_way <= decide_way;
       plan_cpl_status <= decide_status;
@@ -703,7 +750,16 @@ module kloof_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic operation_clk;
+
+  kloof_clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (clearing || issue),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
     if (clearing) begin
       op_bucket0 <= {1'b0, clear_address};
       op_bucket1 <= {1'b0, clear_address};

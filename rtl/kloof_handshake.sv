@@ -7,6 +7,8 @@ module kloof_handshake #(
   parameter int WIDTH = 32,
   parameter int RESULT_W = 1
 ) (
+  input  logic                scan_en,
+
   input  logic                src_clk,
   input  logic                src_rst,
   input  logic                src_start,
@@ -57,7 +59,18 @@ module kloof_handshake #(
   end
 
   // Hold and result registers, no reset
-  always_ff @(posedge src_clk) begin
+  // The hold register keeps launch in its data path as well as on its gate,
+  // so a gate stuck open changes nothing.
+  logic hold_clk;
+
+  kloof_clock_gate u_hold_gate (
+    .clk         (src_clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (launch) begin
       hold <= src_data;
     end

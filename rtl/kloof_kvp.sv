@@ -245,6 +245,7 @@ module kloof_kvp
     .WIDTH    (COMMIT_W),
     .RESULT_W (1)
   ) u_commit_xing (
+    .scan_en     (scan_en),
     .src_clk     (ring_clk),
     .src_rst     (ring_rst),
     .src_start   (commit_start),
@@ -292,6 +293,7 @@ module kloof_kvp
   ) u_engine (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .slot           (slot),
     .slot_next      (slot_next),
     .landed_valid   (cmd_landed_valid),
@@ -340,6 +342,7 @@ module kloof_kvp
   ) u_counters (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .lane_accept     (ev_accept),
     .lane_success    (ev_success),
     .lane_fault      (ev_fault),
@@ -356,6 +359,7 @@ module kloof_kvp
     .WIDTH    (32 * COUNTERS),
     .RESULT_W (1)
   ) u_snap_xing (
+    .scan_en     (scan_en),
     .src_clk     (clk),
     .src_rst     (rst),
     .src_start   (snap_idle),

@@ -123,12 +123,14 @@ test-bench-compare:
 	fi
 
 # Engine mutant proof
-# Two of sign-off's mutants in the engine (the bucket1 load at line 563 and
-# the op_data load at line 711) survive its prover. The proof runs on a copy
-# of the engine with the checks of tb/formal/engine_mutants.svh included, and
-# shows that each mutant gives the same table operations as the engine.
+# Two of sign-off's mutants in the engine (the bucket1 load at line 592 and
+# the op_data load at line 767) survived its prover in release 4.0. The proof
+# runs on a copy of the engine with the checks of tb/formal/engine_mutants.svh
+# included, and shows that each mutant gives the same table operations as the
+# engine. The copy takes every clock gate as open (tb/formal/clock_gate_open.sv).
 PROOF_DIR = $(BENCH_DIR)/proof
-PROOF_FILES = tb/formal/engine_mutants.sby tb/formal/engine_mutants.svh rtl/kloof_pkg.sv rtl/kloof_hash.sv
+PROOF_FILES = tb/formal/engine_mutants.sby tb/formal/engine_mutants.svh rtl/kloof_pkg.sv rtl/kloof_hash.sv \
+  rtl/kloof_clock_gate.sv tb/formal/clock_gate_open.sv
 
 # $(call engine_proof,folder,lines put ahead of the engine copy,task)
 engine_proof = rm -rf $(1) && mkdir -p $(1) && cp $(PROOF_FILES) $(1)/ \

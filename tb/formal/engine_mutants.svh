@@ -1,8 +1,8 @@
 // Included at the end of a copy of kloof_engine for the engine mutant proof.
 //
-// Two of sign-off's mutants survive its prover. One loads bucket1 in every
-// cycle but S_TARGET (line 563), the other loads op_data in every cycle but
-// an issue (line 711). bucket1 is read only where op_bucket1 takes it at an
+// Two of sign-off's mutants survived its prover in release 4.0. One loads bucket1 in every
+// cycle but S_TARGET (line 592), the other loads op_data in every cycle but
+// an issue (line 767). bucket1 is read only where op_bucket1 takes it at an
 // issue, and op_data reaches an SRAM only through a write, which follows an
 // issue by one cycle. We carry each mutant's registers beside the real ones
 // and prove that op_bucket1 is the same in every cycle and op_data in every
