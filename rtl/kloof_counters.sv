@@ -21,14 +21,16 @@ module kloof_counters #(
   localparam int IGNORED = 3 * LANES;
   localparam int SUM_W = $clog2(LANES + 1);
 
-  logic [LANES-1:0] accept_q;
-  logic [LANES-1:0] success_q;
-  logic [LANES-1:0] fault_q;
-  logic [LANES-1:0] ignored_q;
-  logic [4:0]       engine_q;
-  logic [SUM_W-1:0] ignored_sum;
-  logic [31:0]      step  [COUNTERS];
-  logic [31:0]      count [COUNTERS];
+  logic [LANES-1:0]          accept_q;
+  logic [LANES-1:0]          success_q;
+  logic [LANES-1:0]          fault_q;
+  logic [LANES-1:0]          ignored_q;
+  logic [4:0]                engine_q;
+  logic [SUM_W-1:0]          ignored_sum;
+  logic [31:0]               step [COUNTERS];
+
+  // Packed, so that each counter stays a register of its own under its gate
+  logic [COUNTERS-1:0][31:0] count;
 
   // Event registers
   always_ff @(posedge clk) begin
