@@ -626,6 +626,40 @@ report-hold-cells:
 	  || { tail -n 20 $(CHECKS_DIR)/hold_cells.log; exit 1; }
 	@sed -n '/^endpoint/,$$p' $(CHECKS_DIR)/hold_cells.log | tee $(CHECKS_DIR)/hold_cells.txt
 
+# Power breakdown
+# Sign-off's per-instance power of each grade's run, split into the SRAMs,
+# the power that the limits add to each SRAM, flops by unit, the clock tree,
+# clock gates, combinational, hold and spare cells. It lists the registers
+# whose flops see every clock edge while their outputs hardly change, with
+# the load condition of each, which Yosys derives from the RTL. POWER_RUN
+# names sign-off output folders to report in place of the block's grades.
+.PHONY: report-power
+POWER_DIR = $(or $(BLOCK_BUILD_DIR),build)/power
+POWER_RUN ?=
+POWER_RUNS = $(or $(POWER_RUN),$(foreach grade,$(GRADES),build/signoff/$(grade)))
+POWER_PYTHON ?= python3
+POWER_RTL = $(POWER_DIR)/rtl.json
+POWER_RTL_MODELS = tests/models/clock_gates.sv tb/models/$(MACRO_NAME).sv
+
+# The clock gates and the SRAM are read as black boxes. The counters are an
+# array that Yosys takes for a memory, so it is mapped to registers first.
+POWER_RTL_READ = read_verilog -lib -sv $(POWER_RTL_MODELS); \
+  read_slang $(RTL_FILES) --top $(DESIGN_NAME) --ignore-assertions $(addprefix -G ,$(TOP_PARAMETERS))
+POWER_RTL_REGISTERS = proc; opt_clean; memory_map; opt -full -nodffe -nosdff; opt_dff; opt_clean
+
+$(POWER_RTL): $(RTL_FILES) $(POWER_RTL_MODELS)
+	@mkdir -p $(@D)
+	@yosys -q -l $(@:.json=.log) -p '$(POWER_RTL_READ); $(POWER_RTL_REGISTERS); write_json $@' > /dev/null \
+	  || { tail -n 20 $(@:.json=.log); rm -f $@; exit 1; }
+
+# $(call report_power,run,report,options)
+report_power = $(POWER_PYTHON) scripts/report_power.py --run $(1) --rtl $(POWER_RTL) --out $(2) $(3)
+
+report-power: $(POWER_RTL)
+	@status=0; \
+	$(foreach run,$(POWER_RUNS),$(call report_power,$(run),$(POWER_DIR)/$(notdir $(run)).txt) || status=1; echo;) \
+	exit $$status
+
 # Release 3.0's layout
 # The five-lane block is rebuilt unchanged: its routed DEF must equal the
 # one that run signoff-11 signed off, byte for byte. The bad case is a copy
