@@ -633,7 +633,7 @@ report-hold-cells:
 # whose flops see every clock edge while their outputs hardly change, with
 # the load condition of each, which Yosys derives from the RTL. POWER_RUN
 # names sign-off output folders to report in place of the block's grades.
-.PHONY: report-power
+.PHONY: report-power test-report-power
 POWER_DIR = $(or $(BLOCK_BUILD_DIR),build)/power
 POWER_RUN ?=
 POWER_RUNS = $(or $(POWER_RUN),$(foreach grade,$(GRADES),build/signoff/$(grade)))
@@ -659,6 +659,18 @@ report-power: $(POWER_RTL)
 	@status=0; \
 	$(foreach run,$(POWER_RUNS),$(call report_power,$(run),$(POWER_DIR)/$(notdir $(run)).txt) || status=1; echo;) \
 	exit $$status
+
+# The bad case keeps the first nine tenths of the first run's instance table
+test-report-power: $(POWER_RTL)
+	@mkdir -p $(POWER_DIR)/cases
+	@$(POWER_PYTHON) tests/cases/power_table_cut.py $(firstword $(POWER_RUNS))/power/instances.tsv $(POWER_DIR)/cases/table_cut.tsv
+	@if $(call report_power,$(firstword $(POWER_RUNS)),$(POWER_DIR)/cases/table_cut.txt,--table $(POWER_DIR)/cases/table_cut.tsv) > /dev/null; then \
+	  echo "power_table_cut: passed, must fail"; exit 1; \
+	elif grep -q '^FAIL .*cut short' $(POWER_DIR)/cases/table_cut.txt; then \
+	  echo "power_table_cut: fails as it must: $$(grep -m1 '^FAIL' $(POWER_DIR)/cases/table_cut.txt | cut -c1-160)"; \
+	else \
+	  echo "power_table_cut: fails, but not on the cut"; exit 1; \
+	fi
 
 # Release 3.0's layout
 # The five-lane block is rebuilt unchanged: its routed DEF must equal the
