@@ -574,6 +574,19 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 9,806 and 8,398 cells, 50,340 and 40,669 die
      - `Release 4.0`_
+   * - power-1
+     - power breakdown of run release-7, both blocks at both grades:
+       power_mw 204.9, 191.8, 165.2 and 154.8 mW, of which logic 51.4,
+       46.4, 42.4 and 38.4 mW
+     - 5 and 4
+     - 59,916 and 51,423 placed (run release-7)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Power breakdown of releases 3.0 and 4.0`_
 
 RTL freeze
 ----------
@@ -697,3 +710,5 @@ meets timing in both modes at both grades.
 .. _DRC draws of the four-lane derivative: drc-5.rst
 
 .. _Release 4.0: release-7.rst
+
+.. _Power breakdown of releases 3.0 and 4.0: power-1.rst
