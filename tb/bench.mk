@@ -33,7 +33,7 @@ bench_build = verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint 
 BENCH_LIST = $(BENCH_DIR)/bench.f
 BENCH_BINARY = $(BENCH_DIR)/verilator/bench
 
-.PHONY: bench bench-sim bench-list bench-compare test-bench-compare bench-proof test-bench-proof FORCE
+.PHONY: bench bench-sim bench-list bench-compare test-bench-compare bench-companion-mutant bench-proof test-bench-proof FORCE
 
 all: bench
 
@@ -117,6 +117,42 @@ test-bench-compare:
 	else \
 	  cat $(COMPARE_CASE_DIR).out; echo "line_changed: fails, but not on the changed line"; exit 1; \
 	fi
+
+# Bounds companion mutant
+# The bounds case that release 4.0 added to test=table must catch a mutant of
+# its own. The patch is applied to a copy of rtl/, and test=table runs on it
+# with the bench built as above. The target passes only when the run ends in
+# a lane response accepted after the run's summary, and every line ahead of
+# that failure is the same as in the run on the RTL as committed.
+# COMPANION_PATCH names another patch, or none, to show the target failing.
+MUTANT_DIR = $(BENCH_DIR)/companion_mutant
+COMPANION_PATCH ?= tests/cases/bench_bounds_top_carry_stuck.patch
+MUTANT_RTL = $(addprefix $(MUTANT_DIR)/,$(BENCH_RTL))
+MUTANT_LOG = $(MUTANT_DIR)/logs/table.log
+
+bench-companion-mutant: $(BENCH_DIR)/logs/table.log
+	@rm -rf $(MUTANT_DIR)
+	@mkdir -p $(MUTANT_DIR)
+	@cp -r rtl $(MUTANT_DIR)/
+	@$(if $(COMPANION_PATCH),patch -s -p1 -d $(MUTANT_DIR) < $(COMPANION_PATCH),:)
+	@$(MAKE) --no-print-directory BENCH_DIR=$(MUTANT_DIR) BENCH_RTL='$(MUTANT_RTL)' $(MUTANT_LOG) || true
+	@test -s $(MUTANT_LOG) || { echo "companion_mutant: no run log"; exit 1; }
+	@first=$$(grep -n -m1 '%Error\|^BENCH FAIL$$' $(MUTANT_LOG) | cut -d: -f1); \
+	  if [ -z "$$first" ]; then echo "companion_mutant: the run passed, must fail"; exit 1; fi; \
+	  summary=$$(head -n $$((first - 1)) $(MUTANT_LOG) | sed -n 's/^BENCH cycles \([0-9]*\) .*/\1/p'); \
+	  if [ -z "$$summary" ]; then sed -n "$${first}p" $(MUTANT_LOG); \
+	    echo "companion_mutant: fails ahead of the run's summary, must fail after it"; exit 1; fi; \
+	  head -n $$((first - 1)) $(BENCH_DIR)/logs/table.log > $(MUTANT_DIR)/ahead_rtl.txt; \
+	  if ! head -n $$((first - 1)) $(MUTANT_LOG) | cmp -s - $(MUTANT_DIR)/ahead_rtl.txt; then \
+	    echo "companion_mutant: the lines ahead of the failure differ from the run on the RTL"; exit 1; fi; \
+	  accepted=$$(sed -n "$${first}s/.*: response .*, accepted in cycle \([0-9]*\)$$/\1/p" $(MUTANT_LOG)); \
+	  grep -m1 '^BENCH cycles' $(MUTANT_LOG); \
+	  sed -n "$${first}s/.*\] lane/lane/p" $(MUTANT_LOG); \
+	  if [ -n "$$accepted" ] && [ "$$accepted" -gt "$$summary" ]; then \
+	    echo "companion_mutant: fails as it must, on a request accepted in cycle $$accepted, after the summary at cycle $$summary; the $$((first - 1)) lines ahead match the run on the RTL"; \
+	  else \
+	    sed -n "$${first}p" $(MUTANT_LOG); echo "companion_mutant: fails, but not on a response to the bounds case"; exit 1; \
+	  fi
 
 # Engine mutant proof
 # Two of sign-off's mutants in the engine (the bucket1 load at line 563 and
