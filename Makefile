@@ -75,8 +75,8 @@ synth-early: $(SYNTH_NETLIST)
 # Sign-off
 # make signoff builds and signs off both blocks, release 3.0's five-lane
 # block and the four-lane derivative, one after the other, and then compares
-# the bench with release 3.0's and proves the engine's two surviving mutants
-# equal to the engine. Every step runs even when another fails, and
+# the bench with release 3.0's, runs the bounds case's mutant and proves the
+# engine's two surviving mutants equal to the engine. Every step runs even when another fails, and
 # any failure fails the target. SIGNOFF_ARGS adds --record, --release or -j.
 SIGNOFF_ARGS ?= -j 8
 
@@ -87,8 +87,8 @@ signoff:
 	  echo "== $$block"; \
 	  $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; \
 	done; \
-	echo "== bench against release 3.0, and the engine mutant proof"; \
-	$(MAKE) --no-print-directory bench-compare test-bench-compare bench-proof test-bench-proof || status=1; \
+	echo "== bench against release 3.0, the bounds case's mutant and the engine mutant proof"; \
+	$(MAKE) --no-print-directory bench-compare test-bench-compare bench-companion-mutant bench-proof test-bench-proof || status=1; \
 	exit $$status
 
 # One block: the layout is built from the committed files through the timing

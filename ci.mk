@@ -41,10 +41,10 @@ ci-block:
 	echo "$$passed steps passed, $$failed failed"
 
 # The bench against release 3.0's and the engine mutant proof, with their
-# bad cases
+# bad cases, and the bounds case's mutant
 ci-compare:
 	@echo "== bench-compare"; \
-	if $(MAKE) --no-print-directory bench-compare test-bench-compare bench-proof test-bench-proof; then \
+	if $(MAKE) --no-print-directory bench-compare test-bench-compare bench-companion-mutant bench-proof test-bench-proof; then \
 	  echo "1 steps passed, 0 failed"; \
 	else echo "== bench-compare failed"; echo "0 steps passed, 1 failed"; fi
 
