@@ -574,6 +574,18 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 9,806 and 8,398 cells, 50,340 and 40,669 die
      - `Release 4.0`_
+   * - bench-4
+     - a check-unit mutant on a copy of rtl/, caught only by the bounds case
+       of ``test=table``
+     - 5 and 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Mutant of the bounds case`_
 
 RTL freeze
 ----------
@@ -697,3 +709,5 @@ meets timing in both modes at both grades.
 .. _DRC draws of the four-lane derivative: drc-5.rst
 
 .. _Release 4.0: release-7.rst
+
+.. _Mutant of the bounds case: bench-4.rst
