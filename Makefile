@@ -74,10 +74,11 @@ synth-early: $(SYNTH_NETLIST)
 
 # Sign-off
 # make signoff builds and signs off both blocks side by side, and then
-# compares the bench with release 3.0's and proves the engine's two surviving
-# mutants equal to the engine. Only one sign-off command runs at a time: each
-# takes SIGNOFF_LOCK first. Every step runs even when another fails, and any
-# failure fails the target. SIGNOFF_ARGS adds --record, --release or -j.
+# compares the bench with release 3.0's, runs the bounds case's mutant and
+# proves the engine's two surviving mutants equal to the engine. Only one
+# sign-off command runs at a time: each takes SIGNOFF_LOCK first. Every step
+# runs even when another fails, and any failure fails the target.
+# SIGNOFF_ARGS adds --record, --release or -j.
 SIGNOFF_ARGS ?= -j 8
 SIGNOFF_LOCK = build/signoff.lock
 
@@ -93,8 +94,8 @@ signoff: | build
 	  echo "== $$block"; cat build/signoff_$$block.log; \
 	  grep -q '^signoff-block: PASS$$' build/signoff_$$block.log || status=1; \
 	done; \
-	echo "== bench against release 3.0, and the engine mutant proof"; \
-	$(MAKE) --no-print-directory bench-compare test-bench-compare bench-proof test-bench-proof || status=1; \
+	echo "== bench against release 3.0, the bounds case's mutant and the engine mutant proof"; \
+	$(MAKE) --no-print-directory bench-compare test-bench-compare bench-companion-mutant bench-proof test-bench-proof || status=1; \
 	exit $$status
 
 # One block: the layout is built from the committed files through the timing

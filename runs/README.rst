@@ -587,6 +587,18 @@ typical view only, so every figure that rests on them is an estimate.
      - n/a
      - n/a
      - `Power breakdown of releases 3.0 and 4.0`_
+   * - bench-4
+     - a check-unit mutant on a copy of rtl/, caught only by the bounds case
+       of ``test=table``
+     - 5 and 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Mutant of the bounds case`_
 
 RTL freeze
 ----------
@@ -712,3 +724,5 @@ meets timing in both modes at both grades.
 .. _Release 4.0: release-7.rst
 
 .. _Power breakdown of releases 3.0 and 4.0: power-1.rst
+
+.. _Mutant of the bounds case: bench-4.rst
