@@ -31,13 +31,6 @@ proc net_signatures {} {
   return $signatures
 }
 
-# Hold repair options. Hold buffers can take setup slack on the paths that
-# they land on, and a derivative block may hold them to the setup margin.
-set eco_hold_options {}
-if {$::env(BLOCK_FLOW_DIR) ne ""} {
-  source [file join $::env(BLOCK_FLOW_DIR) eco.tcl]
-}
-
 extract_corners 6_eco_before
 report_stage 6_eco_before
 
@@ -61,8 +54,12 @@ if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_M
   # Repairs on extracted parasitics
   repair_design_with_scan_enable
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+  # Setup is repaired first, so hold repair keeps the setup margin: a hold
+  # buffer on a path that lands on a setup endpoint would otherwise take that
+  # endpoint below it.
   unset_dont_use $::env(HOLD_BUFFER_CELLS)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$eco_hold_options
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
   set_dont_use $::env(HOLD_BUFFER_CELLS)
 
   set after [net_signatures]
