@@ -1140,6 +1140,9 @@ The flow repairs to 10 ps of setup and 10 ps of hold slack after the clock
 tree and after global routing, and in the ECO on the extracted layout to
 45 ps of setup and 10 ps of hold. The margins are there because the sign-off
 extracts the layout again with its own rules and reads hold a little lower.
+The ECO repairs setup first, and its hold repair then keeps the setup margin
+(``ECO_SETUP_MARGIN``), so that a hold cell never takes a setup endpoint
+below 45 ps.
 The hand-off views are extracted as the sign-off extracts (integration
 notes), so only the layout stages read the flow's extraction.
 
@@ -1357,7 +1360,7 @@ resets, timing budgets, clock tree rules and scan rules of the sections above
 hold for it unchanged, with L exactly 10 at both grades. It is laid out once
 at 666.7 ps and signed off at 1.5 GHz (configuration ``kloof_kvp4_1g5``) and
 1.35 GHz (``kloof_kvp4``). ``make BLOCK=kloof_kvp4`` builds it into
-``build/kloof_kvp4``, with its own floorplan, region, spare, clock and ECO
+``build/kloof_kvp4``, with its own floorplan, region, spare and clock
 settings, which the five-lane build does not read.
 
 Synthesis at four lanes gives 38,716 cells with the 16 SRAMs, 12,917
@@ -1700,9 +1703,8 @@ Timing of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO repairs to 45 ps of setup and 10 ps of hold slack on the flow's
-extraction, as for release 3.0. On the derivative its hold repair also keeps
-that setup margin (``ECO_SETUP_MARGIN``), so a hold cell never takes a setup
-endpoint below 45 ps.
+extraction, and its hold repair keeps the setup margin, as on the five-lane
+block.
 
 ==============================  =========  ========  ==========================
 Stage, 1.5 GHz                  Setup, SS  Hold, FF  Run
