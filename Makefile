@@ -98,7 +98,7 @@ signoff:
 # it, and the views are measured against sign-off's extraction.
 signoff-block: eco gds views
 	@status=0; \
-	$(MAKE) --no-print-directory check-floorplan test-check-floorplan report-spares $(SPARES_TESTS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan test-check-floorplan report-spares test-report-spares || status=1; \
 	$(MAKE) --no-print-directory checks test-checks || status=1; \
 	$(if $(RELEASE_CHECKS),$(MAKE) --no-print-directory $(RELEASE_CHECKS) || status=1;) \
 	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF_TOOL) run $$config $(SIGNOFF_ARGS) || status=1; done; \

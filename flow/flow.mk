@@ -367,26 +367,29 @@ report-spares: $(FINAL_DEF)
 	@env CHECK_DEF=$< $(PNR_ENV) $(PNR_TOOL) -exit scripts/report_spares.tcl > $(PNR_REPORTS)/spares.txt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|SPARE|SHARE|report_spares)|rror' $(PNR_REPORTS)/spares.txt; exit $$status
 
-# The spare report must fail on a copy of the final layout with a share
-# moved beyond the reach of its check unit's leaves, where the block holds
-# each share to a leaf within reach
-SPARES_CASE = spares_leaf_far
-SPARES_CASE_ITEM = $(shell sed -n 's/^set expected_failure //p' tests/cases/$(SPARES_CASE).tcl)
-SPARES_CASE_DEF = $(PNR_DIR)/cases/$(SPARES_CASE).final.def
+# The spare report must fail on copies of the final layout: one with a share
+# moved beyond the reach of its check unit's leaves, and one with a port
+# register hung on every leaf of a check unit
+SPARES_CASES = spares_leaf_far spares_leaf_port_register
 
 test-report-spares: $(FINAL_DEF)
 	@mkdir -p $(PNR_DIR)/cases
-	@env $(PNR_ENV) CHECK_DEF=$< CASE_SCRIPT=tests/cases/$(SPARES_CASE).tcl CASE_DEF=$(SPARES_CASE_DEF) \
-	  $(PNR_TOOL) -exit scripts/make_floorplan_case.tcl > $(SPARES_CASE_DEF).log 2>&1 \
-	  || { echo "$(SPARES_CASE): the bad copy could not be made"; exit 1; }
-	@env CHECK_DEF=$(SPARES_CASE_DEF) $(PNR_ENV) $(PNR_TOOL) -exit scripts/report_spares.tcl > $(SPARES_CASE_DEF).txt 2>&1; \
-	if [ $$? -eq 0 ]; then \
-	  echo "$(SPARES_CASE): passed, must fail"; exit 1; \
-	elif grep -q '^FAIL $(SPARES_CASE_ITEM):' $(SPARES_CASE_DEF).txt; then \
-	  echo "$(SPARES_CASE): fails as it must: $$(grep -m1 '^FAIL $(SPARES_CASE_ITEM):' $(SPARES_CASE_DEF).txt)"; \
-	else \
-	  echo "$(SPARES_CASE): fails, but not on $(SPARES_CASE_ITEM)"; exit 1; \
-	fi
+	@status=0; \
+	for case in $(SPARES_CASES); do \
+	  expected=$$(sed -n 's/^set expected_failure //p' tests/cases/$$case.tcl); \
+	  copy=$(PNR_DIR)/cases/$$case.final.def; \
+	  if ! env $(PNR_ENV) CHECK_DEF=$< CASE_SCRIPT=tests/cases/$$case.tcl CASE_DEF=$$copy \
+	      $(PNR_TOOL) -exit scripts/make_floorplan_case.tcl > $$copy.log 2>&1; then \
+	    echo "$$case: the bad copy could not be made"; status=1; continue; \
+	  fi; \
+	  if env CHECK_DEF=$$copy $(PNR_ENV) $(PNR_TOOL) -exit scripts/report_spares.tcl > $$copy.txt 2>&1; then \
+	    echo "$$case: passed, must fail"; status=1; \
+	  elif grep -q "^FAIL $$expected:" $$copy.txt; then \
+	    echo "$$case: fails as it must: $$(grep -m1 "^FAIL $$expected:" $$copy.txt)"; \
+	  else \
+	    echo "$$case: fails, but not on $$expected"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # Layout picture
 PICTURE_WIDTH = 1000

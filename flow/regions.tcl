@@ -293,6 +293,64 @@ proc check_unit_of {name} {
   return ""
 }
 
+proc is_plain_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[is_register $master] && ![string match ICG* [$master getName]]}]
+}
+
+# Registers on a port's path: those whose data input an input port reaches,
+# or whose output reaches an output port, through logic alone. Clock ports
+# are not followed.
+proc port_path_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk ring_clk}} {
+      continue
+    }
+    lappend nets [list [$bterm getNet] [$bterm getIoType]]
+  }
+  while {[llength $nets] > 0} {
+    lassign [lindex $nets end] net direction
+    set nets [lreplace $nets end end]
+    if {[dict exists $seen $net,$direction]} {
+      continue
+    }
+    dict set seen $net,$direction 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+        set pin [[$iterm getMTerm] getName]
+        if {[is_plain_register $inst]} {
+          if {$pin eq "D"} {
+            dict set found $inst 1
+          }
+        } elseif {![$master isBlock] && ![is_register $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [list [$output getNet] INPUT]
+            }
+          }
+        }
+      } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+        if {[is_plain_register $inst]} {
+          dict set found $inst 1
+        } elseif {![$master isBlock] && ![is_register $master]} {
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend nets [list [$input getNet] OUTPUT]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 proc cell_area {master} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]

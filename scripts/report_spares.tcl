@@ -71,64 +71,6 @@ proc ungated_from_clk {net} {
   return 0
 }
 
-proc is_plain_register {inst} {
-  set master [$inst getMaster]
-  return [expr {[is_register $master] && ![string match ICG* [$master getName]]}]
-}
-
-# Registers on a port's path: those whose data input an input port reaches,
-# or whose output reaches an output port, through logic alone. Clock ports
-# are not followed.
-proc port_registers {} {
-  set block [ord::get_db_block]
-  set found {}
-  set seen {}
-  set nets {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getNet] eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk ring_clk}} {
-      continue
-    }
-    lappend nets [list [$bterm getNet] [$bterm getIoType]]
-  }
-  while {[llength $nets] > 0} {
-    lassign [lindex $nets end] net direction
-    set nets [lreplace $nets end end]
-    if {[dict exists $seen $net,$direction]} {
-      continue
-    }
-    dict set seen $net,$direction 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {$direction eq "INPUT" && [$iterm isInputSignal]} {
-        set pin [[$iterm getMTerm] getName]
-        if {[is_plain_register $inst]} {
-          if {$pin eq "D"} {
-            dict set found $inst 1
-          }
-        } elseif {![$master isBlock] && ![is_register $master]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend nets [list [$output getNet] INPUT]
-            }
-          }
-        }
-      } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
-        if {[is_plain_register $inst]} {
-          dict set found $inst 1
-        } elseif {![$master isBlock] && ![is_register $master]} {
-          foreach input [$inst getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-              lappend nets [list [$input getNet] OUTPUT]
-            }
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
 proc centre {inst} {
   lassign [dbu_box [$inst getBBox]] left bottom right top
   return [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]]
@@ -141,7 +83,7 @@ proc apart {first second} {
 }
 
 set block [ord::get_db_block]
-set ports [port_registers]
+set ports [port_path_registers]
 set unit_registers {}
 foreach inst [$block getInsts] {
   set unit [check_unit_of [$inst getName]]
@@ -216,10 +158,8 @@ for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
     } else {
       lassign $best name driver count
       verdict 1 spares/$cluster/leaf "$name"
-      if {[info exists spare_plan_leaf_distance]} {
-        verdict [expr {$best_branch <= $spare_plan_leaf_distance}] spares/$cluster/leaf-distance \
-          [format "%s reaches a share flop within %.1f um, limit %.0f" $name $best_branch $spare_plan_leaf_distance]
-      }
+      verdict [expr {$best_branch <= $spare_plan_leaf_distance}] spares/$cluster/leaf-distance \
+        [format "%s reaches a share flop within %.1f um, limit %.0f" $name $best_branch $spare_plan_leaf_distance]
       set leaf_text [format "%-24s %s (%s), %d sinks, %.1f um" $name [$driver getName] [[$driver getMaster] getName] $count $best_branch]
     }
     puts [format "SHARE %-12s %6.1f um %6.1f um  %s" $cluster \

@@ -13,6 +13,10 @@ set spare_plan_clusters {
 }
 set spare_plan_share_groups 2
 set spare_plan_share_distance 20.0
+
+# Each check unit has a leaf that a used spare flop may take (ungated, with
+# no SRAM, clock gate or port register) within this distance of its share
+set spare_plan_leaf_distance 20.0
 for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
   foreach candidate $check_candidates {
     lappend spare_plan_clusters lane${lane}_check$candidate {split_way band} $spare_plan_share_groups

@@ -11,7 +11,3 @@ for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
     lappend spare_plan_clusters lane${lane}_check$candidate {band east_area} $spare_plan_share_groups
   }
 }
-
-# Each check unit has a leaf that a used spare flop may take (ungated, with
-# no SRAM, clock gate or port register) within this distance of its share
-set spare_plan_leaf_distance 20.0

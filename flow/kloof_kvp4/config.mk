@@ -42,10 +42,6 @@ FLOORPLAN_CASES = $(filter-out %_split_column.tcl %_single_facing_east.tcl,$(wil
 # Release checks of the five-lane block alone
 RELEASE_CHECKS =
 
-# The spare report holds each check unit's leaf within 20 um of its share,
-# with a bad case
-SPARES_TESTS = test-report-spares
-
 # Bad cases of the clock check: the derivative's frame counter, and replica
 # 1's way-0 bank 0, whose write gate's net leads to 12 port registers
 CLOCK_CASE_REGISTER = u_kvp.frame_cycle[0]$$_SDFF_PP0_
