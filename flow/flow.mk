@@ -127,12 +127,16 @@ ROUTING_LAYER_ADJUSTMENT = 0.25
 ROUTE_SLACK_FLOOR = -15
 FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
+# A check unit whose nearest clean leaf is farther than this from its share,
+# in um, gets a leaf of its own before routing
+SPARE_LEAF_REACH = 20
+
 ROUTE_ENV = ROUTING_LAYER_ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT) ROUTE_SLACK_FLOOR=$(ROUTE_SLACK_FLOOR) \
-  FILL_CELLS='$(FILL_CELLS)' RCX_RULES=$(RCX_RULES)
+  FILL_CELLS='$(FILL_CELLS)' RCX_RULES=$(RCX_RULES) SPARE_LEAF_REACH=$(SPARE_LEAF_REACH)
 
 # Routing and fill
 ROUTE_STAMP = $(PNR_DIR)/route.stamp
-$(ROUTE_STAMP): STAMP_FILES = $(PNR_DIR)/3_cts.odb $(PNR_SCRIPTS) flow/route.tcl $(RCX_RULES)
+$(ROUTE_STAMP): STAMP_FILES = $(PNR_DIR)/3_cts.odb $(PNR_SCRIPTS) flow/route.tcl flow/clocks.tcl flow/spares.tcl $(RCX_RULES)
 $(ROUTE_STAMP): STAMP_SETTINGS = $(PNR_ENV) $(ROUTE_ENV) tool=$(PNR_VERSION)
 $(ROUTE_STAMP): $(PNR_DIR)/3_cts.odb
 

@@ -3,8 +3,16 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_libraries slow fast
 source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set ::clock_tree_built 1
 load_stage 3_cts
+
+# Each check unit's leaf for its spare flops, within reach of its share
+if {[share_leaves $::env(SPARE_LEAF_REACH) [lindex $::env(CTS_BUFFERS) 0]] > 0} {
+  detailed_placement
+  check_placement -verbose
+}
 
 # Global routing
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)

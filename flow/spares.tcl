@@ -312,6 +312,135 @@ proc fix_in_place {insts what} {
   puts "spares: [llength $insts] $what fixed in place"
 }
 
+# Clock leaves of the shares
+# A spare flop that a fix uses is clocked from a leaf of its own check unit
+# that is ungated and clocks no SRAM, clock gate or port register. The tree
+# clusters sinks by place alone, and in the band beside lane 0's shares every
+# leaf of a unit also clocked request or response registers of other lanes,
+# and the nearest clean one was 24 to 45 um away. A unit left without such a
+# leaf within reach of its share gets a leaf of its own: a buffer at the
+# share, beside the driver of its rights_ok register's leaf on the tree,
+# clocking its rights_ok and bounds_ok registers, which stand at the centre
+# of the share.
+proc leaf_sinks {net ports} {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    set master [$sink getMaster]
+    if {[$master isBlock] || ![is_plain_register $sink] || [dict exists $ports $sink]
+        || [[$iterm getMTerm] getName] ne "CLK"} {
+      return ""
+    }
+    lappend sinks $sink
+  }
+  if {![ungated_clock_net $net]} {
+    return ""
+  }
+  return $sinks
+}
+
+proc inst_distance {first second} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set a [$first getBBox]
+  set b [$second getBBox]
+  return [expr {(abs(([$a xMin] + [$a xMax]) - ([$b xMin] + [$b xMax])) \
+    + abs(([$a yMin] + [$a yMax]) - ([$b yMin] + [$b yMax]))) / 2.0 / $dbu}]
+}
+
+proc nearest_sink {sinks insts} {
+  set best 1e30
+  foreach sink $sinks {
+    foreach inst $insts {
+      set best [expr {min($best, [inst_distance $sink $inst])}]
+    }
+  }
+  return $best
+}
+
+proc share_leaves {reach buffer_name} {
+  global check_candidates check_result_names
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $buffer_name]
+  set ports [port_path_registers]
+  set results [check_result_registers]
+
+  set unit_nets {}
+  set flops {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^spare_lane(\d+)_check(\d+)_g\d+_flop} $name -> lane candidate]} {
+      dict lappend flops $lane/$candidate $inst
+      continue
+    }
+    set unit [check_unit_of $name]
+    if {$unit ne "" && [is_plain_register $inst]} {
+      set net [[$inst findITerm CLK] getNet]
+      if {$net ne "NULL"} {
+        dict set unit_nets $unit [$net getName] $net
+      }
+    }
+  }
+
+  set added 0
+  for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
+    foreach candidate $check_candidates {
+      set unit $lane/$candidate
+      if {![dict exists $flops $unit] || ![dict exists $unit_nets $unit]} {
+        error "spares: check unit $unit has no share flops or no registers"
+      }
+      set best 1e30
+      dict for {name net} [dict get $unit_nets $unit] {
+        set sinks [leaf_sinks $net $ports]
+        if {[llength $sinks] > 0} {
+          set best [expr {min($best, [nearest_sink $sinks [dict get $flops $unit]])}]
+        }
+      }
+      if {$best <= $reach} {
+        continue
+      }
+
+      # A result register at the end of a scan chain is a port register, and
+      # stays on its leaf
+      set registers {}
+      foreach result $check_result_names {
+        set register [dict get $results $unit $result]
+        if {![dict exists $ports $register]} {
+          lappend registers $register
+        }
+      }
+      if {[llength $registers] == 0} {
+        error "spares: the result registers of check unit $unit are port registers"
+      }
+      set first [lindex $registers 0]
+      set old_leaf [[$first findITerm CLK] getNet]
+      set driver [net_driver $old_leaf]
+      if {$driver eq "" || ![ungated_clock_net $old_leaf] || ![is_repeater_master [[$driver getInst] getMaster]]} {
+        error "spares: the leaf of [$first getName] is not an ungated branch of the tree"
+      }
+      set parent [[repeater_input [$driver getInst]] getNet]
+      lassign [$first getLocation] x y
+      set name lane${lane}_check$candidate
+      set leaf [place_clock_buffer $buffer_master clkbuf_share_$name clknet_share_$name $parent $x $y]
+      foreach register $registers {
+        set iterm [$register findITerm CLK]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      puts [format "spares: check %s had its nearest clean leaf %.1f um from its share, and %s get a leaf of their own on %s" \
+        $unit $best [join [lmap register $registers {core_name [$register getName]}] { and }] [$parent getName]]
+      incr added
+    }
+  }
+  return $added
+}
+
 # A derivative block sets its own clusters
 if {$::env(BLOCK_FLOW_DIR) ne ""} {
   source [file join $::env(BLOCK_FLOW_DIR) spares.tcl]
