@@ -776,40 +776,50 @@ clock pin, clock gate or port register on it. A port register is one whose
 data input an input port reaches, or whose output reaches an output port,
 through logic alone, since the port registers set the port skew. Of those
 leaves the spare report names the one whose nearest register is nearest a
-flop of the share, with its driver.
+flop of the share, with its driver, and that register must stand within
+20 um of a flop of the share.
 
-=============  =========  =========  =====================  ==========
-Share          rights_ok  bounds_ok  Clock leaf             Branch
-               (um)       (um)                              (um)
-=============  =========  =========  =====================  ==========
-lane0_check0   5.5        5.5        ``clknet_leaf_126``    20.7
-lane0_check1   6.7        7.0        ``clknet_leaf_126``    38.3
-lane0_check2   5.5        5.7        ``clknet_leaf_126``    41.4
-lane1_check0   5.5        5.8        ``clknet_leaf_129``    0.3
-lane1_check1   6.0        5.8        ``clknet_leaf_129``    2.3
-lane1_check2   4.9        6.0        ``clknet_leaf_129``    2.6
-lane2_check0   5.7        5.2        ``clknet_leaf_168``    0.4
-lane2_check1   5.3        5.7        ``clknet_leaf_174``    0.4
-lane2_check2   5.5        5.6        ``clknet_leaf_167``    0.7
-lane3_check0   6.2        4.8        ``clknet_leaf_178``    0.4
-lane3_check1   6.2        5.8        ``clknet_leaf_179``    0.4
-lane3_check2   5.7        5.8        ``clknet_leaf_177``    0.3
-lane4_check0   5.8        5.6        ``clknet_leaf_34``     0.4
-lane4_check1   5.5        5.3        ``clknet_leaf_34``     0.3
-lane4_check2   5.1        5.4        ``clknet_leaf_34``     0.6
-=============  =========  =========  =====================  ==========
+The tree builder clusters sinks by place alone. In the band beside lane 0's
+shares it mixes each unit's registers with request and response tag
+registers of other lanes, which wire length keeps there, so on release
+3.0's layout no leaf of lane 0's units within 20 um of their shares was
+free of port registers, and the nearest clean one was 23.9 to 44.6 um
+away (run spares-3). The routing stage therefore checks every unit on the tree before
+global routing. A unit whose nearest clean leaf is farther than 20 um from
+its share gets a leaf of its own: a ``BUFx12`` at the share
+(``clkbuf_share_lane0_check0`` driving ``clknet_share_lane0_check0``, for
+example), driven from the same tree net as the unit's old leaf, which clocks
+its ``rights_ok`` and ``bounds_ok`` registers. A result register that is a
+port register, as a chain's last register is, stays on its leaf.
 
-The table gives run spares-2's final layout (spare report). The distances
+=============  =========  =========  ================================  ==========
+Share          rights_ok  bounds_ok  Clock leaf                        Branch
+               (um)       (um)                                         (um)
+=============  =========  =========  ================================  ==========
+lane0_check0   6.2        4.8        ``clknet_share_lane0_check0``     0.4
+lane0_check1   5.7        6.2        ``clknet_share_lane0_check1``     1.3
+lane0_check2   5.8        6.0        ``clknet_share_lane0_check2``     1.2
+lane1_check0   5.9        4.9        ``clknet_leaf_214_clk``           0.5
+lane1_check1   6.3        6.0        ``clknet_leaf_271_clk``           0.3
+lane1_check2   6.9        5.5        ``clknet_leaf_267_clk``           0.5
+lane2_check0   5.5        5.2        ``clknet_leaf_270_clk``           0.7
+lane2_check1   5.4        5.4        ``clknet_leaf_264_clk``           0.4
+lane2_check2   5.6        5.6        ``clknet_leaf_264_clk``           0.7
+lane3_check0   5.3        5.5        ``clknet_leaf_126_clk``           0.4
+lane3_check1   5.6        5.8        ``clknet_leaf_126_clk``           0.3
+lane3_check2   5.8        5.7        ``clknet_leaf_126_clk``           3.2
+lane4_check0   5.8        6.0        ``clknet_leaf_89_clk``            1.9
+lane4_check1   6.0        4.7        ``clknet_leaf_90_clk``            0.3
+lane4_check2   5.7        5.4        ``clknet_leaf_55_clk``            0.8
+=============  =========  =========  ================================  ==========
+
+The table gives run spares-3's final layout (spare report). The distances
 are from the share's farthest cell to each register, along x plus y between
-cell centres. Each leaf net ends in ``_clk`` and is driven by the
-``BUFx12`` of the same number (``clkbuf_leaf_126_clk`` for
-``clknet_leaf_126_clk``). The branch is from the nearest flop of the share
-to the nearest register on the leaf. Lane 0's checks are the exception: the
-leaves beside their shares also clock request and response tag registers of
-other lanes, which wire length leaves in the band, so lane 0's spare flops
-would take a branch of 21 to 41 um to the leaf above them in channel 0/1.
-Leaf names and places change with every layout, so a fix takes them from
-the spare report of its own base.
+cell centres. Each tree leaf is driven by the ``BUFx12`` of the same number
+(``clkbuf_leaf_126_clk`` for ``clknet_leaf_126_clk``). The branch is from
+the nearest flop of the share to the nearest register on the leaf. Leaf
+names and places change with every layout, so a fix takes them from the
+spare report of its own base.
 
 Release 2.1
 ~~~~~~~~~~~
@@ -889,7 +899,11 @@ register's clock net, splice a spare flop into a chain, and move the share
 of lane 2's way-1 check 25 um along the band. ``make report-spares`` runs
 the same items on the final layout, lists the spares by cluster, region and
 kind, used and free, and gives each share's distances and clock leaf as in
-the table above. It fails a check unit that has no leaf by the rule.
+the table above. It fails a check unit that has no leaf by the rule, or
+whose leaf is more than 20 um from its share. ``make test-report-spares``
+runs it on two bad copies of the final layout, which must fail: one with
+lane 2's way-1 share moved 60 um north, and one with a request register of
+lane 2 hung on every leaf of that check unit.
 
 A metal fix names the spares that it uses in a list from its stage (cluster,
 instance, master, role). The spare report and the scan count take that list:
@@ -1690,9 +1704,9 @@ share would take: a leaf of its own check unit that is ungated and carries
 no SRAM clock, clock gate or port register. One of that leaf's registers
 must stand within 20 um of a flop of the share. The farthest is 15.0 um
 (lane 1's stash check) and the next 8.4 um (lane 1's way-0 check), and the
-other ten are within 0.9 um. Its bad case
-(tests/cases/spares_leaf_far.tcl) moves lane 2's way-1 share 60 um north
-and fails with 41.4 um.
+other ten are within 0.9 um. Of the bad cases (Spare cells), the moved
+share fails with 41.4 um, and the request registers on lane 2's way-1 check
+unit leave none of its 14 leaves by the rule (run spares-3).
 
 The 12,917 scan flops stand on 16 chains: 11,371 ``clk`` flops on chains 0
 to 13 (809 to 814 each) and 1,546 ``ring_clk`` flops on chains 14 and 15

@@ -574,6 +574,18 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 9,806 and 8,398 cells, 50,340 and 40,669 die
      - `Release 4.0`_
+   * - spares-3
+     - the derivative's ECO and spare leaf rules on both blocks, through the
+       timing ECO
+     - 5 and 4
+     - 59,929 and 51,423 placed
+     - five lanes +51.9 (flow), four lanes +48.3 (flow)
+     - 0.0
+     - +11.9 ps and +11.0 ps at FF (flow)
+     - 0 (routed)
+     - 0
+     - 6,980 and 6,400 hold cells
+     - `The derivative's layout rules on the five-lane block`_
 
 RTL freeze
 ----------
@@ -697,3 +709,5 @@ meets timing in both modes at both grades.
 .. _DRC draws of the four-lane derivative: drc-5.rst
 
 .. _Release 4.0: release-7.rst
+
+.. _The derivative's layout rules on the five-lane block: spares-3.rst

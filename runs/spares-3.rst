@@ -1,0 +1,107 @@
+The derivative's layout rules on the five-lane block
+====================================================
+
+Run spares-3 built both blocks from release 4.0's RTL through the timing
+ECO at 666.7 ps and four threads, with two rules of the derivative now taken
+by the five-lane block as well: the ECO's hold repair keeps the setup margin,
+and each check unit has a clean leaf within 20 um of its share. Figures are
+the flow's extraction. Release 4.0's figures are from its build in run
+release-7, read with the same scripts.
+
+Cause
+-----
+
+The ECO repairs setup first, and on release 3.0's layout its hold repair was
+free to take setup from the paths that it buffered. With the setup margin
+kept in hold repair, the ECO alone left release 3.0's routed DEF byte for
+byte as before (sha256 48887291...): its 336 hold cells took no setup
+endpoint below 45 ps.
+
+The spare report, with the 20 um rule on both blocks, failed release 3.0's
+layout on lane 0's three shares::
+
+  FAIL spares/lane0_check0/leaf-distance: clknet_leaf_245_clk reaches a share flop within 44.6 um, limit 20
+  FAIL spares/lane0_check1/leaf-distance: clknet_leaf_247_clk reaches a share flop within 23.9 um, limit 20
+  FAIL spares/lane0_check2/leaf-distance: clknet_leaf_246_clk reaches a share flop within 30.1 um, limit 20
+
+No leaf there is gated. The leaves beside lane 0's shares clock registers of
+lane 0's check units together with one to eight request or response tag
+registers of lanes 1 to 3, which are port registers. For
+example, ``clknet_leaf_250_clk``, 0.4 um from lane 0's way-0 share, clocks
+two registers of that unit and three of lane 2's request and response
+registers.
+
+Fix
+---
+
+The routing stage now looks at every check unit before global routing. A
+unit whose nearest clean leaf is farther than 20 um from its share gets a
+``BUFx12`` of its own at the share, driven from the tree net that drives
+its old leaf, and its ``rights_ok`` and ``bounds_ok`` registers move onto
+it. Lane 0's three units took one each, and no other unit of either block
+needed one::
+
+  spares: check 0/0 had its nearest clean leaf 44.5 um from its share, and g_rep[0].u_lane.g_candidate[0].u_check.rights_ok$_DFF_P_ and g_rep[0].u_lane.g_candidate[0].u_check.bounds_ok$_DFF_P_ get a leaf of their own on clknet_6_24__f_clk
+
+Hold slack into the six moved registers at FF moved by -0.7 to +9.2 ps, and
+its least is now +28.6 ps (``rights_ok`` of lane 0's way-1 check, +19.5 ps
+before).
+
+Results
+-------
+
+===================================  ===================  =================
+Five-lane block, 1.5 GHz             Release 4.0          spares-3
+===================================  ===================  =================
+Global route, after repair (SS/FF)   +38.0 / +10.4 ps     +42.8 / +10.1 ps
+Routed, before the ECO (SS/FF)       +52.1 / +6.6 ps      +51.9 / +6.3 ps
+After the ECO, setup at SS           +52.1 ps             +51.9 ps
+After the ECO, hold at FF            +12.4 ps             +11.9 ps
+Hold cells added by the ECO          336                  543
+Hold cells in the layout             6,946 (477.1 um2)    6,980 (478.4 um2)
+Cells after the ECO, SLVT            59,916, 5.3%         59,929, 6.9%
+Own clock check, clk skew SS / FF    22.3 / 19.9 ps       25.8 / 18.5 ps
+Fullest channel, west strip, routed  66.6%, 72.1%         66.6%, 71.7%
+Lane 0's shares to a clean leaf      44.6, 23.9, 30.1 um  0.4, 1.3, 1.2 um
+===================================  ===================  =================
+
+The derivative needed no leaf, and its routed DEF came out byte for byte as
+release 4.0's (sha256 79296082...), so its figures are release 4.0's:
++48.3 ps of setup at SS and +11.0 ps of hold at FF after the ECO, and 6,400
+hold cells.
+
+Hold cells of the five-lane block by class (make report-hold-cells):
+
+=======================  ==============  ===========  ========
+Endpoint                 Leaves          Release 4.0  spares-3
+=======================  ==============  ===========  ========
+flop data                across leaves   986          1,010
+flop data                from a port     3,143        3,061
+flop data                other           695          736
+logic input              other           41           50
+mixed                    across leaves   36           40
+scan link                across leaves   866          897
+scan link                from a port     9            7
+SRAM address             across leaves   35           32
+SRAM control             across leaves   14           14
+SRAM write data          across leaves   1,121        1,133
+=======================  ==============  ===========  ========
+
+The three new leaves change the repairs from global routing on, which took
+about 1,000 more SLVT cells and put about 200 more hold cells into the ECO,
+though the final count moved by 34. The clock check's earliest register at
+SS is a counter bit (319.6 ps against a mean of 332.5 ps), not one of the
+moved registers.
+
+``make report-spares``, ``make check-floorplan`` and
+``make test-check-floorplan`` (26 and 24 bad cases) passed on both layouts,
+and ``make test-report-spares`` failed both bad copies of each as it must::
+
+  spares_leaf_far: fails as it must: FAIL spares/lane2_check1/leaf-distance: clknet_leaf_265_clk reaches a share flop within 55.9 um, limit 20
+  spares_leaf_port_register: fails as it must: FAIL spares/lane2_check1/leaf: none of the 16 leaves of check unit 2/1 is ungated and free of SRAMs, clock gates and port registers
+
+On the derivative the same cases fail with 41.4 um and with none of 14
+leaves. ``make check-clocks`` passed on the five-lane layout. Sign-off, the
+views, the GDS and the other own checks were not run on these layouts. The
+five-lane block's release DEF check (``make check-release-def``) will fail
+on them, since its routed DEF is no longer release 3.0's.
