@@ -105,3 +105,32 @@ leaves. ``make check-clocks`` passed on the five-lane layout. Sign-off, the
 views, the GDS and the other own checks were not run on these layouts. The
 five-lane block's release DEF check (``make check-release-def``) will fail
 on them, since its routed DEF is no longer release 3.0's.
+
+On the gated RTL
+----------------
+
+Both blocks were built once more through the ECO after merging the RTL with
+the SRAM and holding register clock gates (commit e0c6ae5). The spare
+report passed on both. The five-lane block's lane 0 units took a leaf each
+again (0.4, 0.7 and 1.3 um), and on the derivative lane 2's way-0 unit,
+whose nearest clean leaf was 34.0 um from its share, took one (1.1 um).
+``make check-clocks`` passed on both.
+
+==================================  =================  =================
+Figure, flow's extraction           Five lanes         Four lanes
+==================================  =================  =================
+Before the ECO, setup SS / hold FF  +25.4 / +8.1 ps    +38.9 / +9.6 ps
+After the ECO, setup SS / hold FF   +18.2 / +13.6 ps   +51.3 / +13.0 ps
+Hold cells added by the ECO         814                697
+Hold cells in the layout            8,003 (553.5 um2)  7,388 (476.9 um2)
+==================================  =================  =================
+
+On the five-lane block the ECO's setup repair reached +36.6 ps of the
+45 ps that it aims at, and its session still read +36.6 ps after hold
+repair, but the rerouted and extracted layout reads +18.2 ps, on
+``lane_req_data[118]`` into lane 0's request register. Hold repair had
+sized that input's buffer and a hold cell on its 80 um wire down to
+``HB1xp67`` and ``HB2xp67``, and the input buffer now takes 131 ps. The ECO
+of release 4.0, without the setup margin in hold repair, gave the same
++18.2 ps on that layout, so the margin does not cover this gap between the
+session's timing and the rerouted layout. It is not mended.
