@@ -1154,9 +1154,11 @@ The flow repairs to 10 ps of setup and 10 ps of hold slack after the clock
 tree and after global routing, and in the ECO on the extracted layout to
 45 ps of setup and 10 ps of hold. The margins are there because the sign-off
 extracts the layout again with its own rules and reads hold a little lower.
-The ECO repairs setup first, and its hold repair then keeps the setup margin
-(``ECO_SETUP_MARGIN``), so that a hold cell never takes a setup endpoint
-below 45 ps.
+The ECO repairs setup first, and its hold repair then keeps 75 ps of setup
+slack (``ECO_HOLD_SETUP_MARGIN``), so that a hold cell does not take a setup
+endpoint below the 45 ps aimed at. The 30 ps between them cover the nets
+that the router lays again around every cell that hold repair sized, which
+took 37 ps from one input path in run spares-3.
 The hand-off views are extracted as the sign-off extracts (integration
 notes), so only the layout stages read the flow's extraction.
 

@@ -55,11 +55,11 @@ if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_M
   repair_design_with_scan_enable
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
-  # Setup is repaired first, so hold repair keeps the setup margin: a hold
+  # Setup is repaired first, so hold repair keeps a setup margin: a hold
   # buffer on a path that lands on a setup endpoint would otherwise take that
   # endpoint below it.
   unset_dont_use $::env(HOLD_BUFFER_CELLS)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
   set_dont_use $::env(HOLD_BUFFER_CELLS)
 
   set after [net_signatures]

@@ -154,7 +154,15 @@ route: $(PNR_DIR)/5_final.odb
 ECO_SETUP_MARGIN = 45
 ECO_HOLD_MARGIN = 10
 
-ECO_ENV = $(ROUTE_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+# Setup slack that hold repair keeps. The router lays the nets of every cell
+# that hold repair sizes again, so a weak hold cell left on a long wire can
+# lose setup after the session timed it: on the gated RTL an input buffer
+# sized to HB1xp67 on an 80 um wire lost 37 ps there (run spares-3). Hold
+# repair therefore keeps 30 ps more than the ECO aims at.
+ECO_HOLD_SETUP_MARGIN = 75
+
+ECO_ENV = $(ROUTE_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)
 
 # Timing ECO on the routed layout
 ECO_STAMP = $(PNR_DIR)/eco.stamp

@@ -132,5 +132,30 @@ repair, but the rerouted and extracted layout reads +18.2 ps, on
 sized that input's buffer and a hold cell on its 80 um wire down to
 ``HB1xp67`` and ``HB2xp67``, and the input buffer now takes 131 ps. The ECO
 of release 4.0, without the setup margin in hold repair, gave the same
-+18.2 ps on that layout, so the margin does not cover this gap between the
-session's timing and the rerouted layout. It is not mended.
++18.2 ps on that layout, so a margin equal to the ECO's aim does not cover
+this gap between the session's timing and the rerouted layout.
+
+The ECO's hold repair now keeps 75 ps of setup slack, 30 ps more than the
+ECO aims at. Its stage was run again on four routed layouts, with setup at
+SS and hold at FF after the ECO and the hold cells that it added:
+
+===================================  =======================  =======================
+Routed layout                        Hold repair keeps 45 ps  Hold repair keeps 75 ps
+===================================  =======================  =======================
+Five lanes, release 4.0 (release-7)  +52.1 / +12.4 ps, 336    +52.1 / +12.4 ps, 336
+Four lanes, release 4.0 (release-7)  +48.3 / +11.0 ps, 860    +48.3 / +11.0 ps, 856
+Five lanes, gated RTL                +18.2 / +13.6 ps, 814    +37.4 / +13.6 ps, 810
+Four lanes, gated RTL                +51.3 / +13.0 ps, 697    +51.3 / +13.0 ps, 698
+===================================  =======================  =======================
+
+Slack moved on the gated five-lane layout alone, and release 4.0's
+five-lane layout came out byte for byte as before. On the gated five-lane
+layout the worst path is now ``lane_req_data[549]``, a lane 3 request input
+that setup repair left at +36.6 ps in its session, and the lane 0 input
+path is no longer among the five worst. With 75 ps the derivative's release
+4.0 layout is no longer byte for byte release 4.0's, for four hold cells.
+The five-lane layout with the share leaves on release 4.0's RTL was not run
+again with it. Both gated layouts were then rebuilt with it from the RTL:
+the spare report, its bad cases, the floorplan check and the clock check
+passed on both, with 7,997 hold cells (553.2 um2) at five lanes and 7,387
+(476.8 um2) at four.
