@@ -116,7 +116,7 @@ SIGNOFF_CHECKS_LOG = $(if $(BLOCK_BUILD_DIR),$(BLOCK_BUILD_DIR),build)/signoff_c
 
 signoff-block-checks:
 	@status=0; \
-	$(MAKE) --no-print-directory check-floorplan test-check-floorplan report-spares $(SPARES_TESTS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan test-check-floorplan report-spares test-report-spares || status=1; \
 	$(MAKE) --no-print-directory checks test-checks || status=1; \
 	$(if $(RELEASE_CHECKS),$(MAKE) --no-print-directory $(RELEASE_CHECKS) || status=1;) \
 	exit $$status

@@ -127,12 +127,16 @@ ROUTING_LAYER_ADJUSTMENT = 0.25
 ROUTE_SLACK_FLOOR = -15
 FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
+# A check unit whose nearest clean leaf is farther than this from its share,
+# in um, gets a leaf of its own before routing
+SPARE_LEAF_REACH = 20
+
 ROUTE_ENV = ROUTING_LAYER_ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT) ROUTE_SLACK_FLOOR=$(ROUTE_SLACK_FLOOR) \
-  FILL_CELLS='$(FILL_CELLS)' RCX_RULES=$(RCX_RULES)
+  FILL_CELLS='$(FILL_CELLS)' RCX_RULES=$(RCX_RULES) SPARE_LEAF_REACH=$(SPARE_LEAF_REACH)
 
 # Routing and fill
 ROUTE_STAMP = $(PNR_DIR)/route.stamp
-$(ROUTE_STAMP): STAMP_FILES = $(PNR_DIR)/3_cts.odb $(PNR_SCRIPTS) flow/route.tcl $(RCX_RULES)
+$(ROUTE_STAMP): STAMP_FILES = $(PNR_DIR)/3_cts.odb $(PNR_SCRIPTS) flow/route.tcl flow/clocks.tcl flow/spares.tcl $(RCX_RULES)
 $(ROUTE_STAMP): STAMP_SETTINGS = $(PNR_ENV) $(ROUTE_ENV) tool=$(PNR_VERSION)
 $(ROUTE_STAMP): $(PNR_DIR)/3_cts.odb
 
@@ -150,7 +154,15 @@ route: $(PNR_DIR)/5_final.odb
 ECO_SETUP_MARGIN = 45
 ECO_HOLD_MARGIN = 10
 
-ECO_ENV = $(ROUTE_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+# Setup slack that hold repair keeps. The router lays the nets of every cell
+# that hold repair sizes again, so a weak hold cell left on a long wire can
+# lose setup after the session timed it: on the gated RTL an input buffer
+# sized to HB1xp67 on an 80 um wire lost 37 ps there (run spares-3). Hold
+# repair therefore keeps 30 ps more than the ECO aims at.
+ECO_HOLD_SETUP_MARGIN = 75
+
+ECO_ENV = $(ROUTE_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)
 
 # Timing ECO on the routed layout
 ECO_STAMP = $(PNR_DIR)/eco.stamp
@@ -367,26 +379,29 @@ report-spares: $(FINAL_DEF)
 	@env CHECK_DEF=$< $(PNR_ENV) $(PNR_TOOL) -exit scripts/report_spares.tcl > $(PNR_REPORTS)/spares.txt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|SPARE|SHARE|report_spares)|rror' $(PNR_REPORTS)/spares.txt; exit $$status
 
-# The spare report must fail on a copy of the final layout with a share
-# moved beyond the reach of its check unit's leaves, where the block holds
-# each share to a leaf within reach
-SPARES_CASE = spares_leaf_far
-SPARES_CASE_ITEM = $(shell sed -n 's/^set expected_failure //p' tests/cases/$(SPARES_CASE).tcl)
-SPARES_CASE_DEF = $(PNR_DIR)/cases/$(SPARES_CASE).final.def
+# The spare report must fail on copies of the final layout: one with a share
+# moved beyond the reach of its check unit's leaves, and one with a port
+# register hung on every leaf of a check unit
+SPARES_CASES = spares_leaf_far spares_leaf_port_register
 
 test-report-spares: $(FINAL_DEF)
 	@mkdir -p $(PNR_DIR)/cases
-	@env $(PNR_ENV) CHECK_DEF=$< CASE_SCRIPT=tests/cases/$(SPARES_CASE).tcl CASE_DEF=$(SPARES_CASE_DEF) \
-	  $(PNR_TOOL) -exit scripts/make_floorplan_case.tcl > $(SPARES_CASE_DEF).log 2>&1 \
-	  || { echo "$(SPARES_CASE): the bad copy could not be made"; exit 1; }
-	@env CHECK_DEF=$(SPARES_CASE_DEF) $(PNR_ENV) $(PNR_TOOL) -exit scripts/report_spares.tcl > $(SPARES_CASE_DEF).txt 2>&1; \
-	if [ $$? -eq 0 ]; then \
-	  echo "$(SPARES_CASE): passed, must fail"; exit 1; \
-	elif grep -q '^FAIL $(SPARES_CASE_ITEM):' $(SPARES_CASE_DEF).txt; then \
-	  echo "$(SPARES_CASE): fails as it must: $$(grep -m1 '^FAIL $(SPARES_CASE_ITEM):' $(SPARES_CASE_DEF).txt)"; \
-	else \
-	  echo "$(SPARES_CASE): fails, but not on $(SPARES_CASE_ITEM)"; exit 1; \
-	fi
+	@status=0; \
+	for case in $(SPARES_CASES); do \
+	  expected=$$(sed -n 's/^set expected_failure //p' tests/cases/$$case.tcl); \
+	  copy=$(PNR_DIR)/cases/$$case.final.def; \
+	  if ! env $(PNR_ENV) CHECK_DEF=$< CASE_SCRIPT=tests/cases/$$case.tcl CASE_DEF=$$copy \
+	      $(PNR_TOOL) -exit scripts/make_floorplan_case.tcl > $$copy.log 2>&1; then \
+	    echo "$$case: the bad copy could not be made"; status=1; continue; \
+	  fi; \
+	  if env CHECK_DEF=$$copy $(PNR_ENV) $(PNR_TOOL) -exit scripts/report_spares.tcl > $$copy.txt 2>&1; then \
+	    echo "$$case: passed, must fail"; status=1; \
+	  elif grep -q "^FAIL $$expected:" $$copy.txt; then \
+	    echo "$$case: fails as it must: $$(grep -m1 "^FAIL $$expected:" $$copy.txt)"; \
+	  else \
+	    echo "$$case: fails, but not on $$expected"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # Layout picture
 PICTURE_WIDTH = 1000

@@ -599,6 +599,18 @@ typical view only, so every figure that rests on them is an estimate.
      - n/a
      - n/a
      - `Mutant of the bounds case`_
+   * - spares-3
+     - the derivative's ECO and spare leaf rules on both blocks, through the
+       timing ECO
+     - 5 and 4
+     - 59,929 and 51,423 placed
+     - five lanes +51.9 (flow), four lanes +48.3 (flow)
+     - 0.0
+     - +11.9 ps and +11.0 ps at FF (flow)
+     - 0 (routed)
+     - 0
+     - 6,980 and 6,400 hold cells
+     - `The derivative's layout rules on the five-lane block`_
 
 RTL freeze
 ----------
@@ -726,3 +738,4 @@ meets timing in both modes at both grades.
 .. _Power breakdown of releases 3.0 and 4.0: power-1.rst
 
 .. _Mutant of the bounds case: bench-4.rst
+.. _The derivative's layout rules on the five-lane block: spares-3.rst

@@ -45,10 +45,6 @@ PREVIOUS_RELEASE = fdffddd
 PREVIOUS_TARGET = BLOCK=kloof_kvp4 views
 PREVIOUS_VIEWS_LEF = build/kloof_kvp4/views/kloof_kvp4.lef
 
-# The spare report holds each check unit's leaf within 20 um of its share,
-# with a bad case
-SPARES_TESTS = test-report-spares
-
 # Bad cases of the clock check: the derivative's frame counter, and replica
 # 1's way-0 bank 0, whose write gate's net leads to 12 port registers
 CLOCK_CASE_REGISTER = u_kvp.frame_cycle[0]$$_SDFF_PP0_
