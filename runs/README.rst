@@ -738,4 +738,5 @@ meets timing in both modes at both grades.
 .. _Power breakdown of releases 3.0 and 4.0: power-1.rst
 
 .. _Mutant of the bounds case: bench-4.rst
+
 .. _The derivative's layout rules on the five-lane block: spares-3.rst
