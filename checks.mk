@@ -202,8 +202,10 @@ test-check-slvt:
 # stage's extracted parasitics where it has them. The bounds stand in the
 # script.
 CLOCK_DIR = $(CHECKS_DIR)/clocks
+SRAM_CLOCK_REFERENCE = scripts/sram_clock_reference_$(DESIGN_NAME).txt
 CLOCK_ENV = $(CHECK_LAYOUT_ENV) SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
-  SDC_FUNC=$(SDC_FUNC) CLK_PERIOD_PS=$(CLK_PERIOD_PS) SDC_FILES='$(SDC_FILES)' SET_RC_TCL=$(SET_RC_TCL)
+  SDC_FUNC=$(SDC_FUNC) CLK_PERIOD_PS=$(CLK_PERIOD_PS) SDC_FILES='$(SDC_FILES)' SET_RC_TCL=$(SET_RC_TCL) \
+  SRAM_CLOCK_REFERENCE=$(SRAM_CLOCK_REFERENCE)
 
 # $(call check_clocks,def,slow spef,fast spef,report)
 check_clocks = env $(CLOCK_ENV) CHECK_DEF=$(1) CHECK_SPEF_SLOW='$(2)' CHECK_SPEF_FAST='$(3)' CLOCK_REPORT=$(4) \
@@ -216,6 +218,28 @@ check-clocks:
 	@$(call check_clocks,$(CHECK_DEF),$(CHECK_SPEF_SLOW),$(CHECK_SPEF_FAST),$(CLOCK_DIR)/$(basename $(notdir $(CHECK_DEF))).txt); \
 	  status=$$?; cat $(CLOCK_DIR)/$(basename $(notdir $(CHECK_DEF))).txt 2>/dev/null \
 	  || tail -n 20 $(CLOCK_DIR)/$(basename $(notdir $(CHECK_DEF))).log; exit $$status
+
+# SRAM clock reference
+# The check holds each SRAM's clock arrival and slew to those of the last
+# release's routed layout, timed from that layout's own extraction. The
+# tables are written from the release's build folder (RELEASE_BUILD), where
+# each block's layout stands as it does under build/, and committed.
+.PHONY: sram-clock-reference
+RELEASE_BUILD ?=
+SRAM_CLOCK_RELEASE_RUN = run release-7, commit fdffddd
+RELEASE_FINAL_DEF = $(patsubst build/%,$(RELEASE_BUILD)/%,$(FINAL_DEF))
+
+sram-clock-reference:
+	@test -n '$(RELEASE_BUILD)' || { echo "give RELEASE_BUILD, the last release's build folder"; exit 1; }
+	@test -f $(RELEASE_FINAL_DEF) -a -f $(basename $(RELEASE_FINAL_DEF)).spef \
+	  || { echo "no $(RELEASE_FINAL_DEF) with its extraction"; exit 1; }
+	@$(NEEDS_KIT)
+	@mkdir -p $(CLOCK_DIR)
+	@env $(CLOCK_ENV) CHECK_DEF=$(RELEASE_FINAL_DEF) CHECK_SPEF_SLOW=$(basename $(RELEASE_FINAL_DEF)).spef \
+	  CHECK_SPEF_FAST=$(basename $(RELEASE_FINAL_DEF)).spef REFERENCE_RUN='$(SRAM_CLOCK_RELEASE_RUN)' \
+	  $(PNR_TOOL) -exit scripts/write_sram_clock_reference.tcl > $(CLOCK_DIR)/sram_clock_reference.log 2>&1 \
+	  || { tail -n 20 $(CLOCK_DIR)/sram_clock_reference.log; exit 1; }
+	@grep '^write_sram_clock_reference' $(CLOCK_DIR)/sram_clock_reference.log
 
 # The first bad case puts 48 buffers in front of one register's clock pin of
 # a layout that has a clock tree, and the second hangs an SRAM's clock buffer

@@ -29,62 +29,13 @@ proc note {text} {
 
 set report [open $::env(CLOCK_REPORT) w]
 
-# Corners and design
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(CHECK_DEF)
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_timing.tcl]
+read_clock_layout
 
-# Parasitics: extracted when the stage has them, else estimated from
-# placement. An extraction that misses a net fails the check.
-if {$::env(CHECK_SPEF_SLOW) ne "" && $::env(CHECK_SPEF_FAST) ne ""} {
-  read_spef -corner slow $::env(CHECK_SPEF_SLOW)
-  read_spef -corner fast $::env(CHECK_SPEF_FAST)
-  set parasitics "extracted ($::env(CHECK_SPEF_SLOW), $::env(CHECK_SPEF_FAST))"
-
-  # Outputs left open (an adder's unused carry, for example) have no net
-  # and no parasitics, and are not counted
-  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
-    error "unread parasitic annotation report: [string range $annotation 0 200]"
-  }
-  set missing {}
-  foreach line [split $annotation "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
-      error "unread line of the parasitic annotation report: $line"
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
-      lappend missing $name
-    }
-  }
-} else {
-  source $::env(SET_RC_TCL)
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
-note "layout $::env(CHECK_DEF), parasitics $parasitics"
-if {[info exists missing]} {
-  verdict [expr {[llength $missing] == 0}] parasitics \
-    "[llength $missing] connected drivers without parasitics in the extraction [lrange $missing 0 2]"
+note "layout $::env(CHECK_DEF), parasitics $::parasitics"
+if {[info exists ::missing]} {
+  verdict [expr {[llength $::missing] == 0}] parasitics \
+    "[llength $::missing] connected drivers without parasitics in the extraction [lrange $::missing 0 2]"
 }
 note "latency is the clock's arrival at a register's clock pin, midway between early and late (without the 5% derate)"
 
@@ -103,19 +54,13 @@ if {[regexp {set_max_transition[^\n]*-clock_path} $sdc_text]} {
 
 # Latency of every register's rising clock edge, by corner
 proc register_latencies {clock corner} {
-  set head "([get_name $clock] ^) r "
   set latencies {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {![string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
       continue
     }
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-      error "no rising arrival of [get_name $clock] at [get_full_name $pin]: $text"
-    }
-    lappend latencies [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
+    lappend latencies [list [rising_arrival $pin $clock $corner] [get_full_name $pin]]
   }
   return $latencies
 }
@@ -239,6 +184,62 @@ foreach pin [all_registers -clock_pins] {
 verdict [expr {$sram_pins > 0 && [llength $sram_faults] == 0}] sram-clocks \
   [expr {[llength $sram_faults] ? "[llength $sram_faults] of $sram_pins SRAM clock pins at fault: [join [lrange $sram_faults 0 1] {; }]" \
     : "$sram_pins SRAM clock pins clocked, each through a buffer on a net that leads to none of [dict size $port_registers] port registers"}]
+
+# SRAM clock arrivals against the last release
+# Each SRAM's clock arrival and slew at SS and FF must stay within 5 ps of
+# those on the last release's routed layout, and the two must hold the same
+# SRAMs
+set sram_tolerance 5.0
+set reference {}
+set channel [open $::env(SRAM_CLOCK_REFERENCE) r]
+foreach line [split [read $channel] "\n"] {
+  if {[string trim $line] eq "" || [string match #* $line]} {
+    continue
+  }
+  if {[llength $line] != 5 || ![string is double -strict [lindex $line 1]]} {
+    error "unread line of the SRAM clock reference: $line"
+  }
+  dict set reference [lindex $line 0] [lrange $line 1 end]
+}
+close $channel
+
+note "SRAM clock pins against $::env(SRAM_CLOCK_REFERENCE), in ps (layout - reference)"
+note [format "%-48s %17s %17s %17s %17s" sram "arrival SS" "slew SS" "arrival FF" "slew FF"]
+set sram_misses {}
+set measured {}
+set worst 0.0
+foreach row [sram_clock_timing] {
+  set values [lassign $row sram]
+  dict set measured $sram 1
+  if {![dict exists $reference $sram]} {
+    note [format "%-48s %s" $sram "not in the reference"]
+    lappend sram_misses "$sram is not in the reference"
+    continue
+  }
+  set cells {}
+  set faults {}
+  foreach value $values old [dict get $reference $sram] item {arrival/SS slew/SS arrival/FF slew/FF} {
+    set delta [expr {$value - $old}]
+    lappend cells [format "%7.1f %+6.1f" $value $delta]
+    set worst [expr {max($worst, abs($delta))}]
+    if {abs($delta) > $sram_tolerance} {
+      lappend faults [format "%s %.1f against %.1f" $item $value $old]
+    }
+  }
+  note [format "%-48s %s" $sram [join $cells "   "]]
+  if {[llength $faults]} {
+    lappend sram_misses "$sram [join $faults {, }]"
+  }
+}
+dict for {sram values} $reference {
+  if {![dict exists $measured $sram]} {
+    note [format "%-48s %s" $sram "missing from the layout"]
+    lappend sram_misses "$sram is missing from the layout"
+  }
+}
+verdict [expr {[dict size $reference] > 0 && [llength $sram_misses] == 0}] sram-arrivals \
+  [expr {[llength $sram_misses] ? "[llength $sram_misses] SRAMs beyond $sram_tolerance ps of the reference or unmatched: [join [lrange $sram_misses 0 1] {; }]" \
+    : [format "%d SRAMs within %.1f ps of the reference at SS and FF, largest difference %.1f ps" [dict size $measured] $sram_tolerance $worst]}]
 
 note "CLOCKS [expr {$failures == 0 ? {PASS} : {FAIL}}]: $failures failures"
 close $report
