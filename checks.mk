@@ -204,12 +204,11 @@ test-check-slvt:
 CLOCK_DIR = $(CHECKS_DIR)/clocks
 SRAM_CLOCK_REFERENCE = scripts/sram_clock_reference_$(DESIGN_NAME).txt
 CLOCK_ENV = $(CHECK_LAYOUT_ENV) SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
-  SDC_FUNC=$(SDC_FUNC) CLK_PERIOD_PS=$(CLK_PERIOD_PS) SDC_FILES='$(SDC_FILES)' SET_RC_TCL=$(SET_RC_TCL) \
-  SRAM_CLOCK_REFERENCE=$(SRAM_CLOCK_REFERENCE)
+  SDC_FUNC=$(SDC_FUNC) CLK_PERIOD_PS=$(CLK_PERIOD_PS) SDC_FILES='$(SDC_FILES)' SET_RC_TCL=$(SET_RC_TCL)
 
-# $(call check_clocks,def,slow spef,fast spef,report)
+# $(call check_clocks,def,slow spef,fast spef,report[,SRAM clock reference])
 check_clocks = env $(CLOCK_ENV) CHECK_DEF=$(1) CHECK_SPEF_SLOW='$(2)' CHECK_SPEF_FAST='$(3)' CLOCK_REPORT=$(4) \
-  $(PNR_TOOL) -exit scripts/check_clocks.tcl > $(4:.txt=.log) 2>&1
+  SRAM_CLOCK_REFERENCE=$(or $(5),$(SRAM_CLOCK_REFERENCE)) $(PNR_TOOL) -exit scripts/check_clocks.tcl > $(4:.txt=.log) 2>&1
 
 check-clocks:
 	@test -f '$(CHECK_DEF)' || $(NO_LAYOUT)
@@ -237,16 +236,21 @@ sram-clock-reference:
 	@mkdir -p $(CLOCK_DIR)
 	@env $(CLOCK_ENV) CHECK_DEF=$(RELEASE_FINAL_DEF) CHECK_SPEF_SLOW=$(basename $(RELEASE_FINAL_DEF)).spef \
 	  CHECK_SPEF_FAST=$(basename $(RELEASE_FINAL_DEF)).spef REFERENCE_RUN='$(SRAM_CLOCK_RELEASE_RUN)' \
+	  SRAM_CLOCK_REFERENCE=$(SRAM_CLOCK_REFERENCE) \
 	  $(PNR_TOOL) -exit scripts/write_sram_clock_reference.tcl > $(CLOCK_DIR)/sram_clock_reference.log 2>&1 \
 	  || { tail -n 20 $(CLOCK_DIR)/sram_clock_reference.log; exit 1; }
 	@grep '^write_sram_clock_reference' $(CLOCK_DIR)/sram_clock_reference.log
 
 # The first bad case puts 48 buffers in front of one register's clock pin of
-# a layout that has a clock tree, and the second hangs an SRAM's clock buffer
+# a layout that has a clock tree, and the second hangs an SRAM's clock gate
 # on a net that leads to port registers. The stage's extraction lacks the new
-# nets, so the copies' parasitics are estimated.
+# nets, so these copies' parasitics are estimated. The third moves the same
+# SRAM's clock gate 60 um away from its pin on the stage's database, routes
+# its nets again and extracts the copy. It is held to a reference written
+# from the layout itself, so that the moved gate is the only difference
+# whether or not the layout meets the last release's.
 # Bad cases: a register made late, and an SRAM whose write gate's net leads
-# to port registers, with its clock buffer hung on that net again
+# to port registers, with its clock gate hung on that net again or moved away
 CLOCK_CASE_REGISTER ?= frame_cycle[0]$$_SDFF_PP0_
 CLOCK_CASE_SRAM ?= g_rep[4].u_way1.u_bank0.u_macro
 CLOCK_CASE_ENV = CASE_REGISTER='$(CLOCK_CASE_REGISTER)' CASE_SRAM='$(CLOCK_CASE_SRAM)'
@@ -275,6 +279,21 @@ test-check-clocks:
 	  echo "clock_sram_on_port_branch: fails as it must: $$(grep -m1 '^FAIL sram-clocks' $(CLOCK_DIR)/cases/sram_on_port_branch.txt)"; \
 	else \
 	  echo "clock_sram_on_port_branch: fails, but not on $(CLOCK_CASE_SRAM)"; grep '^FAIL' $(CLOCK_DIR)/cases/sram_on_port_branch.txt; exit 1; \
+	fi
+	@env $(PNR_ENV) $(ECO_ENV) $(CLOCK_CASE_ENV) CASE_ODB=$(basename $(CHECK_DEF)).odb \
+	  CASE_DEF=$(CLOCK_DIR)/cases/sram_gate_moved.def CASE_SPEF=$(CLOCK_DIR)/cases/sram_gate_moved.spef \
+	  $(PNR_TOOL) -exit tests/cases/clock_sram_gate_moved.tcl > $(CLOCK_DIR)/cases/sram_gate_moved.make.log 2>&1 \
+	  || { echo "clock_sram_gate_moved: the bad copy could not be made"; tail -n 5 $(CLOCK_DIR)/cases/sram_gate_moved.make.log; exit 1; }
+	@env $(CLOCK_ENV) CHECK_DEF=$(CHECK_DEF) CHECK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CHECK_SPEF_FAST=$(CHECK_SPEF_FAST) \
+	  REFERENCE_RUN='the layout under check' SRAM_CLOCK_REFERENCE=$(CLOCK_DIR)/cases/sram_reference.txt \
+	  $(PNR_TOOL) -exit scripts/write_sram_clock_reference.tcl > $(CLOCK_DIR)/cases/sram_reference.log 2>&1 \
+	  || { echo "clock_sram_gate_moved: no reference from the layout"; tail -n 5 $(CLOCK_DIR)/cases/sram_reference.log; exit 1; }
+	@if $(call check_clocks,$(CLOCK_DIR)/cases/sram_gate_moved.def,$(CLOCK_DIR)/cases/sram_gate_moved.spef,$(CLOCK_DIR)/cases/sram_gate_moved.spef,$(CLOCK_DIR)/cases/sram_gate_moved.txt,$(CLOCK_DIR)/cases/sram_reference.txt); then \
+	  echo "clock_sram_gate_moved: passed, must fail"; exit 1; \
+	elif grep -q '^FAIL sram-arrivals: [^;]*worst first: $(call clock_case_pattern,$(CLOCK_CASE_SRAM)) ' $(CLOCK_DIR)/cases/sram_gate_moved.txt; then \
+	  echo "clock_sram_gate_moved: fails as it must: $$(grep -m1 '^FAIL sram-arrivals' $(CLOCK_DIR)/cases/sram_gate_moved.txt)"; \
+	else \
+	  echo "clock_sram_gate_moved: fails, but not on $(CLOCK_CASE_SRAM)"; grep '^FAIL' $(CLOCK_DIR)/cases/sram_gate_moved.txt; exit 1; \
 	fi
 
 # Equivalence

@@ -11,10 +11,10 @@ load_stage 2_place
 # kit's mean clock wire is far more resistive than any layer the tree uses.
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins off the tree
-# The tree builder would put the macros on a tree of their own, clocked well
-# apart from the registers around them.
-set sram_clocks [detach_macro_clocks]
+# SRAM clock gates off the tree
+# The tree builder would put the SRAM gates on a tree of their own, clocked
+# well apart from the registers around them.
+set sram_clocks [detach_sram_gate_clocks]
 
 # Trees for clk and ring_clk
 # Clock gates stay where placement put them, beside the logic of their
@@ -34,24 +34,22 @@ foreach inst $gates {
   $inst setPlacementStatus PLACED
 }
 
-# A derivative block may order its scan chains by leaf before the SRAM
-# clock pins go on the tree
-set scan_chains_first 0
+# A derivative block's own changes to the trees
 if {$::env(BLOCK_FLOW_DIR) ne ""} {
   source [file join $::env(BLOCK_FLOW_DIR) clock.tcl]
 }
-set domains [dict create clk $::env(SCAN_CHAINS_CLK) ring_clk $::env(SCAN_CHAINS_RING_CLK)]
-if {$scan_chains_first} {
-  scan_reorder_by_leaf $domains [report_path scan_chains.txt]
-}
-
-# SRAM clock pins on the register tree
-attach_macro_clocks $sram_clocks $::env(CTS_MACRO_BUFFER) $::env(CTS_MACRO_DRIVER_DISTANCE)
 
 # Scan chains by clock leaf, ahead of hold repair
-if {!$scan_chains_first} {
-  scan_reorder_by_leaf $domains [report_path scan_chains.txt]
-}
+# The first flop of a chain captures from scan_in, so it is a port register.
+# The chains are ordered before the SRAM clock gates are hung, so that the
+# SRAM clock rule sees each chain head where it finally stands. Ordered
+# after, chain heads landed behind write gates whose nets the SRAM gates
+# hang on (one on the derivative, six SRAMs' on the five-lane block).
+set domains [dict create clk $::env(SCAN_CHAINS_CLK) ring_clk $::env(SCAN_CHAINS_RING_CLK)]
+scan_reorder_by_leaf $domains [report_path scan_chains.txt]
+
+# SRAM clock gates on the register tree
+attach_sram_gate_clocks $sram_clocks $::env(CTS_MACRO_BUFFER) $::env(CTS_MACRO_DRIVER_DISTANCE)
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

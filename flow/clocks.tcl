@@ -1,4 +1,4 @@
-# SRAM clock pins and clock tree reports
+# SRAM clock gates and clock tree reports
 
 proc is_repeater_master {master} {
   return [regexp {^(BUF|HB|INV|CKINV)} [$master getName]]
@@ -40,8 +40,9 @@ proc iterm_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Takes every macro clock pin off its net and returns {iterm net} pairs
-proc detach_macro_clocks {} {
+# Each SRAM clock pin is driven by a clock gate of its own. Takes each such
+# gate's clock pin off its net and returns {gate_clock sram_clock} pairs.
+proc detach_sram_gate_clocks {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -52,11 +53,17 @@ proc detach_macro_clocks {} {
       if {$net eq "NULL" || [$net isSpecial] || ![sta::is_clock [sta::db_to_sta_pin $iterm]]} {
         continue
       }
-      lappend pins [list $iterm $net]
-      $iterm disconnect
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]] \
+          || [llength [$net getITerms]] != 2} {
+        error "clock: [$inst getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
+      }
+      set gate_clock [[$driver getInst] findITerm CLK]
+      lappend pins [list $gate_clock $iterm]
+      $gate_clock disconnect
     }
   }
-  puts "clock: [llength $pins] macro clock pins taken off the tree"
+  puts "clock: [llength $pins] SRAM clock gates taken off the tree"
   return $pins
 }
 
@@ -180,25 +187,27 @@ proc registers_below {net registers} {
   return $found
 }
 
-# Hangs each macro clock pin, through a buffer of its own beside the pin, on
-# the clock net at the input of the gate that clocks most of the registers
-# launching the macro's inputs (an SRAM's write data register). The SRAM is
-# then clocked about a gate and a leaf buffer ahead of those registers, which
-# eases hold into it.
+# Hangs each SRAM's clock gate on the clock net at the input of the gate
+# that clocks most of the registers launching the SRAM's inputs (its write
+# data register), and places it beside the SRAM's clock pin. The SRAM is
+# then clocked about a gate and a leaf buffer ahead of those registers,
+# which eases hold into it.
 #
-# A pin more than driver_distance um from its gate is driven through a second
-# buffer beside the gate, so that its long wire loads that buffer alone. On
-# the tree's net, which clocks many registers besides the gate, such a wire
-# made all of them late. A pin whose gate's net also leads to port registers
-# gets the same buffer, since port registers are held near the mean arrival.
-proc attach_macro_clocks {pins buffer_name driver_distance} {
+# A pin more than driver_distance um from its write gate is driven through a
+# buffer beside the write gate, so that its long wire loads that buffer
+# alone. On the tree's net, which clocks many registers besides the gate,
+# such a wire made all of them late. A pin whose write gate's net also leads
+# to port registers gets the same buffer, since port registers are held near
+# the mean arrival.
+proc attach_sram_gate_clocks {pins buffer_name driver_distance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffer_master [[ord::get_db] findMaster $buffer_name]
   set ports [port_registers]
   set index 0
   foreach pair $pins {
-    lassign $pair iterm old_net
+    lassign $pair gate_clock iterm
+    set sram_gate [$gate_clock getInst]
     set macro [$iterm getInst]
     set votes {}
     foreach input [$macro getITerms] {
@@ -226,9 +235,11 @@ proc attach_macro_clocks {pins buffer_name driver_distance} {
       set source_net [place_clock_buffer $buffer_master clkbuf_macro_driver_$index clk_macro_driver_$index \
         $gate_net $gate_x $gate_y]
     }
-    $iterm connect [place_clock_buffer $buffer_master clkbuf_macro_$index clk_macro_$index $source_net $x $y]
-    puts [format "clock: %s behind %s (%d of its inputs), %.1f um away, %d port registers on its net, through clkbuf_macro_%d on %s" \
-      [$macro getName] $gate_name $launched $distance $port_count $index [$source_net getName]]
+    $gate_clock connect $source_net
+    $sram_gate setLocation $x $y
+    $sram_gate setPlacementStatus PLACED
+    puts [format "clock: %s behind %s (%d of its inputs), %.1f um away, %d port registers on its net, through its gate %s on %s" \
+      [$macro getName] $gate_name $launched $distance $port_count [$sram_gate getName] [$source_net getName]]
     incr index
   }
 }

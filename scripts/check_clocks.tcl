@@ -102,10 +102,10 @@ foreach clock [all_clocks] {
 }
 
 # SRAM clocks
-# Every SRAM clock pin must be clocked, and the buffer that drives it must
-# hang on a net that leads to no port register, so that no SRAM clock wire
-# loads a branch of the registers that the port budgets count from. Port
-# registers capture from an input or launch to an output.
+# Every SRAM clock pin must be clocked through a clock gate of its own, and
+# that gate must hang on a net that leads to no port register, so that no
+# SRAM clock wire loads a branch of the registers that the port budgets
+# count from. Port registers capture from an input or launch to an output.
 set port_registers {}
 set inputs [lmap port [all_inputs] {
   if {[sta::is_clock_src [sta::get_port_pin $port]]} {
@@ -160,30 +160,30 @@ foreach pin [all_registers -clock_pins] {
     lappend sram_faults "$name is not clocked"
     continue
   }
-  set buffer ""
+  set gate ""
   foreach driver [[$iterm getNet] getITerms] {
     if {[$driver isOutputSignal]} {
-      set buffer [$driver getInst]
+      set gate [$driver getInst]
     }
   }
-  if {$buffer eq "" || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
-    lappend sram_faults "$name has no buffer of its own"
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] \
+      || [llength [[$iterm getNet] getITerms]] != 2} {
+    lappend sram_faults "$name has no clock gate of its own"
     continue
   }
-  set source ""
-  foreach input [$buffer getITerms] {
-    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-      set source [$input getNet]
-    }
+  set source [[$gate findITerm CLK] getNet]
+  if {$source eq "NULL"} {
+    lappend sram_faults "[$gate getName] of $name has no clock"
+    continue
   }
   set count [port_registers_below $source]
   if {$count > 0} {
-    lappend sram_faults "[$buffer getName] of $name hangs on [$source getName], which leads to $count port registers"
+    lappend sram_faults "[$gate getName] of $name hangs on [$source getName], which leads to $count port registers"
   }
 }
 verdict [expr {$sram_pins > 0 && [llength $sram_faults] == 0}] sram-clocks \
   [expr {[llength $sram_faults] ? "[llength $sram_faults] of $sram_pins SRAM clock pins at fault: [join [lrange $sram_faults 0 1] {; }]" \
-    : "$sram_pins SRAM clock pins clocked, each through a buffer on a net that leads to none of [dict size $port_registers] port registers"}]
+    : "$sram_pins SRAM clock pins clocked, each through a clock gate of its own on a net that leads to none of [dict size $port_registers] port registers"}]
 
 # SRAM clock arrivals against the last release
 # Each SRAM's clock arrival and slew at SS and FF must stay within 5 ps of
@@ -213,32 +213,35 @@ foreach row [sram_clock_timing] {
   dict set measured $sram 1
   if {![dict exists $reference $sram]} {
     note [format "%-48s %s" $sram "not in the reference"]
-    lappend sram_misses "$sram is not in the reference"
+    lappend sram_misses [list Inf "$sram is not in the reference"]
     continue
   }
   set cells {}
   set faults {}
+  set largest 0.0
   foreach value $values old [dict get $reference $sram] item {arrival/SS slew/SS arrival/FF slew/FF} {
     set delta [expr {$value - $old}]
     lappend cells [format "%7.1f %+6.1f" $value $delta]
     set worst [expr {max($worst, abs($delta))}]
+    set largest [expr {max($largest, abs($delta))}]
     if {abs($delta) > $sram_tolerance} {
       lappend faults [format "%s %.1f against %.1f" $item $value $old]
     }
   }
   note [format "%-48s %s" $sram [join $cells "   "]]
   if {[llength $faults]} {
-    lappend sram_misses "$sram [join $faults {, }]"
+    lappend sram_misses [list $largest "$sram [join $faults {, }]"]
   }
 }
 dict for {sram values} $reference {
   if {![dict exists $measured $sram]} {
     note [format "%-48s %s" $sram "missing from the layout"]
-    lappend sram_misses "$sram is missing from the layout"
+    lappend sram_misses [list Inf "$sram is missing from the layout"]
   }
 }
+set sram_misses [lmap miss [lsort -real -decreasing -index 0 $sram_misses] {lindex $miss 1}]
 verdict [expr {[dict size $reference] > 0 && [llength $sram_misses] == 0}] sram-arrivals \
-  [expr {[llength $sram_misses] ? "[llength $sram_misses] SRAMs beyond $sram_tolerance ps of the reference or unmatched: [join [lrange $sram_misses 0 1] {; }]" \
+  [expr {[llength $sram_misses] ? "[llength $sram_misses] SRAMs beyond $sram_tolerance ps of the reference or unmatched, worst first: [join [lrange $sram_misses 0 1] {; }]" \
     : [format "%d SRAMs within %.1f ps of the reference at SS and FF, largest difference %.1f ps" [dict size $measured] $sram_tolerance $worst]}]
 
 note "CLOCKS [expr {$failures == 0 ? {PASS} : {FAIL}}]: $failures failures"

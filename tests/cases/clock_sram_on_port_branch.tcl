@@ -1,4 +1,4 @@
-# Copy of a layout in which the clock buffer of one SRAM hangs on its write
+# Copy of a layout in which the clock gate of one SRAM hangs on its write
 # gate's net again, a net that also leads to port registers. The make
 # settings name the SRAM: the five-lane block's split way's bank 0.
 
@@ -24,8 +24,8 @@ set sram [$block findInst $sram_name]
 if {$sram eq "NULL"} {
   error "no SRAM $sram_name"
 }
-set buffer [driver_of [[$sram findITerm clk] getNet]]
-set input [$buffer findITerm A]
+set gate [driver_of [[$sram findITerm clk] getNet]]
+set input [$gate findITerm CLK]
 
 # Up past the buffers that drive nothing but the next one
 set net [$input getNet]
@@ -36,4 +36,4 @@ while {[llength [$net getITerms]] == 2 && [set driver [driver_of $net]] ne ""} {
 $input disconnect
 $input connect $net
 write_def $::env(CASE_DEF)
-puts "clock_sram_on_port_branch: [$buffer getName] of $sram_name on [$net getName]"
+puts "clock_sram_on_port_branch: [$gate getName] of $sram_name on [$net getName]"
