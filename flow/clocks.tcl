@@ -244,27 +244,6 @@ proc attach_sram_gate_clocks {pins buffer_name driver_distance} {
   }
 }
 
-# Mean rising arrival over a set of clock pins at one corner, midway between
-# early and late
-proc mean_register_arrival {pins clock corner} {
-  set head "([get_name $clock] ^) r "
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-      error "clock: no rising arrival of [get_name $clock] at [get_full_name $pin]"
-    }
-    set total [expr {$total + ($early + $late) / 2.0}]
-    incr count
-  }
-  return [expr {$total / max($count, 1)}]
-}
-
 proc report_clock_trees {file} {
   set channel [open $file w]
   foreach corner {slow fast} {
