@@ -426,6 +426,9 @@ Units
    * - ``kloof_clock_gate``
      -
      - wrapper of ``ICGx1_ASAP7_75t_L``
+   * - ``kloof_sram_clock_gate``
+     - 4 x LANES
+     - wrapper of ``ICGx4_ASAP7_75t_L``, one in front of each SRAM
    * - ``kloof_sync``
      -
      - two-flop synchronizer
@@ -440,6 +443,95 @@ follow ``LANES``.
 The simulation model of ``fakeram_256x128`` is the project's own: a write
 replaces the word (the kit's model ORs it in, DR-3), and a read returns the
 word as it was before a write at the same edge.
+
+
+Clock gating
+------------
+
+Release 5.0 cuts the clock power of registers and SRAMs that hold their
+state. The function is release 4.0's, and the gates are a power feature only.
+
+Each SRAM is clocked through a clock gate of its own (``u_bank0_gate`` and
+``u_bank1_gate`` in each way), enabled by the registered chip enable that also
+drives its ``ce_in``. A bank therefore sees a rising edge exactly in the cycles
+in which it reads or writes. An edge with ``ce_in`` low does nothing in the
+macro, so a gate that opens in a wrong cycle changes no data. The gate is an
+``ICGx4_ASAP7_75t_L`` because it takes the place of the BUFx4 that drove the
+SRAM's clock pin in release 4.0 (Clock trees). With about 25 fF at SS the
+BUFx4 gives 64 ps and an 80 ps edge, the ICGx4 56 ps and 78 ps, and the
+block's ICGx1 about 150 ps and a 300 ps edge, which would clock every SRAM
+about 80 ps later (DR-31).
+
+A register takes a gate only when it already has a load condition. The gate
+is enabled by that condition, or by the domain's synchronized reset where the
+register has a reset, and the condition stays in the register's data path, so
+a gate that is stuck open changes no output. A counter's gate takes the event
+register that drives its increment, and a zero step still holds the count.
+The test enable of every gate is ``scan_en``, which opens it in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Flops, five and four lanes
+     - Load condition and gate enable
+   * - ``kloof_way``
+     - each SRAM's clock
+     - 20 and 16 SRAMs
+     - ``chip_enable[0]``, ``chip_enable[1]``
+   * - ``u_snap_xing``
+     - ``hold`` (``clk``)
+     - 672 and 576
+     - ``launch``
+   * - ``u_commit_xing``
+     - ``hold`` (``ring_clk``)
+     - 440 and 440
+     - ``launch``
+   * - ``kloof_counters``
+     - each counter, one gate each (21 and 18 gates)
+     - 672 and 576
+     - its event register (``accept_q``, ``success_q`` or ``fault_q`` of a
+       lane, any ``ignored_q`` bit, or its ``engine_q`` bit), or reset
+   * - ``kloof_engine``
+     - ``seed0``, ``seed1``, ``kick_bound``
+     - 440
+     - ``commit_now``, or reset
+   * - ``kloof_engine``
+     - ``target_index``
+     - 24
+     - ``choose``
+   * - ``kloof_engine``
+     - ``bucket0``, ``bucket1``
+     - 18
+     - ``state == S_TARGET``
+   * - ``kloof_engine``
+     - ``read0``, ``read1``, ``resident``
+     - 384
+     - ``state == S_READ`` in the read's return position
+   * - ``kloof_engine``
+     - plan registers
+     - 264
+     - ``deciding``
+   * - ``kloof_engine``
+     - operation registers
+     - 276
+     - ``clearing || issue``
+
+That is 3,190 flops behind 29 gates at five lanes and 2,998 behind 26 at four,
+besides the SRAMs. Registers that load in every cycle stay on ungated leaves:
+the stash's search copies and each lane's stash candidates (DR-33), and also
+the stash's update data and the fan-out's data, which copy their source in
+every cycle and so have no load condition to gate on. Groups of a few flops
+(the engine's compare results and flags, the crossings' one-bit results)
+are left ungated, since a gate would cost more area than it saves.
+
+``make power-proof`` proves each unit that changed since release 4.0 equal to
+release 4.0's from reset, with ``scan_en`` low, and ``make test-power-proof``
+sees the proof fail on a stash whose search copy is gated on a hit alone. The
+proof does not cover ``shift``, the SRAM arrays (their accesses are compared
+instead) or the timing of the gates' enables, which sign-off's gating check
+times.
 
 Floorplan
 ---------
