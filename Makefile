@@ -8,6 +8,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include checks.mk
 -include ci.mk
+-include formal/power_proof.mk
 
 .PHONY: all lint synth synth-early model clean FORCE
 
