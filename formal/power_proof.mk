@@ -8,7 +8,7 @@ POWER_TIMEOUT = 600
 POWER_JOBS = $(NUM_THREADS)
 POWER_SCRIPT = formal/power_proof.py
 
-.PHONY: power-proof
+.PHONY: power-proof test-power-proof
 
 # Release 4.0's RTL, taken from its commit at every run
 power_release_rtl = rm -rf $(POWER_RELEASE_RTL) && mkdir -p $(POWER_RELEASE_RTL) \
@@ -21,3 +21,25 @@ power_run = python3 $(POWER_SCRIPT) $(1) --release $(POWER_RELEASE) --release-rt
 power-proof:
 	@$(power_release_rtl)
 	@$(call power_run,all --rtl rtl --out $(POWER_DIR)/proofs)
+
+# A stash whose search copy in lane 1 loads on a hit alone must fail, on
+# that lane's search_entry output
+POWER_CASE = tests/cases/power_stash_hit_only.sed
+POWER_CASE_DIR = $(POWER_DIR)/hit_only
+
+test-power-proof:
+	@$(power_release_rtl)
+	@rm -rf $(POWER_CASE_DIR) && mkdir -p $(POWER_CASE_DIR)/rtl
+	@cp rtl/*.sv $(POWER_CASE_DIR)/rtl/
+	@sed -f $(POWER_CASE) rtl/kloof_stash.sv > $(POWER_CASE_DIR)/rtl/kloof_stash.sv
+	@if cmp -s rtl/kloof_stash.sv $(POWER_CASE_DIR)/rtl/kloof_stash.sv; then \
+	  echo "hit_only: the case changed nothing in kloof_stash"; exit 1; fi
+	@$(call power_run,case --module kloof_stash --params LANES=5 --rtl $(POWER_CASE_DIR)/rtl \
+	  --out $(POWER_CASE_DIR)/proofs) | tee $(POWER_CASE_DIR)/result.txt
+	@if grep -q ' PASS ' $(POWER_CASE_DIR)/result.txt; then \
+	  echo "hit_only: proved equal, must fail"; exit 1; \
+	elif grep -q ' FAIL .*failed: .*output_search_entry' $(POWER_CASE_DIR)/result.txt; then \
+	  echo "hit_only: fails as it must, on output search_entry"; \
+	else \
+	  echo "hit_only: no failure on search_entry"; exit 1; \
+	fi
