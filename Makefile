@@ -77,7 +77,8 @@ synth-early: $(SYNTH_NETLIST)
 # make signoff builds and signs off both blocks, release 3.0's five-lane
 # block and the four-lane derivative, one after the other, and then compares
 # the bench with release 3.0's and proves the engine's two surviving mutants
-# equal to the engine. Every step runs even when another fails, and
+# equal to the engine, and last proves every module changed since release 4.0
+# equal to release 4.0's. Every step runs even when another fails, and
 # any failure fails the target. SIGNOFF_ARGS adds --record, --release or -j.
 SIGNOFF_ARGS ?= -j 8
 
@@ -90,6 +91,8 @@ signoff:
 	done; \
 	echo "== bench against release 3.0, and the engine mutant proof"; \
 	$(MAKE) --no-print-directory bench-compare test-bench-compare bench-proof test-bench-proof || status=1; \
+	echo "== power proof against release 4.0"; \
+	$(MAKE) --no-print-directory power-proof test-power-proof || status=1; \
 	exit $$status
 
 # One block: the layout is built from the committed files through the timing

@@ -4,12 +4,12 @@ CI_DIR = build/ci
 CI_STEPS = ci-function ci-layout ci-floorplan ci-early ci-routed ci-checks
 CI_THREADS = 4
 
-.PHONY: ci ci-kit ci-block ci-compare $(CI_STEPS)
+.PHONY: ci ci-kit ci-block ci-compare ci-power $(CI_STEPS)
 
 # The two blocks' steps run side by side, each block at CI_THREADS threads,
-# and the bench comparison with release 3.0 after them. Every step runs, so
-# that one failure does not hide another. Each block's log is printed whole
-# once it ends.
+# and the bench comparison with release 3.0 and the power proof after them.
+# Every step runs, so that one failure does not hide another. Each block's
+# log is printed whole once it ends.
 ci:
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory ci-kit > $(CI_DIR)/kit.log 2>&1 || { cat $(CI_DIR)/kit.log; echo "0 passed, 1 failed"; exit 1; }
@@ -17,8 +17,9 @@ ci:
 	  $(MAKE) --no-print-directory BLOCK=$$block NUM_THREADS=$(CI_THREADS) ci-block > $(CI_DIR)/$$block.log 2>&1 & \
 	done; wait; \
 	$(MAKE) --no-print-directory ci-compare > $(CI_DIR)/compare.log 2>&1; \
+	$(MAKE) --no-print-directory NUM_THREADS=$(CI_THREADS) ci-power > $(CI_DIR)/power.log 2>&1; \
 	passed=0; failed=0; \
-	for log in $(foreach block,$(BLOCKS),$(CI_DIR)/$(block).log) $(CI_DIR)/compare.log; do \
+	for log in $(foreach block,$(BLOCKS),$(CI_DIR)/$(block).log) $(CI_DIR)/compare.log $(CI_DIR)/power.log; do \
 	  cat $$log; \
 	  counts=$$(grep -E '^[0-9]+ steps passed, [0-9]+ failed$$' $$log | tail -n 1); \
 	  if [ -z "$$counts" ]; then echo "== $$log: no step count"; failed=$$((failed + 1)); continue; fi; \
@@ -47,6 +48,13 @@ ci-compare:
 	if $(MAKE) --no-print-directory bench-compare test-bench-compare bench-proof test-bench-proof; then \
 	  echo "1 steps passed, 0 failed"; \
 	else echo "== bench-compare failed"; echo "0 steps passed, 1 failed"; fi
+
+# The changed modules against release 4.0's, with the bad case
+ci-power:
+	@echo "== power-proof"; \
+	if $(MAKE) --no-print-directory power-proof test-power-proof; then \
+	  echo "1 steps passed, 0 failed"; \
+	else echo "== power-proof failed"; echo "0 steps passed, 1 failed"; fi
 
 # Each grade's check runs in a folder of its own
 # $(call each_grade,command with $$grade)
