@@ -15,18 +15,19 @@ RELEASE_SUFFIX = "_release4"
 HERE = pathlib.Path(__file__).resolve().parent
 
 # Proofs, one entry a module. Each parameter set is one that the blocks
-# instantiate. Each clock names the reset that is asserted at its first edge.
+# instantiate. Each clock names the reset that is asserted at its first edge,
+# or None in a module without one.
 LANE_COUNTS = [{"LANES": 5}, {"LANES": 4}]
 PROOFS = {
     "kloof_way": {"params": [{}]},
-    "kloof_sram": {"params": [{}]},
+    "kloof_sram": {"params": [{}], "clocks": {"clk": None}},
     "kloof_stash": {"params": LANE_COUNTS},
     "kloof_write_fanout": {"params": [{"LANES": 5, "ENGINE_REPLICA": 2}, {"LANES": 4, "ENGINE_REPLICA": 2}]},
     "kloof_counters": {"params": LANE_COUNTS},
     "kloof_ring_node": {"params": LANE_COUNTS},
     "kloof_engine": {"params": LANE_COUNTS},
     "kloof_lane": {"params": [{}]},
-    "kloof_check": {"params": [{}]},
+    "kloof_check": {"params": [{}], "clocks": {"clk": None}},
     "kloof_handshake": {
         "params": [
             {"WIDTH": 440, "RESULT_W": 1},
@@ -151,7 +152,8 @@ def write_miter(path, module, params, ports, release_ports, registers, clocks, b
     lines.append("  always_comb begin")
     for clock, reset in clocks.items():
         lines.append(f"    if (first_step) assume ({clock} == 1'b0);")
-        lines.append(f"    if (!{clock}_started) assume ({reset});")
+        if reset is not None:
+            lines.append(f"    if (!{clock}_started) assume ({reset});")
     if "scan_en" in inputs:
         lines.append("    assume (scan_en == '0);")
     lines.append("  end")
