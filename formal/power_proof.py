@@ -237,6 +237,13 @@ def prepare(module, params, rtl, release_rtl, models, out, engine, depth, timeou
     release_registers = registers_of(release_module)
     registers = [name for name, bits in head_registers.items() if release_registers.get(name) == bits]
 
+    # An array packed on one side and unpacked on the other pairs by element
+    for one, other in ((head_registers, release_registers), (release_registers, head_registers)):
+        for name, bits in one.items():
+            elements = [key for key in other if re.fullmatch(re.escape(name) + r"\[[0-9]+\]", key)]
+            if name not in other and elements and sum(other[key] for key in elements) == bits:
+                registers += sorted(elements)
+
     banks = sorted(name[: -len(".read_word")] for name in head_module["netnames"] if name.endswith(".read_word"))
     release_banks = sorted(name[: -len(".read_word")] for name in release_module["netnames"]
                            if name.endswith(".read_word"))
@@ -244,7 +251,8 @@ def prepare(module, params, rtl, release_rtl, models, out, engine, depth, timeou
         raise RuntimeError(f"{module}: SRAM instances differ from release 4.0's")
 
     write_miter(out / "power_miter.sv", module, params, ports, release_ports, registers, clocks, banks)
-    unpaired = sorted(set(head_registers) - set(registers))
+    unpaired = sorted(name for name in head_registers if name not in registers
+                      and not any(key.startswith(name + "[") for key in registers))
     (out / "registers.txt").write_text("".join(f"paired {name}\n" for name in registers)
                                        + "".join(f"unpaired {name}\n" for name in unpaired))
 
