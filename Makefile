@@ -8,6 +8,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include checks.mk
 -include ci.mk
+-include formal/power_proof.mk
 
 .PHONY: all lint synth synth-early model clean FORCE
 
@@ -74,10 +75,11 @@ synth-early: $(SYNTH_NETLIST)
 
 # Sign-off
 # make signoff builds and signs off both blocks side by side, and then
-# compares the bench with release 3.0's, runs the bounds case's mutant and
-# proves the engine's two surviving mutants equal to the engine. Only one
-# sign-off command runs at a time: each takes SIGNOFF_LOCK first. Every step
-# runs even when another fails, and any failure fails the target.
+# compares the bench with release 3.0's, runs the bounds case's mutant,
+# proves the engine's two surviving mutants equal to the engine, and last
+# proves every module changed since release 4.0 equal to release 4.0's. Only
+# one sign-off command runs at a time: each takes SIGNOFF_LOCK first. Every
+# step runs even when another fails, and any failure fails the target.
 # SIGNOFF_ARGS adds --record, --release or -j.
 SIGNOFF_ARGS ?= -j 8
 SIGNOFF_LOCK = build/signoff.lock
@@ -96,6 +98,8 @@ signoff: | build
 	done; \
 	echo "== bench against release 3.0, the bounds case's mutant and the engine mutant proof"; \
 	$(MAKE) --no-print-directory bench-compare test-bench-compare bench-companion-mutant bench-proof test-bench-proof || status=1; \
+	echo "== power proof against release 4.0"; \
+	$(MAKE) --no-print-directory power-proof test-power-proof || status=1; \
 	exit $$status
 
 # One block: the layout is built from the committed files through the timing
