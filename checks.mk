@@ -721,10 +721,12 @@ test-report-power: $(POWER_RTL)
 
 # Release 5.0's layouts
 # Each block is rebuilt from the committed files: its routed DEF must equal
-# the one that its recording run signed off, byte for byte. The bad case is a
+# the one that its recording run (signoff-13) signed off, byte for byte. The bad case is a
 # copy with one line added.
 .PHONY: check-release-def test-check-release-def
-RELEASE_DEF_SHA256 ?= unset
+RELEASE_DEF_SHA256_kloof_kvp = 9e3584cbb3a20b3b404808d536afccd6c5f07c494578a8127a13c6dddd5036b0
+RELEASE_DEF_SHA256_kloof_kvp4 = ed006162e54a4d9f447455d79fcb98064f407afc90d54907ae22f83c06510fe9
+RELEASE_DEF_SHA256 ?= $(RELEASE_DEF_SHA256_$(BLOCK))
 release_def_check = echo "$(RELEASE_DEF_SHA256)  $(1)" | sha256sum --check --status
 
 check-release-def: $(FINAL_DEF)
