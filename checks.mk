@@ -11,7 +11,31 @@ SPARES_USED ?=
 checks: check-scan check-reset check-reset-synth check-reset-layout check-gds check-slvt check-clocks equiv check-abstract check-views
 
 # Each bad input must fail its check on the item that it breaks
-test-checks: test-check-scan test-check-reset test-check-gds test-check-slvt test-check-clocks test-equiv test-check-abstract test-check-views
+test-checks: test-open-items test-check-scan test-check-reset test-check-gds test-check-slvt test-check-clocks test-equiv test-check-abstract test-check-views
+
+# Open items
+# A failed own check stands open, as sign-off's own items do, where every
+# item that it failed is listed in signoff/pending under the check's name
+# (check-clocks-sram-arrivals, say). Under the release bars nothing may be
+# open. The bad cases run the rule on a report with an item that the list
+# does not hold, and on a listed one under the release bars.
+OWN_CHECKS_RELEASE = $(if $(findstring --release,$(SIGNOFF_ARGS)),--release)
+open_items = python3 scripts/open_items.py --check $(1) --report $(2) $(OWN_CHECKS_RELEASE)
+
+.PHONY: test-open-items
+test-open-items:
+	@mkdir -p $(CHECKS_DIR)/open_items
+	@printf 'FAIL sram-arrivals: listed\nFAIL window: not listed\n' > $(CHECKS_DIR)/open_items/unlisted.txt
+	@printf 'FAIL sram-arrivals: listed\n' > $(CHECKS_DIR)/open_items/listed.txt
+	@printf 'check-clocks-sram-arrivals  a listed item\n' > $(CHECKS_DIR)/open_items/pending
+	@if python3 scripts/open_items.py --check check-clocks --report $(CHECKS_DIR)/open_items/unlisted.txt \
+	    --pending $(CHECKS_DIR)/open_items/pending > $(CHECKS_DIR)/open_items/unlisted.log; then \
+	  echo "open_items_unlisted: passed, must fail"; exit 1; \
+	else echo "open_items_unlisted: fails as it must: $$(cat $(CHECKS_DIR)/open_items/unlisted.log)"; fi
+	@if python3 scripts/open_items.py --check check-clocks --report $(CHECKS_DIR)/open_items/listed.txt \
+	    --pending $(CHECKS_DIR)/open_items/pending --release > $(CHECKS_DIR)/open_items/release.log; then \
+	  echo "open_items_release: passed, must fail"; exit 1; \
+	else echo "open_items_release: fails as it must: $$(cat $(CHECKS_DIR)/open_items/release.log)"; fi
 
 # Layout under check
 # The latest numbered layout stage, unless CHECK_DEF names another. Its
@@ -216,7 +240,8 @@ check-clocks:
 	@mkdir -p $(CLOCK_DIR)
 	@$(call check_clocks,$(CHECK_DEF),$(CHECK_SPEF_SLOW),$(CHECK_SPEF_FAST),$(CLOCK_DIR)/$(basename $(notdir $(CHECK_DEF))).txt); \
 	  status=$$?; cat $(CLOCK_DIR)/$(basename $(notdir $(CHECK_DEF))).txt 2>/dev/null \
-	  || tail -n 20 $(CLOCK_DIR)/$(basename $(notdir $(CHECK_DEF))).log; exit $$status
+	  || tail -n 20 $(CLOCK_DIR)/$(basename $(notdir $(CHECK_DEF))).log; \
+	  if [ $$status -ne 0 ]; then $(call open_items,check-clocks,$(CLOCK_DIR)/$(basename $(notdir $(CHECK_DEF))).txt); fi
 
 # SRAM clock reference
 # The check holds each SRAM's clock arrival and slew to those of the last
