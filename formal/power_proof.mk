@@ -1,8 +1,8 @@
 # Power proof: every module changed since release 4.0 against release 4.0's
 
 POWER_RELEASE = fdffddd
-POWER_DIR = build/formal/power
-POWER_RELEASE_RTL = $(POWER_DIR)/release_rtl
+POWER_PROOF_DIR = build/formal/power
+POWER_RELEASE_RTL = $(POWER_PROOF_DIR)/release_rtl
 POWER_MODELS = $(filter-out tb/models/fakeram_256x128.sv,$(wildcard tb/models/*.sv))
 POWER_TIMEOUT = 600
 POWER_JOBS = $(NUM_THREADS)
@@ -20,12 +20,12 @@ power_run = python3 $(POWER_SCRIPT) $(1) --release $(POWER_RELEASE) --release-rt
 
 power-proof:
 	@$(power_release_rtl)
-	@$(call power_run,all --rtl rtl --out $(POWER_DIR)/proofs)
+	@$(call power_run,all --rtl rtl --out $(POWER_PROOF_DIR)/proofs)
 
 # A stash whose search copy in lane 1 loads on a hit alone must fail, on
 # that lane's search_entry output
 POWER_CASE = tests/cases/power_stash_hit_only.sed
-POWER_CASE_DIR = $(POWER_DIR)/hit_only
+POWER_CASE_DIR = $(POWER_PROOF_DIR)/hit_only
 
 test-power-proof:
 	@$(power_release_rtl)

@@ -34,19 +34,19 @@ kloof_kvp4,wire_length_um,610741
 kloof_kvp4_1g5,bench_checks_per_kcycle,3750
 kloof_kvp4_1g5,bench_cycles,8000
 kloof_kvp4_1g5,bench_latency_cycles,10
-kloof_kvp4_1g5,cell_area_um2,8398.43
+kloof_kvp4_1g5,cell_area_um2,8521.62
 kloof_kvp4_1g5,core_area_um2,40232.9
 kloof_kvp4_1g5,die_area_um2,40669.2
 kloof_kvp4_1g5,excepted_endpoints,4092
 kloof_kvp4_1g5,exceptions,20
-kloof_kvp4_1g5,hold_slack_ns,0.007546
+kloof_kvp4_1g5,hold_slack_ns,0.013067
 kloof_kvp4_1g5,max_delays_ns,14.6667
 kloof_kvp4_1g5,period_ns,0.6667
-kloof_kvp4_1g5,power_mw,165.226
-kloof_kvp4_1g5,setup_slack_ns,0.054591
-kloof_kvp4_1g5,synth_cells,38700
-kloof_kvp4_1g5,timed_endpoints,56556
-kloof_kvp4_1g5,wire_length_um,610741
+kloof_kvp4_1g5,power_mw,121.082
+kloof_kvp4_1g5,setup_slack_ns,0.052155
+kloof_kvp4_1g5,synth_cells,38798
+kloof_kvp4_1g5,timed_endpoints,56640
+kloof_kvp4_1g5,wire_length_um,639302
 kloof_kvp_1g5,bench_checks_per_kcycle,4687.5
 kloof_kvp_1g5,bench_cycles,8000
 kloof_kvp_1g5,bench_latency_cycles,10
