@@ -10,14 +10,190 @@ about 6.3 billion a second at 1.35 GHz. The NIC needs 4 x 15/16. Port
 behaviour is in the interface page (Kloof-KVP interface), and the block's
 construction in the specification. Release 4.0 adds a four-lane derivative,
 ``kloof_kvp4``, for the cost-reduced NIC (Four-lane derivative, at the end of
-this page).
+this page). Release 5.0 gates the clocks of the SRAMs and of the registers
+that hold their value in both blocks, which cuts their power and leaves
+every port as it was (Release 5.0).
 
-Layout figures on this page name the run that made them. The delivered block
-is release 3.0, a new layout signed off at 1.5 GHz and at 1.35 GHz, whose
-figures come from run signoff-11 and its rebuild from a clean checkout in
-run release-6. Release 2.1's figures come from run release-5, release 2.0's
+Layout figures on this page name the run that made them. The delivered
+release is 5.0, new layouts of both blocks from one RTL, each signed off at
+1.5 GHz and at 1.35 GHz in run signoff-13. Release 4.0's derivative comes
+from run signoff-12, rebuilt from a clean checkout in run release-7, and
+release 3.0's figures come from run signoff-11 and its rebuild in run
+release-6. Release 2.1's figures come from run release-5, release 2.0's
 from the recording run signoff-8, release 1.1's from run signoff-7, and
 release 1.0's from run signoff-6.
+
+Release 5.0
+-----------
+
+Release 5.0 builds both blocks from one RTL. The five-lane ``kloof_kvp`` is
+a drop-in for release 3.0 and the four-lane ``kloof_kvp4`` for release 4.0.
+Function, ports, port budgets, clocks, resets, the response latency of 10
+cycles and the scan ports are the last release's, and so are each block's
+outline, keep-out, pins, pin shapes and feed points. The five-lane abstract
+is held to release 2.1's size, pins and pin shapes, as release 3.0's was,
+and the derivative's to the abstract built from release 4.0's commit
+(fdffddd), both by ``make compare-abstract``. Both layouts are new, so the
+GDS, netlist, Liberty, SPEF and constraint views of both blocks replace the
+last release's, and every mask changes. The views keep their names and the
+targets that build them (Hand-off views, Views of the derivative).
+
+Clock gates
+~~~~~~~~~~~
+
+All of the change is inside the block, and the chip sees it only as lower
+power. Each SRAM is now clocked through a clock gate of its own, an
+``ICGx4_ASAP7_75t_L`` in the wrapper ``kloof_sram_clock_gate`` (instances
+``u_bank0_gate`` and ``u_bank1_gate`` of each way). The gate is enabled by
+the registered chip enable that drives the SRAM's ``ce_in``, so a bank sees
+a clock edge only in the cycles in which it reads or writes, and its test
+enable is ``scan_en``. It stands beside the SRAM's clock pin, where release
+4.0 had a ``BUFx4_ASAP7_75t_L``, and it is hung on the tree by the same SRAM
+clock rule: from the net of the SRAM's write gate, through a driver buffer
+beside that gate where the clock pin is more than 40 um away or the gate's
+net leads to a port register (specification, Clock trees). In run
+signoff-13's layouts 12 of the 20 SRAMs and 14 of the 16 are behind such a
+driver buffer, against 4 in release 3.0 and 6 in release 4.0 (clock stage
+logs).
+
+Besides the SRAMs, 3,190 flops at five lanes and 2,998 at four are clocked
+through 29 and 26 ``ICGx1`` gates. Each of these registers already had a
+load condition, which enables its gate and stays in its data path, so a gate
+stuck open changes no output (specification, Clock gating). In ``shift``
+``scan_en`` opens every gate, the SRAM gates included, and the note on the
+gates' enable condition in Hand-off views applies to all of them.
+
+No port register is clocked ahead of the mean arrival on purpose, and the
+port budgets count from that mean as before. The plan allowed the
+derivative's request registers up to about 8 ps of early clock, to take hold
+cells out of its west strip. On the gated RTL that raised the routed west
+strip from 74.0% to 74.4% and added 263 hold cells, and 24 of the moved
+registers came out more than 8 ps early at SS on the routed layout, so every
+request register stays on its leaf. Without the early clocks the floorplan
+check reads the routed west strip at 73.4% of its 75% limit on the
+derivative and 71.2% on the five-lane block (run signoff-13's layouts).
+Sign-off holds the derivative's ``clk`` port registers within 17.0 ps of the
+mean at both grades (release 4.0: 11.5 ps). The earliest, 17.0 ps ahead at
+SS, is a lane 3 request register (``u_kvp.g_rep[3].u_lane.request[0]``),
+where the rebuilt tree puts it without an early clock of its own.
+
+Figures of release 5.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's figures of run signoff-13 are below. The last release's figures
+are in Release 3.0 and Four-lane derivative.
+
+========================  ================  =================
+Figure (sign-off)         4 lanes, 1.5 GHz  4 lanes, 1.35 GHz
+========================  ================  =================
+Setup at SS               +52.2 ps          +95.0 ps
+Hold at FF                +13.1 ps          +13.1 ps
+Port skew, ``clk``        17.0 ps of 33.3   17.0 ps of 37.0
+Clock skew                34.2 ps           34.2 ps
+Clock latency at SS       302.2 ps          302.2 ps
+Static IR drop, VDD, VSS  1.69%, 1.78%      1.60%, 1.67%
+========================  ================  =================
+
+Power at TT on the workload, against the last release's (run release-7,
+release 3.0's five-lane layout and release 4.0's derivative). The limit of
+each configuration is 80% of the last release's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Release 5.0
+     - Last release
+     - Change
+     - Limit
+   * - ``kloof_kvp4_1g5``, four lanes, 1.5 GHz
+     - 121.1 mW
+     - 165.2 mW
+     - -26.7%
+     - 132.1 mW
+   * - ``kloof_kvp4``, four lanes, 1.35 GHz
+     - 115.1 mW
+     - 154.8 mW
+     - -25.6%
+     - 123.8 mW
+
+Every figure includes the 3.5 mW that the limits add to each SRAM, 70 mW for
+20 SRAMs and 56 mW for 16, which does not change. The rest rests on the
+kit's typical-only view of ``fakeram_256x128``, which charges its clock pin
+1.345 pJ on every edge, with ``ce_in`` high or low. Most of the saving comes
+from edges that the SRAM gates remove. From the power breakdown of run
+release-7, run power-1 estimated them at about 49.5 mW of the five-lane
+block at 1.5 GHz and 44.3 mW at 1.35 GHz, and 39.4 and 35.3 mW of the
+derivative. A macro that charges little for an edge with ``ce_in`` low would
+not give that part back. On such a macro the last release would draw about
+that much less, and release 5.0 about the same. With the chip's own SRAM
+view the block's power should be estimated again.
+
+Hold cells
+~~~~~~~~~~
+
+Moving the SRAM clocks onto gates changes the hold repair at the SRAM pins.
+``make report-hold-cells`` counts the cells by the class of their loads, and
+on run signoff-13's layouts it gives:
+
+====================  ===========  ===========  ===========  ===========
+Hold cells            Five lanes,  Five lanes,  Four lanes,  Four lanes,
+                      5.0          3.0          5.0          4.0
+====================  ===========  ===========  ===========  ===========
+SRAM write data       858          1,121        923          1,034
+SRAM address          53           35           30           3
+SRAM control          26           14           9            9
+All classes           8,962        6,946        6,543        6,400
+====================  ===========  ===========  ===========  ===========
+
+Release 3.0's and 4.0's counts are those of runs signoff-11 and signoff-12.
+
+The five-lane block has 2,016 hold cells more than release 3.0. The rise is
+in flop data through logic (2,117 against 695) and across leaves, and in
+scan links across leaves, not at the SRAM pins, where write data needs fewer
+cells. The derivative has 143 more. Hold slack at FF is in the table of
+figures above.
+
+SRAM clock arrivals, open
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Our clock check holds each SRAM's clock arrival and slew at SS and FF within
+5 ps of the last release's layout. It fails on both blocks, and the failure
+is listed as an open item of release 5.0. On the five-lane block the
+arrivals moved by -24.6 to +46.1 ps at SS and -20.0 to +22.0 ps at FF
+against release 3.0, and on the derivative by -17.4 to +34.5 ps and -9.9 to
++13.3 ps against release 4.0, every SRAM by more than 5 ps at one corner at
+least. Every slew is lower, by at most 1.8 ps. The tree rebuilt over the new
+gates moved the write gate nets that the SRAM gates hang on, and the SRAM
+clock rule puts more SRAMs behind a driver buffer, about 35 ps later at SS.
+Sign-off's setup and hold pass at SS and FF on the derivative at both grades
+(run signoff-13), and its worst hold at FF, +13.1 ps, is a scan link and no
+longer an SRAM pin. The table of each SRAM's arrival and slew is our clock
+check's report on each layout.
+
+Scan of release 5.0
+~~~~~~~~~~~~~~~~~~~
+
+The chains keep their ports and clocks. Both blocks now order them by clock
+leaf before the SRAM gates are hung. On the five-lane layout the ``clk``
+chains hold 960 to 963 flops and the ``ring_clk`` chains 821 each, so a
+pattern takes 963 shift cycles. On the derivative they hold 810 to 813 and
+773 each, and a pattern takes 813 (our scan check, run signoff-13's
+layouts).
+
+Not checked on release 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The SRAM clock arrivals miss their 5 ps rule on both blocks and stay open
+  (SRAM clock arrivals, open).
+* The power saving rests on the SRAM view's clock energy on disabled edges
+  (Figures of release 5.0).
+* The proof that every changed module matches release 4.0 holds ``scan_en``
+  low and leaves out the SRAM arrays and the gates' timing. Shift is covered
+  by the scan checks, and the gates' timing by sign-off alone.
+
+The notes of What was not checked and What was not checked on the derivative
+apply to release 5.0 as they stand.
 
 Release 3.0
 -----------
