@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work, against the requirements alone,
 once more later from the requirements and the plan, a third time when the
 floorplan was redrawn for five lanes, and again for the plans of releases
-2.1, 3.0 and 4.0. Each row of the review tables is a fault that was shown
+2.1, 3.0, 4.0 and 5.0. Each row of the review tables is a fault that was shown
 with a concrete case, the fix that the plan or the specification now
 carries, and the test or run that covers it. Severity is serious where the
 block would return a wrong answer, hang or fail sign-off, and minor
@@ -440,6 +440,127 @@ under the 41,500 um2 ceiling) and the four faults below.
        and the README states the miss against the aim.
      - Clean-clone CI time recorded with the release run: 80 minutes at
        four threads a block, both blocks side by side (run release-7).
+
+The release 5.0 review read the plan for power recovery on both blocks
+against the requirements, the RTL, the flow's SRAM clock procedure, the
+SRAM's Liberty view, and the per-instance power, activity and timing of run
+release-7. It found the plan's breakdown sound (134.9 mW of instances and 70
+mW added by the limits on the five-lane block at 1.5 GHz, with about 5,000
+flops drawing their clock pin's power alone). Since the chip enables are
+high in only 37% to 41% of the cycles, the power goal was tightened from 85%
+to 80% of the last release's. The review found three serious faults and two
+minor ones.
+
+.. list-table:: Review of the release 5.0 plan
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-31
+     - The block's clock gate wrapper holds an ICGx1. On an SRAM clock pin it
+       gives about 150 ps and a 300 to 325 ps edge at SS, against 69 ps and 86
+       ps for the BUFx4, so every SRAM would clock about 80 ps later at SS and
+       36 ps later at FF. The SRAM inputs are already the closest hold
+       endpoints (+8.4 ps at FF, 2,518 of 2,760 pins under +40 ps). Four SRAMs
+       one buffer later cost about 210 hold cells in run clock-2, so 1,300 to
+       1,900 more would go into channels that are already up to 68.9% full.
+     - serious
+     - The SRAM gate is an ICGx4, with the drive of the buffer that it
+       replaces, in a wrapper of its own with its own model for the
+       simulations. Each SRAM's clock arrival and slew at SS and FF stay
+       within 5 ps of the last release's.
+     - Our clock check of the SRAM arrivals and slews against release 3.0's
+       and 4.0's layouts, which fails on both blocks and is listed open. The
+       arrivals moved by -24.6 to +46.1 ps at SS and -20.0 to +22.0 ps at FF
+       at five lanes, and by -17.4 to +34.5 ps and -9.9 to +13.3 ps at four.
+       Every slew is lower, by at most 1.8 ps. Hold cells at the SRAM pins by
+       class (write data, address, control), from ``make report-hold-cells``:
+       858, 53 and 26 at five lanes (release 3.0: 1,121, 35 and 14), 923, 30
+       and 9 at four (release 4.0: 1,034, 3 and 9). Both on run signoff-13's
+       layouts.
+   * - DR-32
+     - The derivative's west strip has 0.4 points of routed room (74.6% of
+       75%, about 7 um2). Its request registers take about three hold cells
+       per input bit, about 77 cells for each ps of their clock arrival at FF,
+       so a rebuilt tree that moves them by 1.3 ps fills the room. The
+       floorplan check then fails, with the outline fixed and the channels at
+       their 4.2 um floor.
+     - serious
+     - The request registers may be clocked up to about 8 ps ahead of the mean
+       arrival, inside the port-skew window (11.5 of 33.3 ps in release 4.0),
+       which takes about one hold cell a bit off the strip. Those inputs are
+       the derivative's worst setup paths (+54.6 ps at 1.5 GHz), where a hold
+       cell removed gives back more at SS than the earlier capture takes. The
+       integration notes give the registers' arrival.
+     - The floorplan check's routed densities: the derivative's west strip at
+       73.4% and the five-lane one at 71.2% of 75% (run signoff-13's layouts).
+       Sign-off's port skew on the derivative is 17.0 ps of 33.3 at 1.5 GHz
+       and of 37.0 at 1.35 GHz (run signoff-13). The earliest port register is
+       a lane 3 request register, 17.0 ps ahead of the mean at SS without an
+       early clock of its own. The early clocks are not used. Tried on the
+       gated RTL, they raised the routed west strip from 74.0% to 74.4%, added
+       263 hold cells, and left 24 request registers more than 8 ps early at
+       SS after routing, so every request register stays on its leaf and the
+       integration notes say so.
+   * - DR-33
+     - The stash's search copies and the lanes' stash candidates (1,280 flops,
+       2.4 mW) load in every cycle. Gated on the lookup's valid they save only
+       29%, since the lanes accept in 71% of the workload's cycles. Gated on a
+       hit alone, a lane keeps a stash entry after its invalidation and
+       answers success for a revoked key, and the locked bench cannot take a
+       case for that.
+     - serious
+     - Only a register that already has a load condition takes a gate, on that
+       condition, which stays in its data path. Registers that load in every
+       cycle stay ungated. Every module changed since release 4.0 is proved
+       equal to release 4.0's from reset.
+     - ``make power-proof``, in ``make signoff`` and CI, at every parameter
+       set of both blocks with ``scan_en`` low. It passed in 88 s on the final
+       RTL. Its bad case, ``make test-power-proof``, gates a stash search copy
+       on a hit alone and passes only when the proof fails on the search entry
+       output. The proof leaves out shift, the SRAM array and the gates'
+       timing (Power proof, What the proof does not cover).
+   * - DR-34
+     - The plan gave the counters a registered enable in case the direct one
+       did not close. Their worst path (+66.4 ps) is one counter's carry
+       chain, which a gate does not change, and a second register would open
+       the gate a cycle late and drop counts that come alone.
+     - minor
+     - Each counter's gate is enabled by the event register that drives its
+       increment.
+     - The bench's counter checks on the RTL and both netlists, in sign-off's
+       bench and gate-level simulation checks (run signoff-13, where both
+       derivative configurations passed the 16 bench items on the RTL and the
+       24 on the two netlists), and the counters' proof against release 4.0's
+       at five and four lanes in ``make power-proof``.
+   * - DR-35
+     - With the bench locked, a gate that took over a register's data-path
+       enable leaves a stuck-open mutant that reloads in every cycle. On the
+       snapshot hold register the values still fall inside the bench's counter
+       window, and sign-off's prover has given up on this design before
+       (engine line 563).
+     - minor
+     - A gated register keeps its load condition in its data path, so a gate
+       stuck open changes no output and sign-off's mutant check replaces such
+       a mutant by its proof.
+     - Sign-off's mutant check, and a second draw with ``--seed 2``, both
+       passing on the final RTL. One mutant survived in each draw, at
+       rtl/kloof_counters.sv line 101: bit 31 of a count stuck at 0 in the
+       first and bit 20 of another counter in the second, bits that the short
+       bench never reaches. The bench is locked, so no case was added for
+       them. The stuck-open data-path mutants at engine lines 274 and 767 and
+       the SRAM gate's test enable inverted were set aside by sign-off's rule,
+       not proved. In run signoff-13 the draw on both derivative
+       configurations caught 29 of 30 mutants and 20 of 20 control mutants.
+       Its survivor is a counter's gate enable with its reset term stuck at 1
+       (rtl/kloof_counters.sv line 96), which holds that gate open and so
+       changes no output, but was neither caught nor proved equivalent. The
+       fix's expectation that a proof replaces such mutants is therefore not
+       fully met.
 
 Zero-length cases
 -----------------
