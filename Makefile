@@ -99,7 +99,7 @@ signoff: | build
 	echo "== bench against release 3.0, the bounds case's mutant and the engine mutant proof"; \
 	$(MAKE) --no-print-directory bench-compare test-bench-compare bench-companion-mutant bench-proof test-bench-proof || status=1; \
 	echo "== power proof against release 4.0"; \
-	$(MAKE) --no-print-directory power-proof test-power-proof || status=1; \
+	$(MAKE) --no-print-directory power-proof test-power-proof power-proof-open || status=1; \
 	exit $$status
 
 # One block: the layout is built from the committed files through the timing

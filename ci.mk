@@ -52,7 +52,7 @@ ci-compare:
 # The changed modules against release 4.0's, with the bad case
 ci-power:
 	@echo "== power-proof"; \
-	if $(MAKE) --no-print-directory power-proof test-power-proof; then \
+	if $(MAKE) --no-print-directory power-proof test-power-proof power-proof-open; then \
 	  echo "1 steps passed, 0 failed"; \
 	else echo "== power-proof failed"; echo "0 steps passed, 1 failed"; fi
 

@@ -43,3 +43,23 @@ test-power-proof:
 	else \
 	  echo "hit_only: no failure on search_entry"; exit 1; \
 	fi
+
+# Mutants that sign-off's prover leaves undecided or sets aside, each proved
+# equal to release 4.0's unit: a counter gate stuck open, and the engine's
+# seed and operation loads with their data path conditions stuck at 1,
+# which their gates make redundant. Each proof must pass.
+.PHONY: power-proof-open
+POWER_OPEN_CASES = kloof_counters:tests/cases/power_counter_gates_open.sed \
+  kloof_engine:tests/cases/power_engine_loads_always.sed
+
+power-proof-open:
+	@$(power_release_rtl)
+	@status=0; for item in $(POWER_OPEN_CASES); do \
+	  module=$${item%%:*}; edit=$${item#*:}; name=$$(basename $$edit .sed); dir=$(POWER_PROOF_DIR)/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir/rtl && cp rtl/*.sv $$dir/rtl/; \
+	  sed -f $$edit rtl/$$module.sv > $$dir/rtl/$$module.sv; \
+	  if cmp -s rtl/$$module.sv $$dir/rtl/$$module.sv; then echo "$$name: the case changed nothing in $$module"; status=1; continue; fi; \
+	  $(call power_run,case --module $$module --params LANES=5 --rtl $$dir/rtl --out $$dir/proofs) > $$dir/result.txt 2>&1; \
+	  if grep -q ' PASS ' $$dir/result.txt; then echo "$$name: proved equal to release 4.0's $$module, as it must"; \
+	  else echo "$$name: not proved equal"; tail -n 5 $$dir/result.txt; status=1; fi; \
+	done; exit $$status
