@@ -83,16 +83,16 @@ Figures of release 5.0
 Sign-off's figures of run signoff-13 are below. The last release's figures
 are in Release 3.0 and Four-lane derivative.
 
-========================  ================  =================
-Figure (sign-off)         4 lanes, 1.5 GHz  4 lanes, 1.35 GHz
-========================  ================  =================
-Setup at SS               +52.2 ps          +95.0 ps
-Hold at FF                +13.1 ps          +13.1 ps
-Port skew, ``clk``        17.0 ps of 33.3   17.0 ps of 37.0
-Clock skew                34.2 ps           34.2 ps
-Clock latency at SS       302.2 ps          302.2 ps
-Static IR drop, VDD, VSS  1.69%, 1.78%      1.60%, 1.67%
-========================  ================  =================
+========================  ================  =================  ================  =================
+Figure (sign-off)         5 lanes, 1.5 GHz  5 lanes, 1.35 GHz  4 lanes, 1.5 GHz  4 lanes, 1.35 GHz
+========================  ================  =================  ================  =================
+Setup at SS               +63.8 ps          +104.5 ps           +52.2 ps          +95.0 ps
+Hold at FF                +12.1 ps          +12.1 ps           +13.1 ps          +13.1 ps
+Port skew, ``clk``        15.9 ps of 33.3   15.9 ps of 37.0    17.0 ps of 33.3   17.0 ps of 37.0
+Clock skew                34.1 ps           34.1 ps            34.2 ps           34.2 ps
+Clock latency at SS       351.3 ps          351.3 ps           302.2 ps          302.2 ps
+Static IR drop, VDD, VSS  2.17%, 1.84%      2.04%, 1.73%       1.69%, 1.78%      1.60%, 1.67%
+========================  ================  =================  ================  =================
 
 Power at TT on the workload, against the last release's (run release-7,
 release 3.0's five-lane layout and release 4.0's derivative). The limit of
@@ -106,6 +106,16 @@ each configuration is 80% of the last release's figure.
      - Last release
      - Change
      - Limit
+   * - ``kloof_kvp_1g5``, five lanes, 1.5 GHz
+     - 149.1 mW
+     - 204.9 mW
+     - -27.2%
+     - 163.9 mW
+   * - ``kloof_kvp``, five lanes, 1.35 GHz
+     - 141.8 mW
+     - 191.8 mW
+     - -26.1%
+     - 153.4 mW
    * - ``kloof_kvp4_1g5``, four lanes, 1.5 GHz
      - 121.1 mW
      - 165.2 mW
@@ -166,9 +176,10 @@ against release 3.0, and on the derivative by -17.4 to +34.5 ps and -9.9 to
 least. Every slew is lower, by at most 1.8 ps. The tree rebuilt over the new
 gates moved the write gate nets that the SRAM gates hang on, and the SRAM
 clock rule puts more SRAMs behind a driver buffer, about 35 ps later at SS.
-Sign-off's setup and hold pass at SS and FF on the derivative at both grades
-(run signoff-13), and its worst hold at FF, +13.1 ps, is a scan link and no
-longer an SRAM pin. The table of each SRAM's arrival and slew is our clock
+Sign-off's setup and hold pass at SS and FF on both blocks at both grades
+(run signoff-13), and the worst hold at FF is no longer at an SRAM pin: +12.1
+ps on a scan link at five lanes and +13.1 ps on a landed command bit at
+four. The table of each SRAM's arrival and slew is our clock
 check's report on each layout.
 
 Scan of release 5.0
