@@ -54,6 +54,14 @@ attach_sram_gate_clocks $sram_clocks $::env(CTS_MACRO_BUFFER) $::env(CTS_MACRO_D
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints_on {estimate_parasitics -placement}
+
+# SRAM clock gates hung again by target arrival, where asked
+# The targets are the last release's arrivals and slews at the SRAM clock
+# pins, which a drop-in block must keep.
+if {$::env(SRAM_CLOCK_TARGETS) ne ""} {
+  hang_sram_gates_by_target $sram_clocks [read_sram_clock_targets $::env(SRAM_CLOCK_TARGETS)] \
+    $::env(SRAM_CLOCK_TARGET_CELLS) 4 60 8
+}
 report_clock_trees [report_path 3_cts_tree.txt]
 
 # Setup and hold repair at both corners

@@ -256,3 +256,368 @@ proc report_clock_trees {file} {
   }
   close $channel
 }
+
+# Clock timing of a pin at one corner: rising arrival midway between early
+# and late, so that the derate drops out, and the largest rising slew
+proc pin_rising_timing {pin clock corner} {
+  set head "([get_name $clock] ^) r "
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "clock: no rising arrival of [get_name $clock] at [get_full_name $pin]"
+  }
+  with_output_to_variable text [list report_slews -scenes $corner -digits 3 $pin]
+  if {![regexp {\^ ([-0-9.]+):([-0-9.]+) } $text -> least greatest]} {
+    error "clock: no rising slew at [get_full_name $pin]"
+  }
+  return [list [expr {($early + $late) / 2.0}] $greatest]
+}
+
+# Arrival and slew at SS, then at FF, of each SRAM clock pin, by instance
+proc sram_pin_timings {pins} {
+  estimate_parasitics -placement
+  set timings {}
+  foreach pair $pins {
+    set iterm [lindex $pair 1]
+    set pin [sta::db_to_sta_pin $iterm]
+    set clock [lindex [get_property $pin clocks] 0]
+    dict set timings [get_full_name [get_cells -of_objects $pin]] \
+      [concat [pin_rising_timing $pin $clock slow] [pin_rising_timing $pin $clock fast]]
+  }
+  return $timings
+}
+
+proc read_sram_clock_targets {file} {
+  set targets {}
+  set channel [open $file r]
+  foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    if {[llength $line] != 5} {
+      error "clock: unread line of $file: $line"
+    }
+    dict set targets [lindex $line 0] [lrange $line 1 end]
+  }
+  close $channel
+  return $targets
+}
+
+# How far a hang's estimate lies from its target: the largest difference in
+# arrival or slew at SS and FF
+proc sram_target_miss {values target} {
+  return [tcl::mathfunc::max {*}[lmap value $values old $target {expr {abs($value - $old)}}]]
+}
+
+# Nets of a clock's tree from its port down through buffers alone, each with
+# the net above it ("" at the port)
+proc buffer_tree_nets {port_name} {
+  set root [[[ord::get_db_block] findBTerm $port_name] getNet]
+  set parents [dict create $root ""]
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [net_driver_output $inst]
+      if {$output ne "NULL" && ![dict exists $parents $output]} {
+        dict set parents $output $net
+        lappend nets $output
+      }
+    }
+  }
+  return $parents
+}
+
+proc net_driver_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc manhattan_um {a b} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / $dbu}]
+}
+
+# Places where a buffer can tap a net: beside its driver and beside its sink
+# nearest a point
+proc tap_points {net point} {
+  set points {}
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    lappend points [iterm_centre $driver]
+  }
+  set nearest ""
+  set best Inf
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set distance [manhattan_um [iterm_centre $iterm] $point]
+      if {$distance < $best} {
+        set best $distance
+        set nearest [iterm_centre $iterm]
+      }
+    }
+  }
+  if {$nearest ne "" && ($driver eq "" || [manhattan_um $nearest [lindex $points 0]] > 2.0)} {
+    lappend points $nearest
+  }
+  return $points
+}
+
+proc nearest_pin_um {net point} {
+  set best Inf
+  foreach iterm [$net getITerms] {
+    set best [expr {min($best, [manhattan_um [iterm_centre $iterm] $point])}]
+  }
+  return $best
+}
+
+# Hangs an SRAM clock gate by a candidate: {direct net} or {buffer net x y
+# master}. Returns the new buffer, or "".
+proc hang_sram_gate {gate_clock candidate name} {
+  $gate_clock disconnect
+  if {[lindex $candidate 0] eq "direct"} {
+    $gate_clock connect [lindex $candidate 1]
+    return ""
+  }
+  lassign $candidate kind net x y master_name
+  set master [[ord::get_db] findMaster $master_name]
+  set output [place_clock_buffer $master clkbuf_$name clk_$name $net $x $y]
+  $gate_clock connect $output
+  return [[ord::get_db_block] findInst clkbuf_$name]
+}
+
+proc unhang_sram_gate {gate_clock buffer} {
+  $gate_clock disconnect
+  if {$buffer ne ""} {
+    set output [net_driver_output $buffer]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+# Hangs each SRAM clock gate where its estimated clock arrival at SS and FF
+# comes closest to a target. The candidates are the gate's present hang and
+# buffers of several sizes that tap the clock's buffer tree near the SRAM:
+# the nearest nets, the write gate's net and the nets one and two levels
+# above them, each beside its driver or its sink nearest the SRAM. Only a
+# buffer's input loads a trunk net, and the wire to the gate is the buffer's
+# own. The SRAM clock rule holds, since every new net leads to its gate
+# alone. Candidate k of every SRAM is tried in one timing round.
+proc hang_sram_gates_by_target {pins targets cells nearest_count reach_um shortlist_count} {
+  set block [ord::get_db_block]
+  set ports [port_registers]
+  set start [clock seconds]
+  set trees {}
+  set sram_names {}
+  set candidates {}
+  set present {}
+  foreach pair $pins {
+    lassign $pair gate_clock iterm
+    set sram [get_full_name [get_cells -of_objects [sta::db_to_sta_pin $iterm]]]
+    if {![dict exists $targets $sram]} {
+      error "clock: no target for $sram"
+    }
+    lappend sram_names $sram
+    set point [iterm_centre $iterm]
+    set source [$gate_clock getNet]
+    set driver [net_driver $source]
+    set own_buffer ""
+    set write_net $source
+    if {$driver ne "" && [string match clkbuf_macro_driver_* [[$driver getInst] getName]]} {
+      set own_buffer [$driver getInst]
+      set write_net [[repeater_input $own_buffer] getNet]
+      lassign [$own_buffer getLocation] x y
+      dict set present $sram [list buffer $write_net $x $y [[$own_buffer getMaster] getName]]
+    } else {
+      dict set present $sram [list direct $source]
+    }
+
+    set clock_port [get_name [lindex [get_property [sta::db_to_sta_pin $iterm] clocks] 0]]
+    if {![dict exists $trees $clock_port]} {
+      dict set trees $clock_port [dict filter [buffer_tree_nets $clock_port] script {net parent} {
+        expr {![string match clk_macro_driver_* [$net getName]]}
+      }]
+    }
+    set tree [dict get $trees $clock_port]
+    if {![dict exists $tree $write_net]} {
+      error "clock: [$write_net getName] of $sram is not on the buffer tree of $clock_port"
+    }
+
+    # Nets near the SRAM, and those above them
+    set near {}
+    dict for {net parent} $tree {
+      set distance [nearest_pin_um $net $point]
+      if {$distance <= $reach_um} {
+        lappend near [list $distance $net]
+      }
+    }
+    set nets [list $write_net]
+    foreach item [lrange [lsort -real -index 0 $near] 0 [expr {$nearest_count - 1}]] {
+      lappend nets [lindex $item 1]
+    }
+    set family {}
+    foreach net $nets {
+      for {set level 0} {$level < 3 && $net ne ""} {incr level} {
+        dict set family $net 1
+        set net [dict get $tree $net]
+      }
+    }
+
+    set choices [list [dict get $present $sram]]
+    dict for {net unused} $family {
+      set leaf 1
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && [string match BUF* [[[$sink getInst] getMaster] getName]]} {
+          set leaf 0
+        }
+      }
+      if {$leaf && [registers_below $net $ports] == 0 && [nearest_pin_um $net $point] <= $::env(CTS_MACRO_DRIVER_DISTANCE)} {
+        lappend choices [list direct $net]
+      }
+      foreach tap [tap_points $net $point] {
+        foreach cell $cells {
+          lappend choices [list buffer $net {*}$tap $cell]
+        }
+      }
+    }
+    dict set candidates $sram $choices
+
+    # The present hang's own buffer goes; the first candidate puts it back
+    if {$own_buffer ne ""} {
+      unhang_sram_gate $gate_clock $own_buffer
+    } else {
+      $gate_clock disconnect
+    }
+  }
+
+  # Timing rounds
+  set rounds [tcl::mathfunc::max {*}[lmap sram $sram_names {llength [dict get $candidates $sram]}]]
+  set scores {}
+  for {set k 0} {$k < $rounds} {incr k} {
+    set placed {}
+    foreach pair $pins sram $sram_names {
+      set choices [dict get $candidates $sram]
+      set candidate [lindex $choices [expr {min($k, [llength $choices] - 1)}]]
+      lappend placed [hang_sram_gate [lindex $pair 0] $candidate sram_trial_${k}_[llength $placed]]
+    }
+    set timings [sram_pin_timings $pins]
+    foreach pair $pins sram $sram_names buffer $placed {
+      if {$k < [llength [dict get $candidates $sram]]} {
+        set values [dict get $timings $sram]
+        dict lappend scores $sram [list [sram_target_miss $values [dict get $targets $sram]] $k $values]
+      }
+      unhang_sram_gate [lindex $pair 0] $buffer
+    }
+  }
+  puts "clock: $rounds timing rounds for [llength $sram_names] SRAM gates in [expr {[clock seconds] - $start}] s"
+
+  # Best candidate of each, then each SRAM again alone among its best few
+  # with the others in place, since a round's neighbours move its timing by
+  # several ps
+  set chosen {}
+  set buffers {}
+  foreach pair $pins sram $sram_names {
+    set ranked [lsort -real -index 0 [dict get $scores $sram]]
+    dict set chosen $sram [lindex $ranked 0 1]
+    dict set shortlists $sram [lmap item [lrange $ranked 0 [expr {$shortlist_count - 1}]] {lindex $item 1}]
+    lappend buffers [hang_sram_gate [lindex $pair 0] [lindex [dict get $candidates $sram] [dict get $chosen $sram]] \
+      sram_target_[llength $buffers]]
+  }
+  set index 0
+  foreach pair $pins sram $sram_names {
+    set choices [dict get $candidates $sram]
+    set best ""
+    foreach k [dict get $shortlists $sram] {
+      unhang_sram_gate [lindex $pair 0] [lindex $buffers $index]
+      lset buffers $index [hang_sram_gate [lindex $pair 0] [lindex $choices $k] sram_target_$index]
+      set values [dict get [sram_pin_timings [list $pair]] $sram]
+      set miss [sram_target_miss $values [dict get $targets $sram]]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $k $values]
+      }
+    }
+    lassign $best miss k values
+    unhang_sram_gate [lindex $pair 0] [lindex $buffers $index]
+    set candidate [lindex $choices $k]
+    lset buffers $index [hang_sram_gate [lindex $pair 0] $candidate sram_target_$index]
+    set present_values [lindex [lsearch -index 1 -integer -inline [dict get $scores $sram] 0] 2]
+    set described [expr {[lindex $candidate 0] eq "direct" ? "directly" : "through [lindex $candidate 4]"}]
+    puts [format "clock: %s on %s %s, estimate %s against target %s, worst %.1f ps (present hang %s)" \
+      $sram [[lindex $candidate 1] getName] $described \
+      [lmap value $values {format %.1f $value}] [dict get $targets $sram] $miss \
+      [lmap value $present_values {format %.1f $value}]]
+    incr index
+  }
+  puts "clock: SRAM gates hung by target in [expr {[clock seconds] - $start}] s"
+  set timings [sram_pin_timings $pins]
+  dict for {sram values} $timings {
+    puts [format "clock: estimate %-44s %s  delta %s" $sram [join [lmap value $values {format %7.1f $value}]] \
+      [join [lmap value $values target [dict get $targets $sram] {format %+6.1f [expr {$value - $target}]}]]]
+  }
+}
+
+# Sizes and flavours of the buffers that the clock stage put in front of the
+# SRAM clock gates, tried on the routed layout's extracted parasitics. Each
+# buffer keeps its place and nets, so the extraction still holds for it
+# within the change of its pin shapes, and it takes the cell whose SRAM
+# arrival and slew at SS and FF come closest to the target. The gates stay
+# the cell that the RTL names.
+proc trim_sram_clock_buffers {targets cells} {
+  set block [ord::get_db_block]
+  set start [clock seconds]
+  foreach buffer [$block getInsts] {
+    if {![string match clkbuf_sram_target_* [$buffer getName]]} {
+      continue
+    }
+    set sram_pin ""
+    foreach iterm [[net_driver_output $buffer] getITerms] {
+      if {[$iterm isInputSignal]} {
+        foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+          if {[[[$load getInst] getMaster] isBlock]} {
+            set sram_pin [sta::db_to_sta_pin $load]
+          }
+        }
+      }
+    }
+    if {$sram_pin eq ""} {
+      error "clock: [$buffer getName] clocks no SRAM"
+    }
+    set sram [get_full_name [get_cells -of_objects $sram_pin]]
+    set clock [lindex [get_property $sram_pin clocks] 0]
+    set present [[$buffer getMaster] getName]
+    set best ""
+    foreach cell [lsort -unique [concat $present $cells]] {
+      $buffer swapMaster [find_master $cell]
+      set values [concat [pin_rising_timing $sram_pin $clock slow] [pin_rising_timing $sram_pin $clock fast]]
+      set miss [sram_target_miss $values [dict get $targets $sram]]
+      if {$cell eq $present} {
+        set before [list $miss $values]
+      }
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $cell $values]
+      }
+    }
+    lassign $best miss cell values
+    $buffer swapMaster [find_master $cell]
+    puts [format "clock: %s from %s (%s, worst %.1f ps) to %s (%s, worst %.1f ps)" $sram $present \
+      [join [lmap value [lindex $before 1] {format %.1f $value}]] [lindex $before 0] $cell \
+      [join [lmap value $values {format %.1f $value}]] $miss]
+  }
+  puts "clock: SRAM clock buffers trimmed in [expr {[clock seconds] - $start}] s"
+}
+
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "clock: no cell $name"
+  }
+  return $master
+}

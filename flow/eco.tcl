@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_libraries slow fast
 source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
 set ::clock_tree_built 1
 load_stage 5_final
 
@@ -44,12 +45,20 @@ read_constraints_on [list foreach corner {slow fast} "read_spef -corner \$corner
 puts [format "eco: setup slack %.1f ps, hold slack %.1f ps, %d slew, load or fanout faults" \
   $setup_slack $hold_slack $limit_faults]
 
-if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN) && $limit_faults == 0} {
+set sram_targets $::env(SRAM_CLOCK_TARGETS)
+if {$sram_targets eq "" && $setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN)
+    && $limit_faults == 0} {
   puts "eco: nothing to repair"
 } else {
   set before [net_signatures]
   remove_fillers
   global_route -start_incremental
+
+  # SRAM clock buffers sized to their targets, where the clock stage hung
+  # them by target
+  if {$sram_targets ne ""} {
+    trim_sram_clock_buffers [read_sram_clock_targets $sram_targets] $::env(SRAM_CLOCK_TRIM_CELLS)
+  }
 
   # Repairs on extracted parasitics
   repair_design_with_scan_enable

@@ -109,14 +109,30 @@ $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_1_global.def &: $(PLA
 
 place: $(PNR_DIR)/2_place.odb
 
+# SRAM clock targets
+# With SRAM_CLOCK_TARGETS=1, the clock stage hangs each SRAM clock gate again
+# where its estimated arrival comes closest to the last release's, through
+# one of these cells. Off by default.
+SRAM_CLOCK_TARGETS ?=
+SRAM_CLOCK_TARGET_TABLE = scripts/sram_clock_reference_$(DESIGN_NAME).txt
+SRAM_CLOCK_TARGET_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L $(HOLD_BUFFER_CELLS)
+# On the routed layout, those buffers are sized again among these cells,
+# whose flavours share one footprint
+SRAM_CLOCK_TRIM_CELLS_L = $(SRAM_CLOCK_TARGET_CELLS) BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx10_ASAP7_75t_L
+SRAM_CLOCK_TRIM_CELLS = $(SRAM_CLOCK_TRIM_CELLS_L) $(subst _L,_SL,$(SRAM_CLOCK_TRIM_CELLS_L))
+CTS_ENV = SRAM_CLOCK_TARGETS=$(if $(filter 1,$(SRAM_CLOCK_TARGETS)),$(SRAM_CLOCK_TARGET_TABLE)) \
+  SRAM_CLOCK_TARGET_CELLS='$(SRAM_CLOCK_TARGET_CELLS)'
+
 # Clock tree
 CTS_STAMP = $(PNR_DIR)/cts.stamp
-$(CTS_STAMP): STAMP_FILES = $(PNR_DIR)/2_place.odb $(PNR_SCRIPTS) flow/clock.tcl flow/clocks.tcl
-$(CTS_STAMP): STAMP_SETTINGS = $(PNR_ENV) tool=$(PNR_VERSION)
+$(CTS_STAMP): STAMP_FILES = $(PNR_DIR)/2_place.odb $(PNR_SCRIPTS) flow/clock.tcl flow/clocks.tcl \
+  $(if $(filter 1,$(SRAM_CLOCK_TARGETS)),$(SRAM_CLOCK_TARGET_TABLE))
+$(CTS_STAMP): STAMP_SETTINGS = $(PNR_ENV) $(if $(filter 1,$(SRAM_CLOCK_TARGETS)),$(CTS_ENV) )tool=$(PNR_VERSION)
 $(CTS_STAMP): $(PNR_DIR)/2_place.odb
 
 $(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def &: $(CTS_STAMP)
-	$(call run_stage,flow/clock.tcl,3_cts)
+	$(call run_stage,flow/clock.tcl,3_cts,$(CTS_ENV))
 
 cts: $(PNR_DIR)/3_cts.odb
 
@@ -163,15 +179,18 @@ ECO_HOLD_SETUP_MARGIN = 75
 
 ECO_ENV = $(ROUTE_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)
+ECO_TRIM_ENV = SRAM_CLOCK_TARGETS=$(if $(filter 1,$(SRAM_CLOCK_TARGETS)),$(SRAM_CLOCK_TARGET_TABLE)) \
+  SRAM_CLOCK_TRIM_CELLS='$(SRAM_CLOCK_TRIM_CELLS)'
 
 # Timing ECO on the routed layout
 ECO_STAMP = $(PNR_DIR)/eco.stamp
-$(ECO_STAMP): STAMP_FILES = $(PNR_DIR)/5_final.odb $(PNR_SCRIPTS) flow/eco.tcl $(RCX_RULES)
-$(ECO_STAMP): STAMP_SETTINGS = $(PNR_ENV) $(ECO_ENV) tool=$(PNR_VERSION)
+$(ECO_STAMP): STAMP_FILES = $(PNR_DIR)/5_final.odb $(PNR_SCRIPTS) flow/eco.tcl flow/clocks.tcl $(RCX_RULES) \
+  $(if $(filter 1,$(SRAM_CLOCK_TARGETS)),$(SRAM_CLOCK_TARGET_TABLE))
+$(ECO_STAMP): STAMP_SETTINGS = $(PNR_ENV) $(ECO_ENV) $(if $(filter 1,$(SRAM_CLOCK_TARGETS)),$(ECO_TRIM_ENV) )tool=$(PNR_VERSION)
 $(ECO_STAMP): $(PNR_DIR)/5_final.odb
 
 $(PNR_DIR)/6_eco.odb $(PNR_DIR)/6_eco.def &: $(ECO_STAMP)
-	$(call run_stage,flow/eco.tcl,6_eco,$(ECO_ENV))
+	$(call run_stage,flow/eco.tcl,6_eco,$(ECO_ENV) $(ECO_TRIM_ENV))
 
 eco: $(PNR_DIR)/6_eco.odb
 
