@@ -637,6 +637,18 @@ typical view only, so every figure that rests on them is an estimate.
      - n/a
      - n/a
      - `Power breakdown of release 5.0`_
+   * - clock-3
+     - SRAM clocks hung by target arrival (``SRAM_CLOCK_TARGETS=1``) on run
+       signoff-13's placement: 4 and 2 SRAMs beyond 5 ps, from 20 and 16
+     - 5 and 4
+     - signoff-13's placement
+     - +49.1 and +49.4 (flow)
+     - 0.0
+     - +13.2 and +10.7 ps at FF (flow)
+     - 0 (routed)
+     - not run
+     - 9,841 and 7,266 hold cells
+     - `SRAM clocks hung by target arrival`_
 
 RTL freeze
 ----------
@@ -776,3 +788,5 @@ meets timing in both modes at both grades.
 .. _Release 5.0's first full pass: signoff-13.rst
 
 .. _Power breakdown of release 5.0: power-2.rst
+
+.. _SRAM clocks hung by target arrival: clock-3.rst
