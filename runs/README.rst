@@ -649,6 +649,18 @@ typical view only, so every figure that rests on them is an estimate.
      - not run
      - 9,841 and 7,266 hold cells
      - `SRAM clocks hung by target arrival`_
+   * - drc-6
+     - four further DRC draws on each of release 5.0's layouts, no judged
+       marker; 228 of 525 and 194 of 437 windows judged with signoff-13's
+     - 5 and 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `DRC draws of release 5.0`_
 
 RTL freeze
 ----------
@@ -790,3 +802,5 @@ meets timing in both modes at both grades.
 .. _Power breakdown of release 5.0: power-2.rst
 
 .. _SRAM clocks hung by target arrival: clock-3.rst
+
+.. _DRC draws of release 5.0: drc-6.rst
