@@ -1148,6 +1148,30 @@ Port register skew at SS         19.0 ps (limit 37)  8.1 ps (limit 200)  signoff
 Arrivals are in ps, from our clock check on the extracted layout. The worst
 clock slew at TT is 23.8 ps against sign-off's limit of 60 ps (signoff-6).
 
+From release 5.0 each SRAM has a clock gate of its own (Clock gating), and
+the gate takes the place of the ``BUFx4_ASAP7_75t_L`` beside the SRAM's
+clock pin. The gates' clock pins come off the tree before it is built, and
+each gate is hung afterwards by the same rule, with the second buffer where
+the SRAM is over 40 um from its write gate or the gate's net leads to a port
+register. Both blocks order their scan chains by leaf before the SRAM gates
+are hung, so that a chain head, which captures from ``scan_in``, counts as a
+port register. Our clock check also holds each SRAM's clock arrival and
+slew at SS and FF within 5 ps of the last release's, against tables written
+from release 3.0's and 4.0's routed layouts (``make sram-clock-reference``).
+Every slew holds, within 1.8 ps, and every arrival misses on both blocks
+(run signoff-13), which stays open (README, Release 5.0). The trees over the
+new gates give these figures on release 5.0's layouts:
+
+===============================  ====================  ====================  ==========
+Figure, ``clk``                  Five lanes            Four lanes            Run
+===============================  ====================  ====================  ==========
+Arrival at SS, min/mean/max      333.2/350.8/367.9     285.4/303.5/320.7     signoff-13
+Arrival at FF, min/mean/max      198.0/210.1/220.7     172.2/182.0/193.1     signoff-13
+Own check skew, SS / FF          34.7 / 22.7 ps        35.3 / 20.9 ps        signoff-13
+Sign-off skew, latency at SS     34.1 ps, 351.3 ps     34.2 ps, 302.2 ps     signoff-13
+Port register skew at SS         15.9 ps (limit 33.3)  17.0 ps (limit 33.3)  signoff-13
+===============================  ====================  ====================  ==========
+
 Scan chains
 -----------
 
