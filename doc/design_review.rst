@@ -481,7 +481,9 @@ minor ones.
        class (write data, address, control), from ``make report-hold-cells``:
        858, 53 and 26 at five lanes (release 3.0: 1,121, 35 and 14), 923, 30
        and 9 at four (release 4.0: 1,034, 3 and 9). Both on run signoff-13's
-       layouts.
+       layouts. Hanging each SRAM gate by its target arrival (run clock-3,
+       off by default) left 4 and 2 SRAMs beyond 5 ps, worst 6.4 and 7.6
+       ps, and took 635 and 546 more hold cells on the SRAM write data.
    * - DR-32
      - The derivative's west strip has 0.4 points of routed room (74.6% of
        75%, about 7 um2). Its request registers take about three hold cells
