@@ -14,9 +14,11 @@ this page). Release 5.0 gates the clocks of the SRAMs and of the registers
 that hold their value in both blocks, which cuts their power and leaves
 every port as it was (Release 5.0).
 
-Layout figures on this page name the run that made them. The delivered
-release is 5.0, new layouts of both blocks from one RTL, each signed off at
-1.5 GHz and at 1.35 GHz in run signoff-13. Release 4.0's derivative comes
+Layout figures on this page name the run that made them. Release 5.0 is
+new layouts of both blocks from one RTL, each given SIGNOFF PASS at 1.5 GHz
+and at 1.35 GHz in run signoff-13, but not yet released: one of our clock
+check's items stays open (SRAM clock arrivals, open). The signed-off
+releases are 3.0 and 4.0. Release 4.0's derivative comes
 from run signoff-12, rebuilt from a clean checkout in run release-7, and
 release 3.0's figures come from run signoff-11 and its rebuild in run
 release-6. Release 2.1's figures come from run release-5, release 2.0's
