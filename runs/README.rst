@@ -661,6 +661,20 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - n/a
      - `DRC draws of release 5.0`_
+   * - release-8
+     - make signoff from a clean clone of 89550d8, release bars, both blocks
+       at both grades: SIGNOFF PASS at all four, the own SRAM arrival item
+       failing under the release bars
+     - 5 and 4
+     - 45,379 and 38,798 synthesized, 61,779 and 52,458 placed
+     - five lanes +63.8 (1.5 GHz), +104.5 (1.35 GHz); four lanes +52.2,
+       +95.0
+     - 0.0
+     - +12.1 ps and +13.1 ps
+     - 0 (routed)
+     - 0
+     - 50,340 and 40,669 die
+     - `Release run of release 5.0`_
 
 RTL freeze
 ----------
@@ -804,3 +818,5 @@ meets timing in both modes at both grades.
 .. _SRAM clocks hung by target arrival: clock-3.rst
 
 .. _DRC draws of release 5.0: drc-6.rst
+
+.. _Release run of release 5.0: release-8.rst
