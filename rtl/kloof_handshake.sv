@@ -43,8 +43,11 @@ module kloof_handshake #(
 
   // src_idle is low in reset, so a start cannot reload the hold registers while
   // the destination may still read an abandoned request. After the reset the
-  // source also waits for that request's acknowledge to fall.
-  assign src_idle = ~src_rst & ~request & ~acknowledge_seen;
+  // source also waits for that request's acknowledge to fall. It is also low
+  // while src_done is high, so a user that registers the outcome from src_done
+  // has it before the source shows idle or takes a new start, even where a
+  // reset of the destination cuts the acknowledge to one source cycle.
+  assign src_idle = ~src_rst & ~request & ~acknowledge_seen & ~src_done;
   assign launch = src_start & src_idle;
   assign finish = request & acknowledge_seen;
 

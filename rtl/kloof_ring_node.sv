@@ -176,9 +176,11 @@ module kloof_ring_node
   assign commit_start = write_cycle & (selected_address == RA_CONTROL) & in_data[0];
   assign status_write = write_cycle & (selected_address == RA_STATUS);
 
-  // running follows the handshake, not the outcome bits. It stays high for two
-  // or three cycles after taken or refused is set, while the acknowledge falls,
-  // and a start in that time is ignored.
+  // running follows the handshake, not the outcome bits. The handshake shows
+  // no idle before the cycle in which taken or refused is set. At the
+  // specified clocks it stays busy for one cycle after that, while the
+  // acknowledge falls, unless a core reset has already cleared the
+  // acknowledge. A start while it is busy is ignored.
   assign running = ~commit_idle;
 
   // A completion in the cycle of a write-1-to-clear wins, so no outcome is lost
