@@ -10,9 +10,16 @@ POWER_SCRIPT = formal/power_proof.py
 
 .PHONY: power-proof test-power-proof
 
-# Release 4.0's RTL, taken from its commit at every run
+# Release 4.0's RTL, taken from its commit at every run, with the commit
+# status mend applied to its handshake, since that mend is no clock gate and
+# the bench's status case holds it
+POWER_MEND = formal/release4_status_mend.sed
 power_release_rtl = rm -rf $(POWER_RELEASE_RTL) && mkdir -p $(POWER_RELEASE_RTL) \
-  && git archive $(POWER_RELEASE) rtl | tar -x -C $(POWER_RELEASE_RTL) --strip-components=1
+  && git archive $(POWER_RELEASE) rtl | tar -x -C $(POWER_RELEASE_RTL) --strip-components=1 \
+  && sed -f $(POWER_MEND) $(POWER_RELEASE_RTL)/kloof_handshake.sv > $(POWER_RELEASE_RTL)/kloof_handshake.mended \
+  && { ! cmp -s $(POWER_RELEASE_RTL)/kloof_handshake.sv $(POWER_RELEASE_RTL)/kloof_handshake.mended \
+       || { echo "power proof: the status mend changed nothing in release 4.0's handshake"; exit 1; }; } \
+  && mv $(POWER_RELEASE_RTL)/kloof_handshake.mended $(POWER_RELEASE_RTL)/kloof_handshake.sv
 
 # $(call power_run,command and its own options)
 power_run = python3 $(POWER_SCRIPT) $(1) --release $(POWER_RELEASE) --release-rtl $(POWER_RELEASE_RTL) \
