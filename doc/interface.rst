@@ -152,10 +152,12 @@ responses.
   every core reset.
 
 The frame is a free-running 4-bit count that all lanes share. It starts at 0 in
-the first cycle after the core reset ends, so the first slot is the sixteenth
-cycle after reset. The table clear ends within 260 cycles of the reset; from
-then on ``lane_slot_open`` is high in every frame cycle but 15. All lanes see
-the same value of ``lane_slot_open``.
+the first cycle after the core reset ends, which is the second cycle after the
+one in which ``rst_n`` rises (the cycle that begins at the second ``clk`` edge
+to sample ``rst_n`` high). The first slot is therefore the seventeenth cycle
+after the one in which ``rst_n`` rises. The table clear ends within 260 cycles
+of the reset, and from then on ``lane_slot_open`` is high in every frame cycle
+but 15. All lanes see the same value of ``lane_slot_open``.
 
 A request accepted in cycle n gets its response with ``lane_rsp_valid[k]`` high
 in cycle n + 10, for every outcome and whatever the engine is doing. Requests
@@ -348,13 +350,15 @@ that changes the table (inserted, updated, stashed, invalidated) comes in the
 cycle after the slot in which the change was made. Every lookup accepted after
 that slot, so from the completion cycle on, sees the change, and every lookup
 accepted before it does not. A command with bad opcode transferred in cycle t
-completes in cycle t+3. Not found and full complete after the engine's bucket
-read, with no write slot.
+completes in cycle t+3. Not found and full write nothing, and complete in the
+eighth cycle after the slot of the command's last bucket read.
 
 The engine chooses its next read in frame cycle 11, four cycles before the
 slot. A command transferred in frame cycle 9 or earlier can therefore have its
 bucket read in the slot of the same frame, if no drain step is under way. One
-transferred in frame cycles 10 to 14 waits for the next frame's slot.
+transferred in frame cycles 10 to 14 waits for the next frame's slot. A seed
+commit decided in the same slot does not delay the read, because the commit
+decision uses no table operation (Seed commit).
 
 Placement rules
 ---------------
@@ -390,7 +394,8 @@ stash entry, in the same slot, and the next step starts from the evicted entry.
 The first kick of a run evicts from way 0, and every later kick from the way
 that the current resident was not evicted from. When the kick bound is reached
 the current resident stays in its stash entry, which is marked stuck. A
-successful invalidate clears every stuck mark.
+successful invalidate clears every stuck mark. An update of a stuck resident
+overwrites its stash entry and keeps the entry's stuck mark.
 
 A command taken while a drain step is under way waits for that step's write,
 if it makes one, in the slot after its read. A write decided on a read from
@@ -403,15 +408,18 @@ Seed commit
 -----------
 
 Firmware writes new seed rows and a kick bound into the ring's shadow registers
-and then starts a commit. The core takes the commit in the first slot after it
-sees the request, and only if no command is outstanding in that slot cycle and
-neither the table nor the stash holds an entry. A command transferred in the
-cycle just before the slot therefore makes the commit refused, and none can be
-transferred in the slot itself. Otherwise the core refuses the commit, and the
-ring's status says so. A taken commit copies all
-eighteen seed rows and the kick bound at once, and ``mnt_cmd_ready`` stays low
-for four cycles after that slot. Lookups accepted after the slot hash with the
-new seeds. A kick bound of 0 is taken as 1.
+and then starts a commit. The core decides the commit in the first slot after
+it sees the request. It takes the commit only if no command is outstanding in
+that slot cycle and neither the table nor the stash holds an entry, and
+otherwise refuses it. The ring's status reports the decision. A command
+transferred in the cycle just before the slot therefore makes the commit
+refused, and none can be transferred in the slot itself. The decision uses no
+table operation, so its slot still serves the held command or a drain step, and
+a commit decided in such a slot is refused. A request that the core sees during
+its reset or the table clear is decided in the first slot after the lanes open.
+A taken commit copies all eighteen seed rows and the kick bound at once, and
+``mnt_cmd_ready`` stays low for four cycles after that slot. Lookups accepted
+after the slot hash with the new seeds. A kick bound of 0 is taken as 1.
 
 Register ring
 -------------
@@ -442,11 +450,12 @@ them until it has seen an idle cycle.
    * - [7:0]
      - register address
 
-For a frame with this node's number and the served bit clear, the node sets the
-served bit in the header it sends on. On a read it replaces the data word with
-the register's value. On a write it passes the data word on unchanged and writes
-the register one cycle after the data word arrives. Other frames pass
-unchanged.
+The node sets the served bit in every header with its number and the served
+bit clear. The header leaves before the next word arrives, so the bit is set
+also in a header that an idle cycle then abandons. In a frame with such a
+header, a read replaces the data word with the register's value, and a write
+passes the data word on unchanged and writes the register one cycle after the
+data word arrives. Other frames pass unchanged.
 
 .. list-table:: Ring registers
    :header-rows: 1
@@ -493,8 +502,17 @@ unchanged.
      - 0
      - one counter a register, in the order below
 
-Other addresses read 0, and writes to them are ignored. The seed rows reset to
-these values, which are also the core's seeds after a core reset:
+Other addresses read 0, and writes to them are ignored.
+
+Status bit 0 never clears before bit 1 or 2 is set. At the specified clocks
+(``ring_clk`` at 250 MHz, ``clk`` at 1.35 or 1.5 GHz) it clears one ring cycle
+after that, or in the same cycle if a core reset acted in the few ring cycles
+after the core's decision (Resets). A start written before bit 0 clears is
+ignored, so firmware waits for bit 0 to clear before it starts the next commit.
+A result that arrives in the cycle of a write 1 to clear is kept.
+
+The seed rows reset to these values, which are also the core's seeds after a
+core reset:
 
 .. list-table:: Reset seeds
    :header-rows: 1
@@ -535,8 +553,13 @@ Counters
 
 The core keeps 32-bit counters that wrap, and copies all of them into the ring
 domain again and again. Each snapshot is one consistent copy taken in one core
-cycle. A new snapshot arrives at least every 40 ring cycles. There are
-3 x LANES + 6 = 21 counters, numbered from 0 at address 0x20:
+cycle. While the core runs, a new snapshot arrives at least every 40 ring
+cycles. A snapshot can still arrive up to the third ``ring_clk`` edge after
+``rst_n`` falls. After that none arrives while ``rst_n`` is low, and the
+snapshot registers keep their values. Snapshots resume, with the cleared
+counters, within 40 ring cycles after ``rst_n`` rises.
+
+There are 3 x LANES + 6 = 21 counters, numbered from 0 at address 0x20:
 
 .. list-table::
    :header-rows: 1
@@ -610,13 +633,23 @@ the core's handshake signals fall, three ring cycles. Shorter resets are not
 supported, because a reset pulse that falls between two edges of its own clock
 resets nothing.
 
+At power-up both resets must be low together, each for at least its minimum
+time with its clock running, and no port may be used until both have risen.
+The two crossings between the clocks start in an unknown state, and only the
+resets of both their sides clear them. With ``rst_n`` alone applied at
+power-up, for example, the core can decide an unknown commit request once its
+table clear ends.
+
 A reset of one domain leaves the other working. After a core reset alone the
-ring keeps its registers, and counter snapshots resume with the cleared
-counters. A commit that the ring started before a core reset is answered after
-the table clear, by the rules above. After a ring reset alone the core keeps
-its seeds, kick bound and counters, and the ring's shadow registers hold their
-reset values. A commit in progress at a ring reset is abandoned by the ring;
-the core may still have taken it.
+ring keeps its registers. A commit that the core decided in the last few ring
+cycles before its reset acted may be reported with that decision. Any other
+commit that the ring started before a core reset is answered after the table
+clear, by the rules above. Since a core reset returns the core seeds and kick
+bound to their reset values, firmware commits again after one, whatever the
+status reports. After a ring reset alone the core keeps its seeds, kick bound
+and counters, and the ring's shadow registers hold their reset values. A commit
+in progress at a ring reset is abandoned by the ring; the core may still have
+taken it.
 
 No port takes a transfer while the logic behind it is in reset. The reset
 reaches the logic through its two-flop synchronizer, and the port signals are
