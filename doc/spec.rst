@@ -309,9 +309,11 @@ and has fifteen cycles between the read data and its next slot, so its
 decisions can take several cycles. It keeps: the command flags, the number
 of valid entries in the table, one stuck mark per stash entry, the drain state
 (stash entry, kick count, way of the last eviction), the core seed rows and the
-kick bound. The placement and drain rules are the interface page's
-(Placement rules). The slot's work has this priority: a pending seed commit
-decision, then the held command, then a drain step.
+kick bound. The placement and drain rules, with the order in which the held
+command and drain steps use the slots, are the interface page's (Placement
+rules). A pending seed commit is decided in a slot as well. The decision uses
+no table operation, so its slot also serves the held command or a drain step,
+and a commit decided in such a slot is refused.
 
 The engine works from the landed copy of the command port. A transfer at the
 port is a cycle t with ``mnt_cmd_valid`` and ``mnt_cmd_ready`` both high. The
@@ -1237,7 +1239,9 @@ A port budget is the share of its clock's period that the logic outside the
 block takes, counted from the mean clock arrival at the block's registers. The
 integration notes (Port budgets) state what that asks of the chip's clock
 tree. Every input is driven by ``BUFx2_ASAP7_75t_L``, every output loads
-10 fF, and every minimum delay is 0. ``scan_en`` is timed against both clocks.
+10 fF, and every minimum delay is 0. ``scan_en`` has input delays against
+both clocks, but both modes hold it constant by case analysis (low in ``func``,
+high in ``shift``), so no path from it is timed.
 
 =====================================  ========  =======  ==========  ==========  =========
 Ports                                  Clock     Share    1.5 GHz     1.35 GHz    ``shift``
@@ -1408,9 +1412,10 @@ three.
 * A completion that writes nothing (full, not found) leaves the next slot free
   for the drain.
 
-The engine answers each commit request once. The handshake drops its request
-the cycle after the answer, and the message model treats a second answer as an
-unexpected message.
+The engine answers each commit request once, unless a core reset cuts the
+answer short before the ring has seen it (interface page, Resets). The
+handshake drops its request the cycle after the answer, and the message model
+treats a second answer as an unexpected message.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
