@@ -524,7 +524,9 @@ standalone constraint file.
 
 Both resets are asynchronous and active low. Each is synchronized into its own
 clock inside the block, so both clocks must run while a reset is low. The
-minimum low times are those of the interface page (Resets).
+minimum low times are those of the interface page (Resets). At power-up each
+reset must be applied for its minimum time, and no port may be used until
+both resets have risen.
 
 .. list-table::
    :header-rows: 1
@@ -597,14 +599,16 @@ keeps its share of the 10 ns period at both grades.
      - 2,000 ps
      - 2,000 ps
      - 5,000 ps
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - the chain's clock
      - 40%
      - 266.7 ps or 1,600 ps
      - 296.3 ps or 1,600 ps
      - 4,000 ps
 
-The resets have no budget. Each is held within one period of its own clock up
+``scan_en`` has input delays against both clocks, but both modes hold it
+constant by case analysis, so no path from it is timed and it has no budget.
+The resets have no budget either. Each is held within one period of its own clock up
 to its synchronizer, without a hold check. Bit 3 of every lane's status
 (``lane_rsp_data[32k+3]``) is always 0, because no status code above 5 is
 returned (interface page, Lookup status). Synthesis ties it low, so the
@@ -674,14 +678,13 @@ Scan
 ----
 
 The block has 16 scan chains, each inside one clock domain. Chain k runs from
-``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` serves all of them and is
-timed against both clocks. ASAP7's scan flops have only an inverted output,
-so a chain may invert its data. In the release 2.0 layout (release-4) chains
-0 to 14 hold 936 to 940 flops each and chain 15 holds 1,642. Release 3.0
-spreads the ``ring_clk`` registers over chains 14 and 15, which shortens the
-longest chain to about 964 flops (specification, Scan chains), so the test
-program must shift chain 14 on ``ring_clk`` from then on. The spare flops are
-on no chain.
+``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` serves all of them. ASAP7's
+scan flops have only an inverted output, so a chain may invert its data. In
+the release 2.0 layout (release-4) chains 0 to 14 hold 936 to 940 flops each
+and chain 15 holds 1,642. Release 3.0 spreads the ``ring_clk`` registers over
+chains 14 and 15, which shortens the longest chain to about 964 flops
+(specification, Scan chains), so the test program must shift chain 14 on
+``ring_clk`` from then on. The spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1

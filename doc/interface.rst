@@ -633,8 +633,8 @@ the core's handshake signals fall, three ring cycles. Shorter resets are not
 supported, because a reset pulse that falls between two edges of its own clock
 resets nothing.
 
-At power-up both resets must be low together, each for at least its minimum
-time with its clock running, and no port may be used until both have risen.
+At power-up each reset must be applied for at least its minimum time, with
+its clock running, and no port may be used until both resets have risen.
 The two crossings between the clocks start in an unknown state, and only the
 resets of both their sides clear them. With ``rst_n`` alone applied at
 power-up, for example, the core can decide an unknown commit request once its
