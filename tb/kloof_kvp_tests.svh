@@ -2706,6 +2706,12 @@
     start_completions = completions_total;
     start_errors = errors;
     case (test_name)
+      "reset": begin
+        if (domain != "core") begin
+          return;
+        end
+        reset_commit_status();
+      end
       "table": table_bounds_subset();
       "model": model_step4_order();
       "zero_fields": zero_fields_stash_pass();
@@ -2962,5 +2968,283 @@
       $display("ADDED model/step4_order FAIL");
     end else begin
       $display("ADDED model/step4_order PASS");
+    end
+  endtask
+
+  // Commit status across a core reset just after the decision. A commit is
+  // decided in a slot that the control write's landing cycle names, rst_n
+  // falls 1 to 6 core cycles after the start of that slot for its minimum
+  // length, and the ring reads the status back to back from before the
+  // decision until the result shows. No read may show bit 0 clear before bit
+  // 1 or 2 is set, and the result must show.
+  //
+  // Reads come only every third ring cycle, so each commit reads at its own
+  // phase. Phases count from the first ring edge after the cycle that follows
+  // the slot: the decision is registered at the end of the slot, and the
+  // answer that crosses to the ring is registered from it a cycle later.
+  localparam int STATUS_TRIALS = 12;
+  localparam int STATUS_READ_LIMIT = 160;
+  localparam int STATUS_SPAN = 12;
+
+  // Status values read in each ring cycle from that edge on, one bit a
+  // value: commits without a reset, then those answered before the reset's
+  // table clear ended
+  bit [15:0] status_seen [2][STATUS_SPAN];
+  int status_bad_reads = 0;
+  int status_reads = 0;
+  int status_stay_max [2] = '{0, 0};
+  int status_in_window = 0;
+  int status_after_clear = 0;
+
+  function longint cycle_start_ps(longint c);
+    return c * core_period_ps - core_high_ps;
+  endfunction
+
+  // One commit into an empty table (taken) or beside one entry (refused).
+  // With reset_cycles above 0, rst_n falls that many cycles and
+  // reset_percent of a cycle after the start of the deciding slot.
+  task status_commit(bit with_entry, int reset_cycles, int reset_percent, int phase, output string report);
+    longint tick_ps;
+    longint land_ps;
+    longint land_cycle;
+    longint slot;
+    longint edge_ps;
+    longint first_ps;
+    longint fall_ps;
+    int control;
+    int pad;
+    int pending [$];
+    int reads;
+    int stay;
+    int kind;
+    bit result_seen;
+    bit cleared;
+    bit dip;
+    bit after_clear;
+    string values;
+    string shown;
+    string planned;
+    bit [15:0] seen [STATUS_SPAN];
+
+    ring_write(RA_STATUS, 32'h6);
+    wait_core_open();
+    if (with_entry) begin
+      insert(random_entry(random32()));
+    end
+
+    // Control write landing in frame cycles 0 to 10: the core sees it within
+    // three cycles, so the slot of the same frame decides. Queued at a tick
+    // with the ring idle, it lands three and a half ring cycles later.
+    forever begin
+      @(ring_tick);
+      tick_ps = now_ps();
+      land_ps = tick_ps + 3 * ring_period_ps + ring_period_ps / 2;
+      land_cycle = (land_ps + core_high_ps) / core_period_ps;
+      if (ring_queue.size() == 0 && frame_of(land_cycle) <= 10) begin
+        break;
+      end
+    end
+    slot = land_cycle + 15 - frame_of(land_cycle);
+    edge_ps = ring_offset_ps + ((cycle_start_ps(slot + 2) - ring_offset_ps) / ring_period_ps + 1) * ring_period_ps;
+    control = ring_frame({RING_NODE_DEFAULT, 1'b1, 1'b0, 14'd0, RA_CONTROL}, 32'h1);
+
+    // Status reads back to back, the first one as soon as the phase allows.
+    // A read queued behind the control write samples the status in the ring
+    // cycle that starts five and a half ring cycles after the tick.
+    first_ps = tick_ps + 5 * ring_period_ps + ring_period_ps / 2;
+    pad = int'(((edge_ps + phase * ring_period_ps - first_ps) / ring_period_ps % 3 + 3) % 3);
+    repeat (pad) begin
+      ring_queue.push_back('{1'b0, 32'd0, 0});
+    end
+    pending.push_back(ring_frame({RING_NODE_DEFAULT, 1'b0, 1'b0, 14'd0, RA_STATUS}, 32'hdead_beef));
+
+    fall_ps = 0;
+    dip = 1'b0;
+    reads = 0;
+    stay = 0;
+    result_seen = 1'b0;
+    cleared = 1'b0;
+    after_clear = 1'b0;
+    values = "";
+    shown = "";
+    kind = (reset_cycles > 0) ? 1 : 0;
+    for (int offset = 0; offset < STATUS_SPAN; offset++) begin
+      seen[offset] = '0;
+    end
+    fork
+      begin
+        if (reset_cycles > 0) begin
+          while (cycle < slot + reset_cycles - 1) begin
+            @(core_tick);
+          end
+          #((core_period_ps - core_high_ps + reset_percent * core_period_ps / 100) / 1000.0);
+          step_clear_of_edges();
+          fall_ps = now_ps();
+          core_reset();
+        end
+      end
+      begin
+        while (cycle < slot + 1) begin
+          @(core_tick);
+        end
+        dip = (dip_end == slot + 4);
+      end
+      begin
+        while (pending.size() > 0) begin
+          @(ring_tick);
+          if (ring_result_valid.exists(pending[0] + 1)) begin
+            int id;
+            bit [31:0] value;
+            longint offset;
+            id = pending.pop_front();
+            value = ring_result[id + 1];
+            ring_result.delete(id);
+            ring_result.delete(id + 1);
+            ring_result_valid.delete(id);
+            ring_result_valid.delete(id + 1);
+            // The node read the status one and a half ring cycles before this tick
+            offset = (now_ps() - ring_period_ps - ring_period_ps / 2 - edge_ps) / ring_period_ps;
+            reads++;
+            values = {values, $sformatf("%h", value[3:0])};
+            if (!result_seen && value[2:1] != 2'b00) begin
+              result_seen = 1'b1;
+              after_clear = (reset_cycles > 0) && core_known && !core_resetting && table_open;
+              shown = value[1] ? "T" : "R";
+              if (after_clear) begin
+                shown = value[1] ? "t" : "r";
+              end
+            end
+            if (!result_seen && !value[0]) begin
+              status_bad_reads++;
+              fail($sformatf("status read %h in ring cycle %0d: no commit running and no result", value, offset));
+            end
+            if (result_seen && value[0]) begin
+              stay++;
+            end
+            if (result_seen && !value[0]) begin
+              cleared = 1'b1;
+            end
+            if (offset >= 0 && offset < STATUS_SPAN) begin
+              seen[offset][value[3:0]] = 1'b1;
+            end
+          end
+          if (!cleared && reads + pending.size() < STATUS_READ_LIMIT && ring_queue.size() < 3) begin
+            pending.push_back(ring_frame({RING_NODE_DEFAULT, 1'b0, 1'b0, 14'd0, RA_STATUS}, 32'hdead_beef));
+          end
+        end
+      end
+    join
+    status_reads += reads;
+    ring_result.delete(control);
+    ring_result.delete(control + 1);
+    ring_result_valid.delete(control);
+    ring_result_valid.delete(control + 1);
+
+    // A commit whose answer the reset cut off before the ring saw it is
+    // answered again after the clear, and taken, since the reset has emptied
+    // the table
+    planned = with_entry ? "R" : "T";
+    if (after_clear) begin
+      planned = "t";
+    end
+    if (!cleared) begin
+      fail($sformatf("commit status still running or without a result after %0d reads", reads));
+    end else if (shown != planned) begin
+      fail($sformatf("commit %s planned, the status shows %s", with_entry ? "refused" : "taken", shown));
+    end
+    if (dip == with_entry) begin
+      fail($sformatf("commit %s planned in the slot of cycle %0d, but mnt_cmd_ready %s after it",
+                     with_entry ? "refused" : "taken", slot, dip ? "dipped" : "did not dip"));
+    end
+    if (!after_clear) begin
+      for (int offset = 0; offset < STATUS_SPAN; offset++) begin
+        status_seen[kind][offset] |= seen[offset];
+      end
+      if (stay > status_stay_max[kind]) begin
+        status_stay_max[kind] = stay;
+      end
+    end
+    status_after_clear += int'(after_clear);
+
+    report = $sformatf("%s, ring edge %0.2f ns after the cycle after the slot, reads %s", shown,
+                       (edge_ps - cycle_start_ps(slot + 2)) / 1000.0, values);
+    if (reset_cycles > 0) begin
+      real after;
+      after = real'(fall_ps - cycle_start_ps(slot)) / real'(core_period_ps);
+      status_in_window += int'(after >= 1.0 && after < 7.0);
+      report = $sformatf("rst_n fell %0.2f cycles (%0.2f ns) after the slot start, %s", after,
+                         (fall_ps - cycle_start_ps(slot)) / 1000.0, report);
+    end
+  endtask
+
+  // Status values of each ring cycle from the edge on, '.' where none was read
+  function string status_line(int kind);
+    string line;
+    line = "";
+    for (int offset = 0; offset < STATUS_SPAN; offset++) begin
+      string seen;
+      seen = "";
+      for (int value = 0; value < 16; value++) begin
+        if (status_seen[kind][offset][value]) begin
+          seen = {seen, $sformatf("%h", 4'(value))};
+        end
+      end
+      if (seen == "") begin
+        seen = ".";
+      end
+      line = {line, " ", seen};
+    end
+    return line;
+  endfunction
+
+  task reset_commit_status();
+    string report;
+    int start_errors;
+
+    start_errors = errors;
+    empty_table();
+
+    // Without a reset, one commit at each read phase
+    for (int phase = 0; phase < 3; phase++) begin
+      status_commit(1'b0, 0, 0, phase, report);
+      $display("ADDED reset/commit_status: no reset, reads from phase %0d: %s", phase, report);
+    end
+
+    // rst_n 1 to 6 cycles after the slot start, taken and refused, at three
+    // sub-cycle offsets and each read phase
+    for (int trial = 0; trial < STATUS_TRIALS; trial++) begin
+      bit with_entry;
+      int after;
+      int percent;
+      int phase;
+      string outcome;
+      with_entry = trial % 2;
+      after = 1 + (trial / 2) % 6;
+      percent = 20 + 30 * ((trial + trial / 6) % 3);
+      phase = (trial / 2 + trial % 2) % 3;
+      outcome = "taken";
+      if (with_entry) begin
+        outcome = "refused";
+      end
+      $display("ADDED reset/commit_status trial %0d: %s, rst_n %0d.%0d cycles after the slot start, reads from phase %0d",
+               trial, outcome, after, percent / 10, phase);
+      status_commit(with_entry, after, percent, phase, report);
+      $display("ADDED reset/commit_status trial %0d: %s", trial, report);
+    end
+    wait_core_open();
+
+    $display("ADDED reset/commit_status: %0d resets, %0d of them 1 to 6 core cycles after the slot start, %0d answered after the table clear; %0d status reads, %0d with bit 0 clear before bit 1 or 2",
+             STATUS_TRIALS, status_in_window, status_after_clear, status_reads, status_bad_reads);
+    $display("ADDED reset/commit_status: status by ring cycle from the edge, no reset:%s", status_line(0));
+    $display("ADDED reset/commit_status: status by ring cycle from the edge, reset:%s", status_line(1));
+    $display("ADDED reset/commit_status: bit 0 still set in at most %0d reads from the first with a result, %0d after a reset",
+             status_stay_max[0], status_stay_max[1]);
+    if (status_in_window != STATUS_TRIALS) begin
+      fail("a reset of the commit status case fell outside 1 to 6 cycles after the slot start");
+    end
+    if (errors != start_errors) begin
+      $display("ADDED reset/commit_status FAIL");
+    end else begin
+      $display("ADDED reset/commit_status PASS");
     end
   endtask
