@@ -746,11 +746,11 @@ test-report-power: $(POWER_RTL)
 
 # Release 5.0's layouts
 # Each block is rebuilt from the committed files: its routed DEF must equal
-# the one that its recording run (signoff-13) signed off, byte for byte. The bad case is a
+# the one that its recording run (signoff-14) signed off, byte for byte. The bad case is a
 # copy with one line added.
 .PHONY: check-release-def test-check-release-def
-RELEASE_DEF_SHA256_kloof_kvp = 9e3584cbb3a20b3b404808d536afccd6c5f07c494578a8127a13c6dddd5036b0
-RELEASE_DEF_SHA256_kloof_kvp4 = ed006162e54a4d9f447455d79fcb98064f407afc90d54907ae22f83c06510fe9
+RELEASE_DEF_SHA256_kloof_kvp = b5bb224dac70be3903af39dd0fbf01fd80fa24f39ac3d7a61643aa5679808c1f
+RELEASE_DEF_SHA256_kloof_kvp4 = 6a299256aa8600eb396088c7e38a912c7eecdc86519bee74f661e07368933dc9
 RELEASE_DEF_SHA256 ?= $(RELEASE_DEF_SHA256_$(BLOCK))
 release_def_check = echo "$(RELEASE_DEF_SHA256)  $(1)" | sha256sum --check --status
 
