@@ -87,7 +87,10 @@ zero-access rules.
        request waits for the acknowledge to fall.
      - Bench runs ``test=reset`` with ``+domain=core``, ``ring`` and
        ``both``: each reset alone and both together at the minimum length,
-       in every cycle of a snapshot and of a commit.
+       in every cycle of a snapshot and of a commit. These read the status
+       only after the table clear. The core reset run's added status case
+       reads it back to back across a core reset 1 to 6 cycles after the
+       commit decision (run bench-5).
    * - DR-8
      - At 10,000 um2 of cells the band between the macro rows had to hold
        6,000 um2 of cells in 5,350 um2.

@@ -358,10 +358,15 @@ seed rows, the shadow kick bound, the status bits and the counter snapshots,
 all in the ring domain.
 
 ``kloof_handshake`` is a four-phase handshake used twice. The source copies its
-data into hold registers without reset and raises the request; it raises a new
-request only after it has seen the acknowledge low. The destination acts once
-it sees the request, raises the acknowledge with a result, and drops it after
-the request falls.
+data into hold registers without reset and raises the request. The destination
+acts once it sees the request, raises the acknowledge with a result, and drops
+it after the request falls. The source shows itself idle, and so takes a new
+start, only after it has seen the acknowledge low and once the cycle in which
+it signals done has passed. A reset of the destination clears the acknowledge
+at once and may cut it to one source cycle, and the done cycle then still
+keeps the source busy until its user has registered the result. The ring
+node's commit running bit follows the source's idle, so it never clears before
+taken or refused is set.
 
 .. list-table::
    :header-rows: 1

@@ -675,6 +675,18 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 50,340 and 40,669 die
      - `Release run of release 5.0`_
+   * - bench-5
+     - commit status case added to the core reset run: fails on the RTL
+       before the handshake mend, passes after it, both blocks, both grades
+     - 5 and 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Commit status across a core reset`_
 
 RTL freeze
 ----------
@@ -820,3 +832,5 @@ meets timing in both modes at both grades.
 .. _DRC draws of release 5.0: drc-6.rst
 
 .. _Release run of release 5.0: release-8.rst
+
+.. _Commit status across a core reset: bench-5.rst
