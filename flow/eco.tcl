@@ -70,6 +70,7 @@ if {$sram_targets eq "" && $setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_sla
   unset_dont_use $::env(HOLD_BUFFER_CELLS)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
   set_dont_use $::env(HOLD_BUFFER_CELLS)
+  buffer_bare_inputs
 
   set after [net_signatures]
   set touched {}

@@ -59,6 +59,7 @@ improve_placement
 # Setup repair on placement parasitics, ahead of the clock tree
 estimate_parasitics -placement
 repair_timing -setup
+buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 

@@ -35,6 +35,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_BUFFER_CELLS)
+buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [report_path 4_route_congestion_repaired.rpt]

@@ -68,6 +68,40 @@ proc repair_design_with_scan_enable {} {
   }
 }
 
+# Inputs left without a buffer
+# Setup repair may take out the port buffer of an input that meets a single
+# register, as it did with ring_rst_n on one derivative layout, and sign-off
+# wants a buffer or inverter between every input and its logic. Such an
+# input gets a buffer again beside its pin.
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
+      }
+    }
+    if {$buffered} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_buffer
+    puts "buffer_bare_inputs: [$bterm getName] buffered again"
+    incr count
+  }
+  return $count
+}
+
 proc set_layers {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
