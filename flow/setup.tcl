@@ -72,7 +72,8 @@ proc repair_design_with_scan_enable {} {
 # Setup repair may take out the port buffer of an input that meets a single
 # register, as it did with ring_rst_n on one derivative layout, and sign-off
 # wants a buffer or inverter between every input and its logic. Such an
-# input gets a buffer again beside its pin.
+# input gets a buffer again beside its pin. Clock inputs are left to the
+# tree builder.
 proc buffer_bare_inputs {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -84,7 +85,8 @@ proc buffer_bare_inputs {} {
     }
     set buffered 0
     foreach iterm [$net getITerms] {
-      if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]
+          || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
         set buffered 1
       }
     }
