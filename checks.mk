@@ -750,7 +750,7 @@ test-report-power: $(POWER_RTL)
 # copy with one line added.
 .PHONY: check-release-def test-check-release-def
 RELEASE_DEF_SHA256_kloof_kvp = b5bb224dac70be3903af39dd0fbf01fd80fa24f39ac3d7a61643aa5679808c1f
-RELEASE_DEF_SHA256_kloof_kvp4 = 6a299256aa8600eb396088c7e38a912c7eecdc86519bee74f661e07368933dc9
+RELEASE_DEF_SHA256_kloof_kvp4 = 11abf30e5290cdf607cb1db63e7a0ddbcbcf34c28c4c490955d4f1278df1c547
 RELEASE_DEF_SHA256 ?= $(RELEASE_DEF_SHA256_$(BLOCK))
 release_def_check = echo "$(RELEASE_DEF_SHA256)  $(1)" | sha256sum --check --status
 
