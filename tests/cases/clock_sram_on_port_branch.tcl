@@ -1,6 +1,6 @@
-# Copy of a layout in which the clock gate of one SRAM hangs on its write
-# gate's net again, a net that also leads to port registers. The make
-# settings name the SRAM: the five-lane block's split way's bank 0.
+# Copy of a layout in which the clock gate of one SRAM hangs on the clock net
+# of a port register: the register behind lane_req_data[0]. The make settings
+# name the SRAM.
 
 set sram_name [string map {[ {\[} ] {\]}} $::env(CASE_SRAM)]
 
@@ -27,13 +27,36 @@ if {$sram eq "NULL"} {
 set gate [driver_of [[$sram findITerm clk] getNet]]
 set input [$gate findITerm CLK]
 
-# Up past the buffers that drive nothing but the next one
-set net [$input getNet]
-while {[llength [$net getITerms]] == 2 && [set driver [driver_of $net]] ne ""} {
-  set net [[$driver findITerm A] getNet]
+# The first register behind the port, through its buffers
+set port [$block findBTerm {lane_req_data[0]}]
+if {$port eq "NULL"} {
+  error "no port lane_req_data\[0\]"
 }
+set register ""
+set nets [list [$port getNet]]
+while {$register eq "" && [llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      set register $inst
+      break
+    }
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+if {$register eq ""} {
+  error "no register behind lane_req_data\[0\]"
+}
+set net [[$register findITerm CLK] getNet]
 
 $input disconnect
 $input connect $net
 write_def $::env(CASE_DEF)
-puts "clock_sram_on_port_branch: [$gate getName] of $sram_name on [$net getName]"
+puts "clock_sram_on_port_branch: [$gate getName] of $sram_name on [$net getName], the clock of [$register getName]"
