@@ -478,15 +478,16 @@ minor ones.
        within 5 ps of the last release's.
      - Our clock check of the SRAM arrivals and slews against release 3.0's
        and 4.0's layouts, which fails on both blocks and is listed open. The
-       arrivals moved by -24.6 to +46.1 ps at SS and -20.0 to +22.0 ps at FF
-       at five lanes, and by -17.4 to +34.5 ps and -9.9 to +13.3 ps at four.
-       Every slew is lower, by at most 1.8 ps. Hold cells at the SRAM pins by
-       class (write data, address, control), from ``make report-hold-cells``:
-       858, 53 and 26 at five lanes (release 3.0: 1,121, 35 and 14), 923, 30
-       and 9 at four (release 4.0: 1,034, 3 and 9). Both on run signoff-13's
-       layouts. Hanging each SRAM gate by its target arrival (run clock-3,
-       off by default) left 4 and 2 SRAMs beyond 5 ps, worst 6.4 and 7.6
-       ps, and took 635 and 546 more hold cells on the SRAM write data.
+       arrivals moved by -60.5 to +58.8 ps at SS and -32.0 to +47.1 ps at FF
+       at five lanes, and by -40.4 to +55.8 ps and -17.5 to +37.0 ps at four.
+       Every slew is within 3.4 ps. Hold cells at the SRAM pins by class
+       (write data, address, control), from ``make report-hold-cells``:
+       1,096, 76 and 27 at five lanes (release 3.0: 1,121, 35 and 14), 956,
+       36 and 24 at four (release 4.0: 1,034, 3 and 9). Both on run
+       signoff-14's layouts. Hanging each SRAM gate by its target arrival
+       (run clock-3, on run signoff-13's placement, off by default) left 4
+       and 2 SRAMs beyond 5 ps, worst 6.4 and 7.6 ps, and took 635 and 546
+       more hold cells on the SRAM write data.
    * - DR-32
      - The derivative's west strip has 0.4 points of routed room (74.6% of
        75%, about 7 um2). Its request registers take about three hold cells
@@ -502,10 +503,10 @@ minor ones.
        cell removed gives back more at SS than the earlier capture takes. The
        integration notes give the registers' arrival.
      - The floorplan check's routed densities: the derivative's west strip at
-       73.4% and the five-lane one at 71.2% of 75% (run signoff-13's layouts).
-       Sign-off's port skew on the derivative is 17.0 ps of 33.3 at 1.5 GHz
-       and of 37.0 at 1.35 GHz (run signoff-13). The earliest port register is
-       a lane 3 request register, 17.0 ps ahead of the mean at SS without an
+       74.6% and the five-lane one at 73.7% of 75% (run signoff-14's layouts).
+       Sign-off's port skew on the derivative is 12.1 ps of 33.3 at 1.5 GHz
+       and of 37.0 at 1.35 GHz (run signoff-14). The earliest port register at
+       SS is a lane 2 request register, 11.1 ps ahead of the mean without an
        early clock of its own. The early clocks are not used. Tried on the
        gated RTL, they raised the routed west strip from 74.0% to 74.4%, added
        263 hold cells, and left 24 request registers more than 8 ps early at
@@ -560,7 +561,8 @@ minor ones.
        them. The stuck-open data-path mutants at engine lines 274 and 767 and
        the SRAM gate's test enable inverted were set aside by sign-off's rule,
        not proved. In run signoff-13 the draw on both derivative
-       configurations caught 29 of 30 mutants and 20 of 20 control mutants.
+       configurations caught 29 of 30 mutants and 20 of 20 control mutants,
+       and so did the draws of run signoff-14, with the same survivors.
        Its survivor is a counter's gate enable with its reset term stuck at 1
        (rtl/kloof_counters.sv line 96), which holds that gate open and so
        changes no output, but was neither caught nor proved equivalent. The

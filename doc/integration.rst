@@ -16,8 +16,8 @@ every port as it was (Release 5.0).
 
 Layout figures on this page name the run that made them. Release 5.0 is
 new layouts of both blocks from one RTL, each given SIGNOFF PASS at 1.5 GHz
-and at 1.35 GHz in run signoff-13, but not yet released: one of our clock
-check's items stays open (SRAM clock arrivals, open). The signed-off
+and at 1.35 GHz in run signoff-14, but not yet released: one of our clock check's items stays open
+(SRAM clock arrivals, open). The signed-off
 releases are 3.0 and 4.0. Release 4.0's derivative comes
 from run signoff-12, rebuilt from a clean checkout in run release-7, and
 release 3.0's figures come from run signoff-11 and its rebuild in run
@@ -32,7 +32,12 @@ Release 5.0 builds both blocks from one RTL. The five-lane ``kloof_kvp`` is
 a drop-in for release 3.0 and the four-lane ``kloof_kvp4`` for release 4.0.
 Function, ports, port budgets, clocks, resets, the response latency of 10
 cycles and the scan ports are the last release's, and so are each block's
-outline, keep-out, pins, pin shapes and feed points. The five-lane abstract
+outline, keep-out, pins, pin shapes and feed points. One status case
+changes. A core reset that acts just after the core decides a commit could
+make the status read for one ring cycle with no commit running and no
+result, and a start written then was taken. Status bit 0 now never clears
+before bit 1 or 2 is set (interface page, Register ring), and firmware that
+waits for bit 0 to clear before it starts a commit needs no change. The five-lane abstract
 is held to release 2.1's size, pins and pin shapes, as release 3.0's was,
 and the derivative's to the abstract built from release 4.0's commit
 (fdffddd), both by ``make compare-abstract``. Both layouts are new, so the
@@ -54,7 +59,7 @@ enable is ``scan_en``. It stands beside the SRAM's clock pin, where release
 clock rule: from the net of the SRAM's write gate, through a driver buffer
 beside that gate where the clock pin is more than 40 um away or the gate's
 net leads to a port register (specification, Clock trees). In run
-signoff-13's layouts 12 of the 20 SRAMs and 14 of the 16 are behind such a
+signoff-14's layouts 15 of the 20 SRAMs and 14 of the 16 are behind such a
 driver buffer, against 4 in release 3.0 and 6 in release 4.0 (clock stage
 logs).
 
@@ -72,28 +77,28 @@ cells out of its west strip. On the gated RTL that raised the routed west
 strip from 74.0% to 74.4% and added 263 hold cells, and 24 of the moved
 registers came out more than 8 ps early at SS on the routed layout, so every
 request register stays on its leaf. Without the early clocks the floorplan
-check reads the routed west strip at 73.4% of its 75% limit on the
-derivative and 71.2% on the five-lane block (run signoff-13's layouts).
-Sign-off holds the derivative's ``clk`` port registers within 17.0 ps of the
-mean at both grades (release 4.0: 11.5 ps). The earliest, 17.0 ps ahead at
-SS, is a lane 3 request register (``u_kvp.g_rep[3].u_lane.request[0]``),
+check reads the routed west strip at 74.6% of its 75% limit on the
+derivative and 73.7% on the five-lane block (run signoff-14's layouts).
+Sign-off holds the derivative's ``clk`` port registers within 12.1 ps of the
+mean at both grades (release 4.0: 11.5 ps). At SS the earliest, 11.1 ps
+ahead, is a lane 2 request register (``u_kvp.g_rep[2].u_lane.request[83]``),
 where the rebuilt tree puts it without an early clock of its own.
 
 Figures of release 5.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's figures of run signoff-13 are below. The last release's figures
+Sign-off's figures of run signoff-14 are below. The last release's figures
 are in Release 3.0 and Four-lane derivative.
 
 ========================  ================  =================  ================  =================
 Figure (sign-off)         5 lanes, 1.5 GHz  5 lanes, 1.35 GHz  4 lanes, 1.5 GHz  4 lanes, 1.35 GHz
 ========================  ================  =================  ================  =================
-Setup at SS               +63.8 ps          +104.5 ps           +52.2 ps          +95.0 ps
-Hold at FF                +12.1 ps          +12.1 ps           +13.1 ps          +13.1 ps
-Port skew, ``clk``        15.9 ps of 33.3   15.9 ps of 37.0    17.0 ps of 33.3   17.0 ps of 37.0
-Clock skew                34.1 ps           34.1 ps            34.2 ps           34.2 ps
-Clock latency at SS       351.3 ps          351.3 ps           302.2 ps          302.2 ps
-Static IR drop, VDD, VSS  2.17%, 1.84%      2.04%, 1.73%       1.69%, 1.78%      1.60%, 1.67%
+Setup at SS               +51.6 ps          +90.1 ps           +58.9 ps          +108.1 ps
+Hold at FF                +9.8 ps           +9.8 ps            +8.8 ps           +8.8 ps
+Port skew, ``clk``        16.2 ps of 33.3   16.2 ps of 37.0    12.1 ps of 33.3   12.1 ps of 37.0
+Clock skew                46.7 ps           46.7 ps            26.7 ps           26.7 ps
+Clock latency at SS       355.4 ps          355.4 ps           320.7 ps          320.7 ps
+Static IR drop, VDD, VSS  2.09%, 1.84%      1.93%, 1.72%       1.80%, 1.83%      1.68%, 1.70%
 ========================  ================  =================  ================  =================
 
 Power at TT on the workload, against the last release's (run release-7,
@@ -109,24 +114,24 @@ each configuration is 80% of the last release's figure.
      - Change
      - Limit
    * - ``kloof_kvp_1g5``, five lanes, 1.5 GHz
-     - 149.1 mW
+     - 149.3 mW
      - 204.9 mW
-     - -27.2%
+     - -27.1%
      - 163.9 mW
    * - ``kloof_kvp``, five lanes, 1.35 GHz
-     - 141.8 mW
+     - 141.9 mW
      - 191.8 mW
-     - -26.1%
+     - -26.0%
      - 153.4 mW
    * - ``kloof_kvp4_1g5``, four lanes, 1.5 GHz
-     - 121.1 mW
+     - 121.2 mW
      - 165.2 mW
-     - -26.7%
+     - -26.6%
      - 132.1 mW
    * - ``kloof_kvp4``, four lanes, 1.35 GHz
-     - 115.1 mW
+     - 115.3 mW
      - 154.8 mW
-     - -25.6%
+     - -25.5%
      - 123.8 mW
 
 Every figure includes the 3.5 mW that the limits add to each SRAM, 70 mW for
@@ -146,25 +151,25 @@ Hold cells
 
 Moving the SRAM clocks onto gates changes the hold repair at the SRAM pins.
 ``make report-hold-cells`` counts the cells by the class of their loads, and
-on run signoff-13's layouts it gives:
+on run signoff-14's layouts it gives:
 
 ====================  ===========  ===========  ===========  ===========
 Hold cells            Five lanes,  Five lanes,  Four lanes,  Four lanes,
                       5.0          3.0          5.0          4.0
 ====================  ===========  ===========  ===========  ===========
-SRAM write data       858          1,121        923          1,034
-SRAM address          53           35           30           3
-SRAM control          26           14           9            9
-All classes           8,962        6,946        6,543        6,400
+SRAM write data       1,096        1,121        956          1,034
+SRAM address          76           35           36           3
+SRAM control          27           14           24           9
+All classes           8,966        6,946        7,488        6,400
 ====================  ===========  ===========  ===========  ===========
 
 Release 3.0's and 4.0's counts are those of runs signoff-11 and signoff-12.
 
-The five-lane block has 2,016 hold cells more than release 3.0. The rise is
-in flop data through logic (2,117 against 695) and across leaves, and in
-scan links across leaves, not at the SRAM pins, where write data needs fewer
-cells. The derivative has 143 more. Hold slack at FF is in the table of
-figures above.
+The five-lane block has 2,020 hold cells more than release 3.0 and the
+derivative 1,088 more than release 4.0. The rise is in flop data through
+logic (1,435 against 695, and 1,481 against 1,004), in scan links across
+leaves and, at five lanes, in data from the input ports, not at the SRAM
+pins. Hold slack at FF is in the table of figures above.
 
 SRAM clock arrivals, open
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,26 +177,26 @@ SRAM clock arrivals, open
 Our clock check holds each SRAM's clock arrival and slew at SS and FF within
 5 ps of the last release's layout. It fails on both blocks, and the failure
 is listed as an open item of release 5.0. On the five-lane block the
-arrivals moved by -24.6 to +46.1 ps at SS and -20.0 to +22.0 ps at FF
-against release 3.0, and on the derivative by -17.4 to +34.5 ps and -9.9 to
-+13.3 ps against release 4.0, every SRAM by more than 5 ps at one corner at
-least. Every slew is lower, by at most 1.8 ps. The tree rebuilt over the new
-gates moved the write gate nets that the SRAM gates hang on, and the SRAM
-clock rule puts more SRAMs behind a driver buffer, about 35 ps later at SS.
-Sign-off's setup and hold pass at SS and FF on both blocks at both grades
-(run signoff-13), and the worst hold at FF is no longer at an SRAM pin: +12.1
-ps on a scan link at five lanes and +13.1 ps on a landed command bit at
-four. The table of each SRAM's arrival and slew is our clock
-check's report on each layout.
+arrivals moved by -60.5 to +58.8 ps at SS and -32.0 to +47.1 ps at FF
+against release 3.0, 18 of the 20 SRAMs by more than 5 ps at one corner at
+least, and on the derivative by -40.4 to +55.8 ps and -17.5 to +37.0 ps
+against release 4.0, all 16 of them. Every slew is within 3.4 ps. The tree
+rebuilt over the new gates moved the write gate nets that the SRAM gates
+hang on, and the SRAM clock rule puts more SRAMs behind a driver buffer,
+about 35 ps later at SS. Sign-off's setup and hold pass at SS and FF on both
+blocks at both grades (run signoff-14). The worst hold at FF is +9.8 ps on a
+ring input at five lanes and +8.8 ps on an SRAM write data pin at four. The
+table of each SRAM's arrival and slew is our clock check's report on each
+layout.
 
 Scan of release 5.0
 ~~~~~~~~~~~~~~~~~~~
 
 The chains keep their ports and clocks. Both blocks now order them by clock
 leaf before the SRAM gates are hung. On the five-lane layout the ``clk``
-chains hold 960 to 963 flops and the ``ring_clk`` chains 821 each, so a
-pattern takes 963 shift cycles. On the derivative they hold 810 to 813 and
-773 each, and a pattern takes 813 (our scan check, run signoff-13's
+chains hold 958 to 963 flops and the ``ring_clk`` chains 821 each, so a
+pattern takes 963 shift cycles. On the derivative they hold 811 to 814 and
+772 and 774, and a pattern takes 814 (our scan check, run signoff-14's
 layouts).
 
 Not checked on release 5.0

@@ -1165,18 +1165,18 @@ are hung, so that a chain head, which captures from ``scan_in``, counts as a
 port register. Our clock check also holds each SRAM's clock arrival and
 slew at SS and FF within 5 ps of the last release's, against tables written
 from release 3.0's and 4.0's routed layouts (``make sram-clock-reference``).
-Every slew holds, within 1.8 ps, and every arrival misses on both blocks
-(run signoff-13), which stays open (README, Release 5.0). The trees over the
+Every slew holds, within 3.4 ps, and 18 of the 20 arrivals and all 16 miss
+(run signoff-14), which stays open (README, Release 5.0). The trees over the
 new gates give these figures on release 5.0's layouts:
 
 ===============================  ====================  ====================  ==========
 Figure, ``clk``                  Five lanes            Four lanes            Run
 ===============================  ====================  ====================  ==========
-Arrival at SS, min/mean/max      333.2/350.8/367.9     285.4/303.5/320.7     signoff-13
-Arrival at FF, min/mean/max      198.0/210.1/220.7     172.2/182.0/193.1     signoff-13
-Own check skew, SS / FF          34.7 / 22.7 ps        35.3 / 20.9 ps        signoff-13
-Sign-off skew, latency at SS     34.1 ps, 351.3 ps     34.2 ps, 302.2 ps     signoff-13
-Port register skew at SS         15.9 ps (limit 33.3)  17.0 ps (limit 33.3)  signoff-13
+Arrival at SS, min/mean/max      338.8/354.4/380.7     311.0/322.0/336.7     signoff-14
+Arrival at FF, min/mean/max      202.4/216.7/240.8     187.2/196.9/208.4     signoff-14
+Own check skew, SS / FF          41.9 / 38.4 ps        25.7 / 21.1 ps        signoff-14
+Sign-off skew, latency at SS     46.7 ps, 355.4 ps     26.7 ps, 320.7 ps     signoff-14
+Port register skew at SS         16.2 ps (limit 33.3)  11.1 ps (limit 33.3)  signoff-14
 ===============================  ====================  ====================  ==========
 
 Scan chains

@@ -687,6 +687,21 @@ typical view only, so every figure that rests on them is an estimate.
      - n/a
      - n/a
      - `Commit status across a core reset`_
+   * - signoff-14
+     - both blocks laid out again from the mended handshake and signed off
+       with ``--record``: SIGNOFF PASS at all four configurations without
+       the release bars, after the flow's port buffer repair on the
+       derivative; the SRAM arrival item of the clock check open
+     - 5 and 4
+     - 45,524 and 38,843 synthesized, 61,630 and 52,923 placed
+     - five lanes +51.6 (1.5 GHz), +90.1 (1.35 GHz); four lanes
+       +58.9, +108.1
+     - 0.0
+     - +9.8 ps and +8.8 ps at FF
+     - 0 (routed)
+     - 0
+     - 8,966 and 7,488 hold cells, 50,340 and 40,669 die
+     - `Layouts from the mended handshake`_
 
 RTL freeze
 ----------
@@ -714,11 +729,13 @@ Release 2.1 leaves rtl/ as frozen at commit 0569c8b and changes a copy by a
 patch (eco/zero_access_rtl.patch), on the figures of runs bench-2, eco-2,
 signoff-9 and release-5.
 
-Release 5.0's RTL is frozen at commit e0c6ae5, after its first full pass at
+Release 5.0's RTL was frozen at commit e0c6ae5, after its first full pass at
 both grades of both blocks (run signoff-13): the bench passes on the RTL and
 on both netlists at all four configurations, coverage is 99.7% of lines and
 95.6% of branches, the mutants check catches 29 of 30 and 20 of 20 at both
-blocks, and both layouts meet timing in both modes at both grades.
+blocks, and both layouts meet timing in both modes at both grades. Commit
+3e1f836 changed the handshake after a failing test (run bench-5), and run
+signoff-14 gave the same coverage and mutant figures on it.
 
 Release 3.0's RTL is frozen at commit 8d50003, after the first full pass at
 1.5 GHz (run signoff-10, on a trial that differs only in how the counters
@@ -834,3 +851,6 @@ meets timing in both modes at both grades.
 .. _Release run of release 5.0: release-8.rst
 
 .. _Commit status across a core reset: bench-5.rst
+
+.. _Layouts from the mended handshake: signoff-14.rst
+
