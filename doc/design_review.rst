@@ -505,7 +505,7 @@ minor ones.
      - The floorplan check's routed densities: the derivative's west strip at
        74.6% and the five-lane one at 73.7% of 75% (run signoff-14's layouts).
        Sign-off's port skew on the derivative is 12.1 ps of 33.3 at 1.5 GHz
-       and of 37.0 at 1.35 GHz (run signoff-14). The earliest port register at
+       and of 37.0 at 1.35 GHz (run release-9). The earliest port register at
        SS is a lane 2 request register, 11.1 ps ahead of the mean without an
        early clock of its own. The early clocks are not used. Tried on the
        gated RTL, they raised the routed west strip from 74.0% to 74.4%, added

@@ -16,7 +16,8 @@ every port as it was (Release 5.0).
 
 Layout figures on this page name the run that made them. Release 5.0 is
 new layouts of both blocks from one RTL, each given SIGNOFF PASS at 1.5 GHz
-and at 1.35 GHz in run signoff-14, but not yet released: one of our clock check's items stays open
+and at 1.35 GHz in run signoff-14 and again from a clean clone in run
+release-9, but not yet released: one of our clock check's items stays open
 (SRAM clock arrivals, open). The signed-off
 releases are 3.0 and 4.0. Release 4.0's derivative comes
 from run signoff-12, rebuilt from a clean checkout in run release-7, and
@@ -87,7 +88,7 @@ where the rebuilt tree puts it without an early clock of its own.
 Figures of release 5.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's figures of run signoff-14 are below. The last release's figures
+Sign-off's figures of run release-9 are below. The last release's figures
 are in Release 3.0 and Four-lane derivative.
 
 ========================  ================  =================  ================  =================
@@ -184,7 +185,7 @@ against release 4.0, all 16 of them. Every slew is within 3.4 ps. The tree
 rebuilt over the new gates moved the write gate nets that the SRAM gates
 hang on, and the SRAM clock rule puts more SRAMs behind a driver buffer,
 about 35 ps later at SS. Sign-off's setup and hold pass at SS and FF on both
-blocks at both grades (run signoff-14). The worst hold at FF is +9.8 ps on a
+blocks at both grades (run release-9). The worst hold at FF is +9.8 ps on a
 ring input at five lanes and +8.8 ps on an SRAM write data pin at four. The
 table of each SRAM's arrival and slew is our clock check's report on each
 layout.

@@ -1175,8 +1175,8 @@ Figure, ``clk``                  Five lanes            Four lanes            Run
 Arrival at SS, min/mean/max      338.8/354.4/380.7     311.0/322.0/336.7     signoff-14
 Arrival at FF, min/mean/max      202.4/216.7/240.8     187.2/196.9/208.4     signoff-14
 Own check skew, SS / FF          41.9 / 38.4 ps        25.7 / 21.1 ps        signoff-14
-Sign-off skew, latency at SS     46.7 ps, 355.4 ps     26.7 ps, 320.7 ps     signoff-14
-Port register skew at SS         16.2 ps (limit 33.3)  11.1 ps (limit 33.3)  signoff-14
+Sign-off skew, latency at SS     46.7 ps, 355.4 ps     26.7 ps, 320.7 ps     release-9
+Port register skew at SS         16.2 ps (limit 33.3)  11.1 ps (limit 33.3)  release-9
 ===============================  ====================  ====================  ==========
 
 Scan chains

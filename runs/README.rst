@@ -702,6 +702,20 @@ typical view only, so every figure that rests on them is an estimate.
      - 0
      - 8,966 and 7,488 hold cells, 50,340 and 40,669 die
      - `Layouts from the mended handshake`_
+   * - release-9
+     - make signoff from a clean clone of 869d633, release bars, both
+       blocks at both grades: SIGNOFF PASS at all four with the release bars, the own SRAM arrival item
+       failing under them
+     - 5 and 4
+     - 45,524 and 38,843 synthesized, 61,630 and 52,923 placed
+     - five lanes +51.6 (1.5 GHz), +90.1 (1.35 GHz); four lanes +58.9,
+       +108.1
+     - 0.0
+     - +9.8 ps and +8.8 ps
+     - 0 (routed)
+     - 0
+     - 50,340 and 40,669 die
+     - `Release run of release 5.0 with the mended handshake`_
 
 RTL freeze
 ----------
@@ -854,3 +868,4 @@ meets timing in both modes at both grades.
 
 .. _Layouts from the mended handshake: signoff-14.rst
 
+.. _Release run of release 5.0 with the mended handshake: release-9.rst
